@@ -1,0 +1,525 @@
+mykonos-sfb specification
+=========================
+
+mykonos-sfb is the synthesis filter bank of one f-OFDM transmit front end. It takes blocks of 64 subband samples for eight antenna streams, places them on up to four numerology groups, sharpens the group edges, runs a 64-point IDFT, filters the result through a polyphase network (PPN) with overlap factor 4 and writes the time samples out in natural order. It is one flat hard block in ASAP7, clocked by ``clk`` at 1228.8 MHz (813.8 ps), with one output sample per cycle.
+
+We build the critically sampled form. Every input block of 64 subband samples gives exactly 64 time samples, so eight streams at 122.88 MSps fill 80% of the cycles. The pipeline advances on every cycle, valid or not, so every block and stream sees the same latency of 148 cycles.
+
+Ports, block framing, the register map and the outcome of colliding requests are given in ``doc/interface.rst``. The bit-exact reference is ``model/sfb_model.py``, and ``model/gen_cases.py`` writes the test cases in ``tests/cases/`` from it.
+
+
+Function
+--------
+
+All arithmetic is on two's complement integers, and I and Q are processed separately except in the twiddle multiply. Every product is exact. Two operators are used throughout.
+
+::
+
+   sat16(v)  = min(max(v, -32768), 32767)
+   rnd(v, s) = floor((v + 2^(s-1)) / 2^s)   for s >= 1,   rnd(v, 0) = v
+
+``rnd`` rounds half up and is an arithmetic shift after adding half a step.
+
+Settings take effect at block boundaries. The ingress takes the active map, the weights and the IDFT output shift in the start cycle of a block, and they travel with it. The weights that a sample needs ride with the sample and the shift rides with the start marker. The PPN takes the coefficient set in the cycle of the block's first sample at its input. A block is therefore processed with one configuration from end to end.
+
+Ingress mapping
+~~~~~~~~~~~~~~~
+
+Sample ``x[k]`` of a block is subband ``k`` (0 to 63, the cycle index within the block). A group ``g`` is active when its ENABLE bit is set and ``first_g <= last_g``. Subband ``k`` is mapped when some active group has ``first_g <= k <= last_g``, and every other subband is set to zero. A slot without ``sb_valid`` inside a block counts as zero. The mapped block is ``m[k]``.
+
+Edge sharpening
+~~~~~~~~~~~~~~~
+
+Each subband takes a pair of weights ``(ws, wn)``, both signed Q2.14, by the first rule that applies.
+
+#. ``k`` is the first or last subband of an active group. The group's inner pair is used, from the lowest-numbered group if there are several.
+#. ``k`` lies inside an active group. The pair is (16384, 0), which passes the sample unchanged.
+#. ``k`` is ``first_g - 1`` or ``last_g + 1`` of an active group (within 0 to 63). The group's outer pair is used, from the lowest-numbered group if there are several.
+#. Otherwise the pair is (16384, 0).
+
+Lowest-numbered means the lowest group index, not the lowest subband. A single guard subband between two groups therefore takes the outer pair of the group with the lower index, and a subband that is the edge of one group and just outside another takes the inner pair. Each part of the output is
+
+::
+
+   y[k] = sat16(rnd(ws * m[k] + wn * (m[k-1] + m[k+1]), 14))      with m[-1] = m[64] = 0
+
+Pass-through is exact because ``rnd(16384 * m, 14) = m``. Only the edges and the subbands just outside them change, so an impulse inside a group never spreads to its neighbours.
+
+IDFT
+~~~~
+
+The IDFT is a 64-point inverse transform without normalisation, decimation in frequency in radix 2^2, with the output in bit-reversed order. It approximates
+
+::
+
+   w[n] = sum over k of y[k] * exp(+j 2 pi k n / 64)
+
+and is defined exactly by three passes over a working array ``a`` of 64 complex integers that starts as ``y`` in natural order.
+
+::
+
+   for (L, rotate) in ((64, yes), (16, yes), (4, no)):
+     Q = L / 4
+     for base in 0, L, 2L, ... below 64, and n in 0 .. Q-1:
+       x0, x1, x2, x3 = a[base+n], a[base+n+Q], a[base+n+2Q], a[base+n+3Q]
+       s0 = x0 + x2     s1 = x1 + x3     d0 = x0 - x2     d1 = x1 - x3         (BF2I)
+       r0 = s0 + s1     r1 = s0 - s1     r2 = d0 + j d1   r3 = d0 - j d1       (BF2II)
+       a[base+n+m*Q] = r_m, multiplied by W(L, n*e_m) when rotate,  with e = (0, 2, 1, 3)
+
+   W(L, t)          = (C, S),  C = floor(16384 cos(2 pi t / L) + 0.5),  S = floor(16384 sin(2 pi t / L) + 0.5)
+   cmul((a, b), (C, S)) = (rnd(a C - b S, 14), rnd(a S + b C, 14))
+
+Here ``j (a + jb) = -b + ja``. The multiply by W = (16384, 0) goes through the same formula and is exact. After the last pass ``a[i]`` holds time index ``bitrev6(i)``, and the IDFT emits ``a[i]`` in cycle ``i`` of the block. No twiddle value lies within 0.01 of a rounding tie and no prototype value within 0.002, so any double-precision evaluation of the formulas gives the same tables.
+
+The output shift ``s`` (IDFT_SHIFT, 0 to 7) gives ``v = sat16(rnd(a[i], s))`` for each part.
+
+The datapath widths below cannot overflow. The generator drives each stage with the full-scale sign pattern that maximises one of its outputs, and the extremes it reaches need exactly the stated width, so none can be narrowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the IDFT
+     - Width (bits)
+     - Extremes reached
+   * - After the first BF2I and BF2II
+     - 18
+     - -131,072 and 131,068
+   * - After the first twiddle
+     - 19
+     - -185,357 and 185,357
+   * - After the second pair of butterflies
+     - 21
+     - -685,012 and 685,012
+   * - After the second twiddle
+     - 21
+     - -741,429 and 741,429
+   * - After the last pair of butterflies
+     - 23
+     - -2,667,991 and 2,667,991
+
+On every block of the generated cases the fixed-point result stays within 19 units of a floating-point IDFT before the shift. The analytic bound from the twiddle and rounding errors is about 250 units.
+
+Polyphase network
+~~~~~~~~~~~~~~~~~
+
+For output block ``m`` of one stream and time index ``p``, each part is
+
+::
+
+   y_m[p] = sat16(rnd(sum over l = 0 .. K-1 of h[p + 64 l] * v_(m-l)[p], 15))
+
+with ``K = OVERLAP = 4`` and ``h`` the 256 coefficients of the selected set in Q1.15. ``v_(m-l)`` counts as zero when the stream has fewer than ``l`` blocks of history.
+
+Each stream keeps a history count (0 to K - 1) and a write bank pointer ``wp`` (0 to K - 1). Both are zero after a core reset. A block whose clear flag is set is treated as if the history count were zero. After each block the count becomes ``min(count + 1, K - 1)`` and ``wp`` advances by one modulo K. The current block is written into bank ``wp``, and bank ``b`` feeds multiplier pair ``b`` with tap ``l = (wp - b) mod K``. The PPN thus rotates coefficients, not data. A bank whose tap exceeds the history count has its read data forced to zero, so no bank needs clearing and no unknown word from an unwritten macro reaches a multiplier.
+
+The PPN saturates because a legal coefficient set can sum to more than full scale. For the prototype below, same-sign data give at most 27,146 (0.83 of full scale) in any branch, but the taps are negative near the quarter points, and at ``p = 63`` the magnitudes sum to 38,389. Blocks whose signs follow the taps (the sign alternating from block to block on one stream) exceed full scale at 23 of the 64 time indices.
+
+Output order
+~~~~~~~~~~~~
+
+The PPN emits a block in bit-reversed order, with cycle ``i`` carrying ``p = bitrev6(i)``. The commutator writes the time samples out as ``p = 0`` to 63 in natural order. Each output block is 64 consecutive cycles with ``td_valid`` high and ``td_start`` on the first.
+
+Prototype
+~~~~~~~~~
+
+The coefficients that the cases load are the PHYDYAS frequency-sampling prototype for K = 4 and M = 64, whose frequency response is zero at multiples of the subchannel spacing (PHYDYAS deliverable D7.1 on OFDM and FBMC compatibility, section 4.1, The memory preloading technique). With H0 = 1, H1 = 0.971960, H2 = sqrt(2)/2 and H3 = 0.235147,
+
+::
+
+   g[n] = H0 + 2 * sum over k = 1 .. 3 of (-1)^k H_k cos(2 pi k (n + 1) / 256),    n = 0 .. 255
+   h[n] = floor(32767 g[n] / max(g) + 0.5)
+
+The peak is 32767 at ``n = 127``. The coefficients are test data held in the coefficient macro, not part of the hardware, and the workload also loads a random set 0.
+
+
+Pipeline and latency
+--------------------
+
+Samples flow west to east through one fixed pipeline. Latency counts from the cycle in which ``sb_start`` is presented (cycle 0) to the cycle in which ``td_start`` is high. The units hold these budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Cycles
+     - First sample leaves in cycle
+   * - Ingress (input registers at the west pins, framing and mapping)
+     - ``sfb_ingress``
+     - 2
+     - 2
+   * - Edge sharpening (window, four real multipliers, sum, round and saturate)
+     - ``sfb_sharpen``
+     - 6
+     - 8
+   * - IDFT (63 fill, then 6 butterfly registers, 2 twiddles of 4, 1 for shift and saturation)
+     - ``sfb_idft``
+     - 78
+     - 86
+   * - PPN (bank and coefficient read, 8 multipliers, adder tree, round and saturate)
+     - ``sfb_ppn``
+     - 9
+     - 95
+   * - Commutator (reorder through the register file)
+     - ``sfb_commutator``
+     - 52
+     - 147
+   * - Egress (output registers at the east pins)
+     - ``sfb_egress``
+     - 1
+     - 148
+
+The total is 148 cycles, 2 inside the limit of 150. The IDFT fill and the reorder wait are fixed by the algorithm. The IDFT is a single-path delay feedback pipeline whose delay lines hold 32, 16, 8, 4, 2 and 1 samples, so its first output can leave only after 63 cycles of fill. Every other unit must keep its count, and rounding shares a stage with saturation wherever it can.
+
+A block's first sample reaches the PPN in cycle 86. This is the cycle in which the PPN samples SET_SELECT for the block.
+
+Reorder wait
+~~~~~~~~~~~~
+
+The register file word at address ``{block parity, p[4:0]}`` holds sample ``p`` in bits [31:0] and sample ``p + 32`` in bits [63:32], written by mask. Counting from the block's first write, sample ``bitrev6(i)`` is written in cycle ``i`` and sample ``n`` is read in cycle ``D + n``. The two halves of word ``w`` are written in the consecutive cycles ``bitrev6(w)`` and ``bitrev6(w) + 1``.
+
+A read must come at least one cycle after the write of its sample, so ``D >= max(bitrev6(n) - n) + 1``. The largest difference is 49, at ``n = 7`` (written in cycle 56), which gives 50. At ``D = 50`` the read of word 7 in cycle 57 meets the write of its other half (sample 39, ``bitrev6(39) = 57``), and the read-during-write result of the register file is undefined. One more cycle removes that case, so the read starts 51 cycles after the first write. The output leaves the register file one cycle later, which makes the commutator's 52.
+
+``reorder_delay()`` in the model checks every sample of a block against three conditions (read after its own write, no write of the other half in the read cycle, no overwrite by the next block of the same parity 128 cycles later). It returns 51, with the single conflict above at 50. Reads that start 51 to 77 cycles after the first write all pass, so the ping-pong halves hold for back-to-back blocks and for any gap.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Wrapper
+     - Macro
+     - Count
+     - Organisation
+   * - State banks 0 to 3
+     - ``sfb_sram_256x32``
+     - fakeram7_256x32
+     - 8
+     - bank ``b`` is two macros (streams 0 to 3 and 4 to 7), word {Q, I}, address {stream[1:0], p}
+   * - Coefficient sets
+     - ``sfb_sram_128x64``
+     - fakeram7_128x64
+     - 1
+     - address {set, p}, word {h[p+192], h[p+128], h[p+64], h[p]}, each Q1.15
+   * - Reorder buffer
+     - ``sfb_rf_64x64``
+     - fakeregfile_64x64
+     - 1
+     - one read and one write port, both clocked by ``clk``, address {block parity, p[4:0]}
+
+Read data appear after the rising edge that samples the address and hold until the next read. A write overwrites the whole word (or the masked bits of the register file). Each macro sits behind its wrapper, and our own behavioural models carry the macro names, because the platform ships no usable model for the last two.
+
+Every cycle with a valid sample at the PPN reads three state banks, writes the fourth and reads one coefficient word, so every single-port macro is used at most once per cycle. Register accesses to the coefficient macro take the cycles in which the PPN does not read it (``sfb_coef_port``).
+
+``OVERLAP`` (3 to 5, default 4) sets the number of banks and multiplier pairs. Above 4 the coefficient word needs a second 128x64 macro. Only 4 is simulated, and 3 and 5 must elaborate.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional period
+     - Shift period
+   * - ``clk``
+     - ``clk``
+     - 813.8 ps
+     - 10 ns
+   * - ``s_axi_aclk``
+     - ``s_axi_aclk``
+     - 1627.6 ps, ``clk`` divided by two outside the block, rising edges aligned
+     - 10 ns
+
+The two clocks are synchronous and every path between them is timed, with one core period from a launch edge to the next capture edge of the other clock. No path between them has a synchroniser. A signal from ``clk`` to ``s_axi_aclk`` must be a level held for at least two core cycles, because the AXI domain samples on every second core edge.
+
+The skew between the ``clk`` and ``s_axi_aclk`` ports at the block boundary must not exceed 10 ps. This is an integration requirement on the clock divider and its distribution. The constraints add it to the uncertainty of the capturing clock on every path between the clocks, in the base and in the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths between ``clk`` and ``s_axi_aclk``
+     - Base
+     - ECO
+   * - Setup uncertainty into ``s_axi_aclk`` (50 ps plus 10 ps skew)
+     - 60 ps
+     - 60 ps
+   * - Setup uncertainty into ``clk`` (25 ps plus 10 ps skew)
+     - 35 ps
+     - 35 ps
+   * - Hold uncertainty, both ways (5 ps, 10 ps in the ECO, plus 10 ps skew)
+     - 15 ps
+     - 20 ps
+
+The s_axi_aclk tree is built to the insertion delay of the clk tree, and our scripts report both at SS and FF. About 390 settings bits cross from the AXI flops into the core, and a difference between the trees would need hundreds of hold buffers there.
+
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both are active low and fully synchronous. Each passes through a two-flop synchroniser (``sfb_reset_sync``) clocked by its own domain, so a reset needs a running clock, and no flop has an asynchronous reset. Datapath registers have no reset. Valid bits, counters, state machines and settings have a synchronous one. Each domain sees the other's reset as a registered level. ``core_in_reset`` is held high for at least two core cycles and falls only after the core reset has been low for two core cycles. ``axi_in_reset`` is naturally two core cycles wide.
+
+While a domain is in reset its port accepts nothing. The ingress ignores ``sb_*``, and the AXI slave holds its ready and valid outputs low. All settings, shadow and active, and SET_SELECT live in the register block and are reset by ``s_axi_aresetn`` alone.
+
+Core reset alone
+   The pipeline valids, the block framing, the history counts, the write bank pointers and the core's error flags are cleared. Blocks in flight are lost. Settings, SET_SELECT and the macro contents stay, so the blocks after the reset are filtered as before it. A coefficient access in flight ends with SLVERR unless the core had already performed it. The done flag of the coefficient port is not cleared by the core reset and is held until the request falls, so a write that was performed always answers OKAY. After the reset the core port ignores a request until it has seen the request low, so an abandoned request is never performed late.
+
+AXI reset alone
+   Every setting returns to its default (all groups off, set 0 selected), and a transfer in flight is dropped. A coefficient write whose macro cycle has passed stays written, and a pending one is abandoned. The core keeps a clear flag for each stream, set while ``axi_in_reset`` is high. A block that starts at the ingress takes ``flag[stream] | axi_in_reset`` as its clear bit and clears the flag. The clear bit rides with the start marker and zeroes the stream's history at the PPN. A block already in the pipeline during the reset therefore cannot leave history behind, and every block that starts during or after the reset gives zero output until the block is configured again. ``axi_in_reset`` must be high in the core no later than the first core cycle in which the active settings read as defaults, and the registered level of ``axi_rst`` meets this by one core cycle.
+
+Handshakes between the domains are level request and acknowledge pairs that return to idle together. A side abandons a transfer when it sees the other side in reset. Toggles are not used, because a reset of one side alone would turn a stale toggle into a false event.
+
+
+Modes, scan and clock gating
+----------------------------
+
+The modes are ``func`` and ``shift``. Scan is full scan with 16 chains, stitched by location after placement. Chains 0 to 14 run on ``clk`` and hold about 507 flops each, and chain 15 runs on ``s_axi_aclk`` with the register block's flops (about 600). Where the ASAP7 scan flop gives only QN, the chain inverts. ``scan_out`` is gated by ``test_mode``.
+
+In ``test_mode`` the reset synchronisers pass the port value straight through, so scan controls the resets, and ``scan_en`` forces every clock gate on through the SE pin of its ICG.
+
+Clock gating uses ``sfb_clock_gate``, a wrapper around one ASAP7 ICG cell. It covers the register write enables of the register block, the multiplier input registers (enabled by the sample's valid bit) and each unit's pipeline while it holds no valid sample. At the nominal 80% load a fifth of the cycles carry no sample.
+
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, long side west to east, and the core sits 1.08 um (four rows) inside it on every side. Data enter on the west edge and leave on the east edge, the register block sits under the AXI pins on the north edge, and clocks, resets, test and scan pins are on the south edge with the clock root at the centre.
+
+::
+
+    north:  s_axi_* pins over the register block
+    +--------------------------------------------------------------------------+
+    | regs  |                            |B0|  MAC  |B1| coef  |B2|  MAC  |B3| comm |
+    W ingress, sharpen, IDFT 1..6 ->     |  |  0,1  |  | tree  |  |  2,3  |  |  RF  E
+    |       |                            |B0|       |B1|       |B2|       |B3| egr  |
+    +--------------------------------------------------------------------------+
+    south:  clocks, resets, test and scan pins, clock root at the centre
+
+Core size
+~~~~~~~~~
+
+Utilisation is the area of standard cells and macros over the core area, starting at 53%. The macro areas come from the platform LEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - fakeram7_256x32
+     - 8.36 x 42.00
+     - 8
+     - 2,809.0
+   * - fakeram7_128x64
+     - 16.72 x 21.60
+     - 1
+     - 361.2
+   * - fakeregfile_64x64
+     - 8.36 x 28.00
+     - 1
+     - 234.1
+   * - Total
+     -
+     - 10
+     - 3,404.2
+
+A core of 200 x 100 um holds 10,600 um2 at 53%, which leaves 7,196 um2 for about 50,000 cells, or 0.144 um2 per cell. This matches about 8,200 scan flops of 0.36 um2 (SDFHx1) and 41,800 other cells averaging 0.10 um2. The core is sized from the first synthesis at 53%, and we expect it near 200 x 100 um.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Each bank is a column of its two macros, one flush with the north edge and one with the south edge. The 100 um core height less two 42 um macros leaves a channel of 16 um between them for west-east routing, or 12 um inside the 2 um macro halos. That is about 440 horizontal tracks on M4 and M6 alone, and M5 to M7 are also free above the macros, whose obstructions stop at M4. The signals that cross a bank column (the IDFT output to the banks and pairs, the coefficient and product buses between the pairs and the adder tree, the PPN output to the commutator) are a few hundred, within that.
+
+The macro pins are on M4 along one long edge, at x = 0 in R0. Macros keep R0 or MY orientation so that the pins of each bank face its own multiplier pair. Banks 0 and 1 face each other across pairs 0 and 1, and banks 2 and 3 across pairs 2 and 3. The coefficient macro and the adder tree sit between the two clusters, flush with an edge. The register file sits at the east end beside the egress registers. The IDFT runs west to east in stage order.
+
+Critical path
+~~~~~~~~~~~~~
+
+Every cycle the PPN reads three banks and the coefficient macro through the bank-rotation muxes into the multiplier input registers. The budget for that path at SS is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Core period
+     - 813.8
+   * - Setup uncertainty
+     - -25.0
+   * - Macro clock to output, 218 ps plus 10% on its typical-only view
+     - -239.8
+   * - Setup of the multiplier input register
+     - -25.0
+   * - Left for wire, rotation mux and history zeroing, before 5% OCV
+     - 524.0
+   * - Left after 5% OCV on the data path
+     - 499.0
+
+About 500 ps remain for the wire and the select, so bank columns must face their pairs and the coefficient macro must stay between the clusters. The macro inputs need 50 ps of setup, which leaves about 670 ps from the address registers after a clock-to-output of about 70 ps. Each multiplier has two internal stages after its input registers, one for the partial products and their carry-save tree and one for the final adder, and SLVT cells are kept for the paths that need them.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Edge length (um)
+     - Budget (func)
+     - Left inside the block
+   * - West (``sb_*``)
+     - 37
+     - 100
+     - input 325 ps
+     - 463.8 ps to the input registers
+   * - East (``td_*``)
+     - 37
+     - 100
+     - output 410 ps, 10 fF
+     - 378.8 ps from the output registers
+   * - North (``s_axi_*``)
+     - 112
+     - 200
+     - 895 ps both ways
+     - 682.6 ps each way
+   * - South (clocks, resets, test, scan)
+     - 38
+     - 200
+     - shift 50% of 10 ns
+     - 5 ns
+
+The inside figures are the period less the external budget and the setup uncertainty of the port's clock. Budgets count from the mean clock arrival at the port registers, so the port registers sit at their pins and our scripts report their skew. Every input is driven by BUFx4_ASAP7_75t_R and every output other than ``td_*`` loads 5 fF. The resets are bounded by a ``set_max_delay`` of one core period. At 37 pins on 100 um and 112 pins on 200 um the pin pitch is at least 1.8 um, far above the track pitch.
+
+Hold and ECO room
+~~~~~~~~~~~~~~~~~
+
+The IDFT delay lines are wide flop-to-flop chains with no logic between them and are hold-critical at FF. They sit beside their butterflies and twiddle multipliers with a lower placement density, to leave free sites for hold buffers in the base and in the ECO. The same room is kept at the macro input pins and where the settings enter the core. The production ECO raises hold uncertainty to 10 ps and tightens the transition limit to 120 ps, and it must fit in 3% added cell area and 2% moved cells.
+
+
+Power grid and IR budget
+------------------------
+
+The power grid has M1 and M2 follow-pin rails, via stacks and a mesh on M8 (horizontal) and M9 (vertical). The M9 straps are the block's supply pins. The limit of 2.5% is the block's own drop per rail, counted from its M9 pins. The drop of the chip grid down to those pins is budgeted at the chip level, since the drops of the levels add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current at 0.7 V
+   * - Single-port macros (8 x 256x32, 1 x 128x64), 3 mW each
+     - 27 mW
+     - 38.6 mA
+   * - Register file, 4 mW
+     - 4 mW
+     - 5.7 mA
+   * - Standard cells, the rest of an estimated 5 W/mm2 over the core (100 mW)
+     - about 69 mW
+     - about 99 mA
+
+Flow and sign-off read run-time copies of the macro views without internal power, because the fakeram Liberty charges 1.345 pJ for each clock edge, which sign-off would count on top of the stated figures. The macro power is then 8 x 3 + 3 + 4 = 31 mW.
+
+At TT (0.7 V) the limit is 17.5 mV per rail. For the first grid we give about half of it to the rails between via stacks. A VDD or VSS rail feeds a strip 0.54 um wide (the row on each side), which draws about 3.9 uA per um of rail at 5 W/mm2. M1 and M2 rails in parallel have about 28 ohm per um (from the platform's layer resistances). A rail fed from both ends over a length ``P`` drops ``i r P^2 / 8``, so 8 mV allows via stacks at most about 24 um apart along each rail. The rest of the budget covers the via stacks, the M8 and M9 mesh and the macro supply pins. The pitch and width of the mesh are set by the static IR analysis at 2.5% per rail, and the figures here are estimates until that analysis runs on the routed design with the workload's activity.
+
+
+Reference model and cases
+-------------------------
+
+``model/sfb_model.py`` implements every step above bit-exactly: framing, mapping, weight selection, sharpening, the IDFT of three passes with its twiddle table, the output shift, the PPN with banks, history counts, clear flags and set selection, and the natural output order. It also models the register block's shadow and active settings, SET_SELECT and the coefficient window with its refusal rules. ``SynthesisFilterBank.run()`` takes a list of block events (stream, 64 samples, settings, set, clear) and returns the output blocks.
+
+``model/gen_cases.py`` writes each case ``NAME`` as three files in ``tests/cases/``, from fixed seeds. Each file begins with a comment line naming the generator, and its first word is the number of words that follow, in the same width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - One word for each
+     - Word
+     - Hex digits
+   * - ``NAME.cfg.hex``
+     - AXI write, applied in order before the traffic
+     - {addr[11:0], data[31:0]}
+     - 11
+   * - ``NAME.in.hex``
+     - input cycle (word ``n`` is presented in input cycle ``n``)
+     - {sb_valid, sb_start, sb_stream[2:0], sb_i[15:0], sb_q[15:0]}
+     - 10
+   * - ``NAME.out.hex``
+     - expected output sample, in output order
+     - {td_start, td_stream[2:0], td_i[15:0], td_q[15:0]}
+     - 9
+
+The configuration of every case loads the prototype into set 1, selects set 1, writes the settings and commits with set 1 kept. The model takes its settings from those writes through its own register block, so a write that the rules refuse stops the generator. The first block of each stream carries the clear bit, as it does after the power-up AXI reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Configuration
+     - Stimulus
+     - Writes
+     - Input cycles
+     - Blocks
+   * - ``workload``
+     - groups 4 to 27, 30 to 59 and 61 to 63, group 3 disabled over 0 to 2, shift 5, random set 0
+     - 5 back-to-back blocks per stream (2,560 cycles), then 40 blocks at 80% load with gaps of uneven length
+     - 271
+     - 5,760
+     - 80
+   * - ``sharpen_groups``
+     - groups 4 to 27 and 30 to 59, shift 5
+     - impulse on subband 15, impulses on the edges and a guard, random QPSK
+     - 143
+     - 894
+     - 12
+   * - ``sharpen_one_group``
+     - group 2 on 10 to 20, group 1 enabled with first above last
+     - impulses inside, on the edges and in the disabled ranges, random QPSK
+     - 143
+     - 882
+     - 11
+   * - ``sharpen_touching``
+     - groups 10 to 29 and 30 to 40, a one-subband group 41 overlapped by 41 to 45
+     - impulses at the touching edges, random QPSK that saturates the sharpening
+     - 143
+     - 894
+     - 12
+   * - ``sharpen_band_edges``
+     - groups 0 to 20 and 43 to 63
+     - impulses on subbands 0, 63 and the other edges, random QPSK
+     - 143
+     - 881
+     - 11
+   * - ``sharpen_single_guard``
+     - groups 2 to 18, 20 to 38, 40 to 50 and 52 to 60, indices out of frequency order
+     - impulses at the edges, random QPSK
+     - 143
+     - 965
+     - 13
+   * - ``saturate``
+     - one group 0 to 63 with pass-through weights, shift 0
+     - full-scale DC and subband-1 blocks alternating in sign, and same-sign DC blocks
+     - 143
+     - 1,152
+     - 18
+
+The generator stops with an error unless each of these checks holds.
+
+- Every block's fixed-point IDFT is within the analytic error bound of a floating-point IDFT.
+- The IDFT widths hold for the worst-case sign patterns, and each is needed in full.
+- The read delay of the reorder buffer is 51, and 50 fails at word 7.
+- No twiddle or prototype coefficient lies near a rounding tie, the twiddles at 0 and 90 degrees are exact, and the prototype peaks at 32767 for ``n = 127``.
+- With every group disabled the output is zero, and a subband neither mapped nor next to a mapped one is zero after sharpening.
+- Each case's weight selection matches a table written out by hand for it, and each interior impulse stays on its own subband after sharpening.
+- The workload saturates at the IDFT shift in at most 0.1% of its parts (it does in none), and ``sharpen_touching`` does saturate the sharpening sum.
+- In ``saturate`` the PPN reaches both rails on the alternating streams (241 saturated parts) and never saturates on the same-sign stream.
+- The register model refuses a write to the selected set and a coefficient write without all byte strobes.
+
+We made each check fail once by changing the model or the generator on purpose (swapped butterfly outputs, a truncated twiddle, a prototype value on a tie, the outer pair before the inside rule, the highest group winning, no mapping, a wrapping PPN, an IDFT stage one bit narrower or wider, no other-half rule in the reorder, a writable selected set, shift 3 in the workload).
