@@ -1,0 +1,45 @@
+include = "signoff/mykonos_sfb.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/mykonos_sfb/base/1_synth.v"
+odb = "build/flow/results/asap7/mykonos_sfb/base/6_final.odb"
+gds = "build/flow/results/asap7/mykonos_sfb/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mykonos_sfb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mykonos_sfb_shift.sdc"]
+
+# MACROS
+# Liberty copies without internal power, so that the specification's macro power stands alone
+[[macro]]
+name = "fakeram7_256x32"
+lib = { typical = "build/flow/views/fakeram7_256x32.lib" }
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lib = { typical = "build/flow/views/fakeram7_128x64.lib" }
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lib = { typical = "build/flow/views/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into 16 chains after placement"
+
+# POWER
+[power]
+workload = "test=workload"
