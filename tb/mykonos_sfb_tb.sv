@@ -1345,8 +1345,6 @@ module mykonos_sfb_tb;
       samples_per_cycle = real'(full_rate_samples) / real'(full_rate_last - full_rate_first + 1);
       $display("FIGURE samples_per_cycle %0.4f", samples_per_cycle);
     end
-    $display("FIGURE latency_cycles %0d", latency_high);
-    $display("FIGURE latency_spread_cycles %0d", latency_high - latency_low);
   endtask
 
   // EDGE SHARPENING
@@ -2423,6 +2421,12 @@ module mykonos_sfb_tb;
       fail("no output block was checked");
     $display("note: %0d blocks checked, latency %0d to %0d cycles, %0d cycles", output_blocks, latency_low,
              latency_high, cycle);
+
+    // every run reports its latency, so the limits hold over all runs
+    if (output_blocks > 0) begin
+      $display("FIGURE latency_cycles %0d", latency_high);
+      $display("FIGURE latency_spread_cycles %0d", latency_high - latency_low);
+    end
     if (errors == 0)
       $display("BENCH PASS");
     else
