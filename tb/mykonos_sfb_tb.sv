@@ -1915,6 +1915,16 @@ module mykonos_sfb_tb;
       fail($sformatf("clear sweep did not cross the event (first %0d, last %0d)", pattern[0],
                      pattern[pattern.size() - 1]));
     check_status(32'h0001, 32'h0303, "after the clear sweep");
+
+    // the error flags belong to the core, so an AXI reset alone keeps them
+    send_faulty_block(3, 12000, 64'h0000_0000_0000_0100, 64'h0000_0000_0000_1000);
+    drain();
+    check_status(32'h0301, 32'h0303, "before an AXI reset alone");
+    axi_reset_assert();
+    repeat (6)
+      aclk_high_point();
+    axi_reset_release();
+    check_status(32'h0300, 32'h0302, "after an AXI reset alone");
   endtask
 
   // COMMIT RACE
