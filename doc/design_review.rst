@@ -1,7 +1,7 @@
 mykonos-sfb design review
 =========================
 
-The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. R1 to R9 are the faults that were shown, and S1 to S3 came from a second reading of the fixed plan. The specification carries every fix. Bench runs are named by their ``+test`` argument, and a run named after a case in ``tests/cases/`` plays that case against the model's expected output.
+The plan was reviewed before design work by working concrete cases through it and recomputing its budgets. R1 to R9 are the faults that were shown, and S1 to S3 came from a second reading of the fixed plan. The specification carries every fix. Bench runs are named by their ``+test`` argument, as ``design.json`` lists them, and a case in ``tests/cases/`` is played against the model's expected output by the run that names it. An entry marked not run yet has no result so far.
 
 .. list-table::
    :header-rows: 1
@@ -16,59 +16,59 @@ The plan was reviewed before design work by working concrete cases through it an
      - high
      - Groups on subbands 4 to 27 and 30 to 59. With inner weights on every subband inside a group, all 52 data subbands were sharpened, so an impulse on subband 15 leaked into 14 and 16. Guard subbands 3 and 60, outside one group only, had no rule.
      - Only the edges of each active group (inner pair) and the subbands just outside them (outer pair) change. An edge of one group that lies just outside another takes the inner pair, a single guard between two groups takes the outer pair of the lower group index, and every other subband passes unchanged.
-     - ``sharpen_groups``, ``sharpen_one_group``, ``sharpen_touching``, ``sharpen_band_edges``, ``sharpen_single_guard``, bit-exact against the model
+     - ``sharpen``: the cases ``sharpen_groups``, ``sharpen_one_group``, ``sharpen_touching``, ``sharpen_band_edges`` and ``sharpen_single_guard`` bit-exact against the model, and seven impulse sets of the testbench's own
    * - R2
      - high
      - Set 1 loaded and selected, set 0 empty or half reloaded. ``rst_n`` alone reset the set pointer to 0, so every later block was filtered with unknown coefficients and no error was raised.
      - Settings and SET_SELECT live in the register block and are reset by ``s_axi_aresetn`` only. A core reset keeps them.
-     - ``core_reset``: set 1 selected, traffic, partial load of set 0, ``rst_n`` alone inside a block, the following blocks compared with the model on set 1
+     - ``core_reset``: set 1 selected, traffic, partial load of set 0, ``rst_n`` alone inside a block, the following blocks checked against the testbench's model on set 1
    * - R3
      - medium
      - Commutator writing halves of a block. A back-to-back block wrote word bitrev(k) in the same cycle as the previous block's read of it (k = 2, 14, 35, 47), which relied on the undefined read during write of the register file.
      - A word holds samples ``p`` and ``p + 32`` of one block at address {block parity, p[4:0]}. The read starts 51 cycles after the first write, so no word is read in a cycle that writes it. The latency budget becomes 148.
-     - assertion in ``sfb_rf_64x64`` that the addresses differ whenever both enables are high, in every run, with ``workload`` giving back-to-back blocks and gaps of uneven length
+     - assertion in ``sfb_rf_64x64`` that the addresses differ whenever both enables are high, in every run, with ``workload`` giving back-to-back blocks and gaps of uneven length and ``random`` every gap from 0 to 70 cycles
    * - R4
      - medium
      - After power-up the banks hold X, and the history count multiplied the X by a zero coefficient, which stays X in four-state simulation. ``td_i`` and ``td_q`` were X for the first three blocks of every stream.
      - Bank read data are forced to zero for taps beyond the history count.
-     - ``power_up``: banks start unknown, blocks 0 to 2 of every stream checked unmasked, and the four-state reset simulation
+     - ``powerup``, run with random initial values so that every unwritten bank word is random, checks blocks 0 to 3 of every stream unmasked. The four-state reset simulation is not written or run yet.
    * - R5
      - medium
      - An asynchronously asserted core reset changed the SLVERR decision inside the setup window of s_axi_aclk flops. A write got SLVERR but landed, or got no response and hung the master.
      - Fully synchronous resets, each synchronised in its own domain and seen by the other domain as a registered level. A coefficient access in flight ends with SLVERR and is written only if the response is OKAY.
-     - ``core_reset``: ``rst_n`` asserted in the cycle of a coefficient write, exactly one response, the word changes only on OKAY
+     - ``core_reset``: ``rst_n`` swept over 31 cycle offsets around a coefficient write, exactly one response each time, the word changes only on OKAY, and both outcomes reached
    * - R6
      - medium
      - Toggle handshakes between the domains. A core reset alone cleared the done toggle, and the AXI side saw a false edge that ended a pending access OKAY with nothing written or completed the next access at once.
      - Level request and acknowledge pairs that return to idle together. A side abandons a transfer when it sees the other in reset.
-     - ``core_reset`` and ``axi_reset``, each with a coefficient access in flight
+     - ``core_reset`` (a write waiting for a gap at full load when ``rst_n`` arrives answers SLVERR) and ``axi_reset`` (a write pending at the AXI reset gets no response and leaves the word unchanged)
    * - R7
      - medium
      - The PPN rounded without saturating. The prototype's magnitudes sum to 38,389 at ``p = 63``, so full-scale blocks with signs that follow the taps gave 38,388, which wrapped to -27,148 on ``td_i``.
      - The PPN rounds and saturates to 16 bits, in one more cycle of the budget.
-     - ``saturate``: the prototype with full-scale blocks of alternating sign, against the saturating model
+     - ``saturate``: full-scale blocks through the scaled and the plain prototype, and the ``saturate`` case, whose blocks alternate in sign, against the saturating model
    * - R8
      - medium
      - An s_axi_aclk tree of about 600 flops against a clk tree of about 7,600 flops and 10 macros gave about 90 ps of skew at FF on some 390 settings bits. That needs about 2,500 hold buffers, a third of the 8% limit, all failing again at the ECO's 10 ps outside the room kept for it.
      - The s_axi_aclk tree is built to the insertion delay of the clk tree, and both are reported. ECO room is kept at the macro inputs and the settings entry as well as at the delay lines.
-     - post-CTS report of both clocks' insertion delay at SS and FF, and of hold buffer count and area by endpoint group
+     - ``make report-4_cts`` reports the latency of both trees and their skew at SS and FF, and no run of it is recorded in ``runs/`` yet. The hold-buffer count and area by endpoint group are not reported yet.
    * - R9
      - medium
      - The fakeram Liberty gives 1.345 pJ for each clock edge (3.3 mW at 1228.8 MHz, 6.6 mW for the two-clock register file), and sign-off adds the stated macro power on top, so 3 and 4 mW became about 6.3 and 10.6 mW.
      - Flow and sign-off read run-time copies of the macro views without internal power, so the stated figures stand alone.
-     - sign-off power with macro power at 8 x 3 + 3 + 4 = 31 mW, then the static IR result
+     - ``make views`` writes the macro Liberty copies and fails if any internal power is left. Sign-off power with macro power at 8 x 3 + 3 + 4 = 31 mW, and the static IR result after it, are not run yet.
    * - S1
      - medium
      - An AXI reset alone cleared the history counts, but a block already in the pipeline entered the cleared history afterwards, so later blocks were not zero.
      - Each stream keeps a clear flag, set during the AXI reset and carried by the stream's next block to the PPN, which zeroes the history before that block.
-     - ``axi_reset``
+     - ``axi_reset``: the AXI reset lands 10 to 42 cycles after a block of stream 0 starts at full load, and the blocks after it are checked for zero output
    * - S2
      - high
      - The skew between the ``clk`` and ``s_axi_aclk`` ports had no budget, so the settings paths from s_axi_aclk into clk could fail hold on the chip although the block met timing alone.
      - A maximum port skew of 10 ps is an integration requirement. The constraints add it to the uncertainty between the clocks, in the base and in the ECO.
-     - the functional SDC and sign-off timing of the base and the ECO
+     - ``constraints/mykonos_sfb_func.sdc`` and ``constraints/mykonos_sfb_shift.sdc`` carry the skew. Sign-off timing of the base is not run yet, and the ECO's constraints and sign-off are not written yet.
    * - S3
      - medium
      - A core reset just after a coefficient write had been performed returned SLVERR although the word was written.
      - The done flag of the coefficient port is not cleared by the core reset and is held until the request falls, so a performed write answers OKAY.
-     - ``core_reset``
+     - ``core_reset``: the sweep of ``rst_n`` around a coefficient write includes resets that arrive after the write was performed, which must answer OKAY

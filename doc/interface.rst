@@ -1,7 +1,7 @@
 mykonos-sfb interface
 =====================
 
-The block has two data ports on ``clk``, a subband input on the west edge and a time-domain output on the east edge, and an AXI4-Lite slave on ``s_axi_aclk`` on the north edge. Clock, reset and scan pins are on the south edge. All ports are sampled and driven on rising edges. A value is presented in a cycle when it is stable before the edge that ends the cycle, and cycle numbers below count core cycles unless they are marked as aclk cycles.
+The block has two data ports on ``clk``, a subband input on the west edge and a time-domain output on the east edge, and an AXI4-Lite slave on ``s_axi_aclk`` on the north edge. Clock, reset and scan pins are on the south edge. All ports are sampled and driven on rising edges. Cycle ``n`` ends at clk edge ``n``, and a value presented in cycle ``n`` is stable before that edge and sampled by it. Cycles and edges below count ``clk``, and every second clk edge is also an s_axi_aclk edge.
 
 
 Ports
@@ -190,7 +190,7 @@ Data ports
 Input blocks
 ~~~~~~~~~~~~
 
-A block is the cycle in which ``sb_valid`` and ``sb_start`` are high while no block is open, and the 63 cycles after it. Cycle ``k`` of the block carries subband ``k``, and the block's stream is ``sb_stream`` of its first cycle. A new block may start in the cycle after subband 63, so blocks can follow each other without a gap, on any mix of streams.
+A block is the cycle in which ``sb_valid`` and ``sb_start`` are high while no block is open, and the 63 cycles after it. Cycle ``k`` of the block carries subband ``k``, and the block's stream is ``sb_stream`` of its first cycle. A new block may start in the cycle after subband 63, so blocks can follow each other without a gap, on any mix of streams. The edge that samples a block's ``sb_start`` is its start edge.
 
 .. list-table::
    :header-rows: 1
@@ -231,13 +231,13 @@ Output blocks
 
 Every input block gives one output block of 64 consecutive cycles with ``td_valid`` high, the time samples ``p = 0`` to 63 in natural order and ``td_start`` on the first. ``td_start`` is high exactly 148 cycles after the input block's ``sb_start``, for every block and stream. Output blocks leave in the order in which their input blocks started, so back-to-back input blocks give back-to-back output blocks, and the output rate is one sample per cycle.
 
-The content of each output block is given by the specification and by ``model/sfb_model.py``. A block takes the active settings in its start cycle and the coefficient set selected 86 cycles later, when its first sample reaches the PPN.
+The content of each output block is given by the specification and by ``model/sfb_model.py``. A block takes the active settings at its start edge and SET_SELECT 87 edges later, as the section on settings changes below gives exactly.
 
 
 Register map
 ------------
 
-All registers are 32 bits wide. Bits not listed read 0 and ignore writes. Reads of unmapped addresses return 0 with OKAY, and writes to them are ignored with OKAY.
+All registers are 32 bits wide. Address bits [1:0] are ignored, so every access is to a whole aligned word. Bits not listed read 0 and ignore writes. ID and the read-only fields of STATUS ignore writes, and such a write answers OKAY. Reads of unmapped addresses return 0 with OKAY, and writes to them are ignored with OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -311,26 +311,26 @@ Fields
    * - SET_SELECT
      - Coefficient set for the blocks that reach the PPN afterwards. Not shadowed, and it takes effect without a commit.
    * - SET_IN_USE
-     - Set of the block now at the PPN, or SET_SELECT when no block is there.
+     - Set of the block whose coefficients the PPN reads in this cycle, or SET_SELECT when the PPN reads none.
    * - CORE_IN_RESET
      - 1 while the register block sees the core in reset.
    * - ERR_MISSING
-     - A slot inside a block had ``sb_valid`` low. Sticky, cleared by writing 1 or by a core reset.
+     - A slot inside a block had ``sb_valid`` low. Sticky, cleared by writing 1 or by a core reset. An AXI reset alone keeps it.
    * - ERR_START
-     - A start came inside a block. Sticky, cleared by writing 1 or by a core reset.
+     - A start came inside a block. Sticky, cleared by writing 1 or by a core reset. An AXI reset alone keeps it.
    * - ENABLE, FIRST, LAST
      - Group ``g`` covers subbands FIRST to LAST when ENABLE is 1. A group with FIRST above LAST is disabled.
    * - Weights
      - The pair that edge sharpening uses for the group's edges (INNER) and for the subbands just outside them (OUTER). 16384 is 1.0.
 
-Writes honour the byte strobes on every register outside the coefficient window. Reads of shadowed registers return the shadow copy, and the active copies cannot be read. All settings, shadow and active, SET_SELECT and the low-half buffer of the coefficient window are reset by ``s_axi_aresetn`` alone.
+Writes honour the byte strobes on every register outside the coefficient window, field by field (COMMIT and ERR_* need their own byte lane). Reads of shadowed registers return the shadow copy, and the active copies cannot be read. All settings, shadow and active, SET_SELECT and the low-half buffer of the coefficient window are reset by ``s_axi_aresetn`` alone.
 
 A configuration after reset runs as follows. Set 0 is selected after reset, so set 1 is loaded first and selected with CTRL = 0x100, and set 0 may then be loaded. The shadowed registers are written next, and CTRL = 0x101 commits them and keeps set 1. Note that the weights reset to 0, so every enabled group needs its INNER and OUTER pairs written (16384 and 0 pass the edge unchanged).
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~
 
-The window holds both coefficient sets as 64 words of 64 bits each, written low half first.
+The window holds both coefficient sets as 64 words of 64 bits each, written low half first. It has four taps for each time index, which is the built configuration ``OVERLAP = 4``.
 
 .. list-table::
    :header-rows: 1
@@ -355,18 +355,20 @@ Within a half, bits [15:0] hold the lower tap and bits [31:16] the higher one, e
 
    * - Access
      - Outcome
-   * - Low half write, all strobes, set differs from SET_SELECT and SET_IN_USE
+   * - Low half write, all strobes, set differs from both SET_SELECT and SET_IN_USE
      - stored in the low-half buffer, OKAY, the macro is unchanged
    * - Low half write otherwise
      - SLVERR, the buffer is unchanged
-   * - High half write, all strobes
+   * - High half write, all strobes, set differs from SET_SELECT in its macro cycle
      - the core writes {wdata, low-half buffer} to word {set, p} in a cycle in which the PPN does not read the macro, OKAY
-   * - High half write refused by the core (set equals SET_SELECT or SET_IN_USE in that cycle)
+   * - High half write, all strobes, set equals SET_SELECT in its macro cycle
      - SLVERR, nothing written
    * - High half write without all strobes
      - SLVERR, nothing written
    * - Read of either half, any set
      - the core reads word {set, p} in a cycle in which the PPN does not read, OKAY with the addressed half
+
+The low half is checked against SET_SELECT and SET_IN_USE at the edge at which its ``s_axi_bvalid`` rises. The high half is checked against SET_SELECT alone, because its macro cycle has no PPN read, and SET_IN_USE equals SET_SELECT in every such cycle. The in-use rule therefore acts on the low half only. A high half can never write a set that a block is reading, because the PPN reads every block in 64 consecutive cycles and the write waits for a cycle outside them.
 
 The low-half buffer holds the last accepted low half, whatever its address, and a high-half write uses it as it is. After a refused low half the buffer still holds the previous one, so software must write the low half again before the high half. The buffer resets to 0. The macro is not reset, and a word that was never written reads the macro's power-up contents.
 
@@ -374,7 +376,33 @@ The low-half buffer holds the last accepted low half, whatever its address, and 
 AXI transactions
 ----------------
 
-The slave handles one transaction at a time and never has two in flight. It accepts a write only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and raises ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. Responses are OKAY or SLVERR, and SLVERR read data are 0. A settings access completes in a few aclk cycles. A coefficient access waits for the core, which may take as long as the input traffic gives the PPN no gap.
+The slave handles one transaction at a time and never has two in flight. It accepts a write only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and raises ``s_axi_awready`` and ``s_axi_wready`` together for one aclk cycle. Every ready and valid output comes from a flop, so each handshake costs one aclk cycle more than a combinational slave would need. All of them are forced low in every cycle in which the synchronised AXI reset is high, its first cycle included.
+
+A request is offered at the first aclk edge that samples it (both write valids, or ``s_axi_arvalid``). With the slave idle at the offer edge ``o``, the timing is as follows, in core edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Ready high
+     - Address handshake at
+     - Response valid from
+   * - Register read or write, low-half write, high-half write without all strobes
+     - after ``o`` until ``o + 2``
+     - ``o + 2``
+     - ``o + 4``
+   * - High-half write
+     - after ``o`` until ``o + 2``
+     - ``o + 2``
+     - ``o + 8`` at the earliest
+   * - Coefficient read
+     - after ``o`` until ``o + 2``
+     - ``o + 2``
+     - ``o + 10`` at the earliest
+
+A coefficient access waits for the core, which may take as long as the input traffic gives the PPN no gap. After the response handshake the slave samples the next request at the following aclk edge.
+
+Responses are OKAY or SLVERR. ``s_axi_rdata`` is not reset and holds the value of the last read. It is 0 after a read of an unmapped address and after a coefficient read that a core reset turns into SLVERR.
 
 
 Where requests meet
@@ -396,38 +424,75 @@ Where requests meet
    * - A coefficient read of the set that the PPN is using
      - Allowed. The read takes a gap cycle and returns the stored word.
    * - A coefficient write and a change of SET_SELECT
-     - They cannot overlap, because a CTRL write is a separate transaction. A low half to the set that a block still uses after the change answers SLVERR until that block has left the PPN. A high half is checked in its macro cycle, which always lies in a gap, so it never writes a set that a block is using.
-   * - COMMIT and a block start in the same cycle
-     - The active settings change at one aclk edge. A block whose start is sampled at that edge or earlier uses the old settings, and a later one the new settings, each for the whole block. From the ports, a block that starts before the write is accepted uses the old settings, one that starts after the write response uses the new settings, and one in between uses either.
-   * - A change of SET_SELECT and a block's first sample at the PPN (86 cycles after its start)
-     - The same rule, with the block's PPN cycle in place of its start.
+     - They cannot overlap, because a CTRL write is a separate transaction. After the change, a low half to the old set answers SLVERR while a block still reads that set. A high half to it is written in the next gap.
+   * - A settings write and a block start or PPN cycle
+     - As the table of settings changes below gives.
    * - COMMIT and SET_SELECT in one CTRL write
      - Both take effect at the same aclk edge.
    * - An error event and the W1C clear of the same bit
-     - The event wins and the bit stays 1. The clear lasts one aclk cycle (two core cycles), and an event in either of them keeps the bit set.
+     - The clear acts at one clk edge only, the first after the edge at which ``s_axi_bvalid`` of the STATUS write rises. An event whose slot is sampled at the pins at that bvalid edge or later keeps the bit set, and one sampled earlier is cleared. The testbench accepts either outcome for an event sampled from the offer edge of the write until 8 cycles after its response.
    * - ``rst_n`` alone with a coefficient access in flight
      - Exactly one response. OKAY means the access was performed (a read returns the word). SLVERR means nothing was written and the read data are 0. The abandoned request is never performed later.
    * - ``rst_n`` alone with a settings access in flight
      - Not affected, OKAY.
    * - ``rst_n`` alone with blocks in flight
      - The blocks are lost and the output stops, possibly inside a block. Settings, SET_SELECT and both coefficient sets stay, and the next blocks are filtered as before the reset, with empty history.
-   * - ``s_axi_aresetn`` alone with a transaction in flight
-     - The transaction is dropped without a response. A coefficient write whose macro cycle has passed stays written, otherwise nothing is written.
-   * - ``s_axi_aresetn`` alone with blocks in flight
-     - Framing and latency do not change. Blocks that start during or after the reset give zero output until the block is configured again. The content of blocks that started before it is not specified, because they reach the PPN with SET_SELECT reset to 0.
    * - A coefficient access during a core reset
      - SLVERR, nothing done, read data 0. A low-half write is handled in the register block alone and follows its normal rule.
-   * - A request presented in the first aclk cycle after ``s_axi_aresetn`` rises
-     - The ready outputs stay low until the slave leaves reset (two aclk cycles), then the request is accepted and performed normally.
-   * - A block start in the first cycle after ``rst_n`` rises
-     - Ignored with the rest of its block, with no output and no error. A start from the second cycle after ``rst_n`` rises on is taken.
-   * - A coefficient access in the first aclk cycles after ``rst_n`` rises
-     - The outcome is free between SLVERR (nothing done) and OKAY (performed) until 4 aclk cycles after ``rst_n`` rises. An access accepted from then on is performed normally.
+   * - A coefficient access presented or answered during ``rst_n`` low or within 24 cycles after the first clk edge that samples ``rst_n`` high
+     - The outcome is free between SLVERR (nothing done) and OKAY (performed). The RTL answers SLVERR only when the register block sees CORE_IN_RESET before the access is done, and CORE_IN_RESET clears after the fourth edge that samples ``rst_n`` high.
+   * - A block start at the first or second clk edge that samples ``rst_n`` high
+     - Ignored with the rest of its block, with no output and no error.
+   * - A block start at the third clk edge that samples ``rst_n`` high (the first cycle after the core reset)
+     - Taken as a normal block.
+   * - ``s_axi_aresetn`` alone with a transaction in flight
+     - The transaction is dropped without a response. A coefficient write whose macro cycle has passed stays written, otherwise nothing is written.
+   * - ``s_axi_aresetn`` alone and the error flags
+     - ERR_MISSING and ERR_START keep their value, and STATUS shows them once the slave leaves reset.
+   * - ``s_axi_aresetn`` alone with blocks in flight
+     - Framing and latency do not change. The settings and the clear bits follow the table below. Blocks that start before the defaults are active have unspecified content, because they may reach the PPN with SET_SELECT reset to 0.
+   * - A request presented while the AXI domain leaves reset
+     - The ready outputs stay low. The slave samples requests again from the third aclk edge that samples ``s_axi_aresetn`` high (the first aclk cycle after the AXI reset), and a request there is performed normally.
+
+Settings changes
+~~~~~~~~~~~~~~~~
+
+Every write outside the coefficient window takes effect at the aclk edge at which its ``s_axi_bvalid`` rises (``o + 4`` with the slave idle). A value that changes at an edge is seen as the old value by a block that samples it at that same edge. A block uses one side of every change for all its samples. Edge 0 below is the block's start edge, ``A`` the first aclk edge that samples ``s_axi_aresetn`` low and ``R`` the first that samples it high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Sampled for a block at
+     - The block uses the new value when
+     - The testbench accepts either value for start edges
+   * - COMMIT
+     - edge 0, by the ingress
+     - bvalid rises before edge 0. A commit whose edge is edge 0 gives the old settings.
+     - from the offer edge of the CTRL write until 8 cycles after its response
+   * - SET_SELECT
+     - edge 87, by the PPN
+     - bvalid rises at edge 86 or earlier
+     - from 150 cycles before the offer edge until 8 cycles after the response
+   * - AXI reset, settings to defaults
+     - edge 0
+     - edge 0 is ``A + 5`` or later (the defaults are active after ``A + 4``)
+     - from ``A`` until ``A + 16``
+   * - AXI reset, SET_SELECT to set 0
+     - edge 87
+     - edge 87 is ``A + 5`` or later
+     - from ``A - 150`` until ``A + 16``
+   * - AXI reset, clear bit
+     - the cycle after edge 0, by the ingress
+     - edge 0 lies from ``A + 3`` to ``R + 2``, or the block is its stream's first to start after ``R + 2``
+     - from ``A`` until ``A + 16``
+
+Outside each window the outcome is fixed: the old value before it and the new value after it. A block that carries the clear bit sees no history from before it, so every block that starts from ``A + 5`` on gives zero output until the block is configured again. The testbench checks for zero output from ``A + 16`` on.
 
 Resets at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-Both resets are synchronised by two flops of their own clock, and the port follows the synchronised reset. With ``rst_n`` presented low first in cycle ``a`` and high again first in cycle ``r``, the core is in reset from cycle ``a + 2`` to cycle ``r + 1``.
+Both resets are synchronised by two flops of their own clock, and the port follows the synchronised reset. With ``a`` the first clk edge that samples ``rst_n`` low and ``r`` the first that samples it high, the core is in reset in the cycles after edge ``a + 1`` up to edge ``r + 1``.
 
 .. list-table::
    :header-rows: 1
@@ -436,16 +501,16 @@ Both resets are synchronised by two flops of their own clock, and the port follo
      - During the reset
      - After the reset
    * - ``sb_*``
-     - ignored from cycle ``a + 2`` to ``r + 1``, no block open
-     - a block may start from cycle ``r + 2``
+     - ignored at edges ``a + 2`` to ``r + 1``, no block open
+     - a block may start at edge ``r + 2``
    * - ``td_*``
-     - ``td_valid`` is 0 from cycle ``a + 3`` at the latest, and samples before that are correct
+     - ``td_valid`` is 0 after edge ``a + 2`` at the latest, and samples before that are correct
      - the first output block leaves 148 cycles after the first block start
    * - STATUS
-     - CORE_IN_RESET reads 1 and the error bits read 0 from at most 3 aclk cycles after ``rst_n`` is first presented low
-     - CORE_IN_RESET reads 0 again at most 4 aclk cycles after ``rst_n`` is first presented high
+     - a read whose ``s_axi_rvalid`` rises at edge ``a + 3`` or later reads the error bits 0, and CORE_IN_RESET 1 up to edge ``r + 3``
+     - a read whose ``s_axi_rvalid`` rises at edge ``r + 4`` or later reads CORE_IN_RESET 0
    * - ``s_axi_*``
-     - with ``s_axi_aresetn`` presented low first in aclk cycle ``A``, the ready and valid outputs are 0 from aclk cycle ``A + 2`` until two aclk cycles after ``s_axi_aresetn`` rises
-     - requests are accepted once the slave leaves reset, and every setting reads its reset value
+     - with ``A`` and ``R`` as in the settings changes above, the ready and valid outputs are 0 after edge ``A + 2`` until edge ``R + 2``
+     - requests are sampled from edge ``R + 4``, every setting reads its reset value, and STATUS keeps the error bits
 
 In ``test_mode`` the synchronisers are bypassed and both resets act from the port directly.

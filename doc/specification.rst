@@ -20,7 +20,7 @@ All arithmetic is on two's complement integers, and I and Q are processed separa
 
 ``rnd`` rounds half up and is an arithmetic shift after adding half a step.
 
-Settings take effect at block boundaries. The ingress takes the active map, the weights and the IDFT output shift in the start cycle of a block, and they travel with it. The weights that a sample needs ride with the sample and the shift rides with the start marker. The PPN takes the coefficient set in the cycle of the block's first sample at its input. A block is therefore processed with one configuration from end to end.
+Settings take effect at block boundaries. The ingress takes the active map, the weights and the IDFT output shift in the start cycle of a block, and they travel with it. The weights that a sample needs ride with the sample and the shift rides with the start marker. The PPN takes the coefficient set one cycle after the block's first sample enters it. A block is therefore processed with one configuration from end to end.
 
 Ingress mapping
 ~~~~~~~~~~~~~~~
@@ -171,7 +171,7 @@ Samples flow west to east through one fixed pipeline. Latency counts from the cy
 
 The total is 148 cycles, 2 inside the limit of 150. The IDFT fill and the reorder wait are fixed by the algorithm. The IDFT is a single-path delay feedback pipeline whose delay lines hold 32, 16, 8, 4, 2 and 1 samples, so its first output can leave only after 63 cycles of fill. Every other unit must keep its count, and rounding shares a stage with saturation wherever it can.
 
-A block's first sample reaches the PPN in cycle 86. This is the cycle in which the PPN samples SET_SELECT for the block.
+A block's first sample enters the PPN's input registers at the end of cycle 86, and the PPN samples SET_SELECT at the end of cycle 87. The block therefore uses the value that SET_SELECT has in cycle 87.
 
 Reorder wait
 ~~~~~~~~~~~~
@@ -214,7 +214,10 @@ Read data appear after the rising edge that samples the address and hold until t
 
 Every cycle with a valid sample at the PPN reads three state banks, writes the fourth and reads one coefficient word, so every single-port macro is used at most once per cycle. Register accesses to the coefficient macro take the cycles in which the PPN does not read it (``sfb_coef_port``).
 
-``OVERLAP`` (3 to 5, default 4) sets the number of banks and multiplier pairs. Above 4 the coefficient word needs a second 128x64 macro. Only 4 is simulated, and 3 and 5 must elaborate.
+``OVERLAP`` on ``mykonos_sfb`` sets the number of banks and multiplier pairs. 4 is the configuration that we build, simulate and sign off, and the register map is laid out for it.
+
+- ``OVERLAP = 3`` elaborates. The PPN uses only the low 48 bits of each coefficient word (``h[p]``, ``h[p+64]`` and ``h[p+128]``), so ``h[p+192]`` is still written through the register map but never read.
+- ``OVERLAP = 5`` elaborates with a second 128x64 macro for ``h[p+256]``. The register map has no window for taps 4 and above, so that macro is never written, and 5 is not a supported configuration.
 
 
 Clocks
@@ -262,23 +265,36 @@ The s_axi_aclk tree is built to the insertion delay of the clk tree, and our scr
 Resets
 ------
 
-``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both are active low and fully synchronous. Each passes through a two-flop synchroniser (``sfb_reset_sync``) clocked by its own domain, so a reset needs a running clock, and no flop has an asynchronous reset. Datapath registers have no reset. Valid bits, counters, state machines and settings have a synchronous one. Each domain sees the other's reset as a registered level. ``core_in_reset`` is held high for at least two core cycles and falls only after the core reset has been low for two core cycles. ``axi_in_reset`` is naturally two core cycles wide.
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both are active low and fully synchronous. Each passes through a two-flop synchroniser (``sfb_reset_sync``) clocked by its own domain, so a reset needs a running clock, and no flop has an asynchronous reset. Datapath registers have no reset. Valid bits, counters, state machines and settings have a synchronous one. Each domain sees the other's reset as a level from a core flop.
 
-While a domain is in reset its port accepts nothing. The ingress ignores ``sb_*``, and the AXI slave holds its ready and valid outputs low. All settings, shadow and active, and SET_SELECT live in the register block and are reset by ``s_axi_aresetn`` alone.
+- ``core_in_reset`` is the core reset OR the core reset delayed by one cycle, registered on ``clk``. It rises one core cycle after the core reset, is high for at least two core cycles, so that an s_axi_aclk edge sees even a one-cycle core reset, and clears two core cycles after the core reset falls.
+- ``axi_in_reset`` is ``axi_rst`` registered on ``clk``. It follows ``axi_rst`` by one core cycle and is high for whole aclk cycles.
+
+While a domain is in reset its port accepts nothing. The ingress ignores ``sb_*``, and the AXI slave holds its ready and valid outputs low in every cycle in which ``axi_rst`` is high. All settings, shadow and active, and SET_SELECT live in the register block and are reset by ``s_axi_aresetn`` alone.
 
 Core reset alone
-   The pipeline valids, the block framing, the history counts, the write bank pointers and the core's error flags are cleared. Blocks in flight are lost. Settings, SET_SELECT and the macro contents stay, so the blocks after the reset are filtered as before it. A coefficient access in flight ends with SLVERR unless the core had already performed it. The done flag of the coefficient port is not cleared by the core reset and is held until the request falls, so a write that was performed always answers OKAY. After the reset the core port ignores a request until it has seen the request low, so an abandoned request is never performed late.
+   The pipeline valids, the block framing, the history counts, the write bank pointers, the core's error flags and the per-stream clear flags are cleared. Clearing the clear flags is harmless, because the history counts are cleared with them. Blocks in flight are lost. Settings, SET_SELECT and the macro contents stay, so the blocks after the reset are filtered as before it. A coefficient access in flight ends with SLVERR unless the core had already performed it, as the coefficient port handshake below describes.
 
 AXI reset alone
-   Every setting returns to its default (all groups off, set 0 selected), and a transfer in flight is dropped. A coefficient write whose macro cycle has passed stays written, and a pending one is abandoned. The core keeps a clear flag for each stream, set while ``axi_in_reset`` is high. A block that starts at the ingress takes ``flag[stream] | axi_in_reset`` as its clear bit and clears the flag. The clear bit rides with the start marker and zeroes the stream's history at the PPN. A block already in the pipeline during the reset therefore cannot leave history behind, and every block that starts during or after the reset gives zero output until the block is configured again. ``axi_in_reset`` must be high in the core no later than the first core cycle in which the active settings read as defaults, and the registered level of ``axi_rst`` meets this by one core cycle.
+   Every setting returns to its default (all groups off, set 0 selected), and a transfer in flight is dropped. A coefficient write whose macro cycle has passed stays written, and a pending one is abandoned. The error flags belong to the core and are kept. The core keeps a clear flag for each stream, set in every cycle in which ``axi_in_reset`` is high. A block's clear bit is ``flag[stream] | axi_in_reset`` in the cycle after its start edge, when the ingress opens it, and the block clears its stream's flag unless ``axi_in_reset`` is still high. The clear bit rides with the start marker and zeroes the stream's history at the PPN. A block already in the pipeline during the reset therefore cannot leave history behind, and every block that starts once the defaults are active gives zero output until the block is configured again. ``axi_in_reset`` must be high in the core no later than the first core cycle in which the active settings read as defaults, and the registered level of ``axi_rst`` meets this by one core cycle.
 
 Handshakes between the domains are level request and acknowledge pairs that return to idle together. A side abandons a transfer when it sees the other side in reset. Toggles are not used, because a reset of one side alone would turn a stale toggle into a false event.
+
+Coefficient port handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register block drives ``coef_request`` with the access (``coef_write``, the address ``{set, p}`` and the 64-bit word) held steady, and ``sfb_coef_port`` answers with ``coef_done`` or ``coef_error``. Done means the access was performed, and error means a write was refused. The two are never high together. Neither is cleared by a core reset, and both clear at the first core edge that sees the request low. The register block raises a new request only after it has seen both low, so a flag left from the previous access is never taken for the next one.
+
+- The core performs the access in the first core cycle in which the request is high, the port is armed and the PPN does not read the macro. A read raises done one cycle later, together with its word.
+- A write is refused when its set equals SET_SELECT in that cycle. SET_IN_USE equals SET_SELECT in every cycle in which the core can write the macro, because coefficient writes only use cycles without a PPN read. The in-use rule therefore acts on the low-half write in the register block, which checks both SET_SELECT and SET_IN_USE, and never on the core's write.
+- After a core reset the port stays disarmed until it has seen the request low, so a request raised before or during the reset is never performed.
+- The register block answers OKAY when it sees done and SLVERR when it sees error. When it sees ``core_in_reset`` without done, before or after raising the request, it answers SLVERR and lowers the request.
 
 
 Modes, scan and clock gating
 ----------------------------
 
-The modes are ``func`` and ``shift``. Scan is full scan with 16 chains, stitched by location after placement. Chains 0 to 14 run on ``clk`` and hold about 507 flops each, and chain 15 runs on ``s_axi_aclk`` with the register block's flops (about 600). Where the ASAP7 scan flop gives only QN, the chain inverts. ``scan_out`` is gated by ``test_mode``.
+The modes are ``func`` and ``shift``. Scan is full scan with 16 chains, stitched by location after placement. Chains 0 to 14 run on ``clk`` and hold about 507 flops each, and chain 15 runs on ``s_axi_aclk`` with the register block's flops (about 600). The ASAP7 scan flop gives only QN, so every flop of a chain inverts the bit it passes on. ``scan_out`` is gated by ``test_mode``.
 
 In ``test_mode`` the reset synchronisers pass the port value straight through, so scan controls the resets, and ``scan_en`` forces every clock gate on through the SE pin of its ICG.
 
