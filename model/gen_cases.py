@@ -368,6 +368,10 @@ def idft_worst_case():
 
 
 def main():
+    # another folder on the command line, to compare a fresh set with the committed one
+    global CASES
+    if len(sys.argv) > 1:
+        CASES = Path(sys.argv[1])
     CASES.mkdir(parents=True, exist_ok=True)
     proto = prototype()
     check_model(proto)

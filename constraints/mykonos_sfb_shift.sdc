@@ -1,0 +1,86 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name s_axi_aclk -period 10000 [get_ports s_axi_aclk]
+
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -setup 50 [get_clocks s_axi_aclk]
+set_clock_uncertainty -hold 5 [get_clocks {clk s_axi_aclk}]
+
+# The two ports may arrive up to 10 ps apart at the block boundary, so that skew adds to the
+# uncertainty of every path between the domains.
+set_clock_uncertainty -setup 60 -from [get_clocks clk] -to [get_clocks s_axi_aclk]
+set_clock_uncertainty -setup 35 -from [get_clocks s_axi_aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 15 -from [get_clocks clk] -to [get_clocks s_axi_aclk]
+set_clock_uncertainty -hold 15 -from [get_clocks s_axi_aclk] -to [get_clocks clk]
+
+# Ideal until the flow or sign-off sets ::clock_tree_built.
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# TEST CONTROLS
+# Shift mode takes the resets straight from their ports, opens every clock gate and sets the
+# scan muxes to their scan inputs.
+set_case_analysis 1 [get_ports {test_mode scan_en}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have a typical view only, so they carry twice the on-chip variation margin.
+foreach macro {fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports td_*]
+set_max_transition 160 [current_design]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set axi_edge [at_mean_arrival s_axi_aclk]
+
+# SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
+set core_scan_in [get_ports {scan_in[0:14]}]
+set core_scan_out [get_ports {scan_out[0:14]}]
+set_input_delay {*}$core_edge -max 5000 $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max 5000 $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+set_input_delay {*}$axi_edge -max 5000 [get_ports {scan_in[15]}]
+set_input_delay {*}$axi_edge -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$axi_edge -max 5000 [get_ports {scan_out[15]}]
+set_output_delay {*}$axi_edge -min 0 [get_ports {scan_out[15]}]
+
+# SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
+set_input_delay {*}$core_edge -max 5000 [get_ports sb_*]
+set_input_delay {*}$core_edge -min 0 [get_ports sb_*]
+set_output_delay {*}$core_edge -max 5000 [get_ports td_*]
+set_output_delay {*}$core_edge -min 0 [get_ports td_*]
+
+# AXI4-LITE (s_axi_aclk)
+set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
+  s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
+set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
+  s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay {*}$axi_edge -max 5000 $axi_in
+set_input_delay {*}$axi_edge -min 0 $axi_in
+set_output_delay {*}$axi_edge -max 5000 $axi_out
+set_output_delay {*}$axi_edge -min 0 $axi_out
+
+# RESETS
+set_input_delay {*}$core_edge 0 [get_ports rst_n]
+set_input_delay {*}$axi_edge 0 [get_ports s_axi_aresetn]
+
+# In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
+# while the chains shift, so they are bounded by one shift period and have no hold check.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
+set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}] ;# paired with the bound above

@@ -1,0 +1,217 @@
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+set failures {}
+proc fail {message} {
+  global failures
+  lappend failures $message
+  puts "check_floorplan: FAIL $message"
+}
+
+proc microns {value} {
+  global micron
+  return [expr {double($value) / $micron}]
+}
+
+# FLOW SETTINGS
+if {$::env(FLOOR_UTILISATION) != 0.53} {
+  fail "FLOOR_UTILISATION is $::env(FLOOR_UTILISATION), not 0.53"
+}
+if {$::env(MIN_ROUTING_LAYER) ni {M1 M2} || $::env(MAX_ROUTING_LAYER) ne "M7"} {
+  fail "signal routing runs from $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not within M1 to M7"
+}
+if {$::env(SCAN_INSERT) != 1} {
+  fail "SCAN_INSERT is $::env(SCAN_INSERT)"
+}
+
+# OUTLINE
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+if {abs($die_width / $die_height - 2.0) > 0.01} {
+  fail [format "die is %.2f x %.2f um, not 2:1 with the long side west to east" $die_width $die_height]
+}
+
+# STARTING UTILISATION
+# Standard cells of the synthesised netlist and macros over the core.
+set synth_area 0.0
+set synthesised [odb::dbDatabase_create]
+odb::read_db $synthesised $::env(CHECK_SYNTH_ODB)
+foreach inst [[[$synthesised getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  set synth_area [expr {$synth_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set utilisation [expr {$synth_area / $core_area}]
+if {abs($utilisation - 0.53) > 0.01} {
+  fail [format "starting utilisation is %.1f%%, not 53%%" [expr {100 * $utilisation}]]
+}
+puts [format "check_floorplan: die %.2f x %.2f um, starting utilisation %.1f%%" $die_width $die_height [expr {100 * $utilisation}]]
+
+# MACROS AND THEIR KEEP-OUTS
+# Halos: no row comes within MACRO_ROWS_HALO_X or _Y of a macro. Partial blockages: one covers
+# the strip in front of the pin edge of each macro.
+set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $micron)}]
+set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $micron)}]
+set macros 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr macros
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} {
+    fail "macro $name has orientation $orient"
+  }
+  if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+    if {![regexp {g_pair\\?\[([0-9]+)\\?\]\.bank_(low|high)} $name -> bank]} {
+      fail "state bank macro $name is not in a g_pair bank"
+    } elseif {$orient ne [expr {$bank % 2 == 0 ? "MY" : "R0"}]} {
+      fail "bank $bank macro $name faces away from its multiplier pair"
+    }
+  }
+  set lx [expr {[$box xMin] - $halo_x}]
+  set ly [expr {[$box yMin] - $halo_y}]
+  set ux [expr {[$box xMax] + $halo_x}]
+  set uy [expr {[$box yMax] + $halo_y}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMin] < $ux && $lx < [$row_box xMax] && [$row_box yMin] < $uy && $ly < [$row_box yMax]} {
+      fail "row [$row getName] enters the halo of $name"
+      break
+    }
+  }
+  set pin_edge [expr {$orient eq "MY" ? [$box xMax] + $halo_x : [$box xMin] - $halo_x}]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set area [$blockage getBBox]
+    if {[$blockage getMaxDensity] < 100 && [$area xMin] <= $pin_edge && $pin_edge <= [$area xMax]
+        && [$area yMin] <= [$box yMin] && [$box yMax] <= [$area yMax]} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fail "no partial blockage in front of the pins of $name"
+  }
+}
+if {$macros != 10} {
+  fail "$macros macros placed, not 10"
+}
+
+# PIN SIDES
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set sides {}
+  if {[$box xMin] == [$die xMin]} { lappend sides west }
+  if {[$box xMax] == [$die xMax]} { lappend sides east }
+  if {[$box yMax] == [$die yMax]} { lappend sides north }
+  if {[$box yMin] == [$die yMin]} { lappend sides south }
+  if {[string match sb_* $name]} {
+    set wanted west
+  } elseif {[string match td_* $name]} {
+    set wanted east
+  } elseif {[regexp {^s_axi_(aw|w|b|ar|r)(valid|ready|addr|prot|data|strb|resp)} $name]} {
+    set wanted north
+  } else {
+    set wanted south
+  }
+  if {$sides ne $wanted} {
+    fail "pin $name is on the [join $sides /] edge, not $wanted"
+  }
+}
+set clock_x [microns [[[$block findBTerm clk] getBBox] xCenter]]
+if {abs($clock_x - $die_width / 2) > 0.05 * $die_width} {
+  fail [format "clk enters at x = %.1f um, away from the middle of the south edge" $clock_x]
+}
+
+# SUPPLY LAYERS
+# Supply pins on M9 alone, straps on M8 and M9, and no signal routing above M7.
+foreach net {VDD VSS} {
+  set layers {}
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    }
+  }
+  if {[lsort -unique $layers] ne "M9"} {
+    fail "$net pins are on [lsort -unique $layers], not M9"
+  }
+  set straps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        lappend straps [[$box getTechLayer] getName]
+      }
+    }
+  }
+  foreach layer {M8 M9} {
+    if {$layer ni $straps} {
+      fail "$net has no straps on $layer"
+    }
+  }
+}
+if {[$block getMaxRoutingLayer] > 7} {
+  fail "the database allows signal routing up to layer [$block getMaxRoutingLayer]"
+}
+
+# SCAN CHAINS
+# Sixteen chains once stitched: each scan_in port reaches the SI pin of a scan flop, and every
+# scan flop has its SI pin connected.
+set scan_flops 0
+set open_inputs 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+    if {[[$inst findITerm SI] getNet] eq "NULL"} {
+      incr open_inputs
+    }
+  }
+}
+if {$scan_flops == 0} {
+  fail "no scan flops in the design"
+} elseif {$open_inputs == $scan_flops} {
+  puts "check_floorplan: chains not stitched yet ($scan_flops scan flops)"
+} else {
+  if {$open_inputs > 0} {
+    fail "$open_inputs of $scan_flops scan flops have an open SI pin"
+  }
+  set chains 0
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set reached 0
+    for {set step 0} {$step < 8 && $net ne "NULL" && !$reached} {incr step} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [$master getName]]} {
+          set reached 1
+        } elseif {[regexp {^(BUF|HB)} [$master getName]] && [$iterm isInputSignal]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+      set net $next
+    }
+    if {$reached} {
+      incr chains
+    } else {
+      fail "scan_in\[$chain\] reaches no scan flop"
+    }
+  }
+  puts "check_floorplan: $chains chains over $scan_flops scan flops"
+}
+
+if {[llength $failures] > 0} {
+  puts "check_floorplan: [llength $failures] failures"
+  exit 1
+}
+puts "check_floorplan: PASS"
