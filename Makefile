@@ -106,9 +106,9 @@ clean:
 SIGNOFF := signoff/mykonos_sfb.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test cases-check function early scan-shift
+.PHONY: test cases-check function four-state early scan-shift
 
-test: cases-check function check-place check-floorplan scan-shift early
+test: cases-check function four-state check-place check-floorplan scan-shift early
 
 cases-check:
 	rm -rf build/cases
@@ -118,6 +118,9 @@ cases-check:
 function:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out build/signoff/function \
 	  -j $(SIGNOFF_JOBS)
+
+four-state:
+	scripts/four_state_reset.sh
 
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
