@@ -44,23 +44,39 @@ $(VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	! grep -q internal_power $@
 
 # STAGES
-# Each stage reruns when its own inputs change, and every later one follows.
-$(RESULTS)/1_synth.odb: $(RTL) constraints/mykonos_sfb_func.sdc flow/config.mk flow/parasitics.tcl $(MACRO_LIBS)
+# A stage reruns when the content of its inputs changes, and every later one follows. The
+# stamps hold the inputs' checksums and are rewritten only when these differ, because a new
+# checkout gives every file a new date while build/ may be kept.
+STAMPS := $(WORK)/stamps/$(VARIANT)
+INPUTS_synth := $(RTL) constraints/mykonos_sfb_func.sdc flow/config.mk flow/parasitics.tcl
+INPUTS_floorplan := $(FLOORPLAN_HOOKS)
+INPUTS_place := $(PLACE_HOOKS)
+INPUTS_cts := flow/post_cts.tcl
+INPUTS_final := flow/pre_final_report.tcl
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha $(MACRO_LIBS)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_HOOKS)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_HOOKS)
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/post_cts.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
 
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-route
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/pre_final_report.tcl
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 
 # CHECKS

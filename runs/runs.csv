@@ -1,1 +1,12 @@
 run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,cells,note
+real-1,2026-12-21,before 755d810,2_2 macro placement,,,,,,6728 (synth),50778,macro query missed escaped bus brackets in instance names
+real-2,2026-12-21,before 755d810,3_5 detailed placement (stopped),,,,,,,,partial blockages made the detailed placer treat the delay-line region as hard; stopped after 25 min
+real-3,2026-12-21,before 755d810,3_place,-35.1,-212.2,-11.2 (ideal clocks),0.0996,,7335.9,50915,blockages made soft after global placement
+real-4,2026-12-21,before 755d810,3_place,-64.5,-779.8,-15.0 (ideal clocks),0.0998,,7338.6,50973,narrower low-density strips and AXI pin spread; the IDFT twiddle path lost 30 ps
+real-4 CTS,2026-12-21,before 755d810,4_cts,-2.1,-6.1,+9.6,,,8088.1,56677,SDC read again after the tree and repair in the hook; 4005 hold buffers
+real-5,2026-12-21,before 755d810,3_place,-31.4,-637.1,-17.5 (ideal clocks),0.0992,,7336.4,50942,pins 0.5 um apart; clock wire RC from M5 in every stage
+real-5 CTS,2026-12-21,before 755d810,4_cts,-1.3,-4.6,+7.4,,,8112.1,56878,4404 hold buffers (3.98% of cell area); SLVT 1.1%
+real-6,2026-12-21,before 755d810,3_place,-35.2,-745.2,-10.7 (ideal clocks),0.0992,,7375.7,51263,test controls free in the flow so shift paths are repaired; scan_en buffered as a tree
+real-6 CTS,2026-12-21,before 755d810,4_cts,-1.1,-2.4,+9.1,,,8098.4,56556,3767 hold buffers (3.39% of cell area); SLVT 1.4%; clk insertion 150 to 370 ps; s_axi_aclk 149 to 322 ps
+real-7,2026-12-21,755d810,3_place,-16.9,-281.9,-7.3 (ideal clocks),0.098,,7370.7,51178,18 um gaps for the multiplier pairs between the bank columns
+real-7 CTS,2026-12-21,755d810,4_cts,-2.1,-7.7,+9.5,,,,55923,3228 hold buffers (2.9% of cell area); SLVT 1.1%; clk insertion 156 to 372 ps; s_axi_aclk 152 to 329 ps

@@ -1,0 +1,20 @@
+Runs
+====
+
+Every flow run is on ORFS with the asap7 platform at 8 threads. Slack is at SS in ``func`` mode
+with placement parasitics, hold before the tree uses ideal clocks, and the macros are timed on
+their typical-only views with a 10% derate, so every figure here is an estimate until sign-off
+extracts the routed layout.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+Records
+-------
+
+- ``real-2.rst``: detailed placement stalled on partial blockages
+- ``real-4.rst``: placed slack lost to the IDFT twiddle path, then the clock tree and repair
+- ``real-6.rst``: test controls left free in the flow, so the shift paths get hold repair
+- ``real-7.rst``: gaps for the multiplier pairs between the bank columns
+- ``function-c296d06.rst``: bench, coverage and mutants in sign-off

@@ -8,37 +8,55 @@ natural order. An AXI4-Lite register block holds the map, the weights and the tw
 It is one flat hard block in ASAP7 at 1228.8 MHz with one output sample per cycle, about 51,000
 cells and 10 SRAM macros.
 
-![Placed layout, run real-5](doc/images/layout_place.png)
+![Placed layout, run real-7](doc/images/layout_place.png)
 
-The picture is the placed database of run real-5: the IDFT in the west (hatched, the lower density
-kept for the delay lines), the four bank columns around the multiplier pairs, the coefficient macro
-between the two clusters and the register file at the east end.
+The picture is the placed database of run real-7. Flops are coloured by unit (register block
+purple, ingress and sharpening green, IDFT blue, PPN orange, commutator yellow), other cells are
+grey, macros dark and the partial blockages hatched. The IDFT fills the west half under its
+lower-density region, the four bank columns stand in pairs with the coefficient macro between
+them, and the register file sits at the east end.
 
 ## Status
 
-The figures below come from commit `COMMIT` and the runs named beside them (records in `runs/`).
-The RTL, the bench and the flow through clock tree synthesis exist. Routing, GDS and the whole
+The figures below come from commit 755d810 (flow runs) and the sign-off runs on the commits after it,
+as named beside them; records are in `runs/`. The RTL, the bench and the flow through clock tree
+synthesis exist. Routing, GDS and the whole
 sign-off run have not been made yet, so the design is **not signed off**, and the ECO has not
 been started.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 sample per cycle | 1.0 | bench `+test=workload` (signoff bench) |
-| Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 over 11 runs | signoff bench |
-| Bench, coverage, mutants | pass | pass (90% bars; 7 survivors, listed below) | signoff `--only function` |
-| Cells, synthesised | about 50,000 | 50,778 (7,336 um2 placed) | real-5 |
-| Starting utilisation | 53% | 52.8% | real-5 |
-| Die | 2:1, long side west to east | 199.8 x 99.9 um | real-5 |
-| Setup WNS at SS, placed (func) | within 41 ps of 813.8 ps | -31.4 ps (TNS -637 ps) | real-5 |
-| Setup WNS at SS after CTS | 0 | -1.3 ps (TNS -4.6 ps) | real-5 CTS |
-| Hold WNS after CTS | 0 | +7.4 ps | real-5 CTS |
-| SLVT share | at most 28% of cells | 1.1% | real-5 CTS |
-| Hold buffers | under 8% of cell area | 3.98% (4,404 buffers) | real-5 CTS |
-| Max transition | 160 ps | not measured after routing yet | |
+| Throughput | 1 sample per cycle | 1.0 | signoff bench, `+test=workload` |
+| Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 in all 11 runs | signoff bench |
+| Bench, coverage, mutants | pass | pass, 7 survivors (see below) | signoff `--only lock,design,bench,coverage,mutants,goals` |
+| No unknown control output after reset | none | none | `make four-state` |
+| Cells at synthesis | about 50,000 | 51,583 (OVERLAP 4) | real-7 |
+| Cells placed | about 50,000 | 51,178, 7,371 um2 of cells and 3,404 um2 of macros | real-7 |
+| Starting utilisation | 53% | 52.8% | real-7 |
+| Die | 2:1, long side west to east | 199.8 x 99.9 um | real-7 |
+| Setup WNS at SS, placed, func | no worse than -41 ps | -16.9 ps (TNS -282 ps) | real-7 |
+| Setup WNS at SS after the clock tree, func | 0 | -2.1 ps (TNS -7.7 ps) | real-7 CTS |
+| Hold WNS after the clock tree | 0 | +9.5 ps | real-7 CTS |
+| SLVT share | at most 28% of cells | 1.1% | real-7 CTS |
+| Hold buffers | under 8% of cell area | 2.9% (3,228 buffers) | real-7 CTS |
+| Scan | 16 chains, 15 on clk and 1 on s_axi_aclk | 16 chains over 7,352 flops, shifted clean | real-7, `make scan-shift` |
+| Max transition | 160 ps | not measured on a routed layout yet | |
 | Static IR drop | at most 2.5% per rail | not run yet | |
 | Routing, DRC, LVS, antennas | clean | not run yet | |
-| Setup and hold with extracted parasitics | 0 | not run yet | |
+| Setup and hold with extracted parasitics, both modes, SS and FF | 0 | not run yet | |
 | ECO revision (10 ps hold, 120 ps slew) | signs off | not started | |
+
+The synthesised count at OVERLAP 3 was about 8% lower in a generic Yosys mapping (42,558 against
+46,470 generic cells at OVERLAP 4), and OVERLAP 5 would need a second coefficient macro that the
+register map cannot write, so OVERLAP stays at 4, the value nearest 50,000 cells.
+
+The seven surviving mutants of the last run are a clock pin of the register file inverted (no
+read meets a write of the same word, so a half-cycle shift cannot be seen), the reset value of
+the write-bank pointer (two draws; the banks are symmetric under rotation and unwritten history
+reads as zero), the clear flag copied at every cycle instead of at the start in two butterflies
+(the flag is only read at the start), the sharpening pipeline's clock-gate enable stuck on (power
+only), and the error-clear level inverted, which shifts the clear by two core cycles, inside the
+window that the interface leaves open. No test was found that tells these apart at the ports.
 
 Open items are listed in `signoff/pending`.
 
