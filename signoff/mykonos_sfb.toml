@@ -43,3 +43,17 @@ reason = "scan flops are swapped in and stitched into 16 chains after placement"
 # POWER
 [power]
 workload = "test=workload"
+
+# CROSSINGS
+# The two clocks are synchronous and timed together, so only the reset ports cross.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "each reset port enters its own domain through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "test mode bypasses the synchronisers, so the tester drives both resets directly"
