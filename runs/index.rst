@@ -17,4 +17,5 @@ Records
 - ``real-4.rst``: placed slack lost to the IDFT twiddle path, then the clock tree and repair
 - ``real-6.rst``: test controls left free in the flow, so the shift paths get hold repair
 - ``real-7.rst``: gaps for the multiplier pairs between the bank columns
+- ``real-7-route.rst``: global route of the real-7 tree, no overflow
 - ``function-c296d06.rst``: bench, coverage and mutants in sign-off

@@ -19,10 +19,10 @@ them, and the register file sits at the east end.
 ## Status
 
 The figures below come from commit 755d810 (flow runs) and the sign-off runs on the commits after it,
-as named beside them; records are in `runs/`. The RTL, the bench and the flow through clock tree
-synthesis exist. Routing, GDS and the whole
-sign-off run have not been made yet, so the design is **not signed off**, and the ECO has not
-been started.
+as named beside them; records are in `runs/`. The RTL, the bench and the flow through global routing
+exist. Detailed routing, GDS and the whole sign-off run have not been made yet, so the design is
+**not signed off**, and the ECO has not been started. The block has one level, so flat timing
+across a hierarchy does not apply.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,6 +37,7 @@ been started.
 | Setup WNS at SS, placed, func | no worse than -41 ps | -16.9 ps (TNS -282 ps) | real-7 |
 | Setup WNS at SS after the clock tree, func | 0 | -2.1 ps (TNS -7.7 ps) | real-7 CTS |
 | Hold WNS after the clock tree | 0 | +9.5 ps | real-7 CTS |
+| Global route | no overflow, timing nearly met | 0 overflow; setup -2.1 ps, hold +10.0 ps after repair | real-7 GRT |
 | SLVT share | at most 28% of cells | 1.1% | real-7 CTS |
 | Hold buffers | under 8% of cell area | 2.9% (3,228 buffers) | real-7 CTS |
 | Scan | 16 chains, 15 on clk and 1 on s_axi_aclk | 16 chains over 7,352 flops, shifted clean | real-7, `make scan-shift` |
@@ -58,7 +59,9 @@ reads as zero), the clear flag copied at every cycle instead of at the start in 
 only), and the error-clear level inverted, which shifts the clear by two core cycles, inside the
 window that the interface leaves open. No test was found that tells these apart at the ports.
 
-Open items are listed in `signoff/pending`.
+Closed so far in sign-off: lock, design, bench, coverage, mutants, goals, size, and the early check
+of the placed database in both modes. Every check that needs the routed layout is open and listed,
+with its figure where one exists, in `signoff/pending`.
 
 ## Using the repository
 
