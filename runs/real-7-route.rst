@@ -29,3 +29,17 @@ overflow                      0
 The hold repair at this stage again worked on settings paths into the ingress
 (``ingress.held_outer_self``), which cross from the ``s_axi_aclk`` tree to the ``clk`` tree.
 Building the ``s_axi_aclk`` tree to the ``clk`` tree's insertion delay is still open.
+
+Detailed routing of the same database was started after global routing. Its first pass took 26
+minutes on 8 threads and left 15,867 violations, most of them on M2 (end-of-line keep-out 5,721,
+recheck 3,933, shorts 1,038) and on M3.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 15867.
+   eolKeepOut           0      0   5721      0    311      0     95      0     12      0      6      0      0
+   Short                0      3   1038     26    116      4     26      8     11      0      8      3      5
+
+The run was still in its second pass when the session ended, so no routed database, DRC count or
+extracted timing exists yet. M2 carries 31% of the global-route demand against 5% to 9% on M4 to
+M6, and that is the first place to look when the run is repeated.

@@ -11,3 +11,4 @@ real-6 CTS,2026-12-21,before 755d810,4_cts,-1.1,-2.4,+9.1,,,8098.4,56556,3767 ho
 real-7,2026-12-21,755d810,3_place,-16.9,-281.9,-7.3 (ideal clocks),0.098,,7370.7,51178,18 um gaps for the multiplier pairs between the bank columns
 real-7 CTS,2026-12-21,755d810,4_cts,-2.1,-7.7,+9.5,,,,55923,3228 hold buffers (2.9% of cell area); SLVT 1.1%; clk insertion 156 to 372 ps; s_axi_aclk 152 to 329 ps
 real-7 GRT,2026-12-21,bc50b66,5_1 global route,-2.1,-7.5,+10.0 (after repair),0,,,,no overflow on any layer (M2 31% and M3 29% used); repair added 205 buffers for setup and 232 for hold
+real-7 DRT,2026-12-21,bc50b66,5_2 detailed route (pass 1 of many; ended by the session end),,,,,15867 after the first pass,,,most violations on M2 (end-of-line keep-out and shorts); no routed database
