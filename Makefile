@@ -23,7 +23,8 @@ FLOORPLAN_HOOKS := flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow
 PLACE_HOOKS := flow/test_nets.tcl flow/post_global_place.tcl flow/post_detail_place.tcl \
   $(wildcard flow/scan_stitch.tcl)
 
-.PHONY: synth floorplan place cts route final check-place check-floorplan report-place image views clean
+.PHONY: synth floorplan place cts route final check-place check-floorplan check-final report-clocks report-place \
+  image views clean
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -96,6 +97,22 @@ check-floorplan: $(RESULTS)/3_place.odb
 	$(CHECK) RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb
 
+# FINAL CHECKS
+# The floorplan, pin, layer, scan and flavour checks again on the final database, and the clock
+# report at each corner on its extracted parasitics, one corner per session.
+FINAL_ODB ?= $(RESULTS)/6_final.odb
+FINAL_SPEF ?= $(RESULTS)/6_final.spef
+
+check-final: $(FINAL_ODB)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
+	  CHECK_ODB=$(FINAL_ODB) CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb
+
+report-clocks: $(FINAL_ODB)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_slow \
+	  CORNERS=slow REPORT_ODB=$(FINAL_ODB) REPORT_SPEF=$(FINAL_SPEF) REPORT_SDC=$(FUNC_SDC)
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_fast \
+	  CORNERS=fast REPORT_ODB=$(FINAL_ODB) REPORT_SPEF=$(FINAL_SPEF) REPORT_SDC=$(FUNC_SDC)
+
 # REPORTS
 # Timing by endpoint group, cell counts and flavours of a stage's database (report-3_place).
 report-place: report-3_place
@@ -143,3 +160,18 @@ early: $(RESULTS)/3_place.odb
 
 scan-shift: $(RESULTS)/3_place.odb
 	tclsh scripts/scan_shift_sim.tcl -odb $(RESULTS)/3_place.odb -chains $(RESULTS)/scan_chains.txt
+
+# SIGN-OFF
+# From a clean checkout, the block to GDS, then signoff and the project's own scripts on the
+# final database. Every step runs even when one before it fails, and the target fails at the end
+# if any did. The verdict and figures go to runs/signoff.csv.
+.PHONY: signoff
+
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF) --record --out build/signoff/mykonos_sfb -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory report-clocks || status=1; \
+	tclsh scripts/scan_shift_sim.tcl -odb $(FINAL_ODB) -chains $(RESULTS)/scan_chains.txt || status=1; \
+	scripts/four_state_reset.sh || status=1; \
+	exit $$status

@@ -164,6 +164,28 @@ if {[$block getMaxRoutingLayer] > 7} {
   fail "the database allows signal routing up to layer [$block getMaxRoutingLayer]"
 }
 
+# CELL FLAVOURS
+# Share of SLVT cells among the logic cells, taps, fill and decap aside.
+set slvt_limit [expr {[info exists ::env(SLVT_PCT)] ? $::env(SLVT_PCT) : 28.0}]
+set logic_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  incr logic_cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_pct [expr {100.0 * $slvt_cells / $logic_cells}]
+puts [format "check_floorplan: %d logic cells, %d SLVT (%.1f%%, limit %.1f%%)" $logic_cells $slvt_cells $slvt_pct \
+  $slvt_limit]
+if {$slvt_pct > $slvt_limit} {
+  fail [format "SLVT cells are %.1f%% of the logic cells" $slvt_pct]
+}
+
 # SCAN CHAINS
 # Sixteen chains once stitched: each scan_in port reaches the SI pin of a scan flop, and every
 # scan flop has its SI pin connected.

@@ -2,10 +2,14 @@ include = "signoff/mykonos_sfb.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow variant whose results are judged (signoff run ... -D variant=NAME)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/mykonos_sfb/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/mykonos_sfb/base/6_final.odb"
-gds = "build/flow/results/asap7/mykonos_sfb/base/6_final.gds"
+synth = "build/flow/results/asap7/mykonos_sfb/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/mykonos_sfb/$variant/6_final.odb"
+gds = "build/flow/results/asap7/mykonos_sfb/$variant/6_final.gds"
 
 # MODES
 [[mode]]
