@@ -58,7 +58,7 @@ Clocks
 The two clocks are synchronous, and every path between them is timed without a synchroniser. The chip must meet these requirements.
 
 - The arrival times of ``clk`` and ``s_axi_aclk`` at the block's two pins must differ by at most 10 ps, either way, at every corner. This is a checked integration requirement, and the chip's own timing must report it. Inside the block the 10 ps is added to the uncertainty between the two clocks and is not covered anywhere else.
-- Both trees inside the block are built to the same insertion delay. The chip clock tree must balance that insertion delay against the registers of the neighbours, because every port budget counts from the mean clock arrival at the block's port registers. ``make report-4_cts`` reports the latency of both trees, and the Liberty model will carry it once it is built.
+- Both trees inside the block are built to the same insertion delay. The chip clock tree must balance that insertion delay against the registers of the neighbours, because every port budget counts from the mean clock arrival at the block's port registers. ``make report-clocks`` reports the latency of both trees at SS and FF on the final database, and the Liberty model will carry it once it is built.
 
 
 Resets

@@ -18,7 +18,6 @@ if {[llength $corner] != 1} {
   error "report_clocks: load exactly one corner, not '$corner'"
 }
 set tree_limit [expr {[env_var_exists_and_non_empty TREE_MATCH_PS] ? $::env(TREE_MATCH_PS) : 10.0}]
-set port_limit [expr {[env_var_exists_and_non_empty PORT_SKEW_PS] ? $::env(PORT_SKEW_PS) : 30.0}]
 set hold_limit [expr {[env_var_exists_and_non_empty HOLD_AREA_PCT] ? $::env(HOLD_AREA_PCT) : 8.0}]
 set failures {}
 proc fail {message} {
@@ -86,11 +85,13 @@ if {[dict size $mean_latency] == 2} {
 }
 
 # PORT REGISTERS
-# Port budgets count from the mean arrival, so every register behind a port is measured against it.
+# Port budgets count from the mean arrival, so every register behind a port is reported against
+# it. The bar is sign-off's clocks check. The reset ports are left out, since their bound ignores
+# clock latency.
 foreach {group ports clock} {
   sb_in {sb_*} clk
   td_out {td_*} clk
-  axi {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*} s_axi_aclk
+  axi {s_axi_aw* s_axi_w* s_axi_b* s_axi_arvalid s_axi_arready s_axi_araddr* s_axi_arprot* s_axi_r*} s_axi_aclk
 } {
   set inputs [get_ports -quiet $ports -filter "direction == input"]
   set outputs [get_ports -quiet $ports -filter "direction == output"]
@@ -108,6 +109,7 @@ foreach {group ports clock} {
     }
   }
   set worst 0.0
+  set worst_pin none
   set count 0
   foreach name [lsort -unique [lmap pin $clock_pins {get_full_name $pin}]] {
     if {![dict exists $pin_latency $clock $name]} {
@@ -116,6 +118,7 @@ foreach {group ports clock} {
     set offset [expr {[dict get $pin_latency $clock $name] - [dict get $mean_latency $clock]}]
     if {abs($offset) > abs($worst)} {
       set worst $offset
+      set worst_pin $name
     }
     incr count
   }
@@ -123,11 +126,8 @@ foreach {group ports clock} {
     fail "no registers found behind the $group ports"
     continue
   }
-  puts [format "port skew %-6s %-5s %4d registers, worst %+.1f ps from the %s mean (limit %.1f)" \
-    $group $corner $count $worst $clock $port_limit]
-  if {abs($worst) > $port_limit} {
-    fail [format "a register behind the %s ports is %+.1f ps from the mean at %s" $group $worst $corner]
-  }
+  puts [format "port skew %-6s %-5s %4d registers, worst %+.1f ps from the %s mean at %s" \
+    $group $corner $count $worst $clock $worst_pin]
 }
 
 # HOLD BUFFERS BY ENDPOINT GROUP
