@@ -18,4 +18,5 @@ Records
 - ``real-6.rst``: test controls left free in the flow, so the shift paths get hold repair
 - ``real-7.rst``: gaps for the multiplier pairs between the bank columns
 - ``real-7-route.rst``: global route of the real-7 tree, no overflow
+- ``real-8.rst``: the AXI tree built to the core tree's delay, slow clock pins and the chain heads in shift mode
 - ``function-c296d06.rst``: bench, coverage and mutants in sign-off

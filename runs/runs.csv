@@ -12,3 +12,5 @@ real-7,2026-12-21,755d810,3_place,-16.9,-281.9,-7.3 (ideal clocks),0.098,,7370.7
 real-7 CTS,2026-12-21,755d810,4_cts,-2.1,-7.7,+9.5,,,,55923,3228 hold buffers (2.9% of cell area); SLVT 1.1%; clk insertion 156 to 372 ps; s_axi_aclk 152 to 329 ps
 real-7 GRT,2026-12-21,bc50b66,5_1 global route,-2.1,-7.5,+10.0 (after repair),0,,,,no overflow on any layer (M2 31% and M3 29% used); repair added 205 buffers for setup and 232 for hold
 real-7 DRT,2026-12-21,bc50b66,5_2 detailed route (pass 1 of many; ended by the session end),,,,,15867 after the first pass,,,most violations on M2 (end-of-line keep-out and shorts); no routed database
+real-8 CTS,2026-12-21,08b3bcb,4_cts,+0.03,0.0,+10.0,,,,,AXI tree root buffer (s_axi_aclk mean -4.0 ps from clk at SS and -2.7 ps at FF); 2911 hold buffers (2.64%); shift-mode chain heads repaired (+10.1 ps)
+real-8 GRT,2026-12-21,08b3bcb,5_1 global route,+0.015,0.0,+10.0 (after repair),0,,,,no overflow (M2 31.4% and M3 29.1% used); repair added 205 buffers for setup and 204 for hold
