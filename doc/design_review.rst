@@ -51,7 +51,7 @@ The plan was reviewed before design work by working concrete cases through it an
      - medium
      - An s_axi_aclk tree of about 600 flops against a clk tree of about 7,600 flops and 10 macros gave about 90 ps of skew at FF on some 390 settings bits. That needs about 2,500 hold buffers, a third of the 8% limit, all failing again at the ECO's 10 ps outside the room kept for it.
      - The s_axi_aclk tree is built to the insertion delay of the clk tree, and both are reported. ECO room is kept at the macro inputs and the settings entry as well as at the delay lines.
-     - ``make report-4_cts`` reports the latency of both trees and their skew at SS and FF, and no run of it is recorded in ``runs/`` yet. The hold-buffer count and area by endpoint group are not reported yet.
+     - ``make report-clocks`` reports the insertion delay of both trees, the skew of the port registers and the hold buffers by endpoint group at SS and FF, one corner per session, and fails when the two trees' means differ by more than 10 ps. A BUFx4 at the root of the s_axi_aclk tree took the difference from -18.2 ps (SS) and -15.2 ps (FF) to -4.0 and -2.7 ps, and the hold buffers from 3,228 to 2,911 (``runs/real-8.rst``).
    * - R9
      - medium
      - The fakeram Liberty gives 1.345 pJ for each clock edge (3.3 mW at 1228.8 MHz, 6.6 mW for the two-clock register file), and sign-off adds the stated macro power on top, so 3 and 4 mW became about 6.3 and 10.6 mW.

@@ -45,8 +45,11 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after placement"
 
 # POWER
+# The section at 80% load, eight streams with two idle slots in every ten, as in service
 [power]
 workload = "test=workload"
+from_ns = "load80_start_ns"
+to_ns = "load80_end_ns"
 
 # CROSSINGS
 # The two clocks are synchronous and timed together, so only the reset ports cross.

@@ -475,6 +475,10 @@ module mykonos_sfb_tb;
   int full_rate_last = -1;
   int full_rate_samples = 0;
 
+  // section at 80% load
+  real load_start_ns = -1.0;
+  real load_end_ns = -1.0;
+
   function automatic void compare_sample(int label);
     int seen_i = int'($signed(td_i));
     int seen_q = int'($signed(td_q));
@@ -1321,11 +1325,15 @@ module mykonos_sfb_tb;
     case_output_index = 0;
     case_mismatch_noted = 0;
     case_active = 1;
+    load_start_ns = -1.0;
     for (int n = 1; n <= input_count; n++) begin
       logic [36:0] word;
       word = case_input[n];
       drive(word[36], word[35], int'(word[34:32]), int'($signed(word[31:16])), int'($signed(word[15:0])));
+      if (measure && n > 1 && !word[36] && load_start_ns < 0.0)
+        load_start_ns = $realtime + LATENCY_LIMIT * period_ns;
     end
+    load_end_ns = $realtime;
     drain();
     case_active = 0;
     if (case_output_index != case_output_count)
@@ -1344,6 +1352,15 @@ module mykonos_sfb_tb;
     end else begin
       samples_per_cycle = real'(full_rate_samples) / real'(full_rate_last - full_rate_first + 1);
       $display("FIGURE samples_per_cycle %0.4f", samples_per_cycle);
+    end
+
+    // The 80% section begins at the first idle input cycle. Its window for power starts once the
+    // pipeline holds none of the full-rate blocks and ends with the last input cycle.
+    if (load_start_ns < 0.0 || load_end_ns <= load_start_ns) begin
+      fail("workload has no section at 80% load");
+    end else begin
+      $display("FIGURE load80_start_ns %0.1f", load_start_ns);
+      $display("FIGURE load80_end_ns %0.1f", load_end_ns);
     end
   endtask
 
