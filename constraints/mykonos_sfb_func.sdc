@@ -88,4 +88,5 @@ set_input_delay {*}$axi_edge 0 [get_ports s_axi_aresetn]
 # Both resets come from outside without a clock relation and enter through two-flop synchronisers,
 # so only the wire to the first stage is bounded, by one core period, and it has no hold check.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}] ;# paired with the bound above
+# The same wires have no hold check, because the first stage samples them asynchronously.
+set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]

@@ -83,4 +83,6 @@ set_input_delay {*}$axi_edge 0 [get_ports s_axi_aresetn]
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}] ;# paired with the bound above
+# The same wires have no hold check, because the tester holds the resets steady while the chains
+# shift.
+set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]

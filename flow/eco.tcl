@@ -5,12 +5,13 @@ set block [ord::get_db_block]
 source $::env(LAYER_PARASITICS_FILE)
 
 # EXTRACTED TIMING
-# The routed wires are extracted with the platform's rules, and the constraints are read after
-# that, so that the port budgets count from the extracted mean clock arrival.
+# The routed wires are extracted with the platform's rules, and the mode's constraints are read
+# after that, so that the port budgets count from the extracted mean clock arrival. The stage
+# runs once for each mode.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
+read_sdc $::env(ECO_SDC)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -25,6 +26,27 @@ foreach inst [$block getInsts] {
 # Repair sees extracted delays on the nets it leaves alone and estimates on the nets it makes.
 remove_fillers
 global_route -start_incremental
+
+# PORT BUFFERS
+# Every signal port that meets logic gets a buffer, as the ports that existed at placement did.
+# Databases placed before the scan stitch buffered its own ports need this. A tie cell at a
+# constant output counts as the port's buffer.
+proc is_buffer {inst} {
+  regexp {^(BUF|HB|TIE)} [[$inst getMaster] getName]
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk s_axi_aclk}} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {![llength $cells] || ([llength $cells] == 1 && [is_buffer [lindex $cells 0]])} {
+    continue
+  }
+  puts "eco: port buffer on [$bterm getName]"
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$net getName]] \
+    -buffer_name port_buffer_[regsub -all {\W} [$bterm getName] _]
+}
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

@@ -244,8 +244,21 @@ set test_mode [port_net $block test_mode]
 set core [$block getCoreArea]
 set chain_file [expr {[info exists ::env(SCAN_CHAIN_FILE)] ? $::env(SCAN_CHAIN_FILE) : "$::env(RESULTS_DIR)/scan_chains.txt"}]
 set report [open $chain_file w]
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 dict for {index order} [lsort -integer -stride 2 -index 0 $chains] {
-  set previous [port_net $block "scan_in\[$index\]"]
+  # port buffer on scan_in, since the flow buffered the ports before the chains existed
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$index"]
+  [$buffer findITerm A] connect [port_net $block "scan_in\[$index\]"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm Y] connect $previous
+  lassign [[$block findBTerm "scan_in\[$index\]"] getFirstPinLocation] placed x y
+  if {!$placed} {
+    lassign [[lindex $order 0] getLocation] x y
+  }
+  $buffer setLocation [expr {max([$core xMin], min($x, [$core xMax] - 1000))}] \
+    [expr {max([$core yMin], min($y, [$core yMax] - 1000))}]
+  $buffer setPlacementStatus PLACED
+
   set wire 0.0
   set last ""
   foreach flop $order {
@@ -279,16 +292,22 @@ dict for {index order} [lsort -integer -stride 2 -index 0 $chains] {
   $port connect $net
   regexp {_ASAP7_75t_(\w+)$} [[$last getMaster] getName] -> vt
   set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_$vt] "scan_out_gate_$index"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $test_mode
-  [$gate findITerm Y] connect $net
+  [$gate findITerm Y] connect $gated
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $net
   lassign [$port getFirstPinLocation] placed x y
   if {!$placed} {
     lassign [$last getLocation] x y
   }
-  $gate setLocation [expr {max([$core xMin], min($x, [$core xMax] - 1000))}] \
-    [expr {max([$core yMin], min($y, [$core yMax] - 1000))}]
-  $gate setPlacementStatus PLACED
+  foreach cell [list $gate $buffer] {
+    $cell setLocation [expr {max([$core xMin], min($x, [$core xMax] - 1000))}] \
+      [expr {max([$core yMin], min($y, [$core yMax] - 1000))}]
+    $cell setPlacementStatus PLACED
+  }
 
   set clock [[odb::dbStringProperty_find $last scan_clock] getValue]
   set length [llength $order]

@@ -6,10 +6,9 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
 
-# CHAIN HEADS
-# The functional constraints have no path from the scan-in ports, so the repair after the tree
-# never sees the hold check at the first flop of each chain. This session times shift mode
-# alone and repairs its hold, which touches only those paths and the scan links.
+# SHIFT-MODE HOLD
+# The repair after the tree works on the functional constraints. This session times shift mode
+# alone and repairs what is left of its hold, at the chain heads and on the scan links.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -2,6 +2,10 @@ include = "signoff/mykonos_sfb.limits.toml"
 design = "design.json"
 patience = 4
 
+# s_axi_aclk is clk divided by two outside the block, with rising edges aligned, and every path
+# between the two is timed
+related_clocks = [["clk", "s_axi_aclk"]]
+
 # The flow variant whose results are judged (signoff run ... -D variant=NAME)
 [vars]
 variant = "base"
@@ -50,6 +54,17 @@ reason = "scan flops are swapped in and stitched into 16 chains after placement"
 workload = "test=workload"
 from_ns = "load80_start_ns"
 to_ns = "load80_end_ns"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "registers are 32-bit words at word addresses, and the block ignores the protection type"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers only OKAY (00) and SLVERR (10)"
 
 # CROSSINGS
 # The two clocks are synchronous and timed together, so only the reset ports cross.
