@@ -18,7 +18,9 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08
+# The stacks from M5 to M8 are kept to seven rows of cuts (an M6 pad of 0.53 um), because each
+# one leaves an M6 pad as tall as the array and M6 shapes may be at most 0.64 um tall (M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
@@ -30,4 +32,4 @@ define_pdn_grid -name macros -macro -cells {fakeram7_256x32 fakeram7_128x64 fake
   -orient {R0 MY} -halo {1.08 0 1.08 0} -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.264 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.08 -max_rows 7
