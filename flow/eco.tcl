@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
 # REPAIR
 # Repair sees extracted delays on the nets it leaves alone and estimates on the nets it makes.
 remove_fillers
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # PORT BUFFERS
@@ -83,8 +84,7 @@ global_route -end_incremental
 
 # ROUTE
 if {$changed_cells > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
