@@ -2,9 +2,10 @@ Runs
 ====
 
 Every flow run is on ORFS with the asap7 platform at 8 threads. Slack is at SS in ``func`` mode
-with placement parasitics, hold before the tree uses ideal clocks, and the macros are timed on
-their typical-only views with a 10% derate, so every figure here is an estimate until sign-off
-extracts the routed layout.
+with placement or global-route parasitics, and hold before the tree uses ideal clocks. Rows named
+``signoff-*`` come from ``signoff run`` on the routed layout, with extracted parasitics at every
+corner and in both modes. The macros are timed on their typical-only views with a 10% derate, so
+every figure that touches them is an estimate.
 
 .. csv-table::
    :file: runs.csv
@@ -18,5 +19,6 @@ Records
 - ``real-6.rst``: test controls left free in the flow, so the shift paths get hold repair
 - ``real-7.rst``: gaps for the multiplier pairs between the bank columns
 - ``real-7-route.rst``: global route of the real-7 tree, no overflow
+- ``signoff-real7.rst``: the first whole sign-off run, on the routed real-7 layout
 - ``real-8.rst``: the AXI tree built to the core tree's delay, slow clock pins and the chain heads in shift mode
 - ``function-c296d06.rst``: bench, coverage and mutants in sign-off

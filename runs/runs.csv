@@ -14,3 +14,5 @@ real-7 GRT,2026-12-21,bc50b66,5_1 global route,-2.1,-7.5,+10.0 (after repair),0,
 real-7 DRT,2026-12-21,bc50b66,5_2 detailed route (pass 1 of many; ended by the session end),,,,,15867 after the first pass,,,most violations on M2 (end-of-line keep-out and shorts); no routed database
 real-8 CTS,2026-12-21,08b3bcb,4_cts,+0.03,0.0,+10.0,,,,,AXI tree root buffer (s_axi_aclk mean -4.0 ps from clk at SS and -2.7 ps at FF); 2911 hold buffers (2.64%); shift-mode chain heads repaired (+10.1 ps)
 real-8 GRT,2026-12-21,08b3bcb,5_1 global route,+0.015,0.0,+10.0 (after repair),0,,,,no overflow (M2 31.4% and M3 29.1% used); repair added 205 buffers for setup and 204 for hold
+real-7 DRT,2026-12-21,bc50b66,5_2 detailed route,,,,,0 router violations after 5 passes,,,"15,867 / 2,249 / 465 / 75 / 0 violations by pass; about 90 min on 8 threads"
+signoff-real7,2026-12-21,0252368,6_final (GDS) and whole sign-off,+12.1 (SS),0.0,-69.4 (shift SS); +4.5 (func FF),,99 M6.W.2 beyond stock,8098.1,56365,IR 3.69% VDD; clock pin slew 65 ps; 32 unbuffered scan ports; power 74.6 mW

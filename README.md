@@ -65,15 +65,33 @@ with its figure where one exists, in `signoff/pending`.
 
 ## Using the repository
 
-    make test        # what CI runs: model cases, bench, coverage, mutants, flow to placement, checks
-    make place       # synthesis, floorplan, scan swap, placement and scan stitching
-    make cts route final
-    make check-place check-floorplan
+    make test          # what CI runs: model cases, bench, coverage, mutants, flow to placement, checks
+    make place         # synthesis, floorplan, scan swap, placement and scan stitching
+    make cts route     # clock trees, shift-mode hold, global and detailed routing, ECO stage
+    make final         # fill, final report and GDS
+    make signoff       # all of the above from a clean checkout, then signoff and the own scripts
+    make check-final report-clocks   # the own scripts on the final database
+
+`make signoff` should take about four hours on 8 threads, judging by the stage times of runs
+real-7 and real-8, and writes the sign-off figures to `runs/signoff.csv`. The flow variant is chosen with `VARIANT=` (default `base`), and sign-off
+follows it with `-D variant=NAME`. A flow stage is rebuilt when the content of its inputs changes.
 
 The tools that the project needs are installed on the machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
 read_slang, Verilator, Icarus Verilog, OpenROAD and KLayout. `build/` holds every generated file
 and may be a link to a cache folder.
+
+The project's own scripts cover what `signoff` does not measure.
+
+| Script | Checks | Make target |
+|---|---|---|
+| `scripts/scan_shift_sim.tcl` | a pattern shifted through all 16 chains of the layout's netlist | `make scan-shift` |
+| `scripts/four_state_reset.sh` | no control output unknown after reset (Icarus, four-state) | `make four-state` |
+| `flow/check_floorplan.tcl` | flow settings, outline, starting utilisation, macros and keep-outs, pin sides, supply and routing layers, scan chains, SLVT share (at most 28%) | `make check-floorplan`, `make check-final` |
+| `flow/check_place.tcl` | constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies | `make check-place` |
+| `flow/report_clocks.tcl` | insertion delay of both trees at SS and FF, their match (10 ps), port-register skew, hold buffers by endpoint group (under 8% of cell area) | `make report-clocks` |
+
+The block has one level, so flat timing across a hierarchy does not apply.
 
 | Folder | Contents |
 |---|---|
@@ -82,7 +100,7 @@ and may be a link to a cache folder.
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking top-level testbench (11 runs) |
 | `constraints/` | the SDC of each mode, `func` and `shift` |
-| `flow/` | the ORFS configuration and the floorplan, pin, macro, grid, scan, clock and repair hooks |
-| `scripts/`, `tests/` | the scan shift simulation |
+| `flow/` | the ORFS configuration, the floorplan, pin, macro, grid, scan, clock and repair hooks, the ECO stage on the routed database and the own checks |
+| `scripts/`, `tests/` | the scan shift and four-state simulations |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
