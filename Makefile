@@ -15,7 +15,6 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 DONT_USE_SYNTH := $(DONT_USE) *_ASAP7_75t_SL
 
 CONFIG ?= flow/config.mk
-ECO_HOLD_MARGIN ?= 5
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
   WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 VERILOG_FILES="$(RTL)"
 
@@ -54,7 +53,6 @@ INPUTS_synth := $(RTL) constraints/mykonos_sfb_func.sdc flow/config.mk flow/para
 INPUTS_floorplan := $(FLOORPLAN_HOOKS)
 INPUTS_place := $(PLACE_HOOKS)
 INPUTS_cts := flow/post_cts.tcl flow/shift_hold.tcl constraints/mykonos_sfb_shift.sdc
-INPUTS_eco := flow/eco.tcl constraints/mykonos_sfb_func.sdc constraints/mykonos_sfb_shift.sdc
 INPUTS_final := flow/pre_final_report.tcl
 
 $(STAMPS)/%.sha: FORCE
@@ -78,19 +76,8 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
 	  SHIFT_ODB=$@ SHIFT_SDC=$(SHIFT_SDC)
 
-$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/4_cts.odb
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt do-5_2_route do-5_3_fillcell
-
-# The last misses are repaired on the routed database with extracted parasitics, first in
-# functional mode and then in shift mode, and only the nets of changed cells are routed again.
-# The functional constraints go on with the database.
-ECO = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.sha
-	$(ECO) RUN_LOG_NAME_STEM=5_4_eco_func ECO_SDC=$(FUNC_SDC) ECO_INPUT=$< ECO_OUTPUT=$(RESULTS)/5_4_eco_func.odb
-	$(ECO) RUN_LOG_NAME_STEM=5_5_eco_shift ECO_SDC=$(SHIFT_SDC) ECO_INPUT=$(RESULTS)/5_4_eco_func.odb \
-	  ECO_OUTPUT=$@
-	cp $(RESULTS)/5_4_eco_func.sdc $(RESULTS)/5_route.sdc
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-route
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds

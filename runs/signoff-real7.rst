@@ -49,7 +49,7 @@ Fixes that followed:
 
 - ``post_cts.tcl`` buffers every clock pin slower than 50 ps at SS, and ``shift_hold.tcl``
   repairs shift-mode hold after the tree (``real-8.rst``).
-- ``scan_stitch.tcl`` buffers each scan port, and the ECO stage buffers any port still without one.
+- ``scan_stitch.tcl`` buffers each scan port.
 - ``pdn.tcl`` halves the M5 strap pitch to 5.4 um, keeps the core straps up to the top and bottom
   edges of each macro, and limits the M5 to M8 stacks to seven rows of cuts (M6 pad 0.53 um).
   These change the floorplan, so they take effect only in a rebuild.

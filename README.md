@@ -67,7 +67,7 @@ with its figure where one exists, in `signoff/pending`.
 
     make test          # what CI runs: model cases, bench, coverage, mutants, flow to placement, checks
     make place         # synthesis, floorplan, scan swap, placement and scan stitching
-    make cts route     # clock trees, shift-mode hold, global and detailed routing, ECO stage
+    make cts route     # clock trees, shift-mode hold, global and detailed routing
     make final         # fill, final report and GDS
     make signoff       # all of the above from a clean checkout, then signoff and the own scripts
     make check-final report-clocks   # the own scripts on the final database
@@ -100,7 +100,7 @@ The block has one level, so flat timing across a hierarchy does not apply.
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking top-level testbench (11 runs) |
 | `constraints/` | the SDC of each mode, `func` and `shift` |
-| `flow/` | the ORFS configuration, the floorplan, pin, macro, grid, scan, clock and repair hooks, the ECO stage on the routed database and the own checks |
+| `flow/` | the ORFS configuration, the floorplan, pin, macro, grid, scan, clock and repair hooks, and the own checks |
 | `scripts/`, `tests/` | the scan shift and four-state simulations |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
