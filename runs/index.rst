@@ -21,4 +21,6 @@ Records
 - ``real-7-route.rst``: global route of the real-7 tree, no overflow
 - ``signoff-real7.rst``: the first whole sign-off run, on the routed real-7 layout
 - ``real-8.rst``: the AXI tree built to the core tree's delay, slow clock pins and the chain heads in shift mode
+- ``real-8-route.rst``: detailed routing of real-8, and an ECO stage on the routed database that did not route
+- ``signoff-real8.rst``: whole sign-off of the real-8 layout
 - ``function-c296d06.rst``: bench, coverage and mutants in sign-off

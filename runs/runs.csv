@@ -16,3 +16,6 @@ real-8 CTS,2026-12-21,08b3bcb,4_cts,+0.03,0.0,+10.0,,,,,AXI tree root buffer (s_
 real-8 GRT,2026-12-21,08b3bcb,5_1 global route,+0.015,0.0,+10.0 (after repair),0,,,,no overflow (M2 31.4% and M3 29.1% used); repair added 205 buffers for setup and 204 for hold
 real-7 DRT,2026-12-21,bc50b66,5_2 detailed route,,,,,0 router violations after 5 passes,,,"15,867 / 2,249 / 465 / 75 / 0 violations by pass; about 90 min on 8 threads"
 signoff-real7,2026-12-21,0252368,6_final (GDS) and whole sign-off,+12.1 (SS),0.0,-69.4 (shift SS); +4.5 (func FF),,99 M6.W.2 beyond stock,8098.1,56365,IR 3.69% VDD; clock pin slew 65 ps; 32 unbuffered scan ports; power 74.6 mW
+real-8 DRT,2026-12-21,08b3bcb,5_2 detailed route,,,,,0 router violations after 6 passes,,,"15,777 / 2,131 / 1,647 / 105 / 3 / 0 violations by pass; 92 min on 8 threads"
+real-8 ECO,2026-12-21,a6847ae,5_4 ECO on the routed database (stopped),+51.3 (ECO's own extraction),0.0,-26.4 (ECO's own extraction),,"726,697 at 60% of the first pass",,,248 hold and 16 port buffers; router lost the unchanged nets; stage removed in b0baa44
+signoff-real8,2026-12-21,b0baa44,6_final (GDS) and whole sign-off,+13.1 (SS),0.0,-71.6 (shift SS); +2.6 (func FF),,99 M6.W.2 beyond stock,8073.7,56023,IR 3.70% VDD; 22 unbuffered scan ports; clock pin slew 41 ps; trees 5.5 ps apart; power 74.6 mW

@@ -8,9 +8,9 @@ natural order. An AXI4-Lite register block holds the map, the weights and the tw
 It is one flat hard block in ASAP7 at 1228.8 MHz with one output sample per cycle, about 51,000
 cells and 10 SRAM macros.
 
-![Placed layout, run real-7](doc/images/layout_place.png)
+![Routed layout, run real-8](doc/images/layout_final.png)
 
-The picture is the placed database of run real-7. Flops are coloured by unit (register block
+The picture is the final database of run real-8. Flops are coloured by unit (register block
 purple, ingress and sharpening green, IDFT blue, PPN orange, commutator yellow), other cells are
 grey, macros dark and the partial blockages hatched. The IDFT fills the west half under its
 lower-density region, the four bank columns stand in pairs with the coefficient macro between
@@ -18,34 +18,45 @@ them, and the register file sits at the east end.
 
 ## Status
 
-The figures below come from commit 755d810 (flow runs) and the sign-off runs on the commits after it,
-as named beside them; records are in `runs/`. The RTL, the bench and the flow through global routing
-exist. Detailed routing, GDS and the whole sign-off run have not been made yet, so the design is
-**not signed off**, and the ECO has not been started. The block has one level, so flat timing
-across a hierarchy does not apply.
+The design is **not signed off**. Two whole sign-off runs have been made on routed GDS in both
+modes: `runs/signoff-real7.rst` (commit 0252368) and `runs/signoff-real8.rst` (commit b0baa44,
+the figures below unless another run is named). Every miss stands in `signoff/pending` with its
+figure. The fixes for the remaining misses (scan port buffers, shift-mode hold at the chain heads,
+the power grid for IR and M6.W.2) are in the flow from commits 4bc47f2, 6b65d64 and 54b7789 and
+need a rebuild from the floorplan, which `make signoff` makes. Its first run (a clean checkout
+of a6847ae, continued at b0baa44 from global routing once the ECO stage was removed) had not
+finished at this commit. The ECO revision has not been started.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 sample per cycle | 1.0 | signoff bench, `+test=workload` |
 | Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 in all 11 runs | signoff bench |
-| Bench, coverage, mutants | pass | pass, 7 survivors (see below) | signoff `--only lock,design,bench,coverage,mutants,goals` |
+| Bench, gate-level runs, coverage, mutants | pass, 90% lines and branches | pass; 99.4% lines, 98.0% branches; 7 survivors (see below) | signoff-real8 |
+| Equivalence, LVS, routing | clean | pass (the kit has no antenna rules) | signoff-real8 |
 | No unknown control output after reset | none | none | `make four-state` |
-| Cells at synthesis | about 50,000 | 51,583 (OVERLAP 4) | real-7 |
-| Cells placed | about 50,000 | 51,178, 7,371 um2 of cells and 3,404 um2 of macros | real-7 |
-| Starting utilisation | 53% | 52.8% | real-7 |
-| Die | 2:1, long side west to east | 199.8 x 99.9 um | real-7 |
-| Setup WNS at SS, placed, func | no worse than -41 ps | -16.9 ps (TNS -282 ps) | real-7 |
-| Setup WNS at SS after the clock tree, func | 0 | -2.1 ps (TNS -7.7 ps) | real-7 CTS |
-| Hold WNS after the clock tree | 0 | +9.5 ps | real-7 CTS |
-| Global route | no overflow, timing nearly met | 0 overflow; setup -2.1 ps, hold +10.0 ps after repair | real-7 GRT |
-| SLVT share | at most 28% of cells | 1.1% | real-7 CTS |
-| Hold buffers | under 8% of cell area | 2.9% (3,228 buffers) | real-7 CTS |
-| Scan | 16 chains, 15 on clk and 1 on s_axi_aclk | 16 chains over 7,352 flops, shifted clean | real-7, `make scan-shift` |
-| Max transition | 160 ps | not measured on a routed layout yet | |
-| Static IR drop | at most 2.5% per rail | not run yet | |
-| Routing, DRC, LVS, antennas | clean | not run yet | |
-| Setup and hold with extracted parasitics, both modes, SS and FF | 0 | not run yet | |
+| Cells at synthesis | about 50,000 | 51,573 (OVERLAP 4), 6,788 um2 | real-8 |
+| Cells in the layout | about 50,000 | 56,023, 8,074 um2 of cells and 3,404 um2 of macros | signoff-real8 |
+| Starting utilisation | 53% | 52.8% | real-8 |
+| Die | 2:1, long side west to east | 199.8 x 99.9 um | real-8 |
+| Setup WNS, func, SS / TT / FF | 0 | +13.1 / +230.7 / +305.3 ps | signoff-real8 |
+| Hold WNS, func, SS / TT / FF | 0 | +22.9 / +12.4 / +2.6 ps | signoff-real8 |
+| Hold WNS, shift, SS / TT / FF | 0 | **-71.6 / -56.5 / -47.3 ps** at 6 to 7 chain heads | signoff-real8 |
+| Max transition | 160 ps | met | signoff-real8 |
+| Clock trees | built, port registers near the mean | clock pin slew 41 ps; s_axi_aclk mean 5.5 ps before clk at SS and FF | signoff-real8, `make report-clocks` |
+| Ports with a buffer | every switching port | **22 scan ports without** | signoff-real8 |
+| SLVT share | at most 28% of cells | 1.8% | real-8, `make check-final` |
+| Hold buffers | under 8% of cell area | 2.64% (2,911 buffers after the tree) | real-8 CTS, `make report-clocks` |
+| Scan | 16 chains, 15 on clk and 1 on s_axi_aclk | 16 chains over 7,352 flops, shifted clean | real-8 final, `make scan-shift` |
+| Static IR drop | at most 2.5% per rail | **3.70% VDD, 2.87% VSS** | signoff-real8 |
+| DRC beyond a stock block | none | **99 M6.W.2 markers** in 40 of 200 windows | signoff-real8 |
+| Power at 80% load | | 74.6 mW (macros 32.4 mW, an estimate) | signoff-real8 |
 | ECO revision (10 ps hold, 120 ps slew) | signs off | not started | |
+
+The RTL is frozen at this commit. The block synthesises to 51,573 cells with 6,788 um2 of cell
+area, beside 3,404 um2 in the ten macros. At 53% starting utilisation that gives a core of
+197.64 x 97.74 um in a die of 199.8 x 99.9 um (2:1), and placement holds 51,178 cells before
+the clock trees (real-7). From here an RTL change needs a reason from a report, a review or a
+failing test.
 
 The synthesised count at OVERLAP 3 was about 8% lower in a generic Yosys mapping (42,558 against
 46,470 generic cells at OVERLAP 4), and OVERLAP 5 would need a second coefficient macro that the
@@ -59,9 +70,11 @@ reads as zero), the clear flag copied at every cycle instead of at the start in 
 only), and the error-clear level inverted, which shifts the clear by two core cycles, inside the
 window that the interface leaves open. No test was found that tells these apart at the ports.
 
-Closed so far in sign-off: lock, design, bench, coverage, mutants, goals, size, and the early check
-of the placed database in both modes. Every check that needs the routed layout is open and listed,
-with its figure where one exists, in `signoff/pending`.
+Closed in sign-off (signoff-real8): lock, design, size, bench, goals, coverage, mutants, gatesim,
+equiv, rtl, structure, crossings, placement, macros, grid, antenna, routing, lvs, power,
+parasitics, corners, clocks, sdc, constrained and exceptions, with setup in both modes and hold
+in functional mode at every corner. Open: slack (shift-mode hold), electrical (scan port
+buffers), ir, drc and record, each in `signoff/pending`.
 
 ## Using the repository
 
