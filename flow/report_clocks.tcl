@@ -164,7 +164,7 @@ set group_area {}
 set micron [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]

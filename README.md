@@ -42,10 +42,10 @@ finished at this commit. The ECO revision has not been started.
 | Hold WNS, func, SS / TT / FF | 0 | +22.9 / +12.4 / +2.6 ps | signoff-real8 |
 | Hold WNS, shift, SS / TT / FF | 0 | **-71.6 / -56.5 / -47.3 ps** at 6 to 7 chain heads | signoff-real8 |
 | Max transition | 160 ps | met | signoff-real8 |
-| Clock trees | built, port registers near the mean | clock pin slew 41 ps; s_axi_aclk mean 5.5 ps before clk at SS and FF | signoff-real8, `make report-clocks` |
+| Clock trees | built, port registers near the mean | clock pin slew 41 ps; s_axi_aclk mean 5.5 ps before clk at SS and FF; port registers within 33.7 ps of their mean | signoff-real8, `make report-clocks` on real-8 final |
 | Ports with a buffer | every switching port | **22 scan ports without** | signoff-real8 |
 | SLVT share | at most 28% of cells | 1.8% | real-8, `make check-final` |
-| Hold buffers | under 8% of cell area | 2.64% (2,911 buffers after the tree) | real-8 CTS, `make report-clocks` |
+| Hold buffers | under 8% of cell area | 2.82% (3,115 buffers, 828 of them in the IDFT and 772 in the ingress) | real-8 final, `make report-clocks` |
 | Scan | 16 chains, 15 on clk and 1 on s_axi_aclk | 16 chains over 7,352 flops, shifted clean | real-8 final, `make scan-shift` |
 | Static IR drop | at most 2.5% per rail | **3.70% VDD, 2.87% VSS** | signoff-real8 |
 | DRC beyond a stock block | none | **99 M6.W.2 markers** in 40 of 200 windows | signoff-real8 |
