@@ -66,7 +66,7 @@ The plan was reviewed before design work by working concrete cases through it an
      - high
      - The skew between the ``clk`` and ``s_axi_aclk`` ports had no budget, so the settings paths from s_axi_aclk into clk could fail hold on the chip although the block met timing alone.
      - A maximum port skew of 10 ps is an integration requirement. The constraints add it to the uncertainty between the clocks, in the base and in the ECO.
-     - ``constraints/mykonos_sfb_func.sdc`` and ``constraints/mykonos_sfb_shift.sdc`` carry the skew. Sign-off timing of the base is not run yet, and the ECO's constraints and sign-off are not written yet.
+     - ``constraints/mykonos_sfb_func.sdc`` and ``constraints/mykonos_sfb_shift.sdc`` carry the skew. Sign-off timing of the real-8 layout met setup and functional hold with it at every corner (``runs/signoff-real8.rst``). The ECO's constraints and sign-off are not written yet.
    * - S3
      - medium
      - A core reset just after a coefficient write had been performed returned SLVERR although the word was written.
