@@ -56,7 +56,7 @@ The plan was reviewed before design work by working concrete cases through it an
      - medium
      - The fakeram Liberty gives 1.345 pJ for each clock edge (3.3 mW at 1228.8 MHz, 6.6 mW for the two-clock register file), and sign-off adds the stated macro power on top, so 3 and 4 mW became about 6.3 and 10.6 mW.
      - Flow and sign-off read run-time copies of the macro views without internal power, so the stated figures stand alone.
-     - ``make views`` writes the macro Liberty copies and fails if any internal power is left. Sign-off power on the real-7 layout gave 32.4 mW for the macros (the stated 31 mW and their Liberty leakage) of 74.6 mW in all, and the static IR drop after it was 3.69% on VDD (``runs/signoff-real7.rst``).
+     - ``make views`` writes the macro Liberty copies and fails if any internal power is left. Sign-off power on the real-7 layout gave 32.4 mW for the macros (the stated 31 mW and their Liberty leakage) of 74.6 mW in all, and the static IR drop after it was 3.69% on VDD (``runs/signoff-real7.rst``). With the grid of commit 54b7789 the first ``make signoff`` measured 74.6 mW and 1.50% on VDD (``runs/signoff-make-b0baa44.rst``).
    * - S1
      - medium
      - An AXI reset alone cleared the history counts, but a block already in the pipeline entered the cleared history afterwards, so later blocks were not zero.

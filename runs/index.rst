@@ -23,4 +23,5 @@ Records
 - ``real-8.rst``: the AXI tree built to the core tree's delay, slow clock pins and the chain heads in shift mode
 - ``real-8-route.rst``: detailed routing of real-8, and an ECO stage on the routed database that did not route
 - ``signoff-real8.rst``: whole sign-off of the real-8 layout
+- ``signoff-make-b0baa44.rst``: make signoff from a clean checkout, every check clean but hold at six endpoints
 - ``function-c296d06.rst``: bench, coverage and mutants in sign-off

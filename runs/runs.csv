@@ -19,3 +19,4 @@ signoff-real7,2026-12-21,0252368,6_final (GDS) and whole sign-off,+12.1 (SS),0.0
 real-8 DRT,2026-12-21,08b3bcb,5_2 detailed route,,,,,0 router violations after 6 passes,,,"15,777 / 2,131 / 1,647 / 105 / 3 / 0 violations by pass; 92 min on 8 threads"
 real-8 ECO,2026-12-21,a6847ae,5_4 ECO on the routed database (stopped),+51.3 (ECO's own extraction),0.0,-26.4 (ECO's own extraction),,"726,697 at 60% of the first pass",,,248 hold and 16 port buffers; router lost the unchanged nets; stage removed in b0baa44
 signoff-real8,2026-12-21,b0baa44,6_final (GDS) and whole sign-off,+13.1 (SS),0.0,-71.6 (shift SS); +2.6 (func FF),,99 M6.W.2 beyond stock,8073.7,56023,IR 3.70% VDD; 22 unbuffered scan ports; clock pin slew 41 ps; trees 5.5 ps apart; power 74.6 mW
+signoff-make-b0baa44,2026-12-21,b0baa44,make signoff from a clean checkout (GDS and whole sign-off),+11.8 (SS),0.0,-37.3 (shift SS); -3.0 (func FF),0,0 beyond stock,8094.5,56427,IR 1.50% VDD and 1.41% VSS; all ports buffered; only slack open

@@ -18,38 +18,37 @@ them, and the register file sits at the east end.
 
 ## Status
 
-The design is **not signed off**. Two whole sign-off runs have been made on routed GDS in both
-modes: `runs/signoff-real7.rst` (commit 0252368) and `runs/signoff-real8.rst` (commit b0baa44,
-the figures below unless another run is named). Every miss stands in `signoff/pending` with its
-figure. The fixes for the remaining misses (scan port buffers, shift-mode hold at the chain heads,
-the power grid for IR and M6.W.2) are in the flow from commits 4bc47f2, 6b65d64 and 54b7789 and
-need a rebuild from the floorplan, which `make signoff` makes. Its first run (a clean checkout
-of a6847ae, continued at b0baa44 from global routing once the ECO stage was removed) had not
-finished at this commit. The ECO revision has not been started.
+The design is **not signed off**. `make signoff` has been run once from a clean checkout
+(`runs/signoff-make-b0baa44.rst`, commit b0baa44), and every check measured clean except slack:
+hold misses at five scan chain heads in shift mode and at one coefficient macro data pin at FF.
+That miss stands in `signoff/pending` with its figures. Two earlier whole sign-off runs, on the
+real-7 and real-8 layouts, are in `runs/signoff-real7.rst` and `runs/signoff-real8.rst`. The ECO
+revision has not been started. Figures below are from the make signoff run unless another run is
+named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 sample per cycle | 1.0 | signoff bench, `+test=workload` |
 | Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 in all 11 runs | signoff bench |
-| Bench, gate-level runs, coverage, mutants | pass, 90% lines and branches | pass; 99.4% lines, 98.0% branches; 7 survivors (see below) | signoff-real8 |
-| Equivalence, LVS, routing | clean | pass (the kit has no antenna rules) | signoff-real8 |
+| Bench, gate-level runs, coverage, mutants | pass, 90% lines and branches | pass; 99.4% lines, 98.0% branches; 7 survivors (see below) | make signoff |
+| Equivalence, LVS, routing | clean | pass (the kit has no antenna rules) | make signoff |
 | No unknown control output after reset | none | none | `make four-state` |
-| Cells at synthesis | about 50,000 | 51,573 (OVERLAP 4), 6,788 um2 | real-8 |
-| Cells in the layout | about 50,000 | 56,023, 8,074 um2 of cells and 3,404 um2 of macros | signoff-real8 |
-| Starting utilisation | 53% | 52.8% | real-8 |
-| Die | 2:1, long side west to east | 199.8 x 99.9 um | real-8 |
-| Setup WNS, func, SS / TT / FF | 0 | +13.1 / +230.7 / +305.3 ps | signoff-real8 |
-| Hold WNS, func, SS / TT / FF | 0 | +22.9 / +12.4 / +2.6 ps | signoff-real8 |
-| Hold WNS, shift, SS / TT / FF | 0 | **-71.6 / -56.5 / -47.3 ps** at 6 to 7 chain heads | signoff-real8 |
-| Max transition | 160 ps | met | signoff-real8 |
-| Clock trees | built, port registers near the mean | clock pin slew 41 ps; s_axi_aclk mean 5.5 ps before clk at SS and FF; port registers within 33.7 ps of their mean | signoff-real8, `make report-clocks` on real-8 final |
-| Ports with a buffer | every switching port | **22 scan ports without** | signoff-real8 |
-| SLVT share | at most 28% of cells | 1.8% | real-8, `make check-final` |
-| Hold buffers | under 8% of cell area | 2.82% (3,115 buffers, 828 of them in the IDFT and 772 in the ingress) | real-8 final, `make report-clocks` |
-| Scan | 16 chains, 15 on clk and 1 on s_axi_aclk | 16 chains over 7,352 flops, shifted clean | real-8 final, `make scan-shift` |
-| Static IR drop | at most 2.5% per rail | **3.70% VDD, 2.87% VSS** | signoff-real8 |
-| DRC beyond a stock block | none | **99 M6.W.2 markers** in 40 of 200 windows | signoff-real8 |
-| Power at 80% load | | 74.6 mW (macros 32.4 mW, an estimate) | signoff-real8 |
+| Cells at synthesis | about 50,000 | 51,573 (OVERLAP 4), 6,788 um2 | make signoff |
+| Cells in the layout | about 50,000 | 56,427, 8,095 um2 of cells and 3,404 um2 of macros | make signoff |
+| Starting utilisation | 53% | 52.8% | make signoff |
+| Die | 2:1, long side west to east | 199.8 x 99.9 um | make signoff |
+| Setup WNS, func, SS / TT / FF | 0 | +11.8 / +232.8 / +299.8 ps | make signoff |
+| Hold WNS, func, SS / TT / FF | 0 | +24.1 / +12.2 / **-3.0 ps** (one endpoint) | make signoff |
+| Hold WNS, shift, SS / TT / FF | 0 | **-37.3 / -27.8 / -24.1 ps** at 4 to 5 chain heads | make signoff |
+| Max transition | 160 ps | met | make signoff |
+| Clock trees | built, port registers near the mean | clock pin slew 45 ps; s_axi_aclk mean 7.8 ps (SS) and 7.2 ps (FF) before clk; port registers within 27.7 ps of their mean | make signoff, `make report-clocks` |
+| Ports with a buffer | every switching port | all | make signoff |
+| SLVT share | at most 28% of cells | 1.9% | make signoff, `make check-final` |
+| Hold buffers | under 8% of cell area | 3.07% (3,397 buffers) | make signoff, `make report-clocks` |
+| Scan | 16 chains, 15 on clk and 1 on s_axi_aclk | 16 chains over 7,352 flops, shifted clean | make signoff, `make scan-shift` |
+| Static IR drop | at most 2.5% per rail | 1.50% VDD, 1.41% VSS | make signoff |
+| DRC beyond a stock block | none | none in 40 of 200 windows | make signoff |
+| Power at 80% load | | 74.6 mW (macros 32.4 mW, an estimate) | make signoff |
 | ECO revision (10 ps hold, 120 ps slew) | signs off | not started | |
 
 The RTL is frozen at this commit. The block synthesises to 51,573 cells with 6,788 um2 of cell
@@ -70,11 +69,12 @@ reads as zero), the clear flag copied at every cycle instead of at the start in 
 only), and the error-clear level inverted, which shifts the clear by two core cycles, inside the
 window that the interface leaves open. No test was found that tells these apart at the ports.
 
-Closed in sign-off (signoff-real8): lock, design, size, bench, goals, coverage, mutants, gatesim,
-equiv, rtl, structure, crossings, placement, macros, grid, antenna, routing, lvs, power,
-parasitics, corners, clocks, sdc, constrained and exceptions, with setup in both modes and hold
-in functional mode at every corner. Open: slack (shift-mode hold), electrical (scan port
-buffers), ir, drc and record, each in `signoff/pending`.
+Closed in sign-off (make signoff at b0baa44): design, size, bench, goals, coverage, mutants,
+gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna, routing, drc, lvs,
+power, ir, parasitics, corners, clocks, electrical, sdc, constrained and exceptions, with setup
+in both modes at every corner. Open: slack (hold, above), in `signoff/pending`. The run's clone
+lay outside the project's home, so lock was not compared there, and `make function` compares it
+at every landing.
 
 ## Using the repository
 
@@ -85,9 +85,10 @@ buffers), ir, drc and record, each in `signoff/pending`.
     make signoff       # all of the above from a clean checkout, then signoff and the own scripts
     make check-final report-clocks   # the own scripts on the final database
 
-`make signoff` should take about four hours on 8 threads, judging by the stage times of runs
-real-7 and real-8, and writes the sign-off figures to `runs/signoff.csv`. The flow variant is chosen with `VARIANT=` (default `base`), and sign-off
-follows it with `-D variant=NAME`. A flow stage is rebuilt when the content of its inputs changes.
+`make signoff` took about two and a half hours on 8 threads (`runs/signoff-make-b0baa44.rst`)
+and writes the sign-off figures to `runs/signoff.csv`. The flow variant is chosen with
+`VARIANT=` (default `base`), and sign-off follows it with `-D variant=NAME`. A flow stage is
+rebuilt when the content of its inputs changes.
 
 The tools that the project needs are installed on the machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
