@@ -1,13 +1,21 @@
 FLOW_HOME ?= /opt/orfs/flow
-VARIANT ?= base
 WORK := build/flow
-RESULTS := $(WORK)/results/asap7/mykonos_sfb/$(VARIANT)
-REPORTS := $(WORK)/reports/asap7/mykonos_sfb/$(VARIANT)
 VIEWS := $(WORK)/views
+
+# REVISIONS
+# The flow lays the block out once, as variant base-route. The ECO stage turns that layout into
+# the base revision, and the base revision into the production revision (eco). VARIANT names the
+# revision that final, signoff and the final checks work on.
+VARIANT ?= base
+ROUTED := base-route
+LAYOUT := $(WORK)/results/asap7/mykonos_sfb/$(ROUTED)
+RESULTS := $(WORK)/results/asap7/mykonos_sfb/$(VARIANT)
+REPORTS := $(WORK)/reports/asap7/mykonos_sfb/$(ROUTED)
 
 RTL ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("rtl/macros/")))')
 MACROS := fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64
 MACRO_LIBS := $(foreach macro,$(MACROS),$(VIEWS)/$(macro).lib)
+SEQ_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,$(VIEWS)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
 # The platform's list, plus DFFHQx4, which has no scan twin. Synthesis also leaves out SLVT,
 # which timing repair then brings in only where a path needs it.
@@ -15,8 +23,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 DONT_USE_SYNTH := $(DONT_USE) *_ASAP7_75t_SL
 
 CONFIG ?= flow/config.mk
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
-  WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=8 VERILOG_FILES="$(RTL)"
+ORFS_ANY = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
+  WORK_HOME=$(WORK) NUM_CORES=8 VERILOG_FILES="$(RTL)"
+ORFS = $(ORFS_ANY) FLOW_VARIANT=$(ROUTED)
 
 FLOORPLAN_HOOKS := flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/macros.tcl \
   flow/keepouts.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
@@ -26,13 +35,14 @@ PLACE_HOOKS := flow/test_nets.tcl flow/post_global_place.tcl flow/post_detail_pl
 .PHONY: synth floorplan place cts route final check-place check-floorplan check-final report-clocks report-place \
   image views clean
 
-synth: $(RESULTS)/1_synth.odb
-floorplan: $(RESULTS)/2_floorplan.odb
-place: $(RESULTS)/3_place.odb
-cts: $(RESULTS)/4_cts.odb
-route: $(RESULTS)/5_route.odb
+synth: $(LAYOUT)/1_synth.odb
+floorplan: $(LAYOUT)/2_floorplan.odb
+place: $(LAYOUT)/3_place.odb
+cts: $(LAYOUT)/4_cts.odb
+route: $(LAYOUT)/5_route.odb
+layout: $(LAYOUT)/6_final.gds
 final: $(RESULTS)/6_final.gds
-views: $(MACRO_LIBS)
+views: $(MACRO_LIBS) $(SEQ_LIBS)
 
 # MACRO VIEWS
 # The memories' Liberty carries an internal energy on every clock edge, which would be counted
@@ -44,60 +54,134 @@ $(VIEWS)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	  { print }' $< > $@
 	! grep -q internal_power $@
 
+# CLOCK GATE VIEWS
+# The kit gives the clock gate's CLK to GCLK arc the condition ENA + !ENA * SE. With scan_en held
+# at 1 in shift mode, OpenSTA then passes no clock edge through the gate, so the flow left every
+# gated register untimed in that mode and never repaired its hold, while sign-off, which drops
+# the condition, timed it. The flow reads copies of the sequential libraries without it.
+$(VIEWS)/asap7sc7p5t_SEQ_%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_%.lib
+	mkdir -p $(VIEWS)
+	grep -q 'when : "(ENA) + (!ENA \* SE)";' $<
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	! grep -q 'when : "(ENA) + (!ENA \* SE)";' $@
+
 # STAGES
-# A stage reruns when the content of its inputs changes, and every later one follows. The
-# stamps hold the inputs' checksums and are rewritten only when these differ, because a new
-# checkout gives every file a new date while build/ may be kept.
-STAMPS := $(WORK)/stamps/$(VARIANT)
-INPUTS_synth := $(RTL) constraints/mykonos_sfb_func.sdc flow/config.mk flow/parasitics.tcl
-INPUTS_floorplan := $(FLOORPLAN_HOOKS)
+# A stage reruns when what it reads changes, and every later one follows. Its stamp holds a
+# checksum of its own files, of its sections of flow/config.mk and of its settings, and is
+# rewritten only when that differs, because a new checkout gives every file a new date while
+# build/ may be kept. Comment lines and blank lines of scripts, constraints and configuration
+# are left out of the checksum, so that editing a comment reruns nothing.
+STAMPS := $(WORK)/stamps
+SOURCES_synth := $(RTL)
+INPUTS_synth := constraints/mykonos_sfb_func.sdc
+CONFIG_synth := |SOURCES|LIBRARIES|SYNTHESIS|
+INPUTS_floorplan := $(FLOORPLAN_HOOKS) flow/parasitics.tcl
+CONFIG_floorplan := |FLOORPLAN|
 INPUTS_place := $(PLACE_HOOKS)
-INPUTS_cts := flow/post_cts.tcl flow/shift_hold.tcl constraints/mykonos_sfb_shift.sdc
-INPUTS_final := flow/pre_final_report.tcl
+CONFIG_place := |PLACEMENT|
+INPUTS_cts := flow/post_cts.tcl flow/macro_hold_margin.tcl flow/shift_hold.tcl \
+  constraints/mykonos_sfb_func.sdc constraints/mykonos_sfb_shift.sdc
+CONFIG_cts := |CLOCK TREE|
+INPUTS_layout := flow/pre_final_report.tcl
+CONFIG_layout := |FINISH|
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
-	@sha256sum $(INPUTS_$*) > $@.new
+	@{ sha256sum $(SOURCES_$*) /dev/null; \
+	  for file in $(INPUTS_$*); do echo "$$file"; sed -e '/^[[:space:]]*#/d' -e '/^[[:space:]]*$$/d' $$file; done; \
+	  awk -v sections="$(CONFIG_$*)" 'BEGIN { section = "SOURCES" } \
+	    /^# [A-Z][A-Z ]*$$/ { section = substr($$0, 3); next } /^[[:space:]]*(#|$$)/ { next } \
+	    index(sections, "|" section "|") { print section ": " $$0 }' $(CONFIG); \
+	  echo "$(SETTINGS_$*)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
 
-$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha $(MACRO_LIBS)
+$(LAYOUT)/1_synth.odb: $(STAMPS)/synth.sha $(MACRO_LIBS) $(SEQ_LIBS)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha
+$(LAYOUT)/2_floorplan.odb: $(LAYOUT)/1_synth.odb $(STAMPS)/floorplan.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+$(LAYOUT)/3_place.odb: $(LAYOUT)/2_floorplan.odb $(STAMPS)/place.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+$(LAYOUT)/4_cts.odb: $(LAYOUT)/3_place.odb $(STAMPS)/cts.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
 	  SHIFT_ODB=$@ SHIFT_SDC=$(SHIFT_SDC)
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+$(LAYOUT)/5_route.odb: $(LAYOUT)/4_cts.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-route
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha
+$(LAYOUT)/6_final.gds: $(LAYOUT)/5_route.odb $(STAMPS)/layout.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
+
+# ECO STAGE
+# A scripted stage on a routed database. Sign-off extracts the input layout, one session for
+# each mode repairs on that extraction with every unchanged cell locked, and a last session
+# routes the nets that lost their wires, fills and writes the database, before the flow's final
+# report and GDS. The base revision takes the routed flow's layout with the base constraints,
+# and the production revision takes the base revision's with its own. ECO_HOLD_MARGIN (ps),
+# ECO_REPAIR_DESIGN (slew and capacitance repair, 1 or 0) and ECO_SDC_FUNC and ECO_SDC_SHIFT can
+# be set on the command line.
+ECO_FROM_base := $(ROUTED)
+ECO_FROM_eco := base
+ECO_SDC_FUNC_base := constraints/mykonos_sfb_func.sdc
+ECO_SDC_SHIFT_base := constraints/mykonos_sfb_shift.sdc
+ECO_SDC_FUNC_eco := constraints/mykonos_sfb_func_eco.sdc
+ECO_SDC_SHIFT_eco := constraints/mykonos_sfb_shift_eco.sdc
+ECO_REPAIR_DESIGN_base := 0
+ECO_REPAIR_DESIGN_eco := 1
+ECO_HOLD_MARGIN ?= 5
+
+define eco_stage
+FUNC_$(1) = $$(or $$(ECO_SDC_FUNC),$$(ECO_SDC_FUNC_$(1)))
+SHIFT_$(1) = $$(or $$(ECO_SDC_SHIFT),$$(ECO_SDC_SHIFT_$(1)))
+REPAIR_DESIGN_$(1) = $$(or $$(ECO_REPAIR_DESIGN),$$(ECO_REPAIR_DESIGN_$(1)))
+INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl $$(FUNC_$(1)) $$(SHIFT_$(1))
+SETTINGS_eco-$(1) = $(2) $$(ECO_HOLD_MARGIN) $$(REPAIR_DESIGN_$(1))
+
+$(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.gds \
+    $(STAMPS)/eco-$(1).sha
+	rm -rf build/signoff/$(2)-extract $(WORK)/results/asap7/mykonos_sfb/$(1)
+	mkdir -p $(WORK)/results/asap7/mykonos_sfb/$(1)
+	signoff run $$(SIGNOFF) --only parasitics -D variant=$(2) --out build/signoff/$(2)-extract -j $$(SIGNOFF_JOBS)
+	$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_func \
+	  ECO_MODE=func ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.odb \
+	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
+	  ECO_SDC=$$(FUNC_$(1)) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_REPAIR_DESIGN=$$(REPAIR_DESIGN_$(1)) \
+	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb
+	$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_shift \
+	  ECO_MODE=shift ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb \
+	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
+	  ECO_SDC=$$(SHIFT_$(1)) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_REPAIR_DESIGN=$$(REPAIR_DESIGN_$(1)) \
+	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb
+	$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
+	  ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb ECO_SDC=$$(FUNC_$(1)) \
+	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_1_fill.odb
+	$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" do-6_final.sdc do-6_report do-gds
+endef
+
+$(eval $(call eco_stage,base,$(ROUTED)))
+$(eval $(call eco_stage,eco,base))
 
 # CHECKS
 # The placed database against its constraints in both modes, and against the floorplan and
 # scan targets.
-CHECK = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run CHECK_ODB=$(RESULTS)/3_place.odb
+CHECK = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run CHECK_ODB=$(LAYOUT)/3_place.odb
 FUNC_SDC ?= constraints/mykonos_sfb_func.sdc
 SHIFT_SDC ?= constraints/mykonos_sfb_shift.sdc
 
-check-place: $(RESULTS)/3_place.odb
+check-place: $(LAYOUT)/3_place.odb
 	$(CHECK) RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_func \
 	  CHECK_SDC=$(FUNC_SDC) CHECK_TIMING=1
 	$(CHECK) RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_shift \
 	  CHECK_SDC=$(SHIFT_SDC) CHECK_TIMING=0
 
-check-floorplan: $(RESULTS)/3_place.odb
+check-floorplan: $(LAYOUT)/3_place.odb
 	$(CHECK) RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb
+	  CHECK_SYNTH_ODB=$(LAYOUT)/1_synth.odb
 
 # FINAL CHECKS
 # The floorplan, pin, layer, scan and flavour checks again on the final database, and the clock
@@ -107,7 +191,7 @@ FINAL_SPEF ?= $(RESULTS)/6_final.spef
 
 check-final: $(FINAL_ODB)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
-	  CHECK_ODB=$(FINAL_ODB) CHECK_SYNTH_ODB=$(RESULTS)/1_synth.odb
+	  CHECK_ODB=$(FINAL_ODB) CHECK_SYNTH_ODB=$(LAYOUT)/1_synth.odb
 
 report-clocks: $(FINAL_ODB)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_slow \
@@ -119,15 +203,16 @@ report-clocks: $(FINAL_ODB)
 # Timing by endpoint group, cell counts and flavours of a stage's database (report-3_place).
 report-place: report-3_place
 
-report-%: $(RESULTS)/%.odb
+report-%: $(LAYOUT)/%.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=report_$* \
-	  REPORT_ODB=$(RESULTS)/$*.odb REPORT_SDC=$(RESULTS)/$*.sdc
+	  REPORT_ODB=$(LAYOUT)/$*.odb REPORT_SDC=$(LAYOUT)/$*.sdc
 
 # PICTURE
 IMAGE_STAGE ?= 3_place
-image: $(RESULTS)/$(IMAGE_STAGE).odb
-	IMAGE_ODB=$< IMAGE_SHAPES=$(REPORTS)/$(IMAGE_STAGE).shapes openroad -no_init -exit flow/layout_image.tcl
-	klayout -zz -rd shapes_file=$(REPORTS)/$(IMAGE_STAGE).shapes -rd image_file=$(WORK)/$(IMAGE_STAGE).png \
+IMAGE_ODB ?= $(LAYOUT)/$(IMAGE_STAGE).odb
+image: $(IMAGE_ODB)
+	IMAGE_ODB=$< IMAGE_SHAPES=$(WORK)/$(IMAGE_STAGE).shapes openroad -no_init -exit flow/layout_image.tcl
+	klayout -zz -rd shapes_file=$(WORK)/$(IMAGE_STAGE).shapes -rd image_file=$(WORK)/$(IMAGE_STAGE).png \
 	  -rd width=1000 -r flow/layout_image.py
 
 clean:
@@ -157,23 +242,38 @@ function:
 four-state:
 	scripts/four_state_reset.sh
 
-early: $(RESULTS)/3_place.odb
-	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
+early: $(LAYOUT)/3_place.odb
+	signoff run $(SIGNOFF) --early $(LAYOUT)/3_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
 
-scan-shift: $(RESULTS)/3_place.odb
-	tclsh scripts/scan_shift_sim.tcl -odb $(RESULTS)/3_place.odb -chains $(RESULTS)/scan_chains.txt
+scan-shift: $(LAYOUT)/3_place.odb
+	tclsh scripts/scan_shift_sim.tcl -odb $(LAYOUT)/3_place.odb -chains $(LAYOUT)/scan_chains.txt
+
+# FROZEN GRID
+# The production revision keeps the base revision's supply wires, which sign-off's frozen table
+# does not cover.
+GRID_BASE_ODB ?= $(WORK)/results/asap7/mykonos_sfb/base/6_final.odb
+GRID_ODB ?= $(WORK)/results/asap7/mykonos_sfb/eco/6_final.odb
+.PHONY: check-grid-frozen
+
+check-grid-frozen:
+	GRID_BASE_ODB=$(GRID_BASE_ODB) GRID_ODB=$(GRID_ODB) openroad -no_init -exit -threads 1 flow/check_grid_frozen.tcl
 
 # SIGN-OFF
-# From a clean checkout, the block to GDS, then signoff and the project's own scripts on the
+# From a clean checkout, the revision to GDS, then signoff and the project's own scripts on its
 # final database. Every step runs even when one before it fails, and the target fails at the end
 # if any did. The verdict and figures go to runs/signoff.csv.
+SIGNOFF_base := signoff/mykonos_sfb.toml
+SIGNOFF_eco := signoff/mykonos_sfb_eco.toml
+OWN_CHECKS_eco := check-grid-frozen
 .PHONY: signoff
 
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF) --record --out build/signoff/mykonos_sfb -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory check-final || status=1; \
-	$(MAKE) --no-print-directory report-clocks || status=1; \
-	tclsh scripts/scan_shift_sim.tcl -odb $(FINAL_ODB) -chains $(RESULTS)/scan_chains.txt || status=1; \
+	signoff run $(SIGNOFF_$(VARIANT)) --record --out build/signoff/$(basename $(notdir $(SIGNOFF_$(VARIANT)))) \
+	  -j $(SIGNOFF_JOBS) || status=1; \
+	for check in check-final report-clocks $(OWN_CHECKS_$(VARIANT)); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	tclsh scripts/scan_shift_sim.tcl -odb $(FINAL_ODB) -chains $(LAYOUT)/scan_chains.txt || status=1; \
 	scripts/four_state_reset.sh || status=1; \
 	exit $$status

@@ -15,12 +15,15 @@ export SYNTH_HDL_FRONTEND = slang
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export MACRO_NAMES = fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64
-export MACRO_VIEWS = $(WORK_HOME)/views
+export LIB_VIEWS = $(WORK_HOME)/views
 export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
-export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(MACRO_VIEWS)/$(macro).lib)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(LIB_VIEWS)/$(macro).lib)
+# The sequential libraries come from the build's copies, whose clock gates pass the clock in
+# shift mode as sign-off's do.
+gate_views = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(LIB_VIEWS)/$(notdir $(lib)),$(lib)))
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(call gate_views,$(WC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(call gate_views,$(BC_NLDM_LIB_FILES)) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = flow/parasitics.tcl
 
@@ -46,6 +49,8 @@ export MACRO_PLACE_HALO = 1.08 1.08
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = flow/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
 export SCAN_INSERT ?= 1
 
 # PLACEMENT
@@ -62,12 +67,9 @@ export POST_DETAIL_PLACE_TCL = flow/post_detail_place.tcl
 # repair runs in the hook instead.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
+export MACRO_HOLD_MARGIN_TCL = flow/macro_hold_margin.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
-
-# ROUTING
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = flow/pre_final_report.tcl

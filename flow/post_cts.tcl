@@ -46,6 +46,7 @@ if {$index > 0} {
 }
 
 # REPAIR
+source $::env(MACRO_HOLD_MARGIN_TCL)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

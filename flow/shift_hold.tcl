@@ -5,10 +5,12 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC)
+source $::env(MACRO_HOLD_MARGIN_TCL)
 
 # SHIFT-MODE HOLD
 # The repair after the tree works on the functional constraints. This session times shift mode
-# alone and repairs what is left of its hold, at the chain heads and on the scan links.
+# alone and repairs what is left of its hold, at the chain heads, on the scan links and at the
+# registers behind clock gates, which the kit's own clock gate views left untimed here.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose

@@ -76,3 +76,7 @@ max = 150
 [[goal]]
 figure = "bench_max_latency_spread_cycles"   # equal for every block and stream
 max = 0
+
+[[goal]]
+figure = "die_area_um2"                 # 2:1 outline at 53% starting utilisation of the frozen RTL
+max = 20000

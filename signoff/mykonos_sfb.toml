@@ -6,12 +6,13 @@ patience = 4
 # between the two is timed
 related_clocks = [["clk", "s_axi_aclk"]]
 
-# The flow variant whose results are judged (signoff run ... -D variant=NAME)
+# The revision whose results are judged (signoff run ... -D variant=NAME). The netlist from
+# synthesis is the routed flow's, which every revision shares.
 [vars]
 variant = "base"
 
 [files]
-synth = "build/flow/results/asap7/mykonos_sfb/$variant/1_2_yosys.v"
+synth = "build/flow/results/asap7/mykonos_sfb/base-route/1_2_yosys.v"
 odb = "build/flow/results/asap7/mykonos_sfb/$variant/6_final.odb"
 gds = "build/flow/results/asap7/mykonos_sfb/$variant/6_final.gds"
 

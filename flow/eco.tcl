@@ -1,0 +1,81 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+
+# EXTRACTED PARASITICS
+# Sign-off's extraction of the routed input, for both corners. Nets that this session makes have
+# no parasitics until the layout is extracted again.
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+
+puts "eco: $::env(ECO_MODE) before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -violators
+
+# CELLS BEFORE THE CHANGE
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# REPAIR
+# Slew and capacitance first, then hold with a margin for the wires that the new cells will get.
+remove_fillers
+if {$::env(ECO_REPAIR_DESIGN)} {
+  repair_design -verbose
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Every cell that this session left as it was is locked, so that legalisation moves only the
+# new and resized ones into the free sites.
+set status {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    dict set status $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name placement} $status {
+  [$block findInst $name] setPlacementStatus $placement
+}
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# Every net on a new, resized or moved cell loses its wires, so that the route session takes it
+# up from its new pins.
+set changed_cells 0
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $::env(ECO_MODE): $changed_cells cells new, resized or moved; [dict size $changed_nets] nets to route"
+
+puts "eco: $::env(ECO_MODE) after repair, new nets unextracted"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_db $::env(ECO_OUTPUT)

@@ -1,0 +1,73 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+read_sdc $::env(ECO_SDC)
+source $::env(FASTROUTE_TCL)
+
+# GUIDES FOR THE UNROUTED NETS
+# Global routing writes a guide for every net, and the detailed router takes up every net that
+# has one and routes it afresh over its old wires, which gave 726,697 violations in the first
+# try of this stage. So the guides of the nets that kept their wires are removed again, and the
+# router works only on the nets that the repair sessions left without wires.
+proc guide_unrouted_nets {block} {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+  }
+  puts "eco: $unrouted nets to route"
+  return $unrouted
+}
+
+# DETAILED ROUTING
+# The router can stop on a pin of an untouched net that has lost its access point beside a new
+# cell (DRT-1231). That net loses its wires too, and routing starts again, at most three times.
+set unrouted [guide_unrouted_nets $block]
+for {set round 1} {$unrouted > 0} {incr round} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1}]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$round == 3 || ![llength $pins]} {
+    error "eco: detailed routing failed in round $round"
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    puts "eco: [$net getName] at $pin routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set unrouted [guide_unrouted_nets $block]
+}
+if {![design_is_routed]} {
+  error "eco: nets left unrouted"
+}
+if {$unrouted > 0} {
+  set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+  if {$markers > 0} {
+    error "eco: $markers routing violations left"
+  }
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(ECO_OUTPUT)
+write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc

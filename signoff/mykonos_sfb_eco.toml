@@ -1,0 +1,82 @@
+include = "signoff/mykonos_sfb_eco.limits.toml"
+design = "design.json"
+patience = 4
+
+# s_axi_aclk is clk divided by two outside the block, with rising edges aligned, and every path
+# between the two is timed
+related_clocks = [["clk", "s_axi_aclk"]]
+
+# The revision whose results are judged (signoff run ... -D variant=NAME)
+[vars]
+variant = "eco"
+
+[files]
+# The frozen base revision's netlist, as the flow writes it from the final database
+synth = "build/flow/results/asap7/mykonos_sfb/base/6_final.v"
+odb = "build/flow/results/asap7/mykonos_sfb/$variant/6_final.odb"
+gds = "build/flow/results/asap7/mykonos_sfb/$variant/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mykonos_sfb_func_eco.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mykonos_sfb_shift_eco.sdc"]
+
+# MACROS
+# Liberty copies without internal power, so that the specification's macro power stands alone
+[[macro]]
+name = "fakeram7_256x32"
+lib = { typical = "build/flow/views/fakeram7_256x32.lib" }
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lib = { typical = "build/flow/views/fakeram7_128x64.lib" }
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lib = { typical = "build/flow/views/fakeregfile_64x64.lib" }
+model = ["models/fakeregfile_64x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "synthesis"
+reason = "scan flops are swapped in and stitched into 16 chains after placement, and the frozen base netlist already holds them"
+
+# POWER
+# The section at 80% load, eight streams with two idle slots in every ten, as in service
+[power]
+workload = "test=workload"
+from_ns = "load80_start_ns"
+to_ns = "load80_end_ns"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "registers are 32-bit words at word addresses, and the block ignores the protection type"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers only OKAY (00) and SLVERR (10)"
+
+# CROSSINGS
+# The two clocks are synchronous and timed together, so only the reset ports cross.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "each reset port enters its own domain through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "test mode bypasses the synchronisers, so the tester drives both resets directly"
