@@ -16,6 +16,7 @@ RTL ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open
 MACROS := fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64
 MACRO_LIBS := $(foreach macro,$(MACROS),$(VIEWS)/$(macro).lib)
 SEQ_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach corner,SS FF,$(VIEWS)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+SEQ_LIBS_TT := $(foreach vt,LVT RVT SLVT,$(VIEWS)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
 
 # The platform's list, plus DFFHQx4, which has no scan twin. Synthesis also leaves out SLVT,
 # which timing repair then brings in only where a path needs it.
@@ -247,6 +248,56 @@ early: $(LAYOUT)/3_place.odb
 
 scan-shift: $(LAYOUT)/3_place.odb
 	tclsh scripts/scan_shift_sim.tcl -odb $(LAYOUT)/3_place.odb -chains $(LAYOUT)/scan_chains.txt
+
+# HAND-OFF VIEWS
+# Every view of one revision from its final database, into build/handoff/VARIANT. The SPEF is
+# extracted as sign-off extracts it, and each corner's SDC and Liberty are written on it, one
+# session for each corner and mode. The views that are reviewed are committed under
+# handoff/VARIANT by make handoff-commit and compared by sign-off's [[rebuilt]] entries.
+HANDOFF := build/handoff/$(VARIANT)
+HANDOFF_SDC_func = $(or $(ECO_SDC_FUNC_$(VARIANT)),$(FUNC_SDC))
+HANDOFF_SDC_shift = $(or $(ECO_SDC_SHIFT_$(VARIANT)),$(SHIFT_SDC))
+HANDOFF_RUN = $(ORFS_ANY) FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS="$(DONT_USE)" run \
+  HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) \
+  TYPICAL_LIB_FILES='$$(call gate_views,$$(TC_NLDM_LIB_FILES)) $$(ADDITIONAL_LIBS)'
+HANDOFF_REVIEWED := mykonos_sfb.lef mykonos_sfb_pins.csv \
+  $(foreach corner,SS TT FF,$(foreach mode,func shift,mykonos_sfb_$(mode)_$(corner).sdc mykonos_sfb_$(mode)_$(corner).lib))
+
+# One mode at one corner (ORFS corner, corner, mode): the stand-alone SDC, then the Liberty from it.
+define handoff_timing
+	$(HANDOFF_RUN) CORNERS=$(1) RUN_SCRIPT=flow/handoff/sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$(3)_$(2) \
+	  HANDOFF_MODE=$(3) HANDOFF_SOURCE_SDC=$(HANDOFF_SDC_$(3)) HANDOFF_SPEF=$(HANDOFF)/mykonos_sfb_$(2).spef \
+	  HANDOFF_SDC=$(HANDOFF)/mykonos_sfb_$(3)_$(2).sdc
+	$(HANDOFF_RUN) CORNERS=$(1) RUN_SCRIPT=flow/handoff/liberty.tcl RUN_LOG_NAME_STEM=handoff_liberty_$(3)_$(2) \
+	  HANDOFF_SPEF=$(HANDOFF)/mykonos_sfb_$(2).spef HANDOFF_SDC=$(HANDOFF)/mykonos_sfb_$(3)_$(2).sdc \
+	  HANDOFF_LIB=$(HANDOFF)/mykonos_sfb_$(3)_$(2).lib
+
+endef
+
+.PHONY: handoff handoff-commit
+handoff: $(HANDOFF)/built.txt
+
+$(HANDOFF)/built.txt: $(RESULTS)/6_final.gds $(MACRO_LIBS) $(SEQ_LIBS) $(SEQ_LIBS_TT) $(wildcard flow/handoff/*) \
+    $(HANDOFF_SDC_func) $(HANDOFF_SDC_shift)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/mykonos_sfb.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/mykonos_sfb.v
+	$(HANDOFF_RUN) RUN_SCRIPT=flow/handoff/spef.tcl RUN_LOG_NAME_STEM=handoff_spef
+	$(HANDOFF_RUN) RUN_SCRIPT=flow/handoff/lef.tcl RUN_LOG_NAME_STEM=handoff_lef
+	$(HANDOFF_RUN) RUN_SCRIPT=flow/handoff/pins.tcl RUN_LOG_NAME_STEM=handoff_pins
+	$(call handoff_timing,slow,SS,func)
+	$(call handoff_timing,slow,SS,shift)
+	$(call handoff_timing,typical,TT,func)
+	$(call handoff_timing,typical,TT,shift)
+	$(call handoff_timing,fast,FF,func)
+	$(call handoff_timing,fast,FF,shift)
+	flow/handoff/built.sh $(HANDOFF) $(VARIANT) > $@.new
+	mv $@.new $@
+
+handoff-commit: $(HANDOFF)/built.txt
+	mkdir -p handoff/$(VARIANT)
+	cp $(addprefix $(HANDOFF)/,$(HANDOFF_REVIEWED) built.txt) handoff/$(VARIANT)/
 
 # FROZEN GRID
 # The production revision keeps the base revision's supply wires, which sign-off's frozen table

@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 # EXTRACTED PARASITICS
 # Sign-off's extraction of the routed input, for both corners. Nets that this session makes have
 # no parasitics until the layout is extracted again.
-read_spef -corner slow $::env(ECO_SPEF)
-read_spef -corner fast $::env(ECO_SPEF)
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 
