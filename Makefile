@@ -24,8 +24,9 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 DONT_USE_SYNTH := $(DONT_USE) *_ASAP7_75t_SL
 
 CONFIG ?= flow/config.mk
+THREADS ?= 8
 ORFS_ANY = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
-  WORK_HOME=$(WORK) NUM_CORES=8 VERILOG_FILES="$(RTL)"
+  WORK_HOME=$(WORK) NUM_CORES=$(THREADS) VERILOG_FILES="$(RTL)"
 ORFS = $(ORFS_ANY) FLOW_VARIANT=$(ROUTED)
 
 FLOORPLAN_HOOKS := flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/macros.tcl \
@@ -122,7 +123,8 @@ $(LAYOUT)/6_final.gds: $(LAYOUT)/5_route.odb $(STAMPS)/layout.sha
 # A scripted stage on a routed database. Sign-off extracts the input layout, one session for
 # each mode repairs on that extraction with every unchanged cell locked, and a last session
 # routes the nets that lost their wires, fills and writes the database, before the flow's final
-# report and GDS. The base revision takes the routed flow's layout with the base constraints,
+# report and GDS. A route session that has to give up more nets' wires leaves its database to
+# the next one, up to three. The base revision takes the routed flow's layout with the base constraints,
 # and the production revision takes the base revision's with its own. ECO_HOLD_MARGIN (ps),
 # ECO_REPAIR_DESIGN (slew and capacitance repair, 1 or 0) and ECO_SDC_FUNC and ECO_SDC_SHIFT can
 # be set on the command line.
@@ -158,9 +160,15 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(WORK)/results/asap7/mykono
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
 	  ECO_SDC=$$(SHIFT_$(1)) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_REPAIR_DESIGN=$$(REPAIR_DESIGN_$(1)) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb
-	$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
-	  ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb ECO_SDC=$$(FUNC_$(1)) \
-	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_1_fill.odb
+	input=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb; \
+	for round in 1 2 3; do \
+	  $$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=6_eco_route$$$$round ECO_INPUT=$$$$input ECO_SDC=$$(FUNC_$(1)) \
+	    ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_1_fill.odb \
+	    ECO_RETRY_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_retry$$$$round.odb && break; \
+	  test -f $(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_retry$$$$round.odb -a $$$$round -lt 3 || exit 1; \
+	  input=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_retry$$$$round.odb; \
+	done
 	$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" do-6_final.sdc do-6_report do-gds
 endef
 

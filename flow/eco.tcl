@@ -33,14 +33,21 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Every cell that this session left as it was is locked, so that legalisation moves only the
-# new and resized ones into the free sites.
+# new and resized ones into the free sites. These keep a site clear on each side, because a new
+# cell that abuts an untouched one can take the access point of its pin from the router.
 set status {}
+set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     dict set status $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
+  } elseif {![[$inst getMaster] isFiller]} {
+    lappend placed [sta::find_instance $name]
   }
+}
+if {[llength $placed]} {
+  set_placement_padding -instances $placed -left 1 -right 1
 }
 detailed_placement
 dict for {name placement} $status {

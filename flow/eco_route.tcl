@@ -29,28 +29,29 @@ proc guide_unrouted_nets {block} {
 
 # DETAILED ROUTING
 # The router can stop on a pin of an untouched net that has lost its access point beside a new
-# cell (DRT-1231). That net loses its wires too, and routing starts again, at most three times.
+# cell (DRT-1231). Such nets lose their wires too, and the database is written for another
+# session to route, because a second detailed_route in the same session starts from the first
+# one's half-finished state.
 set unrouted [guide_unrouted_nets $block]
-for {set round 1} {$unrouted > 0} {incr round} {
+if {$unrouted > 0} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1}]
   set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {$round == 3 || ![llength $pins]} {
-    error "eco: detailed routing failed in round $round"
-  }
-  foreach {line pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    set net [[$inst findITerm [file tail $pin]] getNet]
-    puts "eco: [$net getName] at $pin routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  if {$failed} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {![llength $pins]} {
+      error "eco: detailed routing failed"
     }
+    foreach {line pin} $pins {
+      set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+      puts "eco: [$net getName] at $pin loses its wires for the next session"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    write_db $::env(ECO_RETRY_OUTPUT)
+    exit 3
   }
-  set unrouted [guide_unrouted_nets $block]
 }
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
