@@ -136,14 +136,21 @@ ECO_SDC_FUNC_eco := constraints/mykonos_sfb_func_eco.sdc
 ECO_SDC_SHIFT_eco := constraints/mykonos_sfb_shift_eco.sdc
 ECO_REPAIR_DESIGN_base := 0
 ECO_REPAIR_DESIGN_eco := 1
-ECO_HOLD_MARGIN ?= 5
+
+# The repair sessions time on sign-off's own extraction, so a path that they leave alone keeps
+# sign-off's slack, and only the wires of new cells are estimated. The base revision repairs
+# misses alone, so that a layout without any is not routed again. The production revision,
+# which adds a hundred or more buffers, keeps 5 ps for their wires.
+ECO_HOLD_MARGIN_base := 0
+ECO_HOLD_MARGIN_eco := 5
 
 define eco_stage
 FUNC_$(1) = $$(or $$(ECO_SDC_FUNC),$$(ECO_SDC_FUNC_$(1)))
 SHIFT_$(1) = $$(or $$(ECO_SDC_SHIFT),$$(ECO_SDC_SHIFT_$(1)))
 REPAIR_DESIGN_$(1) = $$(or $$(ECO_REPAIR_DESIGN),$$(ECO_REPAIR_DESIGN_$(1)))
+HOLD_MARGIN_$(1) = $$(or $$(ECO_HOLD_MARGIN),$$(ECO_HOLD_MARGIN_$(1)))
 INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl $$(FUNC_$(1)) $$(SHIFT_$(1))
-SETTINGS_eco-$(1) = $(2) $$(ECO_HOLD_MARGIN) $$(REPAIR_DESIGN_$(1))
+SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(REPAIR_DESIGN_$(1))
 
 $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.gds \
     $(STAMPS)/eco-$(1).sha
@@ -153,12 +160,12 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(WORK)/results/asap7/mykono
 	$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_func \
 	  ECO_MODE=func ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.odb \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
-	  ECO_SDC=$$(FUNC_$(1)) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_REPAIR_DESIGN=$$(REPAIR_DESIGN_$(1)) \
+	  ECO_SDC=$$(FUNC_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_REPAIR_DESIGN=$$(REPAIR_DESIGN_$(1)) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb
 	$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_shift \
 	  ECO_MODE=shift ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
-	  ECO_SDC=$$(SHIFT_$(1)) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_REPAIR_DESIGN=$$(REPAIR_DESIGN_$(1)) \
+	  ECO_SDC=$$(SHIFT_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_REPAIR_DESIGN=$$(REPAIR_DESIGN_$(1)) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb
 	input=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb; \
 	for round in 1 2 3; do \
