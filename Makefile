@@ -176,7 +176,8 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(WORK)/results/asap7/mykono
 	  test -f $(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_retry$$$$round.odb -a $$$$round -lt 3 || exit 1; \
 	  input=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_retry$$$$round.odb; \
 	done
-	$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" do-6_final.sdc do-6_report do-gds
+	cp $(WORK)/results/asap7/mykonos_sfb/$(1)/6_1_fill.sdc $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.sdc
+	$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" do-6_report do-gds
 endef
 
 $(eval $(call eco_stage,base,$(ROUTED)))
