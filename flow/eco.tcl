@@ -18,10 +18,38 @@ report_tns
 report_check_types -max_slew -violators
 
 # CELLS BEFORE THE CHANGE
+# A cell's footprint is its master without the Vt flavour. The flavours of a cell share their
+# layout, so a swap between them keeps the cell's place and its wires.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {}
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
 }
+
+# SLEW BY VT SWAP
+# A driver whose output is over the transition limit on the extracted wires first takes the next
+# faster flavour of the same cell (RVT to LVT), which needs no new wire.
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set violators [utl::redirectStringEnd]
+set swapped 0
+foreach {line pin} [regexp -all -line -inline {^(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $violators] {
+  set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} {
+    puts "eco: [get_full_name $cell] $master to $faster for [get_full_name $driver] at $pin"
+    replace_cell $cell [lindex [get_lib_cells */$faster] 0]
+    incr swapped
+  }
+}
+puts "eco: $swapped drivers swapped to LVT for slew"
+report_check_types -max_slew -violators
 
 # REPAIR
 # Slew and capacitance first, then hold with a margin for the wires that the new cells will get.
@@ -39,7 +67,7 @@ set status {}
 set placed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [footprint [[$inst getMaster] getName]]} {
     dict set status $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   } elseif {![[$inst getMaster] isFiller]} {
@@ -57,12 +85,12 @@ check_placement -verbose
 
 # NETS TO ROUTE AGAIN
 # Every net on a new, resized or moved cell loses its wires, so that the route session takes it
-# up from its new pins.
+# up from its new pins. A cell swapped to another flavour in its place keeps them.
 set changed_cells 0
 set changed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set now [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
