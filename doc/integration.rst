@@ -1,15 +1,114 @@
 mykonos-sfb integration notes
 =============================
 
-mykonos-sfb is one flat hard block in ASAP7, a 2:1 rectangle of about 200 x 100 um with its long side west to east. Its size follows from the first synthesis at 53% starting utilisation, so the exact outline comes with the LEF abstract. Subband samples enter on the west edge, time samples leave on the east edge, the AXI4-Lite slave sits on the north edge, and clocks, resets and scan are on the south edge. Signals use M1 to M7, and the supply is on M8 and M9.
+mykonos-sfb is one flat hard block in ASAP7, a die of 199.8 x 99.9 um with its long side west to east. Subband samples enter on the west edge, time samples leave on the east edge, the AXI4-Lite slave sits on the north edge, and clocks, resets and scan are on the south edge. Signals use M1 to M7, and the supply is on M8 and M9.
 
 The ports and their behaviour are specified in ``doc/interface.rst``, and the design, its floorplan and its budgets in ``doc/specification.rst``.
+
+
+Revisions
+---------
+
+The block is delivered in two revisions with the same outline, pins, macros, power grid and clock trees.
+
+- ``base`` is the engineering-sample revision. It is built to the base targets: hold uncertainty 5 ps (15 ps between the two clocks) and a transition limit of 160 ps.
+- ``eco`` is the production revision. The foundry's revised variation guidance raises the hold uncertainty to 10 ps on both clocks (20 ps between them) and lowers the transition limit to 120 ps, in both modes and at both corners. Setup targets are unchanged. The layout of ``base`` is frozen, and the revision only adds or resizes data cells, so the LEF abstract and the pin order are the same, while the netlist, GDS, SPEF, Liberty and SDC are its own.
+
+Each revision's views must be used together. A chip that changes from ``base`` to ``eco`` takes all of its timing views at once, because the Liberty models and the SDC files carry that revision's own clock arrivals.
+
+
+Hand-off views
+--------------
+
+``make handoff VARIANT=base`` (or ``VARIANT=eco``) writes every view of one revision from its final database into ``build/handoff/VARIANT/``. ``make handoff-commit`` copies the views that are read in review to ``handoff/VARIANT/``, with ``built.txt``, which lists the size and checksum of the GDS, netlist and SPEF and the commit that they were built from. GDS, netlist and SPEF are not committed. The views of neither revision are committed yet, because the production revision has not been built and the base revision's final database changed with its closing run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 12 38
+
+   * - View
+     - File
+     - Committed
+     - Notes
+   * - GDS
+     - ``mykonos_sfb.gds``
+     - no
+     - The ten memory macros are empty cells in it, as the platform has no layout for the fakeram macros.
+   * - Netlist
+     - ``mykonos_sfb.v``
+     - no
+     - Without fill, decap and tap cells, and without supply pins.
+   * - SPEF
+     - ``mykonos_sfb_SS.spef``, ``_TT``, ``_FF``
+     - no
+     - One extraction with the platform's RCX rules, as in sign-off. ASAP7 has one rule set, so the three files are equal.
+   * - LEF abstract
+     - ``mykonos_sfb.lef``
+     - yes
+     - M1 to M9 blocked over the whole outline, signal pins on M4 and M5, supply pins on the M9 straps.
+   * - Liberty
+     - ``mykonos_sfb_func_SS.lib``, ``_TT``, ``_FF``, and ``mykonos_sfb_shift_*.lib``
+     - yes
+     - One model for each mode and corner.
+   * - SDC
+     - ``mykonos_sfb_func_SS.sdc``, ``_TT``, ``_FF``, and ``mykonos_sfb_shift_*.sdc``
+     - yes
+     - Stand-alone, one for each mode and corner.
+   * - Pin order
+     - ``mykonos_sfb_pins.csv``
+     - yes
+     - Every signal pin with its edge, layer and position.
+
+The scripts are in ``flow/handoff/``, one for each kind of view. Each SDC and Liberty file is written in an OpenROAD session of its own with one corner loaded, on the final database and its extracted parasitics.
+
+Liberty
+~~~~~~~
+
+The models are written by ``write_timing_model`` from the stand-alone SDC of their mode and corner with its ``set_driving_cell`` lines left out, because the tool counts the clock port's driver into every arc and the chip's own tree drives that pin. With the driver left in, the FF model of this block had 10 to 12 ps more on its clock tree arcs, its clock-to-output and the hold arcs of ``sb_*``. Each model carries the insertion delay of both trees as clock tree path arcs, and setup and hold arcs on every timed input against its clock.
+
+- Use the ``func`` models for functional timing. In them ``test_mode`` and ``scan_en`` are 0, so the scan ports have no arcs.
+- Use the ``shift`` models for scan shift at 100 MHz.
+- The models hold the corner's nominal delays. The 5% on-chip variation of the block's sign-off (10% on the macros) is not in them, so the chip applies its own derates to the block's arcs as to any other cell.
+- ``rst_n`` and ``s_axi_aresetn`` appear with a setup arc against their own clock. It stands for the bound of one core period from the pin to the first synchroniser flop, which ignores clock latency inside the block, and it has no hold arc.
+- ``clk`` loads 10.6 fF (a BUFx24 at the root) and ``s_axi_aclk`` 0.6 fF.
+
+SDC
+~~~
+
+The project's constraints (``constraints/mykonos_sfb_func.sdc`` and ``constraints/mykonos_sfb_shift.sdc``, with ``_eco`` versions for the production revision) count every port budget from the mean clock arrival at the block's registers. They source the SDC procedures of our sign-off tool (``/opt/signoff/sdc.tcl``), which place each delay against the register nearest that mean. Chip integration does not have these procedures, so ``flow/handoff/sdc.tcl`` resolves them on the final layout and writes one stand-alone file for each mode and corner. The procedures are removed, and each delay holds the budget plus the arrival at that register for inputs, or the budget less it for outputs. The late arrival is used for ``-max`` and the early one for ``-min``, as the reference pin gives them. Every comment and every reason on an exception is kept, the budgets stand at the end of each line (``;# 325 + 306.401``), and clocks are propagated.
+
+The numbers therefore differ by corner. A file is meant for timing the block alone with the netlist and SPEF of the same revision and corner, and on the ``base`` database of run signoff-make-b0baa44 it gave the same slack as the project's constraints on every port path within 0.01 ps (func at SS, shift at FF). The only exception is five paths in shift mode from ``s_axi_aresetn`` straight to the AXI ready and valid outputs, which test mode makes combinational. Under the reset's ``set_max_delay -ignore_clock_latency`` the tool drops the reference register's arrival from the output delay, while the stand-alone number keeps it, so the stand-alone file reads more slack there by that arrival (180 ps at FF), against a bound of 10 ns.
+
+The mean arrivals are the figures to balance the chip's tree against. Measured by sign-off on the ``base`` revision of run signoff-make-46577bf, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 283.6
+     - 214.6
+     - 176.1
+   * - ``s_axi_aclk``
+     - 276.1
+     - 207.3
+     - 169.1
+
+The ``eco`` revision keeps the clock trees, but its arrivals are not measured yet. Each revision's SDC and Liberty state their own.
+
+SPEF
+~~~~
+
+``flow/handoff/spef.tcl`` sets the platform's resistance on every cut layer and extracts with ``extract_parasitics`` and the platform's RCX rules, as the flow's final report and sign-off do. On the ``base`` database it gave sign-off's own extraction byte for byte, apart from the date, which is cleared in the hand-off files. We extract again rather than copy sign-off's files, because sign-off empties its output folder on every run and its extraction of a revision exists only after a whole run of that revision.
 
 
 Pins
 ----
 
-``flow/pins.tcl`` fixes the edge, the span and the order of every pin, and the pins of one group are at least 0.5 um apart. Buses run from bit 0 to the highest bit in the order below.
+``mykonos_sfb_pins.csv`` lists each signal pin with its edge, its order along the edge, its layer and its centre, from the final database. West and east run from south to north, north and south from west to east, and ``position_um`` is the centre along the edge from the die's south-west corner. Each pin is a shape of 0.024 by 0.084 um at the die edge, its long side into the die. ``flow/pins.tcl`` fixes the edge, the span and the order, and the pins of one group are at least 0.5 um apart. Buses run from bit 0 to the highest bit in the order below.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +135,7 @@ Pins
      - the whole edge
      - from west to east: the scan pair of chain 15, the pairs of chains 0 to 6, ``clk`` and ``s_axi_aclk`` within 1.5 um of the middle, ``rst_n``, ``s_axi_aresetn``, ``test_mode`` and ``scan_en`` 2 to 5 um east of the middle, the pairs of chains 7 to 14
 
-Each scan pair (``scan_in[k]``, then ``scan_out[k]``) is centred in its own sixteenth of the south edge. The clock pins sit at the middle, where both trees have their root.
+Each scan pair (``scan_in[k]``, then ``scan_out[k]``) is centred in its own sixteenth of the south edge. The clock pins sit at the middle, where both trees have their root. The chip routes no signal over the block, since the abstract blocks every layer.
 
 
 Clocks
@@ -57,8 +156,8 @@ Clocks
 
 The two clocks are synchronous, and every path between them is timed without a synchroniser. The chip must meet these requirements.
 
-- The arrival times of ``clk`` and ``s_axi_aclk`` at the block's two pins must differ by at most 10 ps, either way, at every corner. This is a checked integration requirement, and the chip's own timing must report it. Inside the block the 10 ps is added to the uncertainty between the two clocks and is not covered anywhere else.
-- Both trees inside the block are built to the same insertion delay. The chip clock tree must balance that insertion delay against the registers of the neighbours, because every port budget counts from the mean clock arrival at the block's port registers. ``make report-clocks`` reports the latency of both trees at SS and FF on the final database, and the Liberty model will carry it once it is built.
+- The arrival times of ``clk`` and ``s_axi_aclk`` at the block's two pins must differ by at most 10 ps, either way, at every corner. Inside the block the 10 ps is added to the uncertainty between the two clocks (setup 60 and 35 ps, hold 15 ps in ``base`` and 20 ps in ``eco``) and is not covered anywhere else. The Liberty models cannot show a violation, since the paths between the domains lie inside the block, so the chip's own timing must report this skew as a checked requirement.
+- Both trees inside the block are built to the same insertion delay (their means 7.4 ps apart at SS and 7.0 ps at FF in run signoff-make-46577bf). The chip clock tree must balance that insertion delay against the registers of the neighbours, because every port budget counts from the mean clock arrival at the block's port registers, given by corner in the table above.
 
 
 Resets
@@ -66,9 +165,9 @@ Resets
 
 - ``rst_n`` resets the core and ``s_axi_aresetn`` the register block. Both are active low and pass through a two-flop synchroniser on their own clock, so they may come from any source, but they act only on clock edges. The clock must run while a reset is asserted and released.
 - Each reset must stay low for at least two cycles of its own clock (1.63 ns for ``rst_n``, 3.26 ns for ``s_axi_aresetn``), so that the synchroniser captures it on at least one edge.
-- The wire from each reset pin to its first synchroniser flop is bounded by one core period inside the block.
+- The wire from each reset pin to its first synchroniser flop is bounded by one core period inside the block (10 ns in shift), with no hold check.
 - Either reset may be asserted alone at any time, in traffic. No order between them is needed, and both must be asserted at power-up. A core reset alone keeps the settings and both coefficient sets. An AXI reset alone returns every setting to its default, and the output is zero until the block is configured again.
-- In ``test_mode`` both resets bypass the synchronisers and act from the pins directly.
+- In ``test_mode`` both resets bypass the synchronisers and act from the pins directly, and the tester must hold them steady while the chains shift.
 
 
 Scan
@@ -80,7 +179,7 @@ The block has full scan in 16 chains, from ``scan_in[k]`` to ``scan_out[k]``. Ch
 - ``scan_en`` at 1 selects the scan input of every flop and holds every clock gate open through the SE pin of its ICG.
 - Both must be 0 in function.
 - The ASAP7 scan flop has an inverted output only, so every flop drives the next scan input from QN and a chain of ``n`` flops inverts ``n`` times. The flow writes each chain's flop order, length and inversion count to ``scan_chains.txt`` in the results directory, and the pattern generator must take the inversions from there.
-- Only shift is timed, at 100 MHz, with half the period (5 ns) outside the block on every signal port. Capture is not constrained as a mode of its own.
+- Only shift is timed, at 100 MHz, with half the period (5 ns) outside the block on every signal port. Capture is not constrained as a mode of its own. The ``shift`` Liberty models and SDC files cover it.
 
 
 Power
@@ -88,7 +187,7 @@ Power
 
 VDD and VSS reach the block only through its M9 straps, which run south to north across the core. They are 1.6 um wide, VDD and VSS alternate 5.4 um apart, and each net repeats every 10.8 um. The chip grid must connect to every strap.
 
-The block's own static IR drop is limited to 2.5% of the supply per rail (17.5 mV at 0.7 V), counted from its M9 straps. The drop of the chip grid down to the straps adds to it, so the chip must budget its share on top of the block's 2.5%. The specification estimates about 100 mW for the block, 31 mW of it in the macros. The static IR analysis has not run yet.
+The block's own static IR drop is limited to 2.5% of the supply per rail (17.5 mV at 0.7 V), counted from its M9 straps. In run signoff-make-46577bf the ``base`` revision dropped 1.51% on VDD and 1.41% on VSS (10.6 and 9.9 mV) at 74.6 mW, the power of the workload at 80% load at TT. These are estimates, because they rest on the typical-only macro views and the specification's macro power. The drop of the chip grid down to the straps adds to the block's, so the chip must budget its own share on top of these figures. The ``eco`` revision has the same grid and adds only data cells, and its drop is not measured yet.
 
 
 Neighbours
@@ -126,45 +225,3 @@ The port budgets assume the following neighbours. Each budget is the time that t
      - at most 5 fF on each ``scan_out``
 
 Every ``sb_*`` pin goes straight to an input register (``sb_valid`` also to the clock gate of those registers), and every ``td_*`` pin comes from an output register, both placed beside their pins.
-
-
-Hand-off views
---------------
-
-Both revisions, the engineering sample (base) and the production ECO, are handed over with the views below. The Makefile builds the base revision's views under ``build/flow/results/asap7/mykonos_sfb/base/``. The ECO revision has no script yet, so none of its views is built.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Built by
-     - File
-     - State
-   * - GDS
-     - ``make final``
-     - ``6_final.gds``
-     - not built yet
-   * - Netlist
-     - ``make final``
-     - ``6_final.v``
-     - not built yet
-   * - SPEF
-     - ``make final``, extracted with the platform's RCX rules
-     - ``6_final.spef``
-     - not built yet
-   * - LEF abstract
-     - no target yet
-     -
-     - not built yet
-   * - Liberty
-     - no target yet
-     -
-     - not built yet
-   * - SDC per mode
-     - sources ``constraints/mykonos_sfb_func.sdc`` and ``constraints/mykonos_sfb_shift.sdc``
-     -
-     - The sources read the port-budget helper of the installed ``signoff`` command (``/opt/signoff/sdc.tcl``), so a stand-alone copy for each mode is not built yet.
-   * - Pin order
-     - ``flow/pins.tcl``
-     -
-     - given in the table of pins above, with exact positions to come in the LEF abstract

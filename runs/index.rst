@@ -25,3 +25,5 @@ Records
 - ``signoff-real8.rst``: whole sign-off of the real-8 layout
 - ``signoff-make-b0baa44.rst``: make signoff from a clean checkout, every check clean but hold at six endpoints
 - ``function-c296d06.rst``: bench, coverage and mutants in sign-off
+- ``closing-base.rst``: causes of the last hold misses, the ECO stage on the routed database, the multiplier pairs and the stage stamps
+- ``signoff-make-46577bf.rst``: make signoff from a clean checkout in the project's home, with the ECO stage

@@ -20,3 +20,6 @@ real-8 DRT,2026-12-21,08b3bcb,5_2 detailed route,,,,,0 router violations after 6
 real-8 ECO,2026-12-21,a6847ae,5_4 ECO on the routed database (stopped),+51.3 (ECO's own extraction),0.0,-26.4 (ECO's own extraction),,"726,697 at 60% of the first pass",,,248 hold and 16 port buffers; router lost the unchanged nets; stage removed in b0baa44
 signoff-real8,2026-12-21,b0baa44,6_final (GDS) and whole sign-off,+13.1 (SS),0.0,-71.6 (shift SS); +2.6 (func FF),,99 M6.W.2 beyond stock,8073.7,56023,IR 3.70% VDD; 22 unbuffered scan ports; clock pin slew 41 ps; trees 5.5 ps apart; power 74.6 mW
 signoff-make-b0baa44,2026-12-21,b0baa44,make signoff from a clean checkout (GDS and whole sign-off),+11.8 (SS),0.0,-37.3 (shift SS); -3.0 (func FF),0,0 beyond stock,8094.5,56427,IR 1.50% VDD and 1.41% VSS; all ports buffered; only slack open
+base-route,2026-12-22,586ab80,6_final (GDS) of the routed flow,-1.2 (global route),-3.1 (global route),+8.3 (global route),0,0,8126.6,56854,shift session times gated registers (19 endpoints repaired); macro hold margin; 3532 + 23 hold buffers; detailed routing 89 min
+eco trial on b0baa44,2026-12-22,063c19b,ECO stage on the b0baa44 layout (stopped),,,+5.4 (ECO session),,"512, 491 (second session)",,,7 func and 4 shift hold buffers; DRT-1231 on untouched scan pins twice; stopped in the third route session after 170 min
+signoff-make-46577bf,2026-12-22,46577bf,make signoff from a clean checkout (ECO stage and whole sign-off),+10.1 (SS),0.0,+5.0 (shift FF),0,0 beyond stock,8126.6,56854,SIGNOFF PASS; one Vt swap for slew; hold buffers 3.45%; IR 1.51% VDD; power 74.6 mW

@@ -4,16 +4,16 @@ mykonos_sfb,bench_latency_spread_cycles,0
 mykonos_sfb,bench_load80_end_ns,7388.7
 mykonos_sfb,bench_load80_start_ns,5011
 mykonos_sfb,bench_samples_per_cycle,1
-mykonos_sfb,cell_area_um2,8094.52
+mykonos_sfb,cell_area_um2,8126.63
 mykonos_sfb,core_area_um2,19317.3
 mykonos_sfb,die_area_um2,19960
 mykonos_sfb,excepted_endpoints,1996
 mykonos_sfb,exceptions,7
-mykonos_sfb,hold_slack_ns,-0.037274
+mykonos_sfb,hold_slack_ns,0.005019
 mykonos_sfb,max_delays_ns,10.8138
 mykonos_sfb,period_ns,0.8138
-mykonos_sfb,power_mw,74.596
-mykonos_sfb,setup_slack_ns,0.011802
+mykonos_sfb,power_mw,74.6379
+mykonos_sfb,setup_slack_ns,0.010091
 mykonos_sfb,synth_cells,51573
 mykonos_sfb,timed_endpoints,30848
-mykonos_sfb,wire_length_um,223325
+mykonos_sfb,wire_length_um,224773
