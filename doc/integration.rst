@@ -20,7 +20,7 @@ Each revision's views must be used together. A chip that changes from ``base`` t
 Hand-off views
 --------------
 
-``make handoff VARIANT=base`` (or ``VARIANT=eco``) writes every view of one revision from its final database into ``build/handoff/VARIANT/``. ``make handoff-commit`` copies the views that are read in review to ``handoff/VARIANT/``, with ``built.txt``, which lists the size and checksum of the GDS, netlist and SPEF and the commit that they were built from. GDS, netlist and SPEF are not committed. The views of neither revision are committed yet, because the production revision has not been built and the base revision's final database changed with its closing run.
+``make handoff VARIANT=base`` (or ``VARIANT=eco``) writes every view of one revision from its final database into ``build/handoff/VARIANT/``. ``make handoff-commit`` copies the views that are read in review to ``handoff/VARIANT/``, with ``built.txt``, which lists the size and checksum of the GDS, netlist and SPEF and the commit that they were built from. GDS, netlist and SPEF are not committed. The base revision's views are committed, built from its signed-off database (``handoff/base/built.txt``). Sign-off does not compare them yet, since no ``[[rebuilt]]`` entry is listed, and the production revision's views are not built.
 
 .. list-table::
    :header-rows: 1

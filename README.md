@@ -142,3 +142,4 @@ The block has one level, so flat timing across a hierarchy does not apply.
 | `scripts/`, `tests/` | the scan shift and four-state simulations |
 | `signoff/` | the sign-off configuration of each revision, the locked limits, the production limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `handoff/` | the views of each revision that an integrator reviews (LEF, Liberty and SDC per mode and corner, pin order), and the sizes and commit of its GDS, netlist and SPEF; base only so far |
