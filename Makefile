@@ -252,8 +252,10 @@ cases-check:
 	python3 model/gen_cases.py build/cases
 	diff -r tests/cases build/cases
 
+# The goals take the layout's die area since the outline joined the limits, so make signoff
+# judges them, not this target.
 function:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out build/signoff/function \
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function \
 	  -j $(SIGNOFF_JOBS)
 
 four-state:
