@@ -38,7 +38,7 @@ another run is named.
 | Bench, gate-level runs, coverage, mutants | pass, 90% lines and branches | pass; 99.4% lines, 98.0% branches; 90% of mutants caught, 7 survivors (see below) | make signoff |
 | Equivalence, LVS, routing | clean | pass (the kit has no antenna rules) | make signoff |
 | No unknown control output after reset | none | none | `make four-state` |
-| Cells at synthesis | about 50,000 | 51,573 (OVERLAP 4), 6,788 um2 | make signoff at b0baa44 |
+| Cells at synthesis | about 50,000 | 51,573 (OVERLAP 4), 6,788 um2 | make signoff |
 | Cells in the layout | about 50,000 | 56,854, 8,127 um2 of cells and 3,404 um2 of macros | make signoff |
 | Starting utilisation | 53% | 52.8% | make signoff |
 | Die | 2:1, long side west to east | 199.8 x 99.9 um (19,960 um2) | make signoff |
