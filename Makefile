@@ -124,36 +124,51 @@ $(LAYOUT)/6_final.gds: $(LAYOUT)/5_route.odb $(STAMPS)/layout.sha
 # each mode repairs on that extraction with every unchanged cell locked, and a last session
 # routes the nets that lost their wires, fills and writes the database, before the flow's final
 # report and GDS. A route session that has to give up more nets' wires leaves its database to
-# the next one, up to three. The base revision takes the routed flow's layout with the base constraints,
-# and the production revision takes the base revision's with its own. ECO_HOLD_MARGIN (ps),
-# ECO_REPAIR_DESIGN (slew and capacitance repair, 1 or 0) and ECO_SDC_FUNC and ECO_SDC_SHIFT can
+# the next one, up to three. The base revision takes the routed flow's layout with the base
+# constraints. The production revision takes two rounds with its own: eco-route repairs the base
+# revision and routes every signal net again, and eco mends what the new wires moved by flavour
+# swaps alone, which need no routing. ECO_HOLD_MARGIN (ps), ECO_REPAIR_DESIGN (slew and
+# capacitance repair, 1 or 0), ECO_REROUTE_ALL (1 or 0) and ECO_SDC_FUNC and ECO_SDC_SHIFT can
 # be set on the command line.
-ECO_FROM_base := $(ROUTED)
-ECO_FROM_eco := base
 ECO_SDC_FUNC_base := constraints/mykonos_sfb_func.sdc
 ECO_SDC_SHIFT_base := constraints/mykonos_sfb_shift.sdc
-ECO_SDC_FUNC_eco := constraints/mykonos_sfb_func_eco.sdc
-ECO_SDC_SHIFT_eco := constraints/mykonos_sfb_shift_eco.sdc
+ECO_SDC_FUNC_eco-route := constraints/mykonos_sfb_func_eco.sdc
+ECO_SDC_SHIFT_eco-route := constraints/mykonos_sfb_shift_eco.sdc
+ECO_SDC_FUNC_eco := $(ECO_SDC_FUNC_eco-route)
+ECO_SDC_SHIFT_eco := $(ECO_SDC_SHIFT_eco-route)
 ECO_REPAIR_DESIGN_base := 0
-ECO_REPAIR_DESIGN_eco := 1
+ECO_REPAIR_DESIGN_eco-route := 1
+ECO_REPAIR_DESIGN_eco := 0
+ECO_REROUTE_ALL_base := 0
+ECO_REROUTE_ALL_eco-route := 1
+ECO_REROUTE_ALL_eco := 0
 
 # The repair sessions time on sign-off's own extraction, so a path that they leave alone keeps
 # sign-off's slack, and only the wires of new cells are estimated. The base revision repairs
-# misses alone, so that a layout without any is not routed again. The production revision,
-# which adds a hundred or more buffers, keeps 5 ps for their wires.
+# misses alone, so that a layout without any is not routed again. The first production round
+# keeps 5 ps for the new wires, and the second 1 ps, since it changes no wire.
 ECO_HOLD_MARGIN_base := 0
-ECO_HOLD_MARGIN_eco := 5
+ECO_HOLD_MARGIN_eco-route := 5
+ECO_HOLD_MARGIN_eco := 1
+
+# The production rounds start from the frozen base revision. Once that is built, it is an
+# order-only prerequisite, so that remaking it with an unchanged result does not remake them.
+ECO_START_eco-route := |
+
+# A cell that a flavour swap slows for hold keeps this much setup slack (ps).
+ECO_SETUP_FLOOR := 20
 
 define eco_stage
 FUNC_$(1) = $$(or $$(ECO_SDC_FUNC),$$(ECO_SDC_FUNC_$(1)))
 SHIFT_$(1) = $$(or $$(ECO_SDC_SHIFT),$$(ECO_SDC_SHIFT_$(1)))
 REPAIR_DESIGN_$(1) = $$(or $$(ECO_REPAIR_DESIGN),$$(ECO_REPAIR_DESIGN_$(1)))
 HOLD_MARGIN_$(1) = $$(or $$(ECO_HOLD_MARGIN),$$(ECO_HOLD_MARGIN_$(1)))
+REROUTE_ALL_$(1) = $$(or $$(ECO_REROUTE_ALL),$$(ECO_REROUTE_ALL_$(1)))
 INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl $$(FUNC_$(1)) $$(SHIFT_$(1))
-SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(REPAIR_DESIGN_$(1))
+SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(REPAIR_DESIGN_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)
 
-$(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.gds \
-    $(STAMPS)/eco-$(1).sha
+$(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
+    $$(ECO_START_$(1)) $(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.gds
 	rm -rf build/signoff/$(2)-extract $(WORK)/results/asap7/mykonos_sfb/$(1)
 	mkdir -p $(WORK)/results/asap7/mykonos_sfb/$(1)
 	signoff run $$(SIGNOFF) --only parasitics -D variant=$(2) --out build/signoff/$(2)-extract -j $$(SIGNOFF_JOBS)
@@ -161,16 +176,19 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(WORK)/results/asap7/mykono
 	  ECO_MODE=func ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.odb \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
 	  ECO_SDC=$$(FUNC_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_REPAIR_DESIGN=$$(REPAIR_DESIGN_$(1)) \
+	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb
 	$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_shift \
 	  ECO_MODE=shift ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
 	  ECO_SDC=$$(SHIFT_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_REPAIR_DESIGN=$$(REPAIR_DESIGN_$(1)) \
+	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb
 	input=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb; \
 	for round in 1 2 3; do \
 	  $$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_route$$$$round ECO_INPUT=$$$$input ECO_SDC=$$(FUNC_$(1)) \
+	    ECO_REROUTE_ALL=$$(REROUTE_ALL_$(1)) \
 	    ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_1_fill.odb \
 	    ECO_RETRY_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_retry$$$$round.odb && break; \
 	  test -f $(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_retry$$$$round.odb -a $$$$round -lt 3 || exit 1; \
@@ -181,7 +199,8 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(WORK)/results/asap7/mykono
 endef
 
 $(eval $(call eco_stage,base,$(ROUTED)))
-$(eval $(call eco_stage,eco,base))
+$(eval $(call eco_stage,eco-route,base))
+$(eval $(call eco_stage,eco,eco-route))
 
 # CHECKS
 # The placed database against its constraints in both modes, and against the floorplan and

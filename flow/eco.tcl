@@ -18,8 +18,7 @@ report_tns
 report_check_types -max_slew -violators
 
 # CELLS BEFORE THE CHANGE
-# A cell's footprint is its master without the Vt flavour. The flavours of a cell share their
-# layout, so a swap between them keeps the cell's place and its wires.
+# A cell's footprint is its master without the Vt flavour.
 proc footprint {master} {
   regsub {_ASAP7_75t_(R|L|SL)$} $master {}
 }
@@ -28,27 +27,182 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [footprint [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
 }
 
-# SLEW BY VT SWAP
-# A driver whose output is over the transition limit on the extracted wires first takes the next
-# faster flavour of the same cell (RVT to LVT), which needs no new wire.
-utl::redirectStringBegin
-report_check_types -max_slew -violators
-set violators [utl::redirectStringEnd]
-set swapped 0
-foreach {line pin} [regexp -all -line -inline {^(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $violators] {
-  set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
-  if {$driver eq ""} {
-    continue
-  }
-  set cell [get_cells -of_objects $driver]
+# FLAVOURS
+# The flavours of a cell share their layout, so a swap between them keeps the cell's place and
+# its wires. Faster is RVT to LVT to SLVT.
+proc flavour_swap {cell direction} {
   set master [get_property $cell ref_name]
-  if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} {
-    puts "eco: [get_full_name $cell] $master to $faster for [get_full_name $driver] at $pin"
-    replace_cell $cell [lindex [get_lib_cells */$faster] 0]
-    incr swapped
+  if {$direction eq "faster"} {
+    set map {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+  } else {
+    set map {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}
+  }
+  foreach {from to} $map {
+    if {[regsub "${from}\$" $master $to other]} {
+      set library [lindex [get_lib_cells -quiet */$other] 0]
+      if {$library eq ""} {
+        return ""
+      }
+      replace_cell $cell $library
+      return $other
+    }
+  }
+  return ""
+}
+
+proc slew_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  return [regexp -all -line -inline {^(\S+/\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text]
+}
+
+proc object_slack {name kind} {
+  if {[string first / $name] >= 0} {
+    set objects [get_pins $name]
+  } else {
+    set objects [get_ports $name]
+  }
+  set worst 1e30
+  foreach object $objects {
+    set slack [get_property $object slack_$kind]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc cell_slack {name kind} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set slack [object_slack [get_full_name $pin] $kind]
+    if {$slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Paths under a slack target, as endpoint names with the data cells of each path. Only names
+# are kept, because a swap invalidates the timer's path objects.
+proc failing_paths {check target} {
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay $check -slack_max $target -group_path_count 100000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set cells {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![sta::is_clock $pin]} {
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+    lappend paths [get_full_name [get_property $path_end endpoint]] $cells
+  }
+  return $paths
+}
+
+# For each failing endpoint, the data cell of its path with the most slack of the other kind
+# takes the next flavour, and keeps it only while that slack stays above the floor and no pin
+# goes over the transition limit. Registers and clock gates keep their flavour, since they are
+# the clock tree's sinks.
+proc flavour_repair {check target other floor direction} {
+  global touched
+  set slew_misses [llength [slew_violators]]
+  set pattern [expr {$direction eq "slower" ? {_ASAP7_75t_(L|SL)$} : {_ASAP7_75t_(R|L)$}}]
+  set changed 0
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set count 0
+    foreach {endpoint cells} [failing_paths $check $target] {
+      if {[object_slack $endpoint $check] >= $target} {
+        continue
+      }
+      set best ""
+      set best_slack $floor
+      foreach name $cells {
+        set master [get_property [get_cells $name] ref_name]
+        if {[dict exists $touched $name] || ![regexp $pattern $master] || [regexp {^(SDF|DFF|ICG)} $master]} {
+          continue
+        }
+        set slack [cell_slack $name $other]
+        if {$slack > $best_slack} {
+          set best $name
+          set best_slack $slack
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      dict set touched $best $check
+      set cell [get_cells $best]
+      set master [get_property $cell ref_name]
+      set swapped [flavour_swap $cell $direction]
+      if {$swapped eq ""} {
+        continue
+      }
+      if {[cell_slack $best $other] < $floor || [llength [slew_violators]] > $slew_misses} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        continue
+      }
+      puts "eco: $check $best $master to $swapped"
+      incr count
+    }
+    incr changed $count
+    if {!$count} {
+      break
+    }
+  }
+  return $changed
+}
+
+# SLEW BY VT SWAP
+# A driver whose output is over the transition limit on the extracted wires takes the next
+# faster flavour, in rounds until no driver is left to swap.
+
+set touched {}
+set swapped 0
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  foreach {line pin} [slew_violators] {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
+    if {$driver ne ""} {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] $pin
+    }
+  }
+  set count 0
+  dict for {name pin} $drivers {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set faster [flavour_swap $cell faster]
+    if {$faster ne ""} {
+      dict set touched $name slew
+      puts "eco: slew $name $master to $faster at $pin"
+      incr count
+    }
+  }
+  incr swapped $count
+  if {!$count} {
+    break
   }
 }
-puts "eco: $swapped drivers swapped to LVT for slew"
+puts "eco: $swapped drivers swapped to a faster flavour for slew"
+report_check_types -max_slew -violators
+
+# HOLD BY VT SWAP
+# An endpoint under the hold margin first gets a data cell of its path in a slower flavour,
+# as long as that cell keeps the setup floor. A cell sped up for slew is left alone. Repair by
+# buffers follows for what is left.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set slowed [flavour_repair min $hold_margin max $::env(ECO_SETUP_FLOOR) slower]
+puts "eco: $slowed cells swapped to a slower flavour for hold"
+report_worst_slack -min
+
+# SETUP BY VT SWAP
+# Wires that are routed again can take setup below zero. A failing path then gets a data cell
+# in a faster flavour, as long as that cell keeps the hold margin.
+set quickened [flavour_repair max 0 min $hold_margin faster]
+puts "eco: $quickened cells swapped to a faster flavour for setup"
+report_worst_slack -max
 report_check_types -max_slew -violators
 
 # REPAIR

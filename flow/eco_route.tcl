@@ -5,34 +5,53 @@ set block [ord::get_db_block]
 read_sdc $::env(ECO_SDC)
 source $::env(FASTROUTE_TCL)
 
-# GUIDES FOR THE UNROUTED NETS
+# GUIDES
 # Global routing writes a guide for every net, and the detailed router takes up every net that
 # has one and routes it afresh over its old wires, which gave 726,697 violations in the first
 # try of this stage. So the guides of the nets that kept their wires are removed again, and the
 # router works only on the nets that the repair sessions left without wires.
-proc guide_unrouted_nets {block} {
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+proc unrouted_nets {block} {
   set unrouted 0
   foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       incr unrouted
     }
   }
-  puts "eco: $unrouted nets to route"
   return $unrouted
 }
+
+proc guide_unrouted_nets {block} {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+}
+
+# Routing beside the kept wires left hundreds of spacing violations on M1 and M2 and pins
+# without access (DRT-1231) in earlier tries, for a handful of new nets. With ECO_REROUTE_ALL
+# every signal net loses its wires instead and the router starts afresh on the new guides, as the
+# flow's own detailed route did.
+set unrouted [unrouted_nets $block]
+if {$::env(ECO_REROUTE_ALL)} {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set unrouted [unrouted_nets $block]
+} elseif {$unrouted > 0} {
+  guide_unrouted_nets $block
+}
+puts "eco: $unrouted nets to route"
 
 # DETAILED ROUTING
 # The router can stop on a pin of an untouched net that has lost its access point beside a new
 # cell (DRT-1231). Such nets lose their wires too, and the database is written for another
 # session to route, because a second detailed_route in the same session starts from the first
 # one's half-finished state.
-set unrouted [guide_unrouted_nets $block]
 if {$unrouted > 0} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1}]

@@ -90,14 +90,13 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 reason = "the production stepping keeps the function, floorplan, pins and clock tree of the base revision"
 
 # ECO BUDGET
-# Base revision figures from sign-off run signoff-make-b0baa44: 56,427 cells and 8,094.52 um2
-# of cell area. Both bounds below follow from them and are renewed with the base revision's
-# closing run.
+# Base revision figures from sign-off run signoff-make-46577bf: 56,854 placed cells and
+# 8,126.63 um2 of cell area.
 [[goal]]
 figure = "cells_moved"
-max = 1128                      # 2% of the base's 56,427 cells
+max = 1137                      # 2% of the base's 56,854 cells
 
 [[goal]]
 figure = "added_cell_area_um2"
-value = "cell_area_um2 - 8094.5244"     # less the base's cell area
-max = 242.83                    # 3% of the base's cell area
+value = "cell_area_um2 - 8126.62956"    # less the base's cell area
+max = 243.79                    # 3% of the base's cell area
