@@ -347,9 +347,10 @@ check-grid-frozen:
 	GRID_BASE_ODB=$(GRID_BASE_ODB) GRID_ODB=$(GRID_ODB) openroad -no_init -exit -threads 1 flow/check_grid_frozen.tcl
 
 # SIGN-OFF
-# From a clean checkout, the revision to GDS, then signoff and the project's own scripts on its
-# final database. Every step runs even when one before it fails, and the target fails at the end
-# if any did. The verdict and figures go to runs/signoff.csv.
+# From a clean checkout, the revision to GDS and its hand-off views, then signoff and the
+# project's own scripts on its final database. Every step runs even when one before it fails, and the target fails at the end
+# if any did. The verdict and figures go to runs/signoff.csv. A release runs with
+# SIGNOFF_FLAGS=--release.
 SIGNOFF_base := signoff/mykonos_sfb.toml
 SIGNOFF_eco := signoff/mykonos_sfb_eco.toml
 OWN_CHECKS_eco := check-grid-frozen
@@ -357,7 +358,8 @@ OWN_CHECKS_eco := check-grid-frozen
 
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_$(VARIANT)) --record --out build/signoff/$(basename $(notdir $(SIGNOFF_$(VARIANT)))) \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	signoff run $(SIGNOFF_$(VARIANT)) --record $(SIGNOFF_FLAGS) --out build/signoff/$(basename $(notdir $(SIGNOFF_$(VARIANT)))) \
 	  -j $(SIGNOFF_JOBS) || status=1; \
 	for check in check-final report-clocks $(OWN_CHECKS_$(VARIANT)); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \

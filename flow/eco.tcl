@@ -206,12 +206,21 @@ report_worst_slack -max
 report_check_types -max_slew -violators
 
 # REPAIR
-# Slew and capacitance first, then hold with a margin for the wires that the new cells will get.
+# Hold with a margin for the wires that the new cells will get, on the extraction, then slew and
+# capacitance. repair_design does not read the extracted wires, and without an estimate it saw
+# none of the long nets that the swaps left over the limit (136 ps on a scan enable net of 51
+# pins). It repairs on the placement estimate, 10% inside the limit since the nets are routed
+# again, and the extraction is read once more for the report below.
 remove_fillers
-if {$::env(ECO_REPAIR_DESIGN)} {
-  repair_design -verbose
-}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {$::env(ECO_REPAIR_DESIGN)} {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+  repair_design -slew_margin 10 -verbose
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
+  report_check_types -max_slew -violators
+}
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Every cell that this session left as it was is locked, so that legalisation moves only the

@@ -80,3 +80,22 @@ scheme = "other"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["shift"]
 reason = "test mode bypasses the synchronisers, so the tester drives both resets directly"
+
+# HAND-OFF VIEWS
+# The views that chip integration reviews, committed under handoff/ and built again by
+# make handoff before sign-off
+[[rebuilt]]
+committed = "handoff/$variant/*.lef"
+built = "build/handoff/$variant/*.lef"
+
+[[rebuilt]]
+committed = "handoff/$variant/*.csv"
+built = "build/handoff/$variant/*.csv"
+
+[[rebuilt]]
+committed = "handoff/$variant/*.sdc"
+built = "build/handoff/$variant/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/$variant/*.lib"
+built = "build/handoff/$variant/*.lib"
