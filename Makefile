@@ -127,18 +127,18 @@ $(LAYOUT)/6_final.gds: $(LAYOUT)/5_route.odb $(STAMPS)/layout.sha
 # the next one, up to three. The base revision takes the routed flow's layout with the base
 # constraints. The production revision takes two rounds with its own: eco-route repairs the base
 # revision and routes every signal net again, and eco mends what the new wires moved by flavour
-# swaps alone, which need no routing. ECO_HOLD_MARGIN (ps), ECO_REPAIR_DESIGN (slew and
-# capacitance repair, 1 or 0), ECO_REROUTE_ALL (1 or 0) and ECO_SDC_FUNC and ECO_SDC_SHIFT can
-# be set on the command line.
+# swaps alone, which need no routing. ECO_HOLD_MARGIN (ps), ECO_SLEW_REPAIR (larger sizes and
+# cloned drivers for slew, 1 or 0), ECO_REROUTE_ALL (1 or 0) and ECO_SDC_FUNC and ECO_SDC_SHIFT
+# can be set on the command line.
 ECO_SDC_FUNC_base := constraints/mykonos_sfb_func.sdc
 ECO_SDC_SHIFT_base := constraints/mykonos_sfb_shift.sdc
 ECO_SDC_FUNC_eco-route := constraints/mykonos_sfb_func_eco.sdc
 ECO_SDC_SHIFT_eco-route := constraints/mykonos_sfb_shift_eco.sdc
 ECO_SDC_FUNC_eco := $(ECO_SDC_FUNC_eco-route)
 ECO_SDC_SHIFT_eco := $(ECO_SDC_SHIFT_eco-route)
-ECO_REPAIR_DESIGN_base := 0
-ECO_REPAIR_DESIGN_eco-route := 1
-ECO_REPAIR_DESIGN_eco := 0
+ECO_SLEW_REPAIR_base := 0
+ECO_SLEW_REPAIR_eco-route := 1
+ECO_SLEW_REPAIR_eco := 0
 ECO_REROUTE_ALL_base := 0
 ECO_REROUTE_ALL_eco-route := 1
 ECO_REROUTE_ALL_eco := 0
@@ -161,11 +161,11 @@ ECO_SETUP_FLOOR := 20
 define eco_stage
 FUNC_$(1) = $$(or $$(ECO_SDC_FUNC),$$(ECO_SDC_FUNC_$(1)))
 SHIFT_$(1) = $$(or $$(ECO_SDC_SHIFT),$$(ECO_SDC_SHIFT_$(1)))
-REPAIR_DESIGN_$(1) = $$(or $$(ECO_REPAIR_DESIGN),$$(ECO_REPAIR_DESIGN_$(1)))
+SLEW_REPAIR_$(1) = $$(or $$(ECO_SLEW_REPAIR),$$(ECO_SLEW_REPAIR_$(1)))
 HOLD_MARGIN_$(1) = $$(or $$(ECO_HOLD_MARGIN),$$(ECO_HOLD_MARGIN_$(1)))
 REROUTE_ALL_$(1) = $$(or $$(ECO_REROUTE_ALL),$$(ECO_REROUTE_ALL_$(1)))
 INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl $$(FUNC_$(1)) $$(SHIFT_$(1))
-SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(REPAIR_DESIGN_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)
+SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(SLEW_REPAIR_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)
 
 $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
     $$(ECO_START_$(1)) $(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.gds
@@ -175,13 +175,13 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_func \
 	  ECO_MODE=func ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.odb \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
-	  ECO_SDC=$$(FUNC_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_REPAIR_DESIGN=$$(REPAIR_DESIGN_$(1)) \
+	  ECO_SDC=$$(FUNC_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_SLEW_REPAIR=$$(SLEW_REPAIR_$(1)) \
 	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb
 	$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_shift \
 	  ECO_MODE=shift ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
-	  ECO_SDC=$$(SHIFT_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_REPAIR_DESIGN=$$(REPAIR_DESIGN_$(1)) \
+	  ECO_SDC=$$(SHIFT_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_SLEW_REPAIR=$$(SLEW_REPAIR_$(1)) \
 	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb
 	input=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb; \

@@ -205,22 +205,128 @@ puts "eco: $quickened cells swapped to a faster flavour for setup"
 report_worst_slack -max
 report_check_types -max_slew -violators
 
-# REPAIR
-# Hold with a margin for the wires that the new cells will get, on the extraction, then slew and
-# capacitance. repair_design does not read the extracted wires, and without an estimate it saw
-# none of the long nets that the swaps left over the limit (136 ps on a scan enable net of 51
-# pins). It repairs on the placement estimate, 10% inside the limit since the nets are routed
-# again, and the extraction is read once more for the report below.
-remove_fillers
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-if {$::env(ECO_REPAIR_DESIGN)} {
-  source $::env(LAYER_PARASITICS_FILE)
-  estimate_parasitics -placement
-  repair_design -slew_margin 10 -verbose
-  read_spef -corner slow $::env(ECO_SPEF_SLOW)
-  read_spef -corner fast $::env(ECO_SPEF_FAST)
+# STRONGER DRIVERS
+# A driver that is still over the limit at its fastest flavour takes the smallest larger size of
+# its cell that clears its net on the extracted wires. Where no size does, because the net's own
+# wire is too long, a buffer or inverter is cloned instead: the clone stands among the half of
+# the loads that lies farther from the driver and takes them over. repair_design was no help
+# here, since it does not read the extraction and, on the placement estimate, buffered 69 nets
+# and cost 68 ps of setup.
+proc net_slew_misses {net} {
+  set misses 0
+  set text [join [slew_violators] " "]
+  foreach pin [get_pins -of_objects $net] {
+    if {[string first " [get_full_name $pin] " " $text "] >= 0} {
+      incr misses
+    }
+  }
+  return $misses
+}
+
+proc stronger_sizes {cell} {
+  set master [get_property $cell ref_name]
+  if {![regexp {^([A-Z0-9]+?)x\d+f?_ASAP7_75t_(SL|L|R)$} $master -> family flavour]} {
+    return {}
+  }
+  set area [get_property [get_lib_cells -of_objects $cell] area]
+  set sizes {}
+  foreach library [get_lib_cells -quiet */${family}x*_ASAP7_75t_$flavour] {
+    set name [get_name $library]
+    if {[regexp "^${family}x\\d+f?_ASAP7_75t_$flavour\$" $name] && [get_property $library area] > $area} {
+      dict set sizes $name [get_property $library area]
+    }
+  }
+  return [lsort -real -stride 2 -index 1 $sizes]
+}
+
+proc clone_driver {cell block} {
+  set name [get_full_name $cell]
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength $inputs] != 1 || [llength $output] != 1} {
+    return 0
+  }
+  set net [get_nets -of_objects $output]
+  set origin [[$block findInst $name] getLocation]
+  set loads {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set location [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+    lappend loads [list [get_full_name $pin] {*}$location]
+  }
+  set count [llength $loads]
+  if {$count < 4} {
+    return 0
+  }
+
+  # the axis of the larger spread, split at the median
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {$count / 2}]
+  set near [lrange $sorted 0 [expr {$half - 1}]]
+  set far [lrange $sorted $half end]
+  set middle [lindex [lindex $sorted $half] $axis]
+  if {[lindex $origin [expr {$axis - 1}]] >= $middle} {
+    set far [lrange $sorted 0 [expr {$half - 1}]]
+  }
+
+  set clone ${name}_clone
+  set clone_net [get_full_name $net]_clone
+  make_instance $clone [get_lib_cells -of_objects $cell]
+  make_net $clone_net
+  connect_pin [get_full_name [get_nets -of_objects $inputs]] $clone/[get_property $inputs lib_pin_name]
+  connect_pin $clone_net $clone/[get_property $output lib_pin_name]
+  set x 0
+  set y 0
+  foreach load $far {
+    disconnect_pin [get_full_name $net] [lindex $load 0]
+    connect_pin $clone_net [lindex $load 0]
+    incr x [lindex $load 1]
+    incr y [lindex $load 2]
+  }
+  set instance [$block findInst $clone]
+  $instance setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $instance setPlacementStatus PLACED
+  puts "eco: slew $name cloned as $clone for [llength $far] of $count loads"
+  return 1
+}
+
+if {$::env(ECO_SLEW_REPAIR)} {
+  set drivers {}
+  foreach {line pin} [slew_violators] {
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
+    if {$driver ne ""} {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  dict for {name unused} $drivers {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    set cleared 0
+    foreach {size area} [stronger_sizes $cell] {
+      replace_cell $cell [lindex [get_lib_cells */$size] 0]
+      if {![net_slew_misses $net]} {
+        puts "eco: slew $name $master to $size"
+        set cleared 1
+        break
+      }
+    }
+    if {!$cleared} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      if {![clone_driver $cell $block]} {
+        puts "eco: slew $name $master left over the limit"
+      }
+    }
+  }
   report_check_types -max_slew -violators
 }
+
+# HOLD REPAIR
+# Buffers for what the swaps left, with a margin for the wires that the new cells will get
+remove_fillers
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Every cell that this session left as it was is locked, so that legalisation moves only the
