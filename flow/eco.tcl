@@ -239,7 +239,7 @@ proc stronger_sizes {cell} {
   return [lsort -real -stride 2 -index 1 $sizes]
 }
 
-proc clone_driver {cell block} {
+proc clone_driver {cell} {
   set name [get_full_name $cell]
   set inputs [get_pins -of_objects $cell -filter "direction == input"]
   set output [get_pins -of_objects $cell -filter "direction == output"]
@@ -247,10 +247,10 @@ proc clone_driver {cell block} {
     return 0
   }
   set net [get_nets -of_objects $output]
-  set origin [[$block findInst $name] getLocation]
+  set origin [[sta::sta_to_db_inst $cell] getLocation]
   set loads {}
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set location [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
     lappend loads [list [get_full_name $pin] {*}$location]
   }
   set count [llength $loads]
@@ -285,7 +285,7 @@ proc clone_driver {cell block} {
     incr x [lindex $load 1]
     incr y [lindex $load 2]
   }
-  set instance [$block findInst $clone]
+  set instance [sta::sta_to_db_inst [get_cells $clone]]
   $instance setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
   $instance setPlacementStatus PLACED
   puts "eco: slew $name cloned as $clone for [llength $far] of $count loads"
@@ -315,7 +315,7 @@ if {$::env(ECO_SLEW_REPAIR)} {
     }
     if {!$cleared} {
       replace_cell $cell [lindex [get_lib_cells */$master] 0]
-      if {![clone_driver $cell $block]} {
+      if {![clone_driver $cell]} {
         puts "eco: slew $name $master left over the limit"
       }
     }
