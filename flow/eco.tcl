@@ -271,23 +271,25 @@ proc clone_driver {cell} {
     set far [lrange $sorted 0 [expr {$half - 1}]]
   }
 
-  set clone ${name}_clone
-  set clone_net [get_full_name $net]_clone
-  make_instance $clone [get_lib_cells -of_objects $cell]
-  make_net $clone_net
-  connect_pin [get_full_name [get_nets -of_objects $inputs]] $clone/[get_property $inputs lib_pin_name]
-  connect_pin $clone_net $clone/[get_property $output lib_pin_name]
+  # through the database, whose changes the timer follows
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+  set instance [odb::dbInst_create $block $master [[sta::sta_to_db_inst $cell] getName]_clone]
+  set clone_net [odb::dbNet_create $block [[sta::sta_to_db_net $net] getName]_clone]
+  [$instance findITerm [get_property $inputs lib_pin_name]] connect [sta::sta_to_db_net [get_nets -of_objects $inputs]]
+  [$instance findITerm [get_property $output lib_pin_name]] connect $clone_net
   set x 0
   set y 0
   foreach load $far {
-    disconnect_pin [get_full_name $net] [lindex $load 0]
-    connect_pin $clone_net [lindex $load 0]
+    set iterm [sta::sta_to_db_pin [get_pins [lindex $load 0]]]
+    $iterm disconnect
+    $iterm connect $clone_net
     incr x [lindex $load 1]
     incr y [lindex $load 2]
   }
-  set instance [sta::sta_to_db_inst [get_cells $clone]]
   $instance setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
   $instance setPlacementStatus PLACED
+  set clone [$instance getName]
   puts "eco: slew $name cloned as $clone for [llength $far] of $count loads"
   return 1
 }
