@@ -25,7 +25,8 @@ DONT_USE_SYNTH := $(DONT_USE) *_ASAP7_75t_SL
 
 CONFIG ?= flow/config.mk
 THREADS ?= 8
-ORFS_ANY = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
+# The flow's do-* goals must run in the order given, also under make -j.
+ORFS_ANY = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
   WORK_HOME=$(WORK) NUM_CORES=$(THREADS) VERILOG_FILES="$(RTL)"
 ORFS = $(ORFS_ANY) FLOW_VARIANT=$(ROUTED)
 
