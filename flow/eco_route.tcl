@@ -31,16 +31,17 @@ proc guide_unrouted_nets {block} {
 
 # Routing beside the kept wires left hundreds of spacing violations on M1 and M2 and pins
 # without access (DRT-1231) in earlier tries, for a handful of new nets. With ECO_REROUTE_ALL
-# every signal net loses its wires instead and the router starts afresh on the new guides, as the
-# flow's own detailed route did.
+# every signal net loses its wires instead and the router starts afresh on new guides, as the
+# flow's own detailed route did. The wires go first, since global routing leaves out a net that
+# still has them.
 set unrouted [unrouted_nets $block]
 if {$::env(ECO_REROUTE_ALL)} {
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
   set unrouted [unrouted_nets $block]
 } elseif {$unrouted > 0} {
   guide_unrouted_nets $block
