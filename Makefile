@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 WORK := build/flow
 VIEWS := $(WORK)/views
 
