@@ -157,6 +157,10 @@ ECO_HOLD_MARGIN_eco := 1
 # order-only prerequisite, so that remaking it with an unchanged result does not remake them.
 ECO_START_eco-route := |
 
+# The last production round ends with flow/eco_slew.tcl, which mends a net still over the
+# transition limit whose driver is at SLVT already, by flavour steps around it.
+ECO_SLEW_SCRIPT_eco := flow/eco_slew.tcl
+
 # A cell that a flavour swap slows for hold keeps this much setup slack (ps).
 ECO_SETUP_FLOOR := 20
 
@@ -166,7 +170,8 @@ SHIFT_$(1) = $$(or $$(ECO_SDC_SHIFT),$$(ECO_SDC_SHIFT_$(1)))
 SLEW_REPAIR_$(1) = $$(or $$(ECO_SLEW_REPAIR),$$(ECO_SLEW_REPAIR_$(1)))
 HOLD_MARGIN_$(1) = $$(or $$(ECO_HOLD_MARGIN),$$(ECO_HOLD_MARGIN_$(1)))
 REROUTE_ALL_$(1) = $$(or $$(ECO_REROUTE_ALL),$$(ECO_REROUTE_ALL_$(1)))
-INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl $$(FUNC_$(1)) $$(SHIFT_$(1))
+INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl $$(FUNC_$(1)) $$(SHIFT_$(1)) $$(ECO_SLEW_SCRIPT_$(1))
+REPAIRED_$(1) = $(WORK)/results/asap7/mykonos_sfb/$(1)/$$(if $$(ECO_SLEW_SCRIPT_$(1)),6_eco_slew.odb,6_eco_shift.odb)
 SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(SLEW_REPAIR_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)
 
 $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
@@ -186,7 +191,13 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	  ECO_SDC=$$(SHIFT_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_SLEW_REPAIR=$$(SLEW_REPAIR_$(1)) \
 	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb
-	input=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb; \
+	$$(if $$(ECO_SLEW_SCRIPT_$(1)),$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run \
+	  RUN_SCRIPT=$$(ECO_SLEW_SCRIPT_$(1)) RUN_LOG_NAME_STEM=6_eco_slew ECO_MODE=func \
+	  ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb \
+	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
+	  ECO_SDC=$$(FUNC_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
+	  ECO_OUTPUT=$$(REPAIRED_$(1)))
+	input=$$(REPAIRED_$(1)); \
 	for round in 1 2 3; do \
 	  $$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_route$$$$round ECO_INPUT=$$$$input ECO_SDC=$$(FUNC_$(1)) \
