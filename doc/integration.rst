@@ -12,7 +12,7 @@ Revisions
 The block is delivered in two revisions with the same outline, pins, macros, power grid and clock trees.
 
 - ``base`` is the engineering-sample revision. It is built to the base targets: hold uncertainty 5 ps (15 ps between the two clocks) and a transition limit of 160 ps.
-- ``eco`` is the production revision. The foundry's revised variation guidance raises the hold uncertainty to 10 ps on both clocks (20 ps between them) and lowers the transition limit to 120 ps, in both modes and at both corners. Setup targets are unchanged. The layout of ``base`` is frozen, and the revision only adds or resizes data cells, so the LEF abstract and the pin order are the same, while the netlist, GDS, SPEF, Liberty and SDC are its own.
+- ``eco`` is the production revision. The foundry's revised variation guidance raises the hold uncertainty to 10 ps on both clocks (20 ps between them) and lowers the transition limit to 120 ps, in both modes and at every corner. Setup targets are unchanged. The layout of ``base`` is frozen, and the revision only adds, resizes, clones or swaps the flavour of data cells, with every signal net routed again, so the LEF abstract and the pin order are the same, while the netlist, GDS, SPEF, Liberty and SDC are its own.
 
 Each revision's views must be used together. A chip that changes from ``base`` to ``eco`` takes all of its timing views at once, because the Liberty models and the SDC files carry that revision's own clock arrivals.
 
@@ -20,7 +20,7 @@ Each revision's views must be used together. A chip that changes from ``base`` t
 Hand-off views
 --------------
 
-``make handoff VARIANT=base`` (or ``VARIANT=eco``) writes every view of one revision from its final database into ``build/handoff/VARIANT/``. ``make handoff-commit`` copies the views that are read in review to ``handoff/VARIANT/``, with ``built.txt``, which lists the size and checksum of the GDS, netlist and SPEF and the commit that they were built from. GDS, netlist and SPEF are not committed. The base revision's views are committed, built from its signed-off database (``handoff/base/built.txt``). Sign-off does not compare them yet, since no ``[[rebuilt]]`` entry is listed, and the production revision's views are not built.
+``make handoff VARIANT=base`` (or ``VARIANT=eco``) writes every view of one revision from its final database into ``build/handoff/VARIANT/``. ``make handoff-commit`` copies the views that are read in review to ``handoff/VARIANT/``, with ``built.txt``, which lists the size and checksum of the GDS, netlist and SPEF and the commit that they were built from. GDS, netlist and SPEF are not committed. Both revisions' views are committed, each built from its signed-off database, and each sign-off configuration compares them with a fresh build (``[[rebuilt]]``).
 
 .. list-table::
    :header-rows: 1

@@ -8,86 +8,90 @@ natural order. An AXI4-Lite register block holds the map, the weights and the tw
 It is one flat hard block in ASAP7 at 1228.8 MHz with one output sample per cycle, about 51,000
 cells and 10 SRAM macros.
 
-![Routed layout of the base revision, make signoff at 46577bf](doc/images/layout_final.png)
+![Routed layout of the production revision, release 1.0](doc/images/layout_final.png)
 
-The picture is the base revision's final database from the make signoff run at 46577bf. Flops are coloured by unit (register block
-purple, ingress and sharpening green, IDFT blue, PPN orange, commutator yellow), other cells are
-grey, macros dark and the partial blockages hatched. The IDFT fills the west half under its
-lower-density region, the four bank columns stand in pairs with the coefficient macro between
-them, and the register file sits at the east end.
+The picture is the production revision's final database from the release 1.0 build (@R@). Flops
+are coloured by unit (register block purple, ingress and sharpening green, IDFT blue, PPN orange,
+commutator yellow), other cells are grey, macros dark and the partial blockages hatched. The IDFT
+fills the west half under its lower-density region, the four bank columns stand in pairs with the
+coefficient macro between them, and the register file sits at the east end.
 
 ## Status
 
-The base revision is **signed off**. `make signoff` was run in a fresh clone inside the project's
-home with an empty build folder (`runs/signoff-make-46577bf.rst`). The clone was made at 586ab80,
-which built synthesis to the routed layout, and was brought to 46577bf before its last start,
-which changed only the ECO stage and the Makefile, so the stamps kept the flow stages. That run
-ended SIGNOFF PASS with no pending row and the locked limits compared, and the project's own
-scripts passed on the final database. The causes of the
-hold misses of the previous run were found and fixed in the flow (`runs/closing-base.rst`): the
-flow's shift-mode timing lost every register behind a clock gate, and routing took more hold
-slack from the macro data pins than the flow's margin. An ECO stage on the routed database now
-catches what is left. The production revision (ECO) has its constraints, sign-off configuration
-and scripts, but has not been run. Figures below are from the make signoff run at 46577bf unless
-another run is named.
+Release 1.0 is commit @R@. Both revisions are **signed off** there: `make signoff` ran for each in
+a clean clone inside the project's home, ended SIGNOFF PASS with `--release`, no pending row and
+the lock compared, and the project's own scripts passed on both final databases
+(`runs/signoff-make-@R@.rst`). Release notes are in `doc/release-1.0.rst`.
 
-| Target | Specification | Measured | Run |
+- `base`, the engineering-sample revision, is built to the base targets: hold uncertainty 5 ps
+  (15 ps between the clocks) and a transition limit of 160 ps.
+- `eco`, the production revision, takes the foundry's revised variation guidance as a timing ECO
+  on the frozen base layout: hold uncertainty 10 ps (20 ps between the clocks) and 120 ps of
+  transition, with setup, budgets and OCV unchanged (`runs/eco-production.rst`).
+
+Figures below are from the release runs at @R@ unless another run is named.
+
+| Target | Specification | `base` | `eco` |
 |---|---|---|---|
-| Throughput | 1 sample per cycle | 1.0 | signoff bench, `+test=workload` |
-| Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 in all 11 runs | signoff bench |
-| Bench, gate-level runs, coverage, mutants | pass, 90% lines and branches | pass; 99.4% lines, 98.0% branches; 90% of mutants caught, 7 survivors (see below) | make signoff |
-| Equivalence, LVS, routing | clean | pass (the kit has no antenna rules) | make signoff |
-| No unknown control output after reset | none | none | `make four-state` |
-| Cells at synthesis | about 50,000 | 51,573 (OVERLAP 4), 6,788 um2 | make signoff |
-| Cells in the layout | about 50,000 | 56,854, 8,127 um2 of cells and 3,404 um2 of macros | make signoff |
-| Starting utilisation | 53% | 52.8% | make signoff |
-| Die | 2:1, long side west to east | 199.8 x 99.9 um (19,960 um2) | make signoff |
-| Setup WNS, func, SS / TT / FF | 0 | +10.1 / +230.1 / +299.3 ps | make signoff |
-| Hold WNS, func, SS / TT / FF | 0 | +21.8 / +12.4 / +5.4 ps | make signoff |
-| Hold WNS, shift, SS / TT / FF | 0 | +21.8 / +12.4 / +5.0 ps | make signoff |
-| Max transition | 160 ps | met; one driver taken to LVT by the ECO stage (165.8 ps before) | make signoff |
-| Clock trees | built, port registers near the mean | clock pin slew 45.3 ps; s_axi_aclk mean 7.4 ps (SS) and 7.0 ps (FF) before clk; port registers within 29.9 ps of their mean | make signoff, `make report-clocks` |
-| Ports with a buffer | every switching port | all | make signoff |
-| SLVT share | at most 28% of cells | 1.9% (1,071 cells) | make signoff, `make check-final` |
-| Hold buffers | under 8% of cell area | 3.45% (3,829 buffers, 280.8 um2) | make signoff, `make report-clocks` |
-| Scan | 16 chains, 15 on clk and 1 on s_axi_aclk | 16 chains over 7,352 flops, shifted clean | make signoff, `make scan-shift` |
-| Static IR drop | at most 2.5% per rail | 1.51% VDD, 1.41% VSS | make signoff |
-| DRC beyond a stock block | none | none in 40 of 200 windows | make signoff |
-| Power at 80% load | | 74.6 mW (macros 32.4 mW, an estimate) | make signoff |
-| ECO revision (10 ps hold, 120 ps slew) | signs off | not run; on the signed-off base layout no endpoint misses hold at 10 ps (worst +0.02 ps), and 42 / 5 / 4 signal nets exceed 120 ps at SS / TT / FF (worst 156.0 ps) | measured on the make signoff layout at 46577bf |
+| Throughput | 1 sample per cycle | 1.0 | 1.0 |
+| Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 in all 11 runs | same RTL |
+| Bench, gate-level runs, coverage, mutants | pass, 90% lines and branches | pass; 99.4% lines, 98.0% branches; 90% of mutants caught, 7 survivors (see below) | same |
+| Equivalence, LVS, routing | clean | pass (the kit has no antenna rules) | pass; `equiv` also against the frozen `base` netlist |
+| Frozen ports, pins, pin order, outline, clock tree, logic | unchanged from `base` | | pass; supply wires equal (`make check-grid-frozen`) |
+| No unknown control output after reset | none | none | none |
+| Cells in the layout | about 50,000 | 56,854, 8,126.6 um2 of cells | @ECO_CELLS@ |
+| Die | 2:1, long side west to east | 199.8 x 99.9 um (19,960 um2) | same |
+| Setup WNS, func, SS / TT / FF | 0 | +10.1 / +230.1 / +299.3 ps | @ECO_SETUP@ |
+| Hold WNS, func, SS / TT / FF | 0 | +21.8 / +12.4 / +5.4 ps (5 ps uncertainty) | @ECO_HOLD_FUNC@ (10 ps) |
+| Hold WNS, shift, SS / TT / FF | 0 | +21.8 / +12.4 / +5.0 ps (5 ps) | @ECO_HOLD_SHIFT@ (10 ps) |
+| Max transition | 160 ps `base`, 120 ps `eco` | met | met |
+| Cell area added, cells moved | at most 3% and 2% of `base` | | @ECO_BUDGET@ |
+| Clock trees | built, port registers near the mean | clock pin slew 45.3 ps; s_axi_aclk mean 7.4 ps (SS) and 7.0 ps (FF) before clk; port registers within 29.9 ps | @ECO_CLOCKS@ |
+| Ports with a buffer | every switching port | all | all |
+| SLVT share | at most 28% of cells | 1.9% (1,071 cells) | @ECO_SLVT@ |
+| Hold buffers | under 8% of cell area | 3.45% (3,829 buffers, 280.8 um2) | @ECO_HOLDBUF@ |
+| Scan | 16 chains, 15 on clk and 1 on s_axi_aclk | 16 chains over 7,352 flops, shifted clean | same |
+| Static IR drop | at most 2.5% per rail | 1.51% VDD, 1.41% VSS | @ECO_IR@ |
+| DRC beyond a stock block | none | none in 40 of 200 windows | @ECO_DRC@ |
+| Power at 80% load | | 74.6 mW (macros 32.4 mW, an estimate) | @ECO_POWER@ |
 
-The RTL is frozen at this commit. The block synthesises to 51,573 cells with 6,788 um2 of cell
-area, beside 3,404 um2 in the ten macros. At 53% starting utilisation that gives a core of
-197.64 x 97.74 um in a die of 199.8 x 99.9 um (2:1), and placement holds 51,178 cells before
-the clock trees (real-7). From here an RTL change needs a reason from a report, a review or a
-failing test.
+The production ECO before and after, on the base revision's signed-off database and on the
+production database, both timed at the production targets with sign-off's Liberty lists and
+extraction (`runs/eco-production.rst`):
+
+@BEFORE_AFTER@
+
+The RTL is frozen. The block synthesises to 51,573 cells with 6,788 um2 of cell area, beside
+3,404 um2 in the ten macros. At 53% starting utilisation that gives a core of 197.64 x 97.74 um
+in a die of 199.8 x 99.9 um (2:1), and placement holds 51,178 cells before the clock trees
+(real-7).
 
 The synthesised count at OVERLAP 3 was about 8% lower in a generic Yosys mapping (42,558 against
 46,470 generic cells at OVERLAP 4), and OVERLAP 5 would need a second coefficient macro that the
 register map cannot write, so OVERLAP stays at 4, the value nearest 50,000 cells.
 
-The seven surviving mutants of the last run are a clock pin of the register file inverted (no
-read meets a write of the same word, so a half-cycle shift cannot be seen), the reset value of
-the write-bank pointer (two draws; the banks are symmetric under rotation and unwritten history
-reads as zero), the clear flag copied at every cycle instead of at the start in two butterflies
-(the flag is only read at the start), the sharpening pipeline's clock-gate enable stuck on (power
-only), and the error-clear level inverted, which shifts the clear by two core cycles, inside the
-window that the interface leaves open. No test was found that tells these apart at the ports.
+The seven surviving mutants are a clock pin of the register file inverted (no read meets a write
+of the same word, so a half-cycle shift cannot be seen), the reset value of the write-bank
+pointer (two draws; the banks are symmetric under rotation and unwritten history reads as zero),
+the clear flag copied at every cycle instead of at the start in two butterflies (the flag is only
+read at the start), the sharpening pipeline's clock-gate enable stuck on (power only), and the
+error-clear level inverted, which shifts the clear by two core cycles, inside the window that the
+interface leaves open. No test was found that tells these apart at the ports.
 
-Passed in sign-off (make signoff at 46577bf): lock, design, size, bench, goals, coverage,
-mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, drc, lvs,
-power, ir, parasitics, corners, slack, clocks, electrical, sdc, constrained and exceptions. Not
-applicable: frozen, antenna (the kit has no antenna rules), rebuilt (no hand-off view is
-committed yet), levels, faults and record. DRC ran on 40 of the die's 200 windows, and power and
-IR rest on typical-only macro views, so they are estimates.
+@CHECKS@
 
-Open: the production revision. Its constraints (`constraints/*_eco.sdc`), sign-off configuration
-(`signoff/mykonos_sfb_eco.toml` with its own limits file, which is not in the lock yet), frozen-grid
-check and hand-off scripts are in place, but the ECO stage has not been run on the base revision.
-On the signed-off base layout, 10 ps of hold uncertainty leaves every endpoint met (worst +0.02 ps,
-shift at FF), and 42 signal nets at SS, 5 at TT and 4 at FF exceed 120 ps (worst 156.0 ps at SS).
-An ECO stage that must route new cells has not yet reached zero router violations in a trial
-(`runs/closing-base.rst`).
+### Hand-off views
+
+`handoff/base/` and `handoff/eco/` hold what chip integration reviews: the LEF abstract, Liberty
+and stand-alone SDC for each mode and corner, and the pin order. `built.txt` beside them gives
+the size, checksum and source commit of the GDS, Verilog netlist and SPEF that `make handoff
+VARIANT=NAME` builds. Each sign-off configuration compares the committed views with a fresh build
+(`rebuilt`). `doc/integration.rst` covers their use, the 10 ps port skew between `clk` and
+`s_axi_aclk`, resets, scan, the pin order and the block's own IR drop.
+
+### Open
+
+@OPEN@
 
 ## Using the repository
 
@@ -101,17 +105,22 @@ An ECO stage that must route new cells has not yet reached zero router violation
     make handoff       # GDS, LEF, Liberty, netlist, SPEF, SDC and pin order into build/handoff/VARIANT
 
 The flow lays the block out once, as variant `base-route`. The ECO stage (`flow/eco.tcl`,
-`flow/eco_route.tcl`) runs on a routed database with sign-off's extraction: it mends slew by a Vt
-swap in place, repairs hold in each mode with every unchanged cell locked, and routes only the
-nets that lost their wires. It turns `base-route` into the base revision (`VARIANT=base`, the
-default) and the base revision into the production revision (`VARIANT=eco`), each with its own
-constraints. `ECO_HOLD_MARGIN`, `ECO_REPAIR_DESIGN`, `ECO_SDC_FUNC` and `ECO_SDC_SHIFT` set the
-stage's targets. Sign-off follows the revision with `-D variant=NAME`, and the production
-revision has its own configuration, `signoff/mykonos_sfb_eco.toml`. A stage is rebuilt when its
-own scripts, its sections of `flow/config.mk` or its settings change, comments aside.
+`flow/eco_route.tcl`, `flow/eco_slew.tcl`) runs on a routed database with sign-off's extraction.
+It swaps cell flavours in place for slew, hold and setup, sizes up or clones the drivers that a
+swap cannot mend, repairs hold in each mode with every unchanged cell locked, and routes the nets
+that lost their wires, or every signal net. It turns `base-route` into the base revision
+(`VARIANT=base`, the default), and the base revision into the production revision in two rounds:
+`eco-route` repairs and routes every net again, and `eco` mends what the new wires moved without
+touching a wire. `ECO_HOLD_MARGIN`, `ECO_SLEW_REPAIR`, `ECO_REROUTE_ALL`, `ECO_SDC_FUNC` and
+`ECO_SDC_SHIFT` set a round's targets. Sign-off follows the revision with `-D variant=NAME`, and
+the production revision has its own configuration, `signoff/mykonos_sfb_eco.toml`. A stage is
+rebuilt when its own scripts, its sections of `flow/config.mk` or its settings change, comments
+aside. The production rounds take the built base revision as an order-only start, so a remade
+base that is unchanged does not remake them.
 
-`make signoff` took about three hours on 8 threads (`runs/signoff-make-46577bf.rst`) and writes the
-sign-off figures to `runs/signoff.csv`.
+From an empty build folder, `make signoff` took about three hours for the base revision on 8
+threads (`runs/signoff-make-46577bf.rst`), and the production rounds about two more at 12
+threads (`runs/eco-production.rst`). It writes the sign-off figures to `runs/signoff.csv`.
 
 The tools that the project needs are installed on the machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
@@ -133,7 +142,7 @@ The block has one level, so flat timing across a hierarchy does not apply.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, release notes |
 | `rtl/`, `models/` | the RTL, one module per file, and the behavioural models of the three macros |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking top-level testbench (11 runs) |
@@ -142,4 +151,4 @@ The block has one level, so flat timing across a hierarchy does not apply.
 | `scripts/`, `tests/` | the scan shift and four-state simulations |
 | `signoff/` | the sign-off configuration of each revision, the locked limits, the production limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `handoff/` | the views of each revision that an integrator reviews (LEF, Liberty and SDC per mode and corner, pin order), and the sizes and commit of its GDS, netlist and SPEF; base only so far |
+| `handoff/` | the views of each revision that an integrator reviews (LEF, Liberty and SDC per mode and corner, pin order), and the sizes and commit of its GDS, netlist and SPEF |
