@@ -96,8 +96,8 @@ $(STAMPS)/%.sha: FORCE
 	  awk -v sections="$(CONFIG_$*)" 'BEGIN { section = "SOURCES" } \
 	    /^# [A-Z][A-Z ]*$$/ { section = substr($$0, 3); next } /^[[:space:]]*(#|$$)/ { next } \
 	    index(sections, "|" section "|") { print section ": " $$0 }' $(CONFIG); \
-	  echo "$(SETTINGS_$*)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  echo "$(SETTINGS_$*)"; } | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 FORCE:
 
@@ -164,7 +164,13 @@ ECO_SLEW_SCRIPT_eco := flow/eco_slew.tcl
 # A cell that a flavour swap slows for hold keeps this much setup slack (ps).
 ECO_SETUP_FLOOR := 20
 
+# The production rounds were built at 12 threads, and detailed routing repeats exactly only at
+# the thread count it ran at, so they keep it whatever THREADS is.
+ECO_THREADS_eco-route := 12
+ECO_THREADS_eco := 12
+
 define eco_stage
+ORFS_$(1) = $$(ORFS_ANY) NUM_CORES=$$(or $$(ECO_THREADS_$(1)),$$(THREADS))
 FUNC_$(1) = $$(or $$(ECO_SDC_FUNC),$$(ECO_SDC_FUNC_$(1)))
 SHIFT_$(1) = $$(or $$(ECO_SDC_SHIFT),$$(ECO_SDC_SHIFT_$(1)))
 SLEW_REPAIR_$(1) = $$(or $$(ECO_SLEW_REPAIR),$$(ECO_SLEW_REPAIR_$(1)))
@@ -179,19 +185,19 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	rm -rf build/signoff/$(2)-extract $(WORK)/results/asap7/mykonos_sfb/$(1)
 	mkdir -p $(WORK)/results/asap7/mykonos_sfb/$(1)
 	signoff run $$(SIGNOFF) --only parasitics -D variant=$(2) --out build/signoff/$(2)-extract -j $$(SIGNOFF_JOBS)
-	$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_func \
+	$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_func \
 	  ECO_MODE=func ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.odb \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
 	  ECO_SDC=$$(FUNC_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_SLEW_REPAIR=$$(SLEW_REPAIR_$(1)) \
 	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb
-	$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_shift \
+	$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_shift \
 	  ECO_MODE=shift ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
 	  ECO_SDC=$$(SHIFT_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_SLEW_REPAIR=$$(SLEW_REPAIR_$(1)) \
 	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb
-	$$(if $$(ECO_SLEW_SCRIPT_$(1)),$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run \
+	$$(if $$(ECO_SLEW_SCRIPT_$(1)),$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run \
 	  RUN_SCRIPT=$$(ECO_SLEW_SCRIPT_$(1)) RUN_LOG_NAME_STEM=6_eco_slew ECO_MODE=func \
 	  ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
@@ -199,7 +205,7 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	  ECO_OUTPUT=$$(REPAIRED_$(1)))
 	input=$$(REPAIRED_$(1)); \
 	for round in 1 2 3; do \
-	  $$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco_route.tcl \
+	  $$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_route$$$$round ECO_INPUT=$$$$input ECO_SDC=$$(FUNC_$(1)) \
 	    ECO_REROUTE_ALL=$$(REROUTE_ALL_$(1)) \
 	    ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_1_fill.odb \
@@ -208,7 +214,7 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	  input=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_retry$$$$round.odb; \
 	done
 	cp $(WORK)/results/asap7/mykonos_sfb/$(1)/6_1_fill.sdc $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.sdc
-	$$(ORFS_ANY) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" do-6_report do-gds
+	$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" do-6_report do-gds
 endef
 
 $(eval $(call eco_stage,base,$(ROUTED)))
@@ -239,13 +245,13 @@ FINAL_ODB ?= $(RESULTS)/6_final.odb
 FINAL_SPEF ?= $(RESULTS)/6_final.spef
 
 check-final: $(FINAL_ODB)
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final \
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final_$(VARIANT) \
 	  CHECK_ODB=$(FINAL_ODB) CHECK_SYNTH_ODB=$(LAYOUT)/1_synth.odb
 
 report-clocks: $(FINAL_ODB)
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_slow \
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_slow_$(VARIANT) \
 	  CORNERS=slow REPORT_ODB=$(FINAL_ODB) REPORT_SPEF=$(FINAL_SPEF) REPORT_SDC=$(FUNC_SDC)
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_fast \
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_fast_$(VARIANT) \
 	  CORNERS=fast REPORT_ODB=$(FINAL_ODB) REPORT_SPEF=$(FINAL_SPEF) REPORT_SDC=$(FUNC_SDC)
 
 # REPORTS
@@ -360,19 +366,37 @@ check-grid-frozen:
 	GRID_BASE_ODB=$(GRID_BASE_ODB) GRID_ODB=$(GRID_ODB) openroad -no_init -exit -threads 1 flow/check_grid_frozen.tcl
 
 # SIGN-OFF
-# From a clean checkout, the revision to GDS and its hand-off views, then signoff and the
-# project's own scripts on its final database. Every step runs even when one before it fails, and the target fails at the end
-# if any did. The verdict and figures go to runs/signoff.csv. A release runs with
-# SIGNOFF_FLAGS=--release.
+# From a clean checkout, both revisions to GDS and their hand-off views, then signoff and the
+# project's own scripts on each final database. The base revision is signed off, on fewer
+# threads, while the production rounds build on it. make signoff runs the release bars, which
+# compare the figures with runs/signoff.csv; after a change that moves them, make signoff
+# SIGNOFF_FLAGS=--record writes that file anew (the two revisions then sign off one after the
+# other, since both write it), and the file is committed. make signoff-revision VARIANT=NAME
+# signs off one revision that is built already. Every step runs even when one before it fails,
+# and the target fails at the end if any did.
 SIGNOFF_base := signoff/mykonos_sfb.toml
 SIGNOFF_eco := signoff/mykonos_sfb_eco.toml
 OWN_CHECKS_eco := check-grid-frozen
-.PHONY: signoff
+SIGNOFF_FLAGS ?= --release
+.PHONY: signoff signoff-revision
 
-signoff: final
+signoff:
+	$(MAKE) --no-print-directory VARIANT=base final
+	@mkdir -p build/signoff
+	@status=0; \
+	$(MAKE) --no-print-directory VARIANT=base THREADS=4 SIGNOFF_JOBS=4 signoff-revision \
+	  > build/signoff/base.log 2>&1 & base=$$!; \
+	$(if $(filter --record,$(SIGNOFF_FLAGS)),wait $$base || status=1;) \
+	$(MAKE) --no-print-directory VARIANT=eco final || status=1; \
+	$(MAKE) --no-print-directory VARIANT=eco signoff-revision || status=1; \
+	wait $$base || status=1; \
+	echo "== base revision (build/signoff/base.log)"; cat build/signoff/base.log; \
+	exit $$status
+
+signoff-revision:
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run $(SIGNOFF_$(VARIANT)) --record $(SIGNOFF_FLAGS) --out build/signoff/$(basename $(notdir $(SIGNOFF_$(VARIANT)))) \
+	signoff run $(SIGNOFF_$(VARIANT)) $(SIGNOFF_FLAGS) --out build/signoff/$(basename $(notdir $(SIGNOFF_$(VARIANT)))) \
 	  -j $(SIGNOFF_JOBS) || status=1; \
 	for check in check-final report-clocks $(OWN_CHECKS_$(VARIANT)); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \

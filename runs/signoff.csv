@@ -17,3 +17,22 @@ mykonos_sfb,setup_slack_ns,0.010091
 mykonos_sfb,synth_cells,51573
 mykonos_sfb,timed_endpoints,30848
 mykonos_sfb,wire_length_um,224773
+mykonos_sfb_eco,added_cell_area_um2,7.93152
+mykonos_sfb_eco,bench_latency_cycles,148
+mykonos_sfb_eco,bench_latency_spread_cycles,0
+mykonos_sfb_eco,bench_load80_end_ns,7388.7
+mykonos_sfb_eco,bench_load80_start_ns,5011
+mykonos_sfb_eco,bench_samples_per_cycle,1
+mykonos_sfb_eco,cell_area_um2,8134.56
+mykonos_sfb_eco,core_area_um2,19317.3
+mykonos_sfb_eco,die_area_um2,19960
+mykonos_sfb_eco,excepted_endpoints,1996
+mykonos_sfb_eco,exceptions,7
+mykonos_sfb_eco,hold_slack_ns,0.002588
+mykonos_sfb_eco,max_delays_ns,10.8138
+mykonos_sfb_eco,period_ns,0.8138
+mykonos_sfb_eco,power_mw,74.6544
+mykonos_sfb_eco,setup_slack_ns,0.011697
+mykonos_sfb_eco,synth_cells,56854
+mykonos_sfb_eco,timed_endpoints,30848
+mykonos_sfb_eco,wire_length_um,224759
