@@ -75,7 +75,7 @@ The models are written by ``write_timing_model`` from the stand-alone SDC of the
 SDC
 ~~~
 
-The project's constraints (``constraints/mykonos_sfb_func.sdc`` and ``constraints/mykonos_sfb_shift.sdc``, with ``_eco`` versions for the production revision) count every port budget from the mean clock arrival at the block's registers. They source the SDC procedures of our sign-off tool (``/opt/signoff/sdc.tcl``), which place each delay against the register nearest that mean. Chip integration does not have these procedures, so ``flow/handoff/sdc.tcl`` resolves them on the final layout and writes one stand-alone file for each mode and corner. The procedures are removed, and each delay holds the budget plus the arrival at that register for inputs, or the budget less it for outputs. The late arrival is used for ``-max`` and the early one for ``-min``, as the reference pin gives them. Every comment and every reason on an exception is kept, the budgets stand at the end of each line (``;# 325 + 306.401``), and clocks are propagated.
+The project's constraints (``constraints/mykonos_sfb_func.sdc`` and ``constraints/mykonos_sfb_shift.sdc``, with ``_eco`` versions for the production revision) count every port budget from the mean clock arrival at the block's registers. They source the SDC procedures of the project's sign-off tool (``/opt/signoff/sdc.tcl``), which place each delay against the register nearest that mean. Chip integration does not have these procedures, so ``flow/handoff/sdc.tcl`` resolves them on the final layout and writes one stand-alone file for each mode and corner. The procedures are removed, and each delay holds the budget plus the arrival at that register for inputs, or the budget less it for outputs. The late arrival is used for ``-max`` and the early one for ``-min``, as the reference pin gives them. Every comment and every reason on an exception is kept, the budgets stand at the end of each line (``;# 325 + 306.401``), and clocks are propagated.
 
 The numbers therefore differ by corner. A file is meant for timing the block alone with the netlist and SPEF of the same revision and corner, and on the ``base`` database of run signoff-make-b0baa44 it gave the same slack as the project's constraints on every port path within 0.01 ps (func at SS, shift at FF). The only exception is five paths in shift mode from ``s_axi_aresetn`` straight to the AXI ready and valid outputs, which test mode makes combinational. Under the reset's ``set_max_delay -ignore_clock_latency`` the tool drops the reference register's arrival from the output delay, while the stand-alone number keeps it, so the stand-alone file reads more slack there by that arrival (180 ps at FF), against a bound of 10 ns.
 
@@ -102,7 +102,7 @@ The ``eco`` revision keeps the clock trees, but its arrivals are not measured ye
 SPEF
 ~~~~
 
-``flow/handoff/spef.tcl`` sets the platform's resistance on every cut layer and extracts with ``extract_parasitics`` and the platform's RCX rules, as the flow's final report and sign-off do. On the ``base`` database it gave sign-off's own extraction byte for byte, apart from the date, which is cleared in the hand-off files. We extract again rather than copy sign-off's files, because sign-off empties its output folder on every run and its extraction of a revision exists only after a whole run of that revision.
+``flow/handoff/spef.tcl`` sets the platform's resistance on every cut layer and extracts with ``extract_parasitics`` and the platform's RCX rules, as the flow's final report and sign-off do. On the ``base`` database it gave sign-off's own extraction byte for byte, apart from the date, which is cleared in the hand-off files. The hand-off extracts again rather than copy sign-off's files, because sign-off empties its output folder on every run and its extraction of a revision exists only after a whole run of that revision.
 
 
 Pins
@@ -206,12 +206,12 @@ The port budgets assume the following neighbours. Each budget is the time that t
    * - West
      - the modulators, abutting
      - ``clk``
-     - 325 ps from their launch to our pins
+     - 325 ps from their launch to the block's pins
      - driven like BUFx4_ASAP7_75t_R
    * - East
      - the up-converter, farther away
      - ``clk``
-     - 410 ps from our pins to their capture
+     - 410 ps from the block's pins to their capture
      - at most 10 fF on each pin
    * - North
      - the AXI4-Lite interconnect

@@ -3,7 +3,7 @@ mykonos-sfb specification
 
 mykonos-sfb is the synthesis filter bank of one f-OFDM transmit front end. It takes blocks of 64 subband samples for eight antenna streams, places them on up to four numerology groups, sharpens the group edges, runs a 64-point IDFT, filters the result through a polyphase network (PPN) with overlap factor 4 and writes the time samples out in natural order. It is one flat hard block in ASAP7, clocked by ``clk`` at 1228.8 MHz (813.8 ps), with one output sample per cycle.
 
-We build the critically sampled form. Every input block of 64 subband samples gives exactly 64 time samples, so eight streams at 122.88 MSps fill 80% of the cycles. The pipeline advances on every cycle, valid or not, so every block and stream sees the same latency of 148 cycles.
+The block is the critically sampled form. Every input block of 64 subband samples gives exactly 64 time samples, so eight streams at 122.88 MSps fill 80% of the cycles. The pipeline advances on every cycle, valid or not, so every block and stream sees the same latency of 148 cycles.
 
 Ports, block framing, the register map and the outcome of colliding requests are given in ``doc/interface.rst``. The bit-exact reference is ``model/sfb_model.py``, and ``model/gen_cases.py`` writes the test cases in ``tests/cases/`` from it.
 
@@ -210,11 +210,11 @@ Memories
      - 1
      - one read and one write port, both clocked by ``clk``, address {block parity, p[4:0]}
 
-Read data appear after the rising edge that samples the address and hold until the next read. A write overwrites the whole word (or the masked bits of the register file). Each macro sits behind its wrapper, and our own behavioural models carry the macro names, because the platform ships no usable model for the last two.
+Read data appear after the rising edge that samples the address and hold until the next read. A write overwrites the whole word (or the masked bits of the register file). Each macro sits behind its wrapper, and the project's own behavioural models carry the macro names, because the platform ships no usable model for the last two.
 
 Every cycle with a valid sample at the PPN reads three state banks, writes the fourth and reads one coefficient word, so every single-port macro is used at most once per cycle. Register accesses to the coefficient macro take the cycles in which the PPN does not read it (``sfb_coef_port``).
 
-``OVERLAP`` on ``mykonos_sfb`` sets the number of banks and multiplier pairs. 4 is the configuration that we build, simulate and sign off, and the register map is laid out for it.
+``OVERLAP`` on ``mykonos_sfb`` sets the number of banks and multiplier pairs. 4 is the configuration that is built, simulated and signed off, and the register map is laid out for it.
 
 - ``OVERLAP = 3`` elaborates. The PPN uses only the low 48 bits of each coefficient word (``h[p]``, ``h[p+64]`` and ``h[p+128]``), so ``h[p+192]`` is still written through the register map but never read.
 - ``OVERLAP = 5`` elaborates with a second 128x64 macro for ``h[p+256]``. The register map has no window for taps 4 and above, so that macro is never written, and 5 is not a supported configuration.
@@ -259,7 +259,7 @@ The skew between the ``clk`` and ``s_axi_aclk`` ports at the block boundary must
      - 15 ps
      - 20 ps
 
-The s_axi_aclk tree is built to the insertion delay of the clk tree, and our scripts report both at SS and FF. About 390 settings bits cross from the AXI flops into the core, and a difference between the trees would need hundreds of hold buffers there.
+The s_axi_aclk tree is built to the insertion delay of the clk tree, and the project's scripts report both at SS and FF. About 390 settings bits cross from the AXI flops into the core, and a difference between the trees would need hundreds of hold buffers there.
 
 
 Resets
@@ -345,7 +345,7 @@ Utilisation is the area of standard cells and macros over the core area, startin
      - 10
      - 3,404.2
 
-A core of 200 x 100 um holds 10,600 um2 at 53%, which leaves 7,196 um2 for about 50,000 cells, or 0.144 um2 per cell. This matches about 8,200 scan flops of 0.36 um2 (SDFHx1) and 41,800 other cells averaging 0.10 um2. The core is sized from the first synthesis at 53%, and we expect it near 200 x 100 um.
+A core of 200 x 100 um holds 10,600 um2 at 53%, which leaves 7,196 um2 for about 50,000 cells, or 0.144 um2 per cell. This matches about 8,200 scan flops of 0.36 um2 (SDFHx1) and 41,800 other cells averaging 0.10 um2. The core is sized from the first synthesis at 53%, and it is expected near 200 x 100 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -411,7 +411,7 @@ Ports
      - shift 50% of 10 ns
      - 5 ns
 
-The inside figures are the period less the external budget and the setup uncertainty of the port's clock. Budgets count from the mean clock arrival at the port registers, so the port registers sit at their pins and our scripts report their skew. Every input is driven by BUFx4_ASAP7_75t_R and every output other than ``td_*`` loads 5 fF. The resets are bounded by a ``set_max_delay`` of one core period. At 37 pins on 100 um and 112 pins on 200 um the pin pitch is at least 1.8 um, far above the track pitch.
+The inside figures are the period less the external budget and the setup uncertainty of the port's clock. Budgets count from the mean clock arrival at the port registers, so the port registers sit at their pins and the project's scripts report their skew. Every input is driven by BUFx4_ASAP7_75t_R and every output other than ``td_*`` loads 5 fF. The resets are bounded by a ``set_max_delay`` of one core period. At 37 pins on 100 um and 112 pins on 200 um the pin pitch is at least 1.8 um, far above the track pitch.
 
 Hold and ECO room
 ~~~~~~~~~~~~~~~~~
@@ -442,7 +442,7 @@ The power grid has M1 and M2 follow-pin rails, via stacks and a mesh on M8 (hori
 
 Flow and sign-off read run-time copies of the macro views without internal power, because the fakeram Liberty charges 1.345 pJ for each clock edge, which sign-off would count on top of the stated figures. The macro power is then 8 x 3 + 3 + 4 = 31 mW.
 
-At TT (0.7 V) the limit is 17.5 mV per rail. For the first grid we give about half of it to the rails between via stacks. A VDD or VSS rail feeds a strip 0.54 um wide (the row on each side), which draws about 3.9 uA per um of rail at 5 W/mm2. M1 and M2 rails in parallel have about 28 ohm per um (from the platform's layer resistances). A rail fed from both ends over a length ``P`` drops ``i r P^2 / 8``, so 8 mV allows via stacks at most about 24 um apart along each rail. The rest of the budget covers the via stacks, the M8 and M9 mesh and the macro supply pins.
+At TT (0.7 V) the limit is 17.5 mV per rail. The first grid gives about half of it to the rails between via stacks. A VDD or VSS rail feeds a strip 0.54 um wide (the row on each side), which draws about 3.9 uA per um of rail at 5 W/mm2. M1 and M2 rails in parallel have about 28 ohm per um (from the platform's layer resistances). A rail fed from both ends over a length ``P`` drops ``i r P^2 / 8``, so 8 mV allows via stacks at most about 24 um apart along each rail. The rest of the budget covers the via stacks, the M8 and M9 mesh and the macro supply pins.
 
 A rail segment that ends at a macro halo is fed from one end only, and a load at its far end sees the whole segment. The first sign-off run, with M5 straps every 10.8 um for each net, measured 3.69% on VDD at such a segment above the register file, where the straps began one rail too high and a BUFx24 clock buffer drew from a segment fed 13 um away (``runs/signoff-real7.rst``). The grid now has M5 straps every 5.4 um for each net, running up to the top and bottom edges of every macro, so no segment end is more than 5.4 um from a strap of its net. The stacks from M5 to M8 have at most seven rows of cuts, because a taller array leaves an M6 pad over the 0.64 um that M6 allows. The first ``make signoff`` with this grid measured 1.50% on VDD and 1.41% on VSS at 74.6 mW (``runs/signoff-make-b0baa44.rst``). These figures rest on the stated macro power.
 
@@ -540,4 +540,4 @@ The generator stops with an error unless each of these checks holds.
 - In ``saturate`` the PPN reaches both rails on the alternating streams (241 saturated parts) and never saturates on the same-sign stream.
 - The register model refuses a write to the selected set and a coefficient write without all byte strobes.
 
-We made each check fail once by changing the model or the generator on purpose (swapped butterfly outputs, a truncated twiddle, a prototype value on a tie, the outer pair before the inside rule, the highest group winning, no mapping, a wrapping PPN, an IDFT stage one bit narrower or wider, no other-half rule in the reorder, a writable selected set, shift 3 in the workload).
+Each check was made to fail once by changing the model or the generator on purpose (swapped butterfly outputs, a truncated twiddle, a prototype value on a tie, the outer pair before the inside rule, the highest group winning, no mapping, a wrapping PPN, an IDFT stage one bit narrower or wider, no other-half rule in the reorder, a writable selected set, shift 3 in the workload).

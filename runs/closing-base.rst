@@ -3,15 +3,15 @@ Closing the base revision
 
 The ``make signoff`` run at b0baa44 (``runs/signoff-make-b0baa44.rst``) measured every check
 clean except hold at five scan chain heads in shift mode and at one coefficient macro data pin at
-FF. We traced both to their causes on that run's database and parasitics, fixed them in the flow,
+FF. Both were traced to their causes on that run's database and parasitics and fixed in the flow,
 and added the ECO stage on the routed database that catches what is left.
 
 Chain heads: the flow did not time them
 ---------------------------------------
 
-We timed the worst path, ``scan_in[11]`` into the SI pin of
-``ppn.g_pair[0].multiply_i.a_reg[11]``, on the b0baa44 database with sign-off's SS extraction,
-once in the flow's own session (the ORFS Liberty lists, both corners loaded) and once with
+The worst path, ``scan_in[11]`` into the SI pin of
+``ppn.g_pair[0].multiply_i.a_reg[11]``, was timed on the b0baa44 database with sign-off's SS
+extraction, once in the flow's own session (the ORFS Liberty lists, both corners loaded) and once with
 sign-off's Liberty lists, reading the shift constraints in both.
 
 ======================================  ==============================  ==============  ==========
@@ -41,8 +41,8 @@ extraction, the shift session reported -37.33 ps at the same endpoint, sign-off'
 Macro data pins at FF
 ---------------------
 
-On the b0baa44 database we compared each of the 551 macro input pins' hold slack on placement
-estimates with its slack on sign-off's extraction.
+On the b0baa44 database each of the 551 macro input pins' hold slack on placement estimates
+was compared with its slack on sign-off's extraction.
 
 =======  =====  ======  =====  =====  ===============================
 Corner   mean   median  p90    p99    worst loss (ps)

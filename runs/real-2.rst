@@ -11,7 +11,7 @@ finished legalising about 50,000 cells.
 
    make[1]: *** [/opt/orfs/flow/Makefile:479: do-place] Terminated
 
-We stopped the run and changed ``flow/post_global_place.tcl`` to turn the blockages soft once
+The run was stopped, and the fix changed ``flow/post_global_place.tcl`` to turn the blockages soft once
 global placement has spread the cells. Detailed placement of the next run (real-3) took about a
 second for that step, and the density beside the delay lines stayed low because global placement
 had already set it.

@@ -11,7 +11,7 @@ worst path inside the second twiddle multiplier's final adder.
    ppn.g_pair[0].multiply_i.product[31]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  758.24  765.98   -7.75 (VIOLATED)
 
 The paths are deep logic with short wires, so the miss follows from how ABC maps the adder and
-from where global placement put the multiplier, not from the floorplan. We took the run through
+from where global placement put the multiplier, not from the floorplan. The run went on through
 the clock tree anyway to see the repair: the constraints are read again after the tree (port
 budgets follow it) and ``repair_timing`` runs in the CTS hook at SS and FF.
 
