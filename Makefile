@@ -360,10 +360,21 @@ handoff-commit: $(HANDOFF)/built.txt
 # does not cover.
 GRID_BASE_ODB ?= $(WORK)/results/asap7/mykonos_sfb/base/6_final.odb
 GRID_ODB ?= $(WORK)/results/asap7/mykonos_sfb/eco/6_final.odb
-.PHONY: check-grid-frozen
+.PHONY: check-grid-frozen check-grid-frozen-fault
 
 check-grid-frozen:
 	GRID_BASE_ODB=$(GRID_BASE_ODB) GRID_ODB=$(GRID_ODB) openroad -no_init -exit -threads 1 flow/check_grid_frozen.tcl
+
+# The same check seen to fail: a copy of the production database with one VDD strap moved by
+# 0.048 um must fail it on that strap, and a crash is no catch.
+check-grid-frozen-fault:
+	mkdir -p build/fault
+	GRID_ODB=$(GRID_ODB) STRAP_ODB=build/fault/strap_moved.odb openroad -no_init -exit -threads 1 flow/move_strap.tcl
+	GRID_BASE_ODB=$(GRID_BASE_ODB) GRID_ODB=build/fault/strap_moved.odb openroad -no_init -exit -threads 1 \
+	  flow/check_grid_frozen.tcl > build/fault/check_grid_frozen.log 2>&1; test $$? -eq 1
+	cat build/fault/check_grid_frozen.log
+	grep -q 'check_grid_frozen: FAIL 2 supply shapes differ' build/fault/check_grid_frozen.log
+	@echo "check_grid_frozen: fails on a moved strap, as it must"
 
 # SIGN-OFF
 # From a clean checkout, both revisions to GDS and their hand-off views, then signoff and the
@@ -376,7 +387,7 @@ check-grid-frozen:
 # and the target fails at the end if any did.
 SIGNOFF_base := signoff/mykonos_sfb.toml
 SIGNOFF_eco := signoff/mykonos_sfb_eco.toml
-OWN_CHECKS_eco := check-grid-frozen
+OWN_CHECKS_eco := check-grid-frozen check-grid-frozen-fault
 SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-revision
 

@@ -79,25 +79,41 @@ The project's constraints (``constraints/mykonos_sfb_func.sdc`` and ``constraint
 
 The numbers therefore differ by corner. A file is meant for timing the block alone with the netlist and SPEF of the same revision and corner, and on the ``base`` database of run signoff-make-b0baa44 it gave the same slack as the project's constraints on every port path within 0.01 ps (func at SS, shift at FF). The only exception is five paths in shift mode from ``s_axi_aresetn`` straight to the AXI ready and valid outputs, which test mode makes combinational. Under the reset's ``set_max_delay -ignore_clock_latency`` the tool drops the reference register's arrival from the output delay, while the stand-alone number keeps it, so the stand-alone file reads more slack there by that arrival (180 ps at FF), against a bound of 10 ns.
 
-The mean arrivals are the figures to balance the chip's tree against. Measured by sign-off on the ``base`` revision of run signoff-make-46577bf, in ps:
+The mean arrivals are the figures to balance the chip's tree against. Measured by sign-off on
+both revisions in the release 1.0 run (``runs/release-1.0.rst``), in ps:
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - Revision
      - SS
      - TT
      - FF
    * - ``clk``
+     - ``base``
      - 283.6
      - 214.6
      - 176.1
+   * - ``clk``
+     - ``eco``
+     - 283.1
+     - 214.2
+     - 175.7
    * - ``s_axi_aclk``
+     - ``base``
      - 276.1
      - 207.3
      - 169.1
+   * - ``s_axi_aclk``
+     - ``eco``
+     - 275.9
+     - 207.0
+     - 168.9
 
-The ``eco`` revision keeps the clock trees, but its arrivals are not measured yet. Each revision's SDC and Liberty state their own.
+The ``eco`` revision keeps the clock trees, and its arrivals are within 0.5 ps of the ``base``
+revision's; the cause of that difference was not traced. Each revision's SDC and Liberty state
+their own.
 
 SPEF
 ~~~~
@@ -157,7 +173,7 @@ Clocks
 The two clocks are synchronous, and every path between them is timed without a synchroniser. The chip must meet these requirements.
 
 - The arrival times of ``clk`` and ``s_axi_aclk`` at the block's two pins must differ by at most 10 ps, either way, at every corner. Inside the block the 10 ps is added to the uncertainty between the two clocks (setup 60 and 35 ps, hold 15 ps in ``base`` and 20 ps in ``eco``) and is not covered anywhere else. The Liberty models cannot show a violation, since the paths between the domains lie inside the block, so the chip's own timing must report this skew as a checked requirement.
-- Both trees inside the block are built to the same insertion delay (their means 7.4 ps apart at SS and 7.0 ps at FF in run signoff-make-46577bf). The chip clock tree must balance that insertion delay against the registers of the neighbours, because every port budget counts from the mean clock arrival at the block's port registers, given by corner in the table above.
+- Both trees inside the block are built to the same insertion delay (their means 7.4 ps apart at SS and 7.0 ps at FF in ``base``, 7.2 and 6.8 ps in ``eco``, in the release 1.0 run). The chip clock tree must balance that insertion delay against the registers of the neighbours, because every port budget counts from the mean clock arrival at the block's port registers, given by corner in the table above.
 
 
 Resets
@@ -187,7 +203,7 @@ Power
 
 VDD and VSS reach the block only through its M9 straps, which run south to north across the core. They are 1.6 um wide, VDD and VSS alternate 5.4 um apart, and each net repeats every 10.8 um. The chip grid must connect to every strap.
 
-The block's own static IR drop is limited to 2.5% of the supply per rail (17.5 mV at 0.7 V), counted from its M9 straps. In run signoff-make-46577bf the ``base`` revision dropped 1.51% on VDD and 1.41% on VSS (10.6 and 9.9 mV) at 74.6 mW, the power of the workload at 80% load at TT. These are estimates, because they rest on the typical-only macro views and the specification's macro power. The drop of the chip grid down to the straps adds to the block's, so the chip must budget its own share on top of these figures. The ``eco`` revision has the same grid and adds only data cells, and its drop is not measured yet.
+The block's own static IR drop is limited to 2.5% of the supply per rail (17.5 mV at 0.7 V), counted from its M9 straps. In the release 1.0 run the ``base`` revision dropped 1.51% on VDD and 1.41% on VSS (10.6 and 9.9 mV) at 74.6 mW, the power of the workload at 80% load at TT, and the ``eco`` revision 1.50% and 1.41% (10.5 and 9.9 mV) at 74.7 mW. These are estimates, because they rest on the typical-only macro views and the specification's macro power. The drop of the chip grid down to the straps adds to the block's, so the chip must budget its own share on top of these figures. Both revisions have the same grid, which ``make check-grid-frozen`` compares shape by shape.
 
 
 Neighbours

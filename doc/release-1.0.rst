@@ -6,9 +6,9 @@ grid and one pair of clock trees. The ``base`` revision is the engineering-sampl
 to the base hold and transition targets. The ``eco`` revision is the production stepping. It
 takes the foundry's revised variation guidance as a timing ECO on the frozen ``base`` layout.
 
-Release commit: @RELEASE@. Both revisions were built from an empty build folder and signed off
-there by ``make signoff``, in a clean clone inside the project's home, with the release bars
-(``runs/signoff-make-@RELEASE@.rst``).
+Release commit: the one that ``runs/release-1.0.rst`` names. Both revisions were built from an
+empty build folder and signed off there by ``make signoff``, in a clean clone inside the
+project's home, with the release bars.
 
 
 Revisions
@@ -34,7 +34,50 @@ Revisions
      - as specified
      - unchanged
 
-@TABLE@
+Measured in the release run, by sign-off except where a script is named:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``base``
+     - ``eco``
+   * - Sign-off with ``--release``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks (with ``frozen``)
+   * - Setup WNS, func, SS / TT / FF
+     - +10.1 / +230.1 / +299.3 ps
+     - +11.7 / +231.9 / +299.7 ps
+   * - Hold WNS, func, SS / TT / FF
+     - +21.8 / +12.4 / +5.4 ps
+     - +19.9 / +10.3 / +2.6 ps
+   * - Hold WNS, shift, SS / TT / FF
+     - +21.8 / +12.4 / +5.0 ps
+     - +19.9 / +10.3 / +2.6 ps
+   * - Worst transition, SS (limit)
+     - 156.0 ps (160 ps)
+     - 120.0 ps (120 ps)
+   * - Cells, cell area
+     - 56,854, 8,126.6 um2
+     - 56,926, 8,134.6 um2
+   * - SLVT share (``make check-final``)
+     - 1.9%
+     - 1.9%
+   * - Hold buffers (``make report-clocks``)
+     - 3.45% of cell area
+     - 3.54% of cell area
+   * - Clock pin slew at TT, port-register skew
+     - 45.3 ps, 29.9 ps
+     - 46.0 ps, 29.6 ps
+   * - Static IR drop, VDD / VSS
+     - 1.51% / 1.41%
+     - 1.50% / 1.41%
+   * - Power at 80% load, TT
+     - 74.6 mW
+     - 74.7 mW
+
+Power, IR drop and every path through a memory are estimates (see below).
 
 
 What changed in ``eco``
@@ -56,8 +99,9 @@ sign-off's extraction of its input (``runs/eco-production.rst``):
 - ``eco`` swapped 8 drivers to a faster flavour on the new wires, and three flavour steps around
   one net whose driver was at SLVT already. It changed no wire.
 
-In all, @ECO_ADDED@ cells were added, @ECO_RESIZED@ resized or swapped and @ECO_MOVED@ moved, and the
-cell area grew by @ECO_AREA@.
+In all, sign-off counted 72 cells added, 60 resized or swapped and 3 moved, none removed, and
+22,681 nets routed again; the cell area grew by 7.93 um2 (0.10%, against 3% allowed), and the
+moved cells are 0.005% of the base revision's 56,854 (2% allowed).
 
 
 Views
@@ -84,14 +128,17 @@ Known limitations
   the macros) is not in them, and the chip applies its own derates.
 - Sign-off's DRC ran on 40 of the die's 200 windows in each revision; the other windows were not
   checked. The kit has no antenna rules, so antenna was not checked.
-- The production revision has thin margins: hold +@ECO_HOLD_FF@ ps at FF with 10 ps of
-  uncertainty, and a worst transition of @ECO_SLEW_WORST@ ps at SS against 120 ps.
-- The ORFS final report of each revision prints a setup WNS near -91 ps. It reads the flow's
-  own constraints and parasitics, not sign-off's, and sign-off's setup slack at SS is
-  @BASE_SETUP_SS@ ps (``base``) and @ECO_SETUP_SS@ ps (``eco``).
-- Seven mutants of the RTL survive the bench (listed in the README); no test at the ports was
+- The production revision has thin margins: hold +2.59 ps at FF with 10 ps of
+  uncertainty, and a worst transition of 120.0 ps at SS against 120 ps.
+- Up to commit ba9dea4 the flow's own final report of each ECO revision printed a setup WNS of
+  about -91 ps, because the ECO stage wrote the SDC for that report without the port delays'
+  clock reference. Sign-off reads the project's constraints and measured +10.1 ps (``base``) and
+  +11.7 ps (``eco``) at SS. The stage now writes the reference.
+- Six mutants of the RTL survive the bench (listed in the README); no test at the ports was
   found that tells them apart.
 - The production limits (``signoff/mykonos_sfb_eco.limits.toml``) are the project's own copy of
   the locked base limits with the production figures; the lock holds only the base limits.
+- The GDS carries the date it was written, so its checksum in ``built.txt`` changes with every
+  build; the netlist and SPEF checksums repeat.
 - In ``shift`` mode the stand-alone SDC reads more slack than the project's constraints on five
   paths from ``s_axi_aresetn`` to the AXI ready and valid outputs (``doc/integration.rst``).

@@ -50,7 +50,7 @@ wires; the wires now go first. Detailed routing then followed the flow's own run
 Round two: eco
 --------------
 
-The second round reads the new extraction and changes no wire (commit @COMMIT_SLEW@). The new
+The second round reads the new extraction and changes no wire (commit 16d859c). The new
 wires left hold and setup met (+2.59 ps at FF with 10 ps, +11.70 ps at SS) and 52 pins over
 120 ps at SS, the worst 139.1 ps. Eight drivers took a faster flavour::
 
@@ -69,4 +69,41 @@ lighter. A sign-off run of the production revision before this session failed on
 in ``electrical`` (0.1222 ns at SS in both modes), beside the checks that needed the hand-off
 views and the record.
 
-@RESULTS@
+Results
+-------
+
+The release run (``runs/release-1.0.rst``) built both rounds again from an empty build folder,
+at the same 12 threads, and every line above came out the same: the same swaps, clones, sizes
+and 67 + 1 hold buffers, the same router violations by pass (17,007 to 0, in 25 minutes on that
+machine), and the same three flavour steps. Its netlist and SPEF have the checksums of the views
+committed from the closing clone.
+
+Before and after, both timed with sign-off's production configuration
+(``signoff/mykonos_sfb_eco.toml``), its extraction and Liberty lists. The ``base`` column is
+``signoff run signoff/mykonos_sfb_eco.toml --only parasitics,slack,electrical -D variant=base``
+on the base revision of the release run, which fails on slew as it should; the ``eco`` column is
+the release run's sign-off of the production revision.
+
+======================================  ==========================  ==========================
+Figure                                  ``base`` database           ``eco`` database
+======================================  ==========================  ==========================
+Hold WNS, func, SS / TT / FF (10 ps)    +16.82 / +7.36 / +0.42 ps   +19.90 / +10.29 / +2.59 ps
+Hold WNS, shift, SS / TT / FF (10 ps)   +16.82 / +7.36 / +0.02 ps   +19.90 / +10.29 / +2.59 ps
+Pins over 120 ps, SS, both modes        316, worst 156.0 ps         0, worst 120.0 ps
+Pins over 120 ps, TT                    64, worst 131.2 ps          0, worst 109.7 ps
+Pins over 120 ps, FF                    66, worst 134.7 ps          0, worst 111.2 ps
+Setup WNS, TNS at SS, func              +10.1 ps, 0                 +11.7 ps, 0
+Setup WNS, TNS at SS, shift             +4,410.3 ps, 0              +4,407.3 ps, 0
+Cells added, resized, moved, removed                                72, 60, 3, 0
+Nets routed again                                                   22,681
+Added cell area                                                     7.93 um2 (0.10%)
+SLVT share (``make check-final``)       1.9% (1,071 of 56,854)      1.9% (1,110 of 56,926)
+Hold buffers (``make report-clocks``)   3.45% (3,829, 280.8 um2)    3.54% (3,897, 287.7 um2)
+======================================  ==========================  ==========================
+
+The goals allow 1,137 moved cells (2% of the base revision's 56,854) and 243.79 um2 of added
+cell area (3% of its 8,126.63 um2), both figures from the base revision's sign-off. Which three
+cells sign-off counts as moved was not looked up. Hold at FF is the thinnest margin, +2.59 ps in
+both modes on the scan input of a register of the first butterfly's delay line
+(``idft.butterfly1.line_q[1][91]`` to ``line_q[1][74]``), and the worst transition is 120.0 ps at
+SS on ``place10063/A``, the net that ``flow/eco_slew.tcl`` stepped.

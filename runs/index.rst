@@ -1,9 +1,9 @@
 Runs
 ====
 
-Every flow run is on ORFS with the asap7 platform at 8 threads. Slack is at SS in ``func`` mode
-with placement or global-route parasitics, and hold before the tree uses ideal clocks. Rows named
-``signoff-*`` come from ``signoff run`` on the routed layout, with extracted parasitics at every
+Every flow run is on ORFS with the asap7 platform at 8 threads, and the production ECO rounds at
+12. Slack is at SS in ``func`` mode with placement or global-route parasitics, and hold before
+the tree uses ideal clocks. Rows named ``signoff-*`` come from ``signoff run`` on the routed layout, with extracted parasitics at every
 corner and in both modes. The macros are timed on their typical-only views with a 10% derate, so
 every figure that touches them is an estimate.
 
@@ -27,3 +27,5 @@ Records
 - ``function-c296d06.rst``: bench, coverage and mutants in sign-off
 - ``closing-base.rst``: causes of the last hold misses, the ECO stage on the routed database, the multiplier pairs and the stage stamps
 - ``signoff-make-46577bf.rst``: make signoff from a clean checkout in the project's home, with the ECO stage
+- ``eco-production.rst``: the production-stepping ECO in two rounds, and the before-and-after table
+- ``release-1.0.rst``: make signoff of both revisions from an empty build folder at the release commit, with the release bars, and its rehearsal at fa07183

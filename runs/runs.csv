@@ -23,3 +23,6 @@ signoff-make-b0baa44,2026-12-21,b0baa44,make signoff from a clean checkout (GDS 
 base-route,2026-12-22,586ab80,6_final (GDS) of the routed flow,-1.2 (global route),-3.1 (global route),+8.3 (global route),0,0,8126.6,56854,shift session times gated registers (19 endpoints repaired); macro hold margin; 3532 + 23 hold buffers; detailed routing 89 min
 eco trial on b0baa44,2026-12-22,063c19b,ECO stage on the b0baa44 layout (stopped),,,+5.4 (ECO session),,"512, 491 (second session)",,,7 func and 4 shift hold buffers; DRT-1231 on untouched scan pins twice; stopped in the third route session after 170 min
 signoff-make-46577bf,2026-12-22,46577bf,make signoff from a clean checkout (ECO stage and whole sign-off),+10.1 (SS),0.0,+5.0 (shift FF),0,0 beyond stock,8126.6,56854,SIGNOFF PASS; one Vt swap for slew; hold buffers 3.45%; IR 1.51% VDD; power 74.6 mW
+eco-route,2026-12-22,7888747,first production round on the base revision (repairs; every signal net routed again),+11.7 (SS; next round's extraction),0.0,+2.6 (FF at 10 ps; next round's extraction),,0 router violations after 6 passes,8134.6,56926,"46 slew and 6 hold flavour swaps, 4 clones, 3 sizes, 68 hold buffers; 52 pins over 120 ps left at SS; detailed routing 67.5 min at 12 threads"
+eco,2026-12-22,16d859c,second production round (flavour steps only; no wire changed),+11.7 (SS),0.0,+2.6 (FF at 10 ps),,0 beyond stock,8134.6,56926,"11 flavour steps; 0 pins over 120 ps; sign-off PASS in a record run at ea0ee5a"
+signoff-make-fa07183,2026-12-22,fa07183,make signoff from an empty build folder (both revisions; release bars),+10.1 base / +11.7 eco (SS),0.0,+5.0 base / +2.6 eco (FF),0,0 beyond stock,8126.6 / 8134.6,56854 / 56926,"SIGNOFF PASS --release for both; own scripts pass; 2 h 6 min; rehearsal of the release run"

@@ -10,7 +10,7 @@ cells and 10 SRAM macros.
 
 ![Routed layout of the production revision, release 1.0](doc/images/layout_final.png)
 
-The picture is the production revision's final database from the release 1.0 build (@R@). Flops
+The picture is the production revision's final database, as the release 1.0 build makes it. Flops
 are coloured by unit (register block purple, ingress and sharpening green, IDFT blue, PPN orange,
 commutator yellow), other cells are grey, macros dark and the partial blockages hatched. The IDFT
 fills the west half under its lower-density region, the four bank columns stand in pairs with the
@@ -18,10 +18,10 @@ coefficient macro between them, and the register file sits at the east end.
 
 ## Status
 
-Release 1.0 is commit @R@. Both revisions are **signed off** there: `make signoff` ran for each in
-a clean clone inside the project's home, ended SIGNOFF PASS with `--release`, no pending row and
-the lock compared, and the project's own scripts passed on both final databases
-(`runs/signoff-make-@R@.rst`). Release notes are in `doc/release-1.0.rst`.
+Release 1.0 is the commit that `runs/release-1.0.rst` names. Both revisions are **signed off** there: `make signoff` built both
+from an empty build folder in a clean clone inside the project's home, each ended SIGNOFF PASS
+with `--release`, no pending row and the lock compared, and the project's own scripts passed on
+both final databases (`runs/release-1.0.rst`). Release notes are in `doc/release-1.0.rst`.
 
 - `base`, the engineering-sample revision, is built to the base targets: hold uncertainty 5 ps
   (15 ps between the clocks) and a transition limit of 160 ps.
@@ -29,37 +29,55 @@ the lock compared, and the project's own scripts passed on both final databases
   on the frozen base layout: hold uncertainty 10 ps (20 ps between the clocks) and 120 ps of
   transition, with setup, budgets and OCV unchanged (`runs/eco-production.rst`).
 
-Figures below are from the release runs at @R@ unless another run is named.
+Figures below are from that release run unless another run is named.
 
 | Target | Specification | `base` | `eco` |
 |---|---|---|---|
 | Throughput | 1 sample per cycle | 1.0 | 1.0 |
 | Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 in all 11 runs | same RTL |
-| Bench, gate-level runs, coverage, mutants | pass, 90% lines and branches | pass; 99.4% lines, 98.0% branches; 90% of mutants caught, 7 survivors (see below) | same |
+| Bench, gate-level runs, coverage, mutants | pass, 90% lines and branches | pass; 99.4% lines, 98.0% branches; 90% of all mutants and 85% of control mutants caught, 6 survivors (see below) | same |
 | Equivalence, LVS, routing | clean | pass (the kit has no antenna rules) | pass; `equiv` also against the frozen `base` netlist |
 | Frozen ports, pins, pin order, outline, clock tree, logic | unchanged from `base` | | pass; supply wires equal (`make check-grid-frozen`) |
 | No unknown control output after reset | none | none | none |
-| Cells in the layout | about 50,000 | 56,854, 8,126.6 um2 of cells | @ECO_CELLS@ |
+| Cells in the layout | about 50,000 | 56,854, 8,126.6 um2 of cells | 56,926, 8,134.6 um2 of cells |
 | Die | 2:1, long side west to east | 199.8 x 99.9 um (19,960 um2) | same |
-| Setup WNS, func, SS / TT / FF | 0 | +10.1 / +230.1 / +299.3 ps | @ECO_SETUP@ |
-| Hold WNS, func, SS / TT / FF | 0 | +21.8 / +12.4 / +5.4 ps (5 ps uncertainty) | @ECO_HOLD_FUNC@ (10 ps) |
-| Hold WNS, shift, SS / TT / FF | 0 | +21.8 / +12.4 / +5.0 ps (5 ps) | @ECO_HOLD_SHIFT@ (10 ps) |
-| Max transition | 160 ps `base`, 120 ps `eco` | met | met |
-| Cell area added, cells moved | at most 3% and 2% of `base` | | @ECO_BUDGET@ |
-| Clock trees | built, port registers near the mean | clock pin slew 45.3 ps; s_axi_aclk mean 7.4 ps (SS) and 7.0 ps (FF) before clk; port registers within 29.9 ps | @ECO_CLOCKS@ |
+| Setup WNS, func, SS / TT / FF | 0 | +10.1 / +230.1 / +299.3 ps | +11.7 / +231.9 / +299.7 ps |
+| Hold WNS, func, SS / TT / FF | 0 | +21.8 / +12.4 / +5.4 ps (5 ps uncertainty) | +19.9 / +10.3 / +2.6 ps (10 ps) |
+| Hold WNS, shift, SS / TT / FF | 0 | +21.8 / +12.4 / +5.0 ps (5 ps) | +19.9 / +10.3 / +2.6 ps (10 ps) |
+| Max transition, worst at SS | 160 ps `base`, 120 ps `eco` | 156.0 ps | 120.0 ps |
+| Cell area added, cells moved | at most 3% and 2% of `base` | | 7.93 um2 (0.10%), 3 cells (0.005%) |
+| Clock trees | built, port registers near the mean | clock pin slew 45.3 ps; s_axi_aclk mean 7.4 ps (SS) and 7.0 ps (FF) before clk; port registers within 29.9 ps | clock pin slew 46.0 ps; 7.2 ps (SS) and 6.8 ps (FF); within 29.6 ps |
 | Ports with a buffer | every switching port | all | all |
-| SLVT share | at most 28% of cells | 1.9% (1,071 cells) | @ECO_SLVT@ |
-| Hold buffers | under 8% of cell area | 3.45% (3,829 buffers, 280.8 um2) | @ECO_HOLDBUF@ |
+| SLVT share | at most 28% of cells | 1.9% (1,071 cells) | 1.9% (1,110 cells) |
+| Hold buffers | under 8% of cell area | 3.45% (3,829 buffers, 280.8 um2) | 3.54% (3,897 buffers, 287.7 um2) |
 | Scan | 16 chains, 15 on clk and 1 on s_axi_aclk | 16 chains over 7,352 flops, shifted clean | same |
-| Static IR drop | at most 2.5% per rail | 1.51% VDD, 1.41% VSS | @ECO_IR@ |
-| DRC beyond a stock block | none | none in 40 of 200 windows | @ECO_DRC@ |
-| Power at 80% load | | 74.6 mW (macros 32.4 mW, an estimate) | @ECO_POWER@ |
+| Static IR drop | at most 2.5% per rail | 1.51% VDD, 1.41% VSS | 1.50% VDD, 1.41% VSS |
+| DRC beyond a stock block | none | none in 40 of 200 windows | none in 40 of 200 windows |
+| Power at 80% load | | 74.6 mW (macros 32.4 mW, an estimate) | 74.7 mW (an estimate) |
 
 The production ECO before and after, on the base revision's signed-off database and on the
 production database, both timed at the production targets with sign-off's Liberty lists and
 extraction (`runs/eco-production.rst`):
 
-@BEFORE_AFTER@
+| Figure | `base` database | `eco` database |
+|---|---|---|
+| Hold WNS, func, SS / TT / FF (10 ps) | +16.82 / +7.36 / +0.42 ps | +19.90 / +10.29 / +2.59 ps |
+| Hold WNS, shift, SS / TT / FF (10 ps) | +16.82 / +7.36 / +0.02 ps | +19.90 / +10.29 / +2.59 ps |
+| Pins over 120 ps, SS (both modes) | 316, worst 156.0 ps | 0, worst 120.0 ps |
+| Pins over 120 ps, TT | 64, worst 131.2 ps | 0, worst 109.7 ps |
+| Pins over 120 ps, FF | 66, worst 134.7 ps | 0, worst 111.2 ps |
+| Setup WNS and TNS at SS, func | +10.1 ps, 0 | +11.7 ps, 0 |
+| Setup WNS and TNS at SS, shift | +4,410.3 ps, 0 | +4,407.3 ps, 0 |
+| Cells added, resized, moved | | 72, 60, 3 (budget for moved: 1,137) |
+| Added cell area | | 7.93 um2, 0.10% of 8,126.6 um2 (budget 243.79 um2) |
+| SLVT share | 1.9% (1,071 of 56,854) | 1.9% (1,110 of 56,926) |
+| Hold-buffer share | 3.45% (3,829, 280.8 um2) | 3.54% (3,897, 287.7 um2) |
+
+The `base` column is sign-off's production configuration run on the base database
+(`signoff run signoff/mykonos_sfb_eco.toml --only parasitics,slack,electrical -D variant=base`,
+which fails on slew as it should), the `eco` column the release run. TNS is 0 where the WNS is
+positive. Resized counts flavour swaps with size changes. The SLVT and hold-buffer shares are
+`make check-final` and `make report-clocks` on each database.
 
 The RTL is frozen. The block synthesises to 51,573 cells with 6,788 um2 of cell area, beside
 3,404 um2 in the ten macros. At 53% starting utilisation that gives a core of 197.64 x 97.74 um
@@ -70,15 +88,34 @@ The synthesised count at OVERLAP 3 was about 8% lower in a generic Yosys mapping
 46,470 generic cells at OVERLAP 4), and OVERLAP 5 would need a second coefficient macro that the
 register map cannot write, so OVERLAP stays at 4, the value nearest 50,000 cells.
 
-The seven surviving mutants are a clock pin of the register file inverted (no read meets a write
-of the same word, so a half-cycle shift cannot be seen), the reset value of the write-bank
-pointer (two draws; the banks are symmetric under rotation and unwritten history reads as zero),
-the clear flag copied at every cycle instead of at the start in two butterflies (the flag is only
-read at the start), the sharpening pipeline's clock-gate enable stuck on (power only), and the
-error-clear level inverted, which shifts the clear by two core cycles, inside the window that the
-interface leaves open. No test was found that tells these apart at the ports.
+The six surviving mutants of the release run are a clock pin of the register file inverted (no
+read meets a write of the same word, so a half-cycle shift cannot be seen), the reset value of
+the write-bank pointer (two draws; the banks are symmetric under rotation and unwritten history
+reads as zero), the clear flag of one butterfly copied at every cycle instead of at the start
+(the flag is only read at the start), the sharpening pipeline's clock-gate enable stuck on (power
+only), and the error-clear level inverted, which shifts the clear by two core cycles, inside the
+window that the interface leaves open. No test was found that tells these apart at the ports.
 
-@CHECKS@
+### Checks at release 1.0
+
+`make signoff` ran `signoff run --release` on each revision's final database, then the project's
+own scripts (`runs/release-1.0.rst`):
+
+- `base`: SIGNOFF PASS, 30 checks passed, among them `rebuilt` (14 committed views equal to a
+  fresh build), `record` (20 figures within 2% of `runs/signoff.csv`), `lock`, `equiv`, `lvs`,
+  `drc`, `slack` (36 items), `electrical` and `mutants`. Not applicable: `frozen` (the base
+  revision freezes nothing), `antenna` (the kit has no antenna rules), `levels` (the block has one
+  level) and `faults` (none listed).
+- `eco`: SIGNOFF PASS, 31 checks passed: the same, and `frozen` (ports, pins, pin order, outline,
+  clock tree and logic unchanged from the base database). `equiv` proved the production netlist
+  equal to the frozen base netlist (94 outputs, 7,352 registers, 562 macro inputs), and `rtl`
+  compared it with the RTL. The goals held the moved cells (3, at most 1,137) and the added cell
+  area (7.93 um2, at most 243.79 um2).
+- Own scripts, on both final databases: `check-final` PASS, `report-clocks` (trees matched within
+  7.4 ps, hold buffers under 8%), the scan shift through all 16 chains PASS (814 shifts) and the
+  four-state reset PASS. On `eco` also `check-grid-frozen` PASS (53,731 supply shapes in each
+  database, all equal) and `check-grid-frozen-fault`, which moves one VDD strap by 0.048 um in a
+  copy and sees the check fail on it.
 
 ### Hand-off views
 
@@ -91,7 +128,27 @@ VARIANT=NAME` builds. Each sign-off configuration compares the committed views w
 
 ### Open
 
-@OPEN@
+Nothing that release 1.0 is judged on is open: both revisions sign off with the release bars
+and no pending row. What the release does not cover, or covers only as an estimate:
+
+- The memories are timed on the platform's typical-only views with a 10% derate, and their power
+  is the specification's figure, so every figure that touches a macro, the power and the IR drop
+  are estimates.
+- Sign-off's DRC ran on 40 of the die's 200 windows in each revision. The kit has no antenna
+  rules.
+- The production margins are thin: hold +2.59 ps at FF with 10 ps of uncertainty, and a worst
+  transition of 120.0 ps at SS (`place10063/A`) against the 120 ps limit.
+- Six mutants survive the bench (above).
+- The production limits (`signoff/mykonos_sfb_eco.limits.toml`) are the project's own copy of the
+  locked base limits with the production figures; the lock holds only the base limits, so
+  `lock` compares the base limits alone.
+- The GDS carries the date it was written, so its checksum in `built.txt` changes with every
+  build; the netlist and SPEF checksums repeat.
+- The flow's own final report (`6_finish.rpt`) of each revision read setup WNS -90.9 ps (`base`)
+  and -91.6 ps (`eco`) up to commit ba9dea4. The ECO stage wrote the SDC for that report without
+  the port delays' clock reference, so every output path lost its register's clock arrival.
+  Sign-off reads the project's constraints and was not affected. The stage now writes the
+  reference, which the release run shows.
 
 ## Using the repository
 
@@ -100,7 +157,8 @@ VARIANT=NAME` builds. Each sign-off configuration compares the committed views w
     make cts route     # clock trees, shift-mode hold, global and detailed routing
     make layout        # fill, final report and GDS of the routed flow (variant base-route)
     make final         # the ECO stage on it, giving the base revision (VARIANT=eco: the production revision)
-    make signoff       # all of the above from a clean checkout, then signoff and the own scripts
+    make signoff       # both revisions from a clean checkout, their hand-off views, signoff --release
+                       # and the own scripts; SIGNOFF_FLAGS=--record writes runs/signoff.csv instead
     make check-final report-clocks   # the own scripts on the final database
     make handoff       # GDS, LEF, Liberty, netlist, SPEF, SDC and pin order into build/handoff/VARIANT
 
@@ -118,9 +176,12 @@ rebuilt when its own scripts, its sections of `flow/config.mk` or its settings c
 aside. The production rounds take the built base revision as an order-only start, so a remade
 base that is unchanged does not remake them.
 
-From an empty build folder, `make signoff` took about three hours for the base revision on 8
-threads (`runs/signoff-make-46577bf.rst`), and the production rounds about two more at 12
-threads (`runs/eco-production.rst`). It writes the sign-off figures to `runs/signoff.csv`.
+From an empty build folder, `make signoff` took 2 hours 6 minutes on this machine for both
+revisions (`runs/release-1.0.rst`): the layout at 8 threads, the production rounds at 12 threads
+(set per round in the Makefile, since detailed routing repeats exactly only at a fixed thread
+count), and the base revision's sign-off on 4 threads beside them. `make signoff` compares the
+figures with `runs/signoff.csv` and fails on any open item; after a change that moves a figure,
+`make signoff SIGNOFF_FLAGS=--record` writes that file anew, to be committed.
 
 The tools that the project needs are installed on the machine: the `signoff` command (the
 project's sign-off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with
@@ -136,7 +197,7 @@ The project's own scripts cover what `signoff` does not measure.
 | `flow/check_floorplan.tcl` | flow settings, outline, starting utilisation, macros and keep-outs, pin sides, supply and routing layers, scan chains, SLVT share (at most 28%) | `make check-floorplan`, `make check-final` |
 | `flow/check_place.tcl` | constraints that match nothing, unconstrained endpoints, illegal macros, unconnected supplies | `make check-place` |
 | `flow/report_clocks.tcl` | insertion delay of both trees at SS and FF, their match (10 ps), port-register skew, hold buffers by endpoint group (under 8% of cell area) | `make report-clocks` |
-| `flow/check_grid_frozen.tcl` | the production revision's supply wires equal the base revision's, shape by shape | `make check-grid-frozen` |
+| `flow/check_grid_frozen.tcl` | the production revision's supply wires equal the base revision's, shape by shape; `flow/move_strap.tcl` moves one strap in a copy to show it failing | `make check-grid-frozen`, `make check-grid-frozen-fault` |
 
 The block has one level, so flat timing across a hierarchy does not apply.
 
