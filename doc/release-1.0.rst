@@ -130,10 +130,11 @@ Known limitations
   checked. The kit has no antenna rules, so antenna was not checked.
 - The production revision has thin margins: hold +2.59 ps at FF with 10 ps of
   uncertainty, and a worst transition of 120.0 ps at SS against 120 ps.
-- Up to commit ba9dea4 the flow's own final report of each ECO revision printed a setup WNS of
+- Before this release the flow's own final report of each ECO revision printed a setup WNS of
   about -91 ps, because the ECO stage wrote the SDC for that report without the port delays'
   clock reference. Sign-off reads the project's constraints and measured +10.1 ps (``base``) and
-  +11.7 ps (``eco``) at SS. The stage now writes the reference.
+  +11.7 ps (``eco``) at SS. The stage now writes that SDC in a session of its own
+  (``flow/eco_sdc.tcl``).
 - Six mutants of the RTL survive the bench (listed in the README); no test at the ports was
   found that tells them apart.
 - The production limits (``signoff/mykonos_sfb_eco.limits.toml``) are the project's own copy of

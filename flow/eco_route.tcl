@@ -2,11 +2,6 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
-# The constraints place the port delays against the registers' mean clock arrival only once the
-# tree is built. Without this, the SDC that this session writes for the final report had flat
-# port delays, and that report read every output path short by its register's clock arrival
-# (td_q[8] at -90.9 ps, where sign-off reads +10.1 ps).
-set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $::env(FASTROUTE_TCL)
 

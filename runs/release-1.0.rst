@@ -35,7 +35,8 @@ Two gaps were closed after it, in the release commit:
 - The flow's final report of each ECO revision read setup WNS -90.9 ps (``base``) and -91.6 ps
   (``eco``) on ``td_q[8]``, with an output delay of 410 ps and no clock reference. The ECO
   route session read the constraints before the tree was marked built, so the SDC that it wrote
-  for the report had flat port delays (ba9dea4).
+  for the report had flat port delays. A session of its own, ``flow/eco_sdc.tcl``, now writes
+  that SDC after routing (see below for why not the route session).
 - The frozen-grid check had not been seen to fail. ``make check-grid-frozen-fault`` now moves one
   VDD strap by 0.048 um in a copy of the production database and requires the check to fail on
   it (2 shapes differ), and ``make signoff`` runs it with the production revision's own scripts.

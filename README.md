@@ -145,10 +145,10 @@ and no pending row. What the release does not cover, or covers only as an estima
 - The GDS carries the date it was written, so its checksum in `built.txt` changes with every
   build; the netlist and SPEF checksums repeat.
 - The flow's own final report (`6_finish.rpt`) of each revision read setup WNS -90.9 ps (`base`)
-  and -91.6 ps (`eco`) up to commit ba9dea4. The ECO stage wrote the SDC for that report without
+  and -91.6 ps (`eco`) before release 1.0. The ECO stage wrote the SDC for that report without
   the port delays' clock reference, so every output path lost its register's clock arrival.
-  Sign-off reads the project's constraints and was not affected. The stage now writes the
-  reference, which the release run shows.
+  Sign-off reads the project's constraints and was not affected. The stage now writes that SDC in
+  a session of its own (`flow/eco_sdc.tcl`); see `runs/release-1.0.rst` for the report it gives.
 
 ## Using the repository
 
