@@ -6,9 +6,9 @@ grid and one pair of clock trees. The ``base`` revision is the engineering-sampl
 to the base hold and transition targets. The ``eco`` revision is the production stepping. It
 takes the foundry's revised variation guidance as a timing ECO on the frozen ``base`` layout.
 
-Release commit: the one that ``runs/release-1.0.rst`` names. Both revisions were built from an
-empty build folder and signed off there by ``make signoff``, in a clean clone inside the
-project's home, with the release bars.
+Release commit: fa4545c. Both revisions were built from an empty build folder and signed off
+there by ``make signoff``, in a clean clone inside the project's home, with the release bars
+(``runs/release-1.0.rst``).
 
 
 Revisions
@@ -134,8 +134,8 @@ Known limitations
   about -91 ps, because the ECO stage wrote the SDC for that report without the port delays'
   clock reference. Sign-off reads the project's constraints and measured +10.1 ps (``base``) and
   +11.7 ps (``eco``) at SS. The stage now writes that SDC in a session of its own
-  (``flow/eco_sdc.tcl``).
-- Six mutants of the RTL survive the bench (listed in the README); no test at the ports was
+  (``flow/eco_sdc.tcl``), and the release run's report reads +10.09 ps and +11.70 ps.
+- Seven mutants of the RTL survive the bench (listed in the README); no test at the ports was
   found that tells them apart.
 - The production limits (``signoff/mykonos_sfb_eco.limits.toml``) are the project's own copy of
   the locked base limits with the production figures; the lock holds only the base limits.

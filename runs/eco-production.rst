@@ -72,11 +72,12 @@ views and the record.
 Results
 -------
 
-The release run (``runs/release-1.0.rst``) built both rounds again from an empty build folder,
-at the same 12 threads, and every line above came out the same: the same swaps, clones, sizes
-and 67 + 1 hold buffers, the same router violations by pass (17,007 to 0, in 25 minutes on that
-machine), and the same three flavour steps. Its netlist and SPEF have the checksums of the views
-committed from the closing clone.
+The release run at fa4545c and its rehearsal at fa07183 (``runs/release-1.0.rst``) built both
+rounds again from an empty build folder, at the same 12 threads, and every line above came out
+the same: the same swaps, clones, sizes and 67 + 1 hold buffers, the same router violations by
+pass (17,007 to 0, in 25 minutes on the rehearsal's machine and 37 on the release run's), and
+the same three flavour steps. Their netlists and SPEF have the checksums of the views committed
+from the closing clone.
 
 Before and after, both timed with sign-off's production configuration
 (``signoff/mykonos_sfb_eco.toml``), its extraction and Liberty lists. The ``base`` column is

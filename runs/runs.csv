@@ -26,3 +26,4 @@ signoff-make-46577bf,2026-12-22,46577bf,make signoff from a clean checkout (ECO 
 eco-route,2026-12-22,7888747,first production round on the base revision (repairs; every signal net routed again),+11.7 (SS; next round's extraction),0.0,+2.6 (FF at 10 ps; next round's extraction),,0 router violations after 6 passes,8134.6,56926,"46 slew and 6 hold flavour swaps, 4 clones, 3 sizes, 68 hold buffers; 52 pins over 120 ps left at SS; detailed routing 67.5 min at 12 threads"
 eco,2026-12-22,16d859c,second production round (flavour steps only; no wire changed),+11.7 (SS),0.0,+2.6 (FF at 10 ps),,0 beyond stock,8134.6,56926,"11 flavour steps; 0 pins over 120 ps; sign-off PASS in a record run at ea0ee5a"
 signoff-make-fa07183,2026-12-22,fa07183,make signoff from an empty build folder (both revisions; release bars),+10.1 base / +11.7 eco (SS),0.0,+5.0 base / +2.6 eco (FF),0,0 beyond stock,8126.6 / 8134.6,56854 / 56926,"SIGNOFF PASS --release for both; own scripts pass; 2 h 6 min; rehearsal of the release run"
+release-1.0,2026-12-22,fa4545c,make signoff from an empty build folder in a fresh clone (both revisions; release bars),+10.1 base / +11.7 eco (SS),0.0,+5.0 base / +2.6 eco (FF),0,0 beyond stock,8126.6 / 8134.6,56854 / 56926,"SIGNOFF PASS --release for both; own scripts pass; 2 h 34 min on a slower machine; netlist and SPEF checksums as committed; 7 mutant survivors (6 in the rehearsal)"

@@ -18,10 +18,10 @@ coefficient macro between them, and the register file sits at the east end.
 
 ## Status
 
-Release 1.0 is the commit that `runs/release-1.0.rst` names. Both revisions are **signed off** there: `make signoff` built both
-from an empty build folder in a clean clone inside the project's home, each ended SIGNOFF PASS
-with `--release`, no pending row and the lock compared, and the project's own scripts passed on
-both final databases (`runs/release-1.0.rst`). Release notes are in `doc/release-1.0.rst`.
+Release 1.0 is commit fa4545c. Both revisions are **signed off** there: `make signoff` built
+both from an empty build folder in a clean clone inside the project's home, each ended SIGNOFF
+PASS with `--release`, no pending row and the lock compared, and the project's own scripts passed
+on both final databases (`runs/release-1.0.rst`). Release notes are in `doc/release-1.0.rst`.
 
 - `base`, the engineering-sample revision, is built to the base targets: hold uncertainty 5 ps
   (15 ps between the clocks) and a transition limit of 160 ps.
@@ -35,7 +35,7 @@ Figures below are from that release run unless another run is named.
 |---|---|---|---|
 | Throughput | 1 sample per cycle | 1.0 | 1.0 |
 | Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 in all 11 runs | same RTL |
-| Bench, gate-level runs, coverage, mutants | pass, 90% lines and branches | pass; 99.4% lines, 98.0% branches; 90% of all mutants and 85% of control mutants caught, 6 survivors (see below) | same |
+| Bench, gate-level runs, coverage, mutants | pass, 90% lines and branches | pass; 99.4% lines, 98.0% branches; 90% of all mutants and 80% of control mutants caught, 7 survivors (see below) | same |
 | Equivalence, LVS, routing | clean | pass (the kit has no antenna rules) | pass; `equiv` also against the frozen `base` netlist |
 | Frozen ports, pins, pin order, outline, clock tree, logic | unchanged from `base` | | pass; supply wires equal (`make check-grid-frozen`) |
 | No unknown control output after reset | none | none | none |
@@ -88,11 +88,11 @@ The synthesised count at OVERLAP 3 was about 8% lower in a generic Yosys mapping
 46,470 generic cells at OVERLAP 4), and OVERLAP 5 would need a second coefficient macro that the
 register map cannot write, so OVERLAP stays at 4, the value nearest 50,000 cells.
 
-The six surviving mutants of the release run are a clock pin of the register file inverted (no
+The seven surviving mutants of the release run are a clock pin of the register file inverted (no
 read meets a write of the same word, so a half-cycle shift cannot be seen), the reset value of
 the write-bank pointer (two draws; the banks are symmetric under rotation and unwritten history
-reads as zero), the clear flag of one butterfly copied at every cycle instead of at the start
-(the flag is only read at the start), the sharpening pipeline's clock-gate enable stuck on (power
+reads as zero), the clear flag of a butterfly copied at every cycle instead of at the start (two
+draws, in two butterflies; the flag is only read at the start), the sharpening pipeline's clock-gate enable stuck on (power
 only), and the error-clear level inverted, which shifts the clear by two core cycles, inside the
 window that the interface leaves open. No test was found that tells these apart at the ports.
 
@@ -102,7 +102,7 @@ window that the interface leaves open. No test was found that tells these apart 
 own scripts (`runs/release-1.0.rst`):
 
 - `base`: SIGNOFF PASS, 30 checks passed, among them `rebuilt` (14 committed views equal to a
-  fresh build), `record` (20 figures within 2% of `runs/signoff.csv`), `lock`, `equiv`, `lvs`,
+  fresh build), `record` (20 figures within 2% of `runs/signoff.csv`; 21 for `eco`), `lock`, `equiv`, `lvs`,
   `drc`, `slack` (36 items), `electrical` and `mutants`. Not applicable: `frozen` (the base
   revision freezes nothing), `antenna` (the kit has no antenna rules), `levels` (the block has one
   level) and `faults` (none listed).
@@ -138,7 +138,8 @@ and no pending row. What the release does not cover, or covers only as an estima
   rules.
 - The production margins are thin: hold +2.59 ps at FF with 10 ps of uncertainty, and a worst
   transition of 120.0 ps at SS (`place10063/A`) against the 120 ps limit.
-- Six mutants survive the bench (above).
+- Seven mutants survive the bench (above). The rehearsal at fa07183 listed six, without mutant
+  103; the cause of the difference was not traced (`runs/release-1.0.rst`).
 - The production limits (`signoff/mykonos_sfb_eco.limits.toml`) are the project's own copy of the
   locked base limits with the production figures; the lock holds only the base limits, so
   `lock` compares the base limits alone.
@@ -148,7 +149,8 @@ and no pending row. What the release does not cover, or covers only as an estima
   and -91.6 ps (`eco`) before release 1.0. The ECO stage wrote the SDC for that report without
   the port delays' clock reference, so every output path lost its register's clock arrival.
   Sign-off reads the project's constraints and was not affected. The stage now writes that SDC in
-  a session of its own (`flow/eco_sdc.tcl`); see `runs/release-1.0.rst` for the report it gives.
+  a session of its own (`flow/eco_sdc.tcl`), and in the release run the report reads +10.09 ps
+  and +11.70 ps, sign-off's figures at SS.
 
 ## Using the repository
 
@@ -176,8 +178,9 @@ rebuilt when its own scripts, its sections of `flow/config.mk` or its settings c
 aside. The production rounds take the built base revision as an order-only start, so a remade
 base that is unchanged does not remake them.
 
-From an empty build folder, `make signoff` took 2 hours 6 minutes on this machine for both
-revisions (`runs/release-1.0.rst`): the layout at 8 threads, the production rounds at 12 threads
+From an empty build folder, `make signoff` took 2 hours 34 minutes for both revisions in the
+release run, and 2 hours 6 minutes in its rehearsal on a faster machine (`runs/release-1.0.rst`):
+the layout at 8 threads, the production rounds at 12 threads
 (set per round in the Makefile, since detailed routing repeats exactly only at a fixed thread
 count), and the base revision's sign-off on 4 threads beside them. `make signoff` compares the
 figures with `runs/signoff.csv` and fails on any open item; after a change that moves a figure,
