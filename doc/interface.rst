@@ -250,7 +250,7 @@ All registers are 32 bits wide. Address bits [1:0] are ignored, so every access 
    * - 0x000
      - ID
      - RO
-     - 0x5346_4201
+     - 0x5346_4201 (``base``, ``eco``), 0x5346_4202 (``mute``)
      - identification
    * - 0x004
      - CTRL
@@ -282,7 +282,12 @@ All registers are 32 bits wide. Address bits [1:0] are ignored, so every access 
      - RW, shadowed
      - 0x0000_0000
      - same layout as INNER
-   * - 0x040 to 0x7FF
+   * - 0x040
+     - STREAM_MUTE (``mute`` only)
+     - RW, not shadowed
+     - 0x0000_0000
+     - [7:0] MUTE, one bit for each stream index. Unmapped in ``base`` and ``eco``
+   * - 0x044 to 0x7FF
      -
      -
      -
@@ -322,6 +327,8 @@ Fields
      - Group ``g`` covers subbands FIRST to LAST when ENABLE is 1. A group with FIRST above LAST is disabled.
    * - Weights
      - The pair that edge sharpening uses for the group's edges (INNER) and for the subbands just outside them (OUTER). 16384 is 1.0.
+   * - MUTE
+     - Revision ``mute`` only. Bit ``s`` mutes the output blocks of stream ``s``: a muted block has ``td_i`` and ``td_q`` at 0 on all 64 samples, and ``td_valid``, ``td_start``, ``td_stream``, the order of the blocks and the latency are unchanged. Not shadowed, and it takes effect without a commit. Written through byte lane 0. Stream muting, below, gives the edge at which a block takes its bit.
 
 Writes honour the byte strobes on every register outside the coefficient window, field by field (COMMIT and ERR_* need their own byte lane). Reads of shadowed registers return the shadow copy, and the active copies cannot be read. All settings, shadow and active, SET_SELECT and the low-half buffer of the coefficient window are reset by ``s_axi_aresetn`` alone.
 
@@ -514,3 +521,30 @@ Both resets are synchronised by two flops of their own clock, and the port follo
      - requests are sampled from edge ``R + 4``, every setting reads its reset value, and STATUS keeps the error bits
 
 In ``test_mode`` the synchronisers are bypassed and both resets act from the port directly.
+
+Stream muting
+~~~~~~~~~~~~~
+
+Revision ``mute`` adds STREAM_MUTE at 0x040, and ID reads 0x5346_4202 there, so that software can tell whether the register exists. The revisions ``base`` and ``eco`` have neither: their ID reads 0x5346_4201, and 0x040 is unmapped.
+
+Muting gates the output only. The ingress, the sharpening, the IDFT, the bank history and the PPN run on, so the first block after a stream is unmuted equals the output that the model gives for the same input without any mute. A block is muted whole or not at all.
+
+Each output block takes its stream's bit once, at edge 146 of the block, the edge before the one at which ``td_start`` rises (edge 0 is the block's start edge, as in the settings changes above, and ``td_start`` is high in cycle 148). It is taken from the commutator's read side, which knows the stream of the next block one cycle before its first sample reaches the output registers, and held in the egress for the block's 64 samples. A write to STREAM_MUTE takes effect at the aclk edge at which its ``s_axi_bvalid`` rises, like every other write, so a block uses the new value when that edge is edge 145 or earlier, and the old value when it is edge 146 or later. The outcome is exact: the testbench accepts no window.
+
+An AXI reset clears MUTE at edge ``A + 4``, with the other settings, and leaves a block that took its bit at edge ``A + 4`` or earlier as it was. Blocks that started by edge ``A + 4`` still carry the old settings, and they take their bits up to edge ``A + 150``. So that none of them transmits on a stream that was muted, muting is sticky from edge ``A + 4`` to edge ``R + 151`` (the reset and the 148 cycles after it): a block whose edge 146 lies in that span is muted when its stream's bit was 1 at any edge from ``A + 3`` to its edge 146, both included, as the core sampled the bit there. A core reset ends the span at its first edge (``a + 2``), unless the core sees the AXI domain in reset at that edge (``axi_in_reset``, from edge ``A + 4`` to ``R + 3``); then the span goes on, and its memory starts again from the bit as sampled at edge ``r + 1``. The blocks of a core reset are lost, so this shows only in blocks that start after it. A block that starts after edge ``A + 4`` gives zero output until the block is configured again, so being muted by the span changes none of its samples. A core reset alone leaves MUTE as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Sampled for a block at
+     - The block uses the new value when
+     - The testbench accepts either value for start edges
+   * - STREAM_MUTE
+     - edge 146, by the egress
+     - bvalid rises at edge 145 or earlier
+     - none
+   * - AXI reset, MUTE to 0
+     - edge 146
+     - edge 146 is ``R + 152`` or later; from ``A + 4`` to ``R + 151`` muting is sticky, as above
+     - none

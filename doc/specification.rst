@@ -450,7 +450,9 @@ A rail segment that ends at a macro halo is fed from one end only, and a load at
 Reference model and cases
 -------------------------
 
-``model/sfb_model.py`` implements every step above bit-exactly: framing, mapping, weight selection, sharpening, the IDFT of three passes with its twiddle table, the output shift, the PPN with banks, history counts, clear flags and set selection, and the natural output order. It also models the register block's shadow and active settings, SET_SELECT and the coefficient window with its refusal rules. ``SynthesisFilterBank.run()`` takes a list of block events (stream, 64 samples, settings, set, clear) and returns the output blocks.
+``model/sfb_model.py`` implements every step above bit-exactly: framing, mapping, weight selection, sharpening, the IDFT of three passes with its twiddle table, the output shift, the PPN with banks, history counts, clear flags and set selection, and the natural output order. It also models the register block's shadow and active settings, SET_SELECT and the coefficient window with its refusal rules. ``SynthesisFilterBank.run()`` takes a list of block events (stream, 64 samples, settings, set, clear, mute) and returns the output blocks.
+
+The register block is built for one revision, ``base`` unless another is named, and ``eco`` behaves as ``base``. For revision ``mute`` it reads ID as 0x5346_4202 and holds STREAM_MUTE, which follows the byte strobes and is cleared by an AXI reset. In the other revisions ID reads 0x5346_4201 and 0x040 is unmapped. The mute flag of a block event is its stream's bit as the block takes it, and a block is unmuted when the flag is left out, so callers written before the revision get the same results. A muted block goes through every step and into the bank history as any other, and only its 64 output samples are replaced by zeros. The model has no notion of cycles, so the caller sets the flag of each block from the edge at which the block takes its bit and from the sticky span after an AXI reset (``doc/interface.rst``, Stream muting).
 
 ``model/gen_cases.py`` writes each case ``NAME`` as three files in ``tests/cases/``, from fixed seeds. Each file begins with a comment line naming the generator, and its first word is the number of words that follow, in the same width.
 
@@ -475,6 +477,8 @@ Reference model and cases
      - 9
 
 The configuration of every case loads the prototype into set 1, selects set 1, writes the settings and commits with set 1 kept. The model takes its settings from those writes through its own register block, so a write that the rules refuse stops the generator. The first block of each stream carries the clear bit, as it does after the power-up AXI reset.
+
+``stream_mute`` also writes STREAM_MUTE after the commit, and its expected output comes from the model of revision ``mute``. It is a case for that revision alone. The released revisions ignore the write, so their output for it is the unmuted one.
 
 .. list-table::
    :header-rows: 1
@@ -527,6 +531,12 @@ The configuration of every case loads the prototype into set 1, selects set 1, w
      - 143
      - 1,152
      - 18
+   * - ``stream_mute``
+     - the groups, weights and shift of ``workload`` without set 0, then STREAM_MUTE 0x0000_00A5 (streams 0, 2, 5 and 7 muted)
+     - workload data, 4 back-to-back blocks per stream (2,048 cycles), then 24 blocks at 80% load with gaps of uneven length
+     - 144
+     - 3,968
+     - 56
 
 The generator stops with an error unless each of these checks holds.
 
@@ -539,5 +549,8 @@ The generator stops with an error unless each of these checks holds.
 - The workload saturates at the IDFT shift in at most 0.1% of its parts (it does in none), and ``sharpen_touching`` does saturate the sharpening sum.
 - In ``saturate`` the PPN reaches both rails on the alternating streams (241 saturated parts) and never saturates on the same-sign stream.
 - The register model refuses a write to the selected set and a coefficient write without all byte strobes.
+- ID reads 0x5346_4201 in the released revisions, where STREAM_MUTE reads 0 after a write and mutes nothing. In revision ``mute`` ID reads 0x5346_4202, and STREAM_MUTE resets to 0, takes byte lane 0 alone, gives one bit per stream and is cleared by an AXI reset.
+- A stream whose blocks are muted in an irregular pattern gives zeros on exactly those blocks, and every other block equals the unmuted run, also right after a muted one.
+- In ``stream_mute`` every block of a muted stream is zero, and every block of the other streams equals the output of the same case with MUTE at 0. That output has no silent block, the released revision gives it for the case as written, and each of the 28 muted blocks is zero on all 64 samples. Muted and unmuted blocks follow each other back to back in all four orders.
 
-Each check was made to fail once by changing the model or the generator on purpose (swapped butterfly outputs, a truncated twiddle, a prototype value on a tie, the outer pair before the inside rule, the highest group winning, no mapping, a wrapping PPN, an IDFT stage one bit narrower or wider, no other-half rule in the reorder, a writable selected set, shift 3 in the workload).
+Each check was made to fail once by changing the model or the generator on purpose (swapped butterfly outputs, a truncated twiddle, a prototype value on a tie, the outer pair before the inside rule, the highest group winning, no mapping, a wrapping PPN, an IDFT stage one bit narrower or wider, no other-half rule in the reorder, a writable selected set, shift 3 in the workload). The mute checks were made to fail in the same way (a muted block kept out of the bank history, the mute flag ignored, STREAM_MUTE written without regard to the strobes, mapped in the released revision, kept through an AXI reset, the old ID in revision ``mute``, the bit of the neighbouring stream taken, stream 5 left unmuted, stream 3 muted as well, the released output taken from revision ``mute``, MUTE 0x55, which alternates muted and unmuted blocks, and the held bit changing one sample late).

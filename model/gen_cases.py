@@ -5,9 +5,10 @@ from pathlib import Path
 
 import numpy as np
 
-from sfb_model import (OKAY, SLVERR, STAGE_LIMITS, SUBBANDS, BlockEvent, CoefficientMemory, InputWord,
-                       Registers, Settings, SynthesisFilterBank, bitrev6, frame, idft, map_block, prototype,
-                       prototype_scaled, reorder_conflicts, reorder_delay, sharpen_weights, twiddle)
+from sfb_model import (OKAY, REVISION_IDS, SLVERR, STAGE_LIMITS, STREAM_MUTE, SUBBANDS, BlockEvent,
+                       CoefficientMemory, Group, InputWord, Registers, Settings, SynthesisFilterBank, bitrev6,
+                       frame, idft, map_block, prototype, prototype_scaled, reorder_conflicts, reorder_delay,
+                       sharpen_weights, twiddle)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 HEADER = "// model/gen_cases.py"
@@ -54,9 +55,9 @@ def configuration(groups, inner, outer, shift, set_one, set_zero=None):
     return writes
 
 
-def apply(writes):
+def apply(writes, revision="base"):
     memory = CoefficientMemory()
-    registers = Registers(memory)
+    registers = Registers(memory, revision)
     for address, data in writes:
         check(registers.write(address, data) == OKAY, f"write to {address:03x} refused")
     check(registers.set_select == 1, "set 1 is not selected after the configuration")
@@ -143,8 +144,8 @@ def check_weights(settings, expected):
 
 # CASE RUNNER
 
-def run_case(name, writes, stimulus, expect_weights=None):
-    memory, registers = apply(writes)
+def simulate(name, writes, stimulus, expect_weights=None, revision="base"):
+    memory, registers = apply(writes, revision)
     settings = registers.settings()
     check_weights(settings, expect_weights or {})
 
@@ -158,7 +159,7 @@ def run_case(name, writes, stimulus, expect_weights=None):
     per_block_saturation = []
     for block in blocks:
         event = BlockEvent(block["stream"], block["samples"], settings, registers.set_select,
-                           block["stream"] not in seen)
+                           block["stream"] not in seen, registers.muted(block["stream"]))
         seen.add(block["stream"])
 
         _, sharpened, transformed, _ = bank.stages(event)
@@ -171,6 +172,25 @@ def run_case(name, writes, stimulus, expect_weights=None):
         outputs.append((block, bank.block(event), sharpened))
         per_block_saturation.append(bank.counts["ppn"] - before)
 
+    summary = {
+        "writes": len(writes),
+        "cycles": len(stimulus.words),
+        "blocks": len(blocks),
+        "outputs": SUBBANDS * len(blocks),
+        "idft_error": round(float(worst_error), 2),
+        "sharpen_saturated": bank.counts["sharpen"],
+        "shift_saturated": bank.counts["shift"],
+        "ppn_saturated": bank.counts["ppn"],
+        "parts": bank.counts["parts"],
+    }
+    if bank.counts["muted"]:
+        summary["muted_blocks"] = bank.counts["muted"]
+    return summary, outputs, per_block_saturation
+
+
+def run_case(name, writes, stimulus, expect_weights=None, revision="base"):
+    summary, outputs, per_block_saturation = simulate(name, writes, stimulus, expect_weights, revision)
+
     out_words = []
     for block, samples, _ in outputs:
         for p, sample in enumerate(samples):
@@ -179,55 +199,91 @@ def run_case(name, writes, stimulus, expect_weights=None):
     write_hex(CASES / f"{name}.cfg.hex", [address << 32 | data for address, data in writes], 11)
     write_hex(CASES / f"{name}.in.hex", [input_word(word) for word in stimulus.words], 10)
     write_hex(CASES / f"{name}.out.hex", out_words, 9)
-
-    summary = {
-        "writes": len(writes),
-        "cycles": len(stimulus.words),
-        "blocks": len(blocks),
-        "outputs": len(out_words),
-        "idft_error": round(float(worst_error), 2),
-        "sharpen_saturated": bank.counts["sharpen"],
-        "shift_saturated": bank.counts["shift"],
-        "ppn_saturated": bank.counts["ppn"],
-        "parts": bank.counts["parts"],
-    }
     return summary, outputs, per_block_saturation
 
 
 # WORKLOAD
 
-def workload(proto, rng):
-    groups = ((True, 4, 27), (True, 30, 59), (True, 61, 63), (False, 0, 2))
-    inner = ((15360, -768), (16896, -1024), (15872, 512), (24576, 12288))
-    outer = ((4096, 3072), (8192, -3584), (12288, 2048), (24576, 12288))
-    set_zero = [int(value) for value in rng.integers(-32768, 32768, 4 * SUBBANDS)]
-    writes = configuration(groups, inner, outer, 5, proto, set_zero)
+WORKLOAD_GROUPS = ((True, 4, 27), (True, 30, 59), (True, 61, 63), (False, 0, 2))
+WORKLOAD_INNER = ((15360, -768), (16896, -1024), (15872, 512), (24576, 12288))
+WORKLOAD_OUTER = ((4096, 3072), (8192, -3584), (12288, 2048), (24576, 12288))
 
-    def data():
-        samples = noise(rng, SUBBANDS)
-        samples[4:28] = qpsk(rng, 24)
-        samples[30:60] = qam16(rng, 30)
-        samples[61:64] = qpsk(rng, 3)
-        return samples
 
+def workload_weights():
+    inner, outer = WORKLOAD_INNER, WORKLOAD_OUTER
+    return {3: outer[0], 4: inner[0], 27: inner[0], 28: outer[0], 29: outer[1], 30: inner[1], 59: inner[1],
+            60: outer[1], 61: inner[2], 63: inner[2]}
+
+
+def workload_block(rng):
+    samples = noise(rng, SUBBANDS)
+    samples[4:28] = qpsk(rng, 24)
+    samples[30:60] = qam16(rng, 30)
+    samples[61:64] = qpsk(rng, 3)
+    return samples
+
+
+def full_load(rng, full_rounds, loaded_rounds):
     stimulus = Stimulus()
-    for _ in range(5):
+    for _ in range(full_rounds):
         for stream in range(STREAMS):
-            stimulus.block(stream, data())
+            stimulus.block(stream, workload_block(rng))
 
     # Eight blocks in every ten slots, the two idle slots split into gaps of uneven length.
-    for _ in range(5):
+    for _ in range(loaded_rounds):
         first_gap = int(rng.integers(0, 2 * SUBBANDS + 1))
         positions = sorted(int(value) for value in rng.choice(STREAMS + 1, 2, replace=False))
         gaps = {positions[0]: first_gap, positions[1]: 2 * SUBBANDS - first_gap}
         for stream in range(STREAMS + 1):
             stimulus.idle(gaps.get(stream, 0))
             if stream < STREAMS:
-                stimulus.block(stream, data())
+                stimulus.block(stream, workload_block(rng))
+    return stimulus
 
-    expected = {3: outer[0], 4: inner[0], 27: inner[0], 28: outer[0], 29: outer[1], 30: inner[1], 59: inner[1],
-                60: outer[1], 61: inner[2], 63: inner[2]}
-    return writes, stimulus, expected
+
+def workload(proto, rng):
+    set_zero = [int(value) for value in rng.integers(-32768, 32768, 4 * SUBBANDS)]
+    writes = configuration(WORKLOAD_GROUPS, WORKLOAD_INNER, WORKLOAD_OUTER, 5, proto, set_zero)
+    stimulus = full_load(rng, 5, 5)
+    return writes, stimulus, workload_weights()
+
+
+# STREAM MUTING
+
+MUTED_STREAMS = 0xA5
+
+
+def stream_mute(proto, rng):
+    writes = configuration(WORKLOAD_GROUPS, WORKLOAD_INNER, WORKLOAD_OUTER, 5, proto)
+    writes.append((STREAM_MUTE, MUTED_STREAMS))
+    stimulus = full_load(rng, 4, 3)
+    return writes, stimulus, workload_weights()
+
+
+def check_stream_mute(writes, stimulus, expected, outputs):
+    _, registers = apply(writes, "mute")
+    check(registers.read(0x000) == (REVISION_IDS["mute"], OKAY), "stream_mute: ID is not the mute revision's")
+    check(registers.read(STREAM_MUTE) == (MUTED_STREAMS, OKAY), "stream_mute: STREAM_MUTE does not read back")
+
+    # The same traffic with MUTE at 0, and with the write ignored as in the released revisions.
+    unmuted = [(address, data) for address, data in writes if address != STREAM_MUTE]
+    _, reference, _ = simulate("stream_mute", unmuted, stimulus, expected, "mute")
+    _, released, _ = simulate("stream_mute", writes, stimulus, expected, "base")
+    check(len(outputs) == len(reference) == len(released), "stream_mute: block counts differ")
+
+    for index, (block, samples, _) in enumerate(outputs):
+        stream = block["stream"]
+        reference_samples = reference[index][1]
+        check(released[index][1] == reference_samples, "stream_mute: the base revision acts on STREAM_MUTE")
+        check(any(sample != (0, 0) for sample in reference_samples), f"stream_mute: stream {stream} is silent")
+        if MUTED_STREAMS >> stream & 1:
+            check(all(sample == (0, 0) for sample in samples), f"stream_mute: muted stream {stream} transmits")
+        else:
+            check(samples == reference_samples, f"stream_mute: stream {stream} differs from MUTE 0")
+
+    order = [block["stream"] for block, _, _ in outputs]
+    pairs = {(MUTED_STREAMS >> a & 1, MUTED_STREAMS >> b & 1) for a, b in zip(order, order[1:])}
+    check(len(pairs) == 4, "stream_mute: not every pair of muted and unmuted blocks is back to back")
 
 
 # SHARPENING
@@ -335,6 +391,49 @@ def check_model(proto):
     check(registers.write(0xA00, 0x12345678, 0x3) == SLVERR, "partial coefficient write accepted")
     check(registers.write(0xA00, 0x12345678) == OKAY, "write to the other set refused")
 
+    check_mute_registers()
+    check_mute_history(proto)
+
+
+def check_mute_registers():
+    released = Registers(CoefficientMemory())
+    check(released.read(0x000) == (0x53464201, OKAY), "the released ID has changed")
+    check(released.write(STREAM_MUTE, 0xFF) == OKAY, "STREAM_MUTE write refused in the released revision")
+    check(released.read(STREAM_MUTE) == (0, OKAY), "STREAM_MUTE is mapped in the released revision")
+    check(not any(released.muted(stream) for stream in range(STREAMS)), "the released revision mutes")
+
+    registers = Registers(CoefficientMemory(), "mute")
+    check(registers.read(0x000) == (0x53464202, OKAY), "the mute revision's ID is not 0x53464202")
+    check(registers.read(STREAM_MUTE) == (0, OKAY), "STREAM_MUTE does not reset to 0")
+    check(registers.write(STREAM_MUTE, 0x123456A5, 0xE) == OKAY, "STREAM_MUTE write refused")
+    check(registers.read(STREAM_MUTE) == (0, OKAY), "STREAM_MUTE written without byte lane 0")
+    check(registers.write(STREAM_MUTE | 3, 0x123456A5, 0x1) == OKAY, "STREAM_MUTE write refused")
+    check(registers.read(STREAM_MUTE) == (0xA5, OKAY), "STREAM_MUTE does not take byte lane 0 alone")
+    muted = [registers.muted(stream) for stream in range(STREAMS)]
+    check(muted == [bool(0xA5 >> stream & 1) for stream in range(STREAMS)], "MUTE bits are not one per stream")
+    registers.reset()
+    check(registers.read(STREAM_MUTE) == (0, OKAY), "an AXI reset does not clear STREAM_MUTE")
+
+
+def check_mute_history(proto):
+    # Blocks after a muted one must equal an unmuted run, which they do not if muting skips the
+    # PPN history.
+    memory = CoefficientMemory()
+    memory.load(1, proto)
+    groups = (Group(True, 0, 63),) + (Group(),) * 3
+    settings = Settings(groups, (PASS,) * 4, (PASS,) * 4, 5)
+    rng = np.random.default_rng(3)
+    blocks = [qpsk(rng, SUBBANDS) for _ in range(8)]
+    pattern = (False, True, False, True, True, False, False, True)
+    unmuted = SynthesisFilterBank(memory).run([BlockEvent(0, samples, settings, 1, m == 0)
+                                               for m, samples in enumerate(blocks)])
+    muted = SynthesisFilterBank(memory).run([BlockEvent(0, samples, settings, 1, m == 0, pattern[m])
+                                             for m, samples in enumerate(blocks)])
+    for m, ((_, plain), (_, gated)) in enumerate(zip(unmuted, muted)):
+        check(any(sample != (0, 0) for sample in plain), f"block {m} of the mute history run is silent")
+        want = [(0, 0)] * SUBBANDS if pattern[m] else plain
+        check(gated == want, f"block {m} after muting differs from the unmuted output")
+
 
 def idft_worst_case():
     # Each stage is linear up to rounding, so the response to full-scale impulses gives the sign pattern
@@ -375,7 +474,8 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     proto = prototype()
     check_model(proto)
-    print("model invariants: reorder delay 51, twiddles clear of ties, IDFT widths tight, zero when disabled")
+    print("model invariants: reorder delay 51, twiddles clear of ties, IDFT widths tight, zero when disabled,"
+          " muting gates the output only")
 
     rng = np.random.default_rng(20240612)
     writes, stimulus, expected = workload(proto, rng)
@@ -406,6 +506,12 @@ def main():
     check(sum(count for (block, _, _), count in zip(outputs, per_block) if block["stream"] != 2) > 0,
           "saturate: the PPN sum never exceeds full scale")
     print("saturate", summary)
+
+    writes, stimulus, expected = stream_mute(proto, np.random.default_rng(11))
+    summary, outputs, _ = run_case("stream_mute", writes, stimulus, expected, "mute")
+    check_stream_mute(writes, stimulus, expected, outputs)
+    check(summary["muted_blocks"] == summary["blocks"] // 2, "stream_mute: half the blocks are not muted")
+    print("stream_mute", summary)
 
 
 if __name__ == "__main__":

@@ -89,7 +89,8 @@ class Settings:
     shift: int = 0
 
 
-BlockEvent = namedtuple("BlockEvent", "stream samples settings coefficient_set clear")
+# The mute bit is the one that the block takes before its first output sample.
+BlockEvent = namedtuple("BlockEvent", "stream samples settings coefficient_set clear mute", defaults=(False,))
 
 
 # INGRESS MAPPING
@@ -300,7 +301,13 @@ class SynthesisFilterBank:
         shifted = self.stages(event)[3]
         natural = [shifted[bitrev6(p)] for p in range(SUBBANDS)]
         self.counts["parts"] += 2 * SUBBANDS
-        return self.ppn.block(event.stream, natural, event.coefficient_set, event.clear, self.counts)
+        outputs = self.ppn.block(event.stream, natural, event.coefficient_set, event.clear, self.counts)
+
+        # Muting zeroes the output after the PPN has taken the block into its history.
+        if event.mute:
+            self.counts["muted"] += 1
+            return [(0, 0)] * SUBBANDS
+        return outputs
 
     def run(self, events):
         return [(event.stream, self.block(event)) for event in events]
@@ -335,8 +342,9 @@ def frame(words):
 
 # REGISTER BLOCK
 
-ID_VALUE = 0x53464201
+REVISION_IDS = {"base": 0x53464201, "eco": 0x53464201, "mute": 0x53464202}
 COEFFICIENT_BASE = 0x800
+STREAM_MUTE = 0x040
 
 
 @dataclass
@@ -360,8 +368,10 @@ def _weights(word):
 
 
 class Registers:
-    def __init__(self, memory):
+    def __init__(self, memory, revision="base"):
         self.memory = memory
+        self.identity = REVISION_IDS[revision]
+        self.has_mute = revision == "mute"
         self.reset()
 
     def reset(self):
@@ -369,6 +379,10 @@ class Registers:
         self.active = Shadow()
         self.set_select = 0
         self.low_buffer = 0
+        self.mute = 0
+
+    def muted(self, stream):
+        return bool(self.mute >> stream & 1)
 
     def settings(self):
         active = self.active
@@ -411,6 +425,8 @@ class Registers:
             g = (word - 8) // 2
             table = self.shadow.outer if word & 1 else self.shadow.inner
             table[g] = _merge(table[g], data, strobe)
+        elif address == STREAM_MUTE and self.has_mute:
+            self.mute = _merge(self.mute, data, strobe) & 0xFF
         return OKAY
 
     def read(self, address):
@@ -423,9 +439,11 @@ class Registers:
             return (pair[1] & 0xFFFF) << 16 | (pair[0] & 0xFFFF), OKAY
         word = address >> 2
         shadow = self.shadow
-        values = {0: ID_VALUE, 1: self.set_select << 8, 2: self.set_select, 3: shadow.shift}
+        values = {0: self.identity, 1: self.set_select << 8, 2: self.set_select, 3: shadow.shift}
         if word in values:
             return values[word], OKAY
+        if address == STREAM_MUTE and self.has_mute:
+            return self.mute, OKAY
         if 4 <= word < 8:
             return shadow.groups[word - 4], OKAY
         if 8 <= word < 16:
