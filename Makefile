@@ -28,7 +28,8 @@ CONFIG ?= flow/config.mk
 THREADS ?= 8
 # The flow's do-* goals must run in the order given, also under make -j.
 ORFS_ANY = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
-  WORK_HOME=$(WORK) NUM_CORES=$(THREADS) VERILOG_FILES="$(RTL)"
+  WORK_HOME=$(WORK) NUM_CORES=$(THREADS) VERILOG_FILES="$(FLOW_RTL)"
+FLOW_RTL = $(RTL)
 ORFS = $(ORFS_ANY) FLOW_VARIANT=$(ROUTED)
 
 FLOORPLAN_HOOKS := flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/macros.tcl \
@@ -121,6 +122,48 @@ $(LAYOUT)/5_route.odb: $(LAYOUT)/4_cts.odb
 $(LAYOUT)/6_final.gds: $(LAYOUT)/5_route.odb $(STAMPS)/layout.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 
+# STREAM MUTING
+# Revision mute adds STREAM_MUTE as a functional ECO on the production revision. Its RTL and
+# bench are the released ones with the patches in eco/mute applied, in build/mute, so that rtl/
+# and tb/ still build the released revisions. Its netlist from synthesis is the project's
+# synthesis of the patched RTL, without scan.
+MUTE := build/mute
+MUTE_RTL := $(addprefix $(MUTE)/,$(RTL))
+MUTE_SYNTH_RAW := $(WORK)/results/asap7/mykonos_sfb/mute-synth/1_2_yosys.v
+MUTE_SYNTH := $(WORK)/results/asap7/mykonos_sfb/mute-synth/1_2_yosys_named.v
+.PHONY: mute-rtl mute-tb mute-synth
+
+mute-rtl: $(MUTE)/rtl/applied.txt
+mute-tb: $(MUTE)/tb/applied.txt
+mute-synth: $(MUTE_SYNTH)
+
+$(MUTE)/rtl/applied.txt: eco/mute/rtl.patch $(RTL)
+	rm -rf $(MUTE)/rtl
+	mkdir -p $(MUTE)
+	cp -r rtl $(MUTE)/rtl
+	patch -d $(MUTE) -p1 --quiet --forward --no-backup-if-mismatch < eco/mute/rtl.patch
+	sha256sum eco/mute/rtl.patch > $@
+
+$(MUTE)/tb/applied.txt: eco/mute/tb.patch $(wildcard tb/*.sv)
+	rm -rf $(MUTE)/tb
+	mkdir -p $(MUTE)
+	cp -r tb $(MUTE)/tb
+	patch -d $(MUTE) -p1 --quiet --forward --no-backup-if-mismatch < eco/mute/tb.patch
+	sha256sum eco/mute/tb.patch > $@
+
+SOURCES_mute-synth = $(MUTE_RTL)
+INPUTS_mute-synth := $(INPUTS_synth)
+CONFIG_mute-synth := $(CONFIG_synth)
+
+$(MUTE_SYNTH_RAW): FLOW_RTL = $(MUTE_RTL)
+$(MUTE_SYNTH_RAW): $(MUTE)/rtl/applied.txt $(STAMPS)/mute-synth.sha $(MACRO_LIBS) $(SEQ_LIBS)
+	$(ORFS_ANY) FLOW_VARIANT=mute-synth DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys
+
+# The registers of unchanged logic take the names of the released synthesis, which Yosys does
+# not keep for the first butterfly's delay lines once the RTL changes elsewhere.
+$(MUTE_SYNTH): $(MUTE_SYNTH_RAW) $(LAYOUT)/1_synth.odb flow/register_names.py
+	python3 flow/register_names.py --netlist $(MUTE_SYNTH_RAW) --reference $(LAYOUT)/1_2_yosys.v --out $@
+
 # ECO STAGE
 # A scripted stage on a routed database. Sign-off extracts the input layout, one session for
 # each mode repairs on that extraction with every unchanged cell locked, and a last session
@@ -164,6 +207,20 @@ ECO_SLEW_SCRIPT_eco := flow/eco_slew.tcl
 # A cell that a flavour swap slows for hold keeps this much setup slack (ps).
 ECO_SETUP_FLOOR := 20
 
+# The muting revision starts with flow/eco_mute.tcl, which adds the logic of the patched
+# synthesis to the production revision's final database, as flow/eco_patch.py lists it. Its
+# repair keeps 5 ps of hold margin for the new wires, and it resizes nothing, since no start cell
+# may move.
+ECO_PATCH_mute := flow/eco_mute.tcl
+ECO_SDC_FUNC_mute := $(ECO_SDC_FUNC_eco-route)
+ECO_SDC_SHIFT_mute := $(ECO_SDC_SHIFT_eco-route)
+ECO_SLEW_REPAIR_mute := 0
+ECO_REROUTE_ALL_mute := 0
+ECO_HOLD_MARGIN_mute := 5
+ECO_SLEW_SCRIPT_mute := flow/eco_slew.tcl
+ECO_START_mute := $(MUTE_SYNTH)
+ECO_THREADS_mute := 8
+
 # The production rounds were built at 12 threads, and detailed routing repeats exactly only at
 # the thread count it ran at, so they keep it whatever THREADS is.
 ECO_THREADS_eco-route := 12
@@ -176,7 +233,9 @@ SHIFT_$(1) = $$(or $$(ECO_SDC_SHIFT),$$(ECO_SDC_SHIFT_$(1)))
 SLEW_REPAIR_$(1) = $$(or $$(ECO_SLEW_REPAIR),$$(ECO_SLEW_REPAIR_$(1)))
 HOLD_MARGIN_$(1) = $$(or $$(ECO_HOLD_MARGIN),$$(ECO_HOLD_MARGIN_$(1)))
 REROUTE_ALL_$(1) = $$(or $$(ECO_REROUTE_ALL),$$(ECO_REROUTE_ALL_$(1)))
-INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl flow/eco_sdc.tcl $$(FUNC_$(1)) $$(SHIFT_$(1)) $$(ECO_SLEW_SCRIPT_$(1))
+INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl flow/eco_sdc.tcl $$(FUNC_$(1)) $$(SHIFT_$(1)) $$(ECO_SLEW_SCRIPT_$(1)) \
+  $$(if $$(ECO_PATCH_$(1)),$$(ECO_PATCH_$(1)) flow/eco_patch.py)
+REPAIR_INPUT_$(1) = $(WORK)/results/asap7/mykonos_sfb/$$(if $$(ECO_PATCH_$(1)),$(1)/6_eco_patch.odb,$(2)/6_final.odb)
 REPAIRED_$(1) = $(WORK)/results/asap7/mykonos_sfb/$(1)/$$(if $$(ECO_SLEW_SCRIPT_$(1)),6_eco_slew.odb,6_eco_shift.odb)
 SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(SLEW_REPAIR_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)
 
@@ -185,8 +244,16 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	rm -rf build/signoff/$(2)-extract $(WORK)/results/asap7/mykonos_sfb/$(1)
 	mkdir -p $(WORK)/results/asap7/mykonos_sfb/$(1)
 	signoff run $$(SIGNOFF) --only parasitics -D variant=$(2) --out build/signoff/$(2)-extract -j $$(SIGNOFF_JOBS)
+	$$(if $$(ECO_PATCH_$(1)),python3 flow/eco_patch.py --synth $$(MUTE_SYNTH) \
+	  --start $(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.v --out $(WORK)/results/asap7/mykonos_sfb/$(1)/patch.tcl)
+	$$(if $$(ECO_PATCH_$(1)),$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run \
+	  RUN_SCRIPT=$$(ECO_PATCH_$(1)) RUN_LOG_NAME_STEM=6_eco_patch \
+	  ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.odb \
+	  ECO_PATCH=$(WORK)/results/asap7/mykonos_sfb/$(1)/patch.tcl \
+	  ECO_CHAINS_IN=$(LAYOUT)/scan_chains.txt ECO_CHAINS_OUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/scan_chains.txt \
+	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_patch.odb)
 	$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_func \
-	  ECO_MODE=func ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.odb \
+	  ECO_MODE=func ECO_INPUT=$$(REPAIR_INPUT_$(1)) \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
 	  ECO_SDC=$$(FUNC_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_SLEW_REPAIR=$$(SLEW_REPAIR_$(1)) \
 	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
@@ -223,6 +290,7 @@ endef
 $(eval $(call eco_stage,base,$(ROUTED)))
 $(eval $(call eco_stage,eco-route,base))
 $(eval $(call eco_stage,eco,eco-route))
+$(eval $(call eco_stage,mute,eco))
 
 # CHECKS
 # The placed database against its constraints in both modes, and against the floorplan and
@@ -361,8 +429,13 @@ handoff-commit: $(HANDOFF)/built.txt
 # FROZEN GRID
 # The production revision keeps the base revision's supply wires, which sign-off's frozen table
 # does not cover.
-GRID_BASE_ODB ?= $(WORK)/results/asap7/mykonos_sfb/base/6_final.odb
-GRID_ODB ?= $(WORK)/results/asap7/mykonos_sfb/eco/6_final.odb
+# The production revision keeps the base revision's supply wires, and the muting revision the
+# production revision's. VARIANT=base checks the production revision.
+GRID_VARIANT := $(if $(filter base,$(VARIANT)),eco,$(VARIANT))
+GRID_START_eco := base
+GRID_START_mute := eco
+GRID_BASE_ODB ?= $(WORK)/results/asap7/mykonos_sfb/$(GRID_START_$(GRID_VARIANT))/6_final.odb
+GRID_ODB ?= $(WORK)/results/asap7/mykonos_sfb/$(GRID_VARIANT)/6_final.odb
 .PHONY: check-grid-frozen check-grid-frozen-fault
 
 check-grid-frozen:
@@ -390,7 +463,11 @@ check-grid-frozen-fault:
 # and the target fails at the end if any did.
 SIGNOFF_base := signoff/mykonos_sfb.toml
 SIGNOFF_eco := signoff/mykonos_sfb_eco.toml
+SIGNOFF_mute := signoff/mykonos_sfb_mute.toml
 OWN_CHECKS_eco := check-grid-frozen check-grid-frozen-fault
+OWN_CHECKS_mute := check-grid-frozen
+CHAINS_mute := $(WORK)/results/asap7/mykonos_sfb/mute/scan_chains.txt
+RTL_mute = $(MUTE_RTL)
 SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-revision
 
@@ -415,6 +492,7 @@ signoff-revision:
 	for check in check-final report-clocks $(OWN_CHECKS_$(VARIANT)); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	tclsh scripts/scan_shift_sim.tcl -odb $(FINAL_ODB) -chains $(LAYOUT)/scan_chains.txt || status=1; \
-	scripts/four_state_reset.sh || status=1; \
+	tclsh scripts/scan_shift_sim.tcl -odb $(FINAL_ODB) -chains $(or $(CHAINS_$(VARIANT)),$(LAYOUT)/scan_chains.txt) \
+	  || status=1; \
+	scripts/four_state_reset.sh $(RTL_$(VARIANT)) || status=1; \
 	exit $$status
