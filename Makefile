@@ -352,9 +352,9 @@ clean:
 SIGNOFF := signoff/mykonos_sfb.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test cases-check function four-state early scan-shift
+.PHONY: test cases-check function function-mute four-state early scan-shift
 
-test: cases-check function four-state check-place check-floorplan scan-shift early
+test: cases-check function function-mute four-state check-place check-floorplan scan-shift early
 
 cases-check:
 	rm -rf build/cases
@@ -363,12 +363,19 @@ cases-check:
 
 # The goals take the layout's die area since the outline joined the limits, so make signoff
 # judges them, not this target.
+# The released RTL and bench are frozen, and the patched ones hold them, so coverage and mutants
+# run on the patched RTL alone, where they take in the new logic too. make signoff runs every
+# check on each revision.
 function:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/function \
+	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/function -j $(SIGNOFF_JOBS)
+
+function-mute: $(MUTE)/rtl/applied.txt $(MUTE)/tb/applied.txt
+	signoff run $(SIGNOFF_mute) --only design,bench,coverage,mutants --out build/signoff/function-mute \
 	  -j $(SIGNOFF_JOBS)
 
-four-state:
+four-state: $(MUTE)/rtl/applied.txt
 	scripts/four_state_reset.sh
+	scripts/four_state_reset.sh $(MUTE_RTL)
 
 early: $(LAYOUT)/3_place.odb
 	signoff run $(SIGNOFF) --early $(LAYOUT)/3_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
@@ -453,12 +460,12 @@ check-grid-frozen-fault:
 	@echo "check_grid_frozen: fails on a moved strap, as it must"
 
 # SIGN-OFF
-# From a clean checkout, both revisions to GDS and their hand-off views, then signoff and the
-# project's own scripts on each final database. The base revision is signed off, on fewer
-# threads, while the production rounds build on it. make signoff runs the release bars, which
+# From a clean checkout, the three revisions to GDS and their hand-off views, then signoff and the
+# project's own scripts on each final database. Each revision is signed off, on fewer threads,
+# while the next one builds on it. make signoff runs the release bars, which
 # compare the figures with runs/signoff.csv; after a change that moves them, make signoff
-# SIGNOFF_FLAGS=--record writes that file anew (the two revisions then sign off one after the
-# other, since both write it), and the file is committed. make signoff-revision VARIANT=NAME
+# SIGNOFF_FLAGS=--record writes that file anew (the revisions then sign off one after the
+# other, since each writes it), and the file is committed. make signoff-revision VARIANT=NAME
 # signs off one revision that is built already. Every step runs even when one before it fails,
 # and the target fails at the end if any did.
 SIGNOFF_base := signoff/mykonos_sfb.toml
@@ -479,9 +486,15 @@ signoff:
 	  > build/signoff/base.log 2>&1 & base=$$!; \
 	$(if $(filter --record,$(SIGNOFF_FLAGS)),wait $$base || status=1;) \
 	$(MAKE) --no-print-directory VARIANT=eco final || status=1; \
-	$(MAKE) --no-print-directory VARIANT=eco signoff-revision || status=1; \
+	$(MAKE) --no-print-directory VARIANT=eco THREADS=4 SIGNOFF_JOBS=4 signoff-revision \
+	  > build/signoff/eco.log 2>&1 & eco=$$!; \
+	$(if $(filter --record,$(SIGNOFF_FLAGS)),wait $$eco || status=1;) \
+	$(MAKE) --no-print-directory VARIANT=mute final || status=1; \
+	$(MAKE) --no-print-directory VARIANT=mute signoff-revision || status=1; \
 	wait $$base || status=1; \
+	wait $$eco || status=1; \
 	echo "== base revision (build/signoff/base.log)"; cat build/signoff/base.log; \
+	echo "== production revision (build/signoff/eco.log)"; cat build/signoff/eco.log; \
 	exit $$status
 
 signoff-revision:

@@ -72,3 +72,48 @@ The plan was reviewed before design work by working concrete cases through it an
      - A core reset just after a coefficient write had been performed returned SLVERR although the word was written.
      - The done flag of the coefficient port is not cleared by the core reset and is held until the request falls, so a performed write answers OKAY.
      - ``core_reset``: the sweep of ``rst_n`` around a coefficient write includes resets that arrive after the write was performed, which must answer OKAY
+
+Stream muting
+-------------
+
+Revision ``mute`` adds STREAM_MUTE to the production revision as a functional ECO. One review round of the plan for it gave M1 to M6. The bench run ``mute`` is the twelfth run of the patched bench (``eco/mute/tb.patch``), and the sign-off configuration is ``signoff/mykonos_sfb_mute.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - M1
+     - high
+     - A frozen table like the production revision's fails on the first new flop. ``logic`` allows no new function, ``clock_tree`` compares sinks, and the frozen netlist with scan inserted at synthesis cannot prove a functional change.
+     - ``logic`` is not kept and ``equiv`` against the patched synthesis stands in for it. The new sinks are excepted by name with the reason. ``files.synth`` is the patched RTL synthesised without scan, with the released register names, and scan is declared inserted at layout.
+     - sign-off of revision ``mute``: ``frozen``, ``equiv`` and ``rtl``
+   * - M2
+     - high
+     - Incremental routing had not converged on this layout. The closing trial stopped on DRT-1231 at scan pins of untouched flops, and the production revision was routed again on every signal net (22,681), 45 times the 500-net ceiling.
+     - The cause of DRT-1231 is found and written down before the revision is routed. After three well-founded attempts the revision is routed as the production revision was, and the ceiling stays a listed miss.
+     - ``runs/eco-mute.rst``: the DRT-1231 diagnosis, violations by pass and the nets routed again; sign-off goal ``nets_rerouted``
+   * - M3
+     - medium
+     - Stream 5 muted at full load, AXI reset alone. A block of stream 5 that started before the reset took its bit after MUTE had cleared, so 64 samples of a live signal went out on the branch that was switched off.
+     - During an AXI reset and for 148 cycles after it, muting is sticky: a block that takes its bit in that span is muted if its stream's bit was set at any edge since the reset began.
+     - ``mute``: MUTE set on stream 5, ``s_axi_aresetn`` alone at 17 offsets inside its blocks, every sample checked against the bench's model with the sticky rule, and an access to STREAM_MUTE in the first cycle after each reset
+   * - M4
+     - medium
+     - Blocks of stream 2 (unmuted) and stream 5 (muted) back to back. The egress inputs still carry stream 2 in the cycle before the first sample of stream 5 reaches the output registers, so a bit held from them takes MUTE[2].
+     - The bit is taken from the commutator's read side, which gives the next block's stream one cycle earlier, at edge 146 of the block.
+     - ``mute``: streams 2 and 5 back to back in all four orders of muted and unmuted at full load, and writes whose bvalid edge sweeps edges 138 to 156 of a block on both aclk phases, every sample checked
+   * - M5
+     - medium
+     - The MUTE nets run about 180 um from the north-west corner to the east end, and that wire alone gives 107 to 143 ps of transition on M4 or M5, with no cell allowed to move.
+     - Repeaters go into free sites along the route, at most 60 um apart, and each net is checked on extraction at SS.
+     - sign-off ``electrical`` at 120 ps; the worst MUTE net in the before-and-after table of ``runs/eco-mute.rst``
+   * - M6
+     - low
+     - The new decode needs ``address[2]``, whose net is the worst of the production revision (120.0 ps at SS, driver already SLVT). One more load would give about 123 ps.
+     - The decode takes the bit from the flop's buffered branch, not from that net.
+     - sign-off ``electrical``; that net's transition in the before-and-after table of ``runs/eco-mute.rst``

@@ -141,7 +141,7 @@ foreach bus {td_i td_q} {
     }
     set data [$flop findITerm D]
     set gate [eco_cell mute_zero_${bus}_$bit AND2x2_ASAP7_75t_R]
-    set net [eco_new_net mute_zero_${bus}_$bit]
+    set net [eco_new_net mute_zero_${bus}_${bit}_y]
     [$gate findITerm A] connect [$data getNet]
     [$gate findITerm B] connect [lindex $zero_buffers [expr {$count / 8}]]
     [$gate findITerm Y] connect $net
@@ -160,7 +160,7 @@ proc pin_net {name pin} {
 
 proc gate {name master args} {
   set cell [eco_cell $name $master]
-  set net [eco_new_net $name]
+  set net [eco_new_net ${name}_y]
   foreach {pin input} $args {
     [$cell findITerm $pin] connect $input
   }
@@ -335,7 +335,7 @@ dict for {name net} $long_nets {
   set input $net
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set buffer [eco_cell mute_repeater$repeaters BUFx4_ASAP7_75t_R]
-    set output [eco_new_net mute_repeater$repeaters]
+    set output [eco_new_net mute_repeater${repeaters}_y]
     incr repeaters
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output

@@ -89,7 +89,9 @@ reason = "test mode bypasses the synchronisers, so the tester drives both resets
 [frozen]
 start = "build/flow/results/asap7/mykonos_sfb/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "stream muting is added to the production revision's routed layout, whose ports, pins, floorplan, placement and clock tree it keeps"
+# The 25 new registers are new sinks on leaf buffers of the existing trees
+except = ["regs.stream_mute*", "egress.mute_kept*", "egress.sticky_count*", "egress.mute_held$_DFFE_PP_"]
+reason = "stream muting is added to the production revision's routed layout, whose ports, pins, floorplan, placement and clock tree it keeps; its new registers hang on existing leaf buffers as new clock sinks"
 
 # ECO BUDGET
 # Production revision figures from the release 1.0 sign-off: 56,926 cells and 8,134.56 um2 of
