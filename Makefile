@@ -220,6 +220,7 @@ ECO_HOLD_MARGIN_mute := 5
 ECO_SLEW_SCRIPT_mute := flow/eco_slew.tcl
 ECO_START_mute := $(MUTE_SYNTH)
 ECO_THREADS_mute := 8
+ECO_ROUTE_SCRIPT_mute := flow/eco_route_incremental.tcl
 
 # The production rounds were built at 12 threads, and detailed routing repeats exactly only at
 # the thread count it ran at, so they keep it whatever THREADS is.
@@ -233,8 +234,10 @@ SHIFT_$(1) = $$(or $$(ECO_SDC_SHIFT),$$(ECO_SDC_SHIFT_$(1)))
 SLEW_REPAIR_$(1) = $$(or $$(ECO_SLEW_REPAIR),$$(ECO_SLEW_REPAIR_$(1)))
 HOLD_MARGIN_$(1) = $$(or $$(ECO_HOLD_MARGIN),$$(ECO_HOLD_MARGIN_$(1)))
 REROUTE_ALL_$(1) = $$(or $$(ECO_REROUTE_ALL),$$(ECO_REROUTE_ALL_$(1)))
-INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl flow/eco_sdc.tcl $$(FUNC_$(1)) $$(SHIFT_$(1)) $$(ECO_SLEW_SCRIPT_$(1)) \
+INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl flow/eco_sdc.tcl $$(ECO_ROUTE_SCRIPT_$(1)) \
+  $$(if $$(ECO_ROUTE_SCRIPT_$(1)),flow/held_wires.tcl) $$(FUNC_$(1)) $$(SHIFT_$(1)) $$(ECO_SLEW_SCRIPT_$(1)) \
   $$(if $$(ECO_PATCH_$(1)),$$(ECO_PATCH_$(1)) flow/eco_patch.py)
+ROUTE_SCRIPT_$(1) = $$(or $$(ECO_ROUTE_SCRIPT_$(1)),flow/eco_route.tcl)
 REPAIR_INPUT_$(1) = $(WORK)/results/asap7/mykonos_sfb/$$(if $$(ECO_PATCH_$(1)),$(1)/6_eco_patch.odb,$(2)/6_final.odb)
 REPAIRED_$(1) = $(WORK)/results/asap7/mykonos_sfb/$(1)/$$(if $$(ECO_SLEW_SCRIPT_$(1)),6_eco_slew.odb,6_eco_shift.odb)
 SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(SLEW_REPAIR_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)
@@ -272,7 +275,7 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	  ECO_OUTPUT=$$(REPAIRED_$(1)))
 	input=$$(REPAIRED_$(1)); \
 	for round in 1 2 3; do \
-	  $$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco_route.tcl \
+	  $$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=$$(ROUTE_SCRIPT_$(1)) \
 	    RUN_LOG_NAME_STEM=6_eco_route$$$$round ECO_INPUT=$$$$input ECO_SDC=$$(FUNC_$(1)) \
 	    ECO_REROUTE_ALL=$$(REROUTE_ALL_$(1)) \
 	    ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_1_fill.odb \
