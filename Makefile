@@ -129,6 +129,7 @@ $(LAYOUT)/6_final.gds: $(LAYOUT)/5_route.odb $(STAMPS)/layout.sha
 # synthesis of the patched RTL, without scan.
 MUTE := build/mute
 MUTE_RTL := $(addprefix $(MUTE)/,$(RTL))
+MUTE_ID := 53464202
 MUTE_SYNTH_RAW := $(WORK)/results/asap7/mykonos_sfb/mute-synth/1_2_yosys.v
 MUTE_SYNTH := $(WORK)/results/asap7/mykonos_sfb/mute-synth/1_2_yosys_named.v
 .PHONY: mute-rtl mute-tb mute-synth
@@ -378,7 +379,7 @@ function-mute: $(MUTE)/rtl/applied.txt $(MUTE)/tb/applied.txt
 
 four-state: $(MUTE)/rtl/applied.txt
 	scripts/four_state_reset.sh
-	scripts/four_state_reset.sh $(MUTE_RTL)
+	FOUR_STATE_ID=$(MUTE_ID) scripts/four_state_reset.sh $(MUTE_RTL)
 
 early: $(LAYOUT)/3_place.odb
 	signoff run $(SIGNOFF) --early $(LAYOUT)/3_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
@@ -510,5 +511,5 @@ signoff-revision:
 	done; \
 	tclsh scripts/scan_shift_sim.tcl -odb $(FINAL_ODB) -chains $(or $(CHAINS_$(VARIANT)),$(LAYOUT)/scan_chains.txt) \
 	  || status=1; \
-	scripts/four_state_reset.sh $(RTL_$(VARIANT)) || status=1; \
+	$(if $(RTL_$(VARIANT)),FOUR_STATE_ID=$(MUTE_ID)) scripts/four_state_reset.sh $(RTL_$(VARIANT)) || status=1; \
 	exit $$status

@@ -37,7 +37,8 @@ iverilog -g2012 -s four_state_reset_tb -o "$work/four_state_reset.vvp" "${rtl[@]
   >"$work/iverilog.log" 2>&1 || fail "iverilog failed, see $work/iverilog.log"
 
 # RUN
-timeout 60 vvp -n "$work/four_state_reset.vvp" >"$work/vvp.log" 2>&1
+# FOUR_STATE_ID gives the ID of a revision other than the released ones, in hex
+timeout 60 vvp -n "$work/four_state_reset.vvp" ${FOUR_STATE_ID:+"+id=$FOUR_STATE_ID"} >"$work/vvp.log" 2>&1
 status=$?
 grep '^four_state_reset:' "$work/vvp.log"
 if grep -q '^four_state_reset: FAIL' "$work/vvp.log"; then

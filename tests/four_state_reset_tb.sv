@@ -8,7 +8,7 @@ module four_state_reset_tb;
   localparam int RESET_EDGES = 16;
   localparam int RUN_EDGES = 300;
   localparam int ALONE_EDGES = 8;
-  localparam logic [31:0] ID_VALUE = 32'h5346_4201;
+  logic [31:0] id_value = 32'h5346_4201;   // +id=HEX for a revision with another ID
 
   // PORTS
   logic        clk = 1'b0;
@@ -201,6 +201,8 @@ module four_state_reset_tb;
   int          waited;
 
   initial begin
+    void'($value$plusargs("id=%h", id_value));
+
     // Both resets from time zero, so edge 1 is a and A
     core_check_from = 1 + 2 + MARGIN;
     axi_check_from = 1 + 2 + MARGIN;
@@ -242,7 +244,7 @@ module four_state_reset_tb;
       expect_true(15, "ID read got no response", 1'b0);
     end else begin
       expect_true(15, $sformatf("ID read returned %h, response %b", read_data, read_response),
-                  read_data === ID_VALUE && read_response === 2'b00);
+                  read_data === id_value && read_response === 2'b00);
     end
 
     if (failures == 0) begin
