@@ -27,3 +27,6 @@ eco-route,2026-12-22,7888747,first production round on the base revision (repair
 eco,2026-12-22,16d859c,second production round (flavour steps only; no wire changed),+11.7 (SS),0.0,+2.6 (FF at 10 ps),,0 beyond stock,8134.6,56926,"11 flavour steps; 0 pins over 120 ps; sign-off PASS in a record run at ea0ee5a"
 signoff-make-fa07183,2026-12-22,fa07183,make signoff from an empty build folder (both revisions; release bars),+10.1 base / +11.7 eco (SS),0.0,+5.0 base / +2.6 eco (FF),0,0 beyond stock,8126.6 / 8134.6,56854 / 56926,"SIGNOFF PASS --release for both; own scripts pass; 2 h 6 min; rehearsal of the release run"
 release-1.0,2026-12-22,fa4545c,make signoff from an empty build folder in a fresh clone (both revisions; release bars),+10.1 base / +11.7 eco (SS),0.0,+5.0 base / +2.6 eco (FF),0,0 beyond stock,8126.6 / 8134.6,56854 / 56926,"SIGNOFF PASS --release for both; own scripts pass; 2 h 34 min on a slower machine; netlist and SPEF checksums as committed; 7 mutant survivors (6 in the rehearsal)"
+mute-route-1,2026-12-23,f6e5bca,ECO route of revision mute: flow/eco_route.tcl (stopped),,,+5.0 (ECO session),,"1416, 587..554 (third session)",,,"347 nets open; DRT-1231 at untouched SI pins in sessions 1 and 2; stopped after 9 iterations of session 3"
+mute-route-2,2026-12-23,7d74dcd,ECO route of revision mute: kept nets held as special wires (failed),,,+5.0 (ECO session),,"952, 124, 116, 35, 23, then 12 to 25; 10 left",,,"361 nets open, 56888 held; 10 M2 shorts between held and new nets; segmentation fault in the router's write-back"
+mute-route-3,2026-12-23,7d74dcd,ECO route of revision mute: held nets over new cells' M2 tracks released (failed),,,+5.0 (ECO session),,"1539, 133, 104, 11, 5, then 1 to 8; 1 left",,,"575 nets open, 228 of them released held nets; one M2 short; the same segmentation fault in the router's write-back"

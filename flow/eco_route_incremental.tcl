@@ -1,0 +1,128 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source flow/held_wires.tcl
+read_db $::env(ECO_INPUT)
+set block [ord::get_db_block]
+read_sdc $::env(ECO_SDC)
+source $::env(FASTROUTE_TCL)
+remove_fillers
+
+# NETS TO ROUTE AND NETS HELD
+# Every signal net that kept its wires is held, and only the nets that the repair sessions
+# left without wires are routed.
+set open {}
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    dict set open [$net getName] $net
+  } else {
+    dict set held [$net getName] $net
+  }
+}
+puts "eco: [dict size $open] nets to route, [dict size $held] nets held"
+if {![dict size $open]} {
+  error "eco: no net to route"
+}
+
+# NEW CELLS AGAINST HELD WIRES
+# A cell whose every signal net is open is new, resized or moved. A held net whose M1 or M2
+# wires cross such a cell's shapes, or the M2 tracks over it that its pins need, is routed again
+# with the open nets.
+set cells {}
+foreach inst [$block getInsts] {
+  set pins 0
+  set wired 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    incr pins
+    if {[$net getWire] ne "NULL"} {
+      incr wired
+    }
+  }
+  if {$pins && !$wired} {
+    lappend cells $inst
+  }
+}
+set conflicts [cells_under_held_wires $block $cells [dict values $held]]
+foreach conflict $conflicts {
+  puts "eco: held wire over a new cell: $conflict"
+}
+foreach conflict $conflicts {
+  set name [lindex $conflict 3]
+  if {[dict exists $held $name]} {
+    set net [dict get $held $name]
+    odb::dbWire_destroy [$net getWire]
+    dict unset held $name
+    dict set open $name $net
+  }
+}
+puts "eco: [dict size $open] nets to route after releasing those over new cells"
+puts "eco: [llength $cells] new, resized or moved cells"
+
+set before {}
+dict for {name net} $held {
+  dict set before $name [wire_shapes $net]
+}
+
+# HOLDING
+# The detailed router takes up any net in a window with a violation, also one without guides.
+# For such a net it finds pins by their shapes, and a pin whose shape crosses the window's edge
+# while its access points lie outside stops the run (DRT-1231). A held net is fixed to the
+# router, so it is neither moved nor taken up.
+set wires {}
+dict for {name net} $held {
+  dict set wires $name [hold_net $net]
+}
+
+# GLOBAL ROUTING
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# DETAILED ROUTING
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# RELEASE
+dict for {name wire} $wires {
+  release_net [dict get $held $name] $wire
+}
+
+# CHECKS
+set changed 0
+dict for {name net} $held {
+  if {[wire_shapes $net] ne [dict get $before $name]} {
+    puts "eco: held net $name changed its wires"
+    incr changed
+  }
+}
+if {$changed} {
+  error "eco: $changed held nets changed their wires"
+}
+set unrouted 0
+dict for {name net} $open {
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted || ![design_is_routed]} {
+  error "eco: $unrouted nets left unrouted"
+}
+set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+if {$markers > 0} {
+  error "eco: $markers routing violations left"
+}
+puts "eco: [dict size $open] nets routed, [dict size $held] held nets unchanged"
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(ECO_OUTPUT)
+write_sdc -no_timestamp [file rootname $::env(ECO_OUTPUT)].sdc

@@ -29,6 +29,10 @@ on both final databases (`runs/release-1.0.rst`). Release notes are in `doc/rele
   on the frozen base layout: hold uncertainty 10 ps (20 ps between the clocks) and 120 ps of
   transition, with setup, budgets and OCV unchanged (`runs/eco-production.rst`).
 
+Release 1.1 adds per-stream transmit muting as revision `mute`, a functional ECO on the production
+revision's routed database. It is **not released**: its RTL, bench, model and ECO netlist are in
+place and checked, but its layout is not routed yet (below, and `runs/eco-mute.rst`).
+
 Figures below are from that release run unless another run is named.
 
 | Target | Specification | `base` | `eco` |
@@ -117,6 +121,25 @@ own scripts (`runs/release-1.0.rst`):
   database, all equal) and `check-grid-frozen-fault`, which moves one VDD strap by 0.048 um in a
   copy and sees the check fail on it.
 
+### Revision `mute` (release 1.1, in progress)
+
+STREAM_MUTE at 0x040 mutes the output blocks of single streams, and ID reads 0x5346_4202
+(`doc/interface.rst`, Stream muting). The RTL and bench changes are patches in `eco/mute/` that
+make applies to copies of `rtl/` and `tb/`, so the released revisions build as before. Status at
+the commit that adds this section, from the development build on the release 1.0 databases:
+
+| Item | Status |
+|---|---|
+| Bench on the patched RTL (12 runs, the new `mute` run last) | pass; the `mute` run fails on the released RTL, as it must |
+| Coverage and mutants on the patched RTL | pass; six survivors, the release's less mutant 107, none in the new logic |
+| Model and cases (`stream_mute`) | `make cases-check` passes, every earlier case unchanged |
+| Four-state reset on the patched RTL | pass |
+| Netlist patch (`flow/eco_patch.py`, `flow/eco_mute.tcl`) | 210 new cells, 26.27 um2 (budget 81.34), 43 repeaters, no start cell moved, 79 start nets reconnected |
+| `equiv`, `structure`, `crossings`, `frozen` on the repaired database before routing | pass (25 new sinks excepted in the clock tree) |
+| Scan shift through 16 chains with the 25 new registers | pass (before routing) |
+| Incremental route | **open**: DRT-1231 diagnosed and gone with the other nets held; the third attempt left one M2 short, and OpenROAD crashed writing its result back |
+| Sign-off of the routed revision, hand-off views, release run of all three revisions | **open**, not run |
+
 ### Hand-off views
 
 `handoff/base/` and `handoff/eco/` hold what chip integration reviews: the LEF abstract, Liberty
@@ -154,7 +177,8 @@ and no pending row. What the release does not cover, or covers only as an estima
 
 ## Using the repository
 
-    make test          # what CI runs: model cases, bench, coverage, mutants, flow to placement, checks
+    make test          # what CI runs: model cases, bench, coverage and mutants on the patched RTL,
+                       # flow to placement, checks
     make place         # synthesis, floorplan, scan swap, placement and scan stitching
     make cts route     # clock trees, shift-mode hold, global and detailed routing
     make layout        # fill, final report and GDS of the routed flow (variant base-route)
@@ -163,6 +187,8 @@ and no pending row. What the release does not cover, or covers only as an estima
                        # and the own scripts; SIGNOFF_FLAGS=--record writes runs/signoff.csv instead
     make check-final report-clocks   # the own scripts on the final database
     make handoff       # GDS, LEF, Liberty, netlist, SPEF, SDC and pin order into build/handoff/VARIANT
+    make mute-rtl mute-tb mute-synth   # revision mute: patched RTL and bench, and their synthesis
+    make final VARIANT=mute            # the muting ECO on the production revision's final database
 
 The flow lays the block out once, as variant `base-route`. The ECO stage (`flow/eco.tcl`,
 `flow/eco_route.tcl`, `flow/eco_slew.tcl`) runs on a routed database with sign-off's extraction.
@@ -210,6 +236,7 @@ The block has one level, so flat timing across a hierarchy does not apply.
 | `rtl/`, `models/` | the RTL, one module per file, and the behavioural models of the three macros |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking top-level testbench (11 runs) |
+| `eco/mute/` | the RTL and bench patches of revision `mute` (12 runs) and its design description |
 | `constraints/` | the SDC of each mode, `func` and `shift`, and the production revision's (`_eco`) |
 | `flow/` | the ORFS configuration, the floorplan, pin, macro, grid, scan, clock and repair hooks, the ECO stage, the hand-off writers (`flow/handoff/`) and the own checks |
 | `scripts/`, `tests/` | the scan shift and four-state simulations |
