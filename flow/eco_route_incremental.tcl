@@ -28,9 +28,9 @@ if {![dict size $open]} {
 }
 
 # NEW CELLS AGAINST HELD WIRES
-# A cell whose every signal net is open is new, resized or moved. A held net whose M1 or M2
-# wires cross such a cell's shapes, or the M2 tracks over it that its pins need, is routed again
-# with the open nets.
+# A cell whose every signal net is open is taken as new, resized or moved. An untouched cell
+# whose nets all changed is checked too. On its own shapes it passes, since the wires around it
+# were legal, but with ECO_RELEASE_OVER_CELLS its outline can release nets that needed no move.
 set cells {}
 foreach inst [$block getInsts] {
   set pins 0
@@ -49,21 +49,37 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
-set conflicts [cells_under_held_wires $block $cells [dict values $held]]
+set wires {}
+dict for {name net} $held {
+  dict set wires $name [$net getWire]
+}
+set release [expr {[info exists ::env(ECO_RELEASE_OVER_CELLS)] ? $::env(ECO_RELEASE_OVER_CELLS) : 0}]
+set conflicts [cells_under_held_wires $block $cells $wires $release]
 foreach conflict $conflicts {
   puts "eco: held wire over a new cell: $conflict"
 }
+if {[llength $conflicts] && !$release} {
+  error "eco: [llength $conflicts] held wires cross the shapes of new cells, which must be placed elsewhere"
+}
+puts "eco: [llength $cells] new, resized or moved cells"
+
+# With ECO_RELEASE_OVER_CELLS, a held net whose wires cross a new cell is routed again instead,
+# and so counts among the nets routed again.
+set released {}
 foreach conflict $conflicts {
   set name [lindex $conflict 3]
   if {[dict exists $held $name]} {
     set net [dict get $held $name]
     odb::dbWire_destroy [$net getWire]
     dict unset held $name
+    dict unset wires $name
     dict set open $name $net
+    lappend released $name
   }
 }
-puts "eco: [dict size $open] nets to route after releasing those over new cells"
-puts "eco: [llength $cells] new, resized or moved cells"
+if {[llength $released]} {
+  puts "eco: [llength $released] held nets over new cells are routed again: $released"
+}
 
 set before {}
 dict for {name net} $held {
@@ -71,13 +87,22 @@ dict for {name net} $held {
 }
 
 # HOLDING
-# The detailed router takes up any net in a window with a violation, also one without guides.
-# For such a net it finds pins by their shapes, and a pin whose shape crosses the window's edge
-# while its access points lie outside stops the run (DRT-1231). A held net is fixed to the
-# router, so it is neither moved nor taken up.
-set wires {}
+# Read back, the kept clock wires break the tree's double-spacing rule at about 500 pins all
+# over the die, which the first route accepted. The detailed router takes up every net with a
+# shape in a window that holds a violation, guides or not, and finds such a net's pins by their
+# shapes, so a pin whose shape crosses the window's edge while its access points lie outside
+# stops the run (DRT-1231). A held net is fixed to the router, so it is neither checked nor
+# taken up.
 dict for {name net} $held {
-  dict set wires $name [hold_net $net]
+  hold_net $net
+}
+
+# The access points that the last route stored stop the router (DRT-0300) once the nets that
+# they served are special, so they are cleared and found again.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
 }
 
 # GLOBAL ROUTING

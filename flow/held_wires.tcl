@@ -76,9 +76,10 @@ proc release_net {net wire} {
 # CELLS UNDER HELD WIRES
 # The router never checks a held wire against a cell's own shapes, since both are fixed to it.
 # A new or resized cell, such as a scan flop with its M2 pin bars, that lies under a held wire
-# on M1 or M2 would therefore keep a short or a spacing error. Each such pair is returned as
-# "cell layer shape net".
-proc shape_boxes {inst} {
+# on M1, V1 or M2 would therefore keep a short or a spacing error. Each such pair is returned as
+# "cell layer shape net". With outline set, the cell's whole area counts on M2 as well, since
+# its pins reach M2 by vias on the tracks over it.
+proc shape_boxes {inst outline} {
   set master [$inst getMaster]
   set width [$master getWidth]
   set height [$master getHeight]
@@ -98,11 +99,13 @@ proc shape_boxes {inst} {
   foreach box [$master getObstructions] {
     lappend boxes [list [$box getTechLayer] obstruction $box]
   }
-  # the M2 tracks over the whole cell, which its pins need for their vias
-  set placed [list [list M2 area $x $y [expr {$x + $width}] [expr {$y + $height}]]]
+  set placed {}
+  if {$outline} {
+    lappend placed [list M2 outline $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  }
   foreach entry $boxes {
     lassign $entry layer name box
-    if {$layer eq "NULL" || [$layer getName] ni {M1 M2}} {
+    if {$layer eq "NULL" || [$layer getName] ni {M1 V1 M2}} {
       continue
     }
     set x1 [$box xMin]
@@ -124,13 +127,13 @@ proc shape_boxes {inst} {
   return $placed
 }
 
-proc held_shapes_near {block nets tiles tile} {
+proc held_shapes_near {wires tiles tile} {
   set found {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
-  foreach net $nets {
-    $paths begin [$net getWire]
+  foreach {name wire} $wires {
+    $paths begin $wire
     while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $path_shape]} {
         set shape [$path_shape cget -shape]
@@ -150,13 +153,13 @@ proc held_shapes_near {block nets tiles tile} {
         }
         foreach box $boxes {
           lassign $box layer x1 y1 x2 y2
-          if {$layer ni {M1 M2}} {
+          if {$layer ni {M1 V1 M2}} {
             continue
           }
           for {set x [expr {$x1 / $tile}]} {$x <= $x2 / $tile} {incr x} {
             for {set y [expr {$y1 / $tile}]} {$y <= $y2 / $tile} {incr y} {
               if {[dict exists $tiles $x,$y]} {
-                dict lappend found $x,$y [list [$net getName] {*}$box]
+                dict lappend found $x,$y [list $name {*}$box]
               }
             }
           }
@@ -167,13 +170,13 @@ proc held_shapes_near {block nets tiles tile} {
   return $found
 }
 
-proc cells_under_held_wires {block cells held} {
+proc cells_under_held_wires {block cells wires outline} {
   set tech [$block getTech]
   set tile 1000
   set tiles {}
   set cell_boxes {}
   foreach inst $cells {
-    set boxes [shape_boxes $inst]
+    set boxes [shape_boxes $inst $outline]
     dict set cell_boxes [$inst getName] $boxes
     foreach box $boxes {
       lassign $box layer name x1 y1 x2 y2
@@ -185,7 +188,7 @@ proc cells_under_held_wires {block cells held} {
       }
     }
   }
-  set near [held_shapes_near $block $held $tiles $tile]
+  set near [held_shapes_near $wires $tiles $tile]
 
   set conflicts {}
   dict for {name boxes} $cell_boxes {

@@ -79,6 +79,25 @@ a neighbour's M2 wire), so the later iterations took up neighbouring nets all ov
 and each retry found another such pin. With the nets that kept their wires held as special nets,
 the router never takes them up, and DRT-1231 did not occur.
 
+A later trial on a copy of the production database with a synthetic change of the same kind
+(113 cells, 228 nets, 4 threads) found what fills those windows. Read back, the kept clock nets
+break their tree's double-spacing rule (36 nm on M1 to M3) against the rails and neighbours at
+about 500 places all over the die, a rule of the router that the first route and sign-off's DRC
+accept. Of 575 violations after pass 1, 503 were of that kind, and the error stopped pass 2 at
+``coef_port.coef_read_data[27]/SI``, whose M2 bar (x 124.721 to 124.844 um, access point at
+124.749) the pass-2 window edge at x 124.830 cuts, next to two violations of
+``clknet_0_coef_port.read_clk`` against VDD. With the rule taken off the kept clock nets, pass 0
+fell to 574 violations and no DRT-1231 came up to pass 4.
+
+Holding the kept nets needs two more things. The access points stored by the last route stop the
+router once their nets are special (DRT-0300 in the trial, and the crash in write-back below),
+so the script clears them before routing. A new cell under a held wire is never checked against
+it, so the script stops with a list of such cells, or with ``ECO_RELEASE_OVER_CELLS=1`` routes
+those nets again. On the synthetic change, with its cells placed clear of held wires, the script
+routed the 228 nets to zero violations in 11.5 minutes (442, 44, 19, 10, 10 and 0 by pass),
+changed no other net's wires, and gave the same database in three runs. It has not been run on
+revision ``mute`` yet.
+
 Incremental route
 -----------------
 
@@ -93,8 +112,8 @@ Incremental route
        DRT-1231 pin loses its wires for the next session
      - DRT-1231 in sessions 1 and 2; session 3 stopped at 554 violations after 9 iterations
    * - 2
-     - ``flow/eco_route_incremental.tcl`` with ``flow/held_wires.tcl``, as committed with this
-       record: every other net held as special wires, and the 15 held nets whose M1 or M2 wires
+     - ``flow/eco_route_incremental.tcl`` with ``flow/held_wires.tcl`` as at 2e58b7e: every other
+       net held as special wires, and the 15 held nets whose M1 or M2 wires
        cross a new cell's shapes lose theirs too (361 nets open)
      - 952, 124, 116, 35 and 23 violations in the first five iterations, then 12 to 25 up to the
        64th; 10 M2 shorts left; the router crashed writing its result
