@@ -222,6 +222,10 @@ ECO_SLEW_SCRIPT_mute := flow/eco_slew.tcl
 ECO_START_mute := $(MUTE_SYNTH)
 ECO_THREADS_mute := 8
 ECO_ROUTE_SCRIPT_mute := flow/eco_route_incremental.tcl
+# A held net whose M1, V1 or M2 wires cross a new cell is routed again, since the router never
+# checks a held wire against a cell (flow/held_wires.tcl). The new cells sit next to their loads
+# in a routed block, so nearly every one lies under some held wire.
+ECO_RELEASE_OVER_CELLS_mute := 1
 
 # The production rounds were built at 12 threads, and detailed routing repeats exactly only at
 # the thread count it ran at, so they keep it whatever THREADS is.
@@ -235,13 +239,15 @@ SHIFT_$(1) = $$(or $$(ECO_SDC_SHIFT),$$(ECO_SDC_SHIFT_$(1)))
 SLEW_REPAIR_$(1) = $$(or $$(ECO_SLEW_REPAIR),$$(ECO_SLEW_REPAIR_$(1)))
 HOLD_MARGIN_$(1) = $$(or $$(ECO_HOLD_MARGIN),$$(ECO_HOLD_MARGIN_$(1)))
 REROUTE_ALL_$(1) = $$(or $$(ECO_REROUTE_ALL),$$(ECO_REROUTE_ALL_$(1)))
+RELEASE_OVER_CELLS_$(1) = $$(or $$(ECO_RELEASE_OVER_CELLS_$(1)),0)
 INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl flow/eco_sdc.tcl $$(ECO_ROUTE_SCRIPT_$(1)) \
   $$(if $$(ECO_ROUTE_SCRIPT_$(1)),flow/held_wires.tcl) $$(FUNC_$(1)) $$(SHIFT_$(1)) $$(ECO_SLEW_SCRIPT_$(1)) \
   $$(if $$(ECO_PATCH_$(1)),$$(ECO_PATCH_$(1)) flow/eco_patch.py)
 ROUTE_SCRIPT_$(1) = $$(or $$(ECO_ROUTE_SCRIPT_$(1)),flow/eco_route.tcl)
 REPAIR_INPUT_$(1) = $(WORK)/results/asap7/mykonos_sfb/$$(if $$(ECO_PATCH_$(1)),$(1)/6_eco_patch.odb,$(2)/6_final.odb)
 REPAIRED_$(1) = $(WORK)/results/asap7/mykonos_sfb/$(1)/$$(if $$(ECO_SLEW_SCRIPT_$(1)),6_eco_slew.odb,6_eco_shift.odb)
-SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(SLEW_REPAIR_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)
+SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(SLEW_REPAIR_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)$$(if \
+  $$(ECO_ROUTE_SCRIPT_$(1)), $$(RELEASE_OVER_CELLS_$(1)))
 
 $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
     $$(ECO_START_$(1)) $(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.gds
@@ -277,8 +283,8 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	input=$$(REPAIRED_$(1)); \
 	for round in 1 2 3; do \
 	  $$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=$$(ROUTE_SCRIPT_$(1)) \
-	    RUN_LOG_NAME_STEM=6_eco_route$$$$round ECO_INPUT=$$$$input ECO_SDC=$$(FUNC_$(1)) \
-	    ECO_REROUTE_ALL=$$(REROUTE_ALL_$(1)) \
+	    RUN_LOG_NAME_STEM=6_eco_route$$$$round ECO_ROUND=$$$$round ECO_INPUT=$$$$input ECO_SDC=$$(FUNC_$(1)) \
+	    ECO_REROUTE_ALL=$$(REROUTE_ALL_$(1)) ECO_RELEASE_OVER_CELLS=$$(RELEASE_OVER_CELLS_$(1)) \
 	    ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_1_fill.odb \
 	    ECO_RETRY_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_retry$$$$round.odb && break; \
 	  test -f $(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_retry$$$$round.odb -a $$$$round -lt 3 || exit 1; \
@@ -436,6 +442,30 @@ $(HANDOFF)/built.txt: $(RESULTS)/6_final.gds $(MACRO_LIBS) $(SEQ_LIBS) $(SEQ_LIB
 handoff-commit: $(HANDOFF)/built.txt
 	mkdir -p handoff/$(VARIANT)
 	cp $(addprefix $(HANDOFF)/,$(HANDOFF_REVIEWED) built.txt) handoff/$(VARIANT)/
+
+# REVISION REPORT
+# Slack, total negative slack and the nets that an ECO changed, for each mode and corner of one
+# revision on its hand-off SPEF, one session each (flow/revision_report.tcl), into
+# build/report/VARIANT. scripts/revision_table.py sets two revisions side by side.
+REPORT_DIR := build/report/$(VARIANT)
+REPORT_NETS = regs.address?2?*DFF_P_/QN $(REPORT_NETS_$(VARIANT))
+REPORT_NETS_mute := regs.stream_mute*/QN
+REPORT_RUN = $(ORFS_ANY) FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/revision_report.tcl \
+  REPORT_ODB=$(RESULTS)/6_final.odb REPORT_NETS='$(REPORT_NETS)' \
+  TYPICAL_LIB_FILES='$$(call gate_views,$$(TC_NLDM_LIB_FILES)) $$(ADDITIONAL_LIBS)'
+.PHONY: revision-report
+revision-report:
+	rm -rf $(REPORT_DIR)
+	mkdir -p $(REPORT_DIR)
+	for run in func:slow:SS func:typical:TT func:fast:FF shift:slow:SS shift:typical:TT shift:fast:FF; do \
+	  mode=$${run%%:*}; corner=$${run##*:}; orfs=$${run#*:}; orfs=$${orfs%%:*}; \
+	  test -f $(HANDOFF)/mykonos_sfb_$$corner.spef || { echo "revision-report: no $(HANDOFF)/mykonos_sfb_$$corner.spef"; exit 1; }; \
+	  sdc=$(HANDOFF_SDC_func); test $$mode = func || sdc=$(HANDOFF_SDC_shift); \
+	  $(REPORT_RUN) RUN_LOG_NAME_STEM=revision_report_$${mode}_$$corner CORNERS=$$orfs REPORT_MODE=$$mode \
+	    REPORT_SDC=$$sdc REPORT_SPEF=$(HANDOFF)/mykonos_sfb_$$corner.spef \
+	    > $(REPORT_DIR)/$${mode}_$$corner.log 2>&1 || { tail -20 $(REPORT_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	done
+	grep -h '^revision_report:' $(REPORT_DIR)/*.log > $(REPORT_DIR)/report.txt
 
 # FROZEN GRID
 # The production revision keeps the base revision's supply wires, which sign-off's frozen table

@@ -137,9 +137,63 @@ if {$unrouted || ![design_is_routed]} {
   error "eco: $unrouted nets left unrouted"
 }
 set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
-set markers [regexp -all {violation type} [read $report]]
+set text [read $report]
 close $report
+set markers [regexp -all {violation type} $text]
 if {$markers > 0} {
+  # RETRY
+  # A violation that the router could not clear in its iterations sits where held wires leave
+  # the nets around it one way only, as at a new cell's pin beside a start cell's pin. Every net
+  # of the violation, and every net with a wire within N um of it in round N (ECO_ROUND), loses
+  # its wires, and the database is written for the next round to route them; a second
+  # detailed_route in this session would start from the first one's state. Net names stay as
+  # the report gives them, with the escapes that the database names carry.
+  set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+  set margin [expr {round($round * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  set names {}
+  foreach {- sources x1 y1 x2 y2} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      lappend names $name
+    }
+    set micron [$block getDbUnitsPerMicron]
+    lappend boxes [list [expr {round($x1 * $micron) - $margin}] [expr {round($y1 * $micron) - $margin}] \
+      [expr {round($x2 * $micron) + $margin}] [expr {round($y2 * $micron) + $margin}]]
+  }
+  if {[llength $boxes] != $markers} {
+    error "eco: read [llength $boxes] of $markers violations in 5_eco_drc.rpt"
+  }
+  set retry {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set retry [$net getName] $net
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $retry [$net getName]]} {
+      continue
+    }
+    foreach shape [wire_shapes $net] {
+      lassign $shape layer u1 v1 u2 v2
+      foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$u1 <= $x2 && $u2 >= $x1 && $v1 <= $y2 && $v2 >= $y1} {
+          dict set retry [$net getName] $net
+          break
+        }
+      }
+      if {[dict exists $retry [$net getName]]} {
+        break
+      }
+    }
+  }
+  dict for {name net} $retry {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $markers violations left; [dict size $retry] nets within [expr {$margin / double([$block getDbUnitsPerMicron])}] um of them lose their wires for another round: [dict keys $retry]"
+  write_db $::env(ECO_RETRY_OUTPUT)
   error "eco: $markers routing violations left"
 }
 puts "eco: [dict size $open] nets routed, [dict size $held] held nets unchanged"
