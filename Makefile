@@ -173,7 +173,8 @@ $(MUTE_SYNTH): $(MUTE_SYNTH_RAW) $(LAYOUT)/1_synth.odb flow/register_names.py
 # the next one, up to three. The base revision takes the routed flow's layout with the base
 # constraints. The production revision takes two rounds with its own: eco-route repairs the base
 # revision and routes every signal net again, and eco mends what the new wires moved by flavour
-# swaps alone, which need no routing. ECO_HOLD_MARGIN (ps), ECO_SLEW_REPAIR (larger sizes and
+# swaps alone, which need no routing. The muting revision takes two rounds the same way on the
+# production revision, mute-route and mute. ECO_HOLD_MARGIN (ps), ECO_SLEW_REPAIR (larger sizes and
 # cloned drivers for slew, 1 or 0), ECO_REROUTE_ALL (1 or 0) and ECO_SDC_FUNC and ECO_SDC_SHIFT
 # can be set on the command line.
 ECO_SDC_FUNC_base := constraints/mykonos_sfb_func.sdc
@@ -208,24 +209,29 @@ ECO_SLEW_SCRIPT_eco := flow/eco_slew.tcl
 # A cell that a flavour swap slows for hold keeps this much setup slack (ps).
 ECO_SETUP_FLOOR := 20
 
-# The muting revision starts with flow/eco_mute.tcl, which adds the logic of the patched
-# synthesis to the production revision's final database, as flow/eco_patch.py lists it. Its
-# repair keeps 5 ps of hold margin for the new wires, and it resizes nothing, since no start cell
-# may move.
-ECO_PATCH_mute := flow/eco_mute.tcl
+# The muting revision takes two rounds on the production revision, as that revision took on the
+# base one. mute-route starts with flow/eco_mute.tcl, which adds the logic of the patched
+# synthesis to the production revision's final database as flow/eco_patch.py lists it, repairs
+# with 5 ps of hold margin for the new wires, resizes nothing, since no start cell may move,
+# and routes every signal net again: routing only the changed nets beside the kept ones did not
+# come out clean in four attempts (runs/eco-mute.rst). mute then mends what the new wires moved,
+# on the extraction of mute-route, with 1 ps of margin.
+ECO_PATCH_mute-route := flow/eco_mute.tcl
+ECO_SDC_FUNC_mute-route := $(ECO_SDC_FUNC_eco-route)
+ECO_SDC_SHIFT_mute-route := $(ECO_SDC_SHIFT_eco-route)
+ECO_SLEW_REPAIR_mute-route := 0
+ECO_REROUTE_ALL_mute-route := 1
+ECO_HOLD_MARGIN_mute-route := 5
+ECO_SLEW_SCRIPT_mute-route := flow/eco_slew.tcl
+ECO_START_mute-route := $(MUTE_SYNTH)
+ECO_THREADS_mute-route := 12
 ECO_SDC_FUNC_mute := $(ECO_SDC_FUNC_eco-route)
 ECO_SDC_SHIFT_mute := $(ECO_SDC_SHIFT_eco-route)
 ECO_SLEW_REPAIR_mute := 0
 ECO_REROUTE_ALL_mute := 0
-ECO_HOLD_MARGIN_mute := 5
+ECO_HOLD_MARGIN_mute := 1
 ECO_SLEW_SCRIPT_mute := flow/eco_slew.tcl
-ECO_START_mute := $(MUTE_SYNTH)
-ECO_THREADS_mute := 8
-ECO_ROUTE_SCRIPT_mute := flow/eco_route_incremental.tcl
-# A held net whose M1, V1 or M2 wires cross a new cell is routed again, since the router never
-# checks a held wire against a cell (flow/held_wires.tcl). The new cells sit next to their loads
-# in a routed block, so nearly every one lies under some held wire.
-ECO_RELEASE_OVER_CELLS_mute := 1
+ECO_THREADS_mute := 12
 
 # The production rounds were built at 12 threads, and detailed routing repeats exactly only at
 # the thread count it ran at, so they keep it whatever THREADS is.
@@ -300,7 +306,8 @@ endef
 $(eval $(call eco_stage,base,$(ROUTED)))
 $(eval $(call eco_stage,eco-route,base))
 $(eval $(call eco_stage,eco,eco-route))
-$(eval $(call eco_stage,mute,eco))
+$(eval $(call eco_stage,mute-route,eco))
+$(eval $(call eco_stage,mute,mute-route))
 
 # CHECKS
 # The placed database against its constraints in both modes, and against the floorplan and
@@ -344,10 +351,11 @@ report-%: $(LAYOUT)/%.odb
 	  REPORT_ODB=$(LAYOUT)/$*.odb REPORT_SDC=$(LAYOUT)/$*.sdc
 
 # PICTURE
+# IMAGE_START_ODB marks the cells that an ECO added to that database.
 IMAGE_STAGE ?= 3_place
 IMAGE_ODB ?= $(LAYOUT)/$(IMAGE_STAGE).odb
 image: $(IMAGE_ODB)
-	IMAGE_ODB=$< IMAGE_SHAPES=$(WORK)/$(IMAGE_STAGE).shapes openroad -no_init -exit flow/layout_image.tcl
+	$(if $(IMAGE_START_ODB),IMAGE_START_ODB=$(IMAGE_START_ODB)) IMAGE_ODB=$< IMAGE_SHAPES=$(WORK)/$(IMAGE_STAGE).shapes openroad -no_init -exit flow/layout_image.tcl
 	klayout -zz -rd shapes_file=$(WORK)/$(IMAGE_STAGE).shapes -rd image_file=$(WORK)/$(IMAGE_STAGE).png \
 	  -rd width=1000 -r flow/layout_image.py
 
@@ -507,7 +515,7 @@ SIGNOFF_eco := signoff/mykonos_sfb_eco.toml
 SIGNOFF_mute := signoff/mykonos_sfb_mute.toml
 OWN_CHECKS_eco := check-grid-frozen check-grid-frozen-fault
 OWN_CHECKS_mute := check-grid-frozen
-CHAINS_mute := $(WORK)/results/asap7/mykonos_sfb/mute/scan_chains.txt
+CHAINS_mute := $(WORK)/results/asap7/mykonos_sfb/mute-route/scan_chains.txt
 RTL_mute = $(MUTE_RTL)
 SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-revision

@@ -163,6 +163,7 @@ proc gate {name master args} {
   set net [eco_new_net ${name}_y]
   foreach {pin input} $args {
     [$cell findITerm $pin] connect $input
+    note_touched $input
   }
   [$cell findITerm Y] connect $net
   return $net
@@ -201,6 +202,44 @@ for {set bit 0} {$bit < 8} {incr bit} {
   move_pin $data $new
 }
 puts "eco_mute: [llength $new_cells] new cells before repeaters"
+
+# ISOLATION
+# A start net driven by a register that gains new loads keeps its own loads, and the new ones
+# hang on a BUFx2 beside the register, since a scan flop's output is weak and its net was sized
+# for the start loads only (state[2] took three more loads and went over the transition limit).
+set isolated {}
+set isolation_count 0
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [lsearch -exact $new_cells [$driver getInst]] >= 0 ||
+        ![regexp {^(SDF|DFF)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict lappend isolated [$net getName] $iterm
+  }
+}
+set isolation_anchor {}
+dict for {name iterms} $isolated {
+  set net [eco_net $name]
+  set register [[$net getFirstOutput] getInst]
+  set buffer [eco_cell mute_isolation$isolation_count BUFx2_ASAP7_75t_R]
+  set output [eco_new_net mute_isolation${isolation_count}_y]
+  incr isolation_count
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  note_touched $net
+  dict set isolation_anchor [$buffer getName] [$register getLocation]
+}
+puts "eco_mute: $isolation_count register outputs get an isolation buffer for their new loads"
 
 # INITIAL PLACES
 # A new register starts among its own unit's start registers, and a new gate at the mean of the
@@ -243,6 +282,10 @@ set anchored {}
 foreach {name clock} $eco_registers {
   set unit [lindex [split $name .] 0]
   set place($name) [unit_centre $unit]
+  dict set anchored $name 1
+}
+dict for {name point} $isolation_anchor {
+  set place($name) $point
   dict set anchored $name 1
 }
 for {set round 0} {$round < 30} {incr round} {
@@ -290,6 +333,8 @@ unset place
 # REPEATERS
 # A net whose far loads lie over 60 um from its driver gets a chain of buffers along the line to
 # those loads, one every 60 um or less, so that its wire stays well under the transition limit.
+# The first stands at the driver, whose own net then stays short: a scan flop or a small gate
+# that drove the first 60 um itself went to 215 ps at SS once routed.
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -333,7 +378,7 @@ dict for {name net} $long_nets {
   set target [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
   set stages [expr {int(ceil(double([distance $origin $target]) / $reach))}]
   set input $net
-  for {set stage 1} {$stage <= $stages} {incr stage} {
+  for {set stage 0} {$stage < $stages} {incr stage} {
     set buffer [eco_cell mute_repeater$repeaters BUFx4_ASAP7_75t_R]
     set output [eco_new_net mute_repeater${repeaters}_y]
     incr repeaters
@@ -353,9 +398,28 @@ dict for {name net} $long_nets {
 }
 
 # CLOCKS
-# Each new register hangs on the nearest leaf buffer of its own clock's ungated tree.
+# Each new register hangs on the nearest leaf buffer of its own clock's ungated tree that has
+# room left: the new registers of a clock are spread over its leaves, two at most on a leaf
+# where there are enough leaves (s_axi_aclk has two, so four each). Eight new sinks on one
+# s_axi_aclk leaf took its clock pin slew to 61.5 ps at TT (limit 60) and delayed its start
+# sinks into a hold miss at FF.
 set leaf_pattern(clk) {^clknet_leaf_\d+_clk_regs$}
 set leaf_pattern(s_axi_aclk) {^clknet_\d+_\d+__leaf_s_axi_aclk_regs$}
+foreach clock {clk s_axi_aclk} {
+  set leaves 0
+  foreach net [$block getNets] {
+    if {[regexp $leaf_pattern($clock) [$net getName]]} {
+      incr leaves
+    }
+  }
+  set registers [llength [lsearch -all -exact $eco_registers $clock]]
+  if {!$leaves} {
+    error "eco_mute: no leaf of $clock"
+  }
+  set leaf_room($clock) [expr {max(2, int(ceil(double($registers) / $leaves)))}]
+  puts "eco_mute: $registers new $clock registers over $leaves leaves, at most $leaf_room($clock) a leaf"
+}
+set leaf_sinks {}
 foreach {name clock} $eco_registers {
   set flop [$block findInst $name]
   set point [$flop getLocation]
@@ -363,6 +427,9 @@ foreach {name clock} $eco_registers {
   set best_distance 1e30
   foreach net [$block getNets] {
     if {![regexp $leaf_pattern($clock) [$net getName]]} {
+      continue
+    }
+    if {[dict exists $leaf_sinks [$net getName]] && [dict get $leaf_sinks [$net getName]] >= $leaf_room($clock)} {
       continue
     }
     set buffer [[$net getFirstOutput] getInst]
@@ -377,7 +444,35 @@ foreach {name clock} $eco_registers {
   }
   [$flop findITerm CLK] connect $best
   note_touched $best
+  dict incr leaf_sinks [$best getName]
   puts [format "eco_mute: %s on %s, %.1f um from its buffer" $name [$best getName] [expr {$best_distance / double($micron)}]]
+}
+
+# SCAN ENABLE
+# The new registers of each clock take their scan enable from a BUFx4 of their own among them,
+# which the stitching below feeds from the enable net of the chain that they join: seventeen
+# more loads on that net's leaf buffer took its slew to 147 ps at SS.
+set enable_buffers {}
+foreach clock {clk s_axi_aclk} {
+  set x 0
+  set y 0
+  set count 0
+  foreach {name register_clock} $eco_registers {
+    if {$register_clock eq $clock} {
+      set point [[$block findInst $name] getLocation]
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+      incr count
+    }
+  }
+  if {!$count} {
+    continue
+  }
+  set buffer [eco_cell mute_scan_enable_$clock BUFx4_ASAP7_75t_R]
+  [$buffer findITerm Y] connect [eco_new_net mute_scan_enable_${clock}_y]
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  dict set enable_buffers $clock $buffer
 }
 
 # LEGALISATION
@@ -473,13 +568,18 @@ foreach clock {clk s_axi_aclk} {
   # stitching, scan in to scan out: ... previous, ordered ..., next
   set next [$block findInst $next_name]
   set scan_in [[$next findITerm SI] getNet]
-  set enable [[$next findITerm SE] getNet]
+  set enable_buffer [dict get $enable_buffers $clock]
+  if {[[$enable_buffer findITerm A] getNet] ne "NULL"} {
+    error "eco_mute: the scan enable buffer of $clock feeds two chains"
+  }
+  [$enable_buffer findITerm A] connect [[$next findITerm SE] getNet]
+  note_touched [[$next findITerm SE] getNet]
+  set enable [[$enable_buffer findITerm Y] getNet]
   foreach name $ordered {
     set flop [$block findInst $name]
     [$flop findITerm SI] connect $scan_in
     [$flop findITerm SE] connect $enable
     note_touched $scan_in
-    note_touched $enable
     set scan_in [[$flop findITerm QN] getNet]
   }
   move_pin [$next findITerm SI] $scan_in

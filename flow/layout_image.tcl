@@ -34,4 +34,25 @@ foreach inst [$block getInsts] {
     shape $unit [$inst getBBox]
   }
 }
+# NEW CELLS
+# With IMAGE_START_ODB, every cell that the start database lacks is marked by a square of 2 um
+# around its centre, since a single cell is under a pixel wide in the picture.
+if {[info exists ::env(IMAGE_START_ODB)]} {
+  set start_db [odb::dbDatabase_create]
+  odb::read_db $start_db $::env(IMAGE_START_ODB)
+  set start [[$start_db getChip] getBlock]
+  set half [expr {[$block getDbUnitsPerMicron]}]
+  set marked 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller] || [$start findInst [$inst getName]] ne "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    puts $out "new [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]"
+    incr marked
+  }
+  puts "layout_image: $marked new cells marked"
+}
 close $out

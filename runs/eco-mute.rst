@@ -121,6 +121,13 @@ Incremental route
      - as 2, and a held net is also routed again when its M2 wires cross the whole area of a new
        cell, whose pins need those tracks (575 nets open, 228 of them released held nets)
      - 1,539, 133, 104, 11, 5, then 1 to 8 up to the 64th; one M2 short left; the same crash
+   * - 4
+     - ``make final VARIANT=mute`` at 48281d9: as 3 (``ECO_RELEASE_OVER_CELLS = 1`` in the
+       stage's settings), with the access points of held pins cleared before routing, and a
+       violation left after the router's 64 iterations hands its nets and every net with a wire
+       within N um of it to round N + 1
+     - round 1: 1,445, 161, 106, 25, 9, 9, then 1 to 5 up to the 64th, the same M2 short left,
+       110 nets handed on; round 2: 377, 58, 44, 1, 1, 0. No held net changed its wires
 
 Attempt 1 was stopped in its third session after 9 iterations at 8 threads (about 25 minutes a
 session), since the violations had stayed near 560 for five iterations. Attempt 2 held 56,888
@@ -158,13 +165,54 @@ and the held nets' pins are marked special for the run. Both attempts ran from t
 database (the ECO stage of 7d74dcd, 6 minutes at 8 threads up to routing). Attempts 2 and 3
 took about 45 and 25 minutes at 8 threads.
 
-Three attempts have not routed the change incrementally. The next steps are to leave the held
-nets' pins unmarked (or to write the routed nets back in a session of their own, as the DEF
-splice of the method suggests), and to give up the held net in the last short or keep new cells
-a site further from the register block's wires. Routing the revision as the production revision
-was, every signal net again, would break the 500-net ceiling, which would then stay a listed
-miss. The revision is therefore not routed, and sign-off of revision ``mute`` has not been run on
-a routed database.
+Attempts 2 and 3 ended in a fault of the router rather than in its result, so a fourth was made
+with that fault removed (c7dbe94, 48281d9). It cleared the stored access points of every pin
+before routing, so the write-back no longer crashed, released the held nets over new cells as
+attempt 3 did, and handed the violation that the router left after its iterations, with every
+net within 1 um of it, to a second round. The violation was the short of attempt 3: the Y pin of
+``mute_88816`` (OA211x2, M1 bar at x 63.530 to 63.648 um) stands one site from the inverter
+``_46317_``, whose net ``ingress.inner_self[49]`` had its M2 wire and a V2 via over that pin. In
+round 2 the router cleared it in 5 iterations with the 110 nets around it free. Round 1 took 18
+minutes and round 2 six, at 8 threads, and ``make final VARIANT=mute`` took 37 minutes in all.
+
+Sign-off of that database (``signoff run --record``, stopped after 21 checks) failed where the
+router had reported nothing:
+
+- ``routing`` found 155 rule violations: corner spacing on M2 to M4 (122), end-of-line keep-out
+  and spacing on M2 and M4 (32), and one metal spacing on M2. In 139 of them one net is a held
+  net, whose wires equal the production database's, and the other a routed one; in 16 both nets
+  were routed. The router checks a routed wire against the held nets' special wires, but these
+  rules were not met against them. The incremental method does not give a clean route here.
+- ``lvs`` and ``parasitics``: two nets open, ``_05982_`` and ``_05983_`` (the outputs of ``address[4]``
+  and ``address[3]``), which reach ``place11085/A`` and ``place11095/A`` but not the read decode
+  gate ``mute_read_low``. ``flow/eco_mute.tcl`` connected its gates to start nets without taking
+  those nets' wires away, so they were held. Fixed: every start net that a new gate reads loses
+  its wires.
+- ``electrical``: 172 pins over 120 ps at SS, worst 217.8 ps at ``mute_repeater18/A``. The eight
+  ``stream_mute`` outputs (SDFHx1) each drove the first 60 um to a repeater themselves; the two
+  scan enable nets that the new registers joined carried 17 and 8 more loads; ``state[2]`` took
+  three more loads; two nets that were routed again over new cells came out longer. The repair
+  sessions had not seen any of it, since a new net has no parasitics until it is extracted.
+- ``clocks``: clock pin slew 61.5 ps at TT against 60 at ``regs.awready_reg``, on the
+  ``s_axi_aclk`` leaf that took all eight new registers of that clock, and ``slack``: hold
+  -4.45 ps at FF from ``s_axi_arvalid`` to ``regs.state[3]``, a sink of the same leaf.
+
+Equiv, frozen, structure, crossings, bench, coverage, design, corners, macros, placement, grid,
+size, sdc, constrained, exceptions, power and gatesim passed. ``signoff run --only frozen,goals``
+on the same database counted 626 nets routed again, against the ceiling of 500 (241 cells
+added, 2 resized, none moved). The 106 start nets that had no wires before routing and the 345
+held nets released over new cells or around the violation make 451 of them; where the other
+175 come from was not traced.
+
+After four attempts the revision is routed as the production revision was: ``mute-route``
+patches, repairs and routes every signal net again on new guides (``flow/eco_route.tcl`` with
+``ECO_REROUTE_ALL = 1``), and ``mute`` repairs on the extraction of ``mute-route``, as ``eco``
+did on ``eco-route``. ``flow/eco_mute.tcl`` now also starts each repeater chain at its driver,
+gives the new registers of each clock their own scan enable buffer, hangs at most two new
+registers on one clock leaf, and puts a BUFx2 beside a start register whose output gains new
+loads. Routing every net again breaks the ceiling of 500 nets routed again, which stays a listed
+miss (below). ``flow/eco_route_incremental.tcl`` and ``flow/held_wires.tcl`` stay as the
+method of attempts 2 to 4; no revision uses them.
 
 What was not run
 ----------------
