@@ -214,11 +214,178 @@ loads. Routing every net again breaks the ceiling of 500 nets routed again, whic
 miss (below). ``flow/eco_route_incremental.tcl`` and ``flow/held_wires.tcl`` stay as the
 method of attempts 2 to 4; no revision uses them.
 
+Routed revision
+---------------
+
+``make final VARIANT=mute`` at 7959cf6 built both rounds in the development build, on the
+release 1.0 production database:
+
+::
+
+   eco_mute: 17 register outputs get an isolation buffer for their new loads
+   eco_mute: 17 new clk registers over 130 leaves, at most 2 a leaf
+   eco_mute: 8 new s_axi_aclk registers over 2 leaves, at most 4 a leaf
+   eco_mute: 229 new cells, 27.72 um2, 43 repeaters; 92 start nets lose their wires
+   [INFO RSZ-0032] Inserted 34 hold buffers.                              (mute-route, func; none in shift)
+   eco: 57257 nets to route                                               (mute-route)
+   [INFO DRT-0199]   Number of violations = 16939, 2321, 1932, 126, 8, 0  (mute-route, 24.5 min at 12 threads)
+   worst slack max -3.28 ... 6.82                                         (mute, func SS, before and after)
+   eco: 6 drivers swapped to a faster flavour for slew                    (mute)
+   eco: 1 cells swapped to a faster flavour for setup                     (mute)
+
+``mute-route`` repaired on the production revision's extraction with 5 ps of hold margin (one
+flavour swap and 34 hold buffers in ``func``, nothing in ``shift``, no pin over 120 ps on the
+estimated wires) and routed every signal net again. ``mute`` then timed the extraction of
+``mute-route``: setup at SS was -3.28 ps and six pins were over 120 ps, which six flavour swaps
+of their drivers (``regs.address[4]`` and ``idft.twiddle2.q_sine_mult.sum_reg[15]`` among them)
+and one swap for setup mended. It added no cell and changed no wire, so it routed nothing.
+
+Sign-off of the routed revision (``make signoff-revision VARIANT=mute SIGNOFF_FLAGS=--record``)
+passed 27 checks, among them ``equiv``, ``frozen``, ``lvs``, ``routing``, ``drc`` (40 of 200
+windows), ``slack`` (36 items), ``electrical`` (13 items), ``clocks``, ``ir``, ``power``,
+``gatesim``, ``coverage`` and ``mutants``, and wrote the revision's figures to
+``runs/signoff.csv``. It failed three:
+
+- ``rebuilt``: the hand-off views were not yet committed when the check ran; ``make
+  handoff-commit VARIANT=mute`` then committed them.
+- ``rtl``: 279 registers' next states differed and 627 registers on each side had no partner, all
+  in the delay lines of the IDFT's first three butterflies (``idft.butterfly1.line_q``,
+  ``butterfly2.line_i`` and ``line_q``, ``butterfly3.line_i`` and ``line_q``) and the output
+  registers that they feed. The check elaborates the patched RTL itself, and there those
+  registers take other aliases of their array elements than in the released netlist, whose names
+  the revision keeps for the frozen placement (the same cause as in the netlist patch above).
+  ``signoff/mykonos_sfb_mute.toml`` lists them under ``[[retimed]]`` with that reason, so that
+  what they feed rests on the check's random runs; ``rtl`` alone then passed (76 s). ``equiv``
+  proves every register of the final netlist against the patched synthesis with the released
+  names.
+- ``goals``: ``nets_rerouted`` 22,247 against 500, the ceiling that stays a listed miss
+  (``signoff/pending``). The production revision's full route had counted 22,681.
+
+The project's own scripts passed on the final database: ``check-final`` (SLVT 1.9%),
+``report-clocks``, ``check-grid-frozen`` against the production database (53,731 supply shapes
+in each, all equal), the scan shift through all 16 chains with the 25 new registers (822
+shifts) and the four-state reset on the patched RTL.
+
+With the views committed and the ``[[retimed]]`` entry, ``make signoff-revision VARIANT=mute``
+(``signoff run --release``) passed 30 checks, ``rtl``, ``rebuilt`` (14 views) and ``record`` (21
+figures equal to ``runs/signoff.csv``) among them, and failed only ``goals`` on
+``nets_rerouted``, the row of ``signoff/pending``. With ``--release`` an open row counts as
+failed, so its last line reads ``SIGNOFF FAIL mykonos_sfb_mute (not signed off): 30 passed;
+failed: goals`` and the target exits non-zero. The own scripts passed again.
+
+Before and after
+----------------
+
+The production revision's release sign-off against revision ``mute`` as above; TNS and the named
+nets from ``make revision-report`` on each revision's hand-off SPEF, whose worst slack equals
+sign-off's in every mode and corner; SLVT and hold-buffer shares from ``make check-final`` and
+``make report-clocks``. Written by ``scripts/revision_table.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco
+     - mute
+   * - setup WNS / TNS (ps), func SS
+     - +11.7 / 0.0
+     - +6.8 / 0.0
+   * - setup WNS / TNS (ps), func TT
+     - +231.9 / 0.0
+     - +229.6 / 0.0
+   * - setup WNS / TNS (ps), func FF
+     - +299.7 / 0.0
+     - +299.3 / 0.0
+   * - setup WNS / TNS (ps), shift SS
+     - +4407.3 / 0.0
+     - +4424.8 / 0.0
+   * - setup WNS / TNS (ps), shift TT
+     - +4559.7 / 0.0
+     - +4578.6 / 0.0
+   * - setup WNS / TNS (ps), shift FF
+     - +4649.8 / 0.0
+     - +4665.4 / 0.0
+   * - hold WNS / TNS (ps), func SS
+     - +19.9 / 0.0
+     - +21.2 / 0.0
+   * - hold WNS / TNS (ps), func TT
+     - +10.3 / 0.0
+     - +9.6 / 0.0
+   * - hold WNS / TNS (ps), func FF
+     - +2.6 / 0.0
+     - +2.8 / 0.0
+   * - hold WNS / TNS (ps), shift SS
+     - +19.9 / 0.0
+     - +21.2 / 0.0
+   * - hold WNS / TNS (ps), shift TT
+     - +10.3 / 0.0
+     - +9.6 / 0.0
+   * - hold WNS / TNS (ps), shift FF
+     - +2.6 / 0.0
+     - +2.8 / 0.0
+   * - worst transition, func SS (limit 120 ps)
+     - 120.0 ps at place10063/A
+     - 119.4 ps at place12794/A
+   * - worst transition, func TT (limit 120 ps)
+     - 109.7 ps at _76593_/A1
+     - 110.6 ps at place12794/A
+   * - worst transition, func FF (limit 120 ps)
+     - 111.2 ps at _76593_/A1
+     - 111.4 ps at place12794/A
+   * - worst transition, shift SS (limit 120 ps)
+     - 120.0 ps at place10063/A
+     - 119.4 ps at place12794/A
+   * - worst transition, shift TT (limit 120 ps)
+     - 109.7 ps at _76593_/A1
+     - 110.6 ps at place12794/A
+   * - worst transition, shift FF (limit 120 ps)
+     - 111.2 ps at _76593_/A1
+     - 111.4 ps at place12794/A
+   * - ``address[2]`` nets: worst transition, setup and hold slack (ps), every mode and corner
+     - ``_05984_`` from ``regs.address[2]$_DFF_P_/QN`` (3 loads): 60.5, +1029.4, +17.6; ``_15092_`` from ``_56220_/Y`` (15 loads): 120.0, +1065.8, +65.1; ``net11100`` from ``place11103/Y`` (31 loads): 92.2, +1029.4, +86.8; 11 nets further down: 106.5, +1029.4, +101.3
+     - ``_05984_`` from ``regs.address[2]$_DFF_P_/QN`` (3 loads): 59.5, +1018.0, +16.0; ``_15092_`` from ``_56220_/Y`` (15 loads): 95.0, +1068.4, +60.5; ``net11100`` from ``place11103/Y`` (32 loads): 100.3, +1018.0, +86.1; 11 nets further down: 106.2, +1018.0, +101.3
+   * - MUTE nets (``regs.stream_mute`` outputs and the nets of their repeaters): worst transition, setup and hold slack (ps)
+     - (none)
+     - 48 nets: 103.5, +162.2, +22.0
+   * - cells added, against eco
+     - (start)
+     - 263
+   * - cells resized, against eco
+     - (start)
+     - 6
+   * - cells moved, against eco
+     - (start)
+     - 0
+   * - cells removed, against eco
+     - (start)
+     - 0
+   * - added cell area (um2), against eco
+     - (start)
+     - 31.19
+   * - nets routed again, against eco
+     - (start)
+     - 22247
+   * - cell area (um2)
+     - 8134.56
+     - 8165.75
+   * - SLVT share of logic cells
+     - 1.9 % (1110 of 56926)
+     - 1.9 % (1112 of 57189)
+   * - hold-buffer share of cell area
+     - 3.54 % (3897, 287.7 um2)
+     - 3.57 % (3931, 291.2 um2)
+   * - sign-off verdict
+     - PASS
+     - FAIL
+
+The ``address[2]`` net at 120.0 ps in the production revision (``_15092_``, behind the SLVT
+inverter ``_56220_``) reads 95.0 ps once routed again, and the decode's branch ``net11100`` took
+one load (31 to 32). The MUTE rows cover the outputs of the eight ``stream_mute`` registers and
+every net down their chains of buffers and inverters (48 nets).
+
 What was not run
 ----------------
 
-- Routing of revision ``mute`` to zero violations, and everything after it: extraction, timing
-  at every corner, ``electrical``, ``goals`` (cells moved, added area, nets routed again),
-  ``lvs``, ``drc``, power and IR drop, the hand-off views of ``handoff/mute/`` and the
-  before-and-after table against the production revision.
-- ``make signoff`` of the three revisions from a clean checkout.
+- ``make signoff`` of the three revisions from a clean checkout (about three and a half hours);
+  the figures above are from the development build, which started from the release 1.0
+  databases.

@@ -29,4 +29,4 @@ Records
 - ``signoff-make-46577bf.rst``: make signoff from a clean checkout in the project's home, with the ECO stage
 - ``eco-production.rst``: the production-stepping ECO in two rounds, and the before-and-after table
 - ``release-1.0.rst``: make signoff of both revisions from an empty build folder at the release commit, with the release bars, and its rehearsal at fa07183
-- ``eco-mute.rst``: the stream muting ECO on the production revision: netlist patch, DRT-1231 and two route attempts
+- ``eco-mute.rst``: the stream muting ECO on the production revision: netlist patch, DRT-1231, four incremental route attempts, the two rounds that built the revision, its sign-off and the before-and-after table

@@ -30,3 +30,6 @@ release-1.0,2026-12-22,fa4545c,make signoff from an empty build folder in a fres
 mute-route-1,2026-12-23,f6e5bca,ECO route of revision mute: flow/eco_route.tcl (stopped),,,+5.0 (ECO session),,"1416, 587..554 (third session)",,,"347 nets open; DRT-1231 at untouched SI pins in sessions 1 and 2; stopped after 9 iterations of session 3"
 mute-route-2,2026-12-23,7d74dcd,ECO route of revision mute: kept nets held as special wires (failed),,,+5.0 (ECO session),,"952, 124, 116, 35, 23, then 12 to 25; 10 left",,,"361 nets open, 56888 held; 10 M2 shorts between held and new nets; segmentation fault in the router's write-back"
 mute-route-3,2026-12-23,7d74dcd,ECO route of revision mute: held nets over new cells' M2 tracks released (failed),,,+5.0 (ECO session),,"1539, 133, 104, 11, 5, then 1 to 8; 1 left",,,"575 nets open, 228 of them released held nets; one M2 short; the same segmentation fault in the router's write-back"
+mute-route-4,2026-12-23,48281d9,ECO route of revision mute: held nets over new cells released and a second round around the last violation (failed sign-off),,,+5.0 (ECO session),,"1445, 161, 106, 25, 9, 9, then 1 to 5; round 2: 377, 58, 44, 1, 1, 0",,,"575 then 110 nets routed, 0 router violations; sign-off: 155 rule violations against held wires, 2 opens, 172 pins over 120 ps; 626 nets routed again"
+mute-route,2026-12-23,7959cf6,ECO round 1 of revision mute: patch and repair on the production extraction; every signal net routed again,-3.28 (SS; extracted in round 2),,+2.78 (FF; extracted in round 2),,"16939, 2321, 1932, 126, 8, 0",,,"229 new cells and 34 hold buffers; detailed route 24.5 min at 12 threads"
+mute,2026-12-23,7959cf6,ECO round 2 of revision mute: flavour swaps on the extraction of mute-route,+6.8 (sign-off SS),0,+2.8 (sign-off FF),,0,8165.75,57189,"6 drivers swapped for slew and 1 for setup, no wire changed; sign-off: nets_rerouted 22247 (listed miss), all else passes"

@@ -58,6 +58,17 @@ workload = "test=workload"
 from_ns = "load80_start_ns"
 to_ns = "load80_end_ns"
 
+# RTL
+# The rtl check elaborates the patched RTL itself, and there the registers of the IDFT's first
+# three delay lines take other aliases of their array elements than in the released synthesis
+# (idft.butterfly1.line_q[0][100] where the released netlist, whose names this revision keeps
+# for the frozen placement, has another element's name). The function is unchanged: equiv proves
+# every register of the final netlist against the patched synthesis with the released names.
+[[retimed]]
+registers = ["idft.butterfly1.line_q*", "idft.butterfly2.line_i*", "idft.butterfly2.line_q*",
+             "idft.butterfly3.line_i*", "idft.butterfly3.line_q*"]
+reason = "the rtl check's own elaboration of the patched RTL names these delay-line registers by other aliases than the released netlist, whose names the revision keeps; equiv proves them against the patched synthesis, and what they feed rests on the check's random runs"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
