@@ -96,7 +96,7 @@ Revision ``mute`` adds STREAM_MUTE to the production revision as a functional EC
      - high
      - Incremental routing had not converged on this layout. The closing trial stopped on DRT-1231 at scan pins of untouched flops, and the production revision was routed again on every signal net (22,681), 45 times the 500-net ceiling.
      - The cause of DRT-1231 is found and written down before the revision is routed. After three well-founded attempts the revision is routed as the production revision was, and the ceiling stays a listed miss.
-     - ``runs/eco-mute.rst``: the DRT-1231 diagnosis, violations by pass and the nets routed again; sign-off goal ``nets_rerouted``
+     - ``runs/eco-mute.rst``: the DRT-1231 diagnosis, four incremental attempts (the fourth clean to the router at 626 nets, but with 155 rule violations against the held wires at sign-off), violations by pass; sign-off goal ``nets_rerouted``: 22,247 after routing every signal net again, listed in ``signoff/pending``
    * - M3
      - medium
      - Stream 5 muted at full load, AXI reset alone. A block of stream 5 that started before the reset took its bit after MUTE had cleared, so 64 samples of a live signal went out on the branch that was switched off.
@@ -111,9 +111,9 @@ Revision ``mute`` adds STREAM_MUTE to the production revision as a functional EC
      - medium
      - The MUTE nets run about 180 um from the north-west corner to the east end, and that wire alone gives 107 to 143 ps of transition on M4 or M5, with no cell allowed to move.
      - Repeaters go into free sites along the route, at most 60 um apart, and each net is checked on extraction at SS.
-     - sign-off ``electrical`` at 120 ps; the worst MUTE net in the before-and-after table of ``runs/eco-mute.rst``
+     - sign-off ``electrical`` at 120 ps (worst 119.4 ps at SS, pass); the MUTE nets in the before-and-after table of ``runs/eco-mute.rst`` (worst 103.5 ps)
    * - M6
      - low
      - The new decode needs ``address[2]``, whose net is the worst of the production revision (120.0 ps at SS, driver already SLVT). One more load would give about 123 ps.
      - The decode takes the bit from the flop's buffered branch, not from that net.
-     - sign-off ``electrical``; that net's transition in the before-and-after table of ``runs/eco-mute.rst``
+     - sign-off ``electrical``; that net's transition in the before-and-after table of ``runs/eco-mute.rst`` (95.0 ps once routed again; the branch ``net11100`` 100.3 ps)

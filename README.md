@@ -30,8 +30,11 @@ on both final databases (`runs/release-1.0.rst`). Release notes are in `doc/rele
   transition, with setup, budgets and OCV unchanged (`runs/eco-production.rst`).
 
 Release 1.1 adds per-stream transmit muting as revision `mute`, a functional ECO on the production
-revision's routed database. It is **not released**: its RTL, bench, model and ECO netlist are in
-place and checked, but its layout is not routed yet (below, and `runs/eco-mute.rst`).
+revision's routed database. It is **built and signed off in the development build, not yet
+released**: `signoff run --release` passes 30 checks on it and fails only on the number of nets
+routed again (22,247 against the ceiling of 500), which is listed in `signoff/pending` after four
+incremental route attempts; the clean-checkout `make signoff` of all three revisions has not been
+run (below, `runs/eco-mute.rst`). Release notes for the candidate are in `doc/release-1.1.rst`.
 
 Figures below are from that release run unless another run is named.
 
@@ -121,24 +124,48 @@ own scripts (`runs/release-1.0.rst`):
   database, all equal) and `check-grid-frozen-fault`, which moves one VDD strap by 0.048 um in a
   copy and sees the check fail on it.
 
-### Revision `mute` (release 1.1, in progress)
+### Revision `mute` (release 1.1 candidate)
+
+![Routed layout of revision mute, new cells marked](doc/images/layout_mute.png)
 
 STREAM_MUTE at 0x040 mutes the output blocks of single streams, and ID reads 0x5346_4202
 (`doc/interface.rst`, Stream muting). The RTL and bench changes are patches in `eco/mute/` that
-make applies to copies of `rtl/` and `tb/`, so the released revisions build as before. Status at
-the commit that adds this section, from the development build on the release 1.0 databases:
+make applies to copies of `rtl/` and `tb/`, so the released revisions build as before. The
+picture is its final database with the 263 cells that the production database lacks marked by
+2 um squares (magenta): the new registers and read decode in the register block (north-west),
+the output zeroing and block-select registers at the egress (east end), and repeaters between.
 
-| Item | Status |
-|---|---|
-| Bench on the patched RTL (12 runs, the new `mute` run last) | pass; the `mute` run fails on the released RTL, as it must |
-| Coverage and mutants on the patched RTL | pass; six survivors, the release's less mutant 107, none in the new logic |
-| Model and cases (`stream_mute`) | `make cases-check` passes, every earlier case unchanged |
-| Four-state reset on the patched RTL | pass |
-| Netlist patch (`flow/eco_patch.py`, `flow/eco_mute.tcl`) | 210 new cells, 26.27 um2 (budget 81.34), 43 repeaters, no start cell moved, 79 start nets reconnected |
-| `equiv`, `structure`, `crossings`, `frozen` on the repaired database before routing | pass (25 new sinks excepted in the clock tree) |
-| Scan shift through 16 chains with the 25 new registers | pass (before routing) |
-| Incremental route | **open**: DRT-1231 diagnosed and gone with the other nets held; the third attempt left one M2 short, and OpenROAD crashed writing its result back |
-| Sign-off of the routed revision, hand-off views, release run of all three revisions | **open**, not run |
+The revision is built in two rounds, as the production revision was: `mute-route` adds the
+patched logic (`flow/eco_patch.py`, `flow/eco_mute.tcl`), repairs on the production revision's
+extraction and routes every signal net again; `mute` mends on the extraction of `mute-route`
+by flavour swaps alone. Figures are from the development build at 7959cf6 (views and
+`runs/signoff.csv` rows committed at d138f25), started from the release 1.0 databases, and
+sign-off with `--release`:
+
+| Target | Specification | `eco` (release 1.0) | `mute` |
+|---|---|---|---|
+| Function | STREAM_MUTE, ID 0x5346_4202 | | bench 12 runs pass (the `mute` run fails on the released RTL, as it must); `equiv` against the patched synthesis and `rtl` pass |
+| Setup WNS, func, SS / TT / FF | 0 | +11.7 / +231.9 / +299.7 ps | +6.8 / +229.6 / +299.3 ps |
+| Hold WNS, func and shift, SS / TT / FF (10 ps) | 0 | +19.9 / +10.3 / +2.6 ps | +21.2 / +9.6 / +2.8 ps |
+| TNS, setup and hold, every mode and corner | 0 | 0 | 0 |
+| Max transition, worst at SS | 120 ps | 120.0 ps | 119.4 ps |
+| MUTE nets (48, with their repeaters): transition, setup, hold | 120 ps, 0, 0 | | 103.5 ps, +162.2 ps, +22.0 ps |
+| `address[2]` net at 120.0 ps in `eco` (`_15092_`) | 120 ps | 120.0 ps | 95.0 ps; the decode reads the branch `net11100` (100.3 ps) |
+| Cells moved | 0 | | 0 |
+| Cell area added | at most 81.34 um2 | | 31.19 um2 (263 cells added, 6 swapped) |
+| Nets routed again | at most 500 | | **22,247, a listed miss** (`signoff/pending`) |
+| Frozen ports, pins, pin order, outline, placement, clock tree | unchanged from `eco` | | pass, 25 new sinks excepted; supply wires equal (`make check-grid-frozen`) |
+| SLVT share | at most 28% | 1.9% (1,110) | 1.9% (1,112 of 57,189) |
+| Hold buffers | under 8% of cell area | 3.54% (3,897) | 3.57% (3,931, 291.2 um2) |
+| Scan | 16 chains | shifted clean | 16 chains with the 25 new registers, 822 shifts, clean |
+| Four-state reset, IR drop, DRC (40 of 200 windows), LVS, power | | pass | pass; power 74.7 mW at 80% load (an estimate) |
+
+The full before-and-after table, with every mode and corner, is in `runs/eco-mute.rst`. The
+`rtl` check elaborates the patched RTL itself and names the registers of the IDFT's first three
+delay lines by other aliases than the released netlist, whose names the revision keeps for the
+frozen placement; `signoff/mykonos_sfb_mute.toml` lists those registers under `[[retimed]]`, so
+that in `rtl` what they feed rests on its random runs, while `equiv` proves them against the
+patched synthesis with the released names.
 
 ### Hand-off views
 
@@ -150,6 +177,22 @@ VARIANT=NAME` builds. Each sign-off configuration compares the committed views w
 `s_axi_aclk`, resets, scan, the pin order and the block's own IR drop.
 
 ### Open
+
+Release 1.1 (revision `mute`) is open:
+
+- **Nets routed again: 22,247 against the ceiling of 500**, listed in `signoff/pending`. Routing
+  only the changed nets beside the kept wires was tried four times (`runs/eco-mute.rst`). The
+  fourth reached zero router violations at 626 nets, but sign-off then found 155 corner-spacing
+  and end-of-line violations between routed wires and the held ones, which the router had not
+  checked, so the revision is routed again on every signal net.
+- **The release run has not been made**: `make signoff` of all three revisions from a clean
+  checkout, which also builds `mute` from the production revision that it rebuilds. The
+  `mute` figures come from the development build, which started from the release 1.0
+  databases. `make signoff` will exit non-zero on `mute` as long as the pending row stands,
+  since `--release` counts an open row as failed.
+- `rtl` does not pair 1,440 delay-line registers of the IDFT's first three butterflies with the
+  RTL and compares what they feed by random runs only (`[[retimed]]`, above); `equiv` proves
+  them against the patched synthesis.
 
 Nothing that release 1.0 is judged on is open: both revisions sign off with the release bars
 and no pending row. What the release does not cover, or covers only as an estimate:
@@ -183,12 +226,15 @@ and no pending row. What the release does not cover, or covers only as an estima
     make cts route     # clock trees, shift-mode hold, global and detailed routing
     make layout        # fill, final report and GDS of the routed flow (variant base-route)
     make final         # the ECO stage on it, giving the base revision (VARIANT=eco: the production revision)
-    make signoff       # both revisions from a clean checkout, their hand-off views, signoff --release
+    make signoff       # all three revisions from a clean checkout, their hand-off views, signoff --release
                        # and the own scripts; SIGNOFF_FLAGS=--record writes runs/signoff.csv instead
     make check-final report-clocks   # the own scripts on the final database
     make handoff       # GDS, LEF, Liberty, netlist, SPEF, SDC and pin order into build/handoff/VARIANT
     make mute-rtl mute-tb mute-synth   # revision mute: patched RTL and bench, and their synthesis
-    make final VARIANT=mute            # the muting ECO on the production revision's final database
+    make final VARIANT=mute            # the muting ECO on the production revision's final database, two rounds
+    make revision-report VARIANT=NAME  # slack, TNS and the changed nets per mode and corner on the hand-off SPEF
+    python3 scripts/revision_table.py eco=... mute=...   # before-and-after table from those (see its header)
+    make image IMAGE_ODB=... IMAGE_START_ODB=...         # layout picture, cells new since the start marked
 
 The flow lays the block out once, as variant `base-route`. The ECO stage (`flow/eco.tcl`,
 `flow/eco_route.tcl`, `flow/eco_slew.tcl`) runs on a routed database with sign-off's extraction.
