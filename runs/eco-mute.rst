@@ -279,7 +279,9 @@ Before and after
 The production revision's release sign-off against revision ``mute`` as above; TNS and the named
 nets from ``make revision-report`` on each revision's hand-off SPEF, whose worst slack equals
 sign-off's in every mode and corner; SLVT and hold-buffer shares from ``make check-final`` and
-``make report-clocks``. Written by ``scripts/revision_table.py``:
+``make report-clocks``. Written by ``scripts/revision_table.py``, which was seen to stop on a
+missing file and on the revision report of ``mute`` given with the sign-off report of ``eco``
+(setup WNS 6.8 ps against 11.7 ps):
 
 .. list-table::
    :header-rows: 1
