@@ -385,6 +385,16 @@ inverter ``_56220_``) reads 95.0 ps once routed again, and the decode's branch `
 one load (31 to 32). The MUTE rows cover the outputs of the eight ``stream_mute`` registers and
 every net down their chains of buffers and inverters (48 nets).
 
+Repeat
+------
+
+``make final handoff VARIANT=mute`` ran again at 862e6ca in a fresh clone, on a copy of the
+development build with both rounds' results and stamps removed, so that the patched RTL was
+applied and synthesised again too. It gave the same violations by pass (16,939 to 0), the same
+six flavour swaps, and a netlist and three SPEF files with the checksums of
+``handoff/mute/built.txt``; the 14 committed views were byte for byte equal. Only the GDS checksum
+differs, at the same size, since the GDS carries its write date.
+
 What was not run
 ----------------
 
