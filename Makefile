@@ -517,6 +517,9 @@ OWN_CHECKS_eco := check-grid-frozen check-grid-frozen-fault
 OWN_CHECKS_mute := check-grid-frozen
 CHAINS_mute := $(WORK)/results/asap7/mykonos_sfb/mute-route/scan_chains.txt
 RTL_mute = $(MUTE_RTL)
+# Sources that a revision's design description reads and that make generates: mute's bench and
+# RTL are the patched copies in build/mute, which no build stage makes for the bench.
+SOURCES_SIGNOFF_mute := mute-rtl mute-tb
 SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-revision
 
@@ -541,6 +544,7 @@ signoff:
 
 signoff-revision:
 	@status=0; \
+	$(if $(SOURCES_SIGNOFF_$(VARIANT)),$(MAKE) --no-print-directory $(SOURCES_SIGNOFF_$(VARIANT)) || status=1;) \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run $(SIGNOFF_$(VARIANT)) $(SIGNOFF_FLAGS) --out build/signoff/$(basename $(notdir $(SIGNOFF_$(VARIANT)))) \
 	  -j $(SIGNOFF_JOBS) || status=1; \
