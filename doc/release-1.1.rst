@@ -5,11 +5,13 @@ Release 1.1 adds per-stream transmit muting to the production stepping as a thir
 ``mute``, built as a functional ECO on the production revision's routed database. The ``base``
 and ``eco`` revisions of release 1.0 stay as released.
 
-Status: candidate, not released. Revision ``mute`` is built and signed off in the development
-build (views and figures committed at d138f25, built by the stage at 7959cf6), and fails the
-release bars only on the number of nets routed again, a listed miss (below). The release run,
-``make signoff`` of all three revisions from a clean checkout, has not been made; the release
-commit is named once it has.
+Status: candidate, not released. ``make signoff`` from an empty build folder in a clean clone at
+4566964 built all three revisions with the committed netlists, SPEF and views; ``make signoff``
+at 8224b49, which first makes the patched bench that the muting revision's sign-off reads,
+signed them off on that build without rebuilding a stage (``runs/release-1.1.rst``). ``base``
+and ``eco`` pass the release bars; ``mute`` fails them only on the number of nets routed again,
+a listed miss (below). The release run, one ``make signoff`` from an empty build folder at the
+release commit, has not been made; the release commit is named once it has.
 
 
 What changes
@@ -32,7 +34,8 @@ What changes
 Measured
 --------
 
-Sign-off of revision ``mute`` with ``--release`` (``runs/eco-mute.rst``):
+Sign-off of revision ``mute`` with ``--release`` (``runs/eco-mute.rst``; the same figures at
+8224b49, ``runs/release-1.1.rst``):
 
 .. list-table::
    :header-rows: 1

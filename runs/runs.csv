@@ -33,3 +33,5 @@ mute-route-3,2026-12-23,7d74dcd,ECO route of revision mute: held nets over new c
 mute-route-4,2026-12-23,48281d9,ECO route of revision mute: held nets over new cells released and a second round around the last violation (failed sign-off),,,+5.0 (ECO session),,"1445, 161, 106, 25, 9, 9, then 1 to 5; round 2: 377, 58, 44, 1, 1, 0",,,"575 then 110 nets routed, 0 router violations; sign-off: 155 rule violations against held wires, 2 opens, 172 pins over 120 ps; 626 nets routed again"
 mute-route,2026-12-23,7959cf6,ECO round 1 of revision mute: patch and repair on the production extraction; every signal net routed again,-3.28 (SS; extracted in round 2),,+2.78 (FF; extracted in round 2),,"16939, 2321, 1932, 126, 8, 0",,,"229 new cells and 34 hold buffers; detailed route 24.5 min at 12 threads"
 mute,2026-12-23,7959cf6,ECO round 2 of revision mute: flavour swaps on the extraction of mute-route,+6.8 (sign-off SS),0,+2.8 (sign-off FF),,0,8165.75,57189,"6 drivers swapped for slew and 1 for setup, no wire changed; sign-off: nets_rerouted 22247 (listed miss), all else passes"
+release-1.1-rehearsal,2026-12-23,4566964,make signoff from an empty build folder in a fresh clone (three revisions; release bars),+10.1 base / +11.7 eco / +6.8 mute (SS),0.0,+5.0 base / +2.6 eco / +2.8 mute (FF),0,0 beyond stock,8126.6 / 8134.6 / 8165.7,56854 / 56926 / 57189,"3 h 21 min; SIGNOFF PASS --release for base and eco; mute built, its sign-off stopped on the missing patched bench (22 passed); netlist, SPEF and views equal to the committed ones"
+signoff-8224b49,2026-12-23,8224b49,make signoff on the rehearsal's build (no stage rebuilt; release bars),+10.1 base / +11.7 eco / +6.8 mute (SS),0.0,+5.0 base / +2.6 eco / +2.8 mute (FF),0,0 beyond stock,8126.6 / 8134.6 / 8165.7,56854 / 56926 / 57189,"28 min; SIGNOFF PASS --release for base (30) and eco (31); mute 30 passed, fails only goals on nets_rerouted 22247 (listed miss); record equal to runs/signoff.csv; own scripts pass on all three"
