@@ -1,17 +1,15 @@
-mykonos-sfb release 1.1 (candidate)
-===================================
+mykonos-sfb release 1.1
+=======================
 
 Release 1.1 adds per-stream transmit muting to the production stepping as a third revision,
 ``mute``, built as a functional ECO on the production revision's routed database. The ``base``
 and ``eco`` revisions of release 1.0 stay as released.
 
-Status: candidate, not released. ``make signoff`` from an empty build folder in a clean clone at
-4566964 built all three revisions with the committed netlists, SPEF and views; ``make signoff``
-at 8224b49, which first makes the patched bench that the muting revision's sign-off reads,
-signed them off on that build without rebuilding a stage (``runs/release-1.1.rst``). ``base``
-and ``eco`` pass the release bars; ``mute`` fails them only on the number of nets routed again,
-a listed miss (below). The release run, one ``make signoff`` from an empty build folder at the
-release commit, has not been made; the release commit is named once it has.
+Release commit: b4f777f. ``make signoff`` from an empty build folder in a clean clone at
+b4f777f built all three revisions with the committed netlists, SPEF and views, and signed them
+off (``runs/release-1.1.rst``). ``base`` and ``eco`` end SIGNOFF PASS with ``--release``.
+``mute`` is not signed off in full: it fails the release bars only on the number of nets routed
+again, a listed miss (below), so its verdict reads SIGNOFF FAIL with every other check passed.
 
 
 What changes
@@ -34,8 +32,8 @@ What changes
 Measured
 --------
 
-Sign-off of revision ``mute`` with ``--release`` (``runs/eco-mute.rst``; the same figures at
-8224b49, ``runs/release-1.1.rst``):
+Sign-off of revision ``mute`` with ``--release`` (``runs/eco-mute.rst``; the same figures in
+the release run at b4f777f, ``runs/release-1.1.rst``):
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 release-1.1: make signoff of all three revisions
 ================================================
 
-Release 1.1 is to be built and signed off by ``make signoff`` from an empty build folder, in a
+Release 1.1 is built and signed off by ``make signoff`` from an empty build folder, in a
 clean clone inside the project's home, as release 1.0 was (``release-1.0.rst``). For three
 revisions the target builds the layout (``base-route``), the base revision, the two production
 rounds (``eco-route``, ``eco``), the synthesis of the patched RTL (``mute-synth``), the two muting
@@ -9,9 +9,9 @@ rounds (``mute-route``, ``mute``) and each revision's hand-off views, runs ``sig
 --release`` on each revision and then the project's own scripts. The base and production
 revisions are signed off on 4 threads while the next revision builds.
 
-This record holds a rehearsal at 4566964, which found one gap, and a second ``make signoff`` in
-the same clone at 8224b49, after the gap was closed. The release run itself, one ``make signoff``
-from an empty build folder at the release commit, has not been made yet.
+This record holds a rehearsal at 4566964, which found one gap, a second ``make signoff`` in the
+same clone at 8224b49, after the gap was closed, and the release run at b4f777f: one ``make
+signoff`` from an empty build folder in a fresh clone, which makes b4f777f release 1.1.
 
 Rehearsal at 4566964
 --------------------
@@ -92,10 +92,66 @@ survivors are 17, 21 and 29 over all modules and 96, 103 and 105 in control logi
 survivors of release 1.0 less mutant 107, which was set aside here. Line coverage is 99.4% and
 branch coverage 98.1% on the patched RTL.
 
-What is not yet done
---------------------
+Release run at b4f777f
+----------------------
 
-- The release run: one ``make signoff`` from an empty build folder at the release commit.
-  The rehearsal built every stage at 4566964, and 8224b49 changed no stage's input, but the
-  build and the sign-off that passed are two runs at two commits.
-- Revision ``mute`` stays open on ``nets_rerouted`` (``eco-mute.rst``).
+A fresh clone of main at b4f777f inside the project's home, with ``build`` linked to an empty
+folder, ran ``make signoff`` with no other setting from 20:12 to 23:17 UTC on 2026-12-23 (3 hours
+5 minutes), and ended with exit 2, as it must while the pending row stands. The machine had been
+set up anew since the rehearsal: Debian 13.6, with signoff 1.6d, OpenROAD 26Q2 and Yosys 0.69.
+Detailed routing took 41 minutes for ``base-route`` at 8 threads, 29 minutes for ``eco-route``
+and 28 minutes for ``mute-route`` at 12. Excerpts of its log::
+
+   [INFO DRT-0199]   Number of violations = 16878, 2570, 2064, 105, 4, 0   (base-route)
+   worst slack max 10.09                                           (base, 6_finish.rpt)
+   [INFO RSZ-0032] Inserted 67 hold buffers.                       (eco-route, func)
+   [INFO DRT-0199]   Number of violations = 17007, 2482, 2073, 123, 1, 0   (eco-route)
+   eco: func: 3 flavour steps for slew, 0 pins left over the limit (eco)
+   worst slack max 11.70                                           (eco, 6_finish.rpt)
+   eco_mute: 229 new cells, 27.72 um2, 43 repeaters; 92 start nets lose their wires
+   [INFO RSZ-0032] Inserted 34 hold buffers.                       (mute-route, func)
+   [INFO DRT-0199]   Number of violations = 16939, 2321, 1932, 126, 8, 0   (mute-route)
+   eco: 6 drivers swapped to a faster flavour for slew             (mute)
+   worst slack max 6.82                                            (mute, 6_finish.rpt)
+   SIGNOFF PASS mykonos_sfb: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS mykonos_sfb_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF FAIL mykonos_sfb_mute (not signed off): 30 passed; failed: goals; not applicable:
+     antenna, levels, faults
+     fail nets_rerouted: 22247 (at most 500) [open: 22,247 against 500. ...]
+   PASS  record       20 of 20 items passed                          (base)
+   PASS  record       21 of 21 items passed                          (eco, mute)
+   PASS  lock         2 of 2 items passed                            (each revision)
+   check_floorplan: PASS, report_clocks: PASS                      (all three revisions)
+   check_grid_frozen: PASS                                         (eco against base, mute against eco)
+   check_grid_frozen: FAIL 2 supply shapes differ                  (check-grid-frozen-fault, as required)
+   SCAN SHIFT PASS: 16 chains, 814 shifts                          (base, eco)
+   SCAN SHIFT PASS: 16 chains, 822 shifts                          (mute)
+   four_state_reset: PASS                                          (released RTL, and patched RTL)
+
+The figures of the own scripts read as before: SLVT 1,071 cells (1.9%) in ``base``, 1,110 in
+``eco`` and 1,112 in ``mute``; hold buffers 3.45%, 3.54% and 3.57% of the cell area. In
+``mute``'s sign-off ``mutants`` caught 27 of 30 over all modules and 17 of 20 in control logic
+(mutant 107 set aside by rule and redrawn), with the six survivors of the run at 8224b49 (17, 21
+and 29 over all modules, 96, 103 and 105 in control logic); line coverage is 99.4% (661 of 665)
+and branch coverage 98.1% (263 of 268). ``base`` and ``eco`` keep the seven survivors of release
+1.0.
+
+What the release run built equals what was committed:
+
+- The netlist and the three SPEF files of each revision have the checksums in
+  ``handoff/*/built.txt`` (those of the release 1.0 build for ``base`` and ``eco``, of the
+  development build at 7959cf6 for ``mute``). The GDS files have the committed sizes and other
+  checksums, as each GDS carries its write date. The committed ``built.txt`` files still name the
+  commits of those builds.
+- All 14 committed views of each revision are byte for byte those that the release run wrote
+  (``cmp`` on 42 files), and ``rebuilt`` passed in each revision's sign-off.
+- ``record`` compared every recorded figure of each revision with ``runs/signoff.csv`` and all
+  passed.
+
+What stays open
+---------------
+
+- Revision ``mute`` stays open on ``nets_rerouted`` (``eco-mute.rst``): 22,247 nets routed again
+  against the ceiling of 500, the row in ``signoff/pending``. ``--release`` counts an open row as
+  failed, so ``mute``'s verdict is SIGNOFF FAIL and ``make signoff`` exits non-zero; every other
+  check of ``mute`` passed.

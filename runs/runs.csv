@@ -35,3 +35,4 @@ mute-route,2026-12-23,7959cf6,ECO round 1 of revision mute: patch and repair on 
 mute,2026-12-23,7959cf6,ECO round 2 of revision mute: flavour swaps on the extraction of mute-route,+6.8 (sign-off SS),0,+2.8 (sign-off FF),,0,8165.75,57189,"6 drivers swapped for slew and 1 for setup, no wire changed; sign-off: nets_rerouted 22247 (listed miss), all else passes"
 release-1.1-rehearsal,2026-12-23,4566964,make signoff from an empty build folder in a fresh clone (three revisions; release bars),+10.1 base / +11.7 eco / +6.8 mute (SS),0.0,+5.0 base / +2.6 eco / +2.8 mute (FF),0,0 beyond stock,8126.6 / 8134.6 / 8165.7,56854 / 56926 / 57189,"3 h 21 min; SIGNOFF PASS --release for base and eco; mute built, its sign-off stopped on the missing patched bench (22 passed); netlist, SPEF and views equal to the committed ones"
 signoff-8224b49,2026-12-23,8224b49,make signoff on the rehearsal's build (no stage rebuilt; release bars),+10.1 base / +11.7 eco / +6.8 mute (SS),0.0,+5.0 base / +2.6 eco / +2.8 mute (FF),0,0 beyond stock,8126.6 / 8134.6 / 8165.7,56854 / 56926 / 57189,"28 min; SIGNOFF PASS --release for base (30) and eco (31); mute 30 passed, fails only goals on nets_rerouted 22247 (listed miss); record equal to runs/signoff.csv; own scripts pass on all three"
+release-1.1,2026-12-23,b4f777f,make signoff from an empty build folder in a fresh clone (three revisions; release bars),+10.1 base / +11.7 eco / +6.8 mute (SS),0.0,+5.0 base / +2.6 eco / +2.8 mute (FF),0,0 beyond stock,8126.6 / 8134.6 / 8165.7,56854 / 56926 / 57189,"3 h 5 min on a machine set up anew (Debian 13.6, signoff 1.6d); SIGNOFF PASS --release for base (30) and eco (31); mute 30 passed, fails only goals on nets_rerouted 22247 (listed miss); netlist, SPEF and 42 views equal to the committed ones; record equal to runs/signoff.csv; own scripts pass on all three"

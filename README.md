@@ -29,18 +29,19 @@ on both final databases (`runs/release-1.0.rst`). Release notes are in `doc/rele
   on the frozen base layout: hold uncertainty 10 ps (20 ps between the clocks) and 120 ps of
   transition, with setup, budgets and OCV unchanged (`runs/eco-production.rst`).
 
-Release 1.1 adds per-stream transmit muting as revision `mute`, a functional ECO on the production
-revision's routed database. It is **a release candidate, not yet released**. `make signoff` from
-an empty build folder in a clean clone at 4566964 built all three revisions, with the committed
-netlists, SPEF and views; the sign-off of `mute` then found no patched bench, which 8224b49 makes
-first. `make signoff` at 8224b49 on that build rebuilt nothing and signed off all three: `base`
-and `eco` SIGNOFF PASS with `--release`, and `mute` 30 checks passed and only `goals` failed, on
-the number of nets routed again (22,247 against the ceiling of 500), which is listed in
-`signoff/pending` after four incremental route attempts (`runs/release-1.1.rst`,
-`runs/eco-mute.rst`). The release run, one `make signoff` from an empty build folder at the
-release commit, is still to be made. Release notes for the candidate are in `doc/release-1.1.rst`.
+Release 1.1 is commit b4f777f. It adds per-stream transmit muting as revision `mute`, a
+functional ECO on the production revision's routed database. `make signoff` from an empty build
+folder in a clean clone inside the project's home at b4f777f built all three revisions, with the
+netlists, SPEF and views that are committed, and signed them off (`runs/release-1.1.rst`): `base`
+and `eco` end SIGNOFF PASS with `--release` and their figures equal `runs/signoff.csv` again.
+**`mute` is not signed off in full**: 30 checks pass and `goals` fails on the number of nets
+routed again (22,247 against the ceiling of 500), the one row in `signoff/pending`, listed after
+four incremental route attempts (`runs/eco-mute.rst`). Its verdict therefore reads SIGNOFF FAIL
+and `make signoff` exits non-zero. The project's own scripts passed on all three final
+databases. Release notes are in `doc/release-1.1.rst`.
 
-Figures below are from that release run unless another run is named.
+Figures in the next table are from the release 1.0 run at fa4545c unless another run is named;
+the release 1.1 run gave the same recorded figures for both revisions.
 
 | Target | Specification | `base` | `eco` |
 |---|---|---|---|
@@ -128,7 +129,7 @@ own scripts (`runs/release-1.0.rst`):
   database, all equal) and `check-grid-frozen-fault`, which moves one VDD strap by 0.048 um in a
   copy and sees the check fail on it.
 
-### Revision `mute` (release 1.1 candidate)
+### Revision `mute` (release 1.1)
 
 ![Routed layout of revision mute, new cells marked](doc/images/layout_mute.png)
 
@@ -144,9 +145,9 @@ patched logic (`flow/eco_patch.py`, `flow/eco_mute.tcl`), repairs on the product
 extraction and routes every signal net again; `mute` mends on the extraction of `mute-route`
 by flavour swaps alone. Figures are from the development build at 7959cf6 (views and
 `runs/signoff.csv` rows committed at d138f25), started from the release 1.0 databases, and
-sign-off with `--release`. The release 1.1 rehearsal at 4566964 built the same netlist and SPEF
-from an empty build folder, and its sign-off at 8224b49 compared every recorded figure with
-`runs/signoff.csv` and passed (`runs/release-1.1.rst`):
+sign-off with `--release`. The release 1.1 run at b4f777f built the same netlist and SPEF from
+an empty build folder, and its sign-off compared every recorded figure with `runs/signoff.csv`
+and passed (`runs/release-1.1.rst`):
 
 | Target | Specification | `eco` (release 1.0) | `mute` |
 |---|---|---|---|
@@ -184,19 +185,15 @@ VARIANT=NAME` builds. Each sign-off configuration compares the committed views w
 
 ### Open
 
-Release 1.1 (revision `mute`) is open:
+In release 1.1, revision `mute` is open on:
 
 - **Nets routed again: 22,247 against the ceiling of 500**, listed in `signoff/pending`. Routing
   only the changed nets beside the kept wires was tried four times (`runs/eco-mute.rst`). The
   fourth reached zero router violations at 626 nets, but sign-off then found 155 corner-spacing
   and end-of-line violations between routed wires and the held ones, which the router had not
   checked, so the revision is routed again on every signal net.
-- **The release run has not been made**: one `make signoff` from an empty build folder at the
-  release commit. The rehearsal at 4566964 built all three revisions from a clean checkout, and
-  `make signoff` at 8224b49 signed them off on that build without rebuilding a stage, so the
-  build and the passing sign-off are two runs at two commits (`runs/release-1.1.rst`). `make
-  signoff` exits non-zero on `mute` as long as the pending row stands, since `--release` counts
-  an open row as failed.
+- `make signoff` exits non-zero on `mute` as long as the pending row stands, since `--release`
+  counts an open row as failed.
 - `rtl` does not pair 1,440 delay-line registers of the IDFT's first three butterflies with the
   RTL and compares what they feed by random runs only (`[[retimed]]`, above); `equiv` proves
   them against the patched synthesis.
@@ -213,12 +210,13 @@ and no pending row. What the release does not cover, or covers only as an estima
   transition of 120.0 ps at SS (`place10063/A`) against the 120 ps limit.
 - Seven mutants survive the bench (above). The rehearsal at fa07183 listed six, without mutant
   103; the cause of the difference was not traced (`runs/release-1.0.rst`). In `mute`'s sign-off
-  at 8224b49 six survive: the same seven less mutant 107, which that run set aside by rule and
-  redrew (`runs/release-1.1.rst`).
+  at 8224b49 and in the release 1.1 run six survive: the same seven less mutant 107, which those
+  runs set aside by rule and redrew (`runs/release-1.1.rst`).
 - The production limits (`signoff/mykonos_sfb_eco.limits.toml`) were the project's own copy of the
   locked base limits with the production figures when release 1.0 was signed off, and `lock`
   then compared the base limits alone. The lock now holds the production and muting limits
-  too, equal to the project's copies, and `lock` passed in each revision's sign-off at 8224b49.
+  too, equal to the project's copies, and `lock` passed in each revision's sign-off in the
+  release 1.1 run.
 - The GDS carries the date it was written, so its checksum in `built.txt` changes with every
   build; the netlist and SPEF checksums repeat.
 - The flow's own final report (`6_finish.rpt`) of each revision read setup WNS -90.9 ps (`base`)
@@ -260,8 +258,9 @@ rebuilt when its own scripts, its sections of `flow/config.mk` or its settings c
 aside. The production rounds take the built base revision as an order-only start, so a remade
 base that is unchanged does not remake them.
 
-From an empty build folder, `make signoff` took 3 hours 21 minutes for all three revisions in
-the release 1.1 rehearsal (`runs/release-1.1.rst`), and 2 hours 34 minutes for the two revisions
+From an empty build folder, `make signoff` took 3 hours 5 minutes for all three revisions in
+the release 1.1 run and 3 hours 21 minutes in its rehearsal on another machine
+(`runs/release-1.1.rst`), and 2 hours 34 minutes for the two revisions
 of release 1.0 (`runs/release-1.0.rst`): the layout at 8 threads, the production and muting
 rounds at 12 threads (set per round in the Makefile, since detailed routing repeats exactly only
 at a fixed thread count), and the base and production revisions' sign-offs on 4 threads beside
