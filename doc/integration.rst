@@ -22,7 +22,7 @@ Each revision's views must be used together. A chip that changes from ``base`` t
 Hand-off views
 --------------
 
-``make handoff VARIANT=base`` (or ``VARIANT=eco``) writes every view of one revision from its final database into ``build/handoff/VARIANT/``. ``make handoff-commit`` copies the views that are read in review to ``handoff/VARIANT/``, with ``built.txt``, which lists the size and checksum of the GDS, netlist and SPEF and the commit that they were built from. GDS, netlist and SPEF are not committed. Both revisions' views are committed, each built from its signed-off database, and each sign-off configuration compares them with a fresh build (``[[rebuilt]]``).
+``make handoff VARIANT=base`` (or ``VARIANT=eco``, ``VARIANT=mute``) writes every view of one revision from its final database into ``build/handoff/VARIANT/``. ``make handoff-commit`` copies the views that are read in review to ``handoff/VARIANT/``, with ``built.txt``, which lists the size and checksum of the GDS, netlist and SPEF and the commit that they were built from. GDS, netlist and SPEF are not committed. The views of all three revisions are committed, each built from its final database, and each sign-off configuration compares them with a fresh build (``[[rebuilt]]``).
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +244,17 @@ The port budgets assume the following neighbours. Each budget is the time that t
      - at most 5 fF on each ``scan_out``
 
 Every ``sb_*`` pin goes straight to an input register (``sb_valid`` also to the clock gate of those registers), and every ``td_*`` pin comes from an output register, both placed beside their pins.
+
+
+Building the revisions
+----------------------
+
+Every view is built from the checkout and the installed tools. The flow lays the block out once, as variant ``base-route``. The ECO stage (``flow/eco.tcl``, ``flow/eco_route.tcl``, ``flow/eco_slew.tcl``) runs on a routed database with sign-off's extraction. It swaps cell flavours in place for slew, hold and setup, sizes up or clones the drivers that a swap cannot mend, repairs hold in each mode with every unchanged cell locked, and routes the nets that lost their wires, or every signal net.
+
+- ``make final`` (``VARIANT=base``, the default) turns ``base-route`` into the base revision.
+- ``make final VARIANT=eco`` builds the production revision from the base revision in two rounds. ``eco-route`` repairs and routes every net again, and ``eco`` mends what the new wires moved without touching a wire.
+- ``make final VARIANT=mute`` builds revision ``mute`` from the production revision in two rounds of the same kind, ``mute-route`` and ``mute`` (``doc/release-1.1.rst``).
+
+``ECO_HOLD_MARGIN``, ``ECO_SLEW_REPAIR``, ``ECO_REROUTE_ALL``, ``ECO_SDC_FUNC`` and ``ECO_SDC_SHIFT`` set a round's targets. A stage is rebuilt when its own scripts, its sections of ``flow/config.mk`` or its settings change, comments aside. The production rounds take the built base revision as an order-only start, so a remade base that is unchanged does not remake them. Sign-off follows the revision with ``-D variant=NAME``, and the production and muting revisions have their own configurations (``signoff/mykonos_sfb_eco.toml``, ``signoff/mykonos_sfb_mute.toml``).
+
+``make signoff`` builds every revision from an empty build folder, with its hand-off views, runs ``signoff run --release`` on each and then the project's own scripts. The layout runs at 8 threads and the production and muting rounds at 12, set per round in the Makefile, because detailed routing repeats exactly only at a fixed thread count. The base and production revisions' sign-offs run on 4 threads beside the next build. The target took 3 hours 5 minutes for all three revisions in the release 1.1 run and 3 hours 21 minutes in its rehearsal on another machine (``runs/release-1.1.rst``), and 2 hours 34 minutes for the two revisions of release 1.0 (``runs/release-1.0.rst``). It compares the figures with ``runs/signoff.csv`` and fails on any open item. After a change that moves a figure, ``make signoff SIGNOFF_FLAGS=--record`` writes that file anew, to be committed.

@@ -80,6 +80,20 @@ Measured in the release run, by sign-off except where a script is named:
 Power, IR drop and every path through a memory are estimates (see below).
 
 
+Size
+----
+
+The RTL is frozen. The block synthesises to 51,573 cells with 6,788 um2 of cell area, beside
+3,404 um2 in the ten macros. At 53% starting utilisation that gives a core of 197.64 x 97.74 um
+in a die of 199.8 x 99.9 um (2:1), and placement holds 51,178 cells before the clock trees
+(``runs/real-7.rst``).
+
+The synthesised count at ``OVERLAP`` 3 was about 8% lower in a generic Yosys mapping (42,558
+against 46,470 generic cells at ``OVERLAP`` 4), and ``OVERLAP`` 5 would need a second coefficient
+macro that the register map cannot write, so ``OVERLAP`` stays at 4, the value nearest 50,000
+cells.
+
+
 What changed in ``eco``
 -----------------------
 
@@ -102,6 +116,123 @@ sign-off's extraction of its input (``runs/eco-production.rst``):
 In all, sign-off counted 72 cells added, 60 resized or swapped and 3 moved, none removed, and
 22,681 nets routed again; the cell area grew by 7.93 um2 (0.10%, against 3% allowed), and the
 moved cells are 0.005% of the base revision's 56,854 (2% allowed).
+
+Before and after, on the base revision's signed-off database and on the production database,
+both timed at the production targets with sign-off's Liberty lists and extraction
+(``runs/eco-production.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``base`` database
+     - ``eco`` database
+   * - Hold WNS, func, SS / TT / FF (10 ps)
+     - +16.82 / +7.36 / +0.42 ps
+     - +19.90 / +10.29 / +2.59 ps
+   * - Hold WNS, shift, SS / TT / FF (10 ps)
+     - +16.82 / +7.36 / +0.02 ps
+     - +19.90 / +10.29 / +2.59 ps
+   * - Pins over 120 ps, SS (both modes)
+     - 316, worst 156.0 ps
+     - 0, worst 120.0 ps
+   * - Pins over 120 ps, TT
+     - 64, worst 131.2 ps
+     - 0, worst 109.7 ps
+   * - Pins over 120 ps, FF
+     - 66, worst 134.7 ps
+     - 0, worst 111.2 ps
+   * - Setup WNS and TNS at SS, func
+     - +10.1 ps, 0
+     - +11.7 ps, 0
+   * - Setup WNS and TNS at SS, shift
+     - +4,410.3 ps, 0
+     - +4,407.3 ps, 0
+   * - Cells added, resized, moved
+     -
+     - 72, 60, 3 (budget for moved: 1,137)
+   * - Added cell area
+     -
+     - 7.93 um2, 0.10% of 8,126.6 um2 (budget 243.79 um2)
+   * - SLVT share
+     - 1.9% (1,071 of 56,854)
+     - 1.9% (1,110 of 56,926)
+   * - Hold-buffer share
+     - 3.45% (3,829, 280.8 um2)
+     - 3.54% (3,897, 287.7 um2)
+
+The ``base`` column is sign-off's production configuration run on the base database
+(``signoff run signoff/mykonos_sfb_eco.toml --only parasitics,slack,electrical -D variant=base``,
+which fails on slew as it should), the ``eco`` column the release run. TNS is 0 where the WNS is
+positive. Resized counts flavour swaps with size changes. The SLVT and hold-buffer shares are
+``make check-final`` and ``make report-clocks`` on each database.
+
+
+Checks
+------
+
+``make signoff`` ran ``signoff run --release`` on each revision's final database, then the
+project's own scripts (``runs/release-1.0.rst``):
+
+- ``base``: SIGNOFF PASS, 30 checks passed, among them ``rebuilt`` (14 committed views equal to a
+  fresh build), ``record`` (20 figures within 2% of ``runs/signoff.csv``, 21 for ``eco``),
+  ``lock``, ``equiv``, ``lvs``, ``drc``, ``slack`` (36 items), ``electrical`` and ``mutants``.
+  Not applicable: ``frozen`` (the base revision freezes nothing), ``antenna`` (the kit has no
+  antenna rules), ``levels`` (the block has one level) and ``faults`` (none listed).
+- ``eco``: SIGNOFF PASS, 31 checks passed: the same, and ``frozen`` (ports, pins, pin order,
+  outline, clock tree and logic unchanged from the base database). ``equiv`` proved the production
+  netlist equal to the frozen base netlist (94 outputs, 7,352 registers, 562 macro inputs), and
+  ``rtl`` compared it with the RTL. The goals held the moved cells (3, at most 1,137) and the added
+  cell area (7.93 um2, at most 243.79 um2).
+- Own scripts, on both final databases: ``check-final`` PASS, ``report-clocks`` (trees matched
+  within 7.4 ps, hold buffers under 8%), the scan shift through all 16 chains PASS (814 shifts)
+  and the four-state reset PASS. On ``eco`` also ``check-grid-frozen`` PASS (53,731 supply shapes
+  in each database, all equal) and ``check-grid-frozen-fault``, which moves one VDD strap by
+  0.048 um in a copy and sees the check fail on it.
+
+The seven surviving mutants of the release run are a clock pin of the register file inverted (no
+read meets a write of the same word, so a half-cycle shift cannot be seen), the reset value of
+the write-bank pointer (two draws, since the banks are symmetric under rotation and unwritten
+history reads as zero), the clear flag of a butterfly copied at every cycle instead of at the
+start (two draws, in two butterflies, and the flag is only read at the start), the sharpening
+pipeline's clock-gate enable stuck on (power only), and the error-clear level inverted, which
+shifts the clear by two core cycles, inside the window that the interface leaves open. No test
+was found that tells these apart at the ports. The rehearsal at fa07183 listed six, without
+mutant 103, and the cause of the difference was not traced (``runs/release-1.0.rst``).
+
+The project's own scripts cover what ``signoff`` does not measure. The block has one level, so
+flat timing across a hierarchy does not apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Script
+     - Checks
+     - Make target
+   * - ``scripts/scan_shift_sim.tcl``
+     - a pattern shifted through all 16 chains of the layout's netlist
+     - ``make scan-shift``
+   * - ``scripts/four_state_reset.sh``
+     - no control output unknown after reset (Icarus, four-state)
+     - ``make four-state``
+   * - ``flow/check_floorplan.tcl``
+     - flow settings, outline, starting utilisation, macros and keep-outs, pin sides, supply and
+       routing layers, scan chains, SLVT share (at most 28%)
+     - ``make check-floorplan``, ``make check-final``
+   * - ``flow/check_place.tcl``
+     - constraints that match nothing, unconstrained endpoints, illegal macros, unconnected
+       supplies
+     - ``make check-place``
+   * - ``flow/report_clocks.tcl``
+     - insertion delay of both trees at SS and FF, their match (10 ps), port-register skew, hold
+       buffers by endpoint group (under 8% of cell area)
+     - ``make report-clocks``
+   * - ``flow/check_grid_frozen.tcl``
+     - the production revision's supply wires equal the base revision's, shape by shape, and
+       ``flow/move_strap.tcl`` moves one strap in a copy to show it failing
+     - ``make check-grid-frozen``, ``make check-grid-frozen-fault``
 
 
 Views
@@ -132,10 +263,11 @@ Known limitations
   uncertainty, and a worst transition of 120.0 ps at SS against 120 ps.
 - Before this release the flow's own final report of each ECO revision printed a setup WNS of
   about -91 ps, because the ECO stage wrote the SDC for that report without the port delays'
-  clock reference. Sign-off reads the project's constraints and measured +10.1 ps (``base``) and
-  +11.7 ps (``eco``) at SS. The stage now writes that SDC in a session of its own
-  (``flow/eco_sdc.tcl``), and the release run's report reads +10.09 ps and +11.70 ps.
-- Seven mutants of the RTL survive the bench (listed in the README); no test at the ports was
+  clock reference, so every output path lost its register's clock arrival. Sign-off reads the
+  project's constraints and measured +10.1 ps (``base``) and +11.7 ps (``eco``) at SS. The stage
+  now writes that SDC in a session of its own (``flow/eco_sdc.tcl``), and the release run's
+  report reads +10.09 ps and +11.70 ps.
+- Seven mutants of the RTL survive the bench (listed under Checks); no test at the ports was
   found that tells them apart.
 - The production limits (``signoff/mykonos_sfb_eco.limits.toml``) are the project's own copy of
   the locked base limits with the production figures; the lock holds only the base limits.
