@@ -5,10 +5,16 @@ VIEWS := $(WORK)/views
 
 # REVISIONS
 # The flow lays the block out once, as variant base-route. The ECO stage turns that layout into
-# the base revision, and the base revision into the production revision (eco). VARIANT names the
-# revision that final, signoff and the final checks work on.
+# the base revision, and the base revision into the production revision (eco). The compact
+# derivative is laid out anew from the same synthesis in its own outline (flow/compact.mk), as
+# compact-route, and the ECO stage turns that into revision compact. VARIANT names the revision
+# that final, signoff and the final checks work on, and through it the layout that the flow
+# stages and the placement checks work on.
 VARIANT ?= base
-ROUTED := base-route
+BASE_ROUTED := base-route
+ROUTED_compact := compact-route
+ROUTED := $(or $(ROUTED_$(VARIANT)),$(BASE_ROUTED))
+BASE_LAYOUT := $(WORK)/results/asap7/mykonos_sfb/$(BASE_ROUTED)
 LAYOUT := $(WORK)/results/asap7/mykonos_sfb/$(ROUTED)
 RESULTS := $(WORK)/results/asap7/mykonos_sfb/$(VARIANT)
 REPORTS := $(WORK)/reports/asap7/mykonos_sfb/$(ROUTED)
@@ -24,11 +30,13 @@ SEQ_LIBS_TT := $(foreach vt,LVT RVT SLVT,$(VIEWS)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 DONT_USE_SYNTH := $(DONT_USE) *_ASAP7_75t_SL
 
-CONFIG ?= flow/config.mk
+CONFIG_compact := flow/compact.mk
+CONFIG ?= $(or $(CONFIG_$(VARIANT)),flow/config.mk)
 THREADS ?= 8
 # The flow's do-* goals must run in the order given, also under make -j.
-ORFS_ANY = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG) \
+ORFS_CONFIGURED = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(WORK) NUM_CORES=$(THREADS) VERILOG_FILES="$(FLOW_RTL)"
+ORFS_ANY = $(ORFS_CONFIGURED) DESIGN_CONFIG=$(CONFIG)
 FLOW_RTL = $(RTL)
 ORFS = $(ORFS_ANY) FLOW_VARIANT=$(ROUTED)
 
@@ -37,13 +45,14 @@ FLOORPLAN_HOOKS := flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow
 PLACE_HOOKS := flow/test_nets.tcl flow/post_global_place.tcl flow/post_detail_place.tcl \
   $(wildcard flow/scan_stitch.tcl)
 
-.PHONY: synth floorplan place cts route final check-place check-floorplan check-final report-clocks report-place \
+.PHONY: synth floorplan place cts global-route route final check-place check-floorplan check-final report-clocks report-place \
   image views clean
 
 synth: $(LAYOUT)/1_synth.odb
 floorplan: $(LAYOUT)/2_floorplan.odb
 place: $(LAYOUT)/3_place.odb
 cts: $(LAYOUT)/4_cts.odb
+global-route: $(LAYOUT)/5_1_grt.odb
 route: $(LAYOUT)/5_route.odb
 layout: $(LAYOUT)/6_final.gds
 final: $(RESULTS)/6_final.gds
@@ -89,37 +98,63 @@ INPUTS_cts := flow/post_cts.tcl flow/macro_hold_margin.tcl flow/shift_hold.tcl \
 CONFIG_cts := |CLOCK TREE|
 INPUTS_layout := flow/pre_final_report.tcl
 CONFIG_layout := |FINISH|
+STAMP_CONFIG_synth := flow/config.mk
+
+# The compact layout's stages have stamps of their own, which also read flow/compact.mk.
+INPUTS_compact-synth := constraints/mykonos_sfb_func.sdc constraints/mykonos_sfb_func_eco.sdc
+INPUTS_compact-floorplan := $(INPUTS_floorplan) flow/spare_cells.tcl
+INPUTS_compact-place := $(INPUTS_place)
+INPUTS_compact-cts := $(INPUTS_cts) constraints/mykonos_sfb_func_eco.sdc constraints/mykonos_sfb_shift_eco.sdc
+INPUTS_compact-layout := $(INPUTS_layout)
+$(foreach stage,floorplan place cts layout,$(eval CONFIG_compact-$(stage) := $(CONFIG_$(stage))))
+$(foreach stage,synth floorplan place cts layout,$(eval STAMP_CONFIG_compact-$(stage) := flow/config.mk flow/compact.mk))
+STAGE_STAMP_compact := compact-
+STAGE := $(STAGE_STAMP_$(VARIANT))
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(STAMPS)
 	@{ sha256sum $(SOURCES_$*) /dev/null; \
 	  for file in $(INPUTS_$*); do echo "$$file"; sed -e '/^[[:space:]]*#/d' -e '/^[[:space:]]*$$/d' $$file; done; \
-	  awk -v sections="$(CONFIG_$*)" 'BEGIN { section = "SOURCES" } \
+	  awk -v sections="$(CONFIG_$*)" 'FNR == 1 { section = "SOURCES" } \
 	    /^# [A-Z][A-Z ]*$$/ { section = substr($$0, 3); next } /^[[:space:]]*(#|$$)/ { next } \
-	    index(sections, "|" section "|") { print section ": " $$0 }' $(CONFIG); \
+	    index(sections, "|" section "|") { print section ": " $$0 }' $(or $(STAMP_CONFIG_$*),$(CONFIG)); \
 	  echo "$(SETTINGS_$*)"; } | sha256sum > $@.$$$$.new; \
 	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 FORCE:
 
-$(LAYOUT)/1_synth.odb: $(STAMPS)/synth.sha $(MACRO_LIBS) $(SEQ_LIBS)
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth
+$(BASE_LAYOUT)/1_synth.odb: $(STAMPS)/synth.sha $(MACRO_LIBS) $(SEQ_LIBS)
+	$(ORFS_CONFIGURED) DESIGN_CONFIG=flow/config.mk FLOW_VARIANT=$(BASE_ROUTED) DONT_USE_CELLS="$(DONT_USE_SYNTH)" \
+	  do-yosys-canonicalize do-yosys do-1_synth
 
-$(LAYOUT)/2_floorplan.odb: $(LAYOUT)/1_synth.odb $(STAMPS)/floorplan.sha
+# The compact layout starts from the released synthesis, with the production constraints.
+ifneq ($(LAYOUT),$(BASE_LAYOUT))
+$(LAYOUT)/1_synth.odb: $(BASE_LAYOUT)/1_synth.odb $(STAMPS)/$(STAGE)synth.sha
+	mkdir -p $(LAYOUT)
+	cp $(BASE_LAYOUT)/1_2_yosys.v $(BASE_LAYOUT)/1_synth.odb $(LAYOUT)/
+	echo "source $(FUNC_SDC)" > $(LAYOUT)/1_synth.sdc
+endif
+
+$(LAYOUT)/2_floorplan.odb: $(LAYOUT)/1_synth.odb $(STAMPS)/$(STAGE)floorplan.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-floorplan
 
-$(LAYOUT)/3_place.odb: $(LAYOUT)/2_floorplan.odb $(STAMPS)/place.sha
+$(LAYOUT)/3_place.odb: $(LAYOUT)/2_floorplan.odb $(STAMPS)/$(STAGE)place.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
 
-$(LAYOUT)/4_cts.odb: $(LAYOUT)/3_place.odb $(STAMPS)/cts.sha
+$(LAYOUT)/4_cts.odb: $(LAYOUT)/3_place.odb $(STAMPS)/$(STAGE)cts.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
 	  SHIFT_ODB=$@ SHIFT_SDC=$(SHIFT_SDC)
 
-$(LAYOUT)/5_route.odb: $(LAYOUT)/4_cts.odb
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-route
+# Global routing is a target of its own, so that its congestion and timing can be read before
+# detailed routing starts.
+$(LAYOUT)/5_1_grt.odb: $(LAYOUT)/4_cts.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
 
-$(LAYOUT)/6_final.gds: $(LAYOUT)/5_route.odb $(STAMPS)/layout.sha
+$(LAYOUT)/5_route.odb: $(LAYOUT)/5_1_grt.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(LAYOUT)/6_final.gds: $(LAYOUT)/5_route.odb $(STAMPS)/$(STAGE)layout.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 
 # STREAM MUTING
@@ -155,6 +190,7 @@ $(MUTE)/tb/applied.txt: eco/mute/tb.patch $(wildcard tb/*.sv)
 SOURCES_mute-synth = $(MUTE_RTL)
 INPUTS_mute-synth := $(INPUTS_synth)
 CONFIG_mute-synth := $(CONFIG_synth)
+STAMP_CONFIG_mute-synth := flow/config.mk
 
 $(MUTE_SYNTH_RAW): FLOW_RTL = $(MUTE_RTL)
 $(MUTE_SYNTH_RAW): $(MUTE)/rtl/applied.txt $(STAMPS)/mute-synth.sha $(MACRO_LIBS) $(SEQ_LIBS)
@@ -162,8 +198,8 @@ $(MUTE_SYNTH_RAW): $(MUTE)/rtl/applied.txt $(STAMPS)/mute-synth.sha $(MACRO_LIBS
 
 # The registers of unchanged logic take the names of the released synthesis, which Yosys does
 # not keep for the first butterfly's delay lines once the RTL changes elsewhere.
-$(MUTE_SYNTH): $(MUTE_SYNTH_RAW) $(LAYOUT)/1_synth.odb flow/register_names.py
-	python3 flow/register_names.py --netlist $(MUTE_SYNTH_RAW) --reference $(LAYOUT)/1_2_yosys.v --out $@
+$(MUTE_SYNTH): $(MUTE_SYNTH_RAW) $(BASE_LAYOUT)/1_synth.odb flow/register_names.py
+	python3 flow/register_names.py --netlist $(MUTE_SYNTH_RAW) --reference $(BASE_LAYOUT)/1_2_yosys.v --out $@
 
 # ECO STAGE
 # A scripted stage on a routed database. Sign-off extracts the input layout, one session for
@@ -238,6 +274,17 @@ ECO_THREADS_mute := 12
 ECO_THREADS_eco-route := 12
 ECO_THREADS_eco := 12
 
+# The compact derivative closes at the production targets from its first routed layout, so one
+# round on that layout mends what is left: flavour swaps, sizes and buffers for hold and
+# transition, with 2 ps of hold margin for the new wires, which alone are routed.
+ECO_SDC_FUNC_compact := constraints/mykonos_sfb_func_eco.sdc
+ECO_SDC_SHIFT_compact := constraints/mykonos_sfb_shift_eco.sdc
+ECO_SLEW_REPAIR_compact := 1
+ECO_REROUTE_ALL_compact := 0
+ECO_HOLD_MARGIN_compact := 2
+ECO_SLEW_SCRIPT_compact := flow/eco_slew.tcl
+ECO_THREADS_compact := 8
+
 define eco_stage
 ORFS_$(1) = $$(ORFS_ANY) NUM_CORES=$$(or $$(ECO_THREADS_$(1)),$$(THREADS))
 FUNC_$(1) = $$(or $$(ECO_SDC_FUNC),$$(ECO_SDC_FUNC_$(1)))
@@ -245,15 +292,11 @@ SHIFT_$(1) = $$(or $$(ECO_SDC_SHIFT),$$(ECO_SDC_SHIFT_$(1)))
 SLEW_REPAIR_$(1) = $$(or $$(ECO_SLEW_REPAIR),$$(ECO_SLEW_REPAIR_$(1)))
 HOLD_MARGIN_$(1) = $$(or $$(ECO_HOLD_MARGIN),$$(ECO_HOLD_MARGIN_$(1)))
 REROUTE_ALL_$(1) = $$(or $$(ECO_REROUTE_ALL),$$(ECO_REROUTE_ALL_$(1)))
-RELEASE_OVER_CELLS_$(1) = $$(or $$(ECO_RELEASE_OVER_CELLS_$(1)),0)
-INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl flow/eco_sdc.tcl $$(ECO_ROUTE_SCRIPT_$(1)) \
-  $$(if $$(ECO_ROUTE_SCRIPT_$(1)),flow/held_wires.tcl) $$(FUNC_$(1)) $$(SHIFT_$(1)) $$(ECO_SLEW_SCRIPT_$(1)) \
-  $$(if $$(ECO_PATCH_$(1)),$$(ECO_PATCH_$(1)) flow/eco_patch.py)
-ROUTE_SCRIPT_$(1) = $$(or $$(ECO_ROUTE_SCRIPT_$(1)),flow/eco_route.tcl)
+INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl flow/eco_sdc.tcl $$(FUNC_$(1)) $$(SHIFT_$(1)) \
+  $$(ECO_SLEW_SCRIPT_$(1)) $$(if $$(ECO_PATCH_$(1)),$$(ECO_PATCH_$(1)) flow/eco_patch.py)
 REPAIR_INPUT_$(1) = $(WORK)/results/asap7/mykonos_sfb/$$(if $$(ECO_PATCH_$(1)),$(1)/6_eco_patch.odb,$(2)/6_final.odb)
 REPAIRED_$(1) = $(WORK)/results/asap7/mykonos_sfb/$(1)/$$(if $$(ECO_SLEW_SCRIPT_$(1)),6_eco_slew.odb,6_eco_shift.odb)
-SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(SLEW_REPAIR_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)$$(if \
-  $$(ECO_ROUTE_SCRIPT_$(1)), $$(RELEASE_OVER_CELLS_$(1)))
+SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(SLEW_REPAIR_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)
 
 $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
     $$(ECO_START_$(1)) $(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.gds
@@ -266,7 +309,7 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	  RUN_SCRIPT=$$(ECO_PATCH_$(1)) RUN_LOG_NAME_STEM=6_eco_patch \
 	  ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.odb \
 	  ECO_PATCH=$(WORK)/results/asap7/mykonos_sfb/$(1)/patch.tcl \
-	  ECO_CHAINS_IN=$(LAYOUT)/scan_chains.txt ECO_CHAINS_OUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/scan_chains.txt \
+	  ECO_CHAINS_IN=$(BASE_LAYOUT)/scan_chains.txt ECO_CHAINS_OUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/scan_chains.txt \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_patch.odb)
 	$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_func \
 	  ECO_MODE=func ECO_INPUT=$$(REPAIR_INPUT_$(1)) \
@@ -288,9 +331,9 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	  ECO_OUTPUT=$$(REPAIRED_$(1)))
 	input=$$(REPAIRED_$(1)); \
 	for round in 1 2 3; do \
-	  $$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=$$(ROUTE_SCRIPT_$(1)) \
+	  $$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_route$$$$round ECO_ROUND=$$$$round ECO_INPUT=$$$$input ECO_SDC=$$(FUNC_$(1)) \
-	    ECO_REROUTE_ALL=$$(REROUTE_ALL_$(1)) ECO_RELEASE_OVER_CELLS=$$(RELEASE_OVER_CELLS_$(1)) \
+	    ECO_REROUTE_ALL=$$(REROUTE_ALL_$(1)) \
 	    ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_1_fill.odb \
 	    ECO_RETRY_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_retry$$$$round.odb && break; \
 	  test -f $(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_retry$$$$round.odb -a $$$$round -lt 3 || exit 1; \
@@ -303,18 +346,21 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" do-6_report do-gds
 endef
 
-$(eval $(call eco_stage,base,$(ROUTED)))
+$(eval $(call eco_stage,base,$(BASE_ROUTED)))
 $(eval $(call eco_stage,eco-route,base))
 $(eval $(call eco_stage,eco,eco-route))
 $(eval $(call eco_stage,mute-route,eco))
 $(eval $(call eco_stage,mute,mute-route))
+$(eval $(call eco_stage,compact,compact-route))
 
 # CHECKS
 # The placed database against its constraints in both modes, and against the floorplan and
 # scan targets.
 CHECK = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run CHECK_ODB=$(LAYOUT)/3_place.odb
-FUNC_SDC ?= constraints/mykonos_sfb_func.sdc
-SHIFT_SDC ?= constraints/mykonos_sfb_shift.sdc
+FUNC_SDC_compact := constraints/mykonos_sfb_func_eco.sdc
+SHIFT_SDC_compact := constraints/mykonos_sfb_shift_eco.sdc
+FUNC_SDC ?= $(or $(FUNC_SDC_$(VARIANT)),constraints/mykonos_sfb_func.sdc)
+SHIFT_SDC ?= $(or $(SHIFT_SDC_$(VARIANT)),constraints/mykonos_sfb_shift.sdc)
 
 check-place: $(LAYOUT)/3_place.odb
 	$(CHECK) RUN_SCRIPT=flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_func \
@@ -324,7 +370,21 @@ check-place: $(LAYOUT)/3_place.odb
 
 check-floorplan: $(LAYOUT)/3_place.odb
 	$(CHECK) RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_SYNTH_ODB=$(LAYOUT)/1_synth.odb
+	  CHECK_SYNTH_ODB=$(LAYOUT)/1_synth.odb CHECK_OUTLINE=$(VARIANT)
+
+# The same check seen to fail: a copy of the compact placement with td_valid moved one pin
+# pitch north must fail it on that pin, and a crash is no catch.
+check-floorplan-fault: $(LAYOUT)/3_place.odb
+	mkdir -p build/fault
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/move_pin.tcl RUN_LOG_NAME_STEM=move_pin \
+	  PIN_ODB=$(LAYOUT)/3_place.odb PIN_MOVED_ODB=build/fault/pin_moved.odb
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault \
+	  CHECK_ODB=build/fault/pin_moved.odb CHECK_SYNTH_ODB=$(LAYOUT)/1_synth.odb CHECK_OUTLINE=$(VARIANT) \
+	  > build/fault/check_floorplan.log 2>&1; test $$? -ne 0
+	grep 'check_floorplan: FAIL' build/fault/check_floorplan.log
+	grep -q 'check_floorplan: FAIL pin td_valid is at y = ' build/fault/check_floorplan.log
+	! grep -q 'check_floorplan: PASS' build/fault/check_floorplan.log
+	@echo "check_floorplan: fails on a moved td_valid pin, as it must"
 
 # FINAL CHECKS
 # The floorplan, pin, layer, scan and flavour checks again on the final database, and the clock
@@ -334,7 +394,7 @@ FINAL_SPEF ?= $(RESULTS)/6_final.spef
 
 check-final: $(FINAL_ODB)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final_$(VARIANT) \
-	  CHECK_ODB=$(FINAL_ODB) CHECK_SYNTH_ODB=$(LAYOUT)/1_synth.odb
+	  CHECK_ODB=$(FINAL_ODB) CHECK_SYNTH_ODB=$(LAYOUT)/1_synth.odb CHECK_OUTLINE=$(VARIANT)
 
 report-clocks: $(FINAL_ODB)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_slow_$(VARIANT) \
@@ -372,7 +432,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: test cases-check function function-mute four-state early scan-shift
 
-test: cases-check function function-mute four-state check-place check-floorplan scan-shift early
+test: cases-check function function-mute four-state check-place check-floorplan scan-shift early compact-checks
 
 cases-check:
 	rm -rf build/cases
@@ -396,7 +456,15 @@ four-state: $(MUTE)/rtl/applied.txt
 	FOUR_STATE_ID=$(MUTE_ID) scripts/four_state_reset.sh $(MUTE_RTL)
 
 early: $(LAYOUT)/3_place.odb
-	signoff run $(SIGNOFF) --early $(LAYOUT)/3_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
+	signoff run $(or $(SIGNOFF_$(VARIANT)),$(SIGNOFF)) --early $(LAYOUT)/3_place.odb --out build/signoff/early-$(VARIANT) \
+	  -j $(SIGNOFF_JOBS)
+
+# The compact layout through placement, with its own floorplan check, the check's fault case
+# and sign-off's early check at its own level. It starts from the released synthesis, which
+# this make builds first.
+.PHONY: compact-checks
+compact-checks: $(BASE_LAYOUT)/1_synth.odb
+	$(MAKE) --no-print-directory VARIANT=compact check-place check-floorplan check-floorplan-fault early
 
 scan-shift: $(LAYOUT)/3_place.odb
 	tclsh scripts/scan_shift_sim.tcl -odb $(LAYOUT)/3_place.odb -chains $(LAYOUT)/scan_chains.txt
@@ -513,6 +581,7 @@ check-grid-frozen-fault:
 SIGNOFF_base := signoff/mykonos_sfb.toml
 SIGNOFF_eco := signoff/mykonos_sfb_eco.toml
 SIGNOFF_mute := signoff/mykonos_sfb_mute.toml
+SIGNOFF_compact := signoff/mykonos_sfb_compact.toml
 OWN_CHECKS_eco := check-grid-frozen check-grid-frozen-fault
 OWN_CHECKS_mute := check-grid-frozen
 CHAINS_mute := $(WORK)/results/asap7/mykonos_sfb/mute-route/scan_chains.txt

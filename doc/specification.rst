@@ -419,6 +419,127 @@ Hold and ECO room
 The IDFT delay lines are wide flop-to-flop chains with no logic between them and are hold-critical at FF. They sit beside their butterflies and twiddle multipliers with a lower placement density, to leave free sites for hold buffers in the base and in the ECO. The same room is kept at the macro input pins and where the settings enter the core. The production ECO raises hold uncertainty to 10 ps and tightens the transition limit to 120 ps, and it must fit in 3% added cell area and 2% moved cells.
 
 
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative (revision ``compact``) lays the released synthesis out anew for a front end that stacks its eight instances at the same 99.9 um pitch in a narrower column. The die keeps the 99.9 um height and is 180.036 um (3,334 sites) wide, 17,985.6 um2 against the 18,000 um2 allowed. The core is again 1.08 um inside the die, 177.876 x 97.74 um or 17,385.6 um2. Starting utilisation is then (6,787.7 um2 of synthesised cells + 57.2 um2 of spare cells + 3,404.2 um2 of macros) / 17,385.6 um2 = 59.0%, and the outline is 1.80:1. Both figures follow from the fixed height and the area cap, so the floorplan check holds ``compact`` to them while the released revisions keep 53% and 2:1.
+
+Every ``sb_*`` and ``td_*`` pin keeps its y position in ``base``, taken from the committed pin list of ``base``, so the neighbours abut unchanged. The 112 AXI pins stay over the register block in the west region, in the released order, at 0.672 um (14 tracks of M5). They need 74.6 um, more than the 58.6 um they take in ``base`` at 0.528 um. The other edges keep their released order and the same 0.672 um spacing, and the clock pins sit at the new centre of the south edge.
+
+The macros keep their arrangement and are packed from the east edge. The width comes out of the bank region first. The multiplier gaps narrow from 18 to 14 um, which still holds the 2.16 um pin strip of each bank and 7.5 um of free rows. Macros back to back share one 1.08 um halo on their sides without pins (the coefficient macro against bank 2, bank 3 against the register file), and bank 1 meets the coefficient macro's 2.16 um pin strip across its own halo, so 2.16 um of cells stay beside the coefficient read pins. The channel between stacked macros stays 13.74 um, or 11.58 um between the rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width, west to east
+     - ``base`` (um)
+     - ``compact`` (um)
+   * - West region, core edge to the halo of bank 0
+     - 83.90
+     - 78.94
+   * - Halo of bank 0, side without pins
+     - 1.08
+     - 1.08
+   * - Bank 0
+     - 8.36
+     - 8.36
+   * - Multiplier gap 0-1, macro to macro
+     - 17.93
+     - 14.00
+   * - Bank 1
+     - 8.36
+     - 8.36
+   * - Bank 1 to coefficient macro (halo, pin strip, halo)
+     - 8.14
+     - 4.32
+   * - Coefficient macro
+     - 16.72
+     - 16.72
+   * - Coefficient macro to bank 2
+     - 2.16
+     - 1.08
+   * - Bank 2
+     - 8.36
+     - 8.36
+   * - Multiplier gap 2-3, macro to macro
+     - 18.12
+     - 14.00
+   * - Bank 3
+     - 8.36
+     - 8.36
+   * - Bank 3 to register file
+     - 2.16
+     - 1.08
+   * - Register file
+     - 8.36
+     - 8.36
+   * - East end, halo, pin strip and egress
+     - 5.63
+     - 4.86
+   * - Core
+     - 197.64
+     - 177.88
+
+The next table gives room (row area), cell area and density for each region at global placement. The ``base`` figures are from the released layout (``base-route``), the ``compact`` figures from the first compact placement (``runs/compact-place.rst``). The west region loses 485 um2 of room and rises from 51.6% to 58.7%, well below the 72% at which the outline would be at risk. The east end takes more of the commutator and PPN output logic than in ``base``, because the whole bank region is denser.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Room ``base`` (um2)
+     - Cells ``base`` (um2)
+     - Density ``base``
+     - Room ``compact`` (um2)
+     - Cells ``compact`` (um2)
+     - Density ``compact``
+   * - West region
+     - 8,197.2
+     - 4,226.7
+     - 51.6%
+     - 7,711.6
+     - 4,528.8
+     - 58.7%
+   * - Multiplier gap 0-1
+     - 1,561.0
+     - 780.9
+     - 50.0%
+     - 1,175.9
+     - 674.1
+     - 57.3%
+   * - Coefficient column
+     - 2,015.4
+     - 1,133.6
+     - 56.2%
+     - 1,563.5
+     - 959.9
+     - 61.4%
+   * - Multiplier gap 2-3
+     - 1,581.9
+     - 769.8
+     - 48.7%
+     - 1,175.9
+     - 661.6
+     - 56.3%
+   * - East end
+     - 1,165.8
+     - 331.4
+     - 28.4%
+     - 1,003.7
+     - 617.4
+     - 61.5%
+   * - Bank region in all
+     - 6,715.5
+     - 3,264.8
+     - 48.6%
+     - 5,310.2
+     - 3,169.9
+     - 59.7%
+
+The delay-line zone keeps its place and proportions, from 8% of the core width to the pin strip of bank 0 and over the south 62% of the core height, so it shrinks from 65.93 to 62.55 um wide (3,995.5 to 3,790.2 um2 of room). In ``base`` it holds 1,904.3 um2 at global placement (47.7%), under its cap of 80% x 0.65 = 52%. The production revision adds 128.1 um2 there for hold at 10 ps and transition at 120 ps (2,032.4 um2, 50.9%, in the final ``eco`` database). The same cells fill 50.2% of the narrower zone, and with the production hold buffers on top 53.6%, so a cap of 52% would push IDFT cells out of the zone, across bank 0. The zone's partial blockage is therefore raised from 80% to 85% in ``compact``, a cap of 55.3%, which leaves 45% of its sites free for the hold buffers that the production targets need from the first placement. At global placement the zone holds 2,031.9 um2 (53.6%).
+
+Spare cells for metal-only fixes are placed before global placement, 28 clusters on a grid of 25.4 x 24.4 um, each of 16 cells in two rows (57.2 um2 in all, 0.74% of the cell area at placement). ``doc/integration.rst`` lists them.
+
+
 Power grid and IR budget
 ------------------------
 

@@ -14,9 +14,16 @@ proc microns {value} {
   return [expr {double($value) / $micron}]
 }
 
+# OUTLINE TARGETS
+# The released revisions start at 53% in a 2:1 outline. The compact derivative keeps their
+# 99.9 um height in at most 18,000 um2, which gives it 59% and 1.80:1.
+set compact [expr {[info exists ::env(CHECK_OUTLINE)] && $::env(CHECK_OUTLINE) eq "compact"}]
+set target_utilisation [expr {$compact ? 0.59 : 0.53}]
+set target_aspect [expr {$compact ? 1.80 : 2.0}]
+
 # FLOW SETTINGS
-if {$::env(FLOOR_UTILISATION) != 0.53} {
-  fail "FLOOR_UTILISATION is $::env(FLOOR_UTILISATION), not 0.53"
+if {$::env(FLOOR_UTILISATION) != $target_utilisation} {
+  fail "FLOOR_UTILISATION is $::env(FLOOR_UTILISATION), not $target_utilisation"
 }
 if {$::env(MIN_ROUTING_LAYER) ni {M1 M2} || $::env(MAX_ROUTING_LAYER) ne "M7"} {
   fail "signal routing runs from $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not within M1 to M7"
@@ -30,8 +37,20 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
-if {abs($die_width / $die_height - 2.0) > 0.01} {
-  fail [format "die is %.2f x %.2f um, not 2:1 with the long side west to east" $die_width $die_height]
+if {abs($die_width / $die_height - $target_aspect) > 0.01} {
+  fail [format "die is %.2f x %.2f um, not %.2f:1 with the long side west to east" $die_width $die_height \
+    $target_aspect]
+}
+if {[$core xMin] - [$die xMin] != round(1.08 * $micron) || [$die yMax] - [$core yMax] != round(1.08 * $micron)} {
+  fail "the core is not 1.08 um inside the die"
+}
+if {$compact} {
+  set sites [expr {[$die dx] / (0.054 * $micron)}]
+  if {[$die dy] != round(99.9 * $micron) || $die_width > 180.18 || abs($sites - round($sites)) > 1e-6
+      || $die_width * $die_height > 18000} {
+    fail [format "die is %.3f x %.3f um, not 99.9 um high and at most 180.18 um wide on the 0.054 um site grid" \
+      $die_width $die_height]
+  }
 }
 
 # STARTING UTILISATION
@@ -43,10 +62,17 @@ foreach inst [[[$synthesised getChip] getBlock] getInsts] {
   set master [$inst getMaster]
   set synth_area [expr {$synth_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
-set utilisation [expr {$synth_area / $core_area}]
-if {abs($utilisation - 0.53) > 0.01} {
-  fail [format "starting utilisation is %.1f%%, not 53%%" [expr {100 * $utilisation}]]
+set utilisation [expr {($synth_area + $spare_area) / $core_area}]
+if {abs($utilisation - $target_utilisation) > 0.01} {
+  fail [format "starting utilisation is %.1f%%, not %.0f%%" [expr {100 * $utilisation}] [expr {100 * $target_utilisation}]]
 }
 puts [format "check_floorplan: die %.2f x %.2f um, starting utilisation %.1f%%" $die_width $die_height [expr {100 * $utilisation}]]
 
@@ -130,6 +156,138 @@ foreach bterm [$block getBTerms] {
 set clock_x [microns [[[$block findBTerm clk] getBBox] xCenter]]
 if {abs($clock_x - $die_width / 2) > 0.05 * $die_width} {
   fail [format "clk enters at x = %.1f um, away from the middle of the south edge" $clock_x]
+}
+
+# RELEASED PIN POSITIONS
+# The compact derivative abuts the released neighbours: its subband and time-domain pins keep
+# their released y positions, and every edge keeps the released pin order. The AXI pins stay
+# over the register block in the west region, so that no AXI net runs back over the banks, at a
+# pitch of at least 0.67 um.
+if {$compact} {
+  set released {}
+  set positions [open $::env(PIN_POSITIONS)]
+  gets $positions
+  while {[gets $positions line] >= 0} {
+    lassign [split $line ,] edge order name direction layer position x y
+    dict set released $name [list $edge $order $y]
+  }
+  close $positions
+  set edges {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $released $name]} {
+      fail "pin $name is not in $::env(PIN_POSITIONS)"
+      continue
+    }
+    lassign [dict get $released $name] edge order y
+    set box [$bterm getBBox]
+    set centre [expr {$edge in {west east} ? [microns [$box yCenter]] : [microns [$box xCenter]]}]
+    dict lappend edges $edge [list $centre $order $name]
+    if {[regexp {^(sb|td)_} $name] && abs([microns [$box yCenter]] - $y) > 0.0005} {
+      fail [format "pin %s is at y = %.3f um, not %.3f um as in the released layout" $name [microns [$box yCenter]] $y]
+    }
+  }
+  dict for {edge pins} $edges {
+    set previous 0
+    foreach pin [lsort -real -index 0 $pins] {
+      lassign $pin centre order name
+      if {$order < $previous} {
+        fail "pin $name is out of the released order on the $edge edge"
+        break
+      }
+      set previous $order
+    }
+  }
+  set west_region [$core xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+      set west_region [expr {min($west_region, [[$inst getBBox] xMin] - $halo_x)}]
+    }
+  }
+  set axi {}
+  foreach pin [lsort -real -index 0 [dict get $edges north]] {
+    lappend axi [lindex $pin 0]
+  }
+  if {[lindex $axi 0] < [microns [$core xMin]] || [lindex $axi end] > [microns $west_region]} {
+    fail [format "AXI pins span %.2f to %.2f um, beyond the west region from %.2f to %.2f um" \
+      [lindex $axi 0] [lindex $axi end] [microns [$core xMin]] [microns $west_region]]
+  }
+  set pitch 1e9
+  foreach left [lrange $axi 0 end-1] right [lrange $axi 1 end] {
+    set pitch [expr {min($pitch, $right - $left)}]
+  }
+  if {$pitch < 0.6695} {
+    fail [format "AXI pins are %.3f um apart, under 0.67 um" $pitch]
+  }
+  puts [format "check_floorplan: AXI pins from %.2f to %.2f um at %.3f um or more, west region to %.2f um" \
+    [lindex $axi 0] [lindex $axi end] $pitch [microns $west_region]]
+}
+
+# SPARE CELLS
+# Clusters of fixed spare gates on a grid of about 25 um, 0.5% to 1% of the cell area, with
+# every input tied to a tie cell, no output connected, and the flops off the chains and trees.
+if {$compact} {
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![regexp {^(FILLER|DECAP)} [$master getName]]} {
+      set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  set clusters {}
+  set kinds {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    regexp {^(spare_[0-9]+_[0-9]+)_} $name -> cluster
+    dict lappend clusters $cluster $inst
+    set master [[$inst getMaster] getName]
+    dict set kinds $cluster [regsub {x[0-9p]+_ASAP7_75t_[LRS]+$} $master {}] 1
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      fail "spare cell $name is [$inst getPlacementStatus], not fixed"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[string match TIE* $master]} {
+        continue
+      }
+      if {[$iterm isOutputSignal] && $net ne "NULL"} {
+        fail "spare cell output $name/[[$iterm getMTerm] getName] is connected to [$net getName]"
+      } elseif {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+          fail "spare cell input $name/[[$iterm getMTerm] getName] is not tied by a tie cell"
+        }
+      }
+    }
+  }
+  set wanted {TIELO SDFH INV BUF NAND2 NOR2 AOI21 OAI21 AOI22 OAI22 AO22}
+  dict for {cluster present} $kinds {
+    foreach kind $wanted {
+      if {![dict exists $present $kind]} {
+        fail "spare cluster $cluster has no $kind"
+      }
+    }
+  }
+  set spare_share [expr {100 * $spare_area / $cell_area}]
+  if {[dict size $clusters] == 0 || $spare_share < 0.5 || $spare_share > 1.0} {
+    fail [format "%d spare clusters with %.2f%% of the cell area, not 0.5%% to 1%%" [dict size $clusters] $spare_share]
+  }
+  set grid_x [expr {round([microns [$core dx]] / 25.0)}]
+  set grid_y [expr {round([microns [$core dy]] / 25.0)}]
+  if {[dict size $clusters] != $grid_x * $grid_y} {
+    fail "[dict size $clusters] spare clusters, not one in each of the $grid_x x $grid_y grid cells"
+  }
+  puts [format "check_floorplan: %d spare clusters, %.1f um2 (%.2f%% of %.1f um2 of cells)" [dict size $clusters] \
+    $spare_area $spare_share $cell_area]
 }
 
 # SUPPLY LAYERS

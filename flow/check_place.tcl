@@ -33,6 +33,7 @@ estimate_parasitics -placement
 # Shift mode holds every clock gate open, and OpenSTA times no register behind a gate whose
 # enable is held at 1, so this part runs in functional mode alone. There the paths from the
 # scan-in ports are false by design, and a chain head that only they reach is not counted.
+# Spare flops have their clock tied low by design, and only they may be unclocked.
 if {$::env(CHECK_TIMING)} {
   utl::teeStringBegin
   check_setup -verbose
@@ -40,11 +41,15 @@ if {$::env(CHECK_TIMING)} {
   set listing ""
   foreach line [split $report "\n"] {
     if {[regexp {^Warning: There (is|are) [0-9]+ (.*)\.$} $line -> verb listing]} {
-      if {![string match "unconstrained endpoint*" $listing]} {
+      if {![regexp {^(unconstrained endpoint|unclocked register)} $listing]} {
         fail constraints "check_setup: $line"
       }
     } elseif {[string match Warning* $line]} {
       fail constraints "check_setup: $line"
+    } elseif {[string match "unclocked register*" $listing] && [regexp {^  (\S+)$} $line -> pin]} {
+      if {![string match spare_* $pin]} {
+        fail constraints "unclocked register pin $pin"
+      }
     } elseif {[string match "unconstrained endpoint*" $listing] && [regexp {^  (\S+)$} $line -> endpoint]} {
       set starts [lmap start [get_fanin -to [get_pins $endpoint] -startpoints_only -flat] {get_full_name $start}]
       set others [lsearch -all -inline -not -glob $starts {scan_in\[*}]

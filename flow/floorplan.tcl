@@ -28,6 +28,13 @@ set height [expr {(6 * $margin + sqrt(4 * $margin * $margin + 8 * $core_area)) /
 set row_pair 0.54
 set height [expr {round($height / $row_pair) * $row_pair}]
 set width [expr {2 * $height}]
+
+# FIXED OUTLINE
+# A derivative that keeps the released height in a narrower column gives its die outright.
+if {[info exists ::env(FLOOR_WIDTH)]} {
+  set width $::env(FLOOR_WIDTH)
+  set height $::env(FLOOR_HEIGHT)
+}
 set ::env(DIE_AREA) [list 0 0 $width $height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 

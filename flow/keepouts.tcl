@@ -39,7 +39,12 @@ foreach inst [$block getInsts] {
 }
 
 # IDFT DELAY LINES
-# The IDFT runs west to east between the ingress and the first bank column.
+# The IDFT runs west to east between the ingress and the first bank column. DELAY_LINE_DENSITY
+# sets the cap where an outline narrows the west region.
+set delay_line_density 80
+if {[info exists ::env(DELAY_LINE_DENSITY)]} {
+  set delay_line_density $::env(DELAY_LINE_DENSITY)
+}
 set bank_west $core_ux
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
@@ -47,7 +52,7 @@ foreach inst [$block getInsts] {
   }
 }
 partial_blockage [expr {$core_lx + 0.08 * $core_width}] $core_ly [expr {$bank_west - $halo - $strip}] \
-  [expr {$core_ly + 0.62 * $core_height}] 80
+  [expr {$core_ly + 0.62 * $core_height}] $delay_line_density
 
 # SETTINGS ENTRY
 # The register block sits under the AXI pins; its settings cross into the core clock domain

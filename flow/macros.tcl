@@ -61,14 +61,37 @@ if {[dict size $banks] != 4 || [llength $coefficients] != 1 || [llength $reorder
 # the logic and take the west 43% of the core. Four multipliers (about 660 um2 of cells) need
 # about 18 um between the banks of a cluster at the placement density; the coefficient store
 # and adder tree take the wider gap between the clusters.
+set halo $::env(MACRO_ROWS_HALO_X)
 set column {0 0.43 1 0.563 2 0.742 3 0.876}
+set bank_inst [dict get $banks 0 high]
+lassign [master_size $bank_inst] macro_width macro_height
+lassign [master_size [lindex $coefficients 0]] coefficient_width coefficient_height
+lassign [master_size [lindex $reorder 0]] reorder_width reorder_height
+
+# PACKED COLUMNS
+# The compact derivative packs the macros from the east edge and leaves the rest to the west
+# region. Macros back to back share one halo, bank 1 meets the coefficient store's pin strip
+# across its own halo, and the multiplier gaps are MACRO_PAIR_GAP wide.
+if {[info exists ::env(MACRO_PAIR_GAP)]} {
+  set strip 2.16
+  set pair_gap $::env(MACRO_PAIR_GAP)
+  set reorder_x [expr {$core_ux - $::env(MACRO_EAST_ROOM) - $reorder_width}]
+  set bank3_x [expr {$reorder_x - $halo - $macro_width}]
+  set bank2_x [expr {$bank3_x - $pair_gap - $macro_width}]
+  set coefficient_x [expr {$bank2_x - $halo - $coefficient_width}]
+  set bank1_x [expr {$coefficient_x - 2 * $halo - $strip - $macro_width}]
+  set bank0_x [expr {$bank1_x - $pair_gap - $macro_width}]
+  set column [list 0 [expr {($bank0_x - $core_lx) / $core_width}] 1 [expr {($bank1_x - $core_lx) / $core_width}] \
+    2 [expr {($bank2_x - $core_lx) / $core_width}] 3 [expr {($bank3_x - $core_lx) / $core_width}]]
+  puts [format "macros: west region %.2f um, bank 0 at %.3f um" [expr {$bank0_x - $halo - $core_lx}] $bank0_x]
+}
+
 foreach bank [lsort -integer [dict keys $banks]] {
   if {[dict size [dict get $banks $bank]] != 2} {
     error "macros: bank $bank has [dict size [dict get $banks $bank]] macros, not two"
   }
   set north [dict get $banks $bank high]
   set south [dict get $banks $bank low]
-  lassign [master_size $north] macro_width macro_height
   set orient [expr {$bank % 2 == 0 ? "MY" : "R0"}]
   set x [expr {$core_lx + [dict get $column $bank] * $core_width}]
   place_macro -macro_name [$north getName] -location [list $x [below_grid [expr {$core_uy - $macro_height}]]] -orientation $orient
@@ -79,10 +102,11 @@ foreach bank [lsort -integer [dict keys $banks]] {
 # Between the two clusters and flush with the north edge. Its back rests against the halo of
 # bank 2, whose pins face the other way, and its pins face west into the tap rotation and adder
 # tree.
-set halo $::env(MACRO_ROWS_HALO_X)
 set inst [lindex $coefficients 0]
-lassign [master_size $inst] coefficient_width coefficient_height
 set x [expr {$core_lx + [dict get $column 2] * $core_width - 2 * $halo - $coefficient_width}]
+if {[info exists ::env(MACRO_PAIR_GAP)]} {
+  set x $coefficient_x
+}
 place_macro -macro_name [$inst getName] -location [list $x [below_grid [expr {$core_uy - $coefficient_height}]]] \
   -orientation R0
 
@@ -90,8 +114,10 @@ place_macro -macro_name [$inst getName] -location [list $x [below_grid [expr {$c
 # At the east end and centred, back to back with bank 3, its pins facing east to the commutator
 # and egress registers beside the output pins.
 set inst [lindex $reorder 0]
-lassign [master_size $inst] reorder_width reorder_height
 set x [expr {$core_lx + [dict get $column 3] * $core_width + $macro_width + 2 * $halo}]
+if {[info exists ::env(MACRO_PAIR_GAP)]} {
+  set x $reorder_x
+}
 place_macro -macro_name [$inst getName] -location [list $x [expr {($core_ly + $core_uy - $reorder_height) / 2}]] \
   -orientation MY
 

@@ -130,7 +130,7 @@ foreach inst [$block getInsts] {
   set property [odb::dbStringProperty_find $inst scan_clock]
   if {$property ne "NULL"} {
     dict lappend flops [$property getValue] $inst
-  } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+  } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     error "scan_stitch: [$inst getName] ([[$inst getMaster] getName]) was not swapped for scan"
   }
 }
