@@ -276,13 +276,16 @@ ECO_THREADS_eco := 12
 
 # The compact derivative closes at the production targets from its first routed layout, so one
 # round on that layout mends what is left: flavour swaps, sizes and buffers for hold and
-# transition, with 2 ps of hold margin for the new wires, which alone are routed.
+# transition, with 2 ps of hold margin for the new wires, which alone are routed. Its settings
+# registers and their muxes were placed at the east end, far from some of their loads, so nets
+# too long for any driver take buffers along the way (ECO_SPLIT_WIRES).
 ECO_SDC_FUNC_compact := constraints/mykonos_sfb_func_eco.sdc
 ECO_SDC_SHIFT_compact := constraints/mykonos_sfb_shift_eco.sdc
 ECO_SLEW_REPAIR_compact := 1
 ECO_REROUTE_ALL_compact := 0
 ECO_HOLD_MARGIN_compact := 2
 ECO_SLEW_SCRIPT_compact := flow/eco_slew.tcl
+ECO_SPLIT_WIRES_compact := 1
 ECO_THREADS_compact := 8
 
 define eco_stage
@@ -296,7 +299,9 @@ INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl flow/eco_sdc.tcl $$(FUNC_$(1))
   $$(ECO_SLEW_SCRIPT_$(1)) $$(if $$(ECO_PATCH_$(1)),$$(ECO_PATCH_$(1)) flow/eco_patch.py)
 REPAIR_INPUT_$(1) = $(WORK)/results/asap7/mykonos_sfb/$$(if $$(ECO_PATCH_$(1)),$(1)/6_eco_patch.odb,$(2)/6_final.odb)
 REPAIRED_$(1) = $(WORK)/results/asap7/mykonos_sfb/$(1)/$$(if $$(ECO_SLEW_SCRIPT_$(1)),6_eco_slew.odb,6_eco_shift.odb)
-SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(SLEW_REPAIR_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)
+SPLIT_WIRES_$(1) = $$(or $$(ECO_SPLIT_WIRES),$$(ECO_SPLIT_WIRES_$(1)),0)
+SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(SLEW_REPAIR_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)$$(if \
+  $$(filter 1,$$(SPLIT_WIRES_$(1))), split)
 
 $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
     $$(ECO_START_$(1)) $(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.gds
@@ -315,13 +320,13 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	  ECO_MODE=func ECO_INPUT=$$(REPAIR_INPUT_$(1)) \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
 	  ECO_SDC=$$(FUNC_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_SLEW_REPAIR=$$(SLEW_REPAIR_$(1)) \
-	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
+	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_SPLIT_WIRES=$$(SPLIT_WIRES_$(1)) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb
 	$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_shift \
 	  ECO_MODE=shift ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
 	  ECO_SDC=$$(SHIFT_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_SLEW_REPAIR=$$(SLEW_REPAIR_$(1)) \
-	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) \
+	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_SPLIT_WIRES=$$(SPLIT_WIRES_$(1)) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb
 	$$(if $$(ECO_SLEW_SCRIPT_$(1)),$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run \
 	  RUN_SCRIPT=$$(ECO_SLEW_SCRIPT_$(1)) RUN_LOG_NAME_STEM=6_eco_slew ECO_MODE=func \
@@ -570,9 +575,11 @@ check-grid-frozen-fault:
 	@echo "check_grid_frozen: fails on a moved strap, as it must"
 
 # SIGN-OFF
-# From a clean checkout, the three revisions to GDS and their hand-off views, then signoff and the
+# From a clean checkout, the four revisions to GDS and their hand-off views, then signoff and the
 # project's own scripts on each final database. Each revision is signed off, on fewer threads,
-# while the next one builds on it. make signoff runs the release bars, which
+# while the next one builds on it. The compact chain builds beside the production chain from the
+# shared synthesis, and signs off once the base revision, which its frozen pin order reads, is
+# built. make signoff runs the release bars, which
 # compare the figures with runs/signoff.csv; after a change that moves them, make signoff
 # SIGNOFF_FLAGS=--record writes that file anew (the revisions then sign off one after the
 # other, since each writes it), and the file is committed. make signoff-revision VARIANT=NAME
@@ -593,9 +600,16 @@ SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-revision
 
 signoff:
-	$(MAKE) --no-print-directory VARIANT=base final
+	$(MAKE) --no-print-directory VARIANT=base synth
 	@mkdir -p build/signoff
+	@rm -f build/signoff/compact-start
 	@status=0; \
+	{ $(MAKE) --no-print-directory VARIANT=compact final; built=$$?; \
+	  while [ ! -f build/signoff/compact-start ]; do sleep 60; done; \
+	  test $$built -eq 0 && $(MAKE) --no-print-directory VARIANT=compact signoff-revision; \
+	} > build/signoff/compact.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory VARIANT=base final || status=1; \
+	$(if $(filter --record,$(SIGNOFF_FLAGS)),,touch build/signoff/compact-start;) \
 	$(MAKE) --no-print-directory VARIANT=base THREADS=4 SIGNOFF_JOBS=4 signoff-revision \
 	  > build/signoff/base.log 2>&1 & base=$$!; \
 	$(if $(filter --record,$(SIGNOFF_FLAGS)),wait $$base || status=1;) \
@@ -607,8 +621,11 @@ signoff:
 	$(MAKE) --no-print-directory VARIANT=mute signoff-revision || status=1; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
+	touch build/signoff/compact-start; \
+	wait $$compact || status=1; \
 	echo "== base revision (build/signoff/base.log)"; cat build/signoff/base.log; \
 	echo "== production revision (build/signoff/eco.log)"; cat build/signoff/eco.log; \
+	echo "== compact derivative (build/signoff/compact.log)"; cat build/signoff/compact.log; \
 	exit $$status
 
 signoff-revision:

@@ -117,3 +117,39 @@ Revision ``mute`` adds STREAM_MUTE to the production revision as a functional EC
      - The new decode needs ``address[2]``, whose net is the worst of the production revision (120.0 ps at SS, driver already SLVT). One more load would give about 123 ps.
      - The decode takes the bit from the flop's buffered branch, not from that net.
      - sign-off ``electrical``; that net's transition in the before-and-after table of ``runs/eco-mute.rst`` (95.0 ps once routed again; the branch ``net11100`` 100.3 ps)
+
+
+Compact derivative
+------------------
+
+Revision ``compact`` lays the released synthesis out anew in a die of the same 99.9 um height and at most 18,000 um2. One review round of the plan for it, with the released base layout's figures, gave C1 to C4. The placement and routing runs are ``runs/compact-place.rst`` and ``runs/compact.rst``, and the sign-off configuration is ``signoff/mykonos_sfb_compact.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - C1
+     - high
+     - The bank region cannot give the width by narrowing its gaps alone. With 14 um multiplier gaps the west region narrows to 75 um and its density rises by 7 points, and the delay-line zone must hold its IDFT cells above its cap, which pushes them across bank 0 into the gap where hold is fixed at 10 ps.
+     - Macros back to back share one halo on their sides without pins, bank 1 meets the coefficient macro's pin strip across its own halo, and the east end gives 0.8 um, so the west region narrows only to 78.9 um. The specification tabulates room, cells and density per region and sizes the delay-line zone's cap (85%, 55.3% at global placement) for its IDFT cells and the production hold buffers. Above 72% in the west, or with overflow there, the outline is reported at risk before detailed routing.
+     - ``runs/compact-place.rst``: west region 58.7% at global placement (51.6% in ``base``), delay-line zone 53.6% against its cap of 55.2%, no global-route overflow on any layer; the region table in ``doc/specification.rst``
+   * - C2
+     - medium
+     - 112 AXI pins spread over the whole north edge put about 65 of them east of the west region and about 32 over macros, so their nets run back 50 to 150 um and the pin blockage moves onto the narrowed gaps.
+     - The AXI pins stay over the register block in the west region, in the released order, at 0.672 um.
+     - ``make check-floorplan VARIANT=compact`` (also in CI): AXI pins from 4.09 to 78.68 um at 0.672 um, west region to 80.02 um, and the released pin order on every edge; sign-off ``frozen`` (``pin_order``) and the port budgets in ``slack``
+   * - C3
+     - medium
+     - Taking the free width beside the coefficient macro takes its pin side, which faces west into the tap rotation, and moves the 4:1 rotation mux up to 24 um away on a read path with little setup margin. The channel between stacked macros is 13.74 um, not 16 um.
+     - At least 2 um of cells stay beside the coefficient macro's pins (its 2.16 um pin strip), and the channel figure is corrected.
+     - Setup at SS from the coefficient macro's read data: +339.7 ps placed, against +357.3 ps in ``base`` (``runs/compact-place.rst``, ideal clocks), and after routing in ``runs/compact.rst``
+   * - C4
+     - low
+     - Held to the base floorplan targets, ``compact`` fails the floorplan check on every run, since it starts near 59% in a 1.80:1 outline. Against ``base`` its hold and transition figures are at other targets.
+     - The derivative's own figures, 59% and 1.80:1, are stated with their reason, and the floorplan check holds ``compact`` to them. The before-and-after table takes ``eco`` as the reference for hold and transition and ``base`` for area.
+     - ``make check-floorplan VARIANT=compact``: 59.0% in 180.04 x 99.90 um, PASS, and its fault case with ``td_valid`` moved fails; the before-and-after table in ``runs/compact.rst``

@@ -246,6 +246,89 @@ The port budgets assume the following neighbours. Each budget is the time that t
 Every ``sb_*`` pin goes straight to an input register (``sb_valid`` also to the clock gate of those registers), and every ``td_*`` pin comes from an output register, both placed beside their pins.
 
 
+Spare cells
+-----------
+
+Revision ``compact`` carries spare cells for metal-only fixes; the released revisions have none. There are 28 clusters, one in the middle of every cell of a 7 x 4 grid over the core (25.4 um by 24.4 um), moved to the nearest free pair of rows where the grid point falls on a macro or a pin strip. Each cluster holds 16 cells in two abutting rows, 2.04 um2 in all, and the 28 clusters hold 57.2 um2, 0.74% of the cell area at placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - TIELOx1_ASAP7_75t_R
+     - 1
+     - ties every input of the cluster low
+   * - SDFHx1_ASAP7_75t_R
+     - 2
+     - scan flops, clock, D, SE and SI tied low, off every chain and clock tree
+   * - INVx2_ASAP7_75t_R
+     - 2
+     - inverters
+   * - BUFx2_ASAP7_75t_R
+     - 2
+     - buffers
+   * - NAND2x1_ASAP7_75t_R
+     - 2
+     -
+   * - NOR2x1_ASAP7_75t_R
+     - 2
+     -
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1 (RVT)
+     - 1 each
+     -
+   * - AO22x1_ASAP7_75t_R
+     - 1
+     - 2:1 mux with one of the inverters on its select, since the library has no mux cell
+
+A cluster is named ``spare_C_R`` after its grid column ``C`` (0 to 6, west to east) and row ``R`` (0 to 3, south to north), its cells ``spare_C_R_CELL_N`` with ``N`` from 0 to 15, and its tie net ``spare_C_R_tie``. The cells are placed as fixed, the tie net is marked do-not-touch, and every output is open. A fix disconnects an input from the tie net and wires the cell in on metal. The lower-left corner of each cluster, in um from the die origin, is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid row
+     - Column 0
+     - Column 1
+     - Column 2
+     - Column 3
+     - Column 4
+     - Column 5
+     - Column 6
+   * - 3
+     - 11.772, 86.400
+     - 37.206, 86.400
+     - 62.586, 86.400
+     - 92.718, 86.400
+     - 113.454, 75.330
+     - 145.584, 86.400
+     - 165.888, 86.400
+   * - 2
+     - 11.772, 61.830
+     - 37.206, 61.830
+     - 62.586, 61.830
+     - 92.718, 61.830
+     - 113.454, 61.830
+     - 128.790, 61.830
+     - 165.888, 65.070
+   * - 1
+     - 11.772, 37.530
+     - 37.206, 37.530
+     - 62.586, 37.530
+     - 92.718, 37.530
+     - 113.454, 37.530
+     - 128.790, 37.530
+     - 165.888, 34.290
+   * - 0
+     - 11.772, 12.960
+     - 37.206, 12.960
+     - 62.586, 12.960
+     - 92.718, 12.960
+     - 113.454, 12.960
+     - 128.790, 12.960
+     - 165.888, 12.960
+
+
 Building the revisions
 ----------------------
 

@@ -325,6 +325,78 @@ if {$::env(ECO_SLEW_REPAIR)} {
   report_check_types -max_slew -violators
 }
 
+# LONG WIRES
+# With ECO_SPLIT_WIRES, a net still over the limit after the steps above, which sizes and clones
+# cannot mend because its own wire is too long, takes buffers at even steps along the way from
+# its driver to the middle of its loads, one for every 45 um. Output ports count as loads here,
+# since the steps above see only the pins of cells.
+proc wire_violators {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  return [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text]
+}
+
+proc point_of {name} {
+  set block [ord::get_db_block]
+  if {[string first / $name] < 0} {
+    set box [[$block findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+  return [list $x $y]
+}
+
+if {[info exists ::env(ECO_SPLIT_WIRES)] && $::env(ECO_SPLIT_WIRES)} {
+  set step [expr {45 * [$block getDbUnitsPerMicron]}]
+  set nets {}
+  foreach {line name} [wire_violators] {
+    set object [get_pins -quiet $name]
+    if {$object ne ""} {
+      dict set nets [get_full_name [get_nets -of_objects $object]] 1
+    } else {
+      dict set nets [[[$block findBTerm $name] getNet] getName] 1
+    }
+  }
+  set split 0
+  dict for {name unused} $nets {
+    set net [get_nets $name]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    set loads [lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] {get_full_name $pin}]
+    foreach bterm [[sta::sta_to_db_net $net] getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend loads [$bterm getName]
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} {
+      continue
+    }
+    lassign [point_of [get_full_name $driver]] from_x from_y
+    set to_x 0
+    set to_y 0
+    foreach load $loads {
+      lassign [point_of $load] x y
+      incr to_x $x
+      incr to_y $y
+    }
+    set to_x [expr {$to_x / [llength $loads]}]
+    set to_y [expr {$to_y / [llength $loads]}]
+    set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    set count [expr {int(ceil(double($length) / $step)) - 1}]
+    set micron [$block getDbUnitsPerMicron]
+    for {set index $count} {$index >= 1} {incr index -1} {
+      set fraction [expr {double($index) / ($count + 1)}]
+      set location [list [expr {($from_x + $fraction * ($to_x - $from_x)) / $micron}] \
+        [expr {($from_y + $fraction * ($to_y - $from_y)) / $micron}]]
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net -location $location \
+        -buffer_name split_wire$split -net_name split_wire_net$split
+      incr split
+    }
+    puts [format "eco: slew %s, %.1f um from driver to loads, %d buffers" $name [expr {double($length) / $micron}] $count]
+  }
+  puts "eco: $split buffers on long wires"
+}
+
 # HOLD REPAIR
 # Buffers for what the swaps left, with a margin for the wires that the new cells will get
 remove_fillers

@@ -3,7 +3,7 @@ import pya
 colours = {
     "die": 0x000000, "other": 0xb0b0b0, "regs": 0x8e44ad, "ingress": 0x16a085, "sharpen": 0x27ae60,
     "idft": 0x2980b9, "ppn": 0xd35400, "coef_port": 0xc0392b, "commutator": 0xf1c40f, "egress": 0x7f8c8d,
-    "blockage": 0xff9900, "macro": 0x2c3e50, "pin": 0xff0000, "new": 0xff00ff,
+    "blockage": 0xff9900, "macro": 0x2c3e50, "pin": 0xff0000, "new": 0xff00ff, "spare": 0x00d0d0,
 }
 
 layout = pya.Layout()

@@ -21,11 +21,18 @@ foreach bterm [$block getBTerms] {
 }
 
 # CELLS BY UNIT
-# The unit is the first part of the instance path; repair and clock buffers have none.
+# The unit is the first part of the instance path; repair and clock buffers have none. Spare
+# cells are marked by a square of 2 um around their centres, as new cells are below.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     shape macro [$inst getBBox]
+  } elseif {[string match spare_* [$inst getName]]} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set half [$block getDbUnitsPerMicron]
+    puts $out "spare [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]"
   } elseif {![string match TAPCELL* [$master getName]]} {
     set unit [lindex [split [$inst getName] .] 0]
     if {$unit ni {regs ingress sharpen idft ppn coef_port commutator egress}} {

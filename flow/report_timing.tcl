@@ -10,6 +10,8 @@ set block [ord::get_db_block]
 # Memory pins first, then the ports, then each unit by its instance name.
 set memories [get_cells -filter "is_memory == true || ref_name =~ fake*" *]
 group_path -name memory_in -to [get_pins -of_objects $memories -filter "direction == input"]
+group_path -name coefficient_read \
+  -through [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_128x64" *] -filter "direction == output"]
 group_path -name memory_out -through [get_pins -of_objects $memories -filter "direction == output"]
 group_path -name ports_in -from [all_inputs]
 group_path -name ports_out -to [all_outputs]

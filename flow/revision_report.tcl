@@ -41,6 +41,16 @@ foreach {kind flag} {setup max hold min} {
   say "$kind wns [ps $wns] tns [ps $tns]"
 }
 
+# COEFFICIENT READ
+# The path from the coefficient macro's read data into the tap rotation, one of the critical
+# paths that the floorplan keeps short.
+set read_data [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_128x64" *] -filter "direction == output"]
+if {![llength $read_data]} {
+  error "revision_report: no coefficient macro output found"
+}
+set read_path [lindex [find_timing_paths -through $read_data -path_delay max] 0]
+say "coefficient read setup [ps [get_property $read_path slack]]"
+
 # NETS
 # For each net that REPORT_NETS names by its driver pin (a pattern, as
 # "regs.address[2]$_DFF_P_/QN") and for the nets of the chains of buffers and inverters that it

@@ -65,6 +65,19 @@ workload = "test=workload"
 from_ns = "load80_start_ns"
 to_ns = "load80_end_ns"
 
+# RTL
+# The released synthesis stores five of the IDFT's delay lines as two wide words each and names
+# every flop by word and bit, so idft.butterfly1.line_q[1][5] is bit 5 of the second word and
+# holds element 16. This layout keeps those names, as files.synth has them. On it the rtl check
+# pairs the 93 flops whose names are other elements' names with those elements, and 279 next
+# states differ (it pairs the same names correctly on the base revision's netlist). With the
+# flops renamed to their elements in a copy of this layout, rtl passed and equiv against the
+# released synthesis failed on the same 93, so the names stay and the lines are listed here.
+[[retimed]]
+registers = ["idft.butterfly1.line_q*", "idft.butterfly2.line_i*", "idft.butterfly2.line_q*",
+             "idft.butterfly3.line_i*", "idft.butterfly3.line_q*"]
+reason = "the released synthesis names these delay-line flops by word and bit of the two wide words that it made of each line, and 93 of those names are other elements' names in the RTL, so rtl pairs them wrongly on this layout; no flop was moved, renaming them breaks equiv against the released synthesis, and equiv proves every one"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
