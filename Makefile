@@ -274,18 +274,28 @@ ECO_THREADS_mute := 12
 ECO_THREADS_eco-route := 12
 ECO_THREADS_eco := 12
 
-# The compact derivative closes at the production targets from its first routed layout, so one
-# round on that layout mends what is left: flavour swaps, sizes and buffers for hold and
-# transition, with 2 ps of hold margin for the new wires, which alone are routed. Its settings
-# registers and their muxes were placed at the east end, far from some of their loads, so nets
-# too long for any driver take buffers along the way (ECO_SPLIT_WIRES).
-ECO_SDC_FUNC_compact := constraints/mykonos_sfb_func_eco.sdc
-ECO_SDC_SHIFT_compact := constraints/mykonos_sfb_shift_eco.sdc
-ECO_SLEW_REPAIR_compact := 1
+# The compact derivative closes at the production targets from its first routed layout, and two
+# rounds on that layout mend what is left, as for the production revision. compact-reroute swaps
+# flavours, sizes and adds buffers for hold and transition with 5 ps of hold margin for the new
+# wires, and routes every signal net again: routing only the 16 changed nets left about 500
+# spacing violations on M1 and M2 that did not fall (runs/compact.rst). compact then mends what
+# the new wires moved by flavour swaps alone. The settings registers and their muxes were placed
+# at the east end, far from some of their loads, so nets too long for any driver take buffers
+# along the way (ECO_SPLIT_WIRES).
+ECO_SDC_FUNC_compact-reroute := constraints/mykonos_sfb_func_eco.sdc
+ECO_SDC_SHIFT_compact-reroute := constraints/mykonos_sfb_shift_eco.sdc
+ECO_SLEW_REPAIR_compact-reroute := 1
+ECO_REROUTE_ALL_compact-reroute := 1
+ECO_HOLD_MARGIN_compact-reroute := 5
+ECO_SLEW_SCRIPT_compact-reroute := flow/eco_slew.tcl
+ECO_SPLIT_WIRES_compact-reroute := 1
+ECO_THREADS_compact-reroute := 8
+ECO_SDC_FUNC_compact := $(ECO_SDC_FUNC_compact-reroute)
+ECO_SDC_SHIFT_compact := $(ECO_SDC_SHIFT_compact-reroute)
+ECO_SLEW_REPAIR_compact := 0
 ECO_REROUTE_ALL_compact := 0
-ECO_HOLD_MARGIN_compact := 2
+ECO_HOLD_MARGIN_compact := 1
 ECO_SLEW_SCRIPT_compact := flow/eco_slew.tcl
-ECO_SPLIT_WIRES_compact := 1
 ECO_THREADS_compact := 8
 
 define eco_stage
@@ -356,7 +366,8 @@ $(eval $(call eco_stage,eco-route,base))
 $(eval $(call eco_stage,eco,eco-route))
 $(eval $(call eco_stage,mute-route,eco))
 $(eval $(call eco_stage,mute,mute-route))
-$(eval $(call eco_stage,compact,compact-route))
+$(eval $(call eco_stage,compact-reroute,compact-route))
+$(eval $(call eco_stage,compact,compact-reroute))
 
 # CHECKS
 # The placed database against its constraints in both modes, and against the floorplan and

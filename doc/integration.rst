@@ -1,7 +1,7 @@
 mykonos-sfb integration notes
 =============================
 
-mykonos-sfb is one flat hard block in ASAP7, a die of 199.8 x 99.9 um with its long side west to east. Subband samples enter on the west edge, time samples leave on the east edge, the AXI4-Lite slave sits on the north edge, and clocks, resets and scan are on the south edge. Signals use M1 to M7, and the supply is on M8 and M9.
+mykonos-sfb is one flat hard block in ASAP7, a die of 199.8 x 99.9 um with its long side west to east, or 180.036 x 99.9 um in the compact derivative. Subband samples enter on the west edge, time samples leave on the east edge, the AXI4-Lite slave sits on the north edge, and clocks, resets and scan are on the south edge. Signals use M1 to M7, and the supply is on M8 and M9.
 
 The ports and their behaviour are specified in ``doc/interface.rst``, and the design, its floorplan and its budgets in ``doc/specification.rst``.
 
@@ -9,12 +9,14 @@ The ports and their behaviour are specified in ``doc/interface.rst``, and the de
 Revisions
 ---------
 
-The block is delivered in three revisions with the same outline, pins, macros, power grid and clock trees.
+The block is delivered in three revisions with the same outline, pins, macros, power grid and clock trees, and in a compact derivative with an outline of its own.
 
 - ``base`` is the engineering-sample revision. It is built to the base targets: hold uncertainty 5 ps (15 ps between the two clocks) and a transition limit of 160 ps.
 - ``eco`` is the production revision. The foundry's revised variation guidance raises the hold uncertainty to 10 ps on both clocks (20 ps between them) and lowers the transition limit to 120 ps, in both modes and at every corner. Setup targets are unchanged. The layout of ``base`` is frozen, and the revision only adds, resizes, clones or swaps the flavour of data cells, with every signal net routed again, so the LEF abstract and the pin order are the same, while the netlist, GDS, SPEF, Liberty and SDC are its own.
 
 - ``mute`` adds per-stream transmit muting (STREAM_MUTE at 0x040, ID 0x5346_4202, ``doc/interface.rst``) to the production revision as a functional ECO on its routed database, at the production targets. No cell of ``eco`` moves, and the 25 new registers hang on existing leaf buffers of their clock trees and join scan chains 14 and 15, which grow by 17 and 8 flops. The signal nets are routed again (22,247 of them changed their wires), so the block's parasitics and its Liberty views differ from ``eco`` while the LEF abstract and the pin order are again the same (``handoff/mute/``). Software tells the revisions apart by ID.
+
+- ``compact`` is a derivative for a front end that stacks its eight instances at the same 99.9 um pitch in a narrower column. It is the released RTL and synthesis laid out anew in a die of 180.036 x 99.9 um (17,985.6 um2), at the production targets from its first placement. Every ``sb_*`` and ``td_*`` pin keeps its y position, every edge keeps the released pin order, and the AXI pins keep their order over the register block at 0.672 um. It carries spare cells for metal-only fixes (below). Its netlist, LEF, GDS, SPEF, Liberty and SDC are its own (``handoff/compact/``), and its M9 straps are those of the same grid anchored to its own core.
 
 Each revision's views must be used together. A chip that changes from ``base`` to ``eco`` takes all of its timing views at once, because the Liberty models and the SDC files carry that revision's own clock arrivals.
 
@@ -22,7 +24,7 @@ Each revision's views must be used together. A chip that changes from ``base`` t
 Hand-off views
 --------------
 
-``make handoff VARIANT=base`` (or ``VARIANT=eco``, ``VARIANT=mute``) writes every view of one revision from its final database into ``build/handoff/VARIANT/``. ``make handoff-commit`` copies the views that are read in review to ``handoff/VARIANT/``, with ``built.txt``, which lists the size and checksum of the GDS, netlist and SPEF and the commit that they were built from. GDS, netlist and SPEF are not committed. The views of all three revisions are committed, each built from its final database, and each sign-off configuration compares them with a fresh build (``[[rebuilt]]``).
+``make handoff VARIANT=base`` (or ``VARIANT=eco``, ``VARIANT=mute``, ``VARIANT=compact``) writes every view of one revision from its final database into ``build/handoff/VARIANT/``. ``make handoff-commit`` copies the views that are read in review to ``handoff/VARIANT/``, with ``built.txt``, which lists the size and checksum of the GDS, netlist and SPEF and the commit that they were built from. GDS, netlist and SPEF are not committed. The views of every revision are committed, each built from its final database, and each sign-off configuration compares them with a fresh build (``[[rebuilt]]``).
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +339,8 @@ Every view is built from the checkout and the installed tools. The flow lays the
 - ``make final`` (``VARIANT=base``, the default) turns ``base-route`` into the base revision.
 - ``make final VARIANT=eco`` builds the production revision from the base revision in two rounds. ``eco-route`` repairs and routes every net again, and ``eco`` mends what the new wires moved without touching a wire.
 - ``make final VARIANT=mute`` builds revision ``mute`` from the production revision in two rounds of the same kind, ``mute-route`` and ``mute`` (``doc/release-1.1.rst``).
+- ``make final VARIANT=compact`` lays the released synthesis out as ``compact-route`` with ``flow/compact.mk`` and builds revision ``compact`` from it in two rounds of the same kind, ``compact-reroute`` and ``compact`` (``runs/compact.rst``).
 
 ``ECO_HOLD_MARGIN``, ``ECO_SLEW_REPAIR``, ``ECO_REROUTE_ALL``, ``ECO_SDC_FUNC`` and ``ECO_SDC_SHIFT`` set a round's targets. A stage is rebuilt when its own scripts, its sections of ``flow/config.mk`` or its settings change, comments aside. The production rounds take the built base revision as an order-only start, so a remade base that is unchanged does not remake them. Sign-off follows the revision with ``-D variant=NAME``, and the production and muting revisions have their own configurations (``signoff/mykonos_sfb_eco.toml``, ``signoff/mykonos_sfb_mute.toml``).
 
-``make signoff`` builds every revision from an empty build folder, with its hand-off views, runs ``signoff run --release`` on each and then the project's own scripts. The layout runs at 8 threads and the production and muting rounds at 12, set per round in the Makefile, because detailed routing repeats exactly only at a fixed thread count. The base and production revisions' sign-offs run on 4 threads beside the next build. The target took 3 hours 5 minutes for all three revisions in the release 1.1 run and 3 hours 21 minutes in its rehearsal on another machine (``runs/release-1.1.rst``), and 2 hours 34 minutes for the two revisions of release 1.0 (``runs/release-1.0.rst``). It compares the figures with ``runs/signoff.csv`` and fails on any open item. After a change that moves a figure, ``make signoff SIGNOFF_FLAGS=--record`` writes that file anew, to be committed.
+``make signoff`` builds every revision from an empty build folder, with its hand-off views, runs ``signoff run --release`` on each and then the project's own scripts. The layout runs at 8 threads and the production and muting rounds at 12, set per round in the Makefile, because detailed routing repeats exactly only at a fixed thread count. The base and production revisions' sign-offs run on 4 threads beside the next build, and the compact chain builds beside the production chain from the shared synthesis and signs off once the base revision, whose pin order it keeps, is built. The target took 3 hours 5 minutes for all three revisions in the release 1.1 run and 3 hours 21 minutes in its rehearsal on another machine (``runs/release-1.1.rst``), and 2 hours 34 minutes for the two revisions of release 1.0 (``runs/release-1.0.rst``). It compares the figures with ``runs/signoff.csv`` and fails on any open item. After a change that moves a figure, ``make signoff SIGNOFF_FLAGS=--record`` writes that file anew, to be committed.

@@ -144,15 +144,17 @@ Known limitations
   wires and the held ones, which the router had not checked.
 - ``make signoff`` exits non-zero as long as that row stands in ``signoff/pending``, since
   ``--release`` counts an open row as failed.
-- Synthesis stores each of the IDFT's first three delay lines as two wide words and names every
-  flop by word and bit, so ``idft.butterfly1.line_q[1][5]`` in the released netlist is bit 5 of
-  the second word and holds element 16. The revision keeps these names for its frozen placement.
-  ``rtl`` elaborates the patched RTL by element, where 93 of the released names denote other
-  elements, and pairs them wrongly (279 next states differ and 627 registers have no partner when
-  the lines are not excluded). No register was moved. Renaming the 93 registers makes ``rtl``
-  pass in full, but changes the released netlist and SPEF, so the lines stay under
-  ``[[retimed]]`` in ``signoff/mykonos_sfb_mute.toml`` and ``equiv`` proves every register
-  against the patched synthesis with the released names.
+- Synthesis stores five delay lines of the IDFT's first three butterflies as two wide words
+  each and names every flop by word and bit, so ``idft.butterfly1.line_q[1][5]`` in the
+  released netlist is bit 5 of the second word and holds element 16. The revision keeps these
+  names for its frozen placement. On its netlist ``rtl`` pairs the 93 flops whose names are
+  other elements' names with those elements (279 next states differ and 627 registers have no
+  partner when the lines are not excluded), although it pairs the same names correctly on the
+  base revision's netlist. No register was moved. Renaming the 93 registers makes ``rtl`` pass
+  in full, but changes the released netlist and SPEF, so the lines stay under ``[[retimed]]`` in
+  ``signoff/mykonos_sfb_mute.toml`` and ``equiv`` proves every register against the patched
+  synthesis with the released names. The compact derivative meets the same behaviour
+  (``runs/compact.rst``).
 - Setup at SS has 6.8 ps left, against 11.7 ps in ``eco``.
 - The limitations of release 1.0 stand: estimated memories, power and IR drop; DRC on 40 of
   200 windows; no antenna rules in the kit; the dated GDS checksum.

@@ -535,7 +535,7 @@ The next table gives room (row area), cell area and density for each region at g
      - 3,169.9
      - 59.7%
 
-The delay-line zone keeps its place and proportions, from 8% of the core width to the pin strip of bank 0 and over the south 62% of the core height, so it shrinks from 65.93 to 62.55 um wide (3,995.5 to 3,790.2 um2 of room). In ``base`` it holds 1,904.3 um2 at global placement (47.7%), under its cap of 80% x 0.65 = 52%. The production revision adds 128.1 um2 there for hold at 10 ps and transition at 120 ps (2,032.4 um2, 50.9%, in the final ``eco`` database). The same cells fill 50.2% of the narrower zone, and with the production hold buffers on top 53.6%, so a cap of 52% would push IDFT cells out of the zone, across bank 0. The zone's partial blockage is therefore raised from 80% to 85% in ``compact``, a cap of 55.3%, which leaves 45% of its sites free for the hold buffers that the production targets need from the first placement. At global placement the zone holds 2,031.9 um2 (53.6%).
+The delay-line zone keeps its place and proportions, from 8% of the core width to the pin strip of bank 0 and over the south 62% of the core height, so it shrinks from 65.93 to 62.55 um wide (3,995.5 to 3,790.2 um2 of room). In ``base`` it holds 1,904.3 um2 at global placement (47.7%), under its cap of 80% x 0.65 = 52%, and the tree, repair and hold buffers bring it to 2,031.5 um2 (50.8%) in the final database. The production ECO adds under 1 um2 there (2,032.4 um2 in ``eco``), since it mends hold mostly by flavour swaps. The same IDFT cells fill 50.2% of the narrower zone, and the compact layout repairs hold at the production uncertainty of 10 ps from its first tree, which takes more buffers than the 3.2 points of ``base``. A cap of 52% would push IDFT cells out of the zone, across bank 0, so the zone's partial blockage is raised from 80% to 85% in ``compact``, a cap of 55.3%, which leaves 45% of its sites free at global placement for those hold buffers. At global placement the zone holds 2,031.9 um2 (53.6%).
 
 Spare cells for metal-only fixes are placed before global placement, 28 clusters on a grid of 25.4 x 24.4 um, each of 16 cells in two rows (57.2 um2 in all, 0.74% of the cell area at placement). ``doc/integration.rst`` lists them.
 

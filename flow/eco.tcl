@@ -384,7 +384,8 @@ if {[info exists ::env(ECO_SPLIT_WIRES)] && $::env(ECO_SPLIT_WIRES)} {
     set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
     set count [expr {int(ceil(double($length) / $step)) - 1}]
     set micron [$block getDbUnitsPerMicron]
-    for {set index $count} {$index >= 1} {incr index -1} {
+    # insert_buffer leaves the net on the load side, so the buffer nearest the driver goes first
+    for {set index 1} {$index <= $count} {incr index} {
       set fraction [expr {double($index) / ($count + 1)}]
       set location [list [expr {($from_x + $fraction * ($to_x - $from_x)) / $micron}] \
         [expr {($from_y + $fraction * ($to_y - $from_y)) / $micron}]]

@@ -36,3 +36,4 @@ mute,2026-12-23,7959cf6,ECO round 2 of revision mute: flavour swaps on the extra
 release-1.1-rehearsal,2026-12-23,4566964,make signoff from an empty build folder in a fresh clone (three revisions; release bars),+10.1 base / +11.7 eco / +6.8 mute (SS),0.0,+5.0 base / +2.6 eco / +2.8 mute (FF),0,0 beyond stock,8126.6 / 8134.6 / 8165.7,56854 / 56926 / 57189,"3 h 21 min; SIGNOFF PASS --release for base and eco; mute built, its sign-off stopped on the missing patched bench (22 passed); netlist, SPEF and views equal to the committed ones"
 signoff-8224b49,2026-12-23,8224b49,make signoff on the rehearsal's build (no stage rebuilt; release bars),+10.1 base / +11.7 eco / +6.8 mute (SS),0.0,+5.0 base / +2.6 eco / +2.8 mute (FF),0,0 beyond stock,8126.6 / 8134.6 / 8165.7,56854 / 56926 / 57189,"28 min; SIGNOFF PASS --release for base (30) and eco (31); mute 30 passed, fails only goals on nets_rerouted 22247 (listed miss); record equal to runs/signoff.csv; own scripts pass on all three"
 release-1.1,2026-12-23,b4f777f,make signoff from an empty build folder in a fresh clone (three revisions; release bars),+10.1 base / +11.7 eco / +6.8 mute (SS),0.0,+5.0 base / +2.6 eco / +2.8 mute (FF),0,0 beyond stock,8126.6 / 8134.6 / 8165.7,56854 / 56926 / 57189,"3 h 5 min on a machine set up anew (Debian 13.6, signoff 1.6d); SIGNOFF PASS --release for base (30) and eco (31); mute 30 passed, fails only goals on nets_rerouted 22247 (listed miss); netlist, SPEF and 42 views equal to the committed ones; record equal to runs/signoff.csv; own scripts pass on all three"
+compact-place,2026-12-24,cea15ed,5_1 global route of the compact layout (production constraints),+0.0 (flow estimate after repair),0.0,+10.0 (flow margin),0,,8626 (design area less macros),,"180.036 x 99.9 um; west region 58.7% and delay-line zone 53.6% (cap 55.2%) at global placement; 6318 hold buffers; wire 356318 um; detailed routing started"

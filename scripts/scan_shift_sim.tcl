@@ -141,10 +141,17 @@ if {[dict size $chains] != 16} {
 }
 
 # NETLIST AGAINST TABLE
-# Every scan flop of the netlist must sit in exactly one chain
+# Every scan flop of the netlist must sit in exactly one chain. Spare flops (spare_*) stay off
+# the chains, with their clock and inputs tied low, and must be in none.
 set scan_flops {}
+set spare_flops 0
 foreach {-> name} [regexp -all -inline -line {^\s*SDFH\w+\s+\\?(\S+)\s*\(} $netlist_text] {
-  dict set scan_flops [string map {\\ {}} $name] 0
+  set name [string map {\\ {}} $name]
+  if {[string match spare_* $name]} {
+    incr spare_flops
+    continue
+  }
+  dict set scan_flops $name 0
 }
 dict for {i chain} $chains {
   foreach name [dict get $chain flops] {
@@ -159,7 +166,7 @@ dict for {name count} $scan_flops {
     fail "scan flop $name is in $count chains"
   }
 }
-puts "scan_shift_sim: [dict size $scan_flops] scan flops in the netlist, all in the chain table"
+puts "scan_shift_sim: [dict size $scan_flops] scan flops in the netlist, all in the chain table, and $spare_flops spare flops in none"
 
 # CELL MODELS
 # The platform ships RVT models only, so each Vt gets a renamed copy. The specify blocks are

@@ -59,17 +59,18 @@ from_ns = "load80_start_ns"
 to_ns = "load80_end_ns"
 
 # RTL
-# Synthesis stores each of the IDFT's first three delay lines as two wide words and names every
-# flop by word and bit, so the released netlist's idft.butterfly1.line_q[1][5] is bit 5 of the
-# second word and holds element 16. This revision keeps the released names for its frozen
-# placement. The rtl check elaborates the patched RTL by element, so 93 released names denote
-# other elements there and are paired with the wrong registers. Synthesis moved none of them, and
-# renaming them would change the released netlist and SPEF. equiv proves every register of the
-# final netlist against the patched synthesis with the released names.
+# The released synthesis stores five delay lines of the IDFT's first three butterflies as two
+# wide words each and names every flop by word and bit, so idft.butterfly1.line_q[1][5] is bit 5
+# of the second word and holds element 16. This revision keeps the released names for its
+# frozen placement. On its netlist the rtl check pairs the 93 flops whose names are other
+# elements' names with those elements, and 279 next states differ (it pairs the same names
+# correctly on the base revision's netlist). Synthesis moved none of them, renaming them would
+# change the released netlist and SPEF, and equiv proves every register of the final netlist
+# against the patched synthesis with the released names.
 [[retimed]]
 registers = ["idft.butterfly1.line_q*", "idft.butterfly2.line_i*", "idft.butterfly2.line_q*",
              "idft.butterfly3.line_i*", "idft.butterfly3.line_q*"]
-reason = "the released netlist names these delay-line registers by word and bit of the two wide words that synthesis made of each line, and 93 of those names are other elements' names in the rtl check's elaboration of the patched RTL, so the check pairs them wrongly; no register was moved, renaming would change the released netlist and SPEF, and equiv proves every one against the patched synthesis"
+reason = "the released netlist names these delay-line flops by word and bit of the two wide words that synthesis made of each line, and 93 of those names are other elements' names in the RTL, so rtl pairs them wrongly on this netlist; no flop was moved, renaming would change the released netlist and SPEF, and equiv proves every one against the patched synthesis"
 
 # STRUCTURE
 [[allow]]
