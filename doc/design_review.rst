@@ -147,9 +147,9 @@ Revision ``compact`` lays the released synthesis out anew in a die of the same 9
      - medium
      - Taking the free width beside the coefficient macro takes its pin side, which faces west into the tap rotation, and moves the 4:1 rotation mux up to 24 um away on a read path with little setup margin. The channel between stacked macros is 13.74 um, not 16 um.
      - At least 2 um of cells stay beside the coefficient macro's pins (its 2.16 um pin strip), and the channel figure is corrected.
-     - Setup at SS from the coefficient macro's read data: +339.7 ps placed, against +357.3 ps in ``base`` (``runs/compact-place.rst``, ideal clocks), and after routing in ``runs/compact.rst``
+     - Setup at SS from the coefficient macro's read data: +339.7 ps placed, against +357.3 ps in ``base`` (``runs/compact-place.rst``, ideal clocks), and +248.7 ps routed on sign-off's extraction, against +321.6 ps in ``base`` (``runs/compact.rst``)
    * - C4
      - low
      - Held to the base floorplan targets, ``compact`` fails the floorplan check on every run, since it starts near 59% in a 1.80:1 outline. Against ``base`` its hold and transition figures are at other targets.
      - The derivative's own figures, 59% and 1.80:1, are stated with their reason, and the floorplan check holds ``compact`` to them. The before-and-after table takes ``eco`` as the reference for hold and transition and ``base`` for area.
-     - ``make check-floorplan VARIANT=compact``: 59.0% in 180.04 x 99.90 um, PASS, and its fault case with ``td_valid`` moved fails; the before-and-after table in ``runs/compact.rst``
+     - ``make check-floorplan VARIANT=compact``: 59.0% in 180.04 x 99.90 um, PASS, and its fault case with ``td_valid`` moved fails; the before-and-after table in ``runs/compact.rst`` (of the routed layout before its ECO rounds)

@@ -7,7 +7,12 @@ RTL and synthesis laid out anew in a die of 180.036 x 99.9 um (17,985.6 um2, aga
 for the released outline), closed at the production targets, with spare cells for metal-only
 fixes. The revisions ``base``, ``eco`` and ``mute`` stay as released in 1.1.
 
-RELEASE_STATUS
+Release 1.2 is not made yet, and ``compact`` is not signed off. Its routed layout at the
+production targets passes 27 sign-off checks and misses transition (43 pins over 120 ps at SS)
+and the clock pin slew at one register (``runs/compact.rst``). The ECO rounds that mend the
+transition, the hand-off views of ``compact``, its ``runs/signoff.csv`` rows and ``make signoff``
+of all four revisions from an empty build folder are still to come. These notes describe the
+derivative as it stands.
 
 
 What changes
@@ -30,16 +35,58 @@ What changes
   (``runs/compact.rst``). The second round is flavour swaps alone.
 
 .. image:: images/layout_compact.png
-   :alt: Routed layout of revision compact, spare cells marked
+   :alt: Routed layout of compact-route, spare cells marked
 
-The picture is the final database of ``compact``. Flops are coloured by unit as in the other
-pictures, and the spare clusters are marked by cyan squares.
+The picture is the routed layout ``compact-route`` before its ECO rounds. Flops are coloured by
+unit as in the other pictures, and the spare clusters are marked by cyan squares.
 
 
 Measured
 --------
 
-MEASURED
+The figures are from sign-off of ``compact-route``, the routed layout before the ECO rounds, at
+734be71, against the release 1.1 sign-off of ``base`` and ``eco``. The full table is in
+``runs/compact.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``base``
+     - ``eco``
+     - ``compact-route``
+   * - Die area
+     - 19,960.0 um2
+     - 19,960.0 um2
+     - 17,985.6 um2
+   * - Cell area, placed cells
+     - 8,126.6 um2, 56,854
+     - 8,134.6 um2, 56,926
+     - 8,509.5 um2, 61,276
+   * - Setup WNS func at SS
+     - +10.1 ps
+     - +11.7 ps
+     - +2.5 ps
+   * - Hold WNS at FF
+     - +5.0 ps (5 ps)
+     - +2.6 ps (10 ps)
+     - +4.5 ps (10 ps)
+   * - Worst transition at SS
+     - 156.0 ps (limit 160)
+     - 120.0 ps (limit 120)
+     - 166.4 ps, 43 pins over 120
+   * - Hold buffers, SLVT
+     - 3.45%, 1.9%
+     - 3.54%, 1.9%
+     - 5.43%, 2.8%
+   * - IR drop VDD, VSS
+     - 1.51%, 1.41%
+     - 1.50%, 1.41%
+     - 1.34%, 1.77%
+   * - Power (estimate)
+     - 74.6 mW
+     - 74.7 mW
+     - 75.8 mW
 
 
 Views

@@ -103,3 +103,131 @@ proved, and ``equiv`` against the released synthesis failed on 186 registers, th
 names on both sides. Since ``files.synth`` is the released synthesis, the names stay, and the
 five lines are listed under ``[[retimed]]`` in ``signoff/mykonos_sfb_compact.toml`` with that
 reason, as in ``mute``. ``equiv`` proves every one of them.
+
+Sign-off of the routed layout
+-----------------------------
+
+``signoff run signoff/mykonos_sfb_compact.toml -D variant=compact-route`` at 734be71, on the
+routed layout before the ECO rounds, without hand-off views::
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 43 pins over; worst s_axi_rdata[26] 0.1664 ns (at most 0.12), ingress.out_weight_nb[10]$_DFF_P_/D 0.1581 ns (at most 0.12)
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 68.604 ps (at most 60), ppn.ppn_coef_read$_SDFF_PP0_/CLK; 1 of 7352 pins over
+   PASS  goals        4 of 4 items passed
+   SIGNOFF FAIL mykonos_sfb_compact (not signed off): 27 passed; failed: clocks, electrical, rebuilt, record; not applicable: antenna, levels, faults
+
+Every other check passed, with the spare cells in: ``equiv``, ``structure``, ``lvs``, ``drc``
+(38 of 190 windows), ``gatesim``, ``rtl`` (with the delay lines under ``[[retimed]]``),
+``frozen`` (the released pin order), ``slack`` in both modes at every corner, ``ir`` and
+``power``. ``rebuilt`` and ``record`` failed because the views and the ``runs/signoff.csv`` rows
+of ``compact`` were not made yet. The project's own scripts on the same database:
+
+- ``check_floorplan`` passed: 59.0% starting utilisation in 180.04 x 99.90 um, the AXI pins from
+  4.09 to 78.68 um at 0.672 um, 28 spare clusters (0.66% of 8,625.7 um2 of cells), 1,697 SLVT
+  cells (2.8%).
+- ``scan_shift_sim`` first failed on the spare flops (``scan flop spare_0_0_sdfhx1_1 is in 0
+  chains``). It now requires them to be in no chain, and passed: 16 chains, 814 shifts.
+- ``report_clocks`` at SS failed: ``tree match slow  s_axi_aclk mean less clk mean 16.9 ps (limit
+  10.0)``. The AXI tree's delay buffer was sized on ``base``, where that tree came 18 ps early,
+  and here the settings registers that moved east lengthen it (mean 322.8 ps against 276.1 ps in
+  ``base``). Hold buffers are 5.43% of the cell area (6,318, 462.1 um2). The fast corner was not
+  reported, since the target stops at the first failure.
+
+Setup at SS from the coefficient macro's read data (finding C3) is +248.7 ps on sign-off's
+extraction, against +321.6 ps in ``base`` and +317.6 ps in ``eco`` (``make revision-report``).
+
+Before and after
+----------------
+
+``base`` and ``eco`` are from their sign-off in the release build at b4f777f, ``compact-route``
+from the run above. ``eco`` is the reference for hold and transition and ``base`` for area. Every
+setup and hold slack is positive, so every total negative slack is zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``base``
+     - ``eco``
+     - ``compact-route``
+   * - Die, core (um2)
+     - 19,960.0, 19,317.3
+     - 19,960.0, 19,317.3
+     - 17,985.6, 17,385.6
+   * - Starting, placed utilisation
+     - 52.8%, 60.3%
+     - 52.8%, 60.3%
+     - 59.0%, 69.2%
+   * - Density west region, bank region (final)
+     - 57.5%, 52.6%
+     - 57.6%, 52.6%
+     - 65.3%, 67.6%
+   * - Delay-line zone fill (final)
+     - 50.8%
+     - 50.9%
+     - 58.1%
+   * - Cell area, placed cells
+     - 8,126.6 um2, 56,854
+     - 8,134.6 um2, 56,926
+     - 8,509.5 um2, 61,276
+   * - Spare cells
+     - none
+     - none
+     - 448 in 28 clusters, 57.2 um2
+   * - Wire length (um)
+     - 224,773
+     - 224,759
+     - 265,148
+   * - Global-route overflow
+     - 0
+     - 0 (the ``base-route`` global route)
+     - 0
+   * - Setup WNS func, SS / TT / FF (ps)
+     - +10.1 / +230.1 / +299.3
+     - +11.7 / +231.9 / +299.7
+     - +2.5 / +211.8 / +297.8
+   * - Setup WNS shift, SS / TT / FF (ps)
+     - +4410.3 / +4565.3 / +4656.0
+     - +4407.3 / +4559.7 / +4649.8
+     - +4344.0 / +4520.4 / +4615.4
+   * - Hold WNS func, SS / TT / FF (ps)
+     - +21.8 / +12.4 / +5.4 (5 ps)
+     - +19.9 / +10.3 / +2.6 (10 ps)
+     - +20.1 / +11.0 / +4.5 (10 ps)
+   * - Hold WNS shift, SS / TT / FF (ps)
+     - +21.8 / +12.4 / +5.0 (5 ps)
+     - +19.9 / +10.3 / +2.6 (10 ps)
+     - +20.1 / +11.0 / +4.5 (10 ps)
+   * - Worst transition at SS
+     - 156.0 ps (limit 160)
+     - 120.0 ps (limit 120)
+     - 166.4 ps, 43 pins over 120
+   * - Mean clk insertion at SS, clock skew, clock pin slew
+     - 283.6 ps, 72.9 ps, 45.3 ps
+     - 283.1 ps, 71.8 ps, 46.0 ps
+     - 305.9 ps, 104.1 ps, 68.6 ps
+   * - s_axi_aclk mean less clk mean at SS
+     - -7.4 ps
+     - -7.2 ps
+     - +16.9 ps
+   * - Hold buffers
+     - 3.45% (3,829)
+     - 3.54% (3,897)
+     - 5.43% (6,318)
+   * - SLVT cells
+     - 1.9% (1,071)
+     - 1.9% (1,110)
+     - 2.8% (1,697)
+   * - IR drop VDD, VSS
+     - 1.51%, 1.41%
+     - 1.50%, 1.41%
+     - 1.34%, 1.77%
+   * - Power at 80% load (estimate)
+     - 74.6 mW
+     - 74.7 mW
+     - 75.8 mW
+
+The compact layout saves 9.9% of die area and adds 4.7% of cell area, most of it hold buffers for
+the production uncertainty, and 18% of wire, from the denser rows and the settings logic that
+moved east.

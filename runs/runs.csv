@@ -37,3 +37,6 @@ release-1.1-rehearsal,2026-12-23,4566964,make signoff from an empty build folder
 signoff-8224b49,2026-12-23,8224b49,make signoff on the rehearsal's build (no stage rebuilt; release bars),+10.1 base / +11.7 eco / +6.8 mute (SS),0.0,+5.0 base / +2.6 eco / +2.8 mute (FF),0,0 beyond stock,8126.6 / 8134.6 / 8165.7,56854 / 56926 / 57189,"28 min; SIGNOFF PASS --release for base (30) and eco (31); mute 30 passed, fails only goals on nets_rerouted 22247 (listed miss); record equal to runs/signoff.csv; own scripts pass on all three"
 release-1.1,2026-12-23,b4f777f,make signoff from an empty build folder in a fresh clone (three revisions; release bars),+10.1 base / +11.7 eco / +6.8 mute (SS),0.0,+5.0 base / +2.6 eco / +2.8 mute (FF),0,0 beyond stock,8126.6 / 8134.6 / 8165.7,56854 / 56926 / 57189,"3 h 5 min on a machine set up anew (Debian 13.6, signoff 1.6d); SIGNOFF PASS --release for base (30) and eco (31); mute 30 passed, fails only goals on nets_rerouted 22247 (listed miss); netlist, SPEF and 42 views equal to the committed ones; record equal to runs/signoff.csv; own scripts pass on all three"
 compact-place,2026-12-24,cea15ed,5_1 global route of the compact layout (production constraints),+0.0 (flow estimate after repair),0.0,+10.0 (flow margin),0,,8626 (design area less macros),,"180.036 x 99.9 um; west region 58.7% and delay-line zone 53.6% (cap 55.2%) at global placement; 6318 hold buffers; wire 356318 um; detailed routing started"
+compact-route-signoff,2026-12-24,734be71,signoff of the routed compact layout before its ECO rounds (production targets),+2.5 (sign-off SS),0.0,+4.5 (sign-off FF),0,0 beyond stock,8509.5,61276,"27 checks pass with the spare cells in; electrical fails (43 pins over 120 ps at SS, worst 166.4 ps s_axi_rdata[26]) and clocks (one clock pin 68.6 ps at TT); rebuilt and record not made yet; report_clocks: s_axi_aclk tree 16.9 ps late at SS"
+compact-eco-1,2026-12-24,734be71,ECO round on compact-route routing only the changed nets (stopped),,,,,502 router violations after 3 passes,,,"5 long-wire buffers, 1 clone, 7 swaps or sizes; 149 M1 and 345 M2 spacing violations did not fall; stopped"
+compact-eco-2,2026-12-24,8a3fce0 before the buffer-order fix,ECO rounds compact-reroute (every net routed again) and compact (flavour swaps),-57.4 (ECO session SS),-57.4,+6.2 (ECO session),,0,,,"long-wire buffers inserted in the wrong order zigzagged the weight net over 216 um; 17 pins still over 120 ps after the swaps; stopped and rerun with the fix"
