@@ -9,10 +9,11 @@ fixes. The revisions ``base``, ``eco`` and ``mute`` stay as released in 1.1.
 
 Release 1.2 is not made yet, and ``compact`` is not signed off. Its routed layout at the
 production targets passes 27 sign-off checks and misses transition (43 pins over 120 ps at SS)
-and the clock pin slew at one register (``runs/compact.rst``). The ECO rounds that mend the
-transition, the hand-off views of ``compact``, its ``runs/signoff.csv`` rows and ``make signoff``
-of all four revisions from an empty build folder are still to come. These notes describe the
-derivative as it stands.
+and the clock pin slew at one register. After its two ECO rounds, 12 pins stay over 120 ps at SS
+(worst 150.1 ps) and the clock pin is at 60.9 ps against 60, with setup at +0.9 ps
+(``runs/compact.rst``). The hand-off views of ``compact``, its ``runs/signoff.csv`` rows and
+``make signoff`` of all four revisions from an empty build folder are still to come. These notes
+describe the derivative as it stands.
 
 
 What changes
@@ -35,9 +36,9 @@ What changes
   (``runs/compact.rst``). The second round is flavour swaps alone.
 
 .. image:: images/layout_compact.png
-   :alt: Routed layout of compact-route, spare cells marked
+   :alt: Routed layout of revision compact, spare cells marked
 
-The picture is the routed layout ``compact-route`` before its ECO rounds. Flops are coloured by
+The picture is the final ``compact`` database after its two ECO rounds. Flops are coloured by
 unit as in the other pictures, and the spare clusters are marked by cyan squares.
 
 
@@ -106,7 +107,9 @@ Known limitations
   proves them (``runs/compact.rst``).
 - Global placement moved most of the register block's settings registers and their muxes to
   the east end. Four nets were then too long for any driver and took buffers in the ECO round.
-  A placement region for the register block was not tried.
+  An inclusive placement region for the register block's cells over the north of the west
+  region was tried once at placement, and global placement ignored it (the same placement). An
+  exclusive fence was not tried.
 - Routing only the nets that the first ECO round changed left about 500 spacing violations on
   M1 and M2, which were not traced, so that round routes every signal net again.
 - The limitations of the earlier releases stand: estimated memories, power and IR drop; DRC on

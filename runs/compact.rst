@@ -78,6 +78,39 @@ of 131. The buffers are now inserted from the driver's side. The other pins over
 from wires that the reroute lengthened (for example the clone of ``rebuffer19286`` at 151 ps and
 the weight net ``out_weight_nb[13]`` at 141 ps), which a round of flavour swaps cannot mend.
 
+An inclusive placement region for the register block's cells over the north of the west region
+was tried once, in a trial placement outside the build's own stages. Global placement ignored
+it and gave the same placement, so it was not kept. An exclusive fence was not tried.
+
+With the buffers in order, ``compact-reroute`` routed every signal net clean (18,652, 3,047,
+2,300, then 4 and 0 violations). Its wires cost setup, and on its extraction the second round
+started at -64.38 ps (TNS -570.19 ps) with 59 pins over 120 ps. Flavour swaps brought setup to
++0.87 ps, and 12 pins stayed over the limit, the worst on nets that the reroute lengthened::
+
+   rebuffer19286_clone/A                 120.00  150.13  -30.13 (VIOLATED)
+   rebuffer19286/A                       120.00  148.51  -28.51 (VIOLATED)
+   ppn.g_pair[2].multiply_q.b_reg[1]$_DFF_P_/QN  120.00  148.44  -28.44 (VIOLATED)
+
+Sign-off of the final ``compact`` database, on the checks that the layout decides
+(``--only parasitics,slack,electrical,clocks,routing,placement,equiv,goals,ir,power`` with the
+pending rows in place)::
+
+   PASS  slack        36 of 36 items passed
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 12 pins over; worst rebuffer19286_clone/A 0.1501 ns (at most 0.12), rebuffer19286/A 0.1485 ns (at most 0.12)
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 60.865 ps (at most 60), ppn.ppn_coef_read$_SDFF_PP0_/CLK; 1 of 7352 pins over
+   ERROR goals        1 of 4 items passed
+   figures: die_area_um2=17986 core_area_um2=17386 cell_area_um2=8510.9 wire_length_um=2.6614e+05 power_mw=75.881 period_ns=0.8138 setup_slack_ns=0.000866 hold_slack_ns=0.004641
+
+``goals`` stops on the bench figures, which ``--only`` does not measure. ``placement``,
+``equiv``, ``routing``, ``ir`` and ``power`` passed. The floorplan check passed on the final
+database (1,730 SLVT cells, 2.8%). The other checks, the hand-off views and the record were not
+run on it. Setup at SS now has 0.9 ps left. The revision is not closed, and a third round that
+may size and buffer again would route again. The cause sits in the placement, so the next step
+is a layout that keeps the register block's settings logic in the west region (an exclusive
+fence, not tried yet) and an AXI tree delay sized for it.
+
 Delay-line register names
 -------------------------
 

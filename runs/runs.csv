@@ -40,3 +40,4 @@ compact-place,2026-12-24,cea15ed,5_1 global route of the compact layout (product
 compact-route-signoff,2026-12-24,734be71,signoff of the routed compact layout before its ECO rounds (production targets),+2.5 (sign-off SS),0.0,+4.5 (sign-off FF),0,0 beyond stock,8509.5,61276,"27 checks pass with the spare cells in; electrical fails (43 pins over 120 ps at SS, worst 166.4 ps s_axi_rdata[26]) and clocks (one clock pin 68.6 ps at TT); rebuilt and record not made yet; report_clocks: s_axi_aclk tree 16.9 ps late at SS"
 compact-eco-1,2026-12-24,734be71,ECO round on compact-route routing only the changed nets (stopped),,,,,502 router violations after 3 passes,,,"5 long-wire buffers, 1 clone, 7 swaps or sizes; 149 M1 and 345 M2 spacing violations did not fall; stopped"
 compact-eco-2,2026-12-24,8a3fce0 before the buffer-order fix,ECO rounds compact-reroute (every net routed again) and compact (flavour swaps),-57.4 (ECO session SS),-57.4,+6.2 (ECO session),,0,,,"long-wire buffers inserted in the wrong order zigzagged the weight net over 216 um; 17 pins still over 120 ps after the swaps; stopped and rerun with the fix"
+compact,2026-12-24,93e1d76,ECO rounds compact-reroute (every net routed again) and compact (flavour swaps) on compact-route,+0.9 (sign-off SS),0.0,+4.6 (sign-off FF),0,0,8510.9,61284,"partial sign-off: slack, placement, equiv, routing, ir, power pass; electrical 12 pins over 120 ps at SS (worst 150.1 ps); clock pin 60.9 ps at TT against 60; listed in signoff/pending; not closed"

@@ -57,7 +57,9 @@ which rebuilt the same netlist and SPEF and matched every recorded figure (`runs
 The release notes hold the before-and-after tables of both ECOs. The `compact` figures are from
 sign-off of `compact-route`, the routed layout at the production targets before the ECO rounds
 that mend its transition (`runs/compact.rst`); 27 of its checks pass, and `electrical`, `clocks`,
-`rebuilt` (no views yet) and `record` (no rows yet) fail.
+`rebuilt` (no views yet) and `record` (no rows yet) fail. After the two ECO rounds, `compact`
+has setup +0.9 ps at SS, hold +4.6 ps at FF, 12 pins over 120 ps at SS (worst 150.1 ps) and the
+clock pin at 60.9 ps, on a sign-off of the checks that the layout decides.
 
 ## Status
 
@@ -91,12 +93,13 @@ passes every check but transition and clock slew (above). Open on `compact`:
 
 - **Transition at 120 ps.** 43 pins at SS, the worst 166.4 ps on `s_axi_rdata[26]`. Global
   placement moved most of the register block's settings registers and their muxes to the east
-  end, so some of their nets run 70 to 131 um. The ECO rounds that mend them (sizes, clones and
-  buffers along long wires, then every signal net routed again) were still running at this commit
-  (`runs/compact.rst`). Routing only the changed nets left about 500 spacing violations on M1 and
-  M2 that did not fall.
-- **One clock pin at 68.6 ps** at TT against 60 ps (`ppn.ppn_coef_read`), a sink far from its leaf
-  buffer.
+  end, so some of their nets run 70 to 131 um. The ECO rounds (sizes, clones and buffers along
+  long wires with every signal net routed again, then flavour swaps) leave 12 pins, worst
+  150.1 ps, on nets that the reroute lengthened (`runs/compact.rst`). Routing only the changed
+  nets left about 500 spacing violations on M1 and M2 that did not fall. The next layout should
+  keep the settings logic in the west region.
+- **One clock pin at 60.9 ps** at TT against 60 ps (`ppn.ppn_coef_read`, 68.6 ps before the ECO
+  rounds), a sink far from its leaf buffer.
 - **The s_axi_aclk tree is 16.9 ps later than the clk tree** at SS (`make report-clocks`, limit
   10 ps). The delay buffer at its root was sized for `base`, where the AXI tree came early, and
   the settings registers that moved east lengthen the AXI tree here.
@@ -132,7 +135,7 @@ and may be a link to a cache folder.
     make place                        # synthesis, floorplan, scan swap, placement and scan stitching
     make cts route                    # clock trees, shift-mode hold, global and detailed routing
     make layout                       # fill, final report and GDS of the routed flow (variant base-route)
-    make final                        # the ECO stage on it, the base revision (or VARIANT=eco, VARIANT=mute)
+    make final                        # the ECO stage on it, the base revision (or VARIANT=eco, mute, compact)
     make signoff                      # every revision from a clean checkout, signoff --release, own scripts
     make signoff SIGNOFF_FLAGS=--record   # the same, writing runs/signoff.csv anew
     make handoff                      # GDS, LEF, Liberty, netlist, SPEF, SDC, pin order of VARIANT
