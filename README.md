@@ -100,11 +100,12 @@ passes every check but transition and clock slew (above). Open on `compact`:
   keep the settings logic in the west region.
 - **One clock pin at 60.9 ps** at TT against 60 ps (`ppn.ppn_coef_read`, 68.6 ps before the ECO
   rounds), a sink far from its leaf buffer.
-- **The s_axi_aclk tree is 16.9 ps later than the clk tree** at SS (`make report-clocks`, limit
-  10 ps). The delay buffer at its root was sized for `base`, where the AXI tree came early, and
+- **The s_axi_aclk tree is 16.9 ps later than the clk tree** at SS on `compact-route`
+  (`make report-clocks`, limit 10 ps; not run on the final database). The delay buffer at its root was sized for `base`, where the AXI tree came early, and
   the settings registers that moved east lengthen the AXI tree here.
-- The hand-off views of `compact`, its `runs/signoff.csv` rows, the before-and-after table
-  against `base` and `eco`, and `make signoff` of all four revisions from an empty build folder.
+- The hand-off views of `compact`, its `runs/signoff.csv` rows, the before-and-after table of
+  the closed revision (`runs/compact.rst` has it for `compact-route`), and `make signoff` of all
+  four revisions from an empty build folder, which has not been run with the compact chain.
 
 Not covered, or covered only as an estimate:
 
