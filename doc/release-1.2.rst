@@ -107,9 +107,8 @@ Known limitations
   proves them (``runs/compact.rst``).
 - Global placement moved most of the register block's settings registers and their muxes to
   the east end. Four nets were then too long for any driver and took buffers in the ECO round.
-  An inclusive placement region for the register block's cells over the north of the west
-  region was tried once at placement, and global placement ignored it (the same placement). An
-  exclusive fence was not tried.
+  An inclusive placement region for the register block's cells was ignored by global
+  placement, and two exclusive fences along the north edge made it diverge (``runs/compact.rst``).
 - Routing only the nets that the first ECO round changed left about 500 spacing violations on
   M1 and M2, which were not traced, so that round routes every signal net again.
 - The limitations of the earlier releases stand: estimated memories, power and IR drop; DRC on

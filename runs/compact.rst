@@ -78,9 +78,16 @@ of 131. The buffers are now inserted from the driver's side. The other pins over
 from wires that the reroute lengthened (for example the clone of ``rebuffer19286`` at 151 ps and
 the weight net ``out_weight_nb[13]`` at 141 ps), which a round of flavour swaps cannot mend.
 
-An inclusive placement region for the register block's cells over the north of the west region
-was tried once, in a trial placement outside the build's own stages. Global placement ignored
-it and gave the same placement, so it was not kept. An exclusive fence was not tried.
+Placement regions for the register block's 798 named cells (286.5 um2) were tried in trial
+placements outside the build's own stages. An inclusive region over the north of the west region
+was ignored by global placement, which gave the same placement. Exclusive fences along the north
+edge of the west region, 6.48 um high (about 55% full) and 12.15 um high (about 30% full), made
+global placement diverge::
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+   [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened.
+
+None of them was kept.
 
 With the buffers in order, ``compact-reroute`` routed every signal net clean (18,652, 3,047,
 2,300, then 4 and 0 violations). Its wires cost setup, and on its extraction the second round
@@ -108,8 +115,8 @@ pending rows in place)::
 database (1,730 SLVT cells, 2.8%). The other checks, the hand-off views and the record were not
 run on it. Setup at SS now has 0.9 ps left. The revision is not closed, and a third round that
 may size and buffer again would route again. The cause sits in the placement, so the next step
-is a layout that keeps the register block's settings logic in the west region (an exclusive
-fence, not tried yet) and an AXI tree delay sized for it.
+is a layout that keeps the register block's settings logic in the west region, by a means that
+global placement takes (the fences above diverged), and an AXI tree delay sized for it.
 
 Delay-line register names
 -------------------------
