@@ -103,7 +103,7 @@ STAMP_CONFIG_synth := flow/config.mk
 # The compact layout's stages have stamps of their own, which also read flow/compact.mk.
 INPUTS_compact-synth := constraints/mykonos_sfb_func.sdc constraints/mykonos_sfb_func_eco.sdc
 INPUTS_compact-floorplan := $(INPUTS_floorplan) flow/spare_cells.tcl
-INPUTS_compact-place := $(INPUTS_place)
+INPUTS_compact-place := $(INPUTS_place) flow/seed_registers.tcl flow/release_seeds.tcl $(WORK)/seeds/register_seeds.csv
 INPUTS_compact-cts := $(INPUTS_cts) constraints/mykonos_sfb_func_eco.sdc constraints/mykonos_sfb_shift_eco.sdc
 INPUTS_compact-layout := $(INPUTS_layout)
 $(foreach stage,floorplan place cts layout,$(eval CONFIG_compact-$(stage) := $(CONFIG_$(stage))))
@@ -140,6 +140,21 @@ $(LAYOUT)/2_floorplan.odb: $(LAYOUT)/1_synth.odb $(STAMPS)/$(STAGE)floorplan.sha
 
 $(LAYOUT)/3_place.odb: $(LAYOUT)/2_floorplan.odb $(STAMPS)/$(STAGE)place.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
+
+# The compact layout's global placement starts the register block's cells from their places in
+# the base layout (flow/seed_registers.tcl), which flow/register_seeds.tcl writes out. Its stamp
+# reads that file's content, so a base layout placed again alike places nothing again.
+SEEDS := $(WORK)/seeds/register_seeds.csv
+ifeq ($(VARIANT),compact)
+$(STAMPS)/compact-place.sha: $(SEEDS)
+
+$(SEEDS): flow/register_seeds.tcl $(BASE_LAYOUT)/3_place.odb
+	mkdir -p $(dir $@)
+	SEED_ODB=$(BASE_LAYOUT)/3_3_place_gp.odb SEED_CSV=$@ openroad -no_init -exit -threads 1 flow/register_seeds.tcl
+
+$(BASE_LAYOUT)/3_place.odb: FORCE
+	$(MAKE) --no-print-directory VARIANT=base place
+endif
 
 $(LAYOUT)/4_cts.odb: $(LAYOUT)/3_place.odb $(STAMPS)/$(STAGE)cts.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
@@ -479,7 +494,7 @@ early: $(LAYOUT)/3_place.odb
 # and sign-off's early check at its own level. It starts from the released synthesis, which
 # this make builds first.
 .PHONY: compact-checks
-compact-checks: $(BASE_LAYOUT)/1_synth.odb
+compact-checks: $(BASE_LAYOUT)/3_place.odb
 	$(MAKE) --no-print-directory VARIANT=compact check-place check-floorplan check-floorplan-fault early
 
 scan-shift: $(LAYOUT)/3_place.odb
@@ -589,9 +604,9 @@ check-grid-frozen-fault:
 # From a clean checkout, the four revisions to GDS and their hand-off views, then signoff and the
 # project's own scripts on each final database. Each revision is signed off, on fewer threads,
 # while the next one builds on it. The compact chain builds beside the production chain from the
-# shared synthesis, and signs off once the base revision, which its frozen pin order reads, is
-# built. make signoff runs the release bars, which
-# compare the figures with runs/signoff.csv; after a change that moves them, make signoff
+# shared synthesis and the base placement, which seeds its register block, and signs off once
+# the base revision, which its frozen pin order reads, is built. make signoff runs the release
+# bars, which compare the figures with runs/signoff.csv; after a change that moves them, make signoff
 # SIGNOFF_FLAGS=--record writes that file anew (the revisions then sign off one after the
 # other, since each writes it), and the file is committed. make signoff-revision VARIANT=NAME
 # signs off one revision that is built already. Every step runs even when one before it fails,
@@ -611,7 +626,7 @@ SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-revision
 
 signoff:
-	$(MAKE) --no-print-directory VARIANT=base synth
+	$(MAKE) --no-print-directory VARIANT=base place
 	@mkdir -p build/signoff
 	@rm -f build/signoff/compact-start
 	@status=0; \

@@ -24,3 +24,14 @@ export MACRO_EAST_ROOM = 4.86
 # The delay-line zone holds its IDFT cells at about 50% and the production hold buffers on top.
 export DELAY_LINE_DENSITY = 85
 export POST_PDN_TCL = flow/spare_cells.tcl
+
+# PLACEMENT
+# The register block's cells start global placement fixed at their places in the base layout,
+# scaled to this west region, and are freed before repair (flow/seed_registers.tcl): left free,
+# most of them went to the east end, 70 to 131 um from what reads them (runs/compact.rst).
+export REGISTER_SEEDS = $(WORK_HOME)/seeds/register_seeds.csv
+export PRE_GLOBAL_PLACE_TCL = flow/seed_registers.tcl
+export PRE_RESIZE_TCL = flow/release_seeds.tcl
+# Repair aims 20% under the transition limit: on sign-off's extraction of the first routed
+# layout, 43 pins that the flow had repaired on its estimates came out at 120 to 166 ps at SS.
+export SLEW_MARGIN = 20

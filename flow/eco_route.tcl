@@ -33,9 +33,9 @@ proc guide_unrouted_nets {block} {
 # without access (DRT-1231) in earlier tries, for a handful of new nets. With ECO_REROUTE_ALL
 # every signal net loses its wires instead and the router starts afresh on new guides, as the
 # flow's own detailed route did. The wires go first, since global routing leaves out a net that
-# still has them.
+# still has them. A round that changed no wire (flavour swaps alone) keeps every wire.
 set unrouted [unrouted_nets $block]
-if {$::env(ECO_REROUTE_ALL)} {
+if {$::env(ECO_REROUTE_ALL) && $unrouted > 0} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
