@@ -142,19 +142,28 @@ $(LAYOUT)/3_place.odb: $(LAYOUT)/2_floorplan.odb $(STAMPS)/$(STAGE)place.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-place
 
 # The compact layout's global placement starts the register block's cells from their places in
-# the base layout (flow/seed_registers.tcl), which flow/register_seeds.tcl writes out. Its stamp
-# reads that file's content, so a base layout placed again alike places nothing again.
+# the base layout (flow/seed_registers.tcl), which flow/register_seeds.csv lists. That file is
+# generated from the frozen base layout by make register-seeds and committed, so that the compact
+# chain needs no base placement; make test checks it against a fresh copy. The flow reads a copy
+# without its comment lines from the build folder, and the stamp reads that copy's content.
 SEEDS := $(WORK)/seeds/register_seeds.csv
-ifeq ($(VARIANT),compact)
 $(STAMPS)/compact-place.sha: $(SEEDS)
 
-$(SEEDS): flow/register_seeds.tcl $(BASE_LAYOUT)/3_place.odb
+$(SEEDS): flow/register_seeds.csv
 	mkdir -p $(dir $@)
-	SEED_ODB=$(BASE_LAYOUT)/3_3_place_gp.odb SEED_CSV=$@ openroad -no_init -exit -threads 1 flow/register_seeds.tcl
+	grep -v '^# ' $< > $@
 
-$(BASE_LAYOUT)/3_place.odb: FORCE
-	$(MAKE) --no-print-directory VARIANT=base place
-endif
+.PHONY: register-seeds seeds-check
+register-seeds: $(BASE_LAYOUT)/3_place.odb
+	SEED_ODB=$(BASE_LAYOUT)/3_3_place_gp.odb SEED_CSV=flow/register_seeds.csv \
+	  openroad -no_init -exit -threads 1 flow/register_seeds.tcl
+
+seeds-check: $(BASE_LAYOUT)/3_place.odb
+	mkdir -p build/seeds-check
+	SEED_ODB=$(BASE_LAYOUT)/3_3_place_gp.odb SEED_CSV=build/seeds-check/register_seeds.csv \
+	  openroad -no_init -exit -threads 1 flow/register_seeds.tcl
+	diff flow/register_seeds.csv build/seeds-check/register_seeds.csv
+	@echo "seeds-check: flow/register_seeds.csv matches the base layout"
 
 $(LAYOUT)/4_cts.odb: $(LAYOUT)/3_place.odb $(STAMPS)/$(STAGE)cts.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
@@ -463,7 +472,8 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: test cases-check function function-mute four-state early scan-shift
 
-test: cases-check function function-mute four-state check-place check-floorplan scan-shift early compact-checks
+test: cases-check function function-mute four-state check-place check-floorplan scan-shift early compact-checks \
+  seeds-check
 
 cases-check:
 	rm -rf build/cases
@@ -494,7 +504,7 @@ early: $(LAYOUT)/3_place.odb
 # and sign-off's early check at its own level. It starts from the released synthesis, which
 # this make builds first.
 .PHONY: compact-checks
-compact-checks: $(BASE_LAYOUT)/3_place.odb
+compact-checks: $(BASE_LAYOUT)/1_synth.odb
 	$(MAKE) --no-print-directory VARIANT=compact check-place check-floorplan check-floorplan-fault early
 
 scan-shift: $(LAYOUT)/3_place.odb
@@ -604,8 +614,8 @@ check-grid-frozen-fault:
 # From a clean checkout, the four revisions to GDS and their hand-off views, then signoff and the
 # project's own scripts on each final database. Each revision is signed off, on fewer threads,
 # while the next one builds on it. The compact chain builds beside the production chain from the
-# shared synthesis and the base placement, which seeds its register block, and signs off once
-# the base revision, which its frozen pin order reads, is built. make signoff runs the release
+# shared synthesis, and signs off once the base revision, which its frozen pin order reads, is
+# built. make signoff runs the release
 # bars, which compare the figures with runs/signoff.csv; after a change that moves them, make signoff
 # SIGNOFF_FLAGS=--record writes that file anew (the revisions then sign off one after the
 # other, since each writes it), and the file is committed. make signoff-revision VARIANT=NAME
@@ -626,7 +636,7 @@ SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-revision
 
 signoff:
-	$(MAKE) --no-print-directory VARIANT=base place
+	$(MAKE) --no-print-directory VARIANT=base synth
 	@mkdir -p build/signoff
 	@rm -f build/signoff/compact-start
 	@status=0; \
