@@ -302,10 +302,10 @@ ECO_THREADS_eco := 12
 # rounds on that layout mend what is left, as for the production revision. compact-reroute swaps
 # flavours, sizes and adds buffers for hold and transition with 5 ps of hold margin for the new
 # wires, and routes every signal net again: routing only the 16 changed nets left about 500
-# spacing violations on M1 and M2 that did not fall (runs/compact.rst). compact then mends what
-# the new wires moved by flavour swaps alone. The settings registers and their muxes were placed
-# at the east end, far from some of their loads, so nets too long for any driver take buffers
-# along the way (ECO_SPLIT_WIRES).
+# spacing violations on M1 and M2 that did not fall (runs/compact.rst). The nets that kept their
+# wires keep the routed layout's guides (ECO_KEEP_GUIDES), since new guides for every net cost
+# 27 ps of setup. compact then mends what the new wires moved by flavour swaps alone. A net too
+# long for any driver takes buffers along the way (ECO_SPLIT_WIRES).
 ECO_SDC_FUNC_compact-reroute := constraints/mykonos_sfb_func_eco.sdc
 ECO_SDC_SHIFT_compact-reroute := constraints/mykonos_sfb_shift_eco.sdc
 ECO_SLEW_REPAIR_compact-reroute := 1
@@ -313,6 +313,7 @@ ECO_REROUTE_ALL_compact-reroute := 1
 ECO_HOLD_MARGIN_compact-reroute := 5
 ECO_SLEW_SCRIPT_compact-reroute := flow/eco_slew.tcl
 ECO_SPLIT_WIRES_compact-reroute := 1
+ECO_KEEP_GUIDES_compact-reroute := 1
 ECO_THREADS_compact-reroute := 8
 ECO_SDC_FUNC_compact := $(ECO_SDC_FUNC_compact-reroute)
 ECO_SDC_SHIFT_compact := $(ECO_SDC_SHIFT_compact-reroute)
@@ -334,8 +335,9 @@ INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl flow/eco_sdc.tcl $$(FUNC_$(1))
 REPAIR_INPUT_$(1) = $(WORK)/results/asap7/mykonos_sfb/$$(if $$(ECO_PATCH_$(1)),$(1)/6_eco_patch.odb,$(2)/6_final.odb)
 REPAIRED_$(1) = $(WORK)/results/asap7/mykonos_sfb/$(1)/$$(if $$(ECO_SLEW_SCRIPT_$(1)),6_eco_slew.odb,6_eco_shift.odb)
 SPLIT_WIRES_$(1) = $$(or $$(ECO_SPLIT_WIRES),$$(ECO_SPLIT_WIRES_$(1)),0)
+KEEP_GUIDES_$(1) = $$(or $$(ECO_KEEP_GUIDES),$$(ECO_KEEP_GUIDES_$(1)),0)
 SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(SLEW_REPAIR_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)$$(if \
-  $$(filter 1,$$(SPLIT_WIRES_$(1))), split)
+  $$(filter 1,$$(SPLIT_WIRES_$(1))), split)$$(if $$(filter 1,$$(KEEP_GUIDES_$(1))), guides)
 
 $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
     $$(ECO_START_$(1)) $(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.gds
@@ -372,7 +374,7 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	for round in 1 2 3; do \
 	  $$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_route$$$$round ECO_ROUND=$$$$round ECO_INPUT=$$$$input ECO_SDC=$$(FUNC_$(1)) \
-	    ECO_REROUTE_ALL=$$(REROUTE_ALL_$(1)) \
+	    ECO_REROUTE_ALL=$$(REROUTE_ALL_$(1)) ECO_KEEP_GUIDES=$$(KEEP_GUIDES_$(1)) \
 	    ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_1_fill.odb \
 	    ECO_RETRY_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_retry$$$$round.odb && break; \
 	  test -f $(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_retry$$$$round.odb -a $$$$round -lt 3 || exit 1; \

@@ -339,7 +339,7 @@ Every view is built from the checkout and the installed tools. The flow lays the
 - ``make final`` (``VARIANT=base``, the default) turns ``base-route`` into the base revision.
 - ``make final VARIANT=eco`` builds the production revision from the base revision in two rounds. ``eco-route`` repairs and routes every net again, and ``eco`` mends what the new wires moved without touching a wire.
 - ``make final VARIANT=mute`` builds revision ``mute`` from the production revision in two rounds of the same kind, ``mute-route`` and ``mute`` (``doc/release-1.1.rst``).
-- ``make final VARIANT=compact`` lays the released synthesis out as ``compact-route`` with ``flow/compact.mk`` and builds revision ``compact`` from it in two rounds of the same kind, ``compact-reroute`` and ``compact`` (``runs/compact.rst``).
+- ``make final VARIANT=compact`` lays the released synthesis out as ``compact-route`` with ``flow/compact.mk`` and builds revision ``compact`` from it in two rounds of the same kind, ``compact-reroute`` and ``compact`` (``runs/compact.rst``). Global placement starts the register block's cells from ``flow/register_seeds.csv``, their places in the frozen base layout; ``make register-seeds`` writes that file from the base layout, and ``make test`` checks it against a fresh copy.
 
 ``ECO_HOLD_MARGIN``, ``ECO_SLEW_REPAIR``, ``ECO_REROUTE_ALL``, ``ECO_SDC_FUNC`` and ``ECO_SDC_SHIFT`` set a round's targets. A stage is rebuilt when its own scripts, its sections of ``flow/config.mk`` or its settings change, comments aside. The production rounds take the built base revision as an order-only start, so a remade base that is unchanged does not remake them. Sign-off follows the revision with ``-D variant=NAME``, and the production and muting revisions have their own configurations (``signoff/mykonos_sfb_eco.toml``, ``signoff/mykonos_sfb_mute.toml``).
 

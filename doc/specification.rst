@@ -480,7 +480,7 @@ The macros keep their arrangement and are packed from the east edge. The width c
      - 197.64
      - 177.88
 
-The next table gives room (row area), cell area and density for each region at global placement. The ``base`` figures are from the released layout (``base-route``), the ``compact`` figures from the first compact placement (``runs/compact-place.rst``). The west region loses 485 um2 of room and rises from 51.6% to 58.7%, well below the 72% at which the outline would be at risk. The east end takes more of the commutator and PPN output logic than in ``base``, because the whole bank region is denser.
+The next table gives room (row area), cell area and density for each region at global placement. The ``base`` figures are from the released layout (``base-route``), the ``compact`` figures from the compact layout as built, with the register block seeded (``runs/compact-place.rst``, second layout). The west region loses 485 um2 of room and rises from 51.6% to 58.0%, well below the 72% at which the outline would be at risk. The east end takes more of the commutator and PPN output logic than in ``base``, because the whole bank region is denser.
 
 .. list-table::
    :header-rows: 1
@@ -497,45 +497,47 @@ The next table gives room (row area), cell area and density for each region at g
      - 4,226.7
      - 51.6%
      - 7,711.6
-     - 4,528.8
-     - 58.7%
+     - 4,475.5
+     - 58.0%
    * - Multiplier gap 0-1
      - 1,561.0
      - 780.9
      - 50.0%
      - 1,175.9
-     - 674.1
+     - 674.2
      - 57.3%
    * - Coefficient column
      - 2,015.4
      - 1,133.6
      - 56.2%
      - 1,563.5
-     - 959.9
-     - 61.4%
+     - 978.3
+     - 62.6%
    * - Multiplier gap 2-3
      - 1,581.9
      - 769.8
      - 48.7%
      - 1,175.9
-     - 661.6
-     - 56.3%
+     - 671.4
+     - 57.1%
    * - East end
      - 1,165.8
      - 331.4
      - 28.4%
      - 1,003.7
-     - 617.4
-     - 61.5%
+     - 621.7
+     - 61.9%
    * - Bank region in all
      - 6,715.5
      - 3,264.8
      - 48.6%
      - 5,310.2
-     - 3,169.9
+     - 3,204.1
      - 59.7%
 
-The delay-line zone keeps its place and proportions, from 8% of the core width to the pin strip of bank 0 and over the south 62% of the core height, so it shrinks from 65.93 to 62.55 um wide (3,995.5 to 3,790.2 um2 of room). In ``base`` it holds 1,904.3 um2 at global placement (47.7%), under its cap of 80% x 0.65 = 52%, and the tree, repair and hold buffers bring it to 2,031.5 um2 (50.8%) in the final database. The production ECO adds under 1 um2 there (2,032.4 um2 in ``eco``), since it mends hold mostly by flavour swaps. The same IDFT cells fill 50.2% of the narrower zone, and the compact layout repairs hold at the production uncertainty of 10 ps from its first tree, which takes more buffers than the 3.2 points of ``base``. A cap of 52% would push IDFT cells out of the zone, across bank 0, so the zone's partial blockage is raised from 80% to 85% in ``compact``, a cap of 55.3%, which leaves 45% of its sites free at global placement for those hold buffers. At global placement the zone holds 2,031.9 um2 (53.6%).
+The delay-line zone keeps its place and proportions, from 8% of the core width to the pin strip of bank 0 and over the south 62% of the core height, so it shrinks from 65.93 to 62.55 um wide (3,995.5 to 3,790.2 um2 of room). In ``base`` it holds 1,904.3 um2 at global placement (47.7%), under its cap of 80% x 0.65 = 52%, and the tree, repair and hold buffers bring it to 2,031.5 um2 (50.8%) in the final database. The production ECO adds under 1 um2 there (2,032.4 um2 in ``eco``), since it mends hold mostly by flavour swaps. The same IDFT cells fill 50.2% of the narrower zone, and the compact layout repairs hold at the production uncertainty of 10 ps from its first tree, which takes more buffers than the 3.2 points of ``base``. A cap of 52% would push IDFT cells out of the zone, across bank 0, so the zone's partial blockage is raised from 80% to 85% in ``compact``, a cap of 55.3%, which leaves 45% of its sites free at global placement for those hold buffers. At global placement the zone holds 2,107.0 um2 (55.6%), 0.4 points over its cap, which global placement does not hold as a hard bound.
+
+In the first compact placement the register block's settings registers and their muxes went east, out of the denser west region, up to 131 um from the AXI pins and the ingress that read them; after routing, 43 pins missed the transition limit and the AXI tree came 16.9 ps after the clk tree. A placement region for the block was ignored by global placement, and exclusive fences made it diverge (``runs/compact.rst``). The compact layout therefore fixes the block's named cells for global placement at their places in the base layout, x scaled by 0.9415 from the west region of ``base`` to that of ``compact`` (``flow/register_seeds.csv``, generated from the frozen base layout), and frees them before repair and legalisation. The block then holds 280.7 um2 in the west region, as in ``base``, and the logic around it follows by its wires.
 
 Spare cells for metal-only fixes are placed before global placement, 28 clusters on a grid of 25.4 x 24.4 um, each of 16 cells in two rows (57.2 um2 in all, 0.74% of the cell area at placement). ``doc/integration.rst`` lists them.
 

@@ -34,14 +34,64 @@ proc guide_unrouted_nets {block} {
 # every signal net loses its wires instead and the router starts afresh on new guides, as the
 # flow's own detailed route did. The wires go first, since global routing leaves out a net that
 # still has them. A round that changed no wire (flavour swaps alone) keeps every wire.
+#
+# With ECO_KEEP_GUIDES as well, the nets that kept their wires keep their global-route guides
+# from the routed layout too, and only the changed nets take new ones. A fresh global route of
+# every net gave other paths than the flow's own, whose repair had been timed on them: on the
+# compact layout, one resized gate and every net routed again on new guides took setup at SS
+# from +8.7 to -18.0 ps and the worst transition from 150.7 to 191.2 ps (runs/compact.rst).
+proc saved_guides {block} {
+  set saved {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {![llength $guides]} {
+      error "eco: net [$net getName] has wires but no guides to keep"
+    }
+    dict set saved [$net getName] $guides
+  }
+  return $saved
+}
+
+proc restore_guides {block saved} {
+  set count 0
+  dict for {name guides} $saved {
+    set net [$block findNet $name]
+    $net clearGuides
+    # A net lists its newest guide first, so they are created last to first, in their old order.
+    foreach guide [lreverse $guides] {
+      lassign $guide layer via_layer x0 y0 x1 y1 congested jumper term
+      set new [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $new setIsJumper $jumper
+      $new setIsConnectedToTerm $term
+      incr count
+    }
+  }
+  puts "eco: [dict size $saved] nets keep their $count guides"
+}
+
 set unrouted [unrouted_nets $block]
 if {$::env(ECO_REROUTE_ALL) && $unrouted > 0} {
+  set keep_guides [expr {[info exists ::env(ECO_KEEP_GUIDES)] && $::env(ECO_KEEP_GUIDES)}]
+  if {$keep_guides} {
+    set saved [saved_guides $block]
+  }
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  if {$keep_guides} {
+    restore_guides $block $saved
+  }
   set unrouted [unrouted_nets $block]
 } elseif {$unrouted > 0} {
   guide_unrouted_nets $block
