@@ -269,6 +269,10 @@ ECO_SLEW_SCRIPT_eco := flow/eco_slew.tcl
 # A cell that a flavour swap slows for hold keeps this much setup slack (ps).
 ECO_SETUP_FLOOR := 20
 
+# With ECO_CLOCK_SINKS, a register clock pin over this slew at SS on the extracted wires gets a
+# leaf buffer (ps). Sign-off's limit is 60 ps at TT.
+ECO_CLOCK_SLEW_PS := 55
+
 # The muting revision takes two rounds on the production revision, as that revision took on the
 # base one. mute-route starts with flow/eco_mute.tcl, which adds the logic of the patched
 # synthesis to the production revision's final database as flow/eco_patch.py lists it, repairs
@@ -314,6 +318,7 @@ ECO_HOLD_MARGIN_compact-reroute := 5
 ECO_SLEW_SCRIPT_compact-reroute := flow/eco_slew.tcl
 ECO_SPLIT_WIRES_compact-reroute := 1
 ECO_KEEP_GUIDES_compact-reroute := 1
+ECO_CLOCK_SINKS_compact-reroute := 1
 ECO_THREADS_compact-reroute := 8
 ECO_SDC_FUNC_compact := $(ECO_SDC_FUNC_compact-reroute)
 ECO_SDC_SHIFT_compact := $(ECO_SDC_SHIFT_compact-reroute)
@@ -336,8 +341,10 @@ REPAIR_INPUT_$(1) = $(WORK)/results/asap7/mykonos_sfb/$$(if $$(ECO_PATCH_$(1)),$
 REPAIRED_$(1) = $(WORK)/results/asap7/mykonos_sfb/$(1)/$$(if $$(ECO_SLEW_SCRIPT_$(1)),6_eco_slew.odb,6_eco_shift.odb)
 SPLIT_WIRES_$(1) = $$(or $$(ECO_SPLIT_WIRES),$$(ECO_SPLIT_WIRES_$(1)),0)
 KEEP_GUIDES_$(1) = $$(or $$(ECO_KEEP_GUIDES),$$(ECO_KEEP_GUIDES_$(1)),0)
+CLOCK_SINKS_$(1) = $$(or $$(ECO_CLOCK_SINKS),$$(ECO_CLOCK_SINKS_$(1)),0)
 SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(SLEW_REPAIR_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)$$(if \
-  $$(filter 1,$$(SPLIT_WIRES_$(1))), split)$$(if $$(filter 1,$$(KEEP_GUIDES_$(1))), guides)
+  $$(filter 1,$$(SPLIT_WIRES_$(1))), split)$$(if $$(filter 1,$$(KEEP_GUIDES_$(1))), guides)$$(if \
+  $$(filter 1,$$(CLOCK_SINKS_$(1))), clock $(ECO_CLOCK_SLEW_PS))
 
 $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
     $$(ECO_START_$(1)) $(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.gds
@@ -357,6 +364,7 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
 	  ECO_SDC=$$(FUNC_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_SLEW_REPAIR=$$(SLEW_REPAIR_$(1)) \
 	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_SPLIT_WIRES=$$(SPLIT_WIRES_$(1)) \
+	  ECO_CLOCK_SINKS=$$(CLOCK_SINKS_$(1)) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb
 	$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_shift \
 	  ECO_MODE=shift ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb \

@@ -155,6 +155,62 @@ proc flavour_repair {check target other floor direction} {
   return $changed
 }
 
+# SLOW CLOCK PINS
+# With ECO_CLOCK_SINKS (the compact layout's first round, functional session), a clock leaf whose
+# register clock pins come out over ECO_CLOCK_SLEW_PS at the slow corner on the extracted wires
+# takes a buffer of its own beside each group of those pins, as the flow's tree step does on its
+# estimates (flow/post_cts.tcl). The compact layout's routed wires gave one gated leaf of the PPN
+# 12 sinks at 62 to 79 ps at SS and 11 over sign-off's 60 ps at TT, while every other clock pin
+# stayed under 48 ps at SS. Pins within 15 um of a group's first pin join that group.
+if {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_CLOCK_SINKS)] && $::env(ECO_CLOCK_SINKS)} {
+  set micron [$block getDbUnitsPerMicron]
+  set reach [expr {15 * $micron}]
+  set slow_pins {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $::env(ECO_CLOCK_SLEW_PS)} {
+      lappend slow_pins [list $slew $pin]
+    }
+  }
+  set groups {}
+  foreach entry [lsort -real -decreasing -index 0 $slow_pins] {
+    set pin [lindex $entry 1]
+    set net [get_full_name [get_nets -of_objects $pin]]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set joined 0
+    set index 0
+    foreach group $groups {
+      lassign $group group_net first_x first_y pins
+      if {$group_net eq $net && abs($x - $first_x) + abs($y - $first_y) <= $reach} {
+        lset groups $index 3 [concat $pins [list $pin]]
+        set joined 1
+        break
+      }
+      incr index
+    }
+    if {!$joined} {
+      lappend groups [list $net $x $y [list $pin]]
+    }
+  }
+  set index 0
+  foreach group $groups {
+    lassign $group net first_x first_y pins
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set location [list [expr {$x / [llength $pins] / $micron}] [expr {$y / [llength $pins] / $micron}]]
+    puts "eco: slow clock pins on $net: [llength $pins], buffered at $location um"
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $net] -load_pins $pins -location $location \
+      -buffer_name eco_clock_buffer$index -net_name eco_clock_net$index
+    incr index
+  }
+  puts "eco: $index clock buffers for slow clock pins"
+}
+
 # SLEW BY VT SWAP
 # A driver whose output is over the transition limit on the extracted wires takes the next
 # faster flavour, in rounds until no driver is left to swap.

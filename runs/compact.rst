@@ -3,7 +3,9 @@ Compact derivative: detailed routing, ECO rounds and sign-off
 
 The routing and closing runs of revision ``compact`` at 734be71 and after, on the global-routed
 layout of ``runs/compact-place.rst``, at 8 threads. The development build kept the released
-revisions' build folder, so ``base`` and ``eco`` were not built again here.
+revisions' build folder, so ``base`` and ``eco`` were not built again here. The sections up to
+"Before and after" are the first layout; the second layout, with the register block seeded
+(afdfa96 and after), is in "Second layout" below.
 
 Detailed routing
 ----------------
@@ -271,3 +273,99 @@ setup and hold slack is positive, so every total negative slack is zero.
 The compact layout saves 9.9% of die area and adds 4.7% of cell area, most of it hold buffers for
 the production uncertainty, and 18% of wire, from the denser rows and the settings logic that
 moved east.
+
+
+Second layout
+-------------
+
+The second layout (``runs/compact-place.rst``, second layout) seeds the register block's cells
+at their base-layout places for global placement and repairs 20% under the transition limit.
+Its detailed routing took 41 min 46 s at 8 threads (beside another route at 8 threads) and ended
+clean (17,956, 2,600, 2,031, 85, 7, 2, 2, 0 violations). On sign-off's extraction, read by the
+first ECO session with both corners loaded, setup had +8.70 ps, hold +4.30 ps, and 12 pins were
+over 120 ps at SS, against 43 (worst 166.4 ps) in the first layout::
+
+   place13795/A                          120.00  150.65  -30.65 (VIOLATED)
+   _75090_/A                             120.00  150.64  -30.64 (VIOLATED)
+   _75088_/Y                             120.00  148.26  -28.26 (VIOLATED)
+   _55702_/B1                            120.00  124.34   -4.34 (VIOLATED)
+   ... 8 more between 120.3 and 124.3 ps
+
+None of them is in the register block or on an AXI port now. The worst net is an AND3x1 of
+pair 1's multiplier (``_75088_``, at x = 98 um) whose two loads sit 18 um east, and whose
+global-route guide runs 21 um south and back (59 um of wire). Flavour swaps mended nine pins and
+left the three on that net at 128 to 131 ps, so the first round resized the gate to AND3x2, and
+with that one change every signal net was routed again.
+
+Attempt B, every net on a fresh global route (a31a11f): detailed
+routing ended clean (17,895, 2,472, 1,935, 81, 2, 2, 0), but the new paths cost setup and
+transition. On its extraction the second round started at::
+
+   worst slack max -18.00
+   worst slack min 3.94
+   _69855_/B                             120.00  191.21  -71.21 (VIOLATED)
+   ... 23 pins over 120 ps at SS
+
+Flavour swaps brought setup to +0.71 ps and hold to +3.09 ps, and left three pins at 132.7 to
+136.9 ps on another net of the same kind (``_69828_``, an AO21x1 now at SL), which the reroute
+had lengthened. A fresh global route of every net finds other paths than the flow's, whose repair
+at global route had been timed on its own guides, so the reroute reshuffles which nets are long.
+The first layout's reroute had cost 64 ps of setup the same way.
+
+Attempt C (a8553ab): the nets that kept their wires keep the routed layout's guides, and only the
+changed nets take new ones (``ECO_KEEP_GUIDES``, compact only). The route session reported::
+
+   eco: 60956 nets keep their 509245 guides
+   eco: 60962 nets to route
+
+Its detailed routing ended clean (17,862, 2,500, 1,940, 80, 7, 2, 2, 0 violations), close to the
+flow's own sequence. On its extraction the second round started with every target met and
+changed nothing, so no wire was touched and the revision is ``compact-reroute`` with its fill::
+
+   eco: func before repair
+   worst slack max 9.66
+   worst slack min 5.45
+   tns max 0.00
+   eco: func: 0 pins over the transition limit
+   eco: func: 0 cells new, resized or moved; 0 nets to route
+   eco: shift: 0 cells new, resized or moved; 0 nets to route
+
+Keeping the guides kept the flow's paths: setup moved from +8.70 to +9.66 ps and hold from +4.30
+to +5.45 ps, and the resized gate took its net under the limit. This is the layout that is
+signed off below.
+
+The project's own scripts on the final database (``make check-final report-clocks``)::
+
+   check_floorplan: 28 spare clusters, 57.2 um2 (0.66% of 8642.9 um2 of cells)
+   check_floorplan: 61310 logic cells, 1359 SLVT (2.2%, limit 28.0%)
+   check_floorplan: PASS
+   insertion clk        slow  registers min  248.6  mean  285.9  max  333.3  (6602 pins)
+   insertion s_axi_aclk slow  registers min  264.1  mean  282.2  max  308.4  (750 pins)
+   tree match slow  s_axi_aclk mean less clk mean -3.7 ps (limit 10.0)
+   tree match fast  s_axi_aclk mean less clk mean -4.9 ps (limit 10.0)
+   port skew axi    slow    88 registers, worst +26.2 ps from the s_axi_aclk mean at axi_reset_sync.second_stage$_DFF_P_/CLK
+   hold buffers total 6291, 460.0 um2, 5.40% of 8526.7 um2 cell area (limit 8.0%)
+   report_clocks: PASS
+
+The AXI tree is 3.7 ps before the clk tree at SS (16.9 ps after it in the first layout), with
+the delay buffer of ``base``.
+
+``make VARIANT=compact signoff-revision SIGNOFF_FLAGS=--record`` on attempt C (a8553ab): 29
+checks pass, among them ``electrical`` (no pin over 120 ps at any corner), ``slack``,
+``rebuilt``, ``frozen``, ``equiv``, ``rtl``, ``lvs``, ``drc``, ``gatesim``, ``ir`` and
+``goals``, and one fails::
+
+   FAIL  clocks       14 of 16 items passed, 204 s
+         fail slew/func/TT: 77.573 ps (at most 60), ppn.access_stream[1]$_DFF_P_/CLK; 11 of 7352 pins over
+   SIGNOFF FAIL mykonos_sfb_compact (not signed off): 29 passed; failed: clocks; not applicable: antenna, levels, faults, record
+
+The 11 pins, and a twelfth at 61.9 ps at SS, are every sink of one leaf behind the PPN's access
+clock gate (``clknet_2_1__leaf_ppn.access_clk``). Its BUFx24 stands at (100.6, 76.4) um, ten
+sinks at (113 to 119, 59 to 63) um and two at (113, 95) um. At SS on sign-off's extraction they
+read 61.9 to 79.3 ps, while every other clock pin of the layout is under 47.6 ps. The flow's tree
+step buffers sinks over 50 ps on its placement estimate, which these were not. The first ECO
+round now does the same on the extracted wires (``ECO_CLOCK_SINKS``, compact only): a register
+clock pin over 55 ps at SS gets a BUFx12f beside its group of pins. On this layout that gives two
+buffers, one for the ten pins and one for the two. The project's own scripts passed on attempt
+C: ``check_floorplan``, ``report_clocks`` at SS and FF, the scan shift (16 chains, 814 shifts,
+spare flops in none) and the four-state reset.
