@@ -137,7 +137,7 @@ Revision ``compact`` lays the released synthesis out anew in a die of the same 9
      - high
      - The bank region cannot give the width by narrowing its gaps alone. With 14 um multiplier gaps the west region narrows to 75 um and its density rises by 7 points, and the delay-line zone must hold its IDFT cells above its cap, which pushes them across bank 0 into the gap where hold is fixed at 10 ps.
      - Macros back to back share one halo on their sides without pins, bank 1 meets the coefficient macro's pin strip across its own halo, and the east end gives 0.8 um, so the west region narrows only to 78.9 um. The specification tabulates room, cells and density per region and sizes the delay-line zone's cap (85%, 55.3% at global placement) for its IDFT cells and the production hold buffers. Above 72% in the west, or with overflow there, the outline is reported at risk before detailed routing.
-     - ``runs/compact-place.rst``: west region 58.7% at global placement (51.6% in ``base``), delay-line zone 53.6% against its cap of 55.2%, no global-route overflow on any layer; the region table in ``doc/specification.rst``
+     - ``runs/compact-place.rst``: west region 58.0% at global placement in the layout as built, with the register block seeded (58.7% in the first layout, 51.6% in ``base``), IDFT cells in the bank region 254.5 um2 (285.1 in ``base``), delay-line zone 55.6% against its cap of 55.2%, no global-route overflow on any layer; the region table in ``doc/specification.rst``
    * - C2
      - medium
      - 112 AXI pins spread over the whole north edge put about 65 of them east of the west region and about 32 over macros, so their nets run back 50 to 150 um and the pin blockage moves onto the narrowed gaps.
@@ -147,9 +147,9 @@ Revision ``compact`` lays the released synthesis out anew in a die of the same 9
      - medium
      - Taking the free width beside the coefficient macro takes its pin side, which faces west into the tap rotation, and moves the 4:1 rotation mux up to 24 um away on a read path with little setup margin. The channel between stacked macros is 13.74 um, not 16 um.
      - At least 2 um of cells stay beside the coefficient macro's pins (its 2.16 um pin strip), and the channel figure is corrected.
-     - Setup at SS from the coefficient macro's read data: +339.7 ps placed, against +357.3 ps in ``base`` (``runs/compact-place.rst``, ideal clocks), and +248.7 ps routed on sign-off's extraction, against +321.6 ps in ``base`` (``runs/compact.rst``)
+     - Setup at SS from the coefficient macro's read data: +339.7 ps placed, against +357.3 ps in ``base`` (``runs/compact-place.rst``, ideal clocks), +248.7 ps routed on sign-off's extraction in the first layout, and +250.4 ps in the signed-off ``compact``, against +321.6 ps in ``base`` (``runs/compact.rst``, ``make revision-report``)
    * - C4
      - low
      - Held to the base floorplan targets, ``compact`` fails the floorplan check on every run, since it starts near 59% in a 1.80:1 outline. Against ``base`` its hold and transition figures are at other targets.
      - The derivative's own figures, 59% and 1.80:1, are stated with their reason, and the floorplan check holds ``compact`` to them. The before-and-after table takes ``eco`` as the reference for hold and transition and ``base`` for area.
-     - ``make check-floorplan VARIANT=compact``: 59.0% in 180.04 x 99.90 um, PASS, and its fault case with ``td_valid`` moved fails; the before-and-after table in ``runs/compact.rst`` (of the routed layout before its ECO rounds)
+     - ``make check-floorplan VARIANT=compact``: 59.0% in 180.04 x 99.90 um, PASS, and its fault case with ``td_valid`` moved fails; the before-and-after table of the signed-off revision with columns ``base``, ``eco`` and ``compact`` in ``runs/compact.rst``, and its summary in the README and ``doc/release-1.2.rst``

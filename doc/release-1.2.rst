@@ -7,13 +7,11 @@ RTL and synthesis laid out anew in a die of 180.036 x 99.9 um (17,985.6 um2, aga
 for the released outline), closed at the production targets, with spare cells for metal-only
 fixes. The revisions ``base``, ``eco`` and ``mute`` stay as released in 1.1.
 
-Release 1.2 is not made yet, and ``compact`` is not signed off. Its routed layout at the
-production targets passes 27 sign-off checks and misses transition (43 pins over 120 ps at SS)
-and the clock pin slew at one register. After its two ECO rounds, 12 pins stay over 120 ps at SS
-(worst 150.1 ps) and the clock pin is at 60.9 ps against 60, with setup at +0.9 ps
-(``runs/compact.rst``). The hand-off views of ``compact``, its ``runs/signoff.csv`` rows and
-``make signoff`` of all four revisions from an empty build folder are still to come. These notes
-describe the derivative as it stands.
+Release 1.2 is not made yet. ``compact`` is signed off in the development build at 921d742:
+``signoff run`` with ``--record`` ended SIGNOFF PASS with no pending row, and the project's own
+scripts passed on its final database (``runs/compact.rst``). The release run, ``make signoff`` of
+all four revisions from an empty build folder with the ``--release`` bars, is still to come.
+These notes describe the derivative as signed off.
 
 
 What changes
@@ -31,23 +29,27 @@ What changes
 - 28 clusters of 16 spare cells on a grid of about 25 um, 57.2 um2 in all, for metal-only fixes
   (``doc/integration.rst``, Spare cells).
 - The power grid has the same layers, widths and pitches, anchored to the new core.
+- The register block's cells start global placement fixed at their places in the base layout,
+  scaled to the narrower west region (``flow/register_seeds.csv``), and are freed before repair.
 - The layout is built at the production targets (10 ps of hold uncertainty, 120 ps of
-  transition) from its first placement, and two ECO rounds on the routed database mend the rest
-  (``runs/compact.rst``). The second round is flavour swaps alone.
+  transition) from its first placement, with repair aiming 20% under the transition limit. The
+  first ECO round on the routed database buffers clock pins over 55 ps at SS, resizes one gate and
+  routes every signal net again on the routed layout's own guides; the second changed nothing
+  (``runs/compact.rst``).
 
 .. image:: images/layout_compact.png
    :alt: Routed layout of revision compact, spare cells marked
 
-The picture is the final ``compact`` database after its two ECO rounds. Flops are coloured by
+The picture is the final ``compact`` database of the sign-off at 921d742. Flops are coloured by
 unit as in the other pictures, and the spare clusters are marked by cyan squares.
 
 
 Measured
 --------
 
-The figures are from sign-off of ``compact-route``, the routed layout before the ECO rounds, at
-734be71, against the release 1.1 sign-off of ``base`` and ``eco``. The full table is in
-``runs/compact.rst``.
+The ``compact`` figures are from its sign-off at 921d742, against the release 1.1 sign-off of
+``base`` and ``eco``. The full table, with density per region, clock trees and every corner, is
+in ``runs/compact.rst`` (Before and after, closed revision).
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +57,7 @@ The figures are from sign-off of ``compact-route``, the routed layout before the
    * - Figure
      - ``base``
      - ``eco``
-     - ``compact-route``
+     - ``compact``
    * - Die area
      - 19,960.0 um2
      - 19,960.0 um2
@@ -63,31 +65,35 @@ The figures are from sign-off of ``compact-route``, the routed layout before the
    * - Cell area, placed cells
      - 8,126.6 um2, 56,854
      - 8,134.6 um2, 56,926
-     - 8,509.5 um2, 61,276
+     - 8,527.2 um2, 61,312
    * - Setup WNS func at SS
      - +10.1 ps
      - +11.7 ps
-     - +2.5 ps
+     - +9.7 ps
    * - Hold WNS at FF
      - +5.0 ps (5 ps)
      - +2.6 ps (10 ps)
-     - +4.5 ps (10 ps)
+     - +5.4 ps (10 ps)
    * - Worst transition at SS
      - 156.0 ps (limit 160)
      - 120.0 ps (limit 120)
-     - 166.4 ps, 43 pins over 120
+     - 115.9 ps (limit 120)
+   * - Clock pin slew at TT, s_axi_aclk less clk at SS
+     - 45.3 ps, -7.4 ps
+     - 46.0 ps, -7.2 ps
+     - 42.4 ps, -3.1 ps
    * - Hold buffers, SLVT
      - 3.45%, 1.9%
      - 3.54%, 1.9%
-     - 5.43%, 2.8%
+     - 5.39%, 2.2%
    * - IR drop VDD, VSS
      - 1.51%, 1.41%
      - 1.50%, 1.41%
-     - 1.34%, 1.77%
+     - 1.55%, 1.27%
    * - Power (estimate)
      - 74.6 mW
      - 74.7 mW
-     - 75.8 mW
+     - 76.3 mW
 
 
 Views
@@ -105,11 +111,14 @@ Known limitations
 - ``rtl`` pairs the 93 IDFT delay-line flops whose names are other elements' names wrongly on
   this netlist, as on ``mute``, so the five lines are listed under ``[[retimed]]`` and ``equiv``
   proves them (``runs/compact.rst``).
-- Global placement moved most of the register block's settings registers and their muxes to
-  the east end. Four nets were then too long for any driver and took buffers in the ECO round.
-  An inclusive placement region for the register block's cells was ignored by global
-  placement, and two exclusive fences along the north edge made it diverge (``runs/compact.rst``).
-- Routing only the nets that the first ECO round changed left about 500 spacing violations on
-  M1 and M2, which were not traced, so that round routes every signal net again.
+- Left free, global placement moved most of the register block's settings logic to the east
+  end; an inclusive region was ignored and exclusive fences made it diverge. The block is
+  therefore seeded from the frozen base layout, which ties this layout to that one
+  (``make test`` checks the seed file against it).
+- Routing only the nets that an ECO round changes left about 500 spacing violations on M1 and M2,
+  which were not traced, so the first round routes every signal net again. On fresh global-route
+  guides that cost 18 to 64 ps of setup, so the routed layout's guides are kept.
+- The hold margin at FF is +5.4 ps with 10 ps of uncertainty, and the delay-line zone fills to
+  60.8% in the final database against a placement cap of 55.2%.
 - The limitations of the earlier releases stand: estimated memories, power and IR drop; DRC on
   40 of 200 windows; no antenna rules in the kit; the dated GDS checksum.

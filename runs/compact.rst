@@ -369,3 +369,139 @@ clock pin over 55 ps at SS gets a BUFx12f beside its group of pins. On this layo
 buffers, one for the ten pins and one for the two. The project's own scripts passed on attempt
 C: ``check_floorplan``, ``report_clocks`` at SS and FF, the scan shift (16 chains, 814 shifts,
 spare flops in none) and the four-state reset.
+
+
+Attempt D (921d742), the revision as closed: the first round buffered the slow clock pins and
+resized the same gate, with the guides kept::
+
+   eco: slow clock pins on clknet_2_1__leaf_ppn.access_clk: 2, buffered at 113.2 95.3095 um
+   eco: slow clock pins on clknet_2_1__leaf_ppn.access_clk: 10, buffered at 115.738 60.8035 um
+   eco: slew _75088_ AND3x1_ASAP7_75t_SL to AND3x2_ASAP7_75t_SL
+   eco: func: 4 cells new, resized or moved; 9 nets to route
+
+Detailed routing ended clean (17,950, 2,684, 2,042, 99, 1, 1, 0), and the second round started
+with every target met (setup +9.74 ps, hold +5.43 ps, no pin over 120 ps) and changed nothing.
+``make VARIANT=compact handoff-commit`` wrote ``handoff/compact/``, and
+``make VARIANT=compact signoff-revision SIGNOFF_FLAGS=--record`` then ran::
+
+   PASS  rebuilt      14 of 14 items passed
+   PASS  electrical   13 of 13 items passed          (worst _55702_/B1 115.9 ps at SS)
+   PASS  slack        36 of 36 items passed          (setup +9.7 ps SS, hold +5.4 ps FF)
+   PASS  clocks       16 of 16 items passed          (clock pin slew 42.4 ps at TT)
+   PASS  frozen       1 of 1 items passed
+   PASS  rtl          6 of 6 items passed            (delay lines under [[retimed]])
+   PASS  ir           2 of 2 items passed            (1.55% VDD, 1.27% VSS)
+   PASS  goals        4 of 4 items passed            (die 17,985.6 um2)
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mykonos_sfb_compact: 30 passed; not applicable: antenna, levels, faults, record
+   check_floorplan: PASS                             (1,359 SLVT cells, 2.2%)
+   tree match slow  s_axi_aclk mean less clk mean -3.1 ps (limit 10.0)
+   tree match fast  s_axi_aclk mean less clk mean -4.5 ps (limit 10.0)
+   hold buffers total 6291, 460.0 um2, 5.39% of 8527.2 um2 cell area (limit 8.0%)
+   report_clocks: PASS
+   SCAN SHIFT PASS: 16 chains, 814 shifts
+   four_state_reset: PASS
+
+``drc`` ran on 38 of the die's 190 windows. ``mutants`` kept the survivors listed in the README.
+The ``--release`` bars, which compare these figures with ``runs/signoff.csv``, run in the release
+run, which is still to be made.
+
+Before and after, closed revision
+---------------------------------
+
+``base`` and ``eco`` are from their sign-off in the release build at b4f777f (their netlists and
+SPEF were built again at afdfa96 with the same checksums, ``runs/production-rebuild-afdfa96.rst``),
+``compact`` from its sign-off at 921d742 below. ``eco`` is the reference for hold and transition
+and ``base`` for area. Every setup and hold slack is positive, so every total negative slack is
+zero. Setup and hold per corner are from ``make revision-report`` on the hand-off SPEF, which
+matches sign-off's worst slack.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``base``
+     - ``eco``
+     - ``compact``
+   * - Die, core (um2)
+     - 19,960.0, 19,317.3
+     - 19,960.0, 19,317.3
+     - 17,985.6, 17,385.6
+   * - Starting, placed utilisation
+     - 52.8%, 60.3%
+     - 52.8%, 60.3%
+     - 59.0%, 69.3%
+   * - Density west region, bank region (final)
+     - 57.5%, 52.6%
+     - 57.6%, 52.6%
+     - 66.2%, 66.6%
+   * - Delay-line zone fill (final)
+     - 50.8%
+     - 50.9%
+     - 60.8%
+   * - Cell area, placed cells
+     - 8,126.6 um2, 56,854
+     - 8,134.6 um2, 56,926
+     - 8,527.2 um2, 61,312
+   * - Spare cells
+     - none
+     - none
+     - 448 in 28 clusters, 57.2 um2
+   * - Wire length (um)
+     - 224,773
+     - 224,759
+     - 254,563
+   * - Global-route overflow
+     - 0
+     - 0 (the ``base-route`` global route)
+     - 0
+   * - Setup WNS func, SS / TT / FF (ps)
+     - +10.1 / +230.1 / +299.3
+     - +11.7 / +231.9 / +299.7
+     - +9.7 / +235.7 / +301.7
+   * - Setup WNS shift, SS / TT / FF (ps)
+     - +4410.3 / +4565.3 / +4656.0
+     - +4407.3 / +4559.7 / +4649.8
+     - +4423.0 / +4580.6 / +4666.5
+   * - Hold WNS func, SS / TT / FF (ps)
+     - +21.8 / +12.4 / +5.4 (5 ps)
+     - +19.9 / +10.3 / +2.6 (10 ps)
+     - +25.6 / +13.4 / +5.4 (10 ps)
+   * - Hold WNS shift, SS / TT / FF (ps)
+     - +21.8 / +12.4 / +5.0 (5 ps)
+     - +19.9 / +10.3 / +2.6 (10 ps)
+     - +25.6 / +13.4 / +5.4 (10 ps)
+   * - Worst transition at SS
+     - 156.0 ps (limit 160)
+     - 120.0 ps (limit 120)
+     - 115.9 ps, no pin over 120
+   * - Mean clk insertion at SS, clock skew, clock pin slew
+     - 283.6 ps, 72.9 ps, 45.3 ps
+     - 283.1 ps, 71.8 ps, 46.0 ps
+     - 286.0 ps, 95.9 ps, 42.4 ps
+   * - s_axi_aclk mean less clk mean at SS
+     - -7.4 ps
+     - -7.2 ps
+     - -3.1 ps
+   * - Hold buffers
+     - 3.45% (3,829)
+     - 3.54% (3,897)
+     - 5.39% (6,291)
+   * - SLVT cells
+     - 1.9% (1,071)
+     - 1.9% (1,110)
+     - 2.2% (1,359)
+   * - IR drop VDD, VSS
+     - 1.51%, 1.41%
+     - 1.50%, 1.41%
+     - 1.55%, 1.27%
+   * - Power at 80% load (estimate)
+     - 74.6 mW
+     - 74.7 mW
+     - 76.3 mW
+
+The compact layout saves 9.9% of die area and adds 4.9% of cell area, most of it hold buffers for
+the production uncertainty (5.39% of the cell area against 3.54% in ``eco``), and 13% of wire.
+Its worst transition, 115.9 ps at SS, and its hold at FF, +5.4 ps, are both better than
+``eco``'s (120.0 ps and +2.6 ps); setup at SS is 2.0 ps less. Setup at SS from the coefficient
+macro's read data is +250.4 ps (+321.6 ps in ``base``).

@@ -31,5 +31,6 @@ Records
 - ``release-1.0.rst``: make signoff of both revisions from an empty build folder at the release commit, with the release bars, and its rehearsal at fa07183
 - ``eco-mute.rst``: the stream muting ECO on the production revision: netlist patch, DRT-1231, four incremental route attempts, the two rounds that built the revision, its sign-off and the before-and-after table
 - ``release-1.1.rst``: make signoff of all three revisions from an empty build folder at the release commit b4f777f, its rehearsal at 4566964 (the muting revision's sign-off found no patched bench), and the rehearsal build's sign-off at 8224b49
-- ``compact-place.rst``: the compact derivative's floorplan, global placement by region and global route, read before detailed routing
-- ``compact.rst``: the compact derivative's detailed routing, the ECO rounds with long-wire buffers, the delay-line register names, its sign-off and the before-and-after table against ``base`` and ``eco``
+- ``compact-place.rst``: the compact derivative's floorplan, global placement by region and global route of both layouts (the second with the register block seeded), read before detailed routing
+- ``compact.rst``: the compact derivative's detailed routing, the ECO rounds of both layouts (long-wire buffers, guides kept, slow clock pins), the delay-line register names, its sign-off and the before-and-after tables against ``base`` and ``eco``
+- ``production-rebuild-afdfa96.rst``: ``base``, ``eco`` and ``mute`` built again from an empty build folder after the compact changes, with the released netlists, SPEF and views

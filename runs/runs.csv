@@ -41,3 +41,9 @@ compact-route-signoff,2026-12-24,734be71,signoff of the routed compact layout be
 compact-eco-1,2026-12-24,734be71,ECO round on compact-route routing only the changed nets (stopped),,,,,502 router violations after 3 passes,,,"5 long-wire buffers, 1 clone, 7 swaps or sizes; 149 M1 and 345 M2 spacing violations did not fall; stopped"
 compact-eco-2,2026-12-24,8a3fce0 before the buffer-order fix,ECO rounds compact-reroute (every net routed again) and compact (flavour swaps),-57.4 (ECO session SS),-57.4,+6.2 (ECO session),,0,,,"long-wire buffers inserted in the wrong order zigzagged the weight net over 216 um; 17 pins still over 120 ps after the swaps; stopped and rerun with the fix"
 compact,2026-12-24,93e1d76,ECO rounds compact-reroute (every net routed again) and compact (flavour swaps) on compact-route,+0.9 (sign-off SS),0.0,+4.6 (sign-off FF),0,0,8510.9,61284,"partial sign-off: slack, placement, equiv, routing, ir, power pass; electrical 12 pins over 120 ps at SS (worst 150.1 ps); clock pin 60.9 ps at TT against 60; listed in signoff/pending; not closed"
+compact-place-2,2026-12-24,afdfa96,global placement and global route of compact with the register block seeded,-120.1 before / +0.0 after GRT repair (estimate),,+10.0 (estimate),0,,12047 (design area at GRT),,"register block 280.7 um2 in the west region as in base; west region 58.0%, delay-line zone 55.6% (cap 55.2%); 117 nets repaired for slew at 20% margin; GR wire 344,943 um; AXI tree 3.8 ps before clk at CTS (estimate)"
+compact-route-2,2026-12-24,a31a11f,detailed route of the seeded compact layout,+8.70 (ECO session on sign-off extraction),0.0,+4.30 (ECO session),0,0,,,"41 min 46 s at 8 threads, clean (17956 .. 0); 12 pins over 120 ps at SS, worst 150.65 ps, none in the register block or on AXI ports"
+compact-eco-B,2026-12-24,a31a11f,ECO rounds on compact-route-2: one gate resized and every net routed again on a fresh global route,+0.71 (ECO session),0.0,+3.09 (ECO session),,0,,,"the reroute took setup to -18.0 ps and the worst transition to 191.2 ps; flavour swaps left 3 pins at 132.7 to 136.9 ps; kept as a record, not used"
+compact-eco-C,2026-12-24,a8553ab,ECO rounds on compact-route-2 with the routed layout's guides kept for unchanged nets,+9.66 (ECO session),0.0,+5.45 (ECO session),,0,,,"no pin over 120 ps; sign-off with --record: 29 checks pass, clocks fails on 11 clock pins of one gated PPN leaf at up to 77.6 ps at TT (limit 60)"
+compact-D,2026-12-24,921d742,ECO rounds on compact-route-2 with slow clock pins buffered and guides kept; sign-off with --record,+9.7 (sign-off SS),0.0,+5.4 (sign-off FF),0,0 beyond stock (38 of 190 windows),8527.2,61312,"SIGNOFF PASS mykonos_sfb_compact: 30 passed, no pending row; worst transition 115.9 ps at SS, clock pin slew 42.4 ps at TT; own scripts pass (SLVT 2.2%, hold buffers 5.39%, AXI tree 3.1 ps before clk, 814 shifts, four-state reset); handoff/compact committed"
+production-rebuild,2026-12-24,afdfa96,base eco and mute built again from an empty build folder in a fresh clone (no sign-off),,,,,,,,"DR sequences as in the release runs; netlist and SPEF checksums equal handoff/*/built.txt and all 14 review views byte-identical for each revision"

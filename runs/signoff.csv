@@ -17,6 +17,24 @@ mykonos_sfb,setup_slack_ns,0.010091
 mykonos_sfb,synth_cells,51573
 mykonos_sfb,timed_endpoints,30848
 mykonos_sfb,wire_length_um,224773
+mykonos_sfb_compact,bench_latency_cycles,148
+mykonos_sfb_compact,bench_latency_spread_cycles,0
+mykonos_sfb_compact,bench_load80_end_ns,7388.7
+mykonos_sfb_compact,bench_load80_start_ns,5011
+mykonos_sfb_compact,bench_samples_per_cycle,1
+mykonos_sfb_compact,cell_area_um2,8527.24
+mykonos_sfb_compact,core_area_um2,17385.6
+mykonos_sfb_compact,die_area_um2,17985.6
+mykonos_sfb_compact,excepted_endpoints,1996
+mykonos_sfb_compact,exceptions,7
+mykonos_sfb_compact,hold_slack_ns,0.005426
+mykonos_sfb_compact,max_delays_ns,10.8138
+mykonos_sfb_compact,period_ns,0.8138
+mykonos_sfb_compact,power_mw,76.292
+mykonos_sfb_compact,setup_slack_ns,0.009744
+mykonos_sfb_compact,synth_cells,51573
+mykonos_sfb_compact,timed_endpoints,30848
+mykonos_sfb_compact,wire_length_um,254563
 mykonos_sfb_eco,added_cell_area_um2,7.93152
 mykonos_sfb_eco,bench_latency_cycles,148
 mykonos_sfb_eco,bench_latency_spread_cycles,0

@@ -12,9 +12,9 @@ The block is delivered in three revisions of one layout. `base` is the engineeri
 stepping, built to the base targets. `eco` is the production stepping, a timing ECO on the frozen
 `base` layout for 10 ps of hold uncertainty and 120 ps of transition. `mute` adds per-stream
 transmit muting (STREAM_MUTE at 0x040) to `eco` as a functional ECO on its routed database.
-`compact` is a derivative in progress: the same RTL and synthesis laid out anew in a die of the
-same height and 180.036 um width (17,985.6 um2 against 19,960), at the production targets, with
-spare cells.
+`compact` is a derivative for a narrower column: the same RTL and synthesis laid out anew in a
+die of the same height and 180.036 um width (17,985.6 um2 against 19,960), at the production
+targets, with spare cells.
 
 ![Routed layout of the production revision, release 1.0](doc/images/layout_final.png)
 
@@ -26,40 +26,38 @@ sits at the east end.
 
 | Target | Specification | `base` | `eco` | `mute` | `compact` |
 |---|---|---|---|---|---|
-| Run and commit | | release 1.0, fa4545c | release 1.0, fa4545c | release 1.1, b4f777f, and 7959cf6 (see below) | `compact-route` sign-off at 734be71, before its ECO rounds (see below) |
+| Run and commit | | release 1.0, fa4545c | release 1.0, fa4545c | release 1.1, b4f777f, and 7959cf6 (see below) | sign-off at 921d742 in the development build (`runs/compact.rst`) |
 | Throughput | 1 sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 |
 | Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 in all 11 runs | same RTL | 148, spread 0 | 148, spread 0 |
-| Bench, gate-level runs, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.0% branches, 90% of all mutants and 80% of control mutants caught, 7 survivors | same | pass (12 runs), 99.4% lines, 98.1% branches, 90% of all mutants and 85% of control mutants caught, 6 survivors | pass, 99.4% lines, 98.0% branches, 90% of all mutants and 85% of control mutants caught |
+| Bench, gate-level runs, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.0% branches, 90% of all mutants and 80% of control mutants caught, 7 survivors | same | pass (12 runs), 99.4% lines, 98.1% branches, 90% of all mutants and 85% of control mutants caught, 6 survivors | pass, 99.4% lines, 98.0% branches, 90% of all mutants and 85% of control mutants caught, 6 survivors |
 | Equivalence, LVS, routing | clean | pass (the kit has no antenna rules) | pass, `equiv` also against the frozen `base` netlist | pass, `equiv` against the patched synthesis, `rtl` against the patched RTL | pass, `rtl` with the IDFT delay lines under `[[retimed]]` |
 | Frozen ports, pins, pin order, outline, clock tree | unchanged from `base` in `eco` (and logic), from `eco` in `mute` (and placement) | | pass, supply wires equal (`make check-grid-frozen`) | pass, 25 new sinks excepted, supply wires equal | pin order of `base` kept, `sb_*` and `td_*` at their `base` positions |
 | No unknown control output after reset | none | none | none | none | same RTL |
-| Cells in the layout | about 50,000 | 56,854, 8,126.6 um2 of cells | 56,926, 8,134.6 um2 of cells | 57,189, 8,165.75 um2 of cells | 61,276, 8,509.5 um2 of cells, 448 spare cells (57.2 um2) |
+| Cells in the layout | about 50,000 | 56,854, 8,126.6 um2 of cells | 56,926, 8,134.6 um2 of cells | 57,189, 8,165.75 um2 of cells | 61,312, 8,527.2 um2 of cells, 448 spare cells (57.2 um2) |
 | Die | 2:1, long side west to east | 199.8 x 99.9 um (19,960 um2) | same | same | 180.036 x 99.9 um (17,985.6 um2, at most 18,000), 1.80:1, starting 59.0% |
-| Setup WNS, func, SS / TT / FF | 0 | +10.1 / +230.1 / +299.3 ps | +11.7 / +231.9 / +299.7 ps | +6.8 / +229.6 / +299.3 ps | +2.5 / +211.8 / +297.8 ps |
-| Hold WNS, func, SS / TT / FF | 0 | +21.8 / +12.4 / +5.4 ps (5 ps uncertainty) | +19.9 / +10.3 / +2.6 ps (10 ps) | +21.2 / +9.6 / +2.8 ps (10 ps) | +20.1 / +11.0 / +4.5 ps (10 ps) |
-| Hold WNS, shift, SS / TT / FF | 0 | +21.8 / +12.4 / +5.0 ps (5 ps) | +19.9 / +10.3 / +2.6 ps (10 ps) | +21.2 / +9.6 / +2.8 ps (10 ps) | +20.1 / +11.0 / +4.5 ps (10 ps) |
-| Max transition, worst at SS | 160 ps `base`, 120 ps `eco` and `mute` | 156.0 ps | 120.0 ps | 119.4 ps | **166.4 ps, 43 pins over 120 ps at SS, a miss** |
+| Setup WNS, func, SS / TT / FF | 0 | +10.1 / +230.1 / +299.3 ps | +11.7 / +231.9 / +299.7 ps | +6.8 / +229.6 / +299.3 ps | +9.7 / +235.7 / +301.7 ps |
+| Hold WNS, func, SS / TT / FF | 0 | +21.8 / +12.4 / +5.4 ps (5 ps uncertainty) | +19.9 / +10.3 / +2.6 ps (10 ps) | +21.2 / +9.6 / +2.8 ps (10 ps) | +25.6 / +13.4 / +5.4 ps (10 ps) |
+| Hold WNS, shift, SS / TT / FF | 0 | +21.8 / +12.4 / +5.0 ps (5 ps) | +19.9 / +10.3 / +2.6 ps (10 ps) | +21.2 / +9.6 / +2.8 ps (10 ps) | +25.6 / +13.4 / +5.4 ps (10 ps) |
+| Max transition, worst at SS | 160 ps `base`, 120 ps `eco` and `mute` | 156.0 ps | 120.0 ps | 119.4 ps | 115.9 ps |
 | Cell area added, cells moved | at most 3% and 2% of `base` in `eco`, at most 81.34 um2 and none in `mute` | | 7.93 um2 (0.10%), 3 cells (0.005%) | 31.19 um2 (263 cells added, 6 swapped), 0 cells | |
 | Nets routed again | at most 500 in `mute` | | 22,681 | **22,247, a listed miss** | |
-| Clock trees | built, port registers near the mean | clock pin slew 45.3 ps, s_axi_aclk mean 7.4 ps (SS) and 7.0 ps (FF) before clk, port registers within 29.9 ps | clock pin slew 46.0 ps, 7.2 ps (SS) and 6.8 ps (FF), within 29.6 ps | `clocks` and `make report-clocks` pass | **one clock pin at 68.6 ps at TT against 60 ps, a miss**; port registers within 31.9 ps |
+| Clock trees | built, port registers near the mean | clock pin slew 45.3 ps, s_axi_aclk mean 7.4 ps (SS) and 7.0 ps (FF) before clk, port registers within 29.9 ps | clock pin slew 46.0 ps, 7.2 ps (SS) and 6.8 ps (FF), within 29.6 ps | `clocks` and `make report-clocks` pass | clock pin slew 42.4 ps, s_axi_aclk mean 3.1 ps (SS) and 4.5 ps (FF) before clk, port registers within 25.5 ps |
 | Ports with a buffer | every switching port | all | all | all | all |
-| SLVT share | at most 28% of cells | 1.9% (1,071 cells) | 1.9% (1,110 cells) | 1.9% (1,112 cells) | 2.8% (1,697 cells) |
-| Hold buffers | under 8% of cell area | 3.45% (3,829 buffers, 280.8 um2) | 3.54% (3,897 buffers, 287.7 um2) | 3.57% (3,931 buffers, 291.2 um2) | 5.43% (6,318 buffers, 462.1 um2) |
+| SLVT share | at most 28% of cells | 1.9% (1,071 cells) | 1.9% (1,110 cells) | 1.9% (1,112 cells) | 2.2% (1,359 cells) |
+| Hold buffers | under 8% of cell area | 3.45% (3,829 buffers, 280.8 um2) | 3.54% (3,897 buffers, 287.7 um2) | 3.57% (3,931 buffers, 291.2 um2) | 5.39% (6,291 buffers, 460.0 um2) |
 | Scan | 16 chains, 15 on clk and 1 on s_axi_aclk | 16 chains over 7,352 flops, shifted clean | same | 16 chains with the 25 new flops, 822 shifts, clean | 16 chains over 7,352 flops, 814 shifts, clean; 56 spare flops in none |
-| Static IR drop | at most 2.5% per rail | 1.51% VDD, 1.41% VSS | 1.50% VDD, 1.41% VSS | `ir` passes | 1.34% VDD, 1.77% VSS |
+| Static IR drop | at most 2.5% per rail | 1.51% VDD, 1.41% VSS | 1.50% VDD, 1.41% VSS | `ir` passes | 1.55% VDD, 1.27% VSS |
 | DRC beyond a stock block | none | none in 40 of 200 windows | none in 40 of 200 windows | none in 40 of 200 windows | none in 38 of 190 windows |
-| Power at 80% load | | 74.6 mW (macros 32.4 mW, an estimate) | 74.7 mW (an estimate) | 74.7 mW (an estimate) | 75.8 mW (an estimate) |
+| Power at 80% load | | 74.6 mW (macros 32.4 mW, an estimate) | 74.7 mW (an estimate) | 74.7 mW (an estimate) | 76.3 mW (an estimate) |
 
 The `base` and `eco` figures are from the release 1.0 run at fa4545c (`runs/release-1.0.rst`),
 and the release 1.1 run at b4f777f gave the same recorded figures. The `mute` figures are from its
 sign-off in the development build at 7959cf6 (`runs/eco-mute.rst`) and from the release 1.1 run,
 which rebuilt the same netlist and SPEF and matched every recorded figure (`runs/release-1.1.rst`).
-The release notes hold the before-and-after tables of both ECOs. The `compact` figures are from
-sign-off of `compact-route`, the routed layout at the production targets before the ECO rounds
-that mend its transition (`runs/compact.rst`); 27 of its checks pass, and `electrical`, `clocks`,
-`rebuilt` (no views yet) and `record` (no rows yet) fail. After the two ECO rounds, `compact`
-has setup +0.9 ps at SS, hold +4.6 ps at FF, 12 pins over 120 ps at SS (worst 150.1 ps) and the
-clock pin at 60.9 ps, on a sign-off of the checks that the layout decides.
+All three were built again from an empty build folder at afdfa96 with the same netlists, SPEF and
+views (`runs/production-rebuild-afdfa96.rst`). The `compact` figures are from its sign-off with
+`--record` in the development build at 921d742 (`runs/compact.rst`), which ended SIGNOFF PASS; the
+release notes and the run records hold the before-and-after tables.
 
 ## Status
 
@@ -87,25 +85,19 @@ Open in release 1.1, on `mute`:
   `base`), so the lines are listed under `[[retimed]]` there and `equiv` proves them. Renaming
   them would change the released netlist (`doc/release-1.1.rst`, `runs/compact.rst`).
 
-Release 1.2, the compact derivative, is not made yet, and **`compact` is not signed off**. Its
-layout, floorplan check, spare cells, placement and routing are in place, and its routed layout
-passes every check but transition and clock slew (above). Open on `compact`:
+Release 1.2, the compact derivative, is not made yet. **`compact` is signed off in the
+development build**: `signoff run signoff/mykonos_sfb_compact.toml --record` at 921d742 ended
+SIGNOFF PASS (30 checks, no pending row), `rebuilt` compared the committed `handoff/compact/`,
+and the project's own scripts passed on its final database (`runs/compact.rst`). The layout keeps
+the register block's cells at their base-layout places through global placement
+(`flow/register_seeds.csv`), and its first ECO round routes every signal net again on the routed
+layout's own guides and gives one slow gated clock leaf two buffers. Open for release 1.2:
 
-- **Transition at 120 ps.** 43 pins at SS, the worst 166.4 ps on `s_axi_rdata[26]`. Global
-  placement moved most of the register block's settings registers and their muxes to the east
-  end, so some of their nets run 70 to 131 um. The ECO rounds (sizes, clones and buffers along
-  long wires with every signal net routed again, then flavour swaps) leave 12 pins, worst
-  150.1 ps, on nets that the reroute lengthened (`runs/compact.rst`). Routing only the changed
-  nets left about 500 spacing violations on M1 and M2 that did not fall. The next layout should
-  keep the settings logic in the west region.
-- **One clock pin at 60.9 ps** at TT against 60 ps (`ppn.ppn_coef_read`, 68.6 ps before the ECO
-  rounds), a sink far from its leaf buffer.
-- **The s_axi_aclk tree is 16.9 ps later than the clk tree** at SS on `compact-route`
-  (`make report-clocks`, limit 10 ps; not run on the final database). The delay buffer at its root was sized for `base`, where the AXI tree came early, and
-  the settings registers that moved east lengthen the AXI tree here.
-- The hand-off views of `compact`, its `runs/signoff.csv` rows, the before-and-after table of
-  the closed revision (`runs/compact.rst` has it for `compact-route`), and `make signoff` of all
-  four revisions from an empty build folder, which has not been run with the compact chain.
+- **The release run.** `make signoff` of all four revisions from an empty build folder in a fresh
+  clone, with the `--release` bars that compare `compact`'s figures with the `runs/signoff.csv`
+  rows written here, has not been run. `base`, `eco` and `mute` were built again at afdfa96 with
+  the released netlists, SPEF and views, without sign-off.
+- `mute` keeps its listed miss (nets routed again), so `make signoff` exits non-zero.
 
 Not covered, or covered only as an estimate:
 
@@ -149,7 +141,7 @@ and may be a link to a cache folder.
     python3 scripts/revision_table.py eco=... mute=...  # before-and-after table from those reports
     make image IMAGE_ODB=... IMAGE_START_ODB=...        # layout picture, new cells marked
 
-`make signoff` takes about three hours and fails on any open item. `doc/integration.rst`
+`make signoff` took about three hours for three revisions and fails on any open item; with the compact chain beside the production chain it has not been timed. `doc/integration.rst`
 describes how the revisions and their views are built.
 
 ## Where to find things
