@@ -39,6 +39,11 @@ ORFS_CONFIGURED = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_ANY = $(ORFS_CONFIGURED) DESIGN_CONFIG=$(CONFIG)
 FLOW_RTL = $(RTL)
 ORFS = $(ORFS_ANY) FLOW_VARIANT=$(ROUTED)
+# Detailed routing of this block holds 19 to 21 GB. Under make signoff the compact chain runs
+# beside the production chain, and two routes at once beside a sign-off ran out of the machine's
+# 47 GB in the release 1.2 run. Every routing session therefore takes this lock, so that one
+# detailed route runs at a time while the other stages still run side by side.
+ROUTE_LOCK = flock $(WORK)/route.lock
 
 FLOORPLAN_HOOKS := flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/macros.tcl \
   flow/keepouts.tcl flow/pdn.tcl $(wildcard flow/scan_swap.tcl)
@@ -176,7 +181,7 @@ $(LAYOUT)/5_1_grt.odb: $(LAYOUT)/4_cts.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
 
 $(LAYOUT)/5_route.odb: $(LAYOUT)/5_1_grt.odb
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE_LOCK) $(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(LAYOUT)/6_final.gds: $(LAYOUT)/5_route.odb $(STAMPS)/$(STAGE)layout.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
@@ -380,7 +385,7 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	  ECO_OUTPUT=$$(REPAIRED_$(1)))
 	input=$$(REPAIRED_$(1)); \
 	for round in 1 2 3; do \
-	  $$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco_route.tcl \
+	  $(ROUTE_LOCK) $$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_route$$$$round ECO_ROUND=$$$$round ECO_INPUT=$$$$input ECO_SDC=$$(FUNC_$(1)) \
 	    ECO_REROUTE_ALL=$$(REROUTE_ALL_$(1)) ECO_KEEP_GUIDES=$$(KEEP_GUIDES_$(1)) \
 	    ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_1_fill.odb \

@@ -7,11 +7,15 @@ RTL and synthesis laid out anew in a die of 180.036 x 99.9 um (17,985.6 um2, aga
 for the released outline), closed at the production targets, with spare cells for metal-only
 fixes. The revisions ``base``, ``eco`` and ``mute`` stay as released in 1.1.
 
-Release 1.2 is not made yet. ``compact`` is signed off in the development build at 921d742:
-``signoff run`` with ``--record`` ended SIGNOFF PASS with no pending row, and the project's own
-scripts passed on its final database (``runs/compact.rst``). The release run, ``make signoff`` of
-all four revisions from an empty build folder with the ``--release`` bars, is still to come.
-These notes describe the derivative as signed off.
+Release 1.2 is commit a305103. ``make signoff`` from an empty build folder in a fresh clone at
+a305103 built all four revisions with the committed netlists, SPEF and views
+(``runs/release-1.2.rst``). ``compact`` ended SIGNOFF PASS with ``--release`` and no pending row,
+and ``record`` compared its figures with the rows of its sign-off at 921d742 in the development
+build (``runs/compact.rst``) and passed. ``base`` and ``eco`` ended SIGNOFF PASS with
+``--release`` again, ``mute`` as in release 1.1, and the project's own scripts passed on all four
+final databases. In that run the production layout's detailed route was stopped by the kernel for
+lack of memory and rebuilt by the target, and the production revision's sign-off was run again in
+the same clone once its database was built (``runs/release-1.2.rst``).
 
 
 What changes
@@ -47,8 +51,8 @@ unit as in the other pictures, and the spare clusters are marked by cyan squares
 Measured
 --------
 
-The ``compact`` figures are from its sign-off at 921d742, against the release 1.1 sign-off of
-``base`` and ``eco``. The full table, with density per region, clock trees and every corner, is
+The ``compact`` figures are from its sign-off at 921d742, which the release run at a305103
+matched on every recorded figure, against the release 1.1 sign-off of ``base`` and ``eco``. The full table, with density per region, clock trees and every corner, is
 in ``runs/compact.rst`` (Before and after, closed revision).
 
 .. list-table::
@@ -120,5 +124,11 @@ Known limitations
   guides that cost 18 to 64 ps of setup, so the routed layout's guides are kept.
 - The hold margin at FF is +5.4 ps with 10 ps of uncertainty, and the delay-line zone fills to
   60.8% in the final database against a placement cap of 55.2%.
+- ``make signoff`` at a305103 can run out of memory on a 47 GB machine, where two detailed routes
+  and a sign-off overlap, as in the release run. The commit after the release makes every
+  detailed route take one lock; a whole run with it has not been made.
+- Mutant 103 is set aside by the ``mutants`` rule in some runs and survives in others on the same
+  netlist; in the release run it survived in ``compact``, where 16 of 20 control mutants were
+  caught (80%, at least 70), against 17 of 20 in the development build's sign-off.
 - The limitations of the earlier releases stand: estimated memories, power and IR drop; DRC on
   40 of 200 windows; no antenna rules in the kit; the dated GDS checksum.

@@ -34,3 +34,4 @@ Records
 - ``compact-place.rst``: the compact derivative's floorplan, global placement by region and global route of both layouts (the second with the register block seeded), read before detailed routing
 - ``compact.rst``: the compact derivative's detailed routing, the ECO rounds of both layouts (long-wire buffers, guides kept, slow clock pins), the delay-line register names, its sign-off and the before-and-after tables against ``base`` and ``eco``
 - ``production-rebuild-afdfa96.rst``: ``base``, ``eco`` and ``mute`` built again from an empty build folder after the compact changes, with the released netlists, SPEF and views
+- ``release-1.2.rst``: make signoff of all four revisions from an empty build folder at the release commit a305103, the detailed route lost to memory and rebuilt, and the production revision's sign-off run again in the same clone

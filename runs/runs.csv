@@ -47,3 +47,4 @@ compact-eco-B,2026-12-24,a31a11f,ECO rounds on compact-route-2: one gate resized
 compact-eco-C,2026-12-24,a8553ab,ECO rounds on compact-route-2 with the routed layout's guides kept for unchanged nets,+9.66 (ECO session),0.0,+5.45 (ECO session),,0,,,"no pin over 120 ps; sign-off with --record: 29 checks pass, clocks fails on 11 clock pins of one gated PPN leaf at up to 77.6 ps at TT (limit 60)"
 compact-D,2026-12-24,921d742,ECO rounds on compact-route-2 with slow clock pins buffered and guides kept; sign-off with --record,+9.7 (sign-off SS),0.0,+5.4 (sign-off FF),0,0 beyond stock (38 of 190 windows),8527.2,61312,"SIGNOFF PASS mykonos_sfb_compact: 30 passed, no pending row; worst transition 115.9 ps at SS, clock pin slew 42.4 ps at TT; own scripts pass (SLVT 2.2%, hold buffers 5.39%, AXI tree 3.1 ps before clk, 814 shifts, four-state reset); handoff/compact committed"
 production-rebuild,2026-12-24,afdfa96,base eco and mute built again from an empty build folder in a fresh clone (no sign-off),,,,,,,,"DR sequences as in the release runs; netlist and SPEF checksums equal handoff/*/built.txt and all 14 review views byte-identical for each revision"
+release-1.2,2026-12-24,a305103,make signoff of all four revisions from an empty build folder in a fresh clone (release 1.2),+9.7 (compact sign-off SS),0.0,+5.4 (compact sign-off FF),0,0 beyond stock,8527.2 (compact),61312 (compact),"base eco and compact SIGNOFF PASS with --release and no pending row, mute fails only on its pending row; record passes in all four; netlist and SPEF checksums equal handoff/*/built.txt and all 56 views byte-identical; the eco-route route was stopped by the kernel for memory and rebuilt, and the eco sign-off run again in the same clone (release-1.2.rst)"

@@ -26,10 +26,10 @@ sits at the east end.
 
 | Target | Specification | `base` | `eco` | `mute` | `compact` |
 |---|---|---|---|---|---|
-| Run and commit | | release 1.0, fa4545c | release 1.0, fa4545c | release 1.1, b4f777f, and 7959cf6 (see below) | sign-off at 921d742 in the development build (`runs/compact.rst`) |
+| Run and commit | | release 1.0, fa4545c | release 1.0, fa4545c | release 1.1, b4f777f, and 7959cf6 (see below) | release 1.2, a305103 (`runs/release-1.2.rst`), and 921d742 (see below) |
 | Throughput | 1 sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 |
 | Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 in all 11 runs | same RTL | 148, spread 0 | 148, spread 0 |
-| Bench, gate-level runs, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.0% branches, 90% of all mutants and 80% of control mutants caught, 7 survivors | same | pass (12 runs), 99.4% lines, 98.1% branches, 90% of all mutants and 85% of control mutants caught, 6 survivors | pass, 99.4% lines, 98.0% branches, 90% of all mutants and 85% of control mutants caught, 6 survivors |
+| Bench, gate-level runs, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.0% branches, 90% of all mutants and 80% of control mutants caught, 7 survivors | same | pass (12 runs), 99.4% lines, 98.1% branches, 90% of all mutants and 85% of control mutants caught, 6 survivors | pass, 99.4% lines, 98.0% branches, 90% of all mutants and 80% of control mutants caught, 7 survivors (85% and 6 at 921d742) |
 | Equivalence, LVS, routing | clean | pass (the kit has no antenna rules) | pass, `equiv` also against the frozen `base` netlist | pass, `equiv` against the patched synthesis, `rtl` against the patched RTL | pass, `rtl` with the IDFT delay lines under `[[retimed]]` |
 | Frozen ports, pins, pin order, outline, clock tree | unchanged from `base` in `eco` (and logic), from `eco` in `mute` (and placement) | | pass, supply wires equal (`make check-grid-frozen`) | pass, 25 new sinks excepted, supply wires equal | pin order of `base` kept, `sb_*` and `td_*` at their `base` positions |
 | No unknown control output after reset | none | none | none | none | same RTL |
@@ -54,10 +54,11 @@ The `base` and `eco` figures are from the release 1.0 run at fa4545c (`runs/rele
 and the release 1.1 run at b4f777f gave the same recorded figures. The `mute` figures are from its
 sign-off in the development build at 7959cf6 (`runs/eco-mute.rst`) and from the release 1.1 run,
 which rebuilt the same netlist and SPEF and matched every recorded figure (`runs/release-1.1.rst`).
-All three were built again from an empty build folder at afdfa96 with the same netlists, SPEF and
-views (`runs/production-rebuild-afdfa96.rst`). The `compact` figures are from its sign-off with
-`--record` in the development build at 921d742 (`runs/compact.rst`), which ended SIGNOFF PASS; the
-release notes and the run records hold the before-and-after tables.
+The `compact` figures are from its sign-off with `--record` in the development build at 921d742
+(`runs/compact.rst`); the release 1.2 run at a305103 rebuilt the same netlist and SPEF and matched
+every recorded figure, and its mutant figures are the ones in the table. The release 1.2 run also
+rebuilt `base`, `eco` and `mute` with their released netlists, SPEF and views
+(`runs/release-1.2.rst`). The release notes and the run records hold the before-and-after tables.
 
 ## Status
 
@@ -85,19 +86,28 @@ Open in release 1.1, on `mute`:
   `base`), so the lines are listed under `[[retimed]]` there and `equiv` proves them. Renaming
   them would change the released netlist (`doc/release-1.1.rst`, `runs/compact.rst`).
 
-Release 1.2, the compact derivative, is not made yet. **`compact` is signed off in the
-development build**: `signoff run signoff/mykonos_sfb_compact.toml --record` at 921d742 ended
-SIGNOFF PASS (30 checks, no pending row), `rebuilt` compared the committed `handoff/compact/`,
-and the project's own scripts passed on its final database (`runs/compact.rst`). The layout keeps
-the register block's cells at their base-layout places through global placement
-(`flow/register_seeds.csv`), and its first ECO round routes every signal net again on the routed
-layout's own guides and gives one slow gated clock leaf two buffers. Open for release 1.2:
+Release 1.2 is commit a305103. `make signoff` from an empty build folder in a fresh clone at
+a305103 built all four revisions with the committed netlists, SPEF and views, and the project's
+own scripts passed on all four final databases (`runs/release-1.2.rst`, `doc/release-1.2.rst`).
+**`compact` is signed off**: it ends SIGNOFF PASS with `--release`, no pending row, and `record`
+compared its recorded figures with `runs/signoff.csv` and passed. `base` and `eco` end SIGNOFF PASS with `--release`
+again, and `mute` as in release 1.1. The compact layout keeps the register block's cells at their
+base-layout places through global placement (`flow/register_seeds.csv`), and its first ECO round
+routes every signal net again on the routed layout's own guides and gives one slow gated clock
+leaf two buffers.
 
-- **The release run.** `make signoff` of all four revisions from an empty build folder in a fresh
-  clone, with the `--release` bars that compare `compact`'s figures with the `runs/signoff.csv`
-  rows written here, has not been run. `base`, `eco` and `mute` were built again at afdfa96 with
-  the released netlists, SPEF and views, without sign-off.
+Open in release 1.2:
+
 - `mute` keeps its listed miss (nets routed again), so `make signoff` exits non-zero.
+- In the release run the kernel stopped the production layout's detailed route for lack of
+  memory, while the compact layout's route and the base sign-off ran beside it. The target
+  rebuilt it, and the production revision's sign-off, which had started on the missing
+  database, was run again in the same clone with the target's own step. The commit after the
+  release makes every detailed route take one lock (`ROUTE_LOCK` in the Makefile); a whole
+  `make signoff` with it has not been run.
+- Mutant 103 is set aside by the `mutants` rule in some runs and survives in others, on the same
+  netlist and bench; in the release run it survived in `compact` (80% of control mutants, at
+  least 70) and was set aside in `base` and `eco`. The cause was not traced.
 
 Not covered, or covered only as an estimate:
 
@@ -141,7 +151,7 @@ and may be a link to a cache folder.
     python3 scripts/revision_table.py eco=... mute=...  # before-and-after table from those reports
     make image IMAGE_ODB=... IMAGE_START_ODB=...        # layout picture, new cells marked
 
-`make signoff` took about three hours for three revisions and fails on any open item; with the compact chain beside the production chain it has not been timed. `doc/integration.rst`
+`make signoff` took 4 hours 20 minutes for four revisions in the release 1.2 run, with one detailed route lost to memory and run again, and fails on any open item. `doc/integration.rst`
 describes how the revisions and their views are built.
 
 ## Where to find things
