@@ -13,6 +13,7 @@ VIEWS := $(WORK)/views
 VARIANT ?= base
 BASE_ROUTED := base-route
 ROUTED_compact := compact-route
+ROUTED_compact_metal := compact-route
 ROUTED := $(or $(ROUTED_$(VARIANT)),$(BASE_ROUTED))
 BASE_LAYOUT := $(WORK)/results/asap7/mykonos_sfb/$(BASE_ROUTED)
 LAYOUT := $(WORK)/results/asap7/mykonos_sfb/$(ROUTED)
@@ -51,6 +52,7 @@ PLACE_HOOKS := flow/test_nets.tcl flow/post_global_place.tcl flow/post_detail_pl
   $(wildcard flow/scan_stitch.tcl)
 
 .PHONY: synth floorplan place cts global-route route final check-place check-floorplan check-final report-clocks report-place \
+  metal-image mask-report \
   image views clean
 
 synth: $(LAYOUT)/1_synth.odb
@@ -114,6 +116,7 @@ INPUTS_compact-layout := $(INPUTS_layout)
 $(foreach stage,floorplan place cts layout,$(eval CONFIG_compact-$(stage) := $(CONFIG_$(stage))))
 $(foreach stage,synth floorplan place cts layout,$(eval STAMP_CONFIG_compact-$(stage) := flow/config.mk flow/compact.mk))
 STAGE_STAMP_compact := compact-
+STAGE_STAMP_compact_metal := compact-
 STAGE := $(STAGE_STAMP_$(VARIANT))
 
 $(STAMPS)/%.sha: FORCE
@@ -186,49 +189,60 @@ $(LAYOUT)/5_route.odb: $(LAYOUT)/5_1_grt.odb
 $(LAYOUT)/6_final.gds: $(LAYOUT)/5_route.odb $(STAMPS)/$(STAGE)layout.sha
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 
-# STREAM MUTING
-# Revision mute adds STREAM_MUTE as a functional ECO on the production revision. Its RTL and
-# bench are the released ones with the patches in eco/mute applied, in build/mute, so that rtl/
-# and tb/ still build the released revisions. Its netlist from synthesis is the project's
-# synthesis of the patched RTL, without scan.
-MUTE := build/mute
-MUTE_RTL := $(addprefix $(MUTE)/,$(RTL))
+# PATCHED REVISIONS
+# Revision mute adds STREAM_MUTE as a functional ECO on the production revision, and revision
+# compact_metal changes reset values and the ID as a metal-only ECO on the compact derivative.
+# The RTL and bench of each are the released ones with the patches in eco/NAME applied, in
+# build/NAME, so that rtl/ and tb/ still build the released revisions. The netlist from
+# synthesis is the project's synthesis of the patched RTL, without scan, and its registers of
+# unchanged logic take the names of the released synthesis, which Yosys does not keep for the
+# first butterfly's delay lines once the RTL changes elsewhere.
+# The copy is made again only when the patch or a source file changed in content, so that a new
+# checkout does not make its synthesis again.
+define apply_patch
+	mkdir -p build/$(1)
+	sha256sum eco/$(1)/$(2).patch $(2)/*.sv > build/$(1)/$(2).sha
+	if ! cmp -s build/$(1)/$(2).sha build/$(1)/$(2)/applied.txt; then \
+	  rm -rf build/$(1)/$(2) && cp -r $(2) build/$(1)/$(2) && \
+	  patch -d build/$(1) -p1 --quiet --forward --no-backup-if-mismatch < eco/$(1)/$(2).patch && \
+	  mv build/$(1)/$(2).sha build/$(1)/$(2)/applied.txt; \
+	fi
+endef
+
+define patched_revision
+$(2) := build/$(1)
+$(2)_RTL := $$(addprefix build/$(1)/,$$(RTL))
+$(2)_SYNTH_RAW := $(WORK)/results/asap7/mykonos_sfb/$(1)-synth/1_2_yosys.v
+$(2)_SYNTH := $(WORK)/results/asap7/mykonos_sfb/$(1)-synth/1_2_yosys_named.v
+.PHONY: $(1)-rtl $(1)-tb $(1)-synth
+
+$(1)-rtl: build/$(1)/rtl/applied.txt
+$(1)-tb: build/$(1)/tb/applied.txt
+$(1)-synth: $$($(2)_SYNTH)
+
+build/$(1)/rtl/applied.txt: eco/$(1)/rtl.patch $$(RTL)
+	$$(call apply_patch,$(1),rtl)
+
+build/$(1)/tb/applied.txt: eco/$(1)/tb.patch $$(wildcard tb/*.sv)
+	$$(call apply_patch,$(1),tb)
+
+SOURCES_$(1)-synth = $$($(2)_RTL)
+INPUTS_$(1)-synth := $$(INPUTS_synth)
+CONFIG_$(1)-synth := $$(CONFIG_synth)
+STAMP_CONFIG_$(1)-synth := flow/config.mk
+
+$$($(2)_SYNTH_RAW): FLOW_RTL = $$($(2)_RTL)
+$$($(2)_SYNTH_RAW): build/$(1)/rtl/applied.txt $(STAMPS)/$(1)-synth.sha $$(MACRO_LIBS) $$(SEQ_LIBS)
+	$$(ORFS_ANY) FLOW_VARIANT=$(1)-synth DONT_USE_CELLS="$$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys
+
+$$($(2)_SYNTH): $$($(2)_SYNTH_RAW) $(BASE_LAYOUT)/1_synth.odb flow/register_names.py
+	python3 flow/register_names.py --netlist $$($(2)_SYNTH_RAW) --reference $(BASE_LAYOUT)/1_2_yosys.v --out $$@
+endef
+
+$(eval $(call patched_revision,mute,MUTE))
+$(eval $(call patched_revision,compact_metal,METAL))
 MUTE_ID := 53464202
-MUTE_SYNTH_RAW := $(WORK)/results/asap7/mykonos_sfb/mute-synth/1_2_yosys.v
-MUTE_SYNTH := $(WORK)/results/asap7/mykonos_sfb/mute-synth/1_2_yosys_named.v
-.PHONY: mute-rtl mute-tb mute-synth
-
-mute-rtl: $(MUTE)/rtl/applied.txt
-mute-tb: $(MUTE)/tb/applied.txt
-mute-synth: $(MUTE_SYNTH)
-
-$(MUTE)/rtl/applied.txt: eco/mute/rtl.patch $(RTL)
-	rm -rf $(MUTE)/rtl
-	mkdir -p $(MUTE)
-	cp -r rtl $(MUTE)/rtl
-	patch -d $(MUTE) -p1 --quiet --forward --no-backup-if-mismatch < eco/mute/rtl.patch
-	sha256sum eco/mute/rtl.patch > $@
-
-$(MUTE)/tb/applied.txt: eco/mute/tb.patch $(wildcard tb/*.sv)
-	rm -rf $(MUTE)/tb
-	mkdir -p $(MUTE)
-	cp -r tb $(MUTE)/tb
-	patch -d $(MUTE) -p1 --quiet --forward --no-backup-if-mismatch < eco/mute/tb.patch
-	sha256sum eco/mute/tb.patch > $@
-
-SOURCES_mute-synth = $(MUTE_RTL)
-INPUTS_mute-synth := $(INPUTS_synth)
-CONFIG_mute-synth := $(CONFIG_synth)
-STAMP_CONFIG_mute-synth := flow/config.mk
-
-$(MUTE_SYNTH_RAW): FLOW_RTL = $(MUTE_RTL)
-$(MUTE_SYNTH_RAW): $(MUTE)/rtl/applied.txt $(STAMPS)/mute-synth.sha $(MACRO_LIBS) $(SEQ_LIBS)
-	$(ORFS_ANY) FLOW_VARIANT=mute-synth DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys
-
-# The registers of unchanged logic take the names of the released synthesis, which Yosys does
-# not keep for the first butterfly's delay lines once the RTL changes elsewhere.
-$(MUTE_SYNTH): $(MUTE_SYNTH_RAW) $(BASE_LAYOUT)/1_synth.odb flow/register_names.py
-	python3 flow/register_names.py --netlist $(MUTE_SYNTH_RAW) --reference $(BASE_LAYOUT)/1_2_yosys.v --out $@
+METAL_ID := 53464205
 
 # ECO STAGE
 # A scripted stage on a routed database. Sign-off extracts the input layout, one session for
@@ -408,12 +422,80 @@ $(eval $(call eco_stage,mute,mute-route))
 $(eval $(call eco_stage,compact-reroute,compact-route))
 $(eval $(call eco_stage,compact,compact-reroute))
 
+# METAL-ONLY FIX
+# Revision compact_metal rewires spare cells of the compact derivative's final database on M1
+# to M5 and changes nothing else. flow/eco_metal.tcl connects the spare cells and takes the
+# wires of every net whose connections change. Each routing round (flow/eco_metal_route.tcl)
+# holds every other net as it is and routes those nets on M1 to M5, the flow's final report and
+# GDS follow, and sign-off's routing and drc checks judge the round. A held net that a violation
+# involves loses its wires in the next round, up to three rounds.
+METAL_RESULTS := $(WORK)/results/asap7/mykonos_sfb/compact_metal
+METAL_ROUND ?= 1
+METAL_RELEASE_UM := 0.1
+METAL_HOLD_3 := fixed
+METAL_END_ITER_3 := 5
+CONFIG_compact_metal := flow/compact.mk
+ORFS_METAL = $(ORFS_ANY) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
+INPUTS_eco-compact_metal := flow/eco_metal.tcl flow/held_wires.tcl
+.PHONY: metal-patch metal-round
+
+metal-patch: $(METAL_RESULTS)/6_eco_patch.odb
+
+$(METAL_RESULTS)/6_eco_patch.odb: $(STAMPS)/eco-compact_metal.sha $(WORK)/results/asap7/mykonos_sfb/compact/6_final.gds
+	rm -rf $(METAL_RESULTS) $(METAL_RESULTS)-round*
+	mkdir -p $(METAL_RESULTS)
+	$(ORFS_METAL) FLOW_VARIANT=compact_metal run RUN_SCRIPT=flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_metal_patch \
+	  ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/compact/6_final.odb ECO_OUTPUT=$@
+
+# One routing round, its final report and GDS, and sign-off's routing and drc checks on it. A
+# round after the first starts from the one before, whose routed nets are then held too, and
+# routes again the nets around each violation that sign-off's routing check listed there.
+METAL_PREVIOUS = $(METAL_RESULTS)-round$(shell expr $(METAL_ROUND) - 1)
+METAL_INPUT = $(if $(filter 1,$(METAL_ROUND)),$(METAL_RESULTS)/6_eco_patch.odb,$(METAL_PREVIOUS)/6_1_fill.odb)
+metal-round: $(METAL_RESULTS)/6_eco_patch.odb
+	rm -rf $(METAL_RESULTS)-round$(METAL_ROUND)
+	mkdir -p $(METAL_RESULTS)-round$(METAL_ROUND)
+	$(ROUTE_LOCK) $(ORFS_METAL) FLOW_VARIANT=compact_metal-round$(METAL_ROUND) run RUN_SCRIPT=flow/eco_metal_route.tcl \
+	  RUN_LOG_NAME_STEM=6_metal_route ECO_INPUT=$(METAL_INPUT) ECO_RELEASE_UM=$(METAL_RELEASE_UM) \
+	  ECO_HOLD=$(METAL_HOLD_$(METAL_ROUND)) ECO_END_ITER=$(METAL_END_ITER_$(METAL_ROUND)) \
+	  ECO_VIOLATIONS=$(if $(filter 1,$(METAL_ROUND))$(METAL_HOLD_$(METAL_ROUND)),,build/signoff/compact_metal-round$(shell expr $(METAL_ROUND) - 1)/routing/violations.txt) \
+	  ECO_OUTPUT=$(METAL_RESULTS)-round$(METAL_ROUND)/6_1_fill.odb
+	cp $(WORK)/results/asap7/mykonos_sfb/compact/6_final.sdc $(METAL_RESULTS)-round$(METAL_ROUND)/6_1_fill.sdc
+	cp $(WORK)/results/asap7/mykonos_sfb/compact/6_final.sdc $(METAL_RESULTS)-round$(METAL_ROUND)/6_final.sdc
+	$(ORFS_METAL) FLOW_VARIANT=compact_metal-round$(METAL_ROUND) do-6_report do-gds
+	signoff run $(SIGNOFF_compact_metal) --only routing,drc -D variant=compact_metal-round$(METAL_ROUND) \
+	  --out build/signoff/compact_metal-round$(METAL_ROUND) -j $(SIGNOFF_JOBS)
+
+# The revision is the first round that sign-off's routing and drc checks pass, or, after three
+# rounds, the one with the fewest routing violations, whose misses then stand in signoff/pending.
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_eco_patch.odb
+	rm -f $(METAL_RESULTS)/6_final.* $(METAL_RESULTS)/round.txt
+	for round in 1 2 3; do \
+	  $(MAKE) --no-print-directory VARIANT=compact_metal METAL_ROUND=$$round metal-round && \
+	    { echo $$round > $(METAL_RESULTS)/round.txt; break; }; \
+	  test -f $(METAL_RESULTS)-round$$round/6_final.gds || exit 1; \
+	done; \
+	test -f $(METAL_RESULTS)/round.txt || for round in 1 2 3; do \
+	  echo "$$(wc -l < build/signoff/compact_metal-round$$round/routing/violations.txt) $$round"; \
+	done | sort -n | head -1 | cut -d' ' -f2 > $(METAL_RESULTS)/round.txt; \
+	round=$$(cat $(METAL_RESULTS)/round.txt); \
+	echo "compact_metal: the revision is routing round $$round"; \
+	for file in 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds; do \
+	  cp $(METAL_RESULTS)-round$$round/$$file $(METAL_RESULTS)/$$file || exit 1; \
+	done
+
 # CHECKS
 # The placed database against its constraints in both modes, and against the floorplan and
 # scan targets.
 CHECK = $(ORFS) DONT_USE_CELLS="$(DONT_USE)" run CHECK_ODB=$(LAYOUT)/3_place.odb
 FUNC_SDC_compact := constraints/mykonos_sfb_func_eco.sdc
 SHIFT_SDC_compact := constraints/mykonos_sfb_shift_eco.sdc
+FUNC_SDC_compact_metal := $(FUNC_SDC_compact)
+SHIFT_SDC_compact_metal := $(SHIFT_SDC_compact)
+# The metal-only fix keeps the compact outline. Its spare cells that the fix uses are listed for
+# the floorplan check, which holds the others to their ties.
+OUTLINE := $(if $(filter compact_metal,$(VARIANT)),compact,$(VARIANT))
+USED_SPARES_compact_metal := $(METAL_RESULTS)/spares_used.txt
 FUNC_SDC ?= $(or $(FUNC_SDC_$(VARIANT)),constraints/mykonos_sfb_func.sdc)
 SHIFT_SDC ?= $(or $(SHIFT_SDC_$(VARIANT)),constraints/mykonos_sfb_shift.sdc)
 
@@ -425,7 +507,7 @@ check-place: $(LAYOUT)/3_place.odb
 
 check-floorplan: $(LAYOUT)/3_place.odb
 	$(CHECK) RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	  CHECK_SYNTH_ODB=$(LAYOUT)/1_synth.odb CHECK_OUTLINE=$(VARIANT)
+	  CHECK_SYNTH_ODB=$(LAYOUT)/1_synth.odb CHECK_OUTLINE=$(OUTLINE)
 
 # The same check seen to fail: a copy of the compact placement with td_valid moved one pin
 # pitch north must fail it on that pin, and a crash is no catch.
@@ -434,7 +516,7 @@ check-floorplan-fault: $(LAYOUT)/3_place.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/move_pin.tcl RUN_LOG_NAME_STEM=move_pin \
 	  PIN_ODB=$(LAYOUT)/3_place.odb PIN_MOVED_ODB=build/fault/pin_moved.odb
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault \
-	  CHECK_ODB=build/fault/pin_moved.odb CHECK_SYNTH_ODB=$(LAYOUT)/1_synth.odb CHECK_OUTLINE=$(VARIANT) \
+	  CHECK_ODB=build/fault/pin_moved.odb CHECK_SYNTH_ODB=$(LAYOUT)/1_synth.odb CHECK_OUTLINE=$(OUTLINE) \
 	  > build/fault/check_floorplan.log 2>&1; test $$? -ne 0
 	grep 'check_floorplan: FAIL' build/fault/check_floorplan.log
 	grep -q 'check_floorplan: FAIL pin td_valid is at y = ' build/fault/check_floorplan.log
@@ -449,7 +531,8 @@ FINAL_SPEF ?= $(RESULTS)/6_final.spef
 
 check-final: $(FINAL_ODB)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_final_$(VARIANT) \
-	  CHECK_ODB=$(FINAL_ODB) CHECK_SYNTH_ODB=$(LAYOUT)/1_synth.odb CHECK_OUTLINE=$(VARIANT)
+	  CHECK_ODB=$(FINAL_ODB) CHECK_SYNTH_ODB=$(LAYOUT)/1_synth.odb CHECK_OUTLINE=$(OUTLINE) \
+	  $(if $(USED_SPARES_$(VARIANT)),CHECK_USED_SPARES=$(USED_SPARES_$(VARIANT)))
 
 report-clocks: $(FINAL_ODB)
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/report_clocks.tcl RUN_LOG_NAME_STEM=report_clocks_slow_$(VARIANT) \
@@ -474,6 +557,22 @@ image: $(IMAGE_ODB)
 	klayout -zz -rd shapes_file=$(WORK)/$(IMAGE_STAGE).shapes -rd image_file=$(WORK)/$(IMAGE_STAGE).png \
 	  -rd width=1000 -r flow/layout_image.py
 
+# The metal-only fix: the register block with the used spare cells and every changed wire
+metal-image: $(METAL_RESULTS)/6_final.odb
+	IMAGE_ODB=$< IMAGE_START_ODB=$(WORK)/results/asap7/mykonos_sfb/compact/6_final.odb \
+	  IMAGE_SPARES=$(METAL_RESULTS)/spares_used.txt IMAGE_SHAPES=$(WORK)/metal.shapes \
+	  openroad -no_init -exit -threads 1 flow/metal_image.tcl
+	klayout -zz -rd shapes_file=$(WORK)/metal.shapes -rd image_file=$(WORK)/metal.png \
+	  -rd width=900 -r flow/layout_image.py
+
+# The masks of the metal-only fix against the compact derivative, layer by layer, for the
+# integration notes. It is a report and judges nothing.
+mask-report: $(METAL_RESULTS)/6_final.gds
+	mkdir -p build/report/compact_metal
+	$(or $(PYTHON_EXE),python3) scripts/mask_diff.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  $(WORK)/results/asap7/mykonos_sfb/compact/6_final.gds $< > build/report/compact_metal/masks.csv
+	awk -F, 'NR > 1 && $$5 > 0' build/report/compact_metal/masks.csv
+
 clean:
 	rm -rf $(WORK)/results/asap7/mykonos_sfb/$(VARIANT) $(WORK)/logs/asap7/mykonos_sfb/$(VARIANT) \
 	  $(WORK)/objects/asap7/mykonos_sfb/$(VARIANT) $(REPORTS)
@@ -485,10 +584,10 @@ clean:
 SIGNOFF := signoff/mykonos_sfb.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test cases-check function function-mute four-state early scan-shift
+.PHONY: test cases-check function function-mute function-metal four-state early scan-shift
 
-test: cases-check function function-mute four-state check-place check-floorplan scan-shift early compact-checks \
-  seeds-check
+test: cases-check function function-mute function-metal four-state check-place check-floorplan scan-shift early \
+  compact-checks seeds-check
 
 cases-check:
 	rm -rf build/cases
@@ -507,9 +606,16 @@ function-mute: $(MUTE)/rtl/applied.txt $(MUTE)/tb/applied.txt
 	signoff run $(SIGNOFF_mute) --only design,bench,coverage,mutants --out build/signoff/function-mute \
 	  -j $(SIGNOFF_JOBS)
 
-four-state: $(MUTE)/rtl/applied.txt
+# The metal-only fix is judged on its own patched RTL and bench, and its early check runs on the
+# compact layout's placement, which it keeps.
+function-metal: $(METAL)/rtl/applied.txt $(METAL)/tb/applied.txt
+	signoff run $(SIGNOFF_compact_metal) --only lock,design,bench --out build/signoff/function-compact_metal \
+	  -j $(SIGNOFF_JOBS)
+
+four-state: $(MUTE)/rtl/applied.txt $(METAL)/rtl/applied.txt
 	scripts/four_state_reset.sh
 	FOUR_STATE_ID=$(MUTE_ID) scripts/four_state_reset.sh $(MUTE_RTL)
+	FOUR_STATE_ID=$(METAL_ID) scripts/four_state_reset.sh $(METAL_RTL)
 
 early: $(LAYOUT)/3_place.odb
 	signoff run $(or $(SIGNOFF_$(VARIANT)),$(SIGNOFF)) --early $(LAYOUT)/3_place.odb --out build/signoff/early-$(VARIANT) \
@@ -521,6 +627,7 @@ early: $(LAYOUT)/3_place.odb
 .PHONY: compact-checks
 compact-checks: $(BASE_LAYOUT)/1_synth.odb
 	$(MAKE) --no-print-directory VARIANT=compact check-place check-floorplan check-floorplan-fault early
+	$(MAKE) --no-print-directory VARIANT=compact_metal early
 
 scan-shift: $(LAYOUT)/3_place.odb
 	tclsh scripts/scan_shift_sim.tcl -odb $(LAYOUT)/3_place.odb -chains $(LAYOUT)/scan_chains.txt
@@ -582,6 +689,10 @@ handoff-commit: $(HANDOFF)/built.txt
 REPORT_DIR := build/report/$(VARIANT)
 REPORT_NETS = regs.address?2?*DFF_P_/QN $(REPORT_NETS_$(VARIANT))
 REPORT_NETS_mute := regs.stream_mute*/QN
+# The metal-only fix: the outputs of the used spare cells, and the register outputs, the AXI
+# reset tree (from the gate after its synchroniser) and the gates whose nets it taps or cuts
+REPORT_NETS_compact_metal = $(addsuffix /Y,$(file < $(METAL_RESULTS)/spares_used.txt)) \
+  regs.address?*?*DFF_P_/QN regs.groups?*?.lanes?1?.*_byte?6?*DFF_P_/QN _57003_/Y _56917_/Y _56168_/Y _57025_/Y
 REPORT_RUN = $(ORFS_ANY) FLOW_VARIANT=$(VARIANT) DONT_USE_CELLS="$(DONT_USE)" run RUN_SCRIPT=flow/revision_report.tcl \
   REPORT_ODB=$(RESULTS)/6_final.odb REPORT_NETS='$(REPORT_NETS)' \
   TYPICAL_LIB_FILES='$$(call gate_views,$$(TC_NLDM_LIB_FILES)) $$(ADDITIONAL_LIBS)'
@@ -626,57 +737,74 @@ check-grid-frozen-fault:
 	@echo "check_grid_frozen: fails on a moved strap, as it must"
 
 # SIGN-OFF
-# From a clean checkout, the four revisions to GDS and their hand-off views, then signoff and the
+# From a clean checkout, the five revisions to GDS and their hand-off views, then signoff and the
 # project's own scripts on each final database. Each revision is signed off, on fewer threads,
-# while the next one builds on it. The compact chain builds beside the production chain from the
-# shared synthesis, and signs off once the base revision, which its frozen pin order reads, is
-# built. make signoff runs the release
-# bars, which compare the figures with runs/signoff.csv; after a change that moves them, make signoff
-# SIGNOFF_FLAGS=--record writes that file anew (the revisions then sign off one after the
-# other, since each writes it), and the file is committed. make signoff-revision VARIANT=NAME
-# signs off one revision that is built already. Every step runs even when one before it fails,
-# and the target fails at the end if any did.
+# while the next one builds on it. The compact chain (compact, then compact_metal on it) builds
+# beside the production chain from the shared synthesis, and signs off once the base revision,
+# whose pin order the compact derivative keeps, is built. A revision is signed off only on the
+# database that its final step built in this run: a failed final step stops the target at once,
+# with the end of its log, and ends every job that runs beside it. make signoff runs the
+# release bars, which compare the figures with runs/signoff.csv; after a change that moves them,
+# make signoff SIGNOFF_FLAGS=--record writes that file anew (the revisions then sign off one
+# after the other, since each writes it), and the file is committed. make signoff-revision
+# VARIANT=NAME signs off one revision that is built already. A sign-off that fails does not stop
+# the others, and the target fails at the end if any did.
 SIGNOFF_base := signoff/mykonos_sfb.toml
 SIGNOFF_eco := signoff/mykonos_sfb_eco.toml
 SIGNOFF_mute := signoff/mykonos_sfb_mute.toml
 SIGNOFF_compact := signoff/mykonos_sfb_compact.toml
+SIGNOFF_compact_metal := signoff/mykonos_sfb_compact_metal.toml
 OWN_CHECKS_eco := check-grid-frozen check-grid-frozen-fault
 OWN_CHECKS_mute := check-grid-frozen
+OWN_CHECKS_compact_metal := mask-report
 CHAINS_mute := $(WORK)/results/asap7/mykonos_sfb/mute-route/scan_chains.txt
 RTL_mute = $(MUTE_RTL)
+RTL_compact_metal = $(METAL_RTL)
+ID_mute := $(MUTE_ID)
+ID_compact_metal := $(METAL_ID)
 # Sources that a revision's design description reads and that make generates: mute's bench and
 # RTL are the patched copies in build/mute, which no build stage makes for the bench.
 SOURCES_SIGNOFF_mute := mute-rtl mute-tb
+SOURCES_SIGNOFF_compact_metal := compact_metal-rtl compact_metal-tb
 SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-revision
 
 signoff:
 	$(MAKE) --no-print-directory VARIANT=base synth
 	@mkdir -p build/signoff
-	@rm -f build/signoff/compact-start
-	@status=0; \
-	{ $(MAKE) --no-print-directory VARIANT=compact final; built=$$?; \
-	  while [ ! -f build/signoff/compact-start ]; do sleep 60; done; \
-	  test $$built -eq 0 && $(MAKE) --no-print-directory VARIANT=compact signoff-revision; \
-	} > build/signoff/compact.log 2>&1 & compact=$$!; \
-	$(MAKE) --no-print-directory VARIANT=base final || status=1; \
-	$(if $(filter --record,$(SIGNOFF_FLAGS)),,touch build/signoff/compact-start;) \
-	$(MAKE) --no-print-directory VARIANT=base THREADS=4 SIGNOFF_JOBS=4 signoff-revision \
-	  > build/signoff/base.log 2>&1 & base=$$!; \
+	@rm -f build/signoff/compact-start build/signoff/compact-built
+	@status=0; jobs=""; \
+	stop() { echo "== make VARIANT=$$1 final failed"; test -z "$$2" || tail -n 80 $$2; \
+	  for job in $$jobs; do kill -TERM -$$job 2>/dev/null; done; wait; exit 1; }; \
+	setsid sh -c '$(MAKE) --no-print-directory VARIANT=compact final && \
+	  $(MAKE) --no-print-directory VARIANT=compact_metal final && touch build/signoff/compact-built' \
+	  > build/signoff/compact-final.log 2>&1 & compact=$$!; jobs="$$compact"; \
+	$(MAKE) --no-print-directory VARIANT=base final || stop base; \
+	setsid $(MAKE) --no-print-directory VARIANT=base THREADS=4 SIGNOFF_JOBS=4 signoff-revision \
+	  > build/signoff/base.log 2>&1 & base=$$!; jobs="$$jobs $$base"; \
 	$(if $(filter --record,$(SIGNOFF_FLAGS)),wait $$base || status=1;) \
-	$(MAKE) --no-print-directory VARIANT=eco final || status=1; \
-	$(MAKE) --no-print-directory VARIANT=eco THREADS=4 SIGNOFF_JOBS=4 signoff-revision \
-	  > build/signoff/eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory VARIANT=eco final || stop eco; \
+	setsid $(MAKE) --no-print-directory VARIANT=eco THREADS=4 SIGNOFF_JOBS=4 signoff-revision \
+	  > build/signoff/eco.log 2>&1 & eco=$$!; jobs="$$jobs $$eco"; \
 	$(if $(filter --record,$(SIGNOFF_FLAGS)),wait $$eco || status=1;) \
-	$(MAKE) --no-print-directory VARIANT=mute final || status=1; \
+	$(MAKE) --no-print-directory VARIANT=mute final || stop mute; \
 	$(MAKE) --no-print-directory VARIANT=mute signoff-revision || status=1; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
-	touch build/signoff/compact-start; \
+	wait $$compact; \
+	test -f build/signoff/compact-built || stop "compact or compact_metal" build/signoff/compact-final.log; \
+	cat build/signoff/compact-final.log; \
+	$(MAKE) --no-print-directory VARIANT=compact THREADS=4 SIGNOFF_JOBS=4 signoff-revision \
+	  > build/signoff/compact.log 2>&1 & compact=$$!; \
+	$(if $(filter --record,$(SIGNOFF_FLAGS)),wait $$compact || status=1;) \
+	$(MAKE) --no-print-directory VARIANT=compact_metal THREADS=4 SIGNOFF_JOBS=4 signoff-revision \
+	  > build/signoff/compact_metal.log 2>&1 || status=1; \
 	wait $$compact || status=1; \
 	echo "== base revision (build/signoff/base.log)"; cat build/signoff/base.log; \
 	echo "== production revision (build/signoff/eco.log)"; cat build/signoff/eco.log; \
 	echo "== compact derivative (build/signoff/compact.log)"; cat build/signoff/compact.log; \
+	echo "== metal-only fix of the compact derivative (build/signoff/compact_metal.log)"; \
+	cat build/signoff/compact_metal.log; \
 	exit $$status
 
 signoff-revision:
@@ -690,5 +818,5 @@ signoff-revision:
 	done; \
 	tclsh scripts/scan_shift_sim.tcl -odb $(FINAL_ODB) -chains $(or $(CHAINS_$(VARIANT)),$(LAYOUT)/scan_chains.txt) \
 	  || status=1; \
-	$(if $(RTL_$(VARIANT)),FOUR_STATE_ID=$(MUTE_ID)) scripts/four_state_reset.sh $(RTL_$(VARIANT)) || status=1; \
+	$(if $(ID_$(VARIANT)),FOUR_STATE_ID=$(ID_$(VARIANT))) scripts/four_state_reset.sh $(RTL_$(VARIANT)) || status=1; \
 	exit $$status

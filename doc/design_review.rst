@@ -153,3 +153,44 @@ Revision ``compact`` lays the released synthesis out anew in a die of the same 9
      - Held to the base floorplan targets, ``compact`` fails the floorplan check on every run, since it starts near 59% in a 1.80:1 outline. Against ``base`` its hold and transition figures are at other targets.
      - The derivative's own figures, 59% and 1.80:1, are stated with their reason, and the floorplan check holds ``compact`` to them. The before-and-after table takes ``eco`` as the reference for hold and transition and ``base`` for area.
      - ``make check-floorplan VARIANT=compact``: 59.0% in 180.04 x 99.90 um, PASS, and its fault case with ``td_valid`` moved fails; the before-and-after table of the signed-off revision with columns ``base``, ``eco`` and ``compact`` in ``runs/compact.rst``, and its summary in the README and ``doc/release-1.2.rst``
+
+
+Metal-only fix of the compact derivative
+----------------------------------------
+
+Revision ``compact_metal`` resets the INNER and OUTER self weights to 1.0 and reads ID 0x5346_4205, as a metal-only change of the routed ``compact`` database on its spare cells. One review round of the plan for it, with the released register block RTL, the spare-cell table and the routing records, gave K1 to K5. The change and its routing rounds are ``runs/compact-metal.rst``, and the sign-off configuration is ``signoff/mykonos_sfb_compact_metal.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - K1
+     - high
+     - Judged by the router's own count, the route looks clean where sign-off is not: in the muting revision the router reached zero and sign-off found 155 spacing and end-of-line violations, 139 of them between a held and a routed net. A full reroute, the earlier fallback, changes every mask from M2 to M7. The muting revision's ``[frozen]`` count held 175 nets more than its script had opened.
+     - Each routing round is judged by sign-off's ``routing`` and ``drc`` checks. Both nets of each violation lose their M1 to M5 wires in the next round, which starts from the round before. After three rounds without a clean route the revision would stay a listed miss. It is never routed again in full. The 175 nets were traced first.
+     - ``runs/eco-mute.rst`` (the 175 are the new nets of the change, which ``frozen`` counts once they carry wires); ``runs/compact-metal.rst``, each round with the router's lines, sign-off's findings and the nets released. Three rounds left 24, 32 and 58 violations, so the revision is round 1 and a listed miss in ``signoff/pending``; ``frozen`` counts 56 nets routed again
+   * - K2
+     - medium
+     - Spare outputs were left open, so kept M2 wires may cover their pins, and the tie nets are marked do-not-touch, which stops the first disconnect (ODB-0372).
+     - ``flow/eco_metal.tcl`` lists, before any change, the M2 tracks over each pin of every chosen spare that no other net blocks, and stops on a pin without one. It clears the do-not-touch mark of each tie net that it frees a pin from.
+     - The fix script's log in ``runs/compact-metal.rst`` (every used pin has one to four free tracks); ``lvs`` and ``routing`` in sign-off
+   * - K3
+     - medium
+     - ID 0x5346_4203 sets bit 1, the bit that ``mute`` added, so a driver that tests it would take this revision for one with STREAM_MUTE.
+     - The ID is 0x5346_4205, and ``doc/interface.rst`` has one table of the IDs of every revision, which are compared whole.
+     - Bench test ``reset_values`` of the ``compact_metal`` bench patch (the ID after each reset and in the first cycle after it); the four-state reset simulation with the new ID
+   * - K4
+     - medium
+     - The ID select is a ten-input decode, about nine two-input cells and 22 changed nets. Each address flop gains a load and a wire, and in the muting revision ``state[2]`` went over 120 ps with three more loads.
+     - The decode is ``address[11:2]`` equal to zero without ``state``, from five NAND pairs, two NOR quads, a NAND and a NOR, and one AO22 ORs it into read data bit 2. Each input comes from a buffer that the flop output already drives where there is one, the one with the fewest loads.
+     - Transition and slack of each changed path and tapped net on the revision's extraction in ``runs/compact-metal.rst`` (worst 115.4 ps at SS, on the shadow bit of group 2, whose flop has no buffered branch; a first patch that tapped the flops' own outputs reached 132.0 ps and was dropped); sign-off ``electrical``
+   * - K5
+     - medium
+     - The plan both frees every changed net and keeps every shape from V5 up, while signals run up to M7 and the candidate nets span 10 to 20 um.
+     - Every candidate net's shapes are listed by layer, the chosen nets have none on V5 or above, the script stops on a net that has, and the router is held to M2 to M5.
+     - ``frozen`` with layers V5 to M9 in sign-off; the per-layer listing in ``runs/compact-metal.rst``; the layer comparison of the two GDS (``scripts/mask_diff.py``)

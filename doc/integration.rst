@@ -18,13 +18,15 @@ The block is delivered in three revisions with the same outline, pins, macros, p
 
 - ``compact`` is a derivative for a front end that stacks its eight instances at the same 99.9 um pitch in a narrower column. It is the released RTL and synthesis laid out anew in a die of 180.036 x 99.9 um (17,985.6 um2), at the production targets from its first placement. Every ``sb_*`` and ``td_*`` pin keeps its y position, every edge keeps the released pin order, and the AXI pins keep their order over the register block at 0.672 um. It carries spare cells for metal-only fixes (below). Its netlist, LEF, GDS, SPEF, Liberty and SDC are its own (``handoff/compact/``), and its M9 straps are those of the same grid anchored to its own core.
 
+- ``compact_metal`` is a metal-only fix of ``compact``: the INNER and OUTER self weights reset to 1.0 and the ID reads 0x5346_4205 (``doc/interface.rst``). Every cell, the fill and the base layers are those of ``compact``, and 23 spare cells are wired in on M1 to M5 (below). Its pins, LEF abstract and pin order equal those of ``compact``, and its netlist, GDS, SPEF, Liberty and SDC are its own (``handoff/compact_metal/``). It is not signed off: 24 spacing violations between new and kept wires remain (``runs/compact-metal.rst``).
+
 Each revision's views must be used together. A chip that changes from ``base`` to ``eco`` takes all of its timing views at once, because the Liberty models and the SDC files carry that revision's own clock arrivals.
 
 
 Hand-off views
 --------------
 
-``make handoff VARIANT=base`` (or ``VARIANT=eco``, ``VARIANT=mute``, ``VARIANT=compact``) writes every view of one revision from its final database into ``build/handoff/VARIANT/``. ``make handoff-commit`` copies the views that are read in review to ``handoff/VARIANT/``, with ``built.txt``, which lists the size and checksum of the GDS, netlist and SPEF and the commit that they were built from. GDS, netlist and SPEF are not committed. The views of every revision are committed, each built from its final database, and each sign-off configuration compares them with a fresh build (``[[rebuilt]]``).
+``make handoff VARIANT=base`` (or ``VARIANT=eco``, ``VARIANT=mute``, ``VARIANT=compact``, ``VARIANT=compact_metal``) writes every view of one revision from its final database into ``build/handoff/VARIANT/``. ``make handoff-commit`` copies the views that are read in review to ``handoff/VARIANT/``, with ``built.txt``, which lists the size and checksum of the GDS, netlist and SPEF and the commit that they were built from. GDS, netlist and SPEF are not committed. The views of every revision are committed, each built from its final database, and each sign-off configuration compares them with a fresh build (``[[rebuilt]]``).
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +333,89 @@ A cluster is named ``spare_C_R`` after its grid column ``C`` (0 to 6, west to ea
      - 165.888, 12.960
 
 
+Spare cells of the metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision ``compact_metal`` uses 23 spare cells of three clusters over the register block, and the other 25 clusters are as placed. Each used input left its cluster's tie net, which stays on the inputs that are still spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Used
+     - Left
+   * - ``spare_1_3``
+     - NAND2 (2), NOR2 (2), AOI21, OAI21, OAI22, AO22, INV (2), BUF (2)
+     - AOI22, SDFH (2)
+   * - ``spare_2_3``
+     - NAND2 (2), NOR2, OAI21, OAI22, AOI22, AO22
+     - NOR2, AOI21, INV (2), BUF (2), SDFH (2)
+   * - ``spare_2_2``
+     - NAND2 (2), OAI21, OAI22
+     - NOR2 (2), AOI21, AOI22, AO22, INV (2), BUF (2), SDFH (2)
+
+``spare_2_3_nor2x1_5`` and ``spare_2_3_aoi21x1_6`` have pins under kept M2 wires with no free track, so a later fix should count them as used.
+
+Masks of the metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make mask-report`` compares the GDS of ``compact_metal`` with that of ``compact`` layer by layer (``scripts/mask_diff.py``). Nine masks differ, all of them between M1 and M5, and every layer from V5 up and every base layer is unchanged (``make mask-report`` on the development build, ``runs/compact-metal.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes in ``compact``
+     - Shapes in ``compact_metal``
+     - Differing shapes
+     - Differing area (um2)
+   * - M1
+     - 487,113
+     - 487,113
+     - 64
+     - 0.01
+   * - M2
+     - 272,076
+     - 272,301
+     - 526
+     - 4.00
+   * - V1
+     - 1,641,972
+     - 1,641,988
+     - 237
+     - 0.08
+   * - V2
+     - 338,593
+     - 338,986
+     - 861
+     - 0.28
+   * - M3
+     - 170,508
+     - 170,879
+     - 653
+     - 8.12
+   * - V3
+     - 70,370
+     - 70,738
+     - 512
+     - 0.22
+   * - M4
+     - 40,267
+     - 40,477
+     - 277
+     - 9.88
+   * - V4
+     - 32,557
+     - 32,615
+     - 58
+     - 0.03
+   * - M5
+     - 5,297
+     - 5,325
+     - 28
+     - 0.61
+
+
 Building the revisions
 ----------------------
 
@@ -339,6 +424,7 @@ Every view is built from the checkout and the installed tools. The flow lays the
 - ``make final`` (``VARIANT=base``, the default) turns ``base-route`` into the base revision.
 - ``make final VARIANT=eco`` builds the production revision from the base revision in two rounds. ``eco-route`` repairs and routes every net again, and ``eco`` mends what the new wires moved without touching a wire.
 - ``make final VARIANT=mute`` builds revision ``mute`` from the production revision in two rounds of the same kind, ``mute-route`` and ``mute`` (``doc/release-1.1.rst``).
+- ``make final VARIANT=compact_metal`` wires the spare cells of the final ``compact`` database (``flow/eco_metal.tcl``) and routes the changed nets in up to three rounds, each judged by sign-off's ``routing`` and ``drc`` checks (``flow/eco_metal_route.tcl``, ``runs/compact-metal.rst``).
 - ``make final VARIANT=compact`` lays the released synthesis out as ``compact-route`` with ``flow/compact.mk`` and builds revision ``compact`` from it in two rounds of the same kind, ``compact-reroute`` and ``compact`` (``runs/compact.rst``). Global placement starts the register block's cells from ``flow/register_seeds.csv``, their places in the frozen base layout; ``make register-seeds`` writes that file from the base layout, and ``make test`` checks it against a fresh copy.
 
 ``ECO_HOLD_MARGIN``, ``ECO_SLEW_REPAIR``, ``ECO_REROUTE_ALL``, ``ECO_SDC_FUNC`` and ``ECO_SDC_SHIFT`` set a round's targets. A stage is rebuilt when its own scripts, its sections of ``flow/config.mk`` or its settings change, comments aside. The production rounds take the built base revision as an order-only start, so a remade base that is unchanged does not remake them. Sign-off follows the revision with ``-D variant=NAME``, and the production and muting revisions have their own configurations (``signoff/mykonos_sfb_eco.toml``, ``signoff/mykonos_sfb_mute.toml``).

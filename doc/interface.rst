@@ -250,7 +250,7 @@ All registers are 32 bits wide. Address bits [1:0] are ignored, so every access 
    * - 0x000
      - ID
      - RO
-     - 0x5346_4201 (``base``, ``eco``), 0x5346_4202 (``mute``)
+     - one value for each revision, in the table of revision IDs below
      - identification
    * - 0x004
      - CTRL
@@ -275,18 +275,18 @@ All registers are 32 bits wide. Address bits [1:0] are ignored, so every access 
    * - 0x020 + 8g
      - INNER0 to INNER3
      - RW, shadowed
-     - 0x0000_0000
+     - 0x0000_0000, and 0x0000_4000 in ``compact_metal``
      - [15:0] self weight, [31:16] neighbour weight, signed Q2.14
    * - 0x024 + 8g
      - OUTER0 to OUTER3
      - RW, shadowed
-     - 0x0000_0000
+     - 0x0000_0000, and 0x0000_4000 in ``compact_metal``
      - same layout as INNER
    * - 0x040
      - STREAM_MUTE (``mute`` only)
      - RW, not shadowed
      - 0x0000_0000
-     - [7:0] MUTE, one bit for each stream index. Unmapped in ``base`` and ``eco``
+     - [7:0] MUTE, one bit for each stream index. Unmapped in every other revision
    * - 0x044 to 0x7FF
      -
      -
@@ -302,6 +302,33 @@ All registers are 32 bits wide. Address bits [1:0] are ignored, so every access 
      -
      -
      - unmapped
+
+Revision IDs
+~~~~~~~~~~~~
+
+ID reads a fixed value in each revision, and revisions whose registers behave alike share it. A revision is identified by its whole ID, never by a single bit. The IDs are not feature flags. The ID of ``compact_metal`` skips 0x5346_4203, because a driver that tested bit 1 for STREAM_MUTE would have taken that value for a revision with the register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ID
+     - Register map
+   * - ``base``
+     - 0x5346_4201
+     - as described here
+   * - ``eco``
+     - 0x5346_4201
+     - as ``base``
+   * - ``compact``
+     - 0x5346_4201
+     - as ``base``
+   * - ``mute``
+     - 0x5346_4202
+     - adds STREAM_MUTE at 0x040
+   * - ``compact_metal``
+     - 0x5346_4205
+     - INNER and OUTER reset to 0x0000_4000
 
 Fields
 ~~~~~~
@@ -332,7 +359,9 @@ Fields
 
 Writes honour the byte strobes on every register outside the coefficient window, field by field (COMMIT and ERR_* need their own byte lane). Reads of shadowed registers return the shadow copy, and the active copies cannot be read. All settings, shadow and active, SET_SELECT and the low-half buffer of the coefficient window are reset by ``s_axi_aresetn`` alone.
 
-A configuration after reset runs as follows. Set 0 is selected after reset, so set 1 is loaded first and selected with CTRL = 0x100, and set 0 may then be loaded. The shadowed registers are written next, and CTRL = 0x101 commits them and keeps set 1. Note that the weights reset to 0, so every enabled group needs its INNER and OUTER pairs written (16384 and 0 pass the edge unchanged).
+A configuration after reset runs as follows. Set 0 is selected after reset, so set 1 is loaded first and selected with CTRL = 0x100, and set 0 may then be loaded. The shadowed registers are written next, and CTRL = 0x101 commits them and keeps set 1. Note that the weights reset to 0 in every revision but ``compact_metal``, so every enabled group needs its INNER and OUTER pairs written (16384 and 0 pass the edge unchanged).
+
+In ``compact_metal`` INNER and OUTER reset to 0x0000_4000 (self weight 16384, neighbour weight 0) in the shadow and in the active copy. An enabled group whose weights were never written therefore passes its edges unchanged, and after an AXI reset software writes only the pairs that it wants to differ from 1.0 instead of all eight registers. The reset is that of ``s_axi_aresetn``, as for every setting, and a core reset alone keeps the weights as written. The active weights are not seen at the outputs before the next commit, because every group resets disabled and a commit copies every shadowed register.
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~
@@ -525,7 +554,7 @@ In ``test_mode`` the synchronisers are bypassed and both resets act from the por
 Stream muting
 ~~~~~~~~~~~~~
 
-Revision ``mute`` adds STREAM_MUTE at 0x040, and ID reads 0x5346_4202 there, so that software can tell whether the register exists. The revisions ``base`` and ``eco`` have neither: their ID reads 0x5346_4201, and 0x040 is unmapped.
+Revision ``mute`` adds STREAM_MUTE at 0x040, and ID reads 0x5346_4202 there, so that software can tell whether the register exists. In every other revision 0x040 is unmapped, and its ID is the one in the table of revision IDs.
 
 Muting gates the output only. The ingress, the sharpening, the IDFT, the bank history and the PPN run on, so the first block after a stream is unmuted equals the output that the model gives for the same input without any mute. A block is muted whole or not at all.
 

@@ -276,7 +276,7 @@ Core reset alone
    The pipeline valids, the block framing, the history counts, the write bank pointers, the core's error flags and the per-stream clear flags are cleared. Clearing the clear flags is harmless, because the history counts are cleared with them. Blocks in flight are lost. Settings, SET_SELECT and the macro contents stay, so the blocks after the reset are filtered as before it. A coefficient access in flight ends with SLVERR unless the core had already performed it, as the coefficient port handshake below describes.
 
 AXI reset alone
-   Every setting returns to its default (all groups off, set 0 selected), and a transfer in flight is dropped. A coefficient write whose macro cycle has passed stays written, and a pending one is abandoned. The error flags belong to the core and are kept. The core keeps a clear flag for each stream, set in every cycle in which ``axi_in_reset`` is high. A block's clear bit is ``flag[stream] | axi_in_reset`` in the cycle after its start edge, when the ingress opens it, and the block clears its stream's flag unless ``axi_in_reset`` is still high. The clear bit rides with the start marker and zeroes the stream's history at the PPN. A block already in the pipeline during the reset therefore cannot leave history behind, and every block that starts once the defaults are active gives zero output until the block is configured again. ``axi_in_reset`` must be high in the core no later than the first core cycle in which the active settings read as defaults, and the registered level of ``axi_rst`` meets this by one core cycle.
+   Every setting returns to its default (all groups off, set 0 selected), and a transfer in flight is dropped. The INNER and OUTER weights return to 0x0000_4000 (self weight 1.0, neighbour weight 0) in both copies in revision ``compact_metal``, and to 0 in the other revisions. A coefficient write whose macro cycle has passed stays written, and a pending one is abandoned. The error flags belong to the core and are kept. The core keeps a clear flag for each stream, set in every cycle in which ``axi_in_reset`` is high. A block's clear bit is ``flag[stream] | axi_in_reset`` in the cycle after its start edge, when the ingress opens it, and the block clears its stream's flag unless ``axi_in_reset`` is still high. The clear bit rides with the start marker and zeroes the stream's history at the PPN. A block already in the pipeline during the reset therefore cannot leave history behind, and every block that starts once the defaults are active gives zero output until the block is configured again. ``axi_in_reset`` must be high in the core no later than the first core cycle in which the active settings read as defaults, and the registered level of ``axi_rst`` meets this by one core cycle.
 
 Handshakes between the domains are level request and acknowledge pairs that return to idle together. A side abandons a transfer when it sees the other side in reset. Toggles are not used, because a reset of one side alone would turn a stale toggle into a false event.
 
@@ -541,6 +541,11 @@ In the first compact placement the register block's settings registers and their
 
 Spare cells for metal-only fixes are placed before global placement, 28 clusters on a grid of 25.4 x 24.4 um, each of 16 cells in two rows (57.2 um2 in all, 0.74% of the cell area at placement). ``doc/integration.rst`` lists them.
 
+Metal-only fix
+~~~~~~~~~~~~~~
+
+Revision ``compact_metal`` is the compact derivative with two changes at the registers. ID reads 0x5346_4205, and INNER and OUTER reset to 0x0000_4000 in the shadow and in the active copy, so that a group enabled before its weights are written passes its edges unchanged. The other reset values, the commit, the byte strobes, the latency of 148 cycles and the framing are those of ``compact``. The RTL and bench changes are patches in ``eco/compact_metal`` that make applies to copies of ``rtl/`` and ``tb/``, so the released sources still build ``base``, ``eco`` and ``compact``. The change is made on the routed ``compact`` database by connecting spare cells with new wires on M1 to M5. No cell is added, moved or resized, V5 and the layers above it keep every shape, and at most 200 nets are routed again.
+
 
 Power grid and IR budget
 ------------------------
@@ -575,7 +580,7 @@ Reference model and cases
 
 ``model/sfb_model.py`` implements every step above bit-exactly: framing, mapping, weight selection, sharpening, the IDFT of three passes with its twiddle table, the output shift, the PPN with banks, history counts, clear flags and set selection, and the natural output order. It also models the register block's shadow and active settings, SET_SELECT and the coefficient window with its refusal rules. ``SynthesisFilterBank.run()`` takes a list of block events (stream, 64 samples, settings, set, clear, mute) and returns the output blocks.
 
-The register block is built for one revision, ``base`` unless another is named, and ``eco`` behaves as ``base``. For revision ``mute`` it reads ID as 0x5346_4202 and holds STREAM_MUTE, which follows the byte strobes and is cleared by an AXI reset. In the other revisions ID reads 0x5346_4201 and 0x040 is unmapped. The mute flag of a block event is its stream's bit as the block takes it, and a block is unmuted when the flag is left out, so callers written before the revision get the same results. A muted block goes through every step and into the bank history as any other, and only its 64 output samples are replaced by zeros. The model has no notion of cycles, so the caller sets the flag of each block from the edge at which the block takes its bit and from the sticky span after an AXI reset (``doc/interface.rst``, Stream muting).
+The register block is built for one revision, ``base`` unless another is named, and ``eco`` and ``compact`` behave as ``base``. For revision ``mute`` it reads ID as 0x5346_4202 and holds STREAM_MUTE, which follows the byte strobes and is cleared by an AXI reset. For revision ``compact_metal`` it reads ID as 0x5346_4205, and INNER and OUTER reset to 0x0000_4000 in both copies. ID reads 0x5346_4201 in the other revisions, and 0x040 is unmapped in all but ``mute``. The mute flag of a block event is its stream's bit as the block takes it, and a block is unmuted when the flag is left out, so callers written before the revision get the same results. A muted block goes through every step and into the bank history as any other, and only its 64 output samples are replaced by zeros. The model has no notion of cycles, so the caller sets the flag of each block from the edge at which the block takes its bit and from the sticky span after an AXI reset (``doc/interface.rst``, Stream muting).
 
 ``model/gen_cases.py`` writes each case ``NAME`` as three files in ``tests/cases/``, from fixed seeds. Each file begins with a comment line naming the generator, and its first word is the number of words that follow, in the same width.
 
@@ -602,6 +607,8 @@ The register block is built for one revision, ``base`` unless another is named, 
 The configuration of every case loads the prototype into set 1, selects set 1, writes the settings and commits with set 1 kept. The model takes its settings from those writes through its own register block, so a write that the rules refuse stops the generator. The first block of each stream carries the clear bit, as it does after the power-up AXI reset.
 
 ``stream_mute`` also writes STREAM_MUTE after the commit, and its expected output comes from the model of revision ``mute``. It is a case for that revision alone. The released revisions ignore the write, so their output for it is the unmuted one.
+
+``default_weights`` leaves the eight weight writes out, so every pair keeps its reset value, and its expected output comes from the model of revision ``compact_metal``. It is a case for that revision alone. The other revisions zero the group edges for it.
 
 .. list-table::
    :header-rows: 1
@@ -660,6 +667,12 @@ The configuration of every case loads the prototype into set 1, selects set 1, w
      - 144
      - 3,968
      - 56
+   * - ``default_weights``
+     - groups 0 to 12, 14, 15 to 40 and 45 to 63, shift 5, no weight written
+     - impulses on an interior subband and on every edge, random QPSK, 16-QAM and full-scale noise
+     - 135
+     - 1,028
+     - 14
 
 The generator stops with an error unless each of these checks holds.
 
@@ -675,5 +688,7 @@ The generator stops with an error unless each of these checks holds.
 - ID reads 0x5346_4201 in the released revisions, where STREAM_MUTE reads 0 after a write and mutes nothing. In revision ``mute`` ID reads 0x5346_4202, and STREAM_MUTE resets to 0, takes byte lane 0 alone, gives one bit per stream and is cleared by an AXI reset.
 - A stream whose blocks are muted in an irregular pattern gives zeros on exactly those blocks, and every other block equals the unmuted run, also right after a muted one.
 - In ``stream_mute`` every block of a muted stream is zero, and every block of the other streams equals the output of the same case with MUTE at 0. That output has no silent block, the released revision gives it for the case as written, and each of the 28 muted blocks is zero on all 64 samples. Muted and unmuted blocks follow each other back to back in all four orders.
+- No ID other than that of ``mute`` has a bit that the ``mute`` ID adds to the ``base`` ID. In revision ``compact_metal`` ID reads 0x5346_4205, INNER and OUTER reset to 0x0000_4000 in both copies and return to it at an AXI reset, a write through byte lane 0 alone keeps bit 14 of a self weight while one through lane 1 alone changes it, and a commit without weight writes gives pass weights. The other revisions reset the weights to 0.
+- In ``default_weights`` every subband takes (16384, 0), every sharpened block equals its mapped block, and the output equals that of revision ``base`` with the pass weights written out. Revision ``base`` with the case's own writes zeroes every edge and gives another output for each of the 13 blocks with data on an edge.
 
-Each check was made to fail once by changing the model or the generator on purpose (swapped butterfly outputs, a truncated twiddle, a prototype value on a tie, the outer pair before the inside rule, the highest group winning, no mapping, a wrapping PPN, an IDFT stage one bit narrower or wider, no other-half rule in the reorder, a writable selected set, shift 3 in the workload). The mute checks were made to fail in the same way (a muted block kept out of the bank history, the mute flag ignored, STREAM_MUTE written without regard to the strobes, mapped in the released revision, kept through an AXI reset, the old ID in revision ``mute``, the bit of the neighbouring stream taken, stream 5 left unmuted, stream 3 muted as well, the released output taken from revision ``mute``, MUTE 0x55, which alternates muted and unmuted blocks, and the held bit changing one sample late).
+Each check was made to fail once by changing the model or the generator on purpose (swapped butterfly outputs, a truncated twiddle, a prototype value on a tie, the outer pair before the inside rule, the highest group winning, no mapping, a wrapping PPN, an IDFT stage one bit narrower or wider, no other-half rule in the reorder, a writable selected set, shift 3 in the workload). The mute checks were made to fail in the same way (a muted block kept out of the bank history, the mute flag ignored, STREAM_MUTE written without regard to the strobes, mapped in the released revision, kept through an AXI reset, the old ID in revision ``mute``, the bit of the neighbouring stream taken, stream 5 left unmuted, stream 3 muted as well, the released output taken from revision ``mute``, MUTE 0x55, which alternates muted and unmuted blocks, and the held bit changing one sample late). So were the checks of the weight reset (the weights of ``compact_metal`` reset to 0, its active copy alone reset to 0, OUTER left at 0, every revision reset to 1.0, ID 0x5346_4203, weight writes without regard to the strobes, the case taken from revision ``base``, the weights written in the case, and a case without data on an edge).

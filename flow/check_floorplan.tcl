@@ -230,6 +230,12 @@ if {$compact} {
 # Clusters of fixed spare gates on a grid of about 25 um, 0.5% to 1% of the cell area, with
 # every input tied to a tie cell, no output connected, and the flops off the chains and trees.
 if {$compact} {
+  set used_spares {}
+  if {[info exists ::env(CHECK_USED_SPARES)]} {
+    set file [open $::env(CHECK_USED_SPARES)]
+    set used_spares [split [string trim [read $file]] "\n"]
+    close $file
+  }
   set cell_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -256,7 +262,7 @@ if {$compact} {
         continue
       }
       set net [$iterm getNet]
-      if {[string match TIE* $master]} {
+      if {[string match TIE* $master] || $name in $used_spares} {
         continue
       }
       if {[$iterm isOutputSignal] && $net ne "NULL"} {
@@ -286,8 +292,8 @@ if {$compact} {
   if {[dict size $clusters] != $grid_x * $grid_y} {
     fail "[dict size $clusters] spare clusters, not one in each of the $grid_x x $grid_y grid cells"
   }
-  puts [format "check_floorplan: %d spare clusters, %.1f um2 (%.2f%% of %.1f um2 of cells)" [dict size $clusters] \
-    $spare_area $spare_share $cell_area]
+  puts [format "check_floorplan: %d spare clusters, %.1f um2 (%.2f%% of %.1f um2 of cells), %d spare cells in use" \
+    [dict size $clusters] $spare_area $spare_share $cell_area [llength $used_spares]]
 }
 
 # SUPPLY LAYERS

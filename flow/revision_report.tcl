@@ -51,6 +51,15 @@ if {![llength $read_data]} {
 set read_path [lindex [find_timing_paths -through $read_data -path_delay max] 0]
 say "coefficient read setup [ps [get_property $read_path slack]]"
 
+# A net that no timed path crosses in this mode (a constant under its case analysis) reads
+# "untimed" for its slack.
+proc path_ps {value} {
+  if {$value ne "" && [string is double $value] && abs($value) > 1e20} {
+    return untimed
+  }
+  return [ps $value]
+}
+
 # NETS
 # For each net that REPORT_NETS names by its driver pin (a pattern, as
 # "regs.address[2]$_DFF_P_/QN") and for the nets of the chains of buffers and inverters that it
@@ -95,5 +104,5 @@ foreach {net root depth} $nets {
   }
   say "net [get_full_name $net] root $root depth $depth driver [get_full_name $driver] loads [llength $loads]" \
     "transition [ps $slew]" \
-    "setup [ps [get_property $driver slack_max]] hold [ps [get_property $driver slack_min]]"
+    "setup [path_ps [get_property $driver slack_max]] hold [path_ps [get_property $driver slack_min]]"
 }

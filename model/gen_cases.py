@@ -5,7 +5,7 @@ from pathlib import Path
 
 import numpy as np
 
-from sfb_model import (OKAY, REVISION_IDS, SLVERR, STAGE_LIMITS, STREAM_MUTE, SUBBANDS, BlockEvent,
+from sfb_model import (GROUPS, OKAY, REVISION_IDS, SLVERR, STAGE_LIMITS, STREAM_MUTE, SUBBANDS, BlockEvent,
                        CoefficientMemory, Group, InputWord, Registers, Settings, SynthesisFilterBank, bitrev6,
                        frame, idft, map_block, prototype, prototype_scaled, reorder_conflicts, reorder_delay,
                        sharpen_weights, twiddle)
@@ -286,6 +286,54 @@ def check_stream_mute(writes, stimulus, expected, outputs):
     check(len(pairs) == 4, "stream_mute: not every pair of muted and unmuted blocks is back to back")
 
 
+# WEIGHTS NEVER WRITTEN
+
+DEFAULT_GROUPS = ((True, 0, 12), (True, 14, 14), (True, 15, 40), (True, 45, 63))
+DEFAULT_EDGES = (0, 12, 14, 15, 40, 45, 63)
+DEFAULT_GUARDS = (13, 41, 44)
+WEIGHT_ADDRESSES = tuple(0x020 + 4 * n for n in range(2 * GROUPS))
+
+
+def default_weights(proto, rng):
+    # The usual configuration without its eight weight writes, so every pair keeps its reset value.
+    written = configuration(DEFAULT_GROUPS, (PASS,) * 4, (PASS,) * 4, 5, proto)
+    writes = [(address, data) for address, data in written if address not in WEIGHT_ADDRESSES]
+    stimulus = Stimulus()
+    stream = 0
+    for subband in (20,) + DEFAULT_EDGES:
+        stimulus.block(stream % STREAMS, impulse(subband))
+        stimulus.idle(int(rng.integers(1, 40)) if rng.random() < 0.5 else 0)
+        stream += 1
+    for make in (qpsk, qpsk, qam16, qam16, noise, noise):
+        stimulus.block(stream % STREAMS, make(rng, SUBBANDS))
+        stimulus.idle(int(rng.integers(1, 70)) if rng.random() < 0.5 else 0)
+        stream += 1
+    return writes, written, stimulus
+
+
+def check_default_weights(writes, written, stimulus, outputs):
+    # Reset weights must equal pass weights written out, and the released reset of 0 must show.
+    _, reference, _ = simulate("default_weights", written, stimulus, None, "base")
+    zero_table = {k: (0, 0) for k in DEFAULT_EDGES + DEFAULT_GUARDS}
+    _, released, _ = simulate("default_weights", writes, stimulus, zero_table, "base")
+    check(len(outputs) == len(reference) == len(released), "default_weights: block counts differ")
+
+    settings = apply(writes, "compact_metal")[1].settings()
+    differing = 0
+    for index, (block, samples, sharpened) in enumerate(outputs):
+        check(sharpened == map_block(block["samples"], settings), "default_weights: an edge does not pass unchanged")
+        check(samples == reference[index][1], "default_weights: output differs from pass weights written out")
+        edge_data = any(block["samples"][k] != (0, 0) for k in DEFAULT_EDGES)
+        if edge_data:
+            check(released[index][1] != samples, "default_weights: the released reset gives the same output")
+            check(all(released[index][2][k] == (0, 0) for k in DEFAULT_EDGES),
+                  "default_weights: a released edge is not zero")
+            differing += 1
+        else:
+            check(released[index][1] == samples, "default_weights: a block without edge data differs")
+    return differing
+
+
 # SHARPENING
 
 INNER = ((14336, -1024), (18432, 3072), (12288, -2048), (20480, 4096))
@@ -393,6 +441,7 @@ def check_model(proto):
 
     check_mute_registers()
     check_mute_history(proto)
+    check_weight_resets()
 
 
 def check_mute_registers():
@@ -435,6 +484,50 @@ def check_mute_history(proto):
         check(gated == want, f"block {m} after muting differs from the unmuted output")
 
 
+def check_weight_resets():
+    # A driver that tests the bit that STREAM_MUTE added would take another revision for mute.
+    mute_bits = REVISION_IDS["mute"] & ~REVISION_IDS["base"]
+    for revision, identity in REVISION_IDS.items():
+        if revision != "mute":
+            check(identity & mute_bits == 0, f"the {revision} ID has a bit of the mute ID")
+    check(REVISION_IDS["compact_metal"] not in (REVISION_IDS["base"], REVISION_IDS["mute"]),
+          "the compact_metal ID is not its own")
+
+    for revision in REVISION_IDS:
+        if revision != "compact_metal":
+            other = Registers(CoefficientMemory(), revision)
+            check(all(other.read(address) == (0, OKAY) for address in WEIGHT_ADDRESSES),
+                  f"the {revision} weights do not reset to 0")
+
+    registers = Registers(CoefficientMemory(), "compact_metal")
+    check(registers.read(0x000) == (0x53464205, OKAY), "the compact_metal ID is not 0x53464205")
+    check(all(registers.read(address) == (0x4000, OKAY) for address in WEIGHT_ADDRESSES),
+          "compact_metal weights do not reset to 0x00004000")
+    check(registers.read(0x00C) == (0, OKAY) and registers.read(0x010) == (0, OKAY), "other settings changed reset")
+    check(registers.write(STREAM_MUTE, 0xFF) == OKAY and registers.read(STREAM_MUTE) == (0, OKAY),
+          "STREAM_MUTE is mapped in compact_metal")
+
+    # bit 14 of a self weight under each byte lane, from its reset value
+    steps = ((0x020, 0xFFFFBF5A, 0x1, 0x0000405A), (0x020, 0x00003F00, 0x2, 0x00003F5A),
+             (0x024, 0x12340000, 0xC, 0x12344000), (0x024, 0x0000C000, 0x3, 0x1234C000),
+             (0x03C, 0xFFFF00FF, 0x2, 0x00000000))
+    for address, data, strobe, want in steps:
+        registers.write(address, data, strobe)
+        check(registers.read(address) == (want, OKAY), f"strobe {strobe:x} at {address:03x} reads wrong")
+
+    # A commit that enables groups without weight writes gives pass weights, and an AXI reset restores them.
+    registers.reset()
+    registers.write(0x010, 1 << 16 | 1)
+    registers.write(0x004, 1)
+    settings = registers.settings()
+    check(settings.inner == (PASS,) * GROUPS and settings.outer == (PASS,) * GROUPS, "active weights are not 1.0")
+    registers.write(0x020, 0x12345678)
+    registers.write(0x004, 1)
+    registers.reset()
+    check(registers.settings().inner[0] == PASS and registers.read(0x020) == (0x4000, OKAY),
+          "an AXI reset does not restore the weights in both copies")
+
+
 def idft_worst_case():
     # Each stage is linear up to rounding, so the response to full-scale impulses gives the sign pattern
     # that drives one part of one stage output to its largest value. The model raises if that value
@@ -475,7 +568,7 @@ def main():
     proto = prototype()
     check_model(proto)
     print("model invariants: reorder delay 51, twiddles clear of ties, IDFT widths tight, zero when disabled,"
-          " muting gates the output only")
+          " muting gates the output only, IDs and weight resets per revision")
 
     rng = np.random.default_rng(20240612)
     writes, stimulus, expected = workload(proto, rng)
@@ -512,6 +605,12 @@ def main():
     check_stream_mute(writes, stimulus, expected, outputs)
     check(summary["muted_blocks"] == summary["blocks"] // 2, "stream_mute: half the blocks are not muted")
     print("stream_mute", summary)
+
+    writes, written, stimulus = default_weights(proto, np.random.default_rng(13))
+    summary, outputs, _ = run_case("default_weights", writes, stimulus, None, "compact_metal")
+    differing = check_default_weights(writes, written, stimulus, outputs)
+    check(differing >= len(DEFAULT_EDGES) + 6, "default_weights: too few blocks tell the reset values apart")
+    print("default_weights", summary, "blocks that differ with weights at 0:", differing)
 
 
 if __name__ == "__main__":

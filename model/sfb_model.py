@@ -342,7 +342,9 @@ def frame(words):
 
 # REGISTER BLOCK
 
-REVISION_IDS = {"base": 0x53464201, "eco": 0x53464201, "mute": 0x53464202}
+REVISION_IDS = {"base": 0x53464201, "eco": 0x53464201, "compact": 0x53464201, "mute": 0x53464202,
+                "compact_metal": 0x53464205}
+WEIGHT_RESETS = {"compact_metal": 0x00004000}   # self weight 1.0, neighbour weight 0
 COEFFICIENT_BASE = 0x800
 STREAM_MUTE = 0x040
 
@@ -372,11 +374,15 @@ class Registers:
         self.memory = memory
         self.identity = REVISION_IDS[revision]
         self.has_mute = revision == "mute"
+        self.weight_reset = WEIGHT_RESETS.get(revision, 0)
         self.reset()
 
+    def defaults(self):
+        return Shadow(inner=[self.weight_reset] * GROUPS, outer=[self.weight_reset] * GROUPS)
+
     def reset(self):
-        self.shadow = Shadow()
-        self.active = Shadow()
+        self.shadow = self.defaults()
+        self.active = self.defaults()
         self.set_select = 0
         self.low_buffer = 0
         self.mute = 0

@@ -505,3 +505,312 @@ the production uncertainty (5.39% of the cell area against 3.54% in ``eco``), an
 Its worst transition, 115.9 ps at SS, and its hold at FF, +5.4 ps, are both better than
 ``eco``'s (120.0 ps and +2.6 ps); setup at SS is 2.0 ps less. Setup at SS from the coefficient
 macro's read data is +250.4 ps (+321.6 ps in ``base``).
+
+
+Hold buffers against the production revision
+--------------------------------------------
+
+``compact`` carries 6,291 hold buffers (460.0 um2, 5.39% of the cell area) and ``eco`` 3,897
+(287.7 um2, 3.54%), both signed off at 10 ps of hold uncertainty. We looked for where the 2,394
+extra buffers sit and why on the final databases of the release 1.2 run at a305103
+(``runs/release-1.2.rst``), timed on sign-off's extraction of each revision with its production
+constraints, one corner and one mode per OpenROAD session at 4 threads. The sessions read the
+worst hold path through every hold buffer and the worst hold path to every register and macro
+input pin. Their worst hold slacks equal sign-off's (+5.43 ps at FF and +25.65 ps at SS in
+``compact``, +2.59 and +19.90 ps in ``eco``). Every hold buffer is an instance named
+``hold<N>``, since the flow's repair and ``flow/eco.tcl`` both call ``repair_timing``. The only
+other hold fixes in either revision are the flavour swaps of seven cells in ``eco-route``.
+Nothing was built again and no flow script was changed.
+
+Where they were inserted
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted by name in the databases that each step wrote (``4_1_cts``, ``4_cts``, ``5_1_grt`` and
+the final one):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``base-route`` and ``eco``
+     - ``compact-route`` and ``compact``
+   * - Clock tree repair, func
+     - 3,532
+     - 5,447
+   * - Shift-mode repair
+     - 23
+     - 30
+   * - Global-route repair
+     - 274
+     - 813
+   * - ECO rounds
+     - 68 (``eco-route``)
+     - 1 (``compact-reroute``)
+   * - Total
+     - 3,897
+     - 6,291
+
+The log of the global-route step of ``compact-route`` undercounts its buffers::
+
+   [INFO RSZ-0046] Found 714 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 688 hold buffers.
+
+Its progress table restarts the count at iteration 70 (120, then 15), and the database holds 813
+new hold buffers after that step. The 688 in ``runs/compact-place.rst`` is therefore short by
+125. The 274 of ``base-route`` agrees with its database.
+
+The two layouts were repaired against different targets. The flow repairs hold with 10 ps of
+margin over the constraints that it reads, and ``base-route`` read the base constraints (5 ps)
+while ``compact-route`` read the production ones (10 ps). Paths within one clock were therefore
+repaired to 15 ps in the base layout and to 20 ps in the compact one. ``flow/macro_hold_margin.tcl``
+sets 15 ps at every macro clock pin and 25 ps from ``s_axi_aclk`` to ``clk`` in both, so the
+settings paths and the macro inputs had the same targets. ``eco`` then reached the production
+targets with 68 buffers, because its ECO round repaired on the extraction with 5 ps of margin
+and found most paths already there.
+
+By unit
+~~~~~~~
+
+Each buffer is charged to the unit of the endpoint of the worst hold path through it at FF. The
+bank macros count to the PPN and the register file to the commutator. "Other" holds the
+coefficient macro, the scan inputs and the registers outside the named units (reset
+synchronisers and top-level registers). ``make report-clocks`` charges a buffer through
+its first load instead, and its figures differ by a few percent (IDFT 2,022 there).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``compact``
+     - ``eco``
+     - Difference
+   * - IDFT (``idft.``)
+     - 1,996, 145.6 um2
+     - 814, 60.4 um2
+     - +1,182, +85.2 um2
+   * - PPN (``ppn.``)
+     - 1,078, 79.1 um2
+     - 599, 44.9 um2
+     - +479, +34.2 um2
+   * - Ingress
+     - 1,328, 96.9 um2
+     - 1,027, 75.1 um2
+     - +301, +21.9 um2
+   * - Sharpen
+     - 630, 46.0 um2
+     - 457, 33.5 um2
+     - +173, +12.4 um2
+   * - Register block (``regs.``)
+     - 547, 39.9 um2
+     - 450, 33.1 um2
+     - +97, +6.8 um2
+   * - Commutator
+     - 204, 14.9 um2
+     - 213, 15.5 um2
+     - -9, -0.7 um2
+   * - Egress
+     - 9, 0.7 um2
+     - 3, 0.2 um2
+     - +6, +0.4 um2
+   * - Other
+     - 499, 37.0 um2
+     - 334, 25.0 um2
+     - +165, +12.0 um2
+   * - Total
+     - 6,291, 460.0 um2
+     - 3,897, 287.7 um2
+     - +2,394, +172.3 um2
+
+The IDFT's growth is not in its delay lines. Of its 1,996 buffers, 1,923 sit on scan shift links
+(799 of 814 in ``eco``), and only 40 on the delay lines' D paths.
+
+By path class
+~~~~~~~~~~~~~
+
+The class follows the worst hold path through each buffer at FF. The last column estimates how
+many buffers each class needs to keep zero slack at the worse corner. For each buffer we take the
+slack of its path less the delay of the hold cells on it, and keep the share of the chain whose
+mean delay makes up the shortfall. It assumes that the other cells keep their delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - ``compact``
+     - ``eco``
+     - Needed at zero slack, ``compact`` / ``eco`` (estimate)
+   * - Scan shift links, register to SI pin
+     - 4,161, 303.5 um2
+     - 2,123, 156.5 um2
+     - 1,924 / 1,397
+   * - Settings, ``s_axi_aclk`` registers to ``clk`` registers
+     - 837, 61.1 um2
+     - 749, 54.6 um2
+     - 403 / 335
+   * - Macro inputs
+     - 805, 59.2 um2
+     - 628, 46.8 um2
+     - 584 / 479
+   * - Input ports to their registers (``s_axi_wdata``, ``sb_i``, ``sb_q``)
+     - 245, 17.9 um2
+     - 227, 16.6 um2
+     - 152 / 158
+   * - Other register to register, D pins
+     - 182, 13.3 um2
+     - 143, 10.5 um2
+     - 47 / 78
+   * - IDFT delay line to delay line, D pins
+     - 40, 2.9 um2
+     - 6, 0.5 um2
+     - 0 / 0
+   * - Scan inputs to chain heads (shift only)
+     - 21, 2.1 um2
+     - 20, 2.0 um2
+     - 16 / 15
+   * - Within ``s_axi_aclk``, D pins
+     - none
+     - 1, 0.1 um2
+     - 0 / 0
+   * - Total
+     - 6,291
+     - 3,897
+     - 3,126 / 2,462
+
+Scan shift links carry 2,038 of the 2,394 extra buffers. All 7,336 links run straight from a
+register output to the next SI pin, and the chains were stitched by location before the tree was
+built. Links whose two registers share a clock leaf have the common clock path down to the leaf
+buffer, and none of them has a hold buffer in either revision (slack about 15 ps at FF). Every
+buffered link joins two leaves, where the 5% derates act on the uncommon parts of the two clock
+paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan shift links (7,336 in each revision)
+     - ``compact``
+     - ``eco``
+   * - Between two clock leaves
+     - 3,612
+     - 3,324
+   * - Between two leaves, with hold buffers
+     - 2,437
+     - 1,228
+   * - Mean skew magnitude of those between leaves, FF / SS
+     - 6.6 / 9.7 ps
+     - 6.6 / 9.0 ps
+   * - Between leaves within 2 ps of skew, with hold buffers
+     - 769 of 1,471
+     - 209 of 1,577
+   * - Slack at FF of those without their buffers (median)
+     - 9.5 ps
+     - 10.1 ps
+
+Skew is the mean of early and late arrival at the capturing clock pin less that at the launching
+one, as ``flow/report_clocks.tcl`` takes latency. The links are alike in both layouts. Those
+between leaves with little skew keep about 10 ps of slack at FF without buffers. That is just
+under the 10 ps of margin that the compact tree step kept over the production uncertainty, and
+above the 5 ps that the base tree step's target comes to at that uncertainty. Most of the
+difference comes from there. The compact layout also has 288 more links between leaves. The
+largest groups run within the first butterfly's gated tree, ``idft.butterfly1.stage_clk``
+(255 buffers against 74, skew 0.4 ps at FF and SS), and between it and the ungated ``clk_regs``
+leaves (423 against 90).
+
+The settings class is one group in both revisions. Its 311 endpoints sit on the
+``ingress.snapshot_clk`` leaves and are launched from ``regs.active_clk`` leaves, with 830
+buffers in ``compact`` and 742 in ``eco``. Median skew is -2.1 ps at FF and -7.1 ps at SS against
+-3.7 and -7.4 ps. These paths take about 5 ps from register output to D pin at FF against 20 ps
+of uncertainty between the clocks, and they fail without buffers in both revisions. The
+difference is made at global route, which added 205 settings buffers in ``compact`` and 3 in
+``base-route``. The macro inputs grew at the coefficient macro, whose write data and address
+come from ``s_axi_aclk`` registers, with 443 buffers against 295. Its clock pin arrives at
+202.0 ps at FF and 329.8 ps at SS, against 176.8 and 284.4 ps in ``eco``, while its launching
+registers moved by 3 to 6 ps. The macros' 50 ps hold time sets the length of these
+chains, a median of 97 ps of buffers at FF on each coefficient macro path (73 ps in ``eco``).
+
+Corner and mode
+~~~~~~~~~~~~~~~
+
+FF decides every class. With the hold cells' delay taken off its worst path, 4,800 of the 6,291
+buffers sit on paths that then fail at FF and 3,230 on paths that fail at SS, and none fails at
+SS alone (3,380, 2,077 and none in ``eco``). Scaled as in the class table, FF needs about 3,110
+buffers and SS about 1,216 (2,448 and 862 in ``eco``). The buffers' own delay doubles at SS (a
+median of 63 ps on a scan link's chain against 29 ps at FF), which is why so many paths still
+fail at SS without them. The func and shift sessions gave the same worst path and slack for
+every buffer except the 21 (``eco`` 20) between the ``scan_in`` ports and the chain heads, which
+are false paths in func.
+
+Repair margin
+~~~~~~~~~~~~~
+
+To separate the targets from the layout, one session per layout and constraint set took every
+hold buffer out of the final database in memory (merging its two nets), read the func
+constraints and ``flow/macro_hold_margin.tcl`` with both corners as the tree step does, and
+repaired hold on the placement estimate at 0, 5 and then 10 ps of margin. Nothing was written.
+Hold buffers after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout, constraints
+     - Endpoints under 0 ps at FF without buffers
+     - Margin 0 ps
+     - Margin 5 ps
+     - Margin 10 ps
+   * - ``eco``, base (5 ps)
+     - 1,246
+     - 1,989 (-5.0 ps left)
+     - 2,581
+     - 3,527
+   * - ``eco``, production (10 ps)
+     - 1,453
+     - 2,328 (-7.8 ps left)
+     - 3,243
+     - 4,760
+   * - ``compact``, base (5 ps)
+     - 1,450
+     - 2,352 (-8.0 ps left)
+     - 3,172
+     - 4,213
+   * - ``compact``, production (10 ps)
+     - 1,743
+     - 2,832 (-13.0 ps left)
+     - 3,922
+     - 5,496
+
+The pass at 0 ps stopped with violations left (``RSZ-0066``), and the next pass cleared them. At
+10 ps the two cases that the flow ran come close to its tree step (3,527 against 3,532 in
+``base-route``, 5,496 against 5,447 in ``compact-route``). On one layout, the production
+constraints under the 10 ps margin cost 1,233 to 1,283 more buffers. On one set of constraints,
+the compact layout costs 686 to 736 more than the base layout. The global-route step then added
+539 more in ``compact`` than in ``base-route``, and the ECO rounds 67 fewer. The global-route
+step started from 714 endpoints under target in ``compact-route`` (worst -14.7 ps) against 259
+(-6.1 ps), and we did not trace why.
+
+What would recover them
+~~~~~~~~~~~~~~~~~~~~~~~
+
+None of these was tried on a layout. Figures marked as estimates scale the chains as in the class
+table and leave setup, slew and legality aside.
+
+- A 5 ps margin at the tree and global-route steps for the production targets, with the ECO
+  round's repair on the extraction at 5 ps as in ``eco``. The repair above inserts 3,922 buffers
+  (286.1 um2) against 5,496 (400.9 um2) at 10 ps, 1,574 fewer, measured on the placement
+  estimate. On the extraction about 4,100 buffers keep 5 ps at FF (estimate). How much the
+  global route would take back was not measured.
+- Scan chains ordered by clock leaf after the tree. The 7,336 links touch 593 leaves, so about
+  610 links would join two leaves against 3,612 now. At the present 1.15 buffers per such link
+  that leaves about 700 of the 4,161 scan-link buffers (estimate, about 3,460 and 252 um2 fewer).
+  Chain lengths and the scan shift simulation would follow the new order.
+- The ``s_axi_aclk`` tree 10 ps later, at the delay buffer of ``flow/post_cts.tcl``. The settings
+  paths would need 403 buffers at the flow's 10 ps margin against 591 (estimate, 188 fewer). The
+  tree match would read +6.9 ps at SS and +5.5 ps at FF against the 10 ps limit, and the
+  ``clk`` to ``s_axi_aclk`` hold paths keep at least 36.5 ps at FF today. Setup of the
+  ``s_axi_aclk`` to ``clk`` paths under that shift was not timed.
+- The coefficient macro clocked 25 ps earlier at FF and 45 ps at SS, as in ``eco``. Its inputs
+  would need 288 buffers at the flow's margin against 400 (estimate, 112 fewer).
+- The delay-line zone only hosts buffers. The delay lines' D paths hold 40, and the zone's
+  density was not varied here.
+
+TT was not timed. The shift mode was timed at FF and SS, as func was. The repair experiment ran
+in func mode on the placement estimate, not on the global route or the extraction, and its
+result was neither legalised nor timed for setup.

@@ -201,8 +201,8 @@ Equiv, frozen, structure, crossings, bench, coverage, design, corners, macros, p
 size, sdc, constrained, exceptions, power and gatesim passed. ``signoff run --only frozen,goals``
 on the same database counted 626 nets routed again, against the ceiling of 500 (241 cells
 added, 2 resized, none moved). The 106 start nets that had no wires before routing and the 345
-held nets released over new cells or around the violation make 451 of them; where the other
-175 come from was not traced.
+held nets released over new cells or around the violation make 451 of them. The other 175 are
+traced at the end of this section.
 
 After four attempts the revision is routed as the production revision was: ``mute-route``
 patches, repairs and routes every signal net again on new guides (``flow/eco_route.tcl`` with
@@ -211,8 +211,127 @@ did on ``eco-route``. ``flow/eco_mute.tcl`` now also starts each repeater chain 
 gives the new registers of each clock their own scan enable buffer, hangs at most two new
 registers on one clock leaf, and puts a BUFx2 beside a start register whose output gains new
 loads. Routing every net again breaks the ceiling of 500 nets routed again, which stays a listed
-miss (below). ``flow/eco_route_incremental.tcl`` and ``flow/held_wires.tcl`` stay as the
-method of attempts 2 to 4; no revision uses them.
+miss (below). ``flow/eco_route_incremental.tcl`` stays in the history as the method of
+attempts 2 to 4, and ``flow/held_wires.tcl`` came back for the metal-only fix of the compact
+derivative (``runs/compact-metal.rst``).
+
+Nets counted beyond those opened
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The difference comes from the new nets. The 451 hold only nets of the production database,
+while ``frozen`` also counts each net that the change creates once it carries wires. Attempt 4
+made 241 of them, the output nets of 210 patch cells and of 31 hold buffers, and 241 new nets
+with 385 production nets give the 626. The 451 in turn overstate the production nets by 66, so
+the 175 are the 241 new nets less those 66.
+
+The database of attempt 4 is no longer kept, so the stage was run again at 48281d9 up to
+routing, from the production revision's final database and the patched synthesis of the release
+1.2 build (the RTL patch and the synthesis script are unchanged since 48281d9). It ran the patch,
+the repair sessions of both modes, the slew session and the first part of the route script,
+which chooses the nets to route. No net was routed. Each step printed what attempt 4 printed:
+
+::
+
+   eco_mute: 210 new cells, 26.27 um2, 43 repeaters; 79 start nets lose their wires
+   [INFO RSZ-0032] Inserted 31 hold buffers.
+   eco: func: 31 cells new, resized or moved; 60 nets to route
+   eco: 347 nets to route, 56888 nets held
+   eco: 228 held nets over new cells are routed again: _07320_ net13700 net16134 ...
+
+``signoff run --only frozen,goals`` counted 79 nets routed again on the patched database (210
+cells added) and 106 on the repaired one (241 added, 2 resized). A comparison of the DEF nets
+with those of the production database finds the same 106 nets without wires, 241 new nets
+without wires, and four nets that gained a pin of the read decode but kept their wires
+(``_05981_``, ``_05982_``, ``_05983_`` and ``net11100``). Before routing, sign-off counts exactly
+the production nets that lost wires. Of the four, ``_05981_`` and ``net11100`` were among the 228
+released over new cells, and the other two kept their wires, which gave the two opens.
+
+Round 1 routed the 106, the 241 new nets and the 228 (575 nets). Round 2 took every net with a
+wire within 1 um of the last violation (110 nets). With the box of the short above, only 67 nets
+that close still had their production wires in round 1, so at least 43 of the 110 had been
+routed in round 1 already and are counted twice in the 451. The record's 345 also holds 117 nets
+for round 2, seven more than the 110 of the run table. At most 401 production nets (106 + 228 +
+67) were therefore routed again, plus any that round 2 released over new cells, against 385
+counted. At least 16 of them came back with exactly their production wires, which ``frozen`` does
+not count (below). Naming them needs the two routed rounds, which were not run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets of attempt 4
+     - Count
+     - In the 451
+     - In the 626
+   * - new nets of the patch (new cells' outputs, repeaters included)
+     - 210
+     - no
+     - yes, once routed
+   * - new nets of the hold buffers
+     - 31
+     - no
+     - yes, once routed
+   * - production nets without wires before routing (79 from the patch, 27 at hold buffers)
+     - 106
+     - yes
+     - yes
+   * - held nets released over new cells in round 1
+     - 228
+     - yes
+     - where the new route differs
+   * - nets of round 2 that were still held in round 1 (within 1 um of the violation)
+     - 67
+     - yes (117 for round 2)
+     - where the new route differs
+   * - nets of round 2 that round 1 had routed already
+     - 43
+     - a second time
+     - once
+   * - production nets that gained a pin and kept their wires
+     - 2
+     - no
+     - no (open)
+
+How ``frozen`` counts was then tried on a copy of the production database with four kinds of
+change, each on its own number of nets, so that the one figure shows which kinds count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Nets
+     - Counted
+   * - end of the wire removed, pins kept
+     - 5
+     - 5
+   * - new net with one M2 segment
+     - 10
+     - 10
+   * - new net without wires
+     - 20
+     - 0
+   * - one load pin taken off, wires kept
+     - 40
+     - 0
+
+``frozen`` gave 15 nets routed again and 32 cells added. A net routed again onto its own wires is
+not counted either. ``mute-route`` routed 57,257 nets, and the DEF comparison of its final
+database with the production one finds 21,987 production nets with other wires and 263 new nets
+(22,250), against sign-off's 22,247. The production revision's full route compares the same way
+(22,612 and 72, or 22,684 against 22,681).
+
+From these runs, a metal-only ECO on spare cells is counted as follows:
+
+- A net whose wires are cut counts, in part as well as whole, so a net whose M1 to M5 part is cut
+  counts even where its upper wires stay.
+- A new net counts once it is routed. In ``compact``, 420 of the 448 spare cell outputs are on no
+  net, so each one that is connected makes a new net, as does the new half of a split net.
+- A net whose pins change while its wires stay is not counted, but it is then open or shorted, as
+  ``_05982_`` and ``_05983_`` were. In a correct layout its wires change too, so every net whose
+  connections change counts.
+- A released net that comes back onto its own wires is not counted. The nets that a round opens,
+  new nets included, are therefore an upper bound on the count.
+- A count taken before routing leaves the new nets out (79 and 106 above), so a round is judged by
+  sign-off's count on its routed database.
 
 Routed revision
 ---------------

@@ -48,3 +48,8 @@ compact-eco-C,2026-12-24,a8553ab,ECO rounds on compact-route-2 with the routed l
 compact-D,2026-12-24,921d742,ECO rounds on compact-route-2 with slow clock pins buffered and guides kept; sign-off with --record,+9.7 (sign-off SS),0.0,+5.4 (sign-off FF),0,0 beyond stock (38 of 190 windows),8527.2,61312,"SIGNOFF PASS mykonos_sfb_compact: 30 passed, no pending row; worst transition 115.9 ps at SS, clock pin slew 42.4 ps at TT; own scripts pass (SLVT 2.2%, hold buffers 5.39%, AXI tree 3.1 ps before clk, 814 shifts, four-state reset); handoff/compact committed"
 production-rebuild,2026-12-24,afdfa96,base eco and mute built again from an empty build folder in a fresh clone (no sign-off),,,,,,,,"DR sequences as in the release runs; netlist and SPEF checksums equal handoff/*/built.txt and all 14 review views byte-identical for each revision"
 release-1.2,2026-12-24,a305103,make signoff of all four revisions from an empty build folder in a fresh clone (release 1.2),+9.7 (compact sign-off SS),0.0,+5.4 (compact sign-off FF),0,0 beyond stock,8527.2 (compact),61312 (compact),"base eco and compact SIGNOFF PASS with --release and no pending row, mute fails only on its pending row; record passes in all four; netlist and SPEF checksums equal handoff/*/built.txt and all 56 views byte-identical; the eco-route route was stopped by the kernel for memory and rebuilt, and the eco sign-off run again in the same clone (release-1.2.rst)"
+metal-trial,2026-12-24,ccde23a with changes,compact_metal first patch: rounds 1 and 2 on held wires,,,,,"16, then 4 routing violations",8527.2,61312,"first patch (21 spare cells, 48 nets): corner spacing M3 against held wires; round 2 frozen pass with 69 nets routed again, electrical failed with 21 pins over 120 ps (132.0 ps at the shadow D pins on one AO22)"
+metal-1,2026-12-24,ccde23a with changes,compact_metal round 1: 50 nets routed beside held wires,,,,,"24 routing violations, 1 DRC marker",8527.2,61312,"final patch (23 spare cells, 56 nets lose wires); router 230, 20, 6, 5, 0; sign-off corner spacing M2 5 and M3 11, end of line M4 8"
+metal-2,2026-12-24,ccde23a with changes,compact_metal round 2: 77 nets within 0.1 um of a violation released,,,,,"32 routing violations, 9 DRC markers",8527.2,61312,router 251 24 2 0; more nets beside held wires gave more violations
+metal-3,2026-12-24,ccde23a with changes,compact_metal round 3: only clock nets and upper-layer nets held,,,,,"58 routing violations, 11 DRC markers",8527.2,61312,router stuck at 120 (end of line against held nets) for 5 passes; violations over the whole die; cause not traced
+metal-signoff,2026-12-25,ccde23a with changes,compact_metal (round 1) sign-off with --record,+9.4 (sign-off SS),0.0,+5.4 (sign-off FF),0,"24 routing violations, 1 DRC marker (38 of 190 windows)",8527.2,61312,"SIGNOFF OPEN mykonos_sfb_compact_metal: 28 passed, routing and drc open on their pending rows; frozen pass with 56 nets routed again and no cell added, removed, resized or moved; own scripts pass; 9 masks changed (M1 to M5, V1 to V4)"

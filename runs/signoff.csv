@@ -35,6 +35,24 @@ mykonos_sfb_compact,setup_slack_ns,0.009744
 mykonos_sfb_compact,synth_cells,51573
 mykonos_sfb_compact,timed_endpoints,30848
 mykonos_sfb_compact,wire_length_um,254563
+mykonos_sfb_compact_metal,bench_latency_cycles,148
+mykonos_sfb_compact_metal,bench_latency_spread_cycles,0
+mykonos_sfb_compact_metal,bench_load80_end_ns,7388.7
+mykonos_sfb_compact_metal,bench_load80_start_ns,5011
+mykonos_sfb_compact_metal,bench_samples_per_cycle,1
+mykonos_sfb_compact_metal,cell_area_um2,8527.24
+mykonos_sfb_compact_metal,core_area_um2,17385.6
+mykonos_sfb_compact_metal,die_area_um2,17985.6
+mykonos_sfb_compact_metal,excepted_endpoints,2008
+mykonos_sfb_compact_metal,exceptions,7
+mykonos_sfb_compact_metal,hold_slack_ns,0.005426
+mykonos_sfb_compact_metal,max_delays_ns,10.8138
+mykonos_sfb_compact_metal,period_ns,0.8138
+mykonos_sfb_compact_metal,power_mw,76.2939
+mykonos_sfb_compact_metal,setup_slack_ns,0.00938
+mykonos_sfb_compact_metal,synth_cells,51085
+mykonos_sfb_compact_metal,timed_endpoints,30854
+mykonos_sfb_compact_metal,wire_length_um,255331
 mykonos_sfb_eco,added_cell_area_um2,7.93152
 mykonos_sfb_eco,bench_latency_cycles,148
 mykonos_sfb_eco,bench_latency_spread_cycles,0

@@ -38,6 +38,10 @@ def one(pattern, text, path):
     return found[0]
 
 
+def slack(text):
+    return float("inf") if text == "untimed" else float(text)
+
+
 class Revision:
     def __init__(self, spec):
         name, _, paths = spec.partition("=")
@@ -68,8 +72,8 @@ class Revision:
                 mode, corner, net, root, depth, driver, loads, slew, setup, hold = match.groups()
                 self.nets.append(dict(mode=mode, corner=corner, net=net, root=root,
                                       depth=int(depth), driver=driver,
-                                      loads=int(loads), slew=float(slew), setup=float(setup),
-                                      hold=float(hold)))
+                                      loads=int(loads), slew=float(slew), setup=slack(setup),
+                                      hold=slack(hold)))
                 continue
             fail(f"{report_path}: unparsed line {line!r}")
         for mode in MODES:

@@ -1,0 +1,108 @@
+# Mode func at SS, from mykonos_sfb_func_eco.sdc with the port budgets resolved on the final layout
+
+# BASE CONSTRAINTS
+# CLOCKS
+create_clock -name clk -period 813.8 [get_ports clk]
+create_clock -name s_axi_aclk -period 1627.6 [get_ports s_axi_aclk]
+
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -setup 50 [get_clocks s_axi_aclk]
+set_clock_uncertainty -hold 5 [get_clocks {clk s_axi_aclk}]
+
+# The two ports may arrive up to 10 ps apart at the block boundary, so that skew adds to the
+# uncertainty of every path between the domains.
+set_clock_uncertainty -setup 60 -from [get_clocks clk] -to [get_clocks s_axi_aclk]
+set_clock_uncertainty -setup 35 -from [get_clocks s_axi_aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 15 -from [get_clocks clk] -to [get_clocks s_axi_aclk]
+set_clock_uncertainty -hold 15 -from [get_clocks s_axi_aclk] -to [get_clocks clk]
+
+# Propagated, since every budget below is resolved on the built trees.
+set_propagated_clock [all_clocks]
+
+# TEST CONTROLS
+# Functional mode runs with scan shift off and the reset synchronisers in circuit.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have a typical view only, so they carry twice the on-chip variation margin.
+foreach macro {fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_load 10 [get_ports td_*]
+set_max_transition 160 [current_design]
+
+# PORT BUDGETS AT SS
+# Budgets count from the mean clock arrival at the registers. Each delay below adds the
+# arrival at the register nearest that mean to an input budget, or takes it from an output
+# budget, the late arrival for -max and the early one for -min.
+#   clk         mean 286.1 ps  ingress.held_outer_nb[24]$_DFF_P_/CLK  early 261.579 ps  late 310.544 ps
+#   s_axi_aclk  mean 283.0 ps  regs.outer_nb[13]$_SDFF_PP0_/CLK  early 261.340 ps  late 304.533 ps
+
+# SUBBAND INPUT (clk, west)
+set_input_delay -clock clk -max 635.544 [get_ports sb_*] ;# 325 + 310.544
+set_input_delay -clock clk -min 261.579 [get_ports sb_*] ;# 0 + 261.579
+
+# TIME-DOMAIN OUTPUT (clk, east)
+set_output_delay -clock clk -max 99.456 [get_ports td_*] ;# 410 - 310.544
+set_output_delay -clock clk -min -261.579 [get_ports td_*] ;# 0 - 261.579
+
+# AXI4-LITE (s_axi_aclk, north)
+set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
+  s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
+set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
+  s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay -clock s_axi_aclk -max 1199.533 $axi_in ;# 895 + 304.533
+set_input_delay -clock s_axi_aclk -min 261.340 $axi_in ;# 0 + 261.340
+set_output_delay -clock s_axi_aclk -max 590.467 $axi_out ;# 895 - 304.533
+set_output_delay -clock s_axi_aclk -min -261.340 $axi_out ;# 0 - 261.340
+
+# SCAN (south)
+# Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
+# period, as in shift, although test mode holds every scan-out port at 0 here.
+set_input_delay -clock clk -max 717.444 [get_ports {scan_in[0:14]}] ;# 406.9 + 310.544
+set_input_delay -clock clk -min 261.579 [get_ports {scan_in[0:14]}] ;# 0 + 261.579
+set_input_delay -clock s_axi_aclk -max 1118.333 [get_ports {scan_in[15]}] ;# 813.8 + 304.533
+set_input_delay -clock s_axi_aclk -min 261.340 [get_ports {scan_in[15]}] ;# 0 + 261.340
+set_output_delay -clock clk -max 96.356 [get_ports {scan_out[0:14]}] ;# 406.9 - 310.544
+set_output_delay -clock clk -min -261.579 [get_ports {scan_out[0:14]}] ;# 0 - 261.579
+set_output_delay -clock s_axi_aclk -max 509.267 [get_ports {scan_out[15]}] ;# 813.8 - 304.533
+set_output_delay -clock s_axi_aclk -min -261.340 [get_ports {scan_out[15]}] ;# 0 - 261.340
+
+# Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
+# the scan-in ports are false here. Shift mode times them.
+set_false_path -from [get_ports {scan_in[*]}]
+
+# RESETS (south)
+set_input_delay -clock clk -max 310.544 [get_ports rst_n] ;# 0 + 310.544
+set_input_delay -clock clk -min 261.579 [get_ports rst_n] ;# 0 + 261.579
+set_input_delay -clock s_axi_aclk -max 304.533 [get_ports s_axi_aresetn] ;# 0 + 304.533
+set_input_delay -clock s_axi_aclk -min 261.340 [get_ports s_axi_aresetn] ;# 0 + 261.340
+
+# Both resets come from outside without a clock relation and enter through two-flop synchronisers,
+# so only the wire to the first stage is bounded, by one core period, and it has no hold check.
+set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
+# The same wires have no hold check, because the first stage samples them asynchronously.
+set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# CLOCKS
+# The foundry's revised variation guidance for the production stepping doubles the hold
+# uncertainty on both clocks.
+set_clock_uncertainty -hold 10 [get_clocks {clk s_axi_aclk}]
+
+# Between the domains the 10 ps of port skew comes on top of the revised figure.
+set_clock_uncertainty -hold 20 -from [get_clocks clk] -to [get_clocks s_axi_aclk]
+set_clock_uncertainty -hold 20 -from [get_clocks s_axi_aclk] -to [get_clocks clk]
+
+# DRIVERS AND LOADS
+# The same guidance lowers the transition limit on signal nets from 160 ps.
+set_max_transition 120 [current_design]
