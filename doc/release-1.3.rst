@@ -9,7 +9,7 @@ cell, the fill and the base layers are those of ``compact``, and 23 of its spare
 on M1 to M5. ``base``, ``eco``, ``mute`` and ``compact`` stay as released in 1.2.
 
 **The release run has not been made.** The figures below come from the revision's sign-off in the
-development build (``runs/compact-metal.rst``). The release commit will be named here once
+development build at b8d9284 (``runs/compact-metal.rst``). The release commit will be named here once
 ``make signoff`` has built all five revisions from an empty build folder.
 
 What changes

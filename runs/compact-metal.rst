@@ -6,7 +6,8 @@ shadow and the active copy and reads ID 0x5346_4205. It is a change of the final
 database of the release 1.2 build (a305103) that uses spare cells alone: no cell is added,
 removed, moved, resized or swapped, and only spare cells' connections and wires on M1 to M5
 change. This record covers the netlist change, its routing rounds and its sign-off in the
-development build.
+development build, on the tree that commit b8d9284 holds (the hand-off views' ``built.txt``
+names its parent, ccde23a, with those changes uncommitted).
 
 Patch
 -----

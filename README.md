@@ -27,7 +27,7 @@ sits at the east end.
 
 | Target | Specification | `base` | `eco` | `mute` | `compact` | `compact_metal` |
 |---|---|---|---|---|---|---|
-| Run and commit | | release 1.0, fa4545c | release 1.0, fa4545c | release 1.1, b4f777f, and 7959cf6 (see below) | release 1.2, a305103 (`runs/release-1.2.rst`), and 921d742 (see below) | development build, COMMIT (`runs/compact-metal.rst`) |
+| Run and commit | | release 1.0, fa4545c | release 1.0, fa4545c | release 1.1, b4f777f, and 7959cf6 (see below) | release 1.2, a305103 (`runs/release-1.2.rst`), and 921d742 (see below) | development build, b8d9284 (`runs/compact-metal.rst`) |
 | Throughput | 1 sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
 | Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 in all 11 runs | same RTL | 148, spread 0 | 148, spread 0 | 148, spread 0 |
 | Bench, gate-level runs, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.0% branches, 90% of all mutants and 80% of control mutants caught, 7 survivors | same | pass (12 runs), 99.4% lines, 98.1% branches, 90% of all mutants and 85% of control mutants caught, 6 survivors | pass, 99.4% lines, 98.0% branches, 90% of all mutants and 80% of control mutants caught, 7 survivors (85% and 6 at 921d742) | pass (12 runs), 99.4% lines, 98.1% branches, 90% of all mutants and 85% of control mutants caught |
