@@ -764,8 +764,10 @@ ID_mute := $(MUTE_ID)
 ID_compact_metal := $(METAL_ID)
 # Sources that a revision's design description reads and that make generates: mute's bench and
 # RTL are the patched copies in build/mute, which no build stage makes for the bench.
+# compact_metal's patched synthesis is read only by sign-off (files.synth), since no layout stage
+# starts from it, so its sign-off builds it.
 SOURCES_SIGNOFF_mute := mute-rtl mute-tb
-SOURCES_SIGNOFF_compact_metal := compact_metal-rtl compact_metal-tb
+SOURCES_SIGNOFF_compact_metal := compact_metal-rtl compact_metal-tb compact_metal-synth
 SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-revision
 
