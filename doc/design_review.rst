@@ -173,7 +173,7 @@ Revision ``compact_metal`` resets the INNER and OUTER self weights to 1.0 and re
      - high
      - Judged by the router's own count, the route looks clean where sign-off is not: in the muting revision the router reached zero and sign-off found 155 spacing and end-of-line violations, 139 of them between a held and a routed net. A full reroute, the earlier fallback, changes every mask from M2 to M7. The muting revision's ``[frozen]`` count held 175 nets more than its script had opened.
      - Each routing round is judged by sign-off's ``routing`` and ``drc`` checks. Both nets of each violation lose their M1 to M5 wires in the next round, which starts from the round before. After three rounds without a clean route the revision would stay a listed miss. It is never routed again in full. The 175 nets were traced first.
-     - ``runs/eco-mute.rst`` (the 175 are the new nets of the change, which ``frozen`` counts once they carry wires); ``runs/compact-metal.rst``, each round with the router's lines, sign-off's findings and the nets released. Three rounds left 24, 32 and 58 violations, so the revision is round 1 and a listed miss in ``signoff/pending``; ``frozen`` counts 56 nets routed again
+     - ``runs/eco-mute.rst`` (the 175 are the new nets of the change, which ``frozen`` counts once they carry wires); ``runs/compact-metal.rst``, each round with the router's lines, sign-off's findings and the nets released. Three rounds left 24, 32 and 58 violations, so the revision is round 1 and a listed miss in ``signoff/pending``; ``frozen`` counts 56 nets routed again. Round 3's new violations lie at patch rectangles that the router added to 256 unheld nets; the script's own shape comparison does not list patches, which is a listed weakness (``frozen`` and ``goals`` in sign-off count them)
    * - K2
      - medium
      - Spare outputs were left open, so kept M2 wires may cover their pins, and the tie nets are marked do-not-touch, which stops the first disconnect (ODB-0372).

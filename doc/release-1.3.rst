@@ -8,9 +8,13 @@ enables before it writes its weights passes its edges unchanged. The ID reads 0x
 cell, the fill and the base layers are those of ``compact``, and 23 of its spare cells are wired in
 on M1 to M5. ``base``, ``eco``, ``mute`` and ``compact`` stay as released in 1.2.
 
-**The release run has not been made.** The figures below come from the revision's sign-off in the
-development build at b8d9284 (``runs/compact-metal.rst``). The release commit will be named here once
-``make signoff`` has built all five revisions from an empty build folder.
+**Release 1.3 is not made yet.** ``make signoff`` at 6e82375 built all five revisions in one
+command from an empty build folder (``runs/release-1.3.rst``), and ``base``, ``eco``, ``mute`` and
+``compact`` signed off as in release 1.2. ``compact_metal`` was built with the same netlist, SPEF
+and views as in the development build, but its sign-off stopped on the patched synthesis, which no
+step of the target had built, so ``size``, ``equiv`` and ``gatesim`` could not run. 4b543ca mends
+the Makefile; the release commit will be named here after one more whole run. The figures below
+come from the revision's sign-off in the development build at b8d9284 (``runs/compact-metal.rst``).
 
 What changes
 ------------

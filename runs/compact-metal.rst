@@ -184,11 +184,25 @@ violations. Round 3 held only the clock nets and the nets with wire above M5, so
 would apply every rule between the new wires and the rest.
 
 In round 3 the router found 120 violations, nearly all end-of-line keep-out on M3 and M4, that
-it could not clear in five passes, and it reported no change to the shapes of any net. Sign-off
-found 58 violations on that database, most of them far from the change (at 79.8, 38.5 um and
-93.8, 92.0 um, for example), against 32 in round 2. The cause was not traced. The router's own
-check reads the unheld nets' wires as routed, and the differences may lie in the access points
-and patches that it writes back for every pin.
+it could not clear in five passes. Sign-off found 58 violations on that database, most of them
+far from the change (at 79.8, 38.5 um and 93.8, 92.0 um, for example), against 32 in round 2.
+
+The cause was traced afterwards from the two rounds' DEF files (a comparison of each net's
+routing statements, round 2 against round 3) and sign-off's list of round 3. Round 3 routed no
+net: round 2's output was its input, and no net lacked wires. What it changed is 266 patch
+rectangles (``RECT`` in the DEF, 4 to 85 nm long, 193 on M3, 38 on M4, 33 on M2, 2 on M5) that
+the router added at wire ends of 256 unheld nets while it wrote them back; no other statement of
+any net changed. 51 of sign-off's 58 violations lie within 0.1 um of a patch added to one of
+their two nets. The router's patches for its own end-of-line and minimum-area model thus broke
+corner spacing and end-of-line rules as sign-off reads them, all over the die.
+
+The script's line "0 unheld nets changed their wires" was wrong. Its comparison
+(``wire_shapes`` in ``flow/held_wires.tcl``) walks each wire by ``dbWirePathItr``, which does
+not return patch rectangles, so a net that gains only patches reads as unchanged. The held nets
+are not affected, since each gets back the very wire object that was detached from it, and
+sign-off's ``frozen`` and ``goals`` count shapes on their own; but the script's check of the
+unheld nets, and its check that no routed net has wire above M5, do not see patches. This
+weakness is listed here and in ``doc/design_review.rst``; the comparison has not been changed.
 
 None of the three rounds gave a clean route, so ``compact_metal`` is a listed miss, and the
 revision is the round with the fewest violations, round 1. The Makefile's ``final`` step makes
@@ -206,8 +220,8 @@ What the rounds showed is that the router does not keep corner-spacing and end-o
 against wires it holds as special nets, and that every net routed beside held wires risks one
 such violation (16 on 48 nets, 24 on 50, 32 on 77). Releasing a violation's own nets mends it
 and makes new ones in proportion to the nets released. Round 3, with only the clock nets and the
-upper-layer nets held, did not mend them either, since the violations that remained lie against
-those nets. A clean route needs a router that checks these rules against the wires that it
+upper-layer nets held, did not mend them either: it added patches to 256 nets across the die,
+and these made most of its new violations. A clean route needs a router that checks these rules against the wires that it
 holds.
 
 Sign-off

@@ -35,4 +35,5 @@ Records
 - ``compact.rst``: the compact derivative's detailed routing, the ECO rounds of both layouts (long-wire buffers, guides kept, slow clock pins), the delay-line register names, its sign-off and the before-and-after tables against ``base`` and ``eco``
 - ``production-rebuild-afdfa96.rst``: ``base``, ``eco`` and ``mute`` built again from an empty build folder after the compact changes, with the released netlists, SPEF and views
 - ``release-1.2.rst``: make signoff of all four revisions from an empty build folder at the release commit a305103, the detailed route lost to memory and rebuilt, and the production revision's sign-off run again in the same clone
+- ``release-1.3.rst``: make signoff of all five revisions from an empty build folder at 6e82375 with the route lock, whose ``compact_metal`` sign-off found no patched synthesis, so that 6e82375 is not a release; the mended sign-off step run in the same clone
 - ``compact-metal.rst``: the metal-only fix of the compact derivative on its spare cells: the patch, pin access and tapped nets, a first patch that failed transition, three routing rounds beside held wires judged by sign-off, the listed miss and its sign-off

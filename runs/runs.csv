@@ -51,5 +51,6 @@ release-1.2,2026-12-24,a305103,make signoff of all four revisions from an empty 
 metal-trial,2026-12-24,ccde23a with changes,compact_metal first patch: rounds 1 and 2 on held wires,,,,,"16, then 4 routing violations",8527.2,61312,"first patch (21 spare cells, 48 nets): corner spacing M3 against held wires; round 2 frozen pass with 69 nets routed again, electrical failed with 21 pins over 120 ps (132.0 ps at the shadow D pins on one AO22)"
 metal-1,2026-12-24,ccde23a with changes,compact_metal round 1: 50 nets routed beside held wires,,,,,"24 routing violations, 1 DRC marker",8527.2,61312,"final patch (23 spare cells, 56 nets lose wires); router 230, 20, 6, 5, 0; sign-off corner spacing M2 5 and M3 11, end of line M4 8"
 metal-2,2026-12-24,ccde23a with changes,compact_metal round 2: 77 nets within 0.1 um of a violation released,,,,,"32 routing violations, 9 DRC markers",8527.2,61312,router 251 24 2 0; more nets beside held wires gave more violations
-metal-3,2026-12-24,ccde23a with changes,compact_metal round 3: only clock nets and upper-layer nets held,,,,,"58 routing violations, 11 DRC markers",8527.2,61312,router stuck at 120 (end of line against held nets) for 5 passes; violations over the whole die; cause not traced
+metal-3,2026-12-24,ccde23a with changes,compact_metal round 3: only clock nets and upper-layer nets held,,,,,"58 routing violations, 11 DRC markers",8527.2,61312,router stuck at 120 (end of line against held nets) for 5 passes; violations over the whole die; traced later: the router added 266 patch rectangles to 256 unheld nets and 51 of the 58 lie at them (compact-metal.rst)
 metal-signoff,2026-12-25,ccde23a with changes,compact_metal (round 1) sign-off with --record,+9.4 (sign-off SS),0.0,+5.4 (sign-off FF),0,"24 routing violations, 1 DRC marker (38 of 190 windows)",8527.2,61312,"SIGNOFF OPEN mykonos_sfb_compact_metal: 28 passed, routing and drc open on their pending rows; frozen pass with 56 nets routed again and no cell added, removed, resized or moved; own scripts pass; 9 masks changed (M1 to M5, V1 to V4)"
+signoff-6e82375,2026-12-25,6e82375,make signoff of all five revisions from an empty build folder in a fresh clone (not a release),+9.4 (compact_metal in the development build),0.0,+5.4 (compact_metal FF),0,1 M3.S.6 marker (compact_metal),8527.2 (compact and compact_metal),61312 (compact and compact_metal),"4 h 49 min, peak 29.6 GB, never two detailed routes at once; base eco and compact SIGNOFF PASS with --release, mute fails only on its pending row; compact_metal SIGNOFF FAIL: its patched synthesis was never built (size equiv gatesim error, record misses synth_cells) besides its two pending rows; all netlist and SPEF checksums equal handoff/*/built.txt and all 70 views byte-identical (release-1.3.rst)"

@@ -27,7 +27,7 @@ sits at the east end.
 
 | Target | Specification | `base` | `eco` | `mute` | `compact` | `compact_metal` |
 |---|---|---|---|---|---|---|
-| Run and commit | | release 1.0, fa4545c | release 1.0, fa4545c | release 1.1, b4f777f, and 7959cf6 (see below) | release 1.2, a305103 (`runs/release-1.2.rst`), and 921d742 (see below) | development build, b8d9284 (`runs/compact-metal.rst`) |
+| Run and commit | | release 1.0, fa4545c | release 1.0, fa4545c | release 1.1, b4f777f, and 7959cf6 (see below) | release 1.2, a305103 (`runs/release-1.2.rst`), and 921d742 (see below) | development build, b8d9284 (`runs/compact-metal.rst`), repeated by `make signoff` at 6e82375 |
 | Throughput | 1 sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
 | Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 in all 11 runs | same RTL | 148, spread 0 | 148, spread 0 | 148, spread 0 |
 | Bench, gate-level runs, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.0% branches, 90% of all mutants and 80% of control mutants caught, 7 survivors | same | pass (12 runs), 99.4% lines, 98.1% branches, 90% of all mutants and 85% of control mutants caught, 6 survivors | pass, 99.4% lines, 98.0% branches, 90% of all mutants and 80% of control mutants caught, 7 survivors (85% and 6 at 921d742) | pass (12 runs), 99.4% lines, 98.1% branches, 90% of all mutants and 85% of control mutants caught |
@@ -55,8 +55,8 @@ Each column names the run that its figures come from. `base` and `eco` are from 
 run, and the release 1.1 and 1.2 runs matched every recorded figure. `mute` is from its sign-off
 at 7959cf6 and `compact` from its sign-off at 921d742, both matched by the later release runs, and
 `compact` takes its mutant figures from the release 1.2 run. `compact_metal` is from its sign-off
-with `--record` in the development build (`runs/compact-metal.rst`); no release run has built it
-yet. The release notes and the run records hold the before-and-after tables.
+with `--record` in the development build (`runs/compact-metal.rst`); the whole run at 6e82375
+rebuilt the same netlist and SPEF, but it is not a release (see Status). The release notes and the run records hold the before-and-after tables.
 
 ## Status
 
@@ -70,10 +70,14 @@ Each release was built by `make signoff` from an empty build folder in a clean c
 project's own scripts passed on every final database (`runs/release-1.0.rst`, `release-1.1.rst`,
 `release-1.2.rst`, and the release notes in `doc/`).
 
-Release 1.3 adds `compact_metal` and is not made yet. In the development build its sign-off ends
-SIGNOFF OPEN: 28 checks pass, among them `equiv`, `rtl`, `frozen`, `goals`, `lvs`, `slack` and
-`electrical`, and the project's own scripts pass. It is **not signed off**, and two rows stand in
-`signoff/pending`:
+Release 1.3 adds `compact_metal` and is not made yet. `make signoff` at 6e82375 built all five
+revisions in one command in 4 hours 49 minutes from an empty build folder (`runs/release-1.3.rst`),
+with `base`, `eco` and `compact` SIGNOFF PASS with `--release` and `mute` as before, but the
+sign-off of `compact_metal` stopped on its patched synthesis, which no step of the target built;
+4b543ca mends that, and release 1.3 needs one more whole run. The sign-off of `compact_metal` ends
+SIGNOFF OPEN in the development build (`--record`): 28 checks pass, among them `equiv`, `rtl`,
+`frozen`, `goals`, `lvs`, `slack` and `electrical`, and the project's own scripts pass. It is
+**not signed off**, and two rows stand in `signoff/pending`:
 
 - **Routing, 24 rule violations** (corner spacing on M2 and M3, end of line on M4), each between a
   new wire and a kept one. The router does not apply those rules against the wires that it holds,
@@ -87,9 +91,10 @@ Also open:
 
 - `mute` keeps its listed miss, 22,247 nets routed again against 500 (`runs/eco-mute.rst`), so
   `make signoff` exits non-zero.
-- `make signoff` now builds all five revisions, stops at once when a revision's final step fails,
-  and takes one lock for every detailed route. No whole run of it has been made since those
-  changes, and `compact_metal`'s routing rounds add about 45 minutes.
+- `make signoff` builds all five revisions, stops at once when a revision's final step fails, and
+  takes one lock for every detailed route. Its one whole run (6e82375) never ran two detailed
+  routes at once and peaked at 29.6 GB of the machine's 47; no final step failed in it, so the
+  stop has not been seen in a whole run.
 - Mutant 103 is set aside by the `mutants` rule in some runs and survives in others on the same
   netlist and bench. The cause was not traced.
 - The active copy of the self weights cannot be seen at the ports after an AXI reset, because
@@ -131,8 +136,8 @@ and may be a link to a cache folder.
     python3 scripts/revision_table.py eco=... mute=...  # before-and-after table from those reports
     make image IMAGE_ODB=... IMAGE_START_ODB=...        # layout picture, new cells marked
 
-`make signoff` took 4 hours 20 minutes for four revisions in the release 1.2 run, with one detailed
-route lost to memory and run again, and fails on any open item. `doc/integration.rst`
+`make signoff` took 4 hours 49 minutes for five revisions at 6e82375 (`runs/release-1.3.rst`),
+and fails on any open item. `doc/integration.rst`
 describes how the revisions and their views are built.
 
 ## Where to find things
