@@ -153,6 +153,31 @@ runs on the same netlist and bench, and this time the other way round from 1.2:
 
 The cause of the difference was not traced.
 
+The mended sign-off step in the same clone
+------------------------------------------
+
+After 4b543ca, which adds ``compact_metal-synth`` to the sources that ``compact_metal``'s sign-off
+step builds, the clone was brought to 4b543ca and that step alone ran on the databases of the
+run, by hand: ``make VARIANT=compact_metal THREADS=4 SIGNOFF_JOBS=4 signoff-revision``, from
+06:53 to 07:20. It synthesised the patched RTL, left the hand-off views as they were (their
+``built.txt`` kept its time from the run) and ended::
+
+   PASS  size         2 of 2 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  record       20 of 20 items passed
+   FAIL  routing      5 of 9 items passed   (the 24 violations of the pending row)
+   FAIL  drc          3 of 4 items passed   (the M3.S.6 marker of the pending row)
+   SIGNOFF FAIL mykonos_sfb_compact_metal (not signed off): 29 passed; failed: routing, drc;
+     not applicable: antenna, levels, faults
+   check_floorplan: PASS, report_clocks: PASS, SCAN SHIFT PASS: 16 chains, 814 shifts,
+   four_state_reset: PASS, mask report as in the run; make exits 1 on the sign-off verdict
+
+This is the verdict that a whole run at 4b543ca should give: 29 checks pass, and ``routing`` and
+``drc`` fail only on the two rows in ``signoff/pending``, which ``--release`` counts as failed. It
+is one step run by hand, so it does not make a release; release 1.3 needs one whole ``make
+signoff`` at the mended commit.
+
 What stays open
 ---------------
 
@@ -160,4 +185,6 @@ What stays open
   ``signoff/pending`` (``compact-metal.rst``).
 - ``mute``: 22,247 nets routed again against the ceiling of 500 (``eco-mute.rst``).
 - ``make signoff`` exits non-zero while those rows stand.
+- Release 1.3 itself: one whole ``make signoff`` at 4b543ca or later, which fits a session if it
+  starts at the session's start.
 - The mutant handling above.

@@ -54,3 +54,4 @@ metal-2,2026-12-24,ccde23a with changes,compact_metal round 2: 77 nets within 0.
 metal-3,2026-12-24,ccde23a with changes,compact_metal round 3: only clock nets and upper-layer nets held,,,,,"58 routing violations, 11 DRC markers",8527.2,61312,router stuck at 120 (end of line against held nets) for 5 passes; violations over the whole die; traced later: the router added 266 patch rectangles to 256 unheld nets and 51 of the 58 lie at them (compact-metal.rst)
 metal-signoff,2026-12-25,ccde23a with changes,compact_metal (round 1) sign-off with --record,+9.4 (sign-off SS),0.0,+5.4 (sign-off FF),0,"24 routing violations, 1 DRC marker (38 of 190 windows)",8527.2,61312,"SIGNOFF OPEN mykonos_sfb_compact_metal: 28 passed, routing and drc open on their pending rows; frozen pass with 56 nets routed again and no cell added, removed, resized or moved; own scripts pass; 9 masks changed (M1 to M5, V1 to V4)"
 signoff-6e82375,2026-12-25,6e82375,make signoff of all five revisions from an empty build folder in a fresh clone (not a release),+9.4 (compact_metal in the development build),0.0,+5.4 (compact_metal FF),0,1 M3.S.6 marker (compact_metal),8527.2 (compact and compact_metal),61312 (compact and compact_metal),"4 h 49 min, peak 29.6 GB, never two detailed routes at once; base eco and compact SIGNOFF PASS with --release, mute fails only on its pending row; compact_metal SIGNOFF FAIL: its patched synthesis was never built (size equiv gatesim error, record misses synth_cells) besides its two pending rows; all netlist and SPEF checksums equal handoff/*/built.txt and all 70 views byte-identical (release-1.3.rst)"
+signoff-4b543ca-compact_metal,2026-12-25,4b543ca,compact_metal's mended sign-off step alone on the databases of the 6e82375 run (by hand),+9.4 (SS),0.0,+5.4 (FF),0,1 M3.S.6 marker,8527.2,61312,"SIGNOFF FAIL with 29 passed and only routing and drc failed on the two pending rows; size, equiv, gatesim and record pass; own scripts pass (release-1.3.rst)"

@@ -74,7 +74,8 @@ Release 1.3 adds `compact_metal` and is not made yet. `make signoff` at 6e82375 
 revisions in one command in 4 hours 49 minutes from an empty build folder (`runs/release-1.3.rst`),
 with `base`, `eco` and `compact` SIGNOFF PASS with `--release` and `mute` as before, but the
 sign-off of `compact_metal` stopped on its patched synthesis, which no step of the target built;
-4b543ca mends that, and release 1.3 needs one more whole run. The sign-off of `compact_metal` ends
+4b543ca mends that (its sign-off step, run alone in the same clone, then passed 29 checks and
+failed only on the two pending rows below), and release 1.3 needs one more whole run. The sign-off of `compact_metal` ends
 SIGNOFF OPEN in the development build (`--record`): 28 checks pass, among them `equiv`, `rtl`,
 `frozen`, `goals`, `lvs`, `slack` and `electrical`, and the project's own scripts pass. It is
 **not signed off**, and two rows stand in `signoff/pending`:
