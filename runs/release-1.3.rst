@@ -185,6 +185,5 @@ What stays open
   ``signoff/pending`` (``compact-metal.rst``).
 - ``mute``: 22,247 nets routed again against the ceiling of 500 (``eco-mute.rst``).
 - ``make signoff`` exits non-zero while those rows stand.
-- Release 1.3 itself: one whole ``make signoff`` at 4b543ca or later, which fits a session if it
-  starts at the session's start.
+- Release 1.3 itself: one whole ``make signoff`` at 4b543ca or later, about five hours.
 - The mutant handling above.
