@@ -269,6 +269,12 @@ ECO_REROUTE_ALL_base := 0
 ECO_REROUTE_ALL_eco-route := 1
 ECO_REROUTE_ALL_eco := 0
 
+# The production and muting rounds keep the frozen clock tree's wires (flow/eco_route.tcl).
+ECO_HOLD_CLOCKS_eco-route := 1
+ECO_HOLD_CLOCKS_eco := 1
+ECO_HOLD_CLOCKS_mute-route := 1
+ECO_HOLD_CLOCKS_mute := 1
+
 # The repair sessions time on sign-off's own extraction, so a path that they leave alone keeps
 # sign-off's slack, and only the wires of new cells are estimated. The base revision repairs
 # misses alone, so that a layout without any is not routed again. The first production round
@@ -361,9 +367,10 @@ REPAIRED_$(1) = $(WORK)/results/asap7/mykonos_sfb/$(1)/$$(if $$(ECO_SLEW_SCRIPT_
 SPLIT_WIRES_$(1) = $$(or $$(ECO_SPLIT_WIRES),$$(ECO_SPLIT_WIRES_$(1)),0)
 KEEP_GUIDES_$(1) = $$(or $$(ECO_KEEP_GUIDES),$$(ECO_KEEP_GUIDES_$(1)),0)
 CLOCK_SINKS_$(1) = $$(or $$(ECO_CLOCK_SINKS),$$(ECO_CLOCK_SINKS_$(1)),0)
+HOLD_CLOCKS_$(1) = $$(or $$(ECO_HOLD_CLOCKS),$$(ECO_HOLD_CLOCKS_$(1)),0)
 SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(SLEW_REPAIR_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)$$(if \
   $$(filter 1,$$(SPLIT_WIRES_$(1))), split)$$(if $$(filter 1,$$(KEEP_GUIDES_$(1))), guides)$$(if \
-  $$(filter 1,$$(CLOCK_SINKS_$(1))), clock $(ECO_CLOCK_SLEW_PS))
+  $$(filter 1,$$(CLOCK_SINKS_$(1))), clock $(ECO_CLOCK_SLEW_PS))$$(if $$(filter 1,$$(HOLD_CLOCKS_$(1))), hold-clocks)
 
 $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
     $$(ECO_START_$(1)) $(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.gds
@@ -401,7 +408,7 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	for round in 1 2 3; do \
 	  $(ROUTE_LOCK) $$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco_route.tcl \
 	    RUN_LOG_NAME_STEM=6_eco_route$$$$round ECO_ROUND=$$$$round ECO_INPUT=$$$$input ECO_SDC=$$(FUNC_$(1)) \
-	    ECO_REROUTE_ALL=$$(REROUTE_ALL_$(1)) ECO_KEEP_GUIDES=$$(KEEP_GUIDES_$(1)) \
+	    ECO_REROUTE_ALL=$$(REROUTE_ALL_$(1)) ECO_KEEP_GUIDES=$$(KEEP_GUIDES_$(1)) ECO_HOLD_CLOCKS=$$(HOLD_CLOCKS_$(1)) \
 	    ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_1_fill.odb \
 	    ECO_RETRY_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_retry$$$$round.odb && break; \
 	  test -f $(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_retry$$$$round.odb -a $$$$round -lt 3 || exit 1; \
@@ -720,7 +727,7 @@ GRID_START_eco := base
 GRID_START_mute := eco
 GRID_BASE_ODB ?= $(WORK)/results/asap7/mykonos_sfb/$(GRID_START_$(GRID_VARIANT))/6_final.odb
 GRID_ODB ?= $(WORK)/results/asap7/mykonos_sfb/$(GRID_VARIANT)/6_final.odb
-.PHONY: check-grid-frozen check-grid-frozen-fault
+.PHONY: check-grid-frozen check-grid-frozen-fault check-clock-frozen check-clock-frozen-fault
 
 check-grid-frozen:
 	GRID_BASE_ODB=$(GRID_BASE_ODB) GRID_ODB=$(GRID_ODB) openroad -no_init -exit -threads 1 flow/check_grid_frozen.tcl
@@ -735,6 +742,30 @@ check-grid-frozen-fault:
 	cat build/fault/check_grid_frozen.log
 	grep -q 'check_grid_frozen: FAIL 2 supply shapes differ' build/fault/check_grid_frozen.log
 	@echo "check_grid_frozen: fails on a moved strap, as it must"
+
+# FROZEN CLOCK WIRES
+# The production and muting revisions keep the wires of every clock net of their start, which
+# sign-off's frozen clock_tree does not compare. A leaf that gains new sinks in mute takes new
+# wires, and is listed.
+CLOCK_DEFS := build/clock_wires/$(GRID_VARIANT)
+check-clock-frozen:
+	mkdir -p $(CLOCK_DEFS)
+	CLOCK_ODB=$(GRID_BASE_ODB) CLOCK_DEF=$(CLOCK_DEFS)/start.def openroad -no_init -exit -threads 1 flow/clock_def.tcl
+	CLOCK_ODB=$(GRID_ODB) CLOCK_DEF=$(CLOCK_DEFS)/final.def openroad -no_init -exit -threads 1 flow/clock_def.tcl
+	python3 flow/check_clock_wires.py $(CLOCK_DEFS)/start.def $(CLOCK_DEFS)/final.def
+
+# The same check seen to fail: the start with one clock leaf's wires taken off must fail it.
+check-clock-frozen-fault:
+	mkdir -p build/fault
+	CLOCK_ODB=$(GRID_BASE_ODB) CLOCK_DEF=build/fault/clock_cut.def openroad -no_init -exit -threads 1 \
+	  flow/cut_clock_wire.tcl
+	CLOCK_ODB=$(GRID_BASE_ODB) CLOCK_DEF=build/fault/clock_start.def openroad -no_init -exit -threads 1 \
+	  flow/clock_def.tcl
+	python3 flow/check_clock_wires.py build/fault/clock_start.def build/fault/clock_cut.def \
+	  > build/fault/check_clock_wires.log 2>&1; test $$? -eq 1
+	cat build/fault/check_clock_wires.log
+	grep -q 'check_clock_wires: FAIL 1 of [0-9]* clock nets have other wires' build/fault/check_clock_wires.log
+	@echo "check_clock_wires: fails on a clock leaf without its wires, as it must"
 
 # SIGN-OFF
 # From a clean checkout, the five revisions to GDS and their hand-off views, then signoff and the
@@ -754,8 +785,8 @@ SIGNOFF_eco := signoff/mykonos_sfb_eco.toml
 SIGNOFF_mute := signoff/mykonos_sfb_mute.toml
 SIGNOFF_compact := signoff/mykonos_sfb_compact.toml
 SIGNOFF_compact_metal := signoff/mykonos_sfb_compact_metal.toml
-OWN_CHECKS_eco := check-grid-frozen check-grid-frozen-fault
-OWN_CHECKS_mute := check-grid-frozen
+OWN_CHECKS_eco := check-grid-frozen check-grid-frozen-fault check-clock-frozen check-clock-frozen-fault
+OWN_CHECKS_mute := check-grid-frozen check-clock-frozen
 OWN_CHECKS_compact_metal := mask-report
 CHAINS_mute := $(WORK)/results/asap7/mykonos_sfb/mute-route/scan_chains.txt
 RTL_mute = $(MUTE_RTL)

@@ -85,8 +85,17 @@ set_false_path -from [get_ports {scan_in[*]}]
 set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_input_delay {*}$axi_edge 0 [get_ports s_axi_aresetn]
 
-# Both resets come from outside without a clock relation and enter through two-flop synchronisers,
-# so only the wire to the first stage is bounded, by one core period, and it has no hold check.
+# Both resets come from outside without a clock relation. Each enters its domain through a
+# two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so
+# every wire from them to a flop is bounded by one core period.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The same wires have no hold check, because the first stage samples them asynchronously.
+# The same wires have no hold check, because the first stage samples them asynchronously. The
+# control state is also held in reset by the synchronised reset until two edges after the
+# release, so the edge at which it sees the pin change does not matter there.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn forces the five handshake outputs low through one gate each. The master samples
+# them like the other AXI outputs, so the path gets one aclk period with the 895 ps of output
+# delay taken from it, as a registered output gets.
+set_max_delay 1627.6 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]

@@ -86,3 +86,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}
 # The same wires have no hold check, because the tester holds the resets steady while the chains
 # shift.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn also gates the five handshake outputs. Those paths keep the same shift period,
+# with the 5000 ps of output delay taken from it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]

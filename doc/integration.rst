@@ -75,7 +75,8 @@ The models are written by ``write_timing_model`` from the stand-alone SDC of the
 - Use the ``func`` models for functional timing. In them ``test_mode`` and ``scan_en`` are 0, so the scan ports have no arcs.
 - Use the ``shift`` models for scan shift at 100 MHz.
 - The models hold the corner's nominal delays. The 5% on-chip variation of the block's sign-off (10% on the macros) is not in them, so the chip applies its own derates to the block's arcs as to any other cell.
-- ``rst_n`` and ``s_axi_aresetn`` appear with a setup arc against their own clock. It stands for the bound of one core period from the pin to the first synchroniser flop, which ignores clock latency inside the block, and it has no hold arc.
+- ``rst_n`` and ``s_axi_aresetn`` appear with a setup arc against their own clock. It stands for the bound of one core period from the pin to the first synchroniser flop (and, for ``s_axi_aresetn``, to the register block's control flops), which ignores clock latency inside the block, and it has no hold arc.
+- ``s_axi_aresetn`` also reaches the five AXI ready and valid outputs through one gate each, in both modes, so the chip must time it as an input to those outputs (Resets, below).
 - ``clk`` loads 10.6 fF (a BUFx24 at the root) and ``s_axi_aclk`` 0.6 fF.
 
 SDC
@@ -83,7 +84,7 @@ SDC
 
 The project's constraints (``constraints/mykonos_sfb_func.sdc`` and ``constraints/mykonos_sfb_shift.sdc``, with ``_eco`` versions for the production revision) count every port budget from the mean clock arrival at the block's registers. They source the SDC procedures of the project's sign-off tool (``/opt/signoff/sdc.tcl``), which place each delay against the register nearest that mean. Chip integration does not have these procedures, so ``flow/handoff/sdc.tcl`` resolves them on the final layout and writes one stand-alone file for each mode and corner. The procedures are removed, and each delay holds the budget plus the arrival at that register for inputs, or the budget less it for outputs. The late arrival is used for ``-max`` and the early one for ``-min``, as the reference pin gives them. Every comment and every reason on an exception is kept, the budgets stand at the end of each line (``;# 325 + 306.401``), and clocks are propagated.
 
-The numbers therefore differ by corner. A file is meant for timing the block alone with the netlist and SPEF of the same revision and corner, and on the ``base`` database of run signoff-make-b0baa44 it gave the same slack as the project's constraints on every port path within 0.01 ps (func at SS, shift at FF). The only exception is five paths in shift mode from ``s_axi_aresetn`` straight to the AXI ready and valid outputs, which test mode makes combinational. Under the reset's ``set_max_delay -ignore_clock_latency`` the tool drops the reference register's arrival from the output delay, while the stand-alone number keeps it, so the stand-alone file reads more slack there by that arrival (180 ps at FF), against a bound of 10 ns.
+The numbers therefore differ by corner. A file is meant for timing the block alone with the netlist and SPEF of the same revision and corner, and on the ``base`` database of run signoff-make-b0baa44 it gave the same slack as the project's constraints on every port path within 0.01 ps (func at SS, shift at FF). The only exception is the five paths from ``s_axi_aresetn`` straight to the AXI ready and valid outputs, which are combinational in both modes. Under the reset's ``set_max_delay -ignore_clock_latency`` the tool drops the reference register's arrival from the output delay, while the stand-alone number keeps it, so the stand-alone file reads more slack on them by that arrival. In shift mode that run gave 180 ps at FF, against a bound of 10 ns. The bound in func mode is 1627.6 ps.
 
 The mean arrivals are the figures to balance the chip's tree against. Measured by sign-off on
 both revisions in the release 1.0 run (``runs/release-1.0.rst``), in ps:
@@ -186,9 +187,10 @@ The two clocks are synchronous, and every path between them is timed without a s
 Resets
 ------
 
-- ``rst_n`` resets the core and ``s_axi_aresetn`` the register block. Both are active low and pass through a two-flop synchroniser on their own clock, so they may come from any source, but they act only on clock edges. The clock must run while a reset is asserted and released.
+- ``rst_n`` resets the core and ``s_axi_aresetn`` the register block. Both are active low and may be asserted at any time, from any source. Each passes through a two-flop synchroniser on its own clock, which synchronises its release, so the clock must run while a reset is asserted and released.
 - Each reset must stay low for at least two cycles of its own clock (1.63 ns for ``rst_n``, 3.26 ns for ``s_axi_aresetn``), so that the synchroniser captures it on at least one edge.
-- The wire from each reset pin to its first synchroniser flop is bounded by one core period inside the block (10 ns in shift), with no hold check.
+- The wire from each reset pin to its first synchroniser flop, and from ``s_axi_aresetn`` to the register block's control flops, is bounded by one core period inside the block (10 ns in shift), with no hold check.
+- ``s_axi_aresetn`` also drives ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` through one gate each, so that they are 0 from the moment it falls. The chip must time it as an input to those five outputs. Each path is constrained to one aclk period (1627.6 ps) with the 895 ps output budget taken from it, so it may take at most 732.6 ps inside the block. In shift mode the figures are 10 ns and 5 ns.
 - Either reset may be asserted alone at any time, in traffic. No order between them is needed, and both must be asserted at power-up. A core reset alone keeps the settings and both coefficient sets. An AXI reset alone returns every setting to its default, and the output is zero until the block is configured again.
 - In ``test_mode`` both resets bypass the synchronisers and act from the pins directly, and the tester must hold them steady while the chains shift.
 

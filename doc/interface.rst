@@ -163,7 +163,7 @@ South edge
    * - ``s_axi_aresetn``
      - in
      - 1
-     - AXI reset, active low, synchronous
+     - AXI reset, active low, may be asserted at any time and forces the ready and valid outputs low at once
    * - ``test_mode``
      - in
      - 1
@@ -343,13 +343,11 @@ Fields
    * - SET_SELECT
      - Coefficient set for the blocks that reach the PPN afterwards. Not shadowed, and it takes effect without a commit.
    * - SET_IN_USE
-     - Set of the block whose coefficients the PPN reads in this cycle, or SET_SELECT when the PPN reads none.
+     - Set of the block whose coefficients the PPN reads in this cycle, or SET_SELECT when the PPN reads none. A block's set shows at edges 88 to 151 of the block (edge 0 is its start edge), in a STATUS read or a low-half check at that edge.
    * - CORE_IN_RESET
      - 1 while the register block sees the core in reset.
-   * - ERR_MISSING
-     - A slot inside a block had ``sb_valid`` low. Sticky, cleared by writing 1 or by a core reset. An AXI reset alone keeps it.
-   * - ERR_START
-     - A start came inside a block. Sticky, cleared by writing 1 or by a core reset. An AXI reset alone keeps it.
+   * - ERR_MISSING, ERR_START
+     - ERR_MISSING is set when a slot inside a block had ``sb_valid`` low, and ERR_START when a start came inside a block. Both are sticky, cleared by writing 1 or by a core reset, and an AXI reset alone keeps them. A slot sampled at the pins at edge ``e`` shows in a read whose ``s_axi_rvalid`` rises at edge ``e + 2`` or later, and in no earlier one.
    * - ENABLE, FIRST, LAST
      - Group ``g`` covers subbands FIRST to LAST when ENABLE is 1. A group with FIRST above LAST is disabled.
    * - Weights
@@ -412,7 +410,7 @@ The low-half buffer holds the last accepted low half, whatever its address, and 
 AXI transactions
 ----------------
 
-The slave handles one transaction at a time and never has two in flight. It accepts a write only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and raises ``s_axi_awready`` and ``s_axi_wready`` together for one aclk cycle. Every ready and valid output comes from a flop, so each handshake costs one aclk cycle more than a combinational slave would need. All of them are forced low in every cycle in which the synchronised AXI reset is high, its first cycle included.
+The slave handles one transaction at a time and never has two in flight. It accepts a write only when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and raises ``s_axi_awready`` and ``s_axi_wready`` together for one aclk cycle. Every ready and valid output comes from a flop gated by ``s_axi_aresetn``, so each handshake costs one aclk cycle more than a combinational slave would need. With ``A`` the first aclk edge that samples ``s_axi_aresetn`` low and ``R`` the first that samples it high, all five outputs are 0 in every cycle in which ``s_axi_aresetn`` is low, from the moment it falls, and stay 0 up to edge ``R + 4``, the first at which the slave samples a request again.
 
 A request is offered at the first aclk edge that samples it (both write valids, or ``s_axi_arvalid``). With the slave idle at the offer edge ``o``, the timing is as follows, in core edges.
 
@@ -430,15 +428,15 @@ A request is offered at the first aclk edge that samples it (both write valids, 
    * - High-half write
      - after ``o`` until ``o + 2``
      - ``o + 2``
-     - ``o + 8`` at the earliest
+     - ``o + 8`` at the earliest, ``o + 6`` when a core reset answers SLVERR
    * - Coefficient read
      - after ``o`` until ``o + 2``
      - ``o + 2``
-     - ``o + 10`` at the earliest
+     - ``o + 10`` at the earliest, ``o + 6`` when a core reset answers SLVERR
 
 A coefficient access waits for the core, which may take as long as the input traffic gives the PPN no gap. After the response handshake the slave samples the next request at the following aclk edge.
 
-Responses are OKAY or SLVERR. ``s_axi_rdata`` is not reset and holds the value of the last read. It is 0 after a read of an unmapped address and after a coefficient read that a core reset turns into SLVERR.
+Responses are OKAY or SLVERR. ``s_axi_rdata`` is not reset and holds the value of the last read. A read that an AXI reset drops may leave its data there. It is 0 after a read of an unmapped address and after a coefficient read that a core reset turns into SLVERR.
 
 
 Where requests meet
@@ -450,7 +448,7 @@ Where requests meet
    * - Requests
      - Outcome
    * - A write (address and data) and a read presented in the same cycle while the slave is idle
-     - The write goes first. The read is accepted after the write response has been taken.
+     - The write goes first, here and at every later edge at which the slave is idle, so the read waits as long as the master presents a new write at each of them.
    * - A write address without its data, and a read
      - The read is accepted. The write waits for its data and for the read to finish.
    * - Any request while a transaction is in flight
@@ -466,7 +464,7 @@ Where requests meet
    * - COMMIT and SET_SELECT in one CTRL write
      - Both take effect at the same aclk edge.
    * - An error event and the W1C clear of the same bit
-     - The clear acts at one clk edge only, the first after the edge at which ``s_axi_bvalid`` of the STATUS write rises. An event whose slot is sampled at the pins at that bvalid edge or later keeps the bit set, and one sampled earlier is cleared. The testbench accepts either outcome for an event sampled from the offer edge of the write until 8 cycles after its response.
+     - The clear acts at one clk edge only, the first after the edge at which ``s_axi_bvalid`` of the STATUS write rises. An event whose slot is sampled at the pins at that bvalid edge or later keeps the bit set, and one sampled earlier is cleared.
    * - ``rst_n`` alone with a coefficient access in flight
      - Exactly one response. OKAY means the access was performed (a read returns the word). SLVERR means nothing was written and the read data are 0. The abandoned request is never performed later.
    * - ``rst_n`` alone with a settings access in flight
@@ -482,18 +480,20 @@ Where requests meet
    * - A block start at the third clk edge that samples ``rst_n`` high (the first cycle after the core reset)
      - Taken as a normal block.
    * - ``s_axi_aresetn`` alone with a transaction in flight
-     - The transaction is dropped without a response. A coefficient write whose macro cycle has passed stays written, otherwise nothing is written.
+     - A transaction whose handshake came before ``A`` is dropped without a response. A register write whose handshake edge is ``A - 2`` is still performed at ``A``, the edge at which its ``s_axi_bvalid`` would rise, so a W1C clear there stays performed. A coefficient access is abandoned at ``A``, so a coefficient write whose macro cycle has passed stays written, otherwise nothing is written.
    * - ``s_axi_aresetn`` alone and the error flags
      - ERR_MISSING and ERR_START keep their value, and STATUS shows them once the slave leaves reset.
    * - ``s_axi_aresetn`` alone with blocks in flight
      - Framing and latency do not change. The settings and the clear bits follow the table below. Blocks that start before the defaults are active have unspecified content, because they may reach the PPN with SET_SELECT reset to 0.
+   * - A request whose handshake edge samples ``s_axi_aresetn`` low
+     - Not transferred, because its ready is 0 at that edge, and it has no effect. For example, a W1C of STATUS whose ready rose after its offer edge ``o`` and whose edge ``o + 2`` samples the reset leaves ERR_MISSING set.
    * - A request presented while the AXI domain leaves reset
-     - The ready outputs stay low. The slave samples requests again from the third aclk edge that samples ``s_axi_aresetn`` high (the first aclk cycle after the AXI reset), and a request there is performed normally.
+     - The slave samples requests again from edge ``R + 4``, the third aclk edge that samples ``s_axi_aresetn`` high, and a request there is performed normally.
 
 Settings changes
 ~~~~~~~~~~~~~~~~
 
-Every write outside the coefficient window takes effect at the aclk edge at which its ``s_axi_bvalid`` rises (``o + 4`` with the slave idle). A value that changes at an edge is seen as the old value by a block that samples it at that same edge. A block uses one side of every change for all its samples. Edge 0 below is the block's start edge, ``A`` the first aclk edge that samples ``s_axi_aresetn`` low and ``R`` the first that samples it high.
+Every write outside the coefficient window takes effect at the aclk edge at which its ``s_axi_bvalid`` rises (``o + 4`` with the slave idle). A value that changes at an edge is seen as the old value by a block that samples it at that same edge. A block uses one side of every change for all its samples. Edge 0 below is the block's start edge, and ``A`` and ``R`` are as in AXI transactions above. The edges are exact.
 
 .. list-table::
    :header-rows: 1
@@ -501,34 +501,28 @@ Every write outside the coefficient window takes effect at the aclk edge at whic
    * - Change
      - Sampled for a block at
      - The block uses the new value when
-     - The testbench accepts either value for start edges
    * - COMMIT
      - edge 0, by the ingress
      - bvalid rises before edge 0. A commit whose edge is edge 0 gives the old settings.
-     - from the offer edge of the CTRL write until 8 cycles after its response
    * - SET_SELECT
      - edge 87, by the PPN
      - bvalid rises at edge 86 or earlier
-     - from 150 cycles before the offer edge until 8 cycles after the response
    * - AXI reset, settings to defaults
      - edge 0
      - edge 0 is ``A + 5`` or later (the defaults are active after ``A + 4``)
-     - from ``A`` until ``A + 16``
    * - AXI reset, SET_SELECT to set 0
      - edge 87
      - edge 87 is ``A + 5`` or later
-     - from ``A - 150`` until ``A + 16``
    * - AXI reset, clear bit
      - the cycle after edge 0, by the ingress
      - edge 0 lies from ``A + 3`` to ``R + 2``, or the block is its stream's first to start after ``R + 2``
-     - from ``A`` until ``A + 16``
 
-Outside each window the outcome is fixed: the old value before it and the new value after it. A block that carries the clear bit sees no history from before it, so every block that starts from ``A + 5`` on gives zero output until the block is configured again. The testbench checks for zero output from ``A + 16`` on.
+A block that carries the clear bit sees no history from before it, so every block that starts from ``A + 5`` on gives zero output until the block is configured again.
 
 Resets at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-Both resets are synchronised by two flops of their own clock, and the port follows the synchronised reset. With ``a`` the first clk edge that samples ``rst_n`` low and ``r`` the first that samples it high, the core is in reset in the cycles after edge ``a + 1`` up to edge ``r + 1``.
+Both resets are synchronised by two flops of their own clock, and each port follows its synchronised reset. The AXI ready and valid outputs are also gated by the ``s_axi_aresetn`` pin itself. With ``a`` the first clk edge that samples ``rst_n`` low and ``r`` the first that samples it high, the core is in reset in the cycles after edge ``a + 1`` up to edge ``r + 1``.
 
 .. list-table::
    :header-rows: 1
@@ -546,7 +540,7 @@ Both resets are synchronised by two flops of their own clock, and the port follo
      - a read whose ``s_axi_rvalid`` rises at edge ``a + 3`` or later reads the error bits 0, and CORE_IN_RESET 1 up to edge ``r + 3``
      - a read whose ``s_axi_rvalid`` rises at edge ``r + 4`` or later reads CORE_IN_RESET 0
    * - ``s_axi_*``
-     - with ``A`` and ``R`` as in the settings changes above, the ready and valid outputs are 0 after edge ``A + 2`` until edge ``R + 2``
+     - with ``A`` and ``R`` as in AXI transactions above, the ready and valid outputs are 0 in every cycle in which ``s_axi_aresetn`` is low, from its fall, and up to edge ``R + 4``
      - requests are sampled from edge ``R + 4``, every setting reads its reset value, and STATUS keeps the error bits
 
 In ``test_mode`` the synchronisers are bypassed and both resets act from the port directly.
@@ -558,7 +552,7 @@ Revision ``mute`` adds STREAM_MUTE at 0x040, and ID reads 0x5346_4202 there, so 
 
 Muting gates the output only. The ingress, the sharpening, the IDFT, the bank history and the PPN run on, so the first block after a stream is unmuted equals the output that the model gives for the same input without any mute. A block is muted whole or not at all.
 
-Each output block takes its stream's bit once, at edge 146 of the block, the edge before the one at which ``td_start`` rises (edge 0 is the block's start edge, as in the settings changes above, and ``td_start`` is high in cycle 148). It is taken from the commutator's read side, which knows the stream of the next block one cycle before its first sample reaches the output registers, and held in the egress for the block's 64 samples. A write to STREAM_MUTE takes effect at the aclk edge at which its ``s_axi_bvalid`` rises, like every other write, so a block uses the new value when that edge is edge 145 or earlier, and the old value when it is edge 146 or later. The outcome is exact: the testbench accepts no window.
+Each output block takes its stream's bit once, at edge 146 of the block, the edge before the one at which ``td_start`` rises (edge 0 is the block's start edge, as in the settings changes above, and ``td_start`` is high in cycle 148). It is taken from the commutator's read side, which knows the stream of the next block one cycle before its first sample reaches the output registers, and held in the egress for the block's 64 samples. A write to STREAM_MUTE takes effect at the aclk edge at which its ``s_axi_bvalid`` rises, like every other write, so a block uses the new value when that edge is edge 145 or earlier, and the old value when it is edge 146 or later.
 
 An AXI reset clears MUTE at edge ``A + 4``, with the other settings, and leaves a block that took its bit at edge ``A + 4`` or earlier as it was. Blocks that started by edge ``A + 4`` still carry the old settings, and they take their bits up to edge ``A + 150``. So that none of them transmits on a stream that was muted, muting is sticky from edge ``A + 4`` to edge ``R + 151`` (the reset and the 148 cycles after it): a block whose edge 146 lies in that span is muted when its stream's bit was 1 at any edge from ``A + 3`` to its edge 146, both included, as the core sampled the bit there. A core reset ends the span at its first edge (``a + 2``), unless the core sees the AXI domain in reset at that edge (``axi_in_reset``, from edge ``A + 4`` to ``R + 3``); then the span goes on, and its memory starts again from the bit as sampled at edge ``r + 1``. The blocks of a core reset are lost, so this shows only in blocks that start after it. A block that starts after edge ``A + 4`` gives zero output until the block is configured again, so being muted by the span changes none of its samples. A core reset alone leaves MUTE as it is.
 
@@ -568,12 +562,9 @@ An AXI reset clears MUTE at edge ``A + 4``, with the other settings, and leaves 
    * - Change
      - Sampled for a block at
      - The block uses the new value when
-     - The testbench accepts either value for start edges
    * - STREAM_MUTE
      - edge 146, by the egress
      - bvalid rises at edge 145 or earlier
-     - none
    * - AXI reset, MUTE to 0
      - edge 146
      - edge 146 is ``R + 152`` or later; from ``A + 4`` to ``R + 151`` muting is sticky, as above
-     - none

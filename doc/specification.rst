@@ -43,7 +43,7 @@ Lowest-numbered means the lowest group index, not the lowest subband. A single g
 
    y[k] = sat16(rnd(ws * m[k] + wn * (m[k-1] + m[k+1]), 14))      with m[-1] = m[64] = 0
 
-Pass-through is exact because ``rnd(16384 * m, 14) = m``. Only the edges and the subbands just outside them change, so an impulse inside a group never spreads to its neighbours.
+Pass-through is exact because ``rnd(16384 * m, 14) = m``. Only the edges and the subbands just outside them change, so an impulse on a subband that is neither an edge nor beside one stays on its subband.
 
 IDFT
 ~~~~
@@ -265,18 +265,24 @@ The s_axi_aclk tree is built to the insertion delay of the clk tree, and the pro
 Resets
 ------
 
-``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both are active low and fully synchronous. Each passes through a two-flop synchroniser (``sfb_reset_sync``) clocked by its own domain, so a reset needs a running clock, and no flop has an asynchronous reset. Datapath registers have no reset. Valid bits, counters, state machines and settings have a synchronous one. Each domain sees the other's reset as a level from a core flop.
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both are active low. Each passes through a two-flop synchroniser (``sfb_reset_sync``) clocked by its own domain, so a reset needs a running clock, and no flop has an asynchronous reset. Datapath registers have no reset. Valid bits, counters, state machines and settings have a synchronous one. Each domain sees the other's reset as a level from a core flop.
 
 - ``core_in_reset`` is the core reset OR the core reset delayed by one cycle, registered on ``clk``. It rises one core cycle after the core reset, is high for at least two core cycles, so that an s_axi_aclk edge sees even a one-cycle core reset, and clears two core cycles after the core reset falls.
 - ``axi_in_reset`` is ``axi_rst`` registered on ``clk``. It follows ``axi_rst`` by one core cycle and is high for whole aclk cycles.
 
-While a domain is in reset its port accepts nothing. The ingress ignores ``sb_*``, and the AXI slave holds its ready and valid outputs low in every cycle in which ``axi_rst`` is high. All settings, shadow and active, and SET_SELECT live in the register block and are reset by ``s_axi_aresetn`` alone.
+While a domain is in reset its port accepts nothing. The ingress ignores ``sb_*``, and the AXI slave holds its ready and valid outputs low while ``s_axi_aresetn`` is low and until its control state leaves reset. All settings, shadow and active, and SET_SELECT live in the register block and are reset by ``s_axi_aresetn`` alone.
+
+``s_axi_aresetn`` may be asserted at any time, and the slave must then drive its valid outputs low (AMBA AXI and ACE Protocol Specification, IHI 0022, section on reset). ``axi_rst`` acts only two aclk edges after the first edge that samples the pin low, so the pin also reaches the register block directly, ahead of the synchroniser.
+
+- Each of ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` is its flop ANDed with the pin, so all five are 0 in every cycle in which the pin is low, whatever the clocks do. ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` are not gated.
+- The control state (``state``, ``is_write``, the ready and valid flops, ``response_error`` and ``coef_request``) is reset at every aclk edge that samples the pin low and while ``axi_rst`` is high. A request whose handshake edge samples the pin low is not transferred, and the slave samples requests again at the second aclk edge after the first that samples the pin high.
+- Settings, SET_SELECT, the low-half buffer and the core's clear flags follow ``axi_rst`` alone, as below.
 
 Core reset alone
    The pipeline valids, the block framing, the history counts, the write bank pointers, the core's error flags and the per-stream clear flags are cleared. Clearing the clear flags is harmless, because the history counts are cleared with them. Blocks in flight are lost. Settings, SET_SELECT and the macro contents stay, so the blocks after the reset are filtered as before it. A coefficient access in flight ends with SLVERR unless the core had already performed it, as the coefficient port handshake below describes.
 
 AXI reset alone
-   Every setting returns to its default (all groups off, set 0 selected), and a transfer in flight is dropped. The INNER and OUTER weights return to 0x0000_4000 (self weight 1.0, neighbour weight 0) in both copies in revision ``compact_metal``, and to 0 in the other revisions. A coefficient write whose macro cycle has passed stays written, and a pending one is abandoned. The error flags belong to the core and are kept. The core keeps a clear flag for each stream, set in every cycle in which ``axi_in_reset`` is high. A block's clear bit is ``flag[stream] | axi_in_reset`` in the cycle after its start edge, when the ingress opens it, and the block clears its stream's flag unless ``axi_in_reset`` is still high. The clear bit rides with the start marker and zeroes the stream's history at the PPN. A block already in the pipeline during the reset therefore cannot leave history behind, and every block that starts once the defaults are active gives zero output until the block is configured again. ``axi_in_reset`` must be high in the core no later than the first core cycle in which the active settings read as defaults, and the registered level of ``axi_rst`` meets this by one core cycle.
+   Every setting returns to its default (all groups off, set 0 selected). The INNER and OUTER weights return to 0x0000_4000 (self weight 1.0, neighbour weight 0) in both copies in revision ``compact_metal``, and to 0 in the other revisions. A transfer in flight is dropped without a response. A register write whose response would rise at the first aclk edge that samples the pin low is still performed at that edge. ``coef_request`` falls at the same edge, so a coefficient write whose macro cycle has passed stays written, and a pending one is abandoned. The error flags belong to the core and are kept. The core keeps a clear flag for each stream, set in every cycle in which ``axi_in_reset`` is high. A block's clear bit is ``flag[stream] | axi_in_reset`` in the cycle after its start edge, when the ingress opens it, and the block clears its stream's flag unless ``axi_in_reset`` is still high. The clear bit rides with the start marker and zeroes the stream's history at the PPN. A block already in the pipeline during the reset therefore cannot leave history behind, and every block that starts once the defaults are active gives zero output until the block is configured again. ``axi_in_reset`` must be high in the core no later than the first core cycle in which the active settings read as defaults, and the registered level of ``axi_rst`` meets this by one core cycle.
 
 Handshakes between the domains are level request and acknowledge pairs that return to idle together. A side abandons a transfer when it sees the other side in reset. Toggles are not used, because a reset of one side alone would turn a stale toggle into a false event.
 
@@ -411,7 +417,7 @@ Ports
      - shift 50% of 10 ns
      - 5 ns
 
-The inside figures are the period less the external budget and the setup uncertainty of the port's clock. Budgets count from the mean clock arrival at the port registers, so the port registers sit at their pins and the project's scripts report their skew. Every input is driven by BUFx4_ASAP7_75t_R and every output other than ``td_*`` loads 5 fF. The resets are bounded by a ``set_max_delay`` of one core period. At 37 pins on 100 um and 112 pins on 200 um the pin pitch is at least 1.8 um, far above the track pitch.
+The inside figures are the period less the external budget and the setup uncertainty of the port's clock. Budgets count from the mean clock arrival at the port registers, so the port registers sit at their pins and the project's scripts report their skew. Every input is driven by BUFx4_ASAP7_75t_R and every output other than ``td_*`` loads 5 fF. The resets are bounded by a ``set_max_delay`` of one core period to their flops. The paths from ``s_axi_aresetn`` to the five AXI ready and valid outputs get one aclk period less the 895 ps output budget, 732.6 ps inside the block. At 37 pins on 100 um and 112 pins on 200 um the pin pitch is at least 1.8 um, far above the track pitch.
 
 Hold and ECO room
 ~~~~~~~~~~~~~~~~~

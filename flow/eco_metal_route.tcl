@@ -137,13 +137,7 @@ dict for {name net} $held {
   dict set wires $name [hold_net $net]
 }
 
-# The access points that the last route stored stop the router (DRT-0300) once the nets that
-# they served are special, so they are cleared and found again.
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
+clear_access_points $block
 
 # ROUTING
 # The new wires stay on M1 to M5, so that V5 and every layer above keep every shape.

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source flow/held_wires.tcl
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 read_sdc $::env(ECO_SDC)
@@ -77,6 +78,24 @@ proc restore_guides {block saved} {
   puts "eco: [dict size $saved] nets keep their $count guides"
 }
 
+# CLOCK NETS
+# The production and muting revisions keep the frozen clock tree's wires. With ECO_HOLD_CLOCKS
+# every clock net keeps its wires through the round and is held as special wires while the
+# signal nets are routed, so that the router neither routes it again nor moves it, and it gets
+# its own wire back afterwards.
+set hold_clocks [expr {[info exists ::env(ECO_HOLD_CLOCKS)] && $::env(ECO_HOLD_CLOCKS)}]
+set clock_nets {}
+if {$hold_clocks} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+      dict set clock_nets [$net getName] $net
+    }
+  }
+  if {![llength $clock_nets]} {
+    error "eco: no routed clock net to hold"
+  }
+}
+
 set unrouted [unrouted_nets $block]
 if {$::env(ECO_REROUTE_ALL) && $unrouted > 0} {
   set keep_guides [expr {[info exists ::env(ECO_KEEP_GUIDES)] && $::env(ECO_KEEP_GUIDES)}]
@@ -84,7 +103,7 @@ if {$::env(ECO_REROUTE_ALL) && $unrouted > 0} {
     set saved [saved_guides $block]
   }
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $clock_nets [$net getName]]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
@@ -98,6 +117,17 @@ if {$::env(ECO_REROUTE_ALL) && $unrouted > 0} {
 }
 puts "eco: $unrouted nets to route"
 
+set clock_wires {}
+set clock_shapes {}
+if {$hold_clocks && $unrouted > 0} {
+  dict for {name net} $clock_nets {
+    dict set clock_shapes $name [wire_shapes $net]
+    dict set clock_wires $name [hold_net $net]
+  }
+  clear_access_points $block
+  puts "eco: [dict size $clock_nets] clock nets held"
+}
+
 # DETAILED ROUTING
 # The router can stop on a pin of an untouched net that has lost its access point beside a new
 # cell (DRT-1231). Such nets lose their wires too, and the database is written for another
@@ -107,6 +137,9 @@ if {$unrouted > 0} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1}]
   set output [utl::teeStringEnd]
+  dict for {name wire} $clock_wires {
+    release_net [dict get $clock_nets $name] $wire
+  }
   if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
     if {![llength $pins]} {
@@ -114,6 +147,9 @@ if {$unrouted > 0} {
     }
     foreach {line pin} $pins {
       set net [[[$block findInst [file dirname $pin]] findITerm [file tail $pin]] getNet]
+      if {[dict exists $clock_nets [$net getName]]} {
+        error "eco: held clock net [$net getName] has no access at $pin"
+      }
       puts "eco: [$net getName] at $pin loses its wires for the next session"
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -125,6 +161,16 @@ if {$unrouted > 0} {
 }
 if {![design_is_routed]} {
   error "eco: nets left unrouted"
+}
+set changed 0
+dict for {name shapes} $clock_shapes {
+  if {[wire_shapes [$block findNet $name]] ne $shapes} {
+    puts "eco: clock net $name changed its wires"
+    incr changed
+  }
+}
+if {$changed} {
+  error "eco: $changed held clock nets changed their wires"
 }
 if {$unrouted > 0} {
   set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]

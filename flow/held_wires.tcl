@@ -72,3 +72,13 @@ proc release_net {net wire} {
   }
   $wire attach $net
 }
+
+# The access points that the last route stored stop the router (DRT-0300) once the nets that
+# they served are special, so they are cleared and found again.
+proc clear_access_points {block} {
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+}

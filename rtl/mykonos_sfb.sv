@@ -101,6 +101,7 @@ module mykonos_sfb #(
 
   sfb_regs regs (
     .s_axi_aclk      (s_axi_aclk),
+    .s_axi_aresetn   (s_axi_aresetn),
     .axi_rst         (axi_rst),
     .scan_en         (scan_en),
     .s_axi_awvalid   (s_axi_awvalid),

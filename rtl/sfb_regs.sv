@@ -1,6 +1,7 @@
 // AXI4-Lite register block holding the settings and the coefficient window.
 module sfb_regs (
   input  logic              s_axi_aclk,
+  input  logic              s_axi_aresetn,   // pin, ahead of the synchroniser
   input  logic              axi_rst,
   input  logic              scan_en,
 
@@ -77,12 +78,19 @@ module sfb_regs (
   assign write_offered = s_axi_awvalid && s_axi_wvalid;
   assign read_offered = s_axi_arvalid && !write_offered;
 
-  // The handshake outputs come from flops and are forced low for the whole reset, including its first cycle.
-  assign s_axi_awready = awready_reg && !axi_rst;
-  assign s_axi_wready = awready_reg && !axi_rst;
-  assign s_axi_arready = arready_reg && !axi_rst;
-  assign s_axi_bvalid = bvalid_reg && !axi_rst;
-  assign s_axi_rvalid = rvalid_reg && !axi_rst;
+  // The synchronised reset arrives two edges after the pin falls. The pin therefore forces the
+  // handshake outputs low at once and resets the control state at the first edge that samples it,
+  // so that no response is held and no request is performed once the master is in reset. The
+  // control state stays in reset until the synchronised reset ends.
+  logic control_reset;
+
+  assign control_reset = axi_rst || !s_axi_aresetn;
+
+  assign s_axi_awready = awready_reg && s_axi_aresetn;
+  assign s_axi_wready = awready_reg && s_axi_aresetn;
+  assign s_axi_arready = arready_reg && s_axi_aresetn;
+  assign s_axi_bvalid = bvalid_reg && s_axi_aresetn;
+  assign s_axi_rvalid = rvalid_reg && s_axi_aresetn;
   assign s_axi_bresp = {response_error, 1'b0};
   assign s_axi_rresp = {response_error, 1'b0};
 
@@ -134,7 +142,7 @@ module sfb_regs (
 
   // CONTROL
   always_ff @(posedge s_axi_aclk) begin
-    if (axi_rst) begin
+    if (control_reset) begin
       state <= IDLE;
       is_write <= 1'b0;
       awready_reg <= 1'b0;

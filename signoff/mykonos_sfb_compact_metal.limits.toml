@@ -11,6 +11,7 @@ top_layer = "M7"                # signals on M1 to M7
 top_supply_layer = "M9"         # power on M8 and M9
 
 [power]
+corner = "SS"                   # the IR target stands at SS, 0.63 V, 100 C, as every target does
 macro_mw = { fakeram7_256x32 = 3.0, fakeram7_128x64 = 3.0, fakeregfile_64x64 = 4.0 }
 
 [timing]

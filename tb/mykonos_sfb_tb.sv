@@ -649,6 +649,13 @@ module mykonos_sfb_tb;
     s_axi_rready = 1'b0;
   endtask
 
+  // AXI reset rule: a slave drives BVALID and RVALID low while ARESETn is low, from the moment it falls.
+  // Checked at the clk edge, after the pins that the bench drives at the falling edge have settled.
+  always @(posedge clk) begin
+    if (axi_armed && s_axi_aresetn === 1'b0 && (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1))
+      fail($sformatf("bvalid %b rvalid %b while s_axi_aresetn is low", s_axi_bvalid, s_axi_rvalid));
+  end
+
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output int response, output int present_label, output int response_label);
     bit address_done = 0;
@@ -1733,6 +1740,73 @@ module mykonos_sfb_tb;
   endtask
 
   // AXI RESET
+  // A response that the master holds back when s_axi_aresetn falls
+  task automatic axi_reset_held_response(input bit is_write);
+    int waited = 0;
+    aclk_high_point();
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    if (is_write) begin
+      s_axi_awaddr = ADDR_SHIFT;
+      s_axi_wdata = 32'h0000_0005;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      write_busy = 1;
+    end else begin
+      s_axi_araddr = ADDR_ID;
+      s_axi_arvalid = 1'b1;
+      read_busy = 1;
+    end
+    while ((is_write ? s_axi_bvalid : s_axi_rvalid) !== 1'b1 && waited < 100) begin
+      aclk_low_point();
+      if ((is_write ? s_axi_awready : s_axi_arready) === 1'b1) begin
+        aclk_high_point();
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      waited++;
+    end
+    if (waited >= 100)
+      fail($sformatf("no %s response to hold back", is_write ? "write" : "read"));
+    repeat (3)
+      aclk_high_point();
+    axi_reset_assert();
+    repeat (4)
+      aclk_high_point();
+    axi_reset_release();
+    repeat (4)
+      aclk_high_point();
+    write_busy = 0;
+    read_busy = 0;
+  endtask
+
+  // A W1C of STATUS that the slave has sampled, cut by s_axi_aresetn before its handshake edge. The
+  // master drives its valids low in reset, so nothing was transferred and ERR_MISSING stays set.
+  task automatic axi_reset_before_handshake();
+    send_faulty_block(1, 12000, 64'h0000_0000_0000_0100, '0);
+    drain();
+    check_status(32'h0000_0100, 32'h0000_0100, "before a W1C cut by an AXI reset");
+    aclk_high_point();
+    s_axi_awaddr = ADDR_STATUS;
+    s_axi_wdata = 32'h0000_0100;
+    s_axi_wstrb = 4'b0010;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_bready = 1'b1;
+    write_busy = 1;
+    axi_reset_assert();
+    repeat (4)
+      aclk_high_point();
+    axi_reset_release();
+    repeat (4)
+      aclk_high_point();
+    write_busy = 0;
+    check_status(32'h0000_0100, 32'h0000_0100, "after a W1C whose handshake edge saw the AXI reset");
+    write_register(ADDR_STATUS, 32'h0000_0300);
+  endtask
+
   task automatic run_axi_reset();
     taps_t proto;
     taps_t spare;
@@ -1827,6 +1901,11 @@ module mykonos_sfb_tb;
     $display("note: %0d blocks after an AXI reset gave zero output", zero_blocks);
     if (zero_blocks < 12)
       fail($sformatf("only %0d blocks were checked for zero output after an AXI reset", zero_blocks));
+
+    // AXI reset rule with a response held back, and a write cut before its handshake
+    axi_reset_held_response(1);
+    axi_reset_held_response(0);
+    axi_reset_before_handshake();
   endtask
 
   // FRAMING
