@@ -330,8 +330,17 @@ proc clone_driver {cell} {
   # through the database, whose changes the timer follows
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [get_property $cell ref_name]]
-  set instance [odb::dbInst_create $block $master [[sta::sta_to_db_inst $cell] getName]_clone]
-  set clone_net [odb::dbNet_create $block [[sta::sta_to_db_net $net] getName]_clone]
+  # A driver that the functional session has cloned already can be cloned again in shift mode,
+  # so a later clone takes the next free number.
+  set suffix _clone
+  set count 1
+  while {[$block findInst [[sta::sta_to_db_inst $cell] getName]$suffix] ne "NULL"
+      || [$block findNet [[sta::sta_to_db_net $net] getName]$suffix] ne "NULL"} {
+    incr count
+    set suffix _clone$count
+  }
+  set instance [odb::dbInst_create $block $master [[sta::sta_to_db_inst $cell] getName]$suffix]
+  set clone_net [odb::dbNet_create $block [[sta::sta_to_db_net $net] getName]$suffix]
   [$instance findITerm [get_property $inputs lib_pin_name]] connect [sta::sta_to_db_net [get_nets -of_objects $inputs]]
   [$instance findITerm [get_property $output lib_pin_name]] connect $clone_net
   set x 0

@@ -91,14 +91,14 @@ reason = "the block answers only OKAY (00) and SLVERR (10)"
 
 # CROSSINGS
 # The two clocks are synchronous and timed together, so only the reset ports cross.
-# s_axi_aresetn also reaches the register block's control state and its five handshake
-# outputs directly, because the synchronised reset arrives two aclk edges late
+# s_axi_aresetn also reaches the register block's control state directly, because the
+# synchronised reset arrives two aclk edges late (regs.coef_write is the transaction's
+# direction flop), and it gates the five handshake outputs, which are not registers
 [[crossing]]
 scheme = "other"
 from = ["s_axi_aresetn"]
-to = ["regs.state*", "regs.is_write*", "regs.awready_reg*", "regs.arready_reg*", "regs.bvalid_reg*",
-  "regs.rvalid_reg*", "regs.response_error*", "regs.coef_request*", "s_axi_awready", "s_axi_wready",
-  "s_axi_arready", "s_axi_bvalid", "s_axi_rvalid"]
+to = ["regs.state*", "regs.coef_write*", "regs.awready_reg*", "regs.arready_reg*", "regs.bvalid_reg*",
+  "regs.rvalid_reg*", "regs.response_error*", "regs.coef_request*"]
 modes = ["func"]
 reason = "the pin forces the handshake outputs low at once and resets the control state at the first aclk edge that samples it low, so that the slave neither answers nor performs a request once the master is in reset; the control state stays in reset under the synchronised reset until two edges after the release, so only the assertion acts here"
 
