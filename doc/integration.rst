@@ -87,7 +87,7 @@ The project's constraints (``constraints/mykonos_sfb_func.sdc`` and ``constraint
 The numbers therefore differ by corner. A file is meant for timing the block alone with the netlist and SPEF of the same revision and corner, and on the ``base`` database of run signoff-make-b0baa44 it gave the same slack as the project's constraints on every port path within 0.01 ps (func at SS, shift at FF). The only exception is the five paths from ``s_axi_aresetn`` straight to the AXI ready and valid outputs, which are combinational in both modes. Under the reset's ``set_max_delay -ignore_clock_latency`` the tool drops the reference register's arrival from the output delay, while the stand-alone number keeps it, so the stand-alone file reads more slack on them by that arrival. In shift mode that run gave 180 ps at FF, against a bound of 10 ns. The bound in func mode is 1627.6 ps.
 
 The mean arrivals are the figures to balance the chip's tree against. Measured by sign-off on
-both revisions in the release 1.0 run (``runs/release-1.0.rst``), in ps:
+both revisions in the development build relayout-b73d956 (``runs/relayout-b73d956.rst``), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -99,29 +99,30 @@ both revisions in the release 1.0 run (``runs/release-1.0.rst``), in ps:
      - FF
    * - ``clk``
      - ``base``
-     - 283.6
-     - 214.6
-     - 176.1
+     - 286.0
+     - 216.3
+     - 177.3
    * - ``clk``
      - ``eco``
-     - 283.1
-     - 214.2
-     - 175.7
+     - 288.3
+     - 218.1
+     - 178.8
    * - ``s_axi_aclk``
      - ``base``
-     - 276.1
-     - 207.3
-     - 169.1
+     - 277.6
+     - 208.4
+     - 170.1
    * - ``s_axi_aclk``
      - ``eco``
-     - 275.9
-     - 207.0
-     - 168.9
+     - 281.1
+     - 211.3
+     - 172.4
 
-The ``eco`` revision keeps the clock trees, and its mean arrivals are within 0.5 ps of the
-``base`` revision's. The difference comes from the clock nets' wires, which the production
-revision routed again with every other net, and not from its resized cells
-(``runs/eco-production.rst``). Each revision's SDC and Liberty state their own.
+The ``eco`` revision keeps the clock trees' cells and the wires of 926 of its 929 clock nets,
+and its mean arrivals are 2.3 to 3.5 ps later than the ``base`` revision's. The cause was not
+traced. The signal wires routed again beside the held clock wires, the three leaves routed again
+and one clock buffer swapped to SLVT all change the tree's load (``runs/relayout-b73d956.rst``). Each revision's SDC and Liberty state
+their own.
 
 SPEF
 ~~~~
@@ -212,7 +213,7 @@ Power
 
 VDD and VSS reach the block only through its M9 straps, which run south to north across the core. They are 1.6 um wide, VDD and VSS alternate 5.4 um apart, and each net repeats every 10.8 um. The chip grid must connect to every strap.
 
-The block's own static IR drop is limited to 2.5% of the supply per rail (17.5 mV at 0.7 V), counted from its M9 straps. In the release 1.0 run the ``base`` revision dropped 1.51% on VDD and 1.41% on VSS (10.6 and 9.9 mV) at 74.6 mW, the power of the workload at 80% load at TT, and the ``eco`` revision 1.50% and 1.41% (10.5 and 9.9 mV) at 74.7 mW. These are estimates, because they rest on the typical-only macro views and the specification's macro power. The drop of the chip grid down to the straps adds to the block's, so the chip must budget its own share on top of these figures. Both revisions have the same grid, which ``make check-grid-frozen`` compares shape by shape.
+The block's own static IR drop is limited to 2.5% of the supply per rail at SS (15.75 mV at 0.63 V), counted from its M9 straps. In the development build relayout-b73d956 the ``base`` and ``eco`` revisions dropped 2.11% (13.3 mV) and ``compact`` 1.65% (10.4 mV) on the worst rail, at 67.6 and 69.2 mW, the power of the workload at 80% load at SS. These are estimates, because they rest on the typical-only macro views and the specification's macro power. The drop of the chip grid down to the straps adds to the block's, so the chip must budget its own share on top of these figures. ``base``, ``eco`` and ``mute`` have the same grid, which ``make check-grid-frozen`` compares shape by shape.
 
 
 Neighbours

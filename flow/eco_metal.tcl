@@ -37,9 +37,19 @@ proc repeater_pins {inst} {
 # A register output as a new load takes it from the output of a buffer that the output already
 # drives, the one with the fewest loads, so that few wires are routed again, or else from the
 # register's own net. A scan flop's QN is weak, and an added wire of 15 to 30 um on it went over
-# 120 ps at SS.
+# 120 ps at SS. A tapped net loses its wires, so a branch with wire on V5 or above, which this
+# change must keep, is not taken.
+proc upper_wire {net} {
+  foreach shape [wire_shapes $net] {
+    if {[regexp {^(M[6-9]|V[5-8]|VIA[5-8])} [lindex $shape 0]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc buffered_branch {net} {
-  set branch $net
+  set branch [expr {[upper_wire $net] ? "" : $net}]
   set fewest 1000000
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -50,10 +60,13 @@ proc buffered_branch {net} {
       continue
     }
     set output [[lindex $pins 2] getNet]
-    if {[llength [$output getITerms]] < $fewest} {
+    if {[llength [$output getITerms]] < $fewest && ![upper_wire $output]} {
       set branch $output
       set fewest [llength [$output getITerms]]
     }
+  }
+  if {$branch eq ""} {
+    error "eco_metal: every branch of [$net getName] has wire on V5 or above"
   }
   return $branch
 }

@@ -37,3 +37,4 @@ Records
 - ``release-1.2.rst``: make signoff of all four revisions from an empty build folder at the release commit a305103, the detailed route lost to memory and rebuilt, and the production revision's sign-off run again in the same clone
 - ``release-1.3.rst``: make signoff of all five revisions from an empty build folder at 6e82375 with the route lock, whose ``compact_metal`` sign-off found no patched synthesis, so that 6e82375 is not a release; the mended sign-off step run in the same clone
 - ``compact-metal.rst``: the metal-only fix of the compact derivative on its spare cells: the patch, pin access and tapped nets, a first patch that failed transition, three routing rounds beside held wires judged by sign-off, the listed miss and its sign-off
+- ``relayout-b73d956.rst``: every revision laid out again from the mended AXI reset in one development build, the production round with the clock nets' wires held (attempt 1), the IR drop at SS, and the misses that stand in ``signoff/pending``

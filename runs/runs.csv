@@ -55,3 +55,6 @@ metal-3,2026-12-24,ccde23a with changes,compact_metal round 3: only clock nets a
 metal-signoff,2026-12-25,ccde23a with changes,compact_metal (round 1) sign-off with --record,+9.4 (sign-off SS),0.0,+5.4 (sign-off FF),0,"24 routing violations, 1 DRC marker (38 of 190 windows)",8527.2,61312,"SIGNOFF OPEN mykonos_sfb_compact_metal: 28 passed, routing and drc open on their pending rows; frozen pass with 56 nets routed again and no cell added, removed, resized or moved; own scripts pass; 9 masks changed (M1 to M5, V1 to V4)"
 signoff-6e82375,2026-12-25,6e82375,make signoff of all five revisions from an empty build folder in a fresh clone (not a release),+9.4 (compact_metal in the development build),0.0,+5.4 (compact_metal FF),0,1 M3.S.6 marker (compact_metal),8527.2 (compact and compact_metal),61312 (compact and compact_metal),"4 h 49 min, peak 29.6 GB, never two detailed routes at once; base eco and compact SIGNOFF PASS with --release, mute fails only on its pending row; compact_metal SIGNOFF FAIL: its patched synthesis was never built (size equiv gatesim error, record misses synth_cells) besides its two pending rows; all netlist and SPEF checksums equal handoff/*/built.txt and all 70 views byte-identical (release-1.3.rst)"
 signoff-4b543ca-compact_metal,2026-12-25,4b543ca,compact_metal's mended sign-off step alone on the databases of the 6e82375 run (by hand),+9.4 (SS),0.0,+5.4 (FF),0,1 M3.S.6 marker,8527.2,61312,"SIGNOFF FAIL with 29 passed and only routing and drc failed on the two pending rows; size, equiv, gatesim and record pass; own scripts pass (release-1.3.rst)"
+relayout-b73d956-base,2026-12-25,b73d956,base revision of the mended AXI reset: development build and sign-off with --record,+10.1 (sign-off SS),0.0,+6.2 (sign-off FF),0,0,8197.3,57696,"28 checks pass; crossings failed on its entry for the pin and passes alone with the entry of 9ce9cc5; IR 2.11% at SS; own scripts pass (relayout-b73d956.rst)"
+relayout-b73d956-eco,2026-12-25,9ce9cc5,production revision on it with the clock nets' wires held (attempt 1 of 3),+9.2 (sign-off SS),0.0,+4.0 (sign-off FF),0,"115 routing violations, 32 DRC markers (40 of 200 windows)",8204.0,57751,"SIGNOFF FAIL: routing and drc at held clock wires, frozen clock_tree (one clock buffer to SLVT), electrical 129.5 ps; check-clock-frozen fails on 3 of 929 clock nets (relayout-b73d956.rst)"
+relayout-b73d956-compact,2026-12-25,b73d956,compact derivative of the mended AXI reset,+9.5 (sign-off SS),0.0,+2.9 (sign-off FF),0,0,8609.2,62182,"SIGNOFF FAIL on electrical alone: 20 pins over 120 ps, worst 153.1 ps (relayout-b73d956.rst)"

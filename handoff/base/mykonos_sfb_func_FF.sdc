@@ -44,51 +44,60 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 176.1 ps  idft.butterfly2.line_q[0][63]$_DFF_P_/CLK  early 162.015 ps  late 190.157 ps
-#   s_axi_aclk  mean 169.1 ps  regs.state[0]$_DFF_P_/CLK  early 158.261 ps  late 179.961 ps
+#   clk         mean 177.3 ps  idft.butterfly1.line_q[29][13]$_DFF_P_/CLK  early 162.932 ps  late 191.746 ps
+#   s_axi_aclk  mean 170.1 ps  regs.outer_self[10]$_SDFF_PP0_/CLK  early 157.663 ps  late 182.573 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 515.157 [get_ports sb_*] ;# 325 + 190.157
-set_input_delay -clock clk -min 162.015 [get_ports sb_*] ;# 0 + 162.015
+set_input_delay -clock clk -max 516.746 [get_ports sb_*] ;# 325 + 191.746
+set_input_delay -clock clk -min 162.932 [get_ports sb_*] ;# 0 + 162.932
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 219.843 [get_ports td_*] ;# 410 - 190.157
-set_output_delay -clock clk -min -162.015 [get_ports td_*] ;# 0 - 162.015
+set_output_delay -clock clk -max 218.254 [get_ports td_*] ;# 410 - 191.746
+set_output_delay -clock clk -min -162.932 [get_ports td_*] ;# 0 - 162.932
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1074.961 $axi_in ;# 895 + 179.961
-set_input_delay -clock s_axi_aclk -min 158.261 $axi_in ;# 0 + 158.261
-set_output_delay -clock s_axi_aclk -max 715.039 $axi_out ;# 895 - 179.961
-set_output_delay -clock s_axi_aclk -min -158.261 $axi_out ;# 0 - 158.261
+set_input_delay -clock s_axi_aclk -max 1077.573 $axi_in ;# 895 + 182.573
+set_input_delay -clock s_axi_aclk -min 157.663 $axi_in ;# 0 + 157.663
+set_output_delay -clock s_axi_aclk -max 712.427 $axi_out ;# 895 - 182.573
+set_output_delay -clock s_axi_aclk -min -157.663 $axi_out ;# 0 - 157.663
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 597.057 [get_ports {scan_in[0:14]}] ;# 406.9 + 190.157
-set_input_delay -clock clk -min 162.015 [get_ports {scan_in[0:14]}] ;# 0 + 162.015
-set_input_delay -clock s_axi_aclk -max 993.761 [get_ports {scan_in[15]}] ;# 813.8 + 179.961
-set_input_delay -clock s_axi_aclk -min 158.261 [get_ports {scan_in[15]}] ;# 0 + 158.261
-set_output_delay -clock clk -max 216.743 [get_ports {scan_out[0:14]}] ;# 406.9 - 190.157
-set_output_delay -clock clk -min -162.015 [get_ports {scan_out[0:14]}] ;# 0 - 162.015
-set_output_delay -clock s_axi_aclk -max 633.839 [get_ports {scan_out[15]}] ;# 813.8 - 179.961
-set_output_delay -clock s_axi_aclk -min -158.261 [get_ports {scan_out[15]}] ;# 0 - 158.261
+set_input_delay -clock clk -max 598.646 [get_ports {scan_in[0:14]}] ;# 406.9 + 191.746
+set_input_delay -clock clk -min 162.932 [get_ports {scan_in[0:14]}] ;# 0 + 162.932
+set_input_delay -clock s_axi_aclk -max 996.373 [get_ports {scan_in[15]}] ;# 813.8 + 182.573
+set_input_delay -clock s_axi_aclk -min 157.663 [get_ports {scan_in[15]}] ;# 0 + 157.663
+set_output_delay -clock clk -max 215.154 [get_ports {scan_out[0:14]}] ;# 406.9 - 191.746
+set_output_delay -clock clk -min -162.932 [get_ports {scan_out[0:14]}] ;# 0 - 162.932
+set_output_delay -clock s_axi_aclk -max 631.227 [get_ports {scan_out[15]}] ;# 813.8 - 182.573
+set_output_delay -clock s_axi_aclk -min -157.663 [get_ports {scan_out[15]}] ;# 0 - 157.663
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 190.157 [get_ports rst_n] ;# 0 + 190.157
-set_input_delay -clock clk -min 162.015 [get_ports rst_n] ;# 0 + 162.015
-set_input_delay -clock s_axi_aclk -max 179.961 [get_ports s_axi_aresetn] ;# 0 + 179.961
-set_input_delay -clock s_axi_aclk -min 158.261 [get_ports s_axi_aresetn] ;# 0 + 158.261
+set_input_delay -clock clk -max 191.746 [get_ports rst_n] ;# 0 + 191.746
+set_input_delay -clock clk -min 162.932 [get_ports rst_n] ;# 0 + 162.932
+set_input_delay -clock s_axi_aclk -max 182.573 [get_ports s_axi_aresetn] ;# 0 + 182.573
+set_input_delay -clock s_axi_aclk -min 157.663 [get_ports s_axi_aresetn] ;# 0 + 157.663
 
-# Both resets come from outside without a clock relation and enter through two-flop synchronisers,
-# so only the wire to the first stage is bounded, by one core period, and it has no hold check.
+# Both resets come from outside without a clock relation. Each enters its domain through a
+# two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so
+# every wire from them to a flop is bounded by one core period.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The same wires have no hold check, because the first stage samples them asynchronously.
+# The same wires have no hold check, because the first stage samples them asynchronously. The
+# control state is also held in reset by the synchronised reset until two edges after the
+# release, so the edge at which it sees the pin change does not matter there.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn forces the five handshake outputs low through one gate each. The master samples
+# them like the other AXI outputs, so the path gets one aclk period with the 895 ps of output
+# delay taken from it, as a registered output gets.
+set_max_delay 1627.6 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]

@@ -44,51 +44,60 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 283.6 ps  idft.twiddle2.q_cosine_mult.a_reg[16]$_DFF_P_/CLK  early 261.064 ps  late 306.070 ps
-#   s_axi_aclk  mean 276.1 ps  regs.group_first[7]$_SDFF_PP0_/CLK  early 254.934 ps  late 297.349 ps
+#   clk         mean 286.0 ps  idft.butterfly1.line_q[7][6]$_DFF_P_/CLK  early 261.548 ps  late 310.458 ps
+#   s_axi_aclk  mean 277.6 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 258.450 ps  late 296.184 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 631.070 [get_ports sb_*] ;# 325 + 306.070
-set_input_delay -clock clk -min 261.064 [get_ports sb_*] ;# 0 + 261.064
+set_input_delay -clock clk -max 635.458 [get_ports sb_*] ;# 325 + 310.458
+set_input_delay -clock clk -min 261.548 [get_ports sb_*] ;# 0 + 261.548
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 103.930 [get_ports td_*] ;# 410 - 306.070
-set_output_delay -clock clk -min -261.064 [get_ports td_*] ;# 0 - 261.064
+set_output_delay -clock clk -max 99.542 [get_ports td_*] ;# 410 - 310.458
+set_output_delay -clock clk -min -261.548 [get_ports td_*] ;# 0 - 261.548
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1192.349 $axi_in ;# 895 + 297.349
-set_input_delay -clock s_axi_aclk -min 254.934 $axi_in ;# 0 + 254.934
-set_output_delay -clock s_axi_aclk -max 597.651 $axi_out ;# 895 - 297.349
-set_output_delay -clock s_axi_aclk -min -254.934 $axi_out ;# 0 - 254.934
+set_input_delay -clock s_axi_aclk -max 1191.184 $axi_in ;# 895 + 296.184
+set_input_delay -clock s_axi_aclk -min 258.450 $axi_in ;# 0 + 258.450
+set_output_delay -clock s_axi_aclk -max 598.816 $axi_out ;# 895 - 296.184
+set_output_delay -clock s_axi_aclk -min -258.450 $axi_out ;# 0 - 258.450
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 712.970 [get_ports {scan_in[0:14]}] ;# 406.9 + 306.070
-set_input_delay -clock clk -min 261.064 [get_ports {scan_in[0:14]}] ;# 0 + 261.064
-set_input_delay -clock s_axi_aclk -max 1111.149 [get_ports {scan_in[15]}] ;# 813.8 + 297.349
-set_input_delay -clock s_axi_aclk -min 254.934 [get_ports {scan_in[15]}] ;# 0 + 254.934
-set_output_delay -clock clk -max 100.830 [get_ports {scan_out[0:14]}] ;# 406.9 - 306.070
-set_output_delay -clock clk -min -261.064 [get_ports {scan_out[0:14]}] ;# 0 - 261.064
-set_output_delay -clock s_axi_aclk -max 516.451 [get_ports {scan_out[15]}] ;# 813.8 - 297.349
-set_output_delay -clock s_axi_aclk -min -254.934 [get_ports {scan_out[15]}] ;# 0 - 254.934
+set_input_delay -clock clk -max 717.358 [get_ports {scan_in[0:14]}] ;# 406.9 + 310.458
+set_input_delay -clock clk -min 261.548 [get_ports {scan_in[0:14]}] ;# 0 + 261.548
+set_input_delay -clock s_axi_aclk -max 1109.984 [get_ports {scan_in[15]}] ;# 813.8 + 296.184
+set_input_delay -clock s_axi_aclk -min 258.450 [get_ports {scan_in[15]}] ;# 0 + 258.450
+set_output_delay -clock clk -max 96.442 [get_ports {scan_out[0:14]}] ;# 406.9 - 310.458
+set_output_delay -clock clk -min -261.548 [get_ports {scan_out[0:14]}] ;# 0 - 261.548
+set_output_delay -clock s_axi_aclk -max 517.616 [get_ports {scan_out[15]}] ;# 813.8 - 296.184
+set_output_delay -clock s_axi_aclk -min -258.450 [get_ports {scan_out[15]}] ;# 0 - 258.450
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 306.070 [get_ports rst_n] ;# 0 + 306.070
-set_input_delay -clock clk -min 261.064 [get_ports rst_n] ;# 0 + 261.064
-set_input_delay -clock s_axi_aclk -max 297.349 [get_ports s_axi_aresetn] ;# 0 + 297.349
-set_input_delay -clock s_axi_aclk -min 254.934 [get_ports s_axi_aresetn] ;# 0 + 254.934
+set_input_delay -clock clk -max 310.458 [get_ports rst_n] ;# 0 + 310.458
+set_input_delay -clock clk -min 261.548 [get_ports rst_n] ;# 0 + 261.548
+set_input_delay -clock s_axi_aclk -max 296.184 [get_ports s_axi_aresetn] ;# 0 + 296.184
+set_input_delay -clock s_axi_aclk -min 258.450 [get_ports s_axi_aresetn] ;# 0 + 258.450
 
-# Both resets come from outside without a clock relation and enter through two-flop synchronisers,
-# so only the wire to the first stage is bounded, by one core period, and it has no hold check.
+# Both resets come from outside without a clock relation. Each enters its domain through a
+# two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so
+# every wire from them to a flop is bounded by one core period.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The same wires have no hold check, because the first stage samples them asynchronously.
+# The same wires have no hold check, because the first stage samples them asynchronously. The
+# control state is also held in reset by the synchronised reset until two edges after the
+# release, so the edge at which it sees the pin change does not matter there.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn forces the five handshake outputs low through one gate each. The master samples
+# them like the other AXI outputs, so the path gets one aclk period with the 895 ps of output
+# delay taken from it, as a registered output gets.
+set_max_delay 1627.6 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]

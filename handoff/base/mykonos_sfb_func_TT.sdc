@@ -44,51 +44,60 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 214.6 ps  idft.butterfly2.line_i[0][16]$_DFF_P_/CLK  early 197.012 ps  late 232.225 ps
-#   s_axi_aclk  mean 207.3 ps  regs.outer_nb[42]$_SDFF_PP0_/CLK  early 191.765 ps  late 222.771 ps
+#   clk         mean 216.3 ps  idft.butterfly1.line_i[2][54]$_DFF_P_/CLK  early 198.174 ps  late 234.448 ps
+#   s_axi_aclk  mean 208.4 ps  regs.outer_nb[19]$_SDFF_PP0_/CLK  early 192.868 ps  late 223.956 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 557.225 [get_ports sb_*] ;# 325 + 232.225
-set_input_delay -clock clk -min 197.012 [get_ports sb_*] ;# 0 + 197.012
+set_input_delay -clock clk -max 559.448 [get_ports sb_*] ;# 325 + 234.448
+set_input_delay -clock clk -min 198.174 [get_ports sb_*] ;# 0 + 198.174
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 177.775 [get_ports td_*] ;# 410 - 232.225
-set_output_delay -clock clk -min -197.012 [get_ports td_*] ;# 0 - 197.012
+set_output_delay -clock clk -max 175.552 [get_ports td_*] ;# 410 - 234.448
+set_output_delay -clock clk -min -198.174 [get_ports td_*] ;# 0 - 198.174
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1117.771 $axi_in ;# 895 + 222.771
-set_input_delay -clock s_axi_aclk -min 191.765 $axi_in ;# 0 + 191.765
-set_output_delay -clock s_axi_aclk -max 672.229 $axi_out ;# 895 - 222.771
-set_output_delay -clock s_axi_aclk -min -191.765 $axi_out ;# 0 - 191.765
+set_input_delay -clock s_axi_aclk -max 1118.956 $axi_in ;# 895 + 223.956
+set_input_delay -clock s_axi_aclk -min 192.868 $axi_in ;# 0 + 192.868
+set_output_delay -clock s_axi_aclk -max 671.044 $axi_out ;# 895 - 223.956
+set_output_delay -clock s_axi_aclk -min -192.868 $axi_out ;# 0 - 192.868
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 639.125 [get_ports {scan_in[0:14]}] ;# 406.9 + 232.225
-set_input_delay -clock clk -min 197.012 [get_ports {scan_in[0:14]}] ;# 0 + 197.012
-set_input_delay -clock s_axi_aclk -max 1036.571 [get_ports {scan_in[15]}] ;# 813.8 + 222.771
-set_input_delay -clock s_axi_aclk -min 191.765 [get_ports {scan_in[15]}] ;# 0 + 191.765
-set_output_delay -clock clk -max 174.675 [get_ports {scan_out[0:14]}] ;# 406.9 - 232.225
-set_output_delay -clock clk -min -197.012 [get_ports {scan_out[0:14]}] ;# 0 - 197.012
-set_output_delay -clock s_axi_aclk -max 591.029 [get_ports {scan_out[15]}] ;# 813.8 - 222.771
-set_output_delay -clock s_axi_aclk -min -191.765 [get_ports {scan_out[15]}] ;# 0 - 191.765
+set_input_delay -clock clk -max 641.348 [get_ports {scan_in[0:14]}] ;# 406.9 + 234.448
+set_input_delay -clock clk -min 198.174 [get_ports {scan_in[0:14]}] ;# 0 + 198.174
+set_input_delay -clock s_axi_aclk -max 1037.756 [get_ports {scan_in[15]}] ;# 813.8 + 223.956
+set_input_delay -clock s_axi_aclk -min 192.868 [get_ports {scan_in[15]}] ;# 0 + 192.868
+set_output_delay -clock clk -max 172.452 [get_ports {scan_out[0:14]}] ;# 406.9 - 234.448
+set_output_delay -clock clk -min -198.174 [get_ports {scan_out[0:14]}] ;# 0 - 198.174
+set_output_delay -clock s_axi_aclk -max 589.844 [get_ports {scan_out[15]}] ;# 813.8 - 223.956
+set_output_delay -clock s_axi_aclk -min -192.868 [get_ports {scan_out[15]}] ;# 0 - 192.868
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 232.225 [get_ports rst_n] ;# 0 + 232.225
-set_input_delay -clock clk -min 197.012 [get_ports rst_n] ;# 0 + 197.012
-set_input_delay -clock s_axi_aclk -max 222.771 [get_ports s_axi_aresetn] ;# 0 + 222.771
-set_input_delay -clock s_axi_aclk -min 191.765 [get_ports s_axi_aresetn] ;# 0 + 191.765
+set_input_delay -clock clk -max 234.448 [get_ports rst_n] ;# 0 + 234.448
+set_input_delay -clock clk -min 198.174 [get_ports rst_n] ;# 0 + 198.174
+set_input_delay -clock s_axi_aclk -max 223.956 [get_ports s_axi_aresetn] ;# 0 + 223.956
+set_input_delay -clock s_axi_aclk -min 192.868 [get_ports s_axi_aresetn] ;# 0 + 192.868
 
-# Both resets come from outside without a clock relation and enter through two-flop synchronisers,
-# so only the wire to the first stage is bounded, by one core period, and it has no hold check.
+# Both resets come from outside without a clock relation. Each enters its domain through a
+# two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so
+# every wire from them to a flop is bounded by one core period.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The same wires have no hold check, because the first stage samples them asynchronously.
+# The same wires have no hold check, because the first stage samples them asynchronously. The
+# control state is also held in reset by the synchronised reset until two edges after the
+# release, so the edge at which it sees the pin change does not matter there.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn forces the five handshake outputs low through one gate each. The master samples
+# them like the other AXI outputs, so the path gets one aclk period with the 895 ps of output
+# delay taken from it, as a registered output gets.
+set_max_delay 1627.6 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]

@@ -45,42 +45,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 176.1 ps  idft.butterfly2.line_q[0][63]$_DFF_P_/CLK  early 162.015 ps  late 190.157 ps
-#   s_axi_aclk  mean 169.1 ps  regs.state[0]$_DFF_P_/CLK  early 158.261 ps  late 179.961 ps
+#   clk         mean 177.3 ps  idft.butterfly1.line_q[29][13]$_DFF_P_/CLK  early 162.932 ps  late 191.746 ps
+#   s_axi_aclk  mean 170.1 ps  regs.outer_self[10]$_SDFF_PP0_/CLK  early 157.663 ps  late 182.573 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5190.157 $core_scan_in ;# 5000 + 190.157
-set_input_delay -clock clk -min 162.015 $core_scan_in ;# 0 + 162.015
-set_output_delay -clock clk -max 4809.843 $core_scan_out ;# 5000 - 190.157
-set_output_delay -clock clk -min -162.015 $core_scan_out ;# 0 - 162.015
-set_input_delay -clock s_axi_aclk -max 5179.961 [get_ports {scan_in[15]}] ;# 5000 + 179.961
-set_input_delay -clock s_axi_aclk -min 158.261 [get_ports {scan_in[15]}] ;# 0 + 158.261
-set_output_delay -clock s_axi_aclk -max 4820.039 [get_ports {scan_out[15]}] ;# 5000 - 179.961
-set_output_delay -clock s_axi_aclk -min -158.261 [get_ports {scan_out[15]}] ;# 0 - 158.261
+set_input_delay -clock clk -max 5191.746 $core_scan_in ;# 5000 + 191.746
+set_input_delay -clock clk -min 162.932 $core_scan_in ;# 0 + 162.932
+set_output_delay -clock clk -max 4808.254 $core_scan_out ;# 5000 - 191.746
+set_output_delay -clock clk -min -162.932 $core_scan_out ;# 0 - 162.932
+set_input_delay -clock s_axi_aclk -max 5182.573 [get_ports {scan_in[15]}] ;# 5000 + 182.573
+set_input_delay -clock s_axi_aclk -min 157.663 [get_ports {scan_in[15]}] ;# 0 + 157.663
+set_output_delay -clock s_axi_aclk -max 4817.427 [get_ports {scan_out[15]}] ;# 5000 - 182.573
+set_output_delay -clock s_axi_aclk -min -157.663 [get_ports {scan_out[15]}] ;# 0 - 157.663
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5190.157 [get_ports sb_*] ;# 5000 + 190.157
-set_input_delay -clock clk -min 162.015 [get_ports sb_*] ;# 0 + 162.015
-set_output_delay -clock clk -max 4809.843 [get_ports td_*] ;# 5000 - 190.157
-set_output_delay -clock clk -min -162.015 [get_ports td_*] ;# 0 - 162.015
+set_input_delay -clock clk -max 5191.746 [get_ports sb_*] ;# 5000 + 191.746
+set_input_delay -clock clk -min 162.932 [get_ports sb_*] ;# 0 + 162.932
+set_output_delay -clock clk -max 4808.254 [get_ports td_*] ;# 5000 - 191.746
+set_output_delay -clock clk -min -162.932 [get_ports td_*] ;# 0 - 162.932
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5179.961 $axi_in ;# 5000 + 179.961
-set_input_delay -clock s_axi_aclk -min 158.261 $axi_in ;# 0 + 158.261
-set_output_delay -clock s_axi_aclk -max 4820.039 $axi_out ;# 5000 - 179.961
-set_output_delay -clock s_axi_aclk -min -158.261 $axi_out ;# 0 - 158.261
+set_input_delay -clock s_axi_aclk -max 5182.573 $axi_in ;# 5000 + 182.573
+set_input_delay -clock s_axi_aclk -min 157.663 $axi_in ;# 0 + 157.663
+set_output_delay -clock s_axi_aclk -max 4817.427 $axi_out ;# 5000 - 182.573
+set_output_delay -clock s_axi_aclk -min -157.663 $axi_out ;# 0 - 157.663
 
 # RESETS
-set_input_delay -clock clk -max 190.157 [get_ports rst_n] ;# 0 + 190.157
-set_input_delay -clock clk -min 162.015 [get_ports rst_n] ;# 0 + 162.015
-set_input_delay -clock s_axi_aclk -max 179.961 [get_ports s_axi_aresetn] ;# 0 + 179.961
-set_input_delay -clock s_axi_aclk -min 158.261 [get_ports s_axi_aresetn] ;# 0 + 158.261
+set_input_delay -clock clk -max 191.746 [get_ports rst_n] ;# 0 + 191.746
+set_input_delay -clock clk -min 162.932 [get_ports rst_n] ;# 0 + 162.932
+set_input_delay -clock s_axi_aclk -max 182.573 [get_ports s_axi_aresetn] ;# 0 + 182.573
+set_input_delay -clock s_axi_aclk -min 157.663 [get_ports s_axi_aresetn] ;# 0 + 157.663
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.
@@ -88,3 +88,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}
 # The same wires have no hold check, because the tester holds the resets steady while the chains
 # shift.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn also gates the five handshake outputs. Those paths keep the same shift period,
+# with the 5000 ps of output delay taken from it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]

@@ -45,42 +45,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 283.6 ps  idft.twiddle2.q_cosine_mult.a_reg[16]$_DFF_P_/CLK  early 261.064 ps  late 306.070 ps
-#   s_axi_aclk  mean 276.1 ps  regs.group_first[7]$_SDFF_PP0_/CLK  early 254.934 ps  late 297.349 ps
+#   clk         mean 286.0 ps  idft.butterfly1.line_q[7][6]$_DFF_P_/CLK  early 261.548 ps  late 310.458 ps
+#   s_axi_aclk  mean 277.6 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 258.450 ps  late 296.184 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5306.070 $core_scan_in ;# 5000 + 306.070
-set_input_delay -clock clk -min 261.064 $core_scan_in ;# 0 + 261.064
-set_output_delay -clock clk -max 4693.930 $core_scan_out ;# 5000 - 306.070
-set_output_delay -clock clk -min -261.064 $core_scan_out ;# 0 - 261.064
-set_input_delay -clock s_axi_aclk -max 5297.349 [get_ports {scan_in[15]}] ;# 5000 + 297.349
-set_input_delay -clock s_axi_aclk -min 254.934 [get_ports {scan_in[15]}] ;# 0 + 254.934
-set_output_delay -clock s_axi_aclk -max 4702.651 [get_ports {scan_out[15]}] ;# 5000 - 297.349
-set_output_delay -clock s_axi_aclk -min -254.934 [get_ports {scan_out[15]}] ;# 0 - 254.934
+set_input_delay -clock clk -max 5310.458 $core_scan_in ;# 5000 + 310.458
+set_input_delay -clock clk -min 261.548 $core_scan_in ;# 0 + 261.548
+set_output_delay -clock clk -max 4689.542 $core_scan_out ;# 5000 - 310.458
+set_output_delay -clock clk -min -261.548 $core_scan_out ;# 0 - 261.548
+set_input_delay -clock s_axi_aclk -max 5296.184 [get_ports {scan_in[15]}] ;# 5000 + 296.184
+set_input_delay -clock s_axi_aclk -min 258.450 [get_ports {scan_in[15]}] ;# 0 + 258.450
+set_output_delay -clock s_axi_aclk -max 4703.816 [get_ports {scan_out[15]}] ;# 5000 - 296.184
+set_output_delay -clock s_axi_aclk -min -258.450 [get_ports {scan_out[15]}] ;# 0 - 258.450
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5306.070 [get_ports sb_*] ;# 5000 + 306.070
-set_input_delay -clock clk -min 261.064 [get_ports sb_*] ;# 0 + 261.064
-set_output_delay -clock clk -max 4693.930 [get_ports td_*] ;# 5000 - 306.070
-set_output_delay -clock clk -min -261.064 [get_ports td_*] ;# 0 - 261.064
+set_input_delay -clock clk -max 5310.458 [get_ports sb_*] ;# 5000 + 310.458
+set_input_delay -clock clk -min 261.548 [get_ports sb_*] ;# 0 + 261.548
+set_output_delay -clock clk -max 4689.542 [get_ports td_*] ;# 5000 - 310.458
+set_output_delay -clock clk -min -261.548 [get_ports td_*] ;# 0 - 261.548
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5297.349 $axi_in ;# 5000 + 297.349
-set_input_delay -clock s_axi_aclk -min 254.934 $axi_in ;# 0 + 254.934
-set_output_delay -clock s_axi_aclk -max 4702.651 $axi_out ;# 5000 - 297.349
-set_output_delay -clock s_axi_aclk -min -254.934 $axi_out ;# 0 - 254.934
+set_input_delay -clock s_axi_aclk -max 5296.184 $axi_in ;# 5000 + 296.184
+set_input_delay -clock s_axi_aclk -min 258.450 $axi_in ;# 0 + 258.450
+set_output_delay -clock s_axi_aclk -max 4703.816 $axi_out ;# 5000 - 296.184
+set_output_delay -clock s_axi_aclk -min -258.450 $axi_out ;# 0 - 258.450
 
 # RESETS
-set_input_delay -clock clk -max 306.070 [get_ports rst_n] ;# 0 + 306.070
-set_input_delay -clock clk -min 261.064 [get_ports rst_n] ;# 0 + 261.064
-set_input_delay -clock s_axi_aclk -max 297.349 [get_ports s_axi_aresetn] ;# 0 + 297.349
-set_input_delay -clock s_axi_aclk -min 254.934 [get_ports s_axi_aresetn] ;# 0 + 254.934
+set_input_delay -clock clk -max 310.458 [get_ports rst_n] ;# 0 + 310.458
+set_input_delay -clock clk -min 261.548 [get_ports rst_n] ;# 0 + 261.548
+set_input_delay -clock s_axi_aclk -max 296.184 [get_ports s_axi_aresetn] ;# 0 + 296.184
+set_input_delay -clock s_axi_aclk -min 258.450 [get_ports s_axi_aresetn] ;# 0 + 258.450
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.
@@ -88,3 +88,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}
 # The same wires have no hold check, because the tester holds the resets steady while the chains
 # shift.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn also gates the five handshake outputs. Those paths keep the same shift period,
+# with the 5000 ps of output delay taken from it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]

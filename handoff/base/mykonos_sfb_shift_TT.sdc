@@ -45,42 +45,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 214.6 ps  idft.butterfly2.line_i[0][16]$_DFF_P_/CLK  early 197.012 ps  late 232.225 ps
-#   s_axi_aclk  mean 207.3 ps  regs.outer_nb[42]$_SDFF_PP0_/CLK  early 191.765 ps  late 222.771 ps
+#   clk         mean 216.3 ps  idft.butterfly1.line_i[2][54]$_DFF_P_/CLK  early 198.174 ps  late 234.448 ps
+#   s_axi_aclk  mean 208.4 ps  regs.outer_nb[19]$_SDFF_PP0_/CLK  early 192.868 ps  late 223.956 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5232.225 $core_scan_in ;# 5000 + 232.225
-set_input_delay -clock clk -min 197.012 $core_scan_in ;# 0 + 197.012
-set_output_delay -clock clk -max 4767.775 $core_scan_out ;# 5000 - 232.225
-set_output_delay -clock clk -min -197.012 $core_scan_out ;# 0 - 197.012
-set_input_delay -clock s_axi_aclk -max 5222.771 [get_ports {scan_in[15]}] ;# 5000 + 222.771
-set_input_delay -clock s_axi_aclk -min 191.765 [get_ports {scan_in[15]}] ;# 0 + 191.765
-set_output_delay -clock s_axi_aclk -max 4777.229 [get_ports {scan_out[15]}] ;# 5000 - 222.771
-set_output_delay -clock s_axi_aclk -min -191.765 [get_ports {scan_out[15]}] ;# 0 - 191.765
+set_input_delay -clock clk -max 5234.448 $core_scan_in ;# 5000 + 234.448
+set_input_delay -clock clk -min 198.174 $core_scan_in ;# 0 + 198.174
+set_output_delay -clock clk -max 4765.552 $core_scan_out ;# 5000 - 234.448
+set_output_delay -clock clk -min -198.174 $core_scan_out ;# 0 - 198.174
+set_input_delay -clock s_axi_aclk -max 5223.956 [get_ports {scan_in[15]}] ;# 5000 + 223.956
+set_input_delay -clock s_axi_aclk -min 192.868 [get_ports {scan_in[15]}] ;# 0 + 192.868
+set_output_delay -clock s_axi_aclk -max 4776.044 [get_ports {scan_out[15]}] ;# 5000 - 223.956
+set_output_delay -clock s_axi_aclk -min -192.868 [get_ports {scan_out[15]}] ;# 0 - 192.868
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5232.225 [get_ports sb_*] ;# 5000 + 232.225
-set_input_delay -clock clk -min 197.012 [get_ports sb_*] ;# 0 + 197.012
-set_output_delay -clock clk -max 4767.775 [get_ports td_*] ;# 5000 - 232.225
-set_output_delay -clock clk -min -197.012 [get_ports td_*] ;# 0 - 197.012
+set_input_delay -clock clk -max 5234.448 [get_ports sb_*] ;# 5000 + 234.448
+set_input_delay -clock clk -min 198.174 [get_ports sb_*] ;# 0 + 198.174
+set_output_delay -clock clk -max 4765.552 [get_ports td_*] ;# 5000 - 234.448
+set_output_delay -clock clk -min -198.174 [get_ports td_*] ;# 0 - 198.174
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5222.771 $axi_in ;# 5000 + 222.771
-set_input_delay -clock s_axi_aclk -min 191.765 $axi_in ;# 0 + 191.765
-set_output_delay -clock s_axi_aclk -max 4777.229 $axi_out ;# 5000 - 222.771
-set_output_delay -clock s_axi_aclk -min -191.765 $axi_out ;# 0 - 191.765
+set_input_delay -clock s_axi_aclk -max 5223.956 $axi_in ;# 5000 + 223.956
+set_input_delay -clock s_axi_aclk -min 192.868 $axi_in ;# 0 + 192.868
+set_output_delay -clock s_axi_aclk -max 4776.044 $axi_out ;# 5000 - 223.956
+set_output_delay -clock s_axi_aclk -min -192.868 $axi_out ;# 0 - 192.868
 
 # RESETS
-set_input_delay -clock clk -max 232.225 [get_ports rst_n] ;# 0 + 232.225
-set_input_delay -clock clk -min 197.012 [get_ports rst_n] ;# 0 + 197.012
-set_input_delay -clock s_axi_aclk -max 222.771 [get_ports s_axi_aresetn] ;# 0 + 222.771
-set_input_delay -clock s_axi_aclk -min 191.765 [get_ports s_axi_aresetn] ;# 0 + 191.765
+set_input_delay -clock clk -max 234.448 [get_ports rst_n] ;# 0 + 234.448
+set_input_delay -clock clk -min 198.174 [get_ports rst_n] ;# 0 + 198.174
+set_input_delay -clock s_axi_aclk -max 223.956 [get_ports s_axi_aresetn] ;# 0 + 223.956
+set_input_delay -clock s_axi_aclk -min 192.868 [get_ports s_axi_aresetn] ;# 0 + 192.868
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.
@@ -88,3 +88,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}
 # The same wires have no hold check, because the tester holds the resets steady while the chains
 # shift.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn also gates the five handshake outputs. Those paths keep the same shift period,
+# with the 5000 ps of output delay taken from it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]

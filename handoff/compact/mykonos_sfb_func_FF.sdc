@@ -45,54 +45,63 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 178.0 ps  idft.butterfly1.line_i[29][13]$_DFF_P_/CLK  early 162.805 ps  late 193.170 ps
-#   s_axi_aclk  mean 173.5 ps  regs.outer_nb[11]$_SDFF_PP0_/CLK  early 160.768 ps  late 186.281 ps
+#   clk         mean 180.7 ps  idft.butterfly1.line_q[4][12]$_DFF_P_/CLK  early 166.080 ps  late 195.398 ps
+#   s_axi_aclk  mean 170.8 ps  regs.outer_self[6]$_SDFF_PP0_/CLK  early 158.355 ps  late 183.330 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 518.170 [get_ports sb_*] ;# 325 + 193.170
-set_input_delay -clock clk -min 162.805 [get_ports sb_*] ;# 0 + 162.805
+set_input_delay -clock clk -max 520.398 [get_ports sb_*] ;# 325 + 195.398
+set_input_delay -clock clk -min 166.080 [get_ports sb_*] ;# 0 + 166.080
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 216.830 [get_ports td_*] ;# 410 - 193.170
-set_output_delay -clock clk -min -162.805 [get_ports td_*] ;# 0 - 162.805
+set_output_delay -clock clk -max 214.602 [get_ports td_*] ;# 410 - 195.398
+set_output_delay -clock clk -min -166.080 [get_ports td_*] ;# 0 - 166.080
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1081.281 $axi_in ;# 895 + 186.281
-set_input_delay -clock s_axi_aclk -min 160.768 $axi_in ;# 0 + 160.768
-set_output_delay -clock s_axi_aclk -max 708.719 $axi_out ;# 895 - 186.281
-set_output_delay -clock s_axi_aclk -min -160.768 $axi_out ;# 0 - 160.768
+set_input_delay -clock s_axi_aclk -max 1078.330 $axi_in ;# 895 + 183.330
+set_input_delay -clock s_axi_aclk -min 158.355 $axi_in ;# 0 + 158.355
+set_output_delay -clock s_axi_aclk -max 711.670 $axi_out ;# 895 - 183.330
+set_output_delay -clock s_axi_aclk -min -158.355 $axi_out ;# 0 - 158.355
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 600.070 [get_ports {scan_in[0:14]}] ;# 406.9 + 193.170
-set_input_delay -clock clk -min 162.805 [get_ports {scan_in[0:14]}] ;# 0 + 162.805
-set_input_delay -clock s_axi_aclk -max 1000.081 [get_ports {scan_in[15]}] ;# 813.8 + 186.281
-set_input_delay -clock s_axi_aclk -min 160.768 [get_ports {scan_in[15]}] ;# 0 + 160.768
-set_output_delay -clock clk -max 213.730 [get_ports {scan_out[0:14]}] ;# 406.9 - 193.170
-set_output_delay -clock clk -min -162.805 [get_ports {scan_out[0:14]}] ;# 0 - 162.805
-set_output_delay -clock s_axi_aclk -max 627.519 [get_ports {scan_out[15]}] ;# 813.8 - 186.281
-set_output_delay -clock s_axi_aclk -min -160.768 [get_ports {scan_out[15]}] ;# 0 - 160.768
+set_input_delay -clock clk -max 602.298 [get_ports {scan_in[0:14]}] ;# 406.9 + 195.398
+set_input_delay -clock clk -min 166.080 [get_ports {scan_in[0:14]}] ;# 0 + 166.080
+set_input_delay -clock s_axi_aclk -max 997.130 [get_ports {scan_in[15]}] ;# 813.8 + 183.330
+set_input_delay -clock s_axi_aclk -min 158.355 [get_ports {scan_in[15]}] ;# 0 + 158.355
+set_output_delay -clock clk -max 211.502 [get_ports {scan_out[0:14]}] ;# 406.9 - 195.398
+set_output_delay -clock clk -min -166.080 [get_ports {scan_out[0:14]}] ;# 0 - 166.080
+set_output_delay -clock s_axi_aclk -max 630.470 [get_ports {scan_out[15]}] ;# 813.8 - 183.330
+set_output_delay -clock s_axi_aclk -min -158.355 [get_ports {scan_out[15]}] ;# 0 - 158.355
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 193.170 [get_ports rst_n] ;# 0 + 193.170
-set_input_delay -clock clk -min 162.805 [get_ports rst_n] ;# 0 + 162.805
-set_input_delay -clock s_axi_aclk -max 186.281 [get_ports s_axi_aresetn] ;# 0 + 186.281
-set_input_delay -clock s_axi_aclk -min 160.768 [get_ports s_axi_aresetn] ;# 0 + 160.768
+set_input_delay -clock clk -max 195.398 [get_ports rst_n] ;# 0 + 195.398
+set_input_delay -clock clk -min 166.080 [get_ports rst_n] ;# 0 + 166.080
+set_input_delay -clock s_axi_aclk -max 183.330 [get_ports s_axi_aresetn] ;# 0 + 183.330
+set_input_delay -clock s_axi_aclk -min 158.355 [get_ports s_axi_aresetn] ;# 0 + 158.355
 
-# Both resets come from outside without a clock relation and enter through two-flop synchronisers,
-# so only the wire to the first stage is bounded, by one core period, and it has no hold check.
+# Both resets come from outside without a clock relation. Each enters its domain through a
+# two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so
+# every wire from them to a flop is bounded by one core period.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The same wires have no hold check, because the first stage samples them asynchronously.
+# The same wires have no hold check, because the first stage samples them asynchronously. The
+# control state is also held in reset by the synchronised reset until two edges after the
+# release, so the edge at which it sees the pin change does not matter there.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn forces the five handshake outputs low through one gate each. The master samples
+# them like the other AXI outputs, so the path gets one aclk period with the 895 ps of output
+# delay taken from it, as a registered output gets.
+set_max_delay 1627.6 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

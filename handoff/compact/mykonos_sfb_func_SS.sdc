@@ -45,54 +45,63 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 286.0 ps  idft.butterfly1.line_i[7][8]$_DFF_P_/CLK  early 260.697 ps  late 311.365 ps
-#   s_axi_aclk  mean 282.9 ps  regs.outer_nb[13]$_SDFF_PP0_/CLK  early 261.262 ps  late 304.448 ps
+#   clk         mean 291.9 ps  idft.twiddle2.q_cosine_mult.product[3]$_DFF_P_/CLK  early 271.139 ps  late 312.596 ps
+#   s_axi_aclk  mean 279.2 ps  regs.outer_self[28]$_SDFF_PP0_/CLK  early 257.668 ps  late 300.782 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 636.365 [get_ports sb_*] ;# 325 + 311.365
-set_input_delay -clock clk -min 260.697 [get_ports sb_*] ;# 0 + 260.697
+set_input_delay -clock clk -max 637.596 [get_ports sb_*] ;# 325 + 312.596
+set_input_delay -clock clk -min 271.139 [get_ports sb_*] ;# 0 + 271.139
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 98.635 [get_ports td_*] ;# 410 - 311.365
-set_output_delay -clock clk -min -260.697 [get_ports td_*] ;# 0 - 260.697
+set_output_delay -clock clk -max 97.404 [get_ports td_*] ;# 410 - 312.596
+set_output_delay -clock clk -min -271.139 [get_ports td_*] ;# 0 - 271.139
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1199.448 $axi_in ;# 895 + 304.448
-set_input_delay -clock s_axi_aclk -min 261.262 $axi_in ;# 0 + 261.262
-set_output_delay -clock s_axi_aclk -max 590.552 $axi_out ;# 895 - 304.448
-set_output_delay -clock s_axi_aclk -min -261.262 $axi_out ;# 0 - 261.262
+set_input_delay -clock s_axi_aclk -max 1195.782 $axi_in ;# 895 + 300.782
+set_input_delay -clock s_axi_aclk -min 257.668 $axi_in ;# 0 + 257.668
+set_output_delay -clock s_axi_aclk -max 594.218 $axi_out ;# 895 - 300.782
+set_output_delay -clock s_axi_aclk -min -257.668 $axi_out ;# 0 - 257.668
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 718.265 [get_ports {scan_in[0:14]}] ;# 406.9 + 311.365
-set_input_delay -clock clk -min 260.697 [get_ports {scan_in[0:14]}] ;# 0 + 260.697
-set_input_delay -clock s_axi_aclk -max 1118.248 [get_ports {scan_in[15]}] ;# 813.8 + 304.448
-set_input_delay -clock s_axi_aclk -min 261.262 [get_ports {scan_in[15]}] ;# 0 + 261.262
-set_output_delay -clock clk -max 95.535 [get_ports {scan_out[0:14]}] ;# 406.9 - 311.365
-set_output_delay -clock clk -min -260.697 [get_ports {scan_out[0:14]}] ;# 0 - 260.697
-set_output_delay -clock s_axi_aclk -max 509.352 [get_ports {scan_out[15]}] ;# 813.8 - 304.448
-set_output_delay -clock s_axi_aclk -min -261.262 [get_ports {scan_out[15]}] ;# 0 - 261.262
+set_input_delay -clock clk -max 719.496 [get_ports {scan_in[0:14]}] ;# 406.9 + 312.596
+set_input_delay -clock clk -min 271.139 [get_ports {scan_in[0:14]}] ;# 0 + 271.139
+set_input_delay -clock s_axi_aclk -max 1114.582 [get_ports {scan_in[15]}] ;# 813.8 + 300.782
+set_input_delay -clock s_axi_aclk -min 257.668 [get_ports {scan_in[15]}] ;# 0 + 257.668
+set_output_delay -clock clk -max 94.304 [get_ports {scan_out[0:14]}] ;# 406.9 - 312.596
+set_output_delay -clock clk -min -271.139 [get_ports {scan_out[0:14]}] ;# 0 - 271.139
+set_output_delay -clock s_axi_aclk -max 513.018 [get_ports {scan_out[15]}] ;# 813.8 - 300.782
+set_output_delay -clock s_axi_aclk -min -257.668 [get_ports {scan_out[15]}] ;# 0 - 257.668
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 311.365 [get_ports rst_n] ;# 0 + 311.365
-set_input_delay -clock clk -min 260.697 [get_ports rst_n] ;# 0 + 260.697
-set_input_delay -clock s_axi_aclk -max 304.448 [get_ports s_axi_aresetn] ;# 0 + 304.448
-set_input_delay -clock s_axi_aclk -min 261.262 [get_ports s_axi_aresetn] ;# 0 + 261.262
+set_input_delay -clock clk -max 312.596 [get_ports rst_n] ;# 0 + 312.596
+set_input_delay -clock clk -min 271.139 [get_ports rst_n] ;# 0 + 271.139
+set_input_delay -clock s_axi_aclk -max 300.782 [get_ports s_axi_aresetn] ;# 0 + 300.782
+set_input_delay -clock s_axi_aclk -min 257.668 [get_ports s_axi_aresetn] ;# 0 + 257.668
 
-# Both resets come from outside without a clock relation and enter through two-flop synchronisers,
-# so only the wire to the first stage is bounded, by one core period, and it has no hold check.
+# Both resets come from outside without a clock relation. Each enters its domain through a
+# two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so
+# every wire from them to a flop is bounded by one core period.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The same wires have no hold check, because the first stage samples them asynchronously.
+# The same wires have no hold check, because the first stage samples them asynchronously. The
+# control state is also held in reset by the synchronised reset until two edges after the
+# release, so the edge at which it sees the pin change does not matter there.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn forces the five handshake outputs low through one gate each. The master samples
+# them like the other AXI outputs, so the path gets one aclk period with the 895 ps of output
+# delay taken from it, as a registered output gets.
+set_max_delay 1627.6 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

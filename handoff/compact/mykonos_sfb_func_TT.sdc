@@ -45,54 +45,63 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 216.8 ps  idft.butterfly1.line_q[1][15]$_DFF_P_/CLK  early 198.072 ps  late 235.462 ps
-#   s_axi_aclk  mean 212.6 ps  regs.groups[3].lanes[2].outer_byte[1]$_DFF_P_/CLK  early 197.861 ps  late 227.382 ps
+#   clk         mean 220.5 ps  idft.butterfly1.line_q[22][15]$_DFF_P_/CLK  early 202.387 ps  late 238.672 ps
+#   s_axi_aclk  mean 209.5 ps  regs.outer_nb[11]$_SDFF_PP0_/CLK  early 193.776 ps  late 225.170 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 560.462 [get_ports sb_*] ;# 325 + 235.462
-set_input_delay -clock clk -min 198.072 [get_ports sb_*] ;# 0 + 198.072
+set_input_delay -clock clk -max 563.672 [get_ports sb_*] ;# 325 + 238.672
+set_input_delay -clock clk -min 202.387 [get_ports sb_*] ;# 0 + 202.387
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 174.538 [get_ports td_*] ;# 410 - 235.462
-set_output_delay -clock clk -min -198.072 [get_ports td_*] ;# 0 - 198.072
+set_output_delay -clock clk -max 171.328 [get_ports td_*] ;# 410 - 238.672
+set_output_delay -clock clk -min -202.387 [get_ports td_*] ;# 0 - 202.387
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1122.382 $axi_in ;# 895 + 227.382
-set_input_delay -clock s_axi_aclk -min 197.861 $axi_in ;# 0 + 197.861
-set_output_delay -clock s_axi_aclk -max 667.618 $axi_out ;# 895 - 227.382
-set_output_delay -clock s_axi_aclk -min -197.861 $axi_out ;# 0 - 197.861
+set_input_delay -clock s_axi_aclk -max 1120.170 $axi_in ;# 895 + 225.170
+set_input_delay -clock s_axi_aclk -min 193.776 $axi_in ;# 0 + 193.776
+set_output_delay -clock s_axi_aclk -max 669.830 $axi_out ;# 895 - 225.170
+set_output_delay -clock s_axi_aclk -min -193.776 $axi_out ;# 0 - 193.776
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 642.362 [get_ports {scan_in[0:14]}] ;# 406.9 + 235.462
-set_input_delay -clock clk -min 198.072 [get_ports {scan_in[0:14]}] ;# 0 + 198.072
-set_input_delay -clock s_axi_aclk -max 1041.182 [get_ports {scan_in[15]}] ;# 813.8 + 227.382
-set_input_delay -clock s_axi_aclk -min 197.861 [get_ports {scan_in[15]}] ;# 0 + 197.861
-set_output_delay -clock clk -max 171.438 [get_ports {scan_out[0:14]}] ;# 406.9 - 235.462
-set_output_delay -clock clk -min -198.072 [get_ports {scan_out[0:14]}] ;# 0 - 198.072
-set_output_delay -clock s_axi_aclk -max 586.418 [get_ports {scan_out[15]}] ;# 813.8 - 227.382
-set_output_delay -clock s_axi_aclk -min -197.861 [get_ports {scan_out[15]}] ;# 0 - 197.861
+set_input_delay -clock clk -max 645.572 [get_ports {scan_in[0:14]}] ;# 406.9 + 238.672
+set_input_delay -clock clk -min 202.387 [get_ports {scan_in[0:14]}] ;# 0 + 202.387
+set_input_delay -clock s_axi_aclk -max 1038.970 [get_ports {scan_in[15]}] ;# 813.8 + 225.170
+set_input_delay -clock s_axi_aclk -min 193.776 [get_ports {scan_in[15]}] ;# 0 + 193.776
+set_output_delay -clock clk -max 168.228 [get_ports {scan_out[0:14]}] ;# 406.9 - 238.672
+set_output_delay -clock clk -min -202.387 [get_ports {scan_out[0:14]}] ;# 0 - 202.387
+set_output_delay -clock s_axi_aclk -max 588.630 [get_ports {scan_out[15]}] ;# 813.8 - 225.170
+set_output_delay -clock s_axi_aclk -min -193.776 [get_ports {scan_out[15]}] ;# 0 - 193.776
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 235.462 [get_ports rst_n] ;# 0 + 235.462
-set_input_delay -clock clk -min 198.072 [get_ports rst_n] ;# 0 + 198.072
-set_input_delay -clock s_axi_aclk -max 227.382 [get_ports s_axi_aresetn] ;# 0 + 227.382
-set_input_delay -clock s_axi_aclk -min 197.861 [get_ports s_axi_aresetn] ;# 0 + 197.861
+set_input_delay -clock clk -max 238.672 [get_ports rst_n] ;# 0 + 238.672
+set_input_delay -clock clk -min 202.387 [get_ports rst_n] ;# 0 + 202.387
+set_input_delay -clock s_axi_aclk -max 225.170 [get_ports s_axi_aresetn] ;# 0 + 225.170
+set_input_delay -clock s_axi_aclk -min 193.776 [get_ports s_axi_aresetn] ;# 0 + 193.776
 
-# Both resets come from outside without a clock relation and enter through two-flop synchronisers,
-# so only the wire to the first stage is bounded, by one core period, and it has no hold check.
+# Both resets come from outside without a clock relation. Each enters its domain through a
+# two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so
+# every wire from them to a flop is bounded by one core period.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The same wires have no hold check, because the first stage samples them asynchronously.
+# The same wires have no hold check, because the first stage samples them asynchronously. The
+# control state is also held in reset by the synchronised reset until two edges after the
+# release, so the edge at which it sees the pin change does not matter there.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn forces the five handshake outputs low through one gate each. The master samples
+# them like the other AXI outputs, so the path gets one aclk period with the 895 ps of output
+# delay taken from it, as a registered output gets.
+set_max_delay 1627.6 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

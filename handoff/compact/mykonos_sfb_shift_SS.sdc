@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 286.0 ps  idft.butterfly1.line_i[7][8]$_DFF_P_/CLK  early 260.697 ps  late 311.365 ps
-#   s_axi_aclk  mean 282.9 ps  regs.outer_nb[13]$_SDFF_PP0_/CLK  early 261.262 ps  late 304.448 ps
+#   clk         mean 291.9 ps  idft.twiddle2.q_cosine_mult.product[3]$_DFF_P_/CLK  early 271.139 ps  late 312.596 ps
+#   s_axi_aclk  mean 279.2 ps  regs.outer_self[28]$_SDFF_PP0_/CLK  early 257.668 ps  late 300.782 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5311.365 $core_scan_in ;# 5000 + 311.365
-set_input_delay -clock clk -min 260.697 $core_scan_in ;# 0 + 260.697
-set_output_delay -clock clk -max 4688.635 $core_scan_out ;# 5000 - 311.365
-set_output_delay -clock clk -min -260.697 $core_scan_out ;# 0 - 260.697
-set_input_delay -clock s_axi_aclk -max 5304.448 [get_ports {scan_in[15]}] ;# 5000 + 304.448
-set_input_delay -clock s_axi_aclk -min 261.262 [get_ports {scan_in[15]}] ;# 0 + 261.262
-set_output_delay -clock s_axi_aclk -max 4695.552 [get_ports {scan_out[15]}] ;# 5000 - 304.448
-set_output_delay -clock s_axi_aclk -min -261.262 [get_ports {scan_out[15]}] ;# 0 - 261.262
+set_input_delay -clock clk -max 5312.596 $core_scan_in ;# 5000 + 312.596
+set_input_delay -clock clk -min 271.139 $core_scan_in ;# 0 + 271.139
+set_output_delay -clock clk -max 4687.404 $core_scan_out ;# 5000 - 312.596
+set_output_delay -clock clk -min -271.139 $core_scan_out ;# 0 - 271.139
+set_input_delay -clock s_axi_aclk -max 5300.782 [get_ports {scan_in[15]}] ;# 5000 + 300.782
+set_input_delay -clock s_axi_aclk -min 257.668 [get_ports {scan_in[15]}] ;# 0 + 257.668
+set_output_delay -clock s_axi_aclk -max 4699.218 [get_ports {scan_out[15]}] ;# 5000 - 300.782
+set_output_delay -clock s_axi_aclk -min -257.668 [get_ports {scan_out[15]}] ;# 0 - 257.668
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5311.365 [get_ports sb_*] ;# 5000 + 311.365
-set_input_delay -clock clk -min 260.697 [get_ports sb_*] ;# 0 + 260.697
-set_output_delay -clock clk -max 4688.635 [get_ports td_*] ;# 5000 - 311.365
-set_output_delay -clock clk -min -260.697 [get_ports td_*] ;# 0 - 260.697
+set_input_delay -clock clk -max 5312.596 [get_ports sb_*] ;# 5000 + 312.596
+set_input_delay -clock clk -min 271.139 [get_ports sb_*] ;# 0 + 271.139
+set_output_delay -clock clk -max 4687.404 [get_ports td_*] ;# 5000 - 312.596
+set_output_delay -clock clk -min -271.139 [get_ports td_*] ;# 0 - 271.139
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5304.448 $axi_in ;# 5000 + 304.448
-set_input_delay -clock s_axi_aclk -min 261.262 $axi_in ;# 0 + 261.262
-set_output_delay -clock s_axi_aclk -max 4695.552 $axi_out ;# 5000 - 304.448
-set_output_delay -clock s_axi_aclk -min -261.262 $axi_out ;# 0 - 261.262
+set_input_delay -clock s_axi_aclk -max 5300.782 $axi_in ;# 5000 + 300.782
+set_input_delay -clock s_axi_aclk -min 257.668 $axi_in ;# 0 + 257.668
+set_output_delay -clock s_axi_aclk -max 4699.218 $axi_out ;# 5000 - 300.782
+set_output_delay -clock s_axi_aclk -min -257.668 $axi_out ;# 0 - 257.668
 
 # RESETS
-set_input_delay -clock clk -max 311.365 [get_ports rst_n] ;# 0 + 311.365
-set_input_delay -clock clk -min 260.697 [get_ports rst_n] ;# 0 + 260.697
-set_input_delay -clock s_axi_aclk -max 304.448 [get_ports s_axi_aresetn] ;# 0 + 304.448
-set_input_delay -clock s_axi_aclk -min 261.262 [get_ports s_axi_aresetn] ;# 0 + 261.262
+set_input_delay -clock clk -max 312.596 [get_ports rst_n] ;# 0 + 312.596
+set_input_delay -clock clk -min 271.139 [get_ports rst_n] ;# 0 + 271.139
+set_input_delay -clock s_axi_aclk -max 300.782 [get_ports s_axi_aresetn] ;# 0 + 300.782
+set_input_delay -clock s_axi_aclk -min 257.668 [get_ports s_axi_aresetn] ;# 0 + 257.668
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.
@@ -89,6 +89,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}
 # The same wires have no hold check, because the tester holds the resets steady while the chains
 # shift.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn also gates the five handshake outputs. Those paths keep the same shift period,
+# with the 5000 ps of output delay taken from it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

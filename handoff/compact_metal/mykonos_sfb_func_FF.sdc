@@ -45,54 +45,63 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 178.0 ps  idft.twiddle1.out_i[14]$_DFF_P_/CLK  early 164.297 ps  late 191.722 ps
-#   s_axi_aclk  mean 173.6 ps  regs.group_last[9]$_SDFF_PP0_/CLK  early 160.773 ps  late 186.357 ps
+#   clk         mean 180.7 ps  idft.butterfly1.line_i[0][55]$_DFF_P_/CLK  early 166.142 ps  late 195.360 ps
+#   s_axi_aclk  mean 171.1 ps  regs.groups[0].enable_bit$_DFF_P_/CLK  early 159.596 ps  late 182.570 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 516.722 [get_ports sb_*] ;# 325 + 191.722
-set_input_delay -clock clk -min 164.297 [get_ports sb_*] ;# 0 + 164.297
+set_input_delay -clock clk -max 520.360 [get_ports sb_*] ;# 325 + 195.360
+set_input_delay -clock clk -min 166.142 [get_ports sb_*] ;# 0 + 166.142
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 218.278 [get_ports td_*] ;# 410 - 191.722
-set_output_delay -clock clk -min -164.297 [get_ports td_*] ;# 0 - 164.297
+set_output_delay -clock clk -max 214.640 [get_ports td_*] ;# 410 - 195.360
+set_output_delay -clock clk -min -166.142 [get_ports td_*] ;# 0 - 166.142
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1081.357 $axi_in ;# 895 + 186.357
-set_input_delay -clock s_axi_aclk -min 160.773 $axi_in ;# 0 + 160.773
-set_output_delay -clock s_axi_aclk -max 708.643 $axi_out ;# 895 - 186.357
-set_output_delay -clock s_axi_aclk -min -160.773 $axi_out ;# 0 - 160.773
+set_input_delay -clock s_axi_aclk -max 1077.570 $axi_in ;# 895 + 182.570
+set_input_delay -clock s_axi_aclk -min 159.596 $axi_in ;# 0 + 159.596
+set_output_delay -clock s_axi_aclk -max 712.430 $axi_out ;# 895 - 182.570
+set_output_delay -clock s_axi_aclk -min -159.596 $axi_out ;# 0 - 159.596
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 598.622 [get_ports {scan_in[0:14]}] ;# 406.9 + 191.722
-set_input_delay -clock clk -min 164.297 [get_ports {scan_in[0:14]}] ;# 0 + 164.297
-set_input_delay -clock s_axi_aclk -max 1000.157 [get_ports {scan_in[15]}] ;# 813.8 + 186.357
-set_input_delay -clock s_axi_aclk -min 160.773 [get_ports {scan_in[15]}] ;# 0 + 160.773
-set_output_delay -clock clk -max 215.178 [get_ports {scan_out[0:14]}] ;# 406.9 - 191.722
-set_output_delay -clock clk -min -164.297 [get_ports {scan_out[0:14]}] ;# 0 - 164.297
-set_output_delay -clock s_axi_aclk -max 627.443 [get_ports {scan_out[15]}] ;# 813.8 - 186.357
-set_output_delay -clock s_axi_aclk -min -160.773 [get_ports {scan_out[15]}] ;# 0 - 160.773
+set_input_delay -clock clk -max 602.260 [get_ports {scan_in[0:14]}] ;# 406.9 + 195.360
+set_input_delay -clock clk -min 166.142 [get_ports {scan_in[0:14]}] ;# 0 + 166.142
+set_input_delay -clock s_axi_aclk -max 996.370 [get_ports {scan_in[15]}] ;# 813.8 + 182.570
+set_input_delay -clock s_axi_aclk -min 159.596 [get_ports {scan_in[15]}] ;# 0 + 159.596
+set_output_delay -clock clk -max 211.540 [get_ports {scan_out[0:14]}] ;# 406.9 - 195.360
+set_output_delay -clock clk -min -166.142 [get_ports {scan_out[0:14]}] ;# 0 - 166.142
+set_output_delay -clock s_axi_aclk -max 631.230 [get_ports {scan_out[15]}] ;# 813.8 - 182.570
+set_output_delay -clock s_axi_aclk -min -159.596 [get_ports {scan_out[15]}] ;# 0 - 159.596
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 191.722 [get_ports rst_n] ;# 0 + 191.722
-set_input_delay -clock clk -min 164.297 [get_ports rst_n] ;# 0 + 164.297
-set_input_delay -clock s_axi_aclk -max 186.357 [get_ports s_axi_aresetn] ;# 0 + 186.357
-set_input_delay -clock s_axi_aclk -min 160.773 [get_ports s_axi_aresetn] ;# 0 + 160.773
+set_input_delay -clock clk -max 195.360 [get_ports rst_n] ;# 0 + 195.360
+set_input_delay -clock clk -min 166.142 [get_ports rst_n] ;# 0 + 166.142
+set_input_delay -clock s_axi_aclk -max 182.570 [get_ports s_axi_aresetn] ;# 0 + 182.570
+set_input_delay -clock s_axi_aclk -min 159.596 [get_ports s_axi_aresetn] ;# 0 + 159.596
 
-# Both resets come from outside without a clock relation and enter through two-flop synchronisers,
-# so only the wire to the first stage is bounded, by one core period, and it has no hold check.
+# Both resets come from outside without a clock relation. Each enters its domain through a
+# two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so
+# every wire from them to a flop is bounded by one core period.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The same wires have no hold check, because the first stage samples them asynchronously.
+# The same wires have no hold check, because the first stage samples them asynchronously. The
+# control state is also held in reset by the synchronised reset until two edges after the
+# release, so the edge at which it sees the pin change does not matter there.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn forces the five handshake outputs low through one gate each. The master samples
+# them like the other AXI outputs, so the path gets one aclk period with the 895 ps of output
+# delay taken from it, as a registered output gets.
+set_max_delay 1627.6 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

@@ -45,54 +45,63 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 286.1 ps  ingress.held_outer_nb[24]$_DFF_P_/CLK  early 261.579 ps  late 310.544 ps
-#   s_axi_aclk  mean 283.0 ps  regs.outer_nb[13]$_SDFF_PP0_/CLK  early 261.340 ps  late 304.533 ps
+#   clk         mean 291.9 ps  idft.butterfly1.line_q[24][9]$_DFF_P_/CLK  early 267.476 ps  late 316.272 ps
+#   s_axi_aclk  mean 279.7 ps  regs.inner_self[10]$_SDFF_PP0_/CLK  early 258.142 ps  late 301.244 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 635.544 [get_ports sb_*] ;# 325 + 310.544
-set_input_delay -clock clk -min 261.579 [get_ports sb_*] ;# 0 + 261.579
+set_input_delay -clock clk -max 641.272 [get_ports sb_*] ;# 325 + 316.272
+set_input_delay -clock clk -min 267.476 [get_ports sb_*] ;# 0 + 267.476
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 99.456 [get_ports td_*] ;# 410 - 310.544
-set_output_delay -clock clk -min -261.579 [get_ports td_*] ;# 0 - 261.579
+set_output_delay -clock clk -max 93.728 [get_ports td_*] ;# 410 - 316.272
+set_output_delay -clock clk -min -267.476 [get_ports td_*] ;# 0 - 267.476
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1199.533 $axi_in ;# 895 + 304.533
-set_input_delay -clock s_axi_aclk -min 261.340 $axi_in ;# 0 + 261.340
-set_output_delay -clock s_axi_aclk -max 590.467 $axi_out ;# 895 - 304.533
-set_output_delay -clock s_axi_aclk -min -261.340 $axi_out ;# 0 - 261.340
+set_input_delay -clock s_axi_aclk -max 1196.244 $axi_in ;# 895 + 301.244
+set_input_delay -clock s_axi_aclk -min 258.142 $axi_in ;# 0 + 258.142
+set_output_delay -clock s_axi_aclk -max 593.756 $axi_out ;# 895 - 301.244
+set_output_delay -clock s_axi_aclk -min -258.142 $axi_out ;# 0 - 258.142
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 717.444 [get_ports {scan_in[0:14]}] ;# 406.9 + 310.544
-set_input_delay -clock clk -min 261.579 [get_ports {scan_in[0:14]}] ;# 0 + 261.579
-set_input_delay -clock s_axi_aclk -max 1118.333 [get_ports {scan_in[15]}] ;# 813.8 + 304.533
-set_input_delay -clock s_axi_aclk -min 261.340 [get_ports {scan_in[15]}] ;# 0 + 261.340
-set_output_delay -clock clk -max 96.356 [get_ports {scan_out[0:14]}] ;# 406.9 - 310.544
-set_output_delay -clock clk -min -261.579 [get_ports {scan_out[0:14]}] ;# 0 - 261.579
-set_output_delay -clock s_axi_aclk -max 509.267 [get_ports {scan_out[15]}] ;# 813.8 - 304.533
-set_output_delay -clock s_axi_aclk -min -261.340 [get_ports {scan_out[15]}] ;# 0 - 261.340
+set_input_delay -clock clk -max 723.172 [get_ports {scan_in[0:14]}] ;# 406.9 + 316.272
+set_input_delay -clock clk -min 267.476 [get_ports {scan_in[0:14]}] ;# 0 + 267.476
+set_input_delay -clock s_axi_aclk -max 1115.044 [get_ports {scan_in[15]}] ;# 813.8 + 301.244
+set_input_delay -clock s_axi_aclk -min 258.142 [get_ports {scan_in[15]}] ;# 0 + 258.142
+set_output_delay -clock clk -max 90.628 [get_ports {scan_out[0:14]}] ;# 406.9 - 316.272
+set_output_delay -clock clk -min -267.476 [get_ports {scan_out[0:14]}] ;# 0 - 267.476
+set_output_delay -clock s_axi_aclk -max 512.556 [get_ports {scan_out[15]}] ;# 813.8 - 301.244
+set_output_delay -clock s_axi_aclk -min -258.142 [get_ports {scan_out[15]}] ;# 0 - 258.142
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 310.544 [get_ports rst_n] ;# 0 + 310.544
-set_input_delay -clock clk -min 261.579 [get_ports rst_n] ;# 0 + 261.579
-set_input_delay -clock s_axi_aclk -max 304.533 [get_ports s_axi_aresetn] ;# 0 + 304.533
-set_input_delay -clock s_axi_aclk -min 261.340 [get_ports s_axi_aresetn] ;# 0 + 261.340
+set_input_delay -clock clk -max 316.272 [get_ports rst_n] ;# 0 + 316.272
+set_input_delay -clock clk -min 267.476 [get_ports rst_n] ;# 0 + 267.476
+set_input_delay -clock s_axi_aclk -max 301.244 [get_ports s_axi_aresetn] ;# 0 + 301.244
+set_input_delay -clock s_axi_aclk -min 258.142 [get_ports s_axi_aresetn] ;# 0 + 258.142
 
-# Both resets come from outside without a clock relation and enter through two-flop synchronisers,
-# so only the wire to the first stage is bounded, by one core period, and it has no hold check.
+# Both resets come from outside without a clock relation. Each enters its domain through a
+# two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so
+# every wire from them to a flop is bounded by one core period.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The same wires have no hold check, because the first stage samples them asynchronously.
+# The same wires have no hold check, because the first stage samples them asynchronously. The
+# control state is also held in reset by the synchronised reset until two edges after the
+# release, so the edge at which it sees the pin change does not matter there.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn forces the five handshake outputs low through one gate each. The master samples
+# them like the other AXI outputs, so the path gets one aclk period with the 895 ps of output
+# delay taken from it, as a registered output gets.
+set_max_delay 1627.6 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

@@ -45,54 +45,63 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 216.8 ps  idft.butterfly1.line_i[8][2]$_DFF_P_/CLK  early 197.787 ps  late 235.796 ps
-#   s_axi_aclk  mean 212.7 ps  regs.groups[3].lanes[2].outer_byte[1]$_DFF_P_/CLK  early 197.905 ps  late 227.430 ps
+#   clk         mean 220.5 ps  idft.butterfly1.line_i[5][61]$_DFF_P_/CLK  early 202.381 ps  late 238.697 ps
+#   s_axi_aclk  mean 209.8 ps  regs.outer_nb[27]$_SDFF_PP0_/CLK  early 194.086 ps  late 225.513 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 560.796 [get_ports sb_*] ;# 325 + 235.796
-set_input_delay -clock clk -min 197.787 [get_ports sb_*] ;# 0 + 197.787
+set_input_delay -clock clk -max 563.697 [get_ports sb_*] ;# 325 + 238.697
+set_input_delay -clock clk -min 202.381 [get_ports sb_*] ;# 0 + 202.381
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 174.204 [get_ports td_*] ;# 410 - 235.796
-set_output_delay -clock clk -min -197.787 [get_ports td_*] ;# 0 - 197.787
+set_output_delay -clock clk -max 171.303 [get_ports td_*] ;# 410 - 238.697
+set_output_delay -clock clk -min -202.381 [get_ports td_*] ;# 0 - 202.381
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1122.430 $axi_in ;# 895 + 227.430
-set_input_delay -clock s_axi_aclk -min 197.905 $axi_in ;# 0 + 197.905
-set_output_delay -clock s_axi_aclk -max 667.570 $axi_out ;# 895 - 227.430
-set_output_delay -clock s_axi_aclk -min -197.905 $axi_out ;# 0 - 197.905
+set_input_delay -clock s_axi_aclk -max 1120.513 $axi_in ;# 895 + 225.513
+set_input_delay -clock s_axi_aclk -min 194.086 $axi_in ;# 0 + 194.086
+set_output_delay -clock s_axi_aclk -max 669.487 $axi_out ;# 895 - 225.513
+set_output_delay -clock s_axi_aclk -min -194.086 $axi_out ;# 0 - 194.086
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 642.696 [get_ports {scan_in[0:14]}] ;# 406.9 + 235.796
-set_input_delay -clock clk -min 197.787 [get_ports {scan_in[0:14]}] ;# 0 + 197.787
-set_input_delay -clock s_axi_aclk -max 1041.230 [get_ports {scan_in[15]}] ;# 813.8 + 227.430
-set_input_delay -clock s_axi_aclk -min 197.905 [get_ports {scan_in[15]}] ;# 0 + 197.905
-set_output_delay -clock clk -max 171.104 [get_ports {scan_out[0:14]}] ;# 406.9 - 235.796
-set_output_delay -clock clk -min -197.787 [get_ports {scan_out[0:14]}] ;# 0 - 197.787
-set_output_delay -clock s_axi_aclk -max 586.370 [get_ports {scan_out[15]}] ;# 813.8 - 227.430
-set_output_delay -clock s_axi_aclk -min -197.905 [get_ports {scan_out[15]}] ;# 0 - 197.905
+set_input_delay -clock clk -max 645.597 [get_ports {scan_in[0:14]}] ;# 406.9 + 238.697
+set_input_delay -clock clk -min 202.381 [get_ports {scan_in[0:14]}] ;# 0 + 202.381
+set_input_delay -clock s_axi_aclk -max 1039.313 [get_ports {scan_in[15]}] ;# 813.8 + 225.513
+set_input_delay -clock s_axi_aclk -min 194.086 [get_ports {scan_in[15]}] ;# 0 + 194.086
+set_output_delay -clock clk -max 168.203 [get_ports {scan_out[0:14]}] ;# 406.9 - 238.697
+set_output_delay -clock clk -min -202.381 [get_ports {scan_out[0:14]}] ;# 0 - 202.381
+set_output_delay -clock s_axi_aclk -max 588.287 [get_ports {scan_out[15]}] ;# 813.8 - 225.513
+set_output_delay -clock s_axi_aclk -min -194.086 [get_ports {scan_out[15]}] ;# 0 - 194.086
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 235.796 [get_ports rst_n] ;# 0 + 235.796
-set_input_delay -clock clk -min 197.787 [get_ports rst_n] ;# 0 + 197.787
-set_input_delay -clock s_axi_aclk -max 227.430 [get_ports s_axi_aresetn] ;# 0 + 227.430
-set_input_delay -clock s_axi_aclk -min 197.905 [get_ports s_axi_aresetn] ;# 0 + 197.905
+set_input_delay -clock clk -max 238.697 [get_ports rst_n] ;# 0 + 238.697
+set_input_delay -clock clk -min 202.381 [get_ports rst_n] ;# 0 + 202.381
+set_input_delay -clock s_axi_aclk -max 225.513 [get_ports s_axi_aresetn] ;# 0 + 225.513
+set_input_delay -clock s_axi_aclk -min 194.086 [get_ports s_axi_aresetn] ;# 0 + 194.086
 
-# Both resets come from outside without a clock relation and enter through two-flop synchronisers,
-# so only the wire to the first stage is bounded, by one core period, and it has no hold check.
+# Both resets come from outside without a clock relation. Each enters its domain through a
+# two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so
+# every wire from them to a flop is bounded by one core period.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The same wires have no hold check, because the first stage samples them asynchronously.
+# The same wires have no hold check, because the first stage samples them asynchronously. The
+# control state is also held in reset by the synchronised reset until two edges after the
+# release, so the edge at which it sees the pin change does not matter there.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn forces the five handshake outputs low through one gate each. The master samples
+# them like the other AXI outputs, so the path gets one aclk period with the 895 ps of output
+# delay taken from it, as a registered output gets.
+set_max_delay 1627.6 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

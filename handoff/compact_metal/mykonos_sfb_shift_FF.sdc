@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 178.0 ps  idft.twiddle1.out_i[14]$_DFF_P_/CLK  early 164.297 ps  late 191.722 ps
-#   s_axi_aclk  mean 173.6 ps  regs.group_last[9]$_SDFF_PP0_/CLK  early 160.773 ps  late 186.357 ps
+#   clk         mean 180.7 ps  idft.butterfly1.line_i[0][55]$_DFF_P_/CLK  early 166.142 ps  late 195.360 ps
+#   s_axi_aclk  mean 171.1 ps  regs.groups[0].enable_bit$_DFF_P_/CLK  early 159.596 ps  late 182.570 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5191.722 $core_scan_in ;# 5000 + 191.722
-set_input_delay -clock clk -min 164.297 $core_scan_in ;# 0 + 164.297
-set_output_delay -clock clk -max 4808.278 $core_scan_out ;# 5000 - 191.722
-set_output_delay -clock clk -min -164.297 $core_scan_out ;# 0 - 164.297
-set_input_delay -clock s_axi_aclk -max 5186.357 [get_ports {scan_in[15]}] ;# 5000 + 186.357
-set_input_delay -clock s_axi_aclk -min 160.773 [get_ports {scan_in[15]}] ;# 0 + 160.773
-set_output_delay -clock s_axi_aclk -max 4813.643 [get_ports {scan_out[15]}] ;# 5000 - 186.357
-set_output_delay -clock s_axi_aclk -min -160.773 [get_ports {scan_out[15]}] ;# 0 - 160.773
+set_input_delay -clock clk -max 5195.360 $core_scan_in ;# 5000 + 195.360
+set_input_delay -clock clk -min 166.142 $core_scan_in ;# 0 + 166.142
+set_output_delay -clock clk -max 4804.640 $core_scan_out ;# 5000 - 195.360
+set_output_delay -clock clk -min -166.142 $core_scan_out ;# 0 - 166.142
+set_input_delay -clock s_axi_aclk -max 5182.570 [get_ports {scan_in[15]}] ;# 5000 + 182.570
+set_input_delay -clock s_axi_aclk -min 159.596 [get_ports {scan_in[15]}] ;# 0 + 159.596
+set_output_delay -clock s_axi_aclk -max 4817.430 [get_ports {scan_out[15]}] ;# 5000 - 182.570
+set_output_delay -clock s_axi_aclk -min -159.596 [get_ports {scan_out[15]}] ;# 0 - 159.596
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5191.722 [get_ports sb_*] ;# 5000 + 191.722
-set_input_delay -clock clk -min 164.297 [get_ports sb_*] ;# 0 + 164.297
-set_output_delay -clock clk -max 4808.278 [get_ports td_*] ;# 5000 - 191.722
-set_output_delay -clock clk -min -164.297 [get_ports td_*] ;# 0 - 164.297
+set_input_delay -clock clk -max 5195.360 [get_ports sb_*] ;# 5000 + 195.360
+set_input_delay -clock clk -min 166.142 [get_ports sb_*] ;# 0 + 166.142
+set_output_delay -clock clk -max 4804.640 [get_ports td_*] ;# 5000 - 195.360
+set_output_delay -clock clk -min -166.142 [get_ports td_*] ;# 0 - 166.142
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5186.357 $axi_in ;# 5000 + 186.357
-set_input_delay -clock s_axi_aclk -min 160.773 $axi_in ;# 0 + 160.773
-set_output_delay -clock s_axi_aclk -max 4813.643 $axi_out ;# 5000 - 186.357
-set_output_delay -clock s_axi_aclk -min -160.773 $axi_out ;# 0 - 160.773
+set_input_delay -clock s_axi_aclk -max 5182.570 $axi_in ;# 5000 + 182.570
+set_input_delay -clock s_axi_aclk -min 159.596 $axi_in ;# 0 + 159.596
+set_output_delay -clock s_axi_aclk -max 4817.430 $axi_out ;# 5000 - 182.570
+set_output_delay -clock s_axi_aclk -min -159.596 $axi_out ;# 0 - 159.596
 
 # RESETS
-set_input_delay -clock clk -max 191.722 [get_ports rst_n] ;# 0 + 191.722
-set_input_delay -clock clk -min 164.297 [get_ports rst_n] ;# 0 + 164.297
-set_input_delay -clock s_axi_aclk -max 186.357 [get_ports s_axi_aresetn] ;# 0 + 186.357
-set_input_delay -clock s_axi_aclk -min 160.773 [get_ports s_axi_aresetn] ;# 0 + 160.773
+set_input_delay -clock clk -max 195.360 [get_ports rst_n] ;# 0 + 195.360
+set_input_delay -clock clk -min 166.142 [get_ports rst_n] ;# 0 + 166.142
+set_input_delay -clock s_axi_aclk -max 182.570 [get_ports s_axi_aresetn] ;# 0 + 182.570
+set_input_delay -clock s_axi_aclk -min 159.596 [get_ports s_axi_aresetn] ;# 0 + 159.596
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.
@@ -89,6 +89,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}
 # The same wires have no hold check, because the tester holds the resets steady while the chains
 # shift.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn also gates the five handshake outputs. Those paths keep the same shift period,
+# with the 5000 ps of output delay taken from it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

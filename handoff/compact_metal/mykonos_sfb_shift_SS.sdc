@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 286.1 ps  ingress.held_outer_nb[24]$_DFF_P_/CLK  early 261.579 ps  late 310.544 ps
-#   s_axi_aclk  mean 283.0 ps  regs.outer_nb[13]$_SDFF_PP0_/CLK  early 261.340 ps  late 304.533 ps
+#   clk         mean 291.9 ps  idft.butterfly1.line_q[24][9]$_DFF_P_/CLK  early 267.476 ps  late 316.272 ps
+#   s_axi_aclk  mean 279.7 ps  regs.inner_self[10]$_SDFF_PP0_/CLK  early 258.142 ps  late 301.244 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5310.544 $core_scan_in ;# 5000 + 310.544
-set_input_delay -clock clk -min 261.579 $core_scan_in ;# 0 + 261.579
-set_output_delay -clock clk -max 4689.456 $core_scan_out ;# 5000 - 310.544
-set_output_delay -clock clk -min -261.579 $core_scan_out ;# 0 - 261.579
-set_input_delay -clock s_axi_aclk -max 5304.533 [get_ports {scan_in[15]}] ;# 5000 + 304.533
-set_input_delay -clock s_axi_aclk -min 261.340 [get_ports {scan_in[15]}] ;# 0 + 261.340
-set_output_delay -clock s_axi_aclk -max 4695.467 [get_ports {scan_out[15]}] ;# 5000 - 304.533
-set_output_delay -clock s_axi_aclk -min -261.340 [get_ports {scan_out[15]}] ;# 0 - 261.340
+set_input_delay -clock clk -max 5316.272 $core_scan_in ;# 5000 + 316.272
+set_input_delay -clock clk -min 267.476 $core_scan_in ;# 0 + 267.476
+set_output_delay -clock clk -max 4683.728 $core_scan_out ;# 5000 - 316.272
+set_output_delay -clock clk -min -267.476 $core_scan_out ;# 0 - 267.476
+set_input_delay -clock s_axi_aclk -max 5301.244 [get_ports {scan_in[15]}] ;# 5000 + 301.244
+set_input_delay -clock s_axi_aclk -min 258.142 [get_ports {scan_in[15]}] ;# 0 + 258.142
+set_output_delay -clock s_axi_aclk -max 4698.756 [get_ports {scan_out[15]}] ;# 5000 - 301.244
+set_output_delay -clock s_axi_aclk -min -258.142 [get_ports {scan_out[15]}] ;# 0 - 258.142
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5310.544 [get_ports sb_*] ;# 5000 + 310.544
-set_input_delay -clock clk -min 261.579 [get_ports sb_*] ;# 0 + 261.579
-set_output_delay -clock clk -max 4689.456 [get_ports td_*] ;# 5000 - 310.544
-set_output_delay -clock clk -min -261.579 [get_ports td_*] ;# 0 - 261.579
+set_input_delay -clock clk -max 5316.272 [get_ports sb_*] ;# 5000 + 316.272
+set_input_delay -clock clk -min 267.476 [get_ports sb_*] ;# 0 + 267.476
+set_output_delay -clock clk -max 4683.728 [get_ports td_*] ;# 5000 - 316.272
+set_output_delay -clock clk -min -267.476 [get_ports td_*] ;# 0 - 267.476
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5304.533 $axi_in ;# 5000 + 304.533
-set_input_delay -clock s_axi_aclk -min 261.340 $axi_in ;# 0 + 261.340
-set_output_delay -clock s_axi_aclk -max 4695.467 $axi_out ;# 5000 - 304.533
-set_output_delay -clock s_axi_aclk -min -261.340 $axi_out ;# 0 - 261.340
+set_input_delay -clock s_axi_aclk -max 5301.244 $axi_in ;# 5000 + 301.244
+set_input_delay -clock s_axi_aclk -min 258.142 $axi_in ;# 0 + 258.142
+set_output_delay -clock s_axi_aclk -max 4698.756 $axi_out ;# 5000 - 301.244
+set_output_delay -clock s_axi_aclk -min -258.142 $axi_out ;# 0 - 258.142
 
 # RESETS
-set_input_delay -clock clk -max 310.544 [get_ports rst_n] ;# 0 + 310.544
-set_input_delay -clock clk -min 261.579 [get_ports rst_n] ;# 0 + 261.579
-set_input_delay -clock s_axi_aclk -max 304.533 [get_ports s_axi_aresetn] ;# 0 + 304.533
-set_input_delay -clock s_axi_aclk -min 261.340 [get_ports s_axi_aresetn] ;# 0 + 261.340
+set_input_delay -clock clk -max 316.272 [get_ports rst_n] ;# 0 + 316.272
+set_input_delay -clock clk -min 267.476 [get_ports rst_n] ;# 0 + 267.476
+set_input_delay -clock s_axi_aclk -max 301.244 [get_ports s_axi_aresetn] ;# 0 + 301.244
+set_input_delay -clock s_axi_aclk -min 258.142 [get_ports s_axi_aresetn] ;# 0 + 258.142
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.
@@ -89,6 +89,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}
 # The same wires have no hold check, because the tester holds the resets steady while the chains
 # shift.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn also gates the five handshake outputs. Those paths keep the same shift period,
+# with the 5000 ps of output delay taken from it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

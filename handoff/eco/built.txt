@@ -1,9 +1,9 @@
 revision eco
-commit fa4545c0af89badce225144f653991b6d932486f
+commit 9ce9cc57ec5d7896b386ca6ea252b6cf78b968e0 with uncommitted changes
 
 file bytes sha256
-mykonos_sfb.gds 69256382 2491082c54af58175984eb0622512df57c7f2e194153edaf523c19d4a6d4a038
-mykonos_sfb.v 6941737 3f4a9e7084bdf703c8fb1ce48c29294d1a89753acafaf3a56c3cef30216f8687
-mykonos_sfb_SS.spef 74543010 c9e148af549dba2b56d4da1a8b3e556741fa27c65d977843e450724d5eb0f008
-mykonos_sfb_TT.spef 74543010 c9e148af549dba2b56d4da1a8b3e556741fa27c65d977843e450724d5eb0f008
-mykonos_sfb_FF.spef 74543010 c9e148af549dba2b56d4da1a8b3e556741fa27c65d977843e450724d5eb0f008
+mykonos_sfb.gds 69903074 7646eda6b7cb3aeb223d9ee0898f82f51ee425ab91341adad842a97cf93bb9e4
+mykonos_sfb.v 7015184 1c3c4f4ed55d978f98a9094f2fb3b6020776d4696ee0a76f33a3bd5bbc5ad811
+mykonos_sfb_SS.spef 75207095 fe111189cc828395a9e006fdf829df2133253dcca800f6b3d928a744466f8ff2
+mykonos_sfb_TT.spef 75207095 fe111189cc828395a9e006fdf829df2133253dcca800f6b3d928a744466f8ff2
+mykonos_sfb_FF.spef 75207095 fe111189cc828395a9e006fdf829df2133253dcca800f6b3d928a744466f8ff2

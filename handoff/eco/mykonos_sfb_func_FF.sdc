@@ -45,54 +45,63 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 175.7 ps  idft.butterfly2.line_i[1][72]$_DFF_P_/CLK  early 161.498 ps  late 189.929 ps
-#   s_axi_aclk  mean 168.9 ps  regs.outer_self[0]$_SDFF_PP0_/CLK  early 156.518 ps  late 181.206 ps
+#   clk         mean 178.8 ps  idft.butterfly1.line_i[2][7]$_DFF_P_/CLK  early 164.179 ps  late 193.432 ps
+#   s_axi_aclk  mean 172.4 ps  regs.inner_nb[37]$_SDFF_PP0_/CLK  early 159.882 ps  late 184.941 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 514.929 [get_ports sb_*] ;# 325 + 189.929
-set_input_delay -clock clk -min 161.498 [get_ports sb_*] ;# 0 + 161.498
+set_input_delay -clock clk -max 518.432 [get_ports sb_*] ;# 325 + 193.432
+set_input_delay -clock clk -min 164.179 [get_ports sb_*] ;# 0 + 164.179
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 220.071 [get_ports td_*] ;# 410 - 189.929
-set_output_delay -clock clk -min -161.498 [get_ports td_*] ;# 0 - 161.498
+set_output_delay -clock clk -max 216.568 [get_ports td_*] ;# 410 - 193.432
+set_output_delay -clock clk -min -164.179 [get_ports td_*] ;# 0 - 164.179
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1076.206 $axi_in ;# 895 + 181.206
-set_input_delay -clock s_axi_aclk -min 156.518 $axi_in ;# 0 + 156.518
-set_output_delay -clock s_axi_aclk -max 713.794 $axi_out ;# 895 - 181.206
-set_output_delay -clock s_axi_aclk -min -156.518 $axi_out ;# 0 - 156.518
+set_input_delay -clock s_axi_aclk -max 1079.941 $axi_in ;# 895 + 184.941
+set_input_delay -clock s_axi_aclk -min 159.882 $axi_in ;# 0 + 159.882
+set_output_delay -clock s_axi_aclk -max 710.059 $axi_out ;# 895 - 184.941
+set_output_delay -clock s_axi_aclk -min -159.882 $axi_out ;# 0 - 159.882
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 596.829 [get_ports {scan_in[0:14]}] ;# 406.9 + 189.929
-set_input_delay -clock clk -min 161.498 [get_ports {scan_in[0:14]}] ;# 0 + 161.498
-set_input_delay -clock s_axi_aclk -max 995.006 [get_ports {scan_in[15]}] ;# 813.8 + 181.206
-set_input_delay -clock s_axi_aclk -min 156.518 [get_ports {scan_in[15]}] ;# 0 + 156.518
-set_output_delay -clock clk -max 216.971 [get_ports {scan_out[0:14]}] ;# 406.9 - 189.929
-set_output_delay -clock clk -min -161.498 [get_ports {scan_out[0:14]}] ;# 0 - 161.498
-set_output_delay -clock s_axi_aclk -max 632.594 [get_ports {scan_out[15]}] ;# 813.8 - 181.206
-set_output_delay -clock s_axi_aclk -min -156.518 [get_ports {scan_out[15]}] ;# 0 - 156.518
+set_input_delay -clock clk -max 600.332 [get_ports {scan_in[0:14]}] ;# 406.9 + 193.432
+set_input_delay -clock clk -min 164.179 [get_ports {scan_in[0:14]}] ;# 0 + 164.179
+set_input_delay -clock s_axi_aclk -max 998.741 [get_ports {scan_in[15]}] ;# 813.8 + 184.941
+set_input_delay -clock s_axi_aclk -min 159.882 [get_ports {scan_in[15]}] ;# 0 + 159.882
+set_output_delay -clock clk -max 213.468 [get_ports {scan_out[0:14]}] ;# 406.9 - 193.432
+set_output_delay -clock clk -min -164.179 [get_ports {scan_out[0:14]}] ;# 0 - 164.179
+set_output_delay -clock s_axi_aclk -max 628.859 [get_ports {scan_out[15]}] ;# 813.8 - 184.941
+set_output_delay -clock s_axi_aclk -min -159.882 [get_ports {scan_out[15]}] ;# 0 - 159.882
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 189.929 [get_ports rst_n] ;# 0 + 189.929
-set_input_delay -clock clk -min 161.498 [get_ports rst_n] ;# 0 + 161.498
-set_input_delay -clock s_axi_aclk -max 181.206 [get_ports s_axi_aresetn] ;# 0 + 181.206
-set_input_delay -clock s_axi_aclk -min 156.518 [get_ports s_axi_aresetn] ;# 0 + 156.518
+set_input_delay -clock clk -max 193.432 [get_ports rst_n] ;# 0 + 193.432
+set_input_delay -clock clk -min 164.179 [get_ports rst_n] ;# 0 + 164.179
+set_input_delay -clock s_axi_aclk -max 184.941 [get_ports s_axi_aresetn] ;# 0 + 184.941
+set_input_delay -clock s_axi_aclk -min 159.882 [get_ports s_axi_aresetn] ;# 0 + 159.882
 
-# Both resets come from outside without a clock relation and enter through two-flop synchronisers,
-# so only the wire to the first stage is bounded, by one core period, and it has no hold check.
+# Both resets come from outside without a clock relation. Each enters its domain through a
+# two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so
+# every wire from them to a flop is bounded by one core period.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The same wires have no hold check, because the first stage samples them asynchronously.
+# The same wires have no hold check, because the first stage samples them asynchronously. The
+# control state is also held in reset by the synchronised reset until two edges after the
+# release, so the edge at which it sees the pin change does not matter there.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn forces the five handshake outputs low through one gate each. The master samples
+# them like the other AXI outputs, so the path gets one aclk period with the 895 ps of output
+# delay taken from it, as a registered output gets.
+set_max_delay 1627.6 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

@@ -45,54 +45,63 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 283.1 ps  idft.butterfly3.line_i[1][32]$_DFF_P_/CLK  early 259.928 ps  late 306.296 ps
-#   s_axi_aclk  mean 275.9 ps  regs.arready_reg$_SDFFE_PP0P_/CLK  early 258.151 ps  late 293.577 ps
+#   clk         mean 288.3 ps  idft.butterfly1.line_q[15][0]$_DFF_P_/CLK  early 263.707 ps  late 312.874 ps
+#   s_axi_aclk  mean 281.1 ps  regs.groups[1].enable_bit$_DFF_P_/CLK  early 262.260 ps  late 300.306 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 631.296 [get_ports sb_*] ;# 325 + 306.296
-set_input_delay -clock clk -min 259.928 [get_ports sb_*] ;# 0 + 259.928
+set_input_delay -clock clk -max 637.874 [get_ports sb_*] ;# 325 + 312.874
+set_input_delay -clock clk -min 263.707 [get_ports sb_*] ;# 0 + 263.707
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 103.704 [get_ports td_*] ;# 410 - 306.296
-set_output_delay -clock clk -min -259.928 [get_ports td_*] ;# 0 - 259.928
+set_output_delay -clock clk -max 97.126 [get_ports td_*] ;# 410 - 312.874
+set_output_delay -clock clk -min -263.707 [get_ports td_*] ;# 0 - 263.707
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1188.577 $axi_in ;# 895 + 293.577
-set_input_delay -clock s_axi_aclk -min 258.151 $axi_in ;# 0 + 258.151
-set_output_delay -clock s_axi_aclk -max 601.423 $axi_out ;# 895 - 293.577
-set_output_delay -clock s_axi_aclk -min -258.151 $axi_out ;# 0 - 258.151
+set_input_delay -clock s_axi_aclk -max 1195.306 $axi_in ;# 895 + 300.306
+set_input_delay -clock s_axi_aclk -min 262.260 $axi_in ;# 0 + 262.260
+set_output_delay -clock s_axi_aclk -max 594.694 $axi_out ;# 895 - 300.306
+set_output_delay -clock s_axi_aclk -min -262.260 $axi_out ;# 0 - 262.260
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 713.196 [get_ports {scan_in[0:14]}] ;# 406.9 + 306.296
-set_input_delay -clock clk -min 259.928 [get_ports {scan_in[0:14]}] ;# 0 + 259.928
-set_input_delay -clock s_axi_aclk -max 1107.377 [get_ports {scan_in[15]}] ;# 813.8 + 293.577
-set_input_delay -clock s_axi_aclk -min 258.151 [get_ports {scan_in[15]}] ;# 0 + 258.151
-set_output_delay -clock clk -max 100.604 [get_ports {scan_out[0:14]}] ;# 406.9 - 306.296
-set_output_delay -clock clk -min -259.928 [get_ports {scan_out[0:14]}] ;# 0 - 259.928
-set_output_delay -clock s_axi_aclk -max 520.223 [get_ports {scan_out[15]}] ;# 813.8 - 293.577
-set_output_delay -clock s_axi_aclk -min -258.151 [get_ports {scan_out[15]}] ;# 0 - 258.151
+set_input_delay -clock clk -max 719.774 [get_ports {scan_in[0:14]}] ;# 406.9 + 312.874
+set_input_delay -clock clk -min 263.707 [get_ports {scan_in[0:14]}] ;# 0 + 263.707
+set_input_delay -clock s_axi_aclk -max 1114.106 [get_ports {scan_in[15]}] ;# 813.8 + 300.306
+set_input_delay -clock s_axi_aclk -min 262.260 [get_ports {scan_in[15]}] ;# 0 + 262.260
+set_output_delay -clock clk -max 94.026 [get_ports {scan_out[0:14]}] ;# 406.9 - 312.874
+set_output_delay -clock clk -min -263.707 [get_ports {scan_out[0:14]}] ;# 0 - 263.707
+set_output_delay -clock s_axi_aclk -max 513.494 [get_ports {scan_out[15]}] ;# 813.8 - 300.306
+set_output_delay -clock s_axi_aclk -min -262.260 [get_ports {scan_out[15]}] ;# 0 - 262.260
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 306.296 [get_ports rst_n] ;# 0 + 306.296
-set_input_delay -clock clk -min 259.928 [get_ports rst_n] ;# 0 + 259.928
-set_input_delay -clock s_axi_aclk -max 293.577 [get_ports s_axi_aresetn] ;# 0 + 293.577
-set_input_delay -clock s_axi_aclk -min 258.151 [get_ports s_axi_aresetn] ;# 0 + 258.151
+set_input_delay -clock clk -max 312.874 [get_ports rst_n] ;# 0 + 312.874
+set_input_delay -clock clk -min 263.707 [get_ports rst_n] ;# 0 + 263.707
+set_input_delay -clock s_axi_aclk -max 300.306 [get_ports s_axi_aresetn] ;# 0 + 300.306
+set_input_delay -clock s_axi_aclk -min 262.260 [get_ports s_axi_aresetn] ;# 0 + 262.260
 
-# Both resets come from outside without a clock relation and enter through two-flop synchronisers,
-# so only the wire to the first stage is bounded, by one core period, and it has no hold check.
+# Both resets come from outside without a clock relation. Each enters its domain through a
+# two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so
+# every wire from them to a flop is bounded by one core period.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The same wires have no hold check, because the first stage samples them asynchronously.
+# The same wires have no hold check, because the first stage samples them asynchronously. The
+# control state is also held in reset by the synchronised reset until two edges after the
+# release, so the edge at which it sees the pin change does not matter there.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn forces the five handshake outputs low through one gate each. The master samples
+# them like the other AXI outputs, so the path gets one aclk period with the 895 ps of output
+# delay taken from it, as a registered output gets.
+set_max_delay 1627.6 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

@@ -45,54 +45,63 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 214.2 ps  idft.butterfly2.line_i[0][30]$_DFF_P_/CLK  early 196.591 ps  late 231.799 ps
-#   s_axi_aclk  mean 207.0 ps  regs.outer_nb[46]$_SDFF_PP0_/CLK  early 191.645 ps  late 222.489 ps
+#   clk         mean 218.1 ps  idft.butterfly1.line_q[7][6]$_DFF_P_/CLK  early 199.923 ps  late 236.260 ps
+#   s_axi_aclk  mean 211.3 ps  regs.outer_nb[19]$_SDFF_PP0_/CLK  early 195.566 ps  late 226.958 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 556.799 [get_ports sb_*] ;# 325 + 231.799
-set_input_delay -clock clk -min 196.591 [get_ports sb_*] ;# 0 + 196.591
+set_input_delay -clock clk -max 561.260 [get_ports sb_*] ;# 325 + 236.260
+set_input_delay -clock clk -min 199.923 [get_ports sb_*] ;# 0 + 199.923
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 178.201 [get_ports td_*] ;# 410 - 231.799
-set_output_delay -clock clk -min -196.591 [get_ports td_*] ;# 0 - 196.591
+set_output_delay -clock clk -max 173.740 [get_ports td_*] ;# 410 - 236.260
+set_output_delay -clock clk -min -199.923 [get_ports td_*] ;# 0 - 199.923
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1117.489 $axi_in ;# 895 + 222.489
-set_input_delay -clock s_axi_aclk -min 191.645 $axi_in ;# 0 + 191.645
-set_output_delay -clock s_axi_aclk -max 672.511 $axi_out ;# 895 - 222.489
-set_output_delay -clock s_axi_aclk -min -191.645 $axi_out ;# 0 - 191.645
+set_input_delay -clock s_axi_aclk -max 1121.958 $axi_in ;# 895 + 226.958
+set_input_delay -clock s_axi_aclk -min 195.566 $axi_in ;# 0 + 195.566
+set_output_delay -clock s_axi_aclk -max 668.042 $axi_out ;# 895 - 226.958
+set_output_delay -clock s_axi_aclk -min -195.566 $axi_out ;# 0 - 195.566
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 638.699 [get_ports {scan_in[0:14]}] ;# 406.9 + 231.799
-set_input_delay -clock clk -min 196.591 [get_ports {scan_in[0:14]}] ;# 0 + 196.591
-set_input_delay -clock s_axi_aclk -max 1036.289 [get_ports {scan_in[15]}] ;# 813.8 + 222.489
-set_input_delay -clock s_axi_aclk -min 191.645 [get_ports {scan_in[15]}] ;# 0 + 191.645
-set_output_delay -clock clk -max 175.101 [get_ports {scan_out[0:14]}] ;# 406.9 - 231.799
-set_output_delay -clock clk -min -196.591 [get_ports {scan_out[0:14]}] ;# 0 - 196.591
-set_output_delay -clock s_axi_aclk -max 591.311 [get_ports {scan_out[15]}] ;# 813.8 - 222.489
-set_output_delay -clock s_axi_aclk -min -191.645 [get_ports {scan_out[15]}] ;# 0 - 191.645
+set_input_delay -clock clk -max 643.160 [get_ports {scan_in[0:14]}] ;# 406.9 + 236.260
+set_input_delay -clock clk -min 199.923 [get_ports {scan_in[0:14]}] ;# 0 + 199.923
+set_input_delay -clock s_axi_aclk -max 1040.758 [get_ports {scan_in[15]}] ;# 813.8 + 226.958
+set_input_delay -clock s_axi_aclk -min 195.566 [get_ports {scan_in[15]}] ;# 0 + 195.566
+set_output_delay -clock clk -max 170.640 [get_ports {scan_out[0:14]}] ;# 406.9 - 236.260
+set_output_delay -clock clk -min -199.923 [get_ports {scan_out[0:14]}] ;# 0 - 199.923
+set_output_delay -clock s_axi_aclk -max 586.842 [get_ports {scan_out[15]}] ;# 813.8 - 226.958
+set_output_delay -clock s_axi_aclk -min -195.566 [get_ports {scan_out[15]}] ;# 0 - 195.566
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 231.799 [get_ports rst_n] ;# 0 + 231.799
-set_input_delay -clock clk -min 196.591 [get_ports rst_n] ;# 0 + 196.591
-set_input_delay -clock s_axi_aclk -max 222.489 [get_ports s_axi_aresetn] ;# 0 + 222.489
-set_input_delay -clock s_axi_aclk -min 191.645 [get_ports s_axi_aresetn] ;# 0 + 191.645
+set_input_delay -clock clk -max 236.260 [get_ports rst_n] ;# 0 + 236.260
+set_input_delay -clock clk -min 199.923 [get_ports rst_n] ;# 0 + 199.923
+set_input_delay -clock s_axi_aclk -max 226.958 [get_ports s_axi_aresetn] ;# 0 + 226.958
+set_input_delay -clock s_axi_aclk -min 195.566 [get_ports s_axi_aresetn] ;# 0 + 195.566
 
-# Both resets come from outside without a clock relation and enter through two-flop synchronisers,
-# so only the wire to the first stage is bounded, by one core period, and it has no hold check.
+# Both resets come from outside without a clock relation. Each enters its domain through a
+# two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so
+# every wire from them to a flop is bounded by one core period.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The same wires have no hold check, because the first stage samples them asynchronously.
+# The same wires have no hold check, because the first stage samples them asynchronously. The
+# control state is also held in reset by the synchronised reset until two edges after the
+# release, so the edge at which it sees the pin change does not matter there.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn forces the five handshake outputs low through one gate each. The master samples
+# them like the other AXI outputs, so the path gets one aclk period with the 895 ps of output
+# delay taken from it, as a registered output gets.
+set_max_delay 1627.6 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

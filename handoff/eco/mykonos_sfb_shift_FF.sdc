@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 175.7 ps  idft.butterfly2.line_i[1][72]$_DFF_P_/CLK  early 161.498 ps  late 189.929 ps
-#   s_axi_aclk  mean 168.9 ps  regs.outer_self[0]$_SDFF_PP0_/CLK  early 156.518 ps  late 181.206 ps
+#   clk         mean 178.8 ps  idft.butterfly1.line_i[2][7]$_DFF_P_/CLK  early 164.179 ps  late 193.432 ps
+#   s_axi_aclk  mean 172.4 ps  regs.inner_nb[37]$_SDFF_PP0_/CLK  early 159.882 ps  late 184.941 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5189.929 $core_scan_in ;# 5000 + 189.929
-set_input_delay -clock clk -min 161.498 $core_scan_in ;# 0 + 161.498
-set_output_delay -clock clk -max 4810.071 $core_scan_out ;# 5000 - 189.929
-set_output_delay -clock clk -min -161.498 $core_scan_out ;# 0 - 161.498
-set_input_delay -clock s_axi_aclk -max 5181.206 [get_ports {scan_in[15]}] ;# 5000 + 181.206
-set_input_delay -clock s_axi_aclk -min 156.518 [get_ports {scan_in[15]}] ;# 0 + 156.518
-set_output_delay -clock s_axi_aclk -max 4818.794 [get_ports {scan_out[15]}] ;# 5000 - 181.206
-set_output_delay -clock s_axi_aclk -min -156.518 [get_ports {scan_out[15]}] ;# 0 - 156.518
+set_input_delay -clock clk -max 5193.432 $core_scan_in ;# 5000 + 193.432
+set_input_delay -clock clk -min 164.179 $core_scan_in ;# 0 + 164.179
+set_output_delay -clock clk -max 4806.568 $core_scan_out ;# 5000 - 193.432
+set_output_delay -clock clk -min -164.179 $core_scan_out ;# 0 - 164.179
+set_input_delay -clock s_axi_aclk -max 5184.941 [get_ports {scan_in[15]}] ;# 5000 + 184.941
+set_input_delay -clock s_axi_aclk -min 159.882 [get_ports {scan_in[15]}] ;# 0 + 159.882
+set_output_delay -clock s_axi_aclk -max 4815.059 [get_ports {scan_out[15]}] ;# 5000 - 184.941
+set_output_delay -clock s_axi_aclk -min -159.882 [get_ports {scan_out[15]}] ;# 0 - 159.882
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5189.929 [get_ports sb_*] ;# 5000 + 189.929
-set_input_delay -clock clk -min 161.498 [get_ports sb_*] ;# 0 + 161.498
-set_output_delay -clock clk -max 4810.071 [get_ports td_*] ;# 5000 - 189.929
-set_output_delay -clock clk -min -161.498 [get_ports td_*] ;# 0 - 161.498
+set_input_delay -clock clk -max 5193.432 [get_ports sb_*] ;# 5000 + 193.432
+set_input_delay -clock clk -min 164.179 [get_ports sb_*] ;# 0 + 164.179
+set_output_delay -clock clk -max 4806.568 [get_ports td_*] ;# 5000 - 193.432
+set_output_delay -clock clk -min -164.179 [get_ports td_*] ;# 0 - 164.179
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5181.206 $axi_in ;# 5000 + 181.206
-set_input_delay -clock s_axi_aclk -min 156.518 $axi_in ;# 0 + 156.518
-set_output_delay -clock s_axi_aclk -max 4818.794 $axi_out ;# 5000 - 181.206
-set_output_delay -clock s_axi_aclk -min -156.518 $axi_out ;# 0 - 156.518
+set_input_delay -clock s_axi_aclk -max 5184.941 $axi_in ;# 5000 + 184.941
+set_input_delay -clock s_axi_aclk -min 159.882 $axi_in ;# 0 + 159.882
+set_output_delay -clock s_axi_aclk -max 4815.059 $axi_out ;# 5000 - 184.941
+set_output_delay -clock s_axi_aclk -min -159.882 $axi_out ;# 0 - 159.882
 
 # RESETS
-set_input_delay -clock clk -max 189.929 [get_ports rst_n] ;# 0 + 189.929
-set_input_delay -clock clk -min 161.498 [get_ports rst_n] ;# 0 + 161.498
-set_input_delay -clock s_axi_aclk -max 181.206 [get_ports s_axi_aresetn] ;# 0 + 181.206
-set_input_delay -clock s_axi_aclk -min 156.518 [get_ports s_axi_aresetn] ;# 0 + 156.518
+set_input_delay -clock clk -max 193.432 [get_ports rst_n] ;# 0 + 193.432
+set_input_delay -clock clk -min 164.179 [get_ports rst_n] ;# 0 + 164.179
+set_input_delay -clock s_axi_aclk -max 184.941 [get_ports s_axi_aresetn] ;# 0 + 184.941
+set_input_delay -clock s_axi_aclk -min 159.882 [get_ports s_axi_aresetn] ;# 0 + 159.882
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.
@@ -89,6 +89,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}
 # The same wires have no hold check, because the tester holds the resets steady while the chains
 # shift.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn also gates the five handshake outputs. Those paths keep the same shift period,
+# with the 5000 ps of output delay taken from it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 283.1 ps  idft.butterfly3.line_i[1][32]$_DFF_P_/CLK  early 259.928 ps  late 306.296 ps
-#   s_axi_aclk  mean 275.9 ps  regs.arready_reg$_SDFFE_PP0P_/CLK  early 258.151 ps  late 293.577 ps
+#   clk         mean 288.3 ps  idft.butterfly1.line_q[15][0]$_DFF_P_/CLK  early 263.707 ps  late 312.874 ps
+#   s_axi_aclk  mean 281.1 ps  regs.groups[1].enable_bit$_DFF_P_/CLK  early 262.260 ps  late 300.306 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5306.296 $core_scan_in ;# 5000 + 306.296
-set_input_delay -clock clk -min 259.928 $core_scan_in ;# 0 + 259.928
-set_output_delay -clock clk -max 4693.704 $core_scan_out ;# 5000 - 306.296
-set_output_delay -clock clk -min -259.928 $core_scan_out ;# 0 - 259.928
-set_input_delay -clock s_axi_aclk -max 5293.577 [get_ports {scan_in[15]}] ;# 5000 + 293.577
-set_input_delay -clock s_axi_aclk -min 258.151 [get_ports {scan_in[15]}] ;# 0 + 258.151
-set_output_delay -clock s_axi_aclk -max 4706.423 [get_ports {scan_out[15]}] ;# 5000 - 293.577
-set_output_delay -clock s_axi_aclk -min -258.151 [get_ports {scan_out[15]}] ;# 0 - 258.151
+set_input_delay -clock clk -max 5312.874 $core_scan_in ;# 5000 + 312.874
+set_input_delay -clock clk -min 263.707 $core_scan_in ;# 0 + 263.707
+set_output_delay -clock clk -max 4687.126 $core_scan_out ;# 5000 - 312.874
+set_output_delay -clock clk -min -263.707 $core_scan_out ;# 0 - 263.707
+set_input_delay -clock s_axi_aclk -max 5300.306 [get_ports {scan_in[15]}] ;# 5000 + 300.306
+set_input_delay -clock s_axi_aclk -min 262.260 [get_ports {scan_in[15]}] ;# 0 + 262.260
+set_output_delay -clock s_axi_aclk -max 4699.694 [get_ports {scan_out[15]}] ;# 5000 - 300.306
+set_output_delay -clock s_axi_aclk -min -262.260 [get_ports {scan_out[15]}] ;# 0 - 262.260
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5306.296 [get_ports sb_*] ;# 5000 + 306.296
-set_input_delay -clock clk -min 259.928 [get_ports sb_*] ;# 0 + 259.928
-set_output_delay -clock clk -max 4693.704 [get_ports td_*] ;# 5000 - 306.296
-set_output_delay -clock clk -min -259.928 [get_ports td_*] ;# 0 - 259.928
+set_input_delay -clock clk -max 5312.874 [get_ports sb_*] ;# 5000 + 312.874
+set_input_delay -clock clk -min 263.707 [get_ports sb_*] ;# 0 + 263.707
+set_output_delay -clock clk -max 4687.126 [get_ports td_*] ;# 5000 - 312.874
+set_output_delay -clock clk -min -263.707 [get_ports td_*] ;# 0 - 263.707
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5293.577 $axi_in ;# 5000 + 293.577
-set_input_delay -clock s_axi_aclk -min 258.151 $axi_in ;# 0 + 258.151
-set_output_delay -clock s_axi_aclk -max 4706.423 $axi_out ;# 5000 - 293.577
-set_output_delay -clock s_axi_aclk -min -258.151 $axi_out ;# 0 - 258.151
+set_input_delay -clock s_axi_aclk -max 5300.306 $axi_in ;# 5000 + 300.306
+set_input_delay -clock s_axi_aclk -min 262.260 $axi_in ;# 0 + 262.260
+set_output_delay -clock s_axi_aclk -max 4699.694 $axi_out ;# 5000 - 300.306
+set_output_delay -clock s_axi_aclk -min -262.260 $axi_out ;# 0 - 262.260
 
 # RESETS
-set_input_delay -clock clk -max 306.296 [get_ports rst_n] ;# 0 + 306.296
-set_input_delay -clock clk -min 259.928 [get_ports rst_n] ;# 0 + 259.928
-set_input_delay -clock s_axi_aclk -max 293.577 [get_ports s_axi_aresetn] ;# 0 + 293.577
-set_input_delay -clock s_axi_aclk -min 258.151 [get_ports s_axi_aresetn] ;# 0 + 258.151
+set_input_delay -clock clk -max 312.874 [get_ports rst_n] ;# 0 + 312.874
+set_input_delay -clock clk -min 263.707 [get_ports rst_n] ;# 0 + 263.707
+set_input_delay -clock s_axi_aclk -max 300.306 [get_ports s_axi_aresetn] ;# 0 + 300.306
+set_input_delay -clock s_axi_aclk -min 262.260 [get_ports s_axi_aresetn] ;# 0 + 262.260
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.
@@ -89,6 +89,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}
 # The same wires have no hold check, because the tester holds the resets steady while the chains
 # shift.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn also gates the five handshake outputs. Those paths keep the same shift period,
+# with the 5000 ps of output delay taken from it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 214.2 ps  idft.butterfly2.line_i[0][30]$_DFF_P_/CLK  early 196.591 ps  late 231.799 ps
-#   s_axi_aclk  mean 207.0 ps  regs.outer_nb[46]$_SDFF_PP0_/CLK  early 191.645 ps  late 222.489 ps
+#   clk         mean 218.1 ps  idft.butterfly1.line_q[7][6]$_DFF_P_/CLK  early 199.923 ps  late 236.260 ps
+#   s_axi_aclk  mean 211.3 ps  regs.outer_nb[19]$_SDFF_PP0_/CLK  early 195.566 ps  late 226.958 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5231.799 $core_scan_in ;# 5000 + 231.799
-set_input_delay -clock clk -min 196.591 $core_scan_in ;# 0 + 196.591
-set_output_delay -clock clk -max 4768.201 $core_scan_out ;# 5000 - 231.799
-set_output_delay -clock clk -min -196.591 $core_scan_out ;# 0 - 196.591
-set_input_delay -clock s_axi_aclk -max 5222.489 [get_ports {scan_in[15]}] ;# 5000 + 222.489
-set_input_delay -clock s_axi_aclk -min 191.645 [get_ports {scan_in[15]}] ;# 0 + 191.645
-set_output_delay -clock s_axi_aclk -max 4777.511 [get_ports {scan_out[15]}] ;# 5000 - 222.489
-set_output_delay -clock s_axi_aclk -min -191.645 [get_ports {scan_out[15]}] ;# 0 - 191.645
+set_input_delay -clock clk -max 5236.260 $core_scan_in ;# 5000 + 236.260
+set_input_delay -clock clk -min 199.923 $core_scan_in ;# 0 + 199.923
+set_output_delay -clock clk -max 4763.740 $core_scan_out ;# 5000 - 236.260
+set_output_delay -clock clk -min -199.923 $core_scan_out ;# 0 - 199.923
+set_input_delay -clock s_axi_aclk -max 5226.958 [get_ports {scan_in[15]}] ;# 5000 + 226.958
+set_input_delay -clock s_axi_aclk -min 195.566 [get_ports {scan_in[15]}] ;# 0 + 195.566
+set_output_delay -clock s_axi_aclk -max 4773.042 [get_ports {scan_out[15]}] ;# 5000 - 226.958
+set_output_delay -clock s_axi_aclk -min -195.566 [get_ports {scan_out[15]}] ;# 0 - 195.566
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5231.799 [get_ports sb_*] ;# 5000 + 231.799
-set_input_delay -clock clk -min 196.591 [get_ports sb_*] ;# 0 + 196.591
-set_output_delay -clock clk -max 4768.201 [get_ports td_*] ;# 5000 - 231.799
-set_output_delay -clock clk -min -196.591 [get_ports td_*] ;# 0 - 196.591
+set_input_delay -clock clk -max 5236.260 [get_ports sb_*] ;# 5000 + 236.260
+set_input_delay -clock clk -min 199.923 [get_ports sb_*] ;# 0 + 199.923
+set_output_delay -clock clk -max 4763.740 [get_ports td_*] ;# 5000 - 236.260
+set_output_delay -clock clk -min -199.923 [get_ports td_*] ;# 0 - 199.923
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5222.489 $axi_in ;# 5000 + 222.489
-set_input_delay -clock s_axi_aclk -min 191.645 $axi_in ;# 0 + 191.645
-set_output_delay -clock s_axi_aclk -max 4777.511 $axi_out ;# 5000 - 222.489
-set_output_delay -clock s_axi_aclk -min -191.645 $axi_out ;# 0 - 191.645
+set_input_delay -clock s_axi_aclk -max 5226.958 $axi_in ;# 5000 + 226.958
+set_input_delay -clock s_axi_aclk -min 195.566 $axi_in ;# 0 + 195.566
+set_output_delay -clock s_axi_aclk -max 4773.042 $axi_out ;# 5000 - 226.958
+set_output_delay -clock s_axi_aclk -min -195.566 $axi_out ;# 0 - 195.566
 
 # RESETS
-set_input_delay -clock clk -max 231.799 [get_ports rst_n] ;# 0 + 231.799
-set_input_delay -clock clk -min 196.591 [get_ports rst_n] ;# 0 + 196.591
-set_input_delay -clock s_axi_aclk -max 222.489 [get_ports s_axi_aresetn] ;# 0 + 222.489
-set_input_delay -clock s_axi_aclk -min 191.645 [get_ports s_axi_aresetn] ;# 0 + 191.645
+set_input_delay -clock clk -max 236.260 [get_ports rst_n] ;# 0 + 236.260
+set_input_delay -clock clk -min 199.923 [get_ports rst_n] ;# 0 + 199.923
+set_input_delay -clock s_axi_aclk -max 226.958 [get_ports s_axi_aresetn] ;# 0 + 226.958
+set_input_delay -clock s_axi_aclk -min 195.566 [get_ports s_axi_aresetn] ;# 0 + 195.566
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.
@@ -89,6 +89,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}
 # The same wires have no hold check, because the tester holds the resets steady while the chains
 # shift.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn also gates the five handshake outputs. Those paths keep the same shift period,
+# with the 5000 ps of output delay taken from it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold
