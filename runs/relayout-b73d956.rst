@@ -12,8 +12,8 @@ This record holds the development build of that layout. It was built in the proj
 ``build`` linked to a folder under ``/var/cache``, one ``make VARIANT=NAME final`` after the
 other in two chains (``base``, ``eco``, ``mute`` beside ``compact``, ``compact_metal``) under the
 route lock, and each revision was signed off with ``--record`` once it was built. It is not a
-release run. **No revision of this layout is signed off**: ``base`` passes every check, and the
-others miss the targets listed below, which stand in ``signoff/pending``.
+release run. ``base`` ends SIGNOFF PASS, and the others miss the targets listed below, which
+stand in ``signoff/pending``.
 
 The bench
 ---------
@@ -67,7 +67,7 @@ Detailed routing
    compact-route    ... 4, 0                       (8 threads)
    compact-reroute  ... 1952, 116, 6, 0            (8 threads)
    eco-route        15340, 2390, 1898, 114, 3, 0   (12 threads, 926 clock nets held)
-   mute-route       15504, ...                     (12 threads, 918 clock nets held)
+   mute-route       15504, 2462, 1825, ..., 0      (12 threads, 918 clock nets held)
    compact_metal round 1: 51 nets routed, 61,800 held, 5 violations left by the router
 
 Clock wires held (attempt 1 of 3)
@@ -124,14 +124,31 @@ Other misses
   before), one short between ``metal_shadow_self_outer`` and ``net21832`` in ``lvs``, and the
   transition misses of ``compact``.
 
+Own scripts
+-----------
+
+``check_floorplan``, ``scan_shift_sim`` (16 chains, 814 shifts) and ``four_state_reset`` pass on
+``base``, ``eco``, ``compact`` and ``compact_metal`` (``mute`` below). ``report_clocks`` passes on ``base`` (the AXI
+tree 8.4 ps before the clk tree at SS) and ``eco`` (7.2 ps) and fails on ``compact`` (12.6 ps,
+limit 10) and ``compact_metal`` (12.2 ps); hold buffers are 3.40%, 3.46% and 5.39% of the cell
+area. ``check_grid_frozen`` passes on ``eco`` and fails, as it must, on its fault case.
+``compact_metal``'s mask comparison finds M1 to M5 and V1 to V4 changed and every other layer
+equal to ``compact``.
+
 Sign-off
 --------
 
 ``base`` (whole run): 28 checks passed, and ``crossings`` failed on its configuration, whose
 entry for the pin named flops under names that the netlist does not use and the five outputs,
 which are no crossing. With the entry mended (9ce9cc5), ``signoff run --only crossings`` on the
-same database passes 5 of 5. ``eco`` (whole run): frozen, electrical, routing and drc fail, the
-rest passes. ``compact`` (whole run): only electrical fails.
+same database passes 5 of 5, and a second whole run on it ends::
+
+   SIGNOFF PASS mykonos_sfb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``eco`` (whole run): frozen, electrical, routing and drc fail, the
+rest passes. ``compact`` (whole run): only electrical fails. ``compact_metal`` (whole run): lvs
+and electrical fail, routing and drc are open on their rows, and the other 25 checks pass,
+``frozen`` with 57 nets routed again and no cell added, removed, resized or moved.
 
 =========================================  ===============  ===============  ===============
 Figure (sign-off)                          ``base``         ``eco``          ``compact``
@@ -146,15 +163,35 @@ Static IR drop at SS (worst rail)          2.11% (13.3 mV)  2.11% (13.3 mV)  1.6
 Clock pin slew at TT (ps)                  25.4             25.3             36.1
 =========================================  ===============  ===============  ===============
 
-The IR drop is now judged at SS, 0.63 V and 100 C, against 2.5% (15.75 mV), and every revision
-meets it. Power at SS is lower than the 74.6 mW that the release runs gave at TT, because the
-switched energy falls with the supply more than the leakage rises. Both rest on the
+The IR drop is now judged at SS, 0.63 V and 100 C, against 2.5% (15.75 mV), and ``base``,
+``eco``, ``mute``, ``compact`` and ``compact_metal`` meet it. Power at SS (67.6 mW in ``base``) is lower
+than the 74.6 mW that the release runs gave at TT. Both rest on the
 specification's macro power and the typical-only macro views, so they are estimates.
+
+The muting revision
+-------------------
+
+``mute-route`` patched the production revision (218 new cells, 26.81 um2, 36 repeaters; 92
+start nets lose their wires), held 918 clock nets and routed 57,144 nets to 0 violations in the
+router's count. ``mute`` then routed no net. Its sign-off (whole run, ``--record``) passes 25
+checks, ``frozen`` among them, and fails five:
+
+- ``routing``: 125 violations at the held clock wires, 6 of them shorts on M2.
+- ``lvs``: 4 shorts between held clock leaves and new nets or cells, for example
+  ``clknet_2_0__leaf_regs.read_clk`` to ``mute_scan_enable_s_axi_aclk_y`` on M2 at (66.321,
+  97.695). New cells were placed in free sites under clock wires that the round then could not
+  move.
+- ``drc``: 25 markers (21 M3.S.6, 4 M2.S.6) in the 40 windows checked.
+- ``electrical``: 11 pins over 120 ps, worst 131.1 ps at ``place13346_clone``, as in ``eco``.
+- ``goals``: 98.2 um2 of cells added against 81.34, and 20,139 nets routed again against 500.
+
+``check-clock-frozen`` passes against ``eco``: every clock net keeps its wires except the 11
+leaves that take the new registers. Setup +2.4 ps at SS, hold +3.9 ps at FF, IR 2.11% at SS,
+67.7 mW. ``check_grid_frozen``, ``report_clocks``, the scan shift (822 shifts) and the four-state
+simulation pass.
 
 Not run or not finished in this build
 -------------------------------------
 
-- ``mute``: see the section below.
-- The own scripts of ``compact_metal`` (``mask-report``) and the metal rounds 2 and 3, since
-  round 1 ends OPEN on its pending rows.
+- The metal rounds 2 and 3 of ``compact_metal``, since round 1 ends OPEN on its pending rows.
 - No ``make signoff`` from an empty build folder was run on this commit.

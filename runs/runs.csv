@@ -58,3 +58,5 @@ signoff-4b543ca-compact_metal,2026-12-25,4b543ca,compact_metal's mended sign-off
 relayout-b73d956-base,2026-12-25,b73d956,base revision of the mended AXI reset: development build and sign-off with --record,+10.1 (sign-off SS),0.0,+6.2 (sign-off FF),0,0,8197.3,57696,"28 checks pass; crossings failed on its entry for the pin and passes alone with the entry of 9ce9cc5; IR 2.11% at SS; own scripts pass (relayout-b73d956.rst)"
 relayout-b73d956-eco,2026-12-25,9ce9cc5,production revision on it with the clock nets' wires held (attempt 1 of 3),+9.2 (sign-off SS),0.0,+4.0 (sign-off FF),0,"115 routing violations, 32 DRC markers (40 of 200 windows)",8204.0,57751,"SIGNOFF FAIL: routing and drc at held clock wires, frozen clock_tree (one clock buffer to SLVT), electrical 129.5 ps; check-clock-frozen fails on 3 of 929 clock nets (relayout-b73d956.rst)"
 relayout-b73d956-compact,2026-12-25,b73d956,compact derivative of the mended AXI reset,+9.5 (sign-off SS),0.0,+2.9 (sign-off FF),0,0,8609.2,62182,"SIGNOFF FAIL on electrical alone: 20 pins over 120 ps, worst 153.1 ps (relayout-b73d956.rst)"
+relayout-b73d956-compact_metal,2026-12-25,e93dae9,metal-only fix on the compact layout of the mended AXI reset (routing round 1),+9.5 (sign-off SS),0.0,+2.9 (sign-off FF),0,"37 routing violations, 2 DRC markers (38 of 190 windows), 1 short",8609.2,62182,"SIGNOFF FAIL: lvs (one short) and electrical 153.1 ps fail, routing and drc open; frozen passes with 57 nets routed again and no cell changed (relayout-b73d956.rst)"
+relayout-b73d956-mute,2026-12-25,e93dae9,muting revision on the production revision of the mended AXI reset with the clock nets held,+2.4 (sign-off SS),0.0,+3.9 (sign-off FF),0,"125 routing violations (6 shorts), 25 DRC markers (40 of 200 windows)",8232.8,57988,"SIGNOFF FAIL: routing, lvs (4 shorts at held clock wires), drc, electrical 131.1 ps, goals (98.2 um2 added, 20,139 nets routed again); check-clock-frozen passes (relayout-b73d956.rst)"

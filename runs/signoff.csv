@@ -72,22 +72,22 @@ mykonos_sfb_eco,setup_slack_ns,0.009204
 mykonos_sfb_eco,synth_cells,57696
 mykonos_sfb_eco,timed_endpoints,30848
 mykonos_sfb_eco,wire_length_um,227851
-mykonos_sfb_mute,added_cell_area_um2,31.1866
+mykonos_sfb_mute,added_cell_area_um2,98.1963
 mykonos_sfb_mute,bench_latency_cycles,148
 mykonos_sfb_mute,bench_latency_spread_cycles,0
 mykonos_sfb_mute,bench_load80_end_ns,7388.7
 mykonos_sfb_mute,bench_load80_start_ns,5011
 mykonos_sfb_mute,bench_samples_per_cycle,1
-mykonos_sfb_mute,cell_area_um2,8165.75
+mykonos_sfb_mute,cell_area_um2,8232.76
 mykonos_sfb_mute,core_area_um2,19317.3
 mykonos_sfb_mute,die_area_um2,19960
-mykonos_sfb_mute,excepted_endpoints,2048
-mykonos_sfb_mute,exceptions,7
-mykonos_sfb_mute,hold_slack_ns,0.002782
-mykonos_sfb_mute,max_delays_ns,10.8138
+mykonos_sfb_mute,excepted_endpoints,2094
+mykonos_sfb_mute,exceptions,9
+mykonos_sfb_mute,hold_slack_ns,0.00386
+mykonos_sfb_mute,max_delays_ns,12.4414
 mykonos_sfb_mute,period_ns,0.8138
-mykonos_sfb_mute,power_mw,74.7498
-mykonos_sfb_mute,setup_slack_ns,0.006823
-mykonos_sfb_mute,synth_cells,51409
+mykonos_sfb_mute,power_mw,67.6949
+mykonos_sfb_mute,setup_slack_ns,0.002391
+mykonos_sfb_mute,synth_cells,51587
 mykonos_sfb_mute,timed_endpoints,30949
-mykonos_sfb_mute,wire_length_um,229201
+mykonos_sfb_mute,wire_length_um,232011

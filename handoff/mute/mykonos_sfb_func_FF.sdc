@@ -45,54 +45,63 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 176.0 ps  idft.butterfly2.line_q[1][143]$_DFF_P_/CLK  early 161.768 ps  late 190.160 ps
-#   s_axi_aclk  mean 169.6 ps  regs.outer_self[16]$_SDFF_PP0_/CLK  early 157.146 ps  late 181.925 ps
+#   clk         mean 178.9 ps  idft.butterfly1.line_i[5][41]$_DFF_P_/CLK  early 164.263 ps  late 193.506 ps
+#   s_axi_aclk  mean 173.2 ps  regs.outer_self[63]$_SDFF_PP0_/CLK  early 160.653 ps  late 185.758 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 515.160 [get_ports sb_*] ;# 325 + 190.160
-set_input_delay -clock clk -min 161.768 [get_ports sb_*] ;# 0 + 161.768
+set_input_delay -clock clk -max 518.506 [get_ports sb_*] ;# 325 + 193.506
+set_input_delay -clock clk -min 164.263 [get_ports sb_*] ;# 0 + 164.263
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 219.840 [get_ports td_*] ;# 410 - 190.160
-set_output_delay -clock clk -min -161.768 [get_ports td_*] ;# 0 - 161.768
+set_output_delay -clock clk -max 216.494 [get_ports td_*] ;# 410 - 193.506
+set_output_delay -clock clk -min -164.263 [get_ports td_*] ;# 0 - 164.263
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1076.925 $axi_in ;# 895 + 181.925
-set_input_delay -clock s_axi_aclk -min 157.146 $axi_in ;# 0 + 157.146
-set_output_delay -clock s_axi_aclk -max 713.075 $axi_out ;# 895 - 181.925
-set_output_delay -clock s_axi_aclk -min -157.146 $axi_out ;# 0 - 157.146
+set_input_delay -clock s_axi_aclk -max 1080.758 $axi_in ;# 895 + 185.758
+set_input_delay -clock s_axi_aclk -min 160.653 $axi_in ;# 0 + 160.653
+set_output_delay -clock s_axi_aclk -max 709.242 $axi_out ;# 895 - 185.758
+set_output_delay -clock s_axi_aclk -min -160.653 $axi_out ;# 0 - 160.653
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 597.060 [get_ports {scan_in[0:14]}] ;# 406.9 + 190.160
-set_input_delay -clock clk -min 161.768 [get_ports {scan_in[0:14]}] ;# 0 + 161.768
-set_input_delay -clock s_axi_aclk -max 995.725 [get_ports {scan_in[15]}] ;# 813.8 + 181.925
-set_input_delay -clock s_axi_aclk -min 157.146 [get_ports {scan_in[15]}] ;# 0 + 157.146
-set_output_delay -clock clk -max 216.740 [get_ports {scan_out[0:14]}] ;# 406.9 - 190.160
-set_output_delay -clock clk -min -161.768 [get_ports {scan_out[0:14]}] ;# 0 - 161.768
-set_output_delay -clock s_axi_aclk -max 631.875 [get_ports {scan_out[15]}] ;# 813.8 - 181.925
-set_output_delay -clock s_axi_aclk -min -157.146 [get_ports {scan_out[15]}] ;# 0 - 157.146
+set_input_delay -clock clk -max 600.406 [get_ports {scan_in[0:14]}] ;# 406.9 + 193.506
+set_input_delay -clock clk -min 164.263 [get_ports {scan_in[0:14]}] ;# 0 + 164.263
+set_input_delay -clock s_axi_aclk -max 999.558 [get_ports {scan_in[15]}] ;# 813.8 + 185.758
+set_input_delay -clock s_axi_aclk -min 160.653 [get_ports {scan_in[15]}] ;# 0 + 160.653
+set_output_delay -clock clk -max 213.394 [get_ports {scan_out[0:14]}] ;# 406.9 - 193.506
+set_output_delay -clock clk -min -164.263 [get_ports {scan_out[0:14]}] ;# 0 - 164.263
+set_output_delay -clock s_axi_aclk -max 628.042 [get_ports {scan_out[15]}] ;# 813.8 - 185.758
+set_output_delay -clock s_axi_aclk -min -160.653 [get_ports {scan_out[15]}] ;# 0 - 160.653
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 190.160 [get_ports rst_n] ;# 0 + 190.160
-set_input_delay -clock clk -min 161.768 [get_ports rst_n] ;# 0 + 161.768
-set_input_delay -clock s_axi_aclk -max 181.925 [get_ports s_axi_aresetn] ;# 0 + 181.925
-set_input_delay -clock s_axi_aclk -min 157.146 [get_ports s_axi_aresetn] ;# 0 + 157.146
+set_input_delay -clock clk -max 193.506 [get_ports rst_n] ;# 0 + 193.506
+set_input_delay -clock clk -min 164.263 [get_ports rst_n] ;# 0 + 164.263
+set_input_delay -clock s_axi_aclk -max 185.758 [get_ports s_axi_aresetn] ;# 0 + 185.758
+set_input_delay -clock s_axi_aclk -min 160.653 [get_ports s_axi_aresetn] ;# 0 + 160.653
 
-# Both resets come from outside without a clock relation and enter through two-flop synchronisers,
-# so only the wire to the first stage is bounded, by one core period, and it has no hold check.
+# Both resets come from outside without a clock relation. Each enters its domain through a
+# two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so
+# every wire from them to a flop is bounded by one core period.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The same wires have no hold check, because the first stage samples them asynchronously.
+# The same wires have no hold check, because the first stage samples them asynchronously. The
+# control state is also held in reset by the synchronised reset until two edges after the
+# release, so the edge at which it sees the pin change does not matter there.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn forces the five handshake outputs low through one gate each. The master samples
+# them like the other AXI outputs, so the path gets one aclk period with the 895 ps of output
+# delay taken from it, as a registered output gets.
+set_max_delay 1627.6 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

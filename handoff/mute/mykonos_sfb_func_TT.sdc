@@ -45,54 +45,63 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 214.5 ps  idft.butterfly2.line_i[1][64]$_DFF_P_/CLK  early 196.758 ps  late 232.276 ps
-#   s_axi_aclk  mean 207.8 ps  regs.groups[3].enable_bit$_DFF_P_/CLK  early 193.773 ps  late 221.805 ps
+#   clk         mean 218.2 ps  idft.butterfly1.line_q[13][5]$_DFF_P_/CLK  early 200.010 ps  late 236.405 ps
+#   s_axi_aclk  mean 212.2 ps  regs.groups[0].enable_bit$_DFF_P_/CLK  early 198.008 ps  late 226.579 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 557.276 [get_ports sb_*] ;# 325 + 232.276
-set_input_delay -clock clk -min 196.758 [get_ports sb_*] ;# 0 + 196.758
+set_input_delay -clock clk -max 561.405 [get_ports sb_*] ;# 325 + 236.405
+set_input_delay -clock clk -min 200.010 [get_ports sb_*] ;# 0 + 200.010
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 177.724 [get_ports td_*] ;# 410 - 232.276
-set_output_delay -clock clk -min -196.758 [get_ports td_*] ;# 0 - 196.758
+set_output_delay -clock clk -max 173.595 [get_ports td_*] ;# 410 - 236.405
+set_output_delay -clock clk -min -200.010 [get_ports td_*] ;# 0 - 200.010
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1116.805 $axi_in ;# 895 + 221.805
-set_input_delay -clock s_axi_aclk -min 193.773 $axi_in ;# 0 + 193.773
-set_output_delay -clock s_axi_aclk -max 673.195 $axi_out ;# 895 - 221.805
-set_output_delay -clock s_axi_aclk -min -193.773 $axi_out ;# 0 - 193.773
+set_input_delay -clock s_axi_aclk -max 1121.579 $axi_in ;# 895 + 226.579
+set_input_delay -clock s_axi_aclk -min 198.008 $axi_in ;# 0 + 198.008
+set_output_delay -clock s_axi_aclk -max 668.421 $axi_out ;# 895 - 226.579
+set_output_delay -clock s_axi_aclk -min -198.008 $axi_out ;# 0 - 198.008
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 639.176 [get_ports {scan_in[0:14]}] ;# 406.9 + 232.276
-set_input_delay -clock clk -min 196.758 [get_ports {scan_in[0:14]}] ;# 0 + 196.758
-set_input_delay -clock s_axi_aclk -max 1035.605 [get_ports {scan_in[15]}] ;# 813.8 + 221.805
-set_input_delay -clock s_axi_aclk -min 193.773 [get_ports {scan_in[15]}] ;# 0 + 193.773
-set_output_delay -clock clk -max 174.624 [get_ports {scan_out[0:14]}] ;# 406.9 - 232.276
-set_output_delay -clock clk -min -196.758 [get_ports {scan_out[0:14]}] ;# 0 - 196.758
-set_output_delay -clock s_axi_aclk -max 591.995 [get_ports {scan_out[15]}] ;# 813.8 - 221.805
-set_output_delay -clock s_axi_aclk -min -193.773 [get_ports {scan_out[15]}] ;# 0 - 193.773
+set_input_delay -clock clk -max 643.305 [get_ports {scan_in[0:14]}] ;# 406.9 + 236.405
+set_input_delay -clock clk -min 200.010 [get_ports {scan_in[0:14]}] ;# 0 + 200.010
+set_input_delay -clock s_axi_aclk -max 1040.379 [get_ports {scan_in[15]}] ;# 813.8 + 226.579
+set_input_delay -clock s_axi_aclk -min 198.008 [get_ports {scan_in[15]}] ;# 0 + 198.008
+set_output_delay -clock clk -max 170.495 [get_ports {scan_out[0:14]}] ;# 406.9 - 236.405
+set_output_delay -clock clk -min -200.010 [get_ports {scan_out[0:14]}] ;# 0 - 200.010
+set_output_delay -clock s_axi_aclk -max 587.221 [get_ports {scan_out[15]}] ;# 813.8 - 226.579
+set_output_delay -clock s_axi_aclk -min -198.008 [get_ports {scan_out[15]}] ;# 0 - 198.008
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 232.276 [get_ports rst_n] ;# 0 + 232.276
-set_input_delay -clock clk -min 196.758 [get_ports rst_n] ;# 0 + 196.758
-set_input_delay -clock s_axi_aclk -max 221.805 [get_ports s_axi_aresetn] ;# 0 + 221.805
-set_input_delay -clock s_axi_aclk -min 193.773 [get_ports s_axi_aresetn] ;# 0 + 193.773
+set_input_delay -clock clk -max 236.405 [get_ports rst_n] ;# 0 + 236.405
+set_input_delay -clock clk -min 200.010 [get_ports rst_n] ;# 0 + 200.010
+set_input_delay -clock s_axi_aclk -max 226.579 [get_ports s_axi_aresetn] ;# 0 + 226.579
+set_input_delay -clock s_axi_aclk -min 198.008 [get_ports s_axi_aresetn] ;# 0 + 198.008
 
-# Both resets come from outside without a clock relation and enter through two-flop synchronisers,
-# so only the wire to the first stage is bounded, by one core period, and it has no hold check.
+# Both resets come from outside without a clock relation. Each enters its domain through a
+# two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so
+# every wire from them to a flop is bounded by one core period.
 set_max_delay 813.8 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
-# The same wires have no hold check, because the first stage samples them asynchronously.
+# The same wires have no hold check, because the first stage samples them asynchronously. The
+# control state is also held in reset by the synchronised reset until two edges after the
+# release, so the edge at which it sees the pin change does not matter there.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn forces the five handshake outputs low through one gate each. The master samples
+# them like the other AXI outputs, so the path gets one aclk period with the 895 ps of output
+# delay taken from it, as a registered output gets.
+set_max_delay 1627.6 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

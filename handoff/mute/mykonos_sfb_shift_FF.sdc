@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 176.0 ps  idft.butterfly2.line_q[1][143]$_DFF_P_/CLK  early 161.768 ps  late 190.160 ps
-#   s_axi_aclk  mean 169.6 ps  regs.outer_self[16]$_SDFF_PP0_/CLK  early 157.146 ps  late 181.925 ps
+#   clk         mean 178.9 ps  idft.butterfly1.line_i[5][41]$_DFF_P_/CLK  early 164.263 ps  late 193.506 ps
+#   s_axi_aclk  mean 173.2 ps  regs.outer_self[63]$_SDFF_PP0_/CLK  early 160.653 ps  late 185.758 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5190.160 $core_scan_in ;# 5000 + 190.160
-set_input_delay -clock clk -min 161.768 $core_scan_in ;# 0 + 161.768
-set_output_delay -clock clk -max 4809.840 $core_scan_out ;# 5000 - 190.160
-set_output_delay -clock clk -min -161.768 $core_scan_out ;# 0 - 161.768
-set_input_delay -clock s_axi_aclk -max 5181.925 [get_ports {scan_in[15]}] ;# 5000 + 181.925
-set_input_delay -clock s_axi_aclk -min 157.146 [get_ports {scan_in[15]}] ;# 0 + 157.146
-set_output_delay -clock s_axi_aclk -max 4818.075 [get_ports {scan_out[15]}] ;# 5000 - 181.925
-set_output_delay -clock s_axi_aclk -min -157.146 [get_ports {scan_out[15]}] ;# 0 - 157.146
+set_input_delay -clock clk -max 5193.506 $core_scan_in ;# 5000 + 193.506
+set_input_delay -clock clk -min 164.263 $core_scan_in ;# 0 + 164.263
+set_output_delay -clock clk -max 4806.494 $core_scan_out ;# 5000 - 193.506
+set_output_delay -clock clk -min -164.263 $core_scan_out ;# 0 - 164.263
+set_input_delay -clock s_axi_aclk -max 5185.758 [get_ports {scan_in[15]}] ;# 5000 + 185.758
+set_input_delay -clock s_axi_aclk -min 160.653 [get_ports {scan_in[15]}] ;# 0 + 160.653
+set_output_delay -clock s_axi_aclk -max 4814.242 [get_ports {scan_out[15]}] ;# 5000 - 185.758
+set_output_delay -clock s_axi_aclk -min -160.653 [get_ports {scan_out[15]}] ;# 0 - 160.653
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5190.160 [get_ports sb_*] ;# 5000 + 190.160
-set_input_delay -clock clk -min 161.768 [get_ports sb_*] ;# 0 + 161.768
-set_output_delay -clock clk -max 4809.840 [get_ports td_*] ;# 5000 - 190.160
-set_output_delay -clock clk -min -161.768 [get_ports td_*] ;# 0 - 161.768
+set_input_delay -clock clk -max 5193.506 [get_ports sb_*] ;# 5000 + 193.506
+set_input_delay -clock clk -min 164.263 [get_ports sb_*] ;# 0 + 164.263
+set_output_delay -clock clk -max 4806.494 [get_ports td_*] ;# 5000 - 193.506
+set_output_delay -clock clk -min -164.263 [get_ports td_*] ;# 0 - 164.263
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5181.925 $axi_in ;# 5000 + 181.925
-set_input_delay -clock s_axi_aclk -min 157.146 $axi_in ;# 0 + 157.146
-set_output_delay -clock s_axi_aclk -max 4818.075 $axi_out ;# 5000 - 181.925
-set_output_delay -clock s_axi_aclk -min -157.146 $axi_out ;# 0 - 157.146
+set_input_delay -clock s_axi_aclk -max 5185.758 $axi_in ;# 5000 + 185.758
+set_input_delay -clock s_axi_aclk -min 160.653 $axi_in ;# 0 + 160.653
+set_output_delay -clock s_axi_aclk -max 4814.242 $axi_out ;# 5000 - 185.758
+set_output_delay -clock s_axi_aclk -min -160.653 $axi_out ;# 0 - 160.653
 
 # RESETS
-set_input_delay -clock clk -max 190.160 [get_ports rst_n] ;# 0 + 190.160
-set_input_delay -clock clk -min 161.768 [get_ports rst_n] ;# 0 + 161.768
-set_input_delay -clock s_axi_aclk -max 181.925 [get_ports s_axi_aresetn] ;# 0 + 181.925
-set_input_delay -clock s_axi_aclk -min 157.146 [get_ports s_axi_aresetn] ;# 0 + 157.146
+set_input_delay -clock clk -max 193.506 [get_ports rst_n] ;# 0 + 193.506
+set_input_delay -clock clk -min 164.263 [get_ports rst_n] ;# 0 + 164.263
+set_input_delay -clock s_axi_aclk -max 185.758 [get_ports s_axi_aresetn] ;# 0 + 185.758
+set_input_delay -clock s_axi_aclk -min 160.653 [get_ports s_axi_aresetn] ;# 0 + 160.653
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.
@@ -89,6 +89,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}
 # The same wires have no hold check, because the tester holds the resets steady while the chains
 # shift.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn also gates the five handshake outputs. Those paths keep the same shift period,
+# with the 5000 ps of output delay taken from it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

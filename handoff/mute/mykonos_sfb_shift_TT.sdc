@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 214.5 ps  idft.butterfly2.line_i[1][64]$_DFF_P_/CLK  early 196.758 ps  late 232.276 ps
-#   s_axi_aclk  mean 207.8 ps  regs.groups[3].enable_bit$_DFF_P_/CLK  early 193.773 ps  late 221.805 ps
+#   clk         mean 218.2 ps  idft.butterfly1.line_q[13][5]$_DFF_P_/CLK  early 200.010 ps  late 236.405 ps
+#   s_axi_aclk  mean 212.2 ps  regs.groups[0].enable_bit$_DFF_P_/CLK  early 198.008 ps  late 226.579 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5232.276 $core_scan_in ;# 5000 + 232.276
-set_input_delay -clock clk -min 196.758 $core_scan_in ;# 0 + 196.758
-set_output_delay -clock clk -max 4767.724 $core_scan_out ;# 5000 - 232.276
-set_output_delay -clock clk -min -196.758 $core_scan_out ;# 0 - 196.758
-set_input_delay -clock s_axi_aclk -max 5221.805 [get_ports {scan_in[15]}] ;# 5000 + 221.805
-set_input_delay -clock s_axi_aclk -min 193.773 [get_ports {scan_in[15]}] ;# 0 + 193.773
-set_output_delay -clock s_axi_aclk -max 4778.195 [get_ports {scan_out[15]}] ;# 5000 - 221.805
-set_output_delay -clock s_axi_aclk -min -193.773 [get_ports {scan_out[15]}] ;# 0 - 193.773
+set_input_delay -clock clk -max 5236.405 $core_scan_in ;# 5000 + 236.405
+set_input_delay -clock clk -min 200.010 $core_scan_in ;# 0 + 200.010
+set_output_delay -clock clk -max 4763.595 $core_scan_out ;# 5000 - 236.405
+set_output_delay -clock clk -min -200.010 $core_scan_out ;# 0 - 200.010
+set_input_delay -clock s_axi_aclk -max 5226.579 [get_ports {scan_in[15]}] ;# 5000 + 226.579
+set_input_delay -clock s_axi_aclk -min 198.008 [get_ports {scan_in[15]}] ;# 0 + 198.008
+set_output_delay -clock s_axi_aclk -max 4773.421 [get_ports {scan_out[15]}] ;# 5000 - 226.579
+set_output_delay -clock s_axi_aclk -min -198.008 [get_ports {scan_out[15]}] ;# 0 - 198.008
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5232.276 [get_ports sb_*] ;# 5000 + 232.276
-set_input_delay -clock clk -min 196.758 [get_ports sb_*] ;# 0 + 196.758
-set_output_delay -clock clk -max 4767.724 [get_ports td_*] ;# 5000 - 232.276
-set_output_delay -clock clk -min -196.758 [get_ports td_*] ;# 0 - 196.758
+set_input_delay -clock clk -max 5236.405 [get_ports sb_*] ;# 5000 + 236.405
+set_input_delay -clock clk -min 200.010 [get_ports sb_*] ;# 0 + 200.010
+set_output_delay -clock clk -max 4763.595 [get_ports td_*] ;# 5000 - 236.405
+set_output_delay -clock clk -min -200.010 [get_ports td_*] ;# 0 - 200.010
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5221.805 $axi_in ;# 5000 + 221.805
-set_input_delay -clock s_axi_aclk -min 193.773 $axi_in ;# 0 + 193.773
-set_output_delay -clock s_axi_aclk -max 4778.195 $axi_out ;# 5000 - 221.805
-set_output_delay -clock s_axi_aclk -min -193.773 $axi_out ;# 0 - 193.773
+set_input_delay -clock s_axi_aclk -max 5226.579 $axi_in ;# 5000 + 226.579
+set_input_delay -clock s_axi_aclk -min 198.008 $axi_in ;# 0 + 198.008
+set_output_delay -clock s_axi_aclk -max 4773.421 $axi_out ;# 5000 - 226.579
+set_output_delay -clock s_axi_aclk -min -198.008 $axi_out ;# 0 - 198.008
 
 # RESETS
-set_input_delay -clock clk -max 232.276 [get_ports rst_n] ;# 0 + 232.276
-set_input_delay -clock clk -min 196.758 [get_ports rst_n] ;# 0 + 196.758
-set_input_delay -clock s_axi_aclk -max 221.805 [get_ports s_axi_aresetn] ;# 0 + 221.805
-set_input_delay -clock s_axi_aclk -min 193.773 [get_ports s_axi_aresetn] ;# 0 + 193.773
+set_input_delay -clock clk -max 236.405 [get_ports rst_n] ;# 0 + 236.405
+set_input_delay -clock clk -min 200.010 [get_ports rst_n] ;# 0 + 200.010
+set_input_delay -clock s_axi_aclk -max 226.579 [get_ports s_axi_aresetn] ;# 0 + 226.579
+set_input_delay -clock s_axi_aclk -min 198.008 [get_ports s_axi_aresetn] ;# 0 + 198.008
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.
@@ -89,6 +89,11 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}
 # The same wires have no hold check, because the tester holds the resets steady while the chains
 # shift.
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
+
+# s_axi_aresetn also gates the five handshake outputs. Those paths keep the same shift period,
+# with the 5000 ps of output delay taken from it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports s_axi_aresetn] \
+  -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 
 # CLOCKS
 # The foundry's revised variation guidance for the production stepping doubles the hold

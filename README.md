@@ -27,26 +27,27 @@ sits at the east end.
 
 | Target | Specification | `base` | `eco` | `mute` | `compact` | `compact_metal` |
 |---|---|---|---|---|---|---|
-| Run and commit | | relayout-b73d956 (`runs/relayout-b73d956.rst`), development build | same | laid out in that build, not signed off | same as `base` | same as `base` |
-| Sign-off | SIGNOFF PASS | every check passes (`crossings` on a run of its own, see Status) | **fails** `frozen`, `electrical`, `routing`, `drc` | not run | **fails** `electrical` | **fails** `routing`, `drc`, `lvs`, `electrical` |
-| Throughput | 1 sample per cycle | 1.0 | 1.0 | | 1.0 | 1.0 |
-| Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 | 148, spread 0 | | 148, spread 0 | 148, spread 0 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.4% branches, 90% of all and 85% of control mutants caught | pass, 90% and 80% | bench passes (CI) | pass, 90% and 85% | pass (16 runs) |
-| Setup WNS, func, SS / TT / FF | 0 | +10.1 / +235.9 / +293.6 ps | +9.2 / +236.7 / +294.1 ps | | +9.5 / +226.7 / +298.6 ps | +9.5 / +226.7 / +298.6 ps |
-| Hold WNS, func, SS / TT / FF | 0 | +22.3 / +12.9 / +6.2 ps (5 ps uncertainty) | +17.8 / +9.6 / +4.0 ps (10 ps) | | +18.8 / +12.1 / +2.9 ps (10 ps) | +18.8 / +12.1 / +2.9 ps (10 ps) |
-| Max transition | 160 ps `base`, 120 ps in the other revisions | met | **129.5 ps, 32 pins over** | | **153.1 ps, 20 pins over** | **153.1 ps, 28 pins over** |
-| Frozen clock tree | wires and cells of `base` in `eco` and `mute` | | **one clock buffer swapped to SLVT, 3 of 929 clock nets with other wires** (926 kept every wire) | | | |
-| Routing and DRC | clean | clean | **115 violations and 32 DRC markers, all at held clock wires** | | clean | **37 violations, 2 DRC markers, 1 short** |
-| Cells in the layout | about 50,000 | 57,696, 8,197.3 um2 of cells | 57,751, 8,204.0 um2 | | 62,182, 8,609.2 um2 | those of `compact` |
+| Run and commit | | relayout-b73d956 (`runs/relayout-b73d956.rst`), development build | same | same | same as `base` | same as `base` |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, in a second whole run with the mended crossing entry | **fails** `frozen`, `electrical`, `routing`, `drc` | **fails** `electrical`, `lvs`, `routing`, `drc`, `goals` | **fails** `electrical` | **fails** `routing`, `drc`, `lvs`, `electrical` |
+| Throughput | 1 sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 | 148, spread 0 | 148, spread 0 | 148, spread 0 | 148, spread 0 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.4% branches, 90% of all and 85% of control mutants caught | pass, 90% and 80% | pass (16 runs), 90% and 85% | pass, 90% and 85% | pass (16 runs) |
+| Setup WNS, func, SS / TT / FF | 0 | +10.1 / +235.9 / +293.6 ps | +9.2 / +236.7 / +294.1 ps | +2.4 / +236.8 / +292.0 ps | +9.5 / +226.7 / +298.6 ps | +9.5 / +226.7 / +298.6 ps |
+| Hold WNS, func, SS / TT / FF | 0 | +22.3 / +12.9 / +6.2 ps (5 ps uncertainty) | +17.8 / +9.6 / +4.0 ps (10 ps) | +17.9 / +9.6 / +3.9 ps (10 ps) | +18.8 / +12.1 / +2.9 ps (10 ps) | +18.8 / +12.1 / +2.9 ps (10 ps) |
+| Max transition | 160 ps `base`, 120 ps in the other revisions | met | **129.5 ps, 32 pins over** | **131.1 ps, 11 pins over** | **153.1 ps, 20 pins over** | **153.1 ps, 28 pins over** |
+| Frozen clock tree | wires and cells of `base` in `eco` and `mute` | | **one clock buffer swapped to SLVT, 3 of 929 clock nets with other wires** (926 kept every wire) | `frozen` passes with the 25 new sinks, and every clock net keeps the wires of `eco` but the 11 leaves with new sinks | | |
+| Routing and DRC | clean | clean | **115 violations and 32 DRC markers, all at held clock wires** | **125 violations, 25 DRC markers, 4 shorts between held clock wires and new cells or nets** | clean | **37 violations, 2 DRC markers, 1 short** |
+| Cells in the layout | about 50,000 | 57,696, 8,197.3 um2 of cells | 57,751, 8,204.0 um2 | 57,988, 8,232.8 um2, **98.2 um2 added against 81.34** | 62,182, 8,609.2 um2 | those of `compact` |
 | Die | 2:1, long side west to east | 199.8 x 99.9 um (19,960 um2) | same | same | 180.036 x 99.9 um (17,985.6 um2) | that of `compact` |
-| Static IR drop at SS | at most 2.5% per rail (15.75 mV) | 2.11% (13.3 mV) | 2.11% (13.3 mV) | | 1.65% (10.4 mV) | 1.65% (10.4 mV) |
-| Power at SS, 80% load | | 67.6 mW (an estimate) | 67.6 mW (an estimate) | | 69.2 mW (an estimate) | 69.2 mW (an estimate) |
-| Hold buffers | under 8% of cell area | 3.40% | 3.46% | | | |
-| Clock pin slew at TT | at most 60 ps | 25.4 ps | 25.3 ps | | 36.1 ps | 36.1 ps |
-| AXI tree against the clk tree at SS (own script) | within 10 ps | 8.4 ps before | 7.2 ps before | | **12.6 ps before** | **12.2 ps before** |
-| Nets routed again | at most 200 in `compact_metal` | | 56,899 signal nets, clock nets held | | | 57 (at most 200) |
+| Static IR drop at SS | at most 2.5% per rail (15.75 mV) | 2.11% (13.3 mV) | 2.11% (13.3 mV) | 2.11% (13.3 mV) | 1.65% (10.4 mV) | 1.65% (10.4 mV) |
+| Power at SS, 80% load | | 67.6 mW (an estimate) | 67.6 mW (an estimate) | 67.7 mW (an estimate) | 69.2 mW (an estimate) | 69.2 mW (an estimate) |
+| Hold buffers | under 8% of cell area | 3.40% | 3.46% | 3.47% | 5.39% | 5.39% |
+| Clock pin slew at TT | at most 60 ps | 25.4 ps | 25.3 ps | 26.0 ps | 36.1 ps | 36.1 ps |
+| AXI tree against the clk tree at SS (own script) | within 10 ps | 8.4 ps before | 7.2 ps before | 6.4 ps before | **12.6 ps before** | **12.2 ps before** |
+| Nets routed again | at most 200 in `compact_metal` | | 56,899 signal nets, clock nets held | **20,139 against 500** | | 57 (at most 200) |
 
-Every figure comes from sign-off of the development build relayout-b73d956, in which every
+Every figure comes from sign-off and the project's own scripts on the development build
+relayout-b73d956, in which every
 revision was laid out again from the synthesis of the mended AXI reset (`runs/relayout-b73d956.rst`).
 Empty cells were not measured in that build. The figures of the released layouts stand in the
 release notes in `doc/` and in `runs/release-1.0.rst` to `release-1.3.rst`; they are of the RTL
@@ -69,15 +70,20 @@ The RTL now gates the five AXI ready and valid outputs with the `s_axi_aresetn` 
 register block's control state at the first aclk edge that samples it low; the locked bench's
 `axi_reset` run passes on it in all three benches. Every revision was laid out again from it in
 one development build at b73d956 (with the later fixes of 9ce9cc5 and the `compact_metal` patch
-script), and **no revision of that layout is signed off**:
+script), and only `base` of that layout passes sign-off:
 
-- `base` passes every check. Its whole run failed only `crossings`, whose entry for the pin was
-  mended afterwards (9ce9cc5), and `crossings` then passed alone on the same database.
+- `base` ends SIGNOFF PASS with 30 checks passed, in a whole run (without `--release`) on its
+  database after the crossing entry for the pin was mended (9ce9cc5). The first whole run had
+  failed only `crossings`. It is not a release, because no `make signoff` from an empty build
+  folder has built it.
 - `eco` keeps the clock wires of `base` on 926 of 929 clock nets (attempt 1 of 3). Sign-off's
   router check finds 115 corner-spacing and end-of-line violations between new signal wires and
   the held clock wires, and its deck 32 markers; three leaves lost their wires to register
   resizes; one clock buffer was swapped to SLVT; and 32 pins are over 120 ps (worst 129.5 ps).
-- `mute` was laid out in the same build, and its sign-off was not run.
+- `mute` holds 918 of `eco`'s clock nets. Sign-off finds 125 routing violations and 25 DRC
+  markers at them, and 4 shorts where held clock wires cross new cells or new nets. It also
+  misses transition (131.1 ps), added cell area (98.2 um2 against 81.34) and, as before, nets
+  routed again (20,139 against 500).
 - `compact` misses transition: 20 pins at up to 153.1 ps on one register-block net. The
   project's `report-clocks` finds its AXI tree 12.6 ps before the clk tree at SS (limit 10).
 - `compact_metal` keeps those misses and has 37 routing violations, 2 DRC markers and one short
@@ -88,7 +94,6 @@ static IR drop is judged at SS now and every revision meets it.
 
 Also open:
 
-- `mute` keeps its listed miss of nets routed again against 500 (`runs/eco-mute.rst`).
 - Mutant 103 is set aside by the `mutants` rule in some runs and survives in others on the same
   netlist and bench. The cause was not traced.
 - The active copy of the self weights cannot be seen at the ports after an AXI reset, because
@@ -97,8 +102,6 @@ Also open:
 - The pin now reaches the register block's control flops without a synchroniser. A fall of
   `s_axi_aresetn` inside the setup window of an aclk edge can reset some of them at that edge and
   the rest at the next; the five outputs are low from the fall in either case.
-- `handoff/mute/` still holds the views of the released layout, and `handoff/compact/` and
-  `handoff/compact_metal/` those of this build.
 
 Not covered, or covered only as an estimate:
 
