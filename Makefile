@@ -360,7 +360,7 @@ SHIFT_$(1) = $$(or $$(ECO_SDC_SHIFT),$$(ECO_SDC_SHIFT_$(1)))
 SLEW_REPAIR_$(1) = $$(or $$(ECO_SLEW_REPAIR),$$(ECO_SLEW_REPAIR_$(1)))
 HOLD_MARGIN_$(1) = $$(or $$(ECO_HOLD_MARGIN),$$(ECO_HOLD_MARGIN_$(1)))
 REROUTE_ALL_$(1) = $$(or $$(ECO_REROUTE_ALL),$$(ECO_REROUTE_ALL_$(1)))
-INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl flow/eco_sdc.tcl $$(FUNC_$(1)) $$(SHIFT_$(1)) \
+INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl flow/held_wires.tcl flow/eco_sdc.tcl $$(FUNC_$(1)) $$(SHIFT_$(1)) \
   $$(ECO_SLEW_SCRIPT_$(1)) $$(if $$(ECO_PATCH_$(1)),$$(ECO_PATCH_$(1)) flow/eco_patch.py)
 REPAIR_INPUT_$(1) = $(WORK)/results/asap7/mykonos_sfb/$$(if $$(ECO_PATCH_$(1)),$(1)/6_eco_patch.odb,$(2)/6_final.odb)
 REPAIRED_$(1) = $(WORK)/results/asap7/mykonos_sfb/$(1)/$$(if $$(ECO_SLEW_SCRIPT_$(1)),6_eco_slew.odb,6_eco_shift.odb)

@@ -333,11 +333,11 @@ proc clone_driver {cell} {
   # A driver that the functional session has cloned already can be cloned again in shift mode,
   # so a later clone takes the next free number.
   set suffix _clone
-  set count 1
+  set number 1
   while {[$block findInst [[sta::sta_to_db_inst $cell] getName]$suffix] ne "NULL"
       || [$block findNet [[sta::sta_to_db_net $net] getName]$suffix] ne "NULL"} {
-    incr count
-    set suffix _clone$count
+    incr number
+    set suffix _clone$number
   }
   set instance [odb::dbInst_create $block $master [[sta::sta_to_db_inst $cell] getName]$suffix]
   set clone_net [odb::dbNet_create $block [[sta::sta_to_db_net $net] getName]$suffix]
