@@ -45,9 +45,9 @@ What went wrong in the build
 - ``eco-route`` stopped in its shift session with ``invalid command name "NULL"``: the
   functional session had cloned ``place13346`` and ``place14332`` for transition, the shift
   session tried to clone them again under the same name, and ``dbInst_create`` returned NULL.
-  9ce9cc5 gives a second clone the next free name. The log line that reports a clone names the
-  wrong load count since then (``for 12 of 2 loads``), because the naming loop reuses a
-  variable; the netlist is not affected.
+  9ce9cc5 gives a second clone the next free name. In this build the log line that reports a
+  clone names a wrong load count (``for 12 of 2 loads``), because the naming loop reused a
+  variable. 18883ca gives the loop its own, which changes no netlist.
 - ``compact_metal``'s patch stopped on ``net16862 has wire on M6``: the buffered branch of
   ``regs.address[2]`` with the fewest loads now has wire above M5, which the change must keep.
   ``flow/eco_metal.tcl`` now takes the branch with the fewest loads among those without wire on
