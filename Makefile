@@ -360,7 +360,7 @@ SHIFT_$(1) = $$(or $$(ECO_SDC_SHIFT),$$(ECO_SDC_SHIFT_$(1)))
 SLEW_REPAIR_$(1) = $$(or $$(ECO_SLEW_REPAIR),$$(ECO_SLEW_REPAIR_$(1)))
 HOLD_MARGIN_$(1) = $$(or $$(ECO_HOLD_MARGIN),$$(ECO_HOLD_MARGIN_$(1)))
 REROUTE_ALL_$(1) = $$(or $$(ECO_REROUTE_ALL),$$(ECO_REROUTE_ALL_$(1)))
-INPUTS_eco-$(1) = flow/eco.tcl flow/eco_route.tcl flow/held_wires.tcl flow/eco_sdc.tcl $$(FUNC_$(1)) $$(SHIFT_$(1)) \
+INPUTS_eco-$(1) = flow/eco.tcl flow/clock_cells.tcl flow/eco_route.tcl flow/held_wires.tcl flow/eco_sdc.tcl $$(FUNC_$(1)) $$(SHIFT_$(1)) \
   $$(ECO_SLEW_SCRIPT_$(1)) $$(if $$(ECO_PATCH_$(1)),$$(ECO_PATCH_$(1)) flow/eco_patch.py)
 REPAIR_INPUT_$(1) = $(WORK)/results/asap7/mykonos_sfb/$$(if $$(ECO_PATCH_$(1)),$(1)/6_eco_patch.odb,$(2)/6_final.odb)
 REPAIRED_$(1) = $(WORK)/results/asap7/mykonos_sfb/$(1)/$$(if $$(ECO_SLEW_SCRIPT_$(1)),6_eco_slew.odb,6_eco_shift.odb)
@@ -383,20 +383,20 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	  RUN_SCRIPT=$$(ECO_PATCH_$(1)) RUN_LOG_NAME_STEM=6_eco_patch \
 	  ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.odb \
 	  ECO_PATCH=$(WORK)/results/asap7/mykonos_sfb/$(1)/patch.tcl \
-	  ECO_CHAINS_IN=$(BASE_LAYOUT)/scan_chains.txt ECO_CHAINS_OUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/scan_chains.txt \
+	  ECO_CHAINS_IN=$(BASE_LAYOUT)/scan_chains.txt ECO_CHAINS_OUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/scan_chains.txt ECO_HOLD_CLOCKS=$$(HOLD_CLOCKS_$(1)) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_patch.odb)
 	$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_func \
 	  ECO_MODE=func ECO_INPUT=$$(REPAIR_INPUT_$(1)) \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
 	  ECO_SDC=$$(FUNC_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_SLEW_REPAIR=$$(SLEW_REPAIR_$(1)) \
-	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_SPLIT_WIRES=$$(SPLIT_WIRES_$(1)) \
+	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_SPLIT_WIRES=$$(SPLIT_WIRES_$(1)) ECO_HOLD_CLOCKS=$$(HOLD_CLOCKS_$(1)) \
 	  ECO_CLOCK_SINKS=$$(CLOCK_SINKS_$(1)) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb
 	$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_shift \
 	  ECO_MODE=shift ECO_INPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
 	  ECO_SDC=$$(SHIFT_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_SLEW_REPAIR=$$(SLEW_REPAIR_$(1)) \
-	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_SPLIT_WIRES=$$(SPLIT_WIRES_$(1)) \
+	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_SPLIT_WIRES=$$(SPLIT_WIRES_$(1)) ECO_HOLD_CLOCKS=$$(HOLD_CLOCKS_$(1)) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb
 	$$(if $$(ECO_SLEW_SCRIPT_$(1)),$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run \
 	  RUN_SCRIPT=$$(ECO_SLEW_SCRIPT_$(1)) RUN_LOG_NAME_STEM=6_eco_slew ECO_MODE=func \

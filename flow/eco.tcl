@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source flow/clock_cells.tcl
+source flow/held_wires.tcl
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 
@@ -228,6 +230,9 @@ for {set round 1} {$round <= 3} {incr round} {
   set count 0
   dict for {name pin} $drivers {
     set cell [get_cells $name]
+    if {[clock_tree_cell $cell]} {
+      continue
+    }
     set master [get_property $cell ref_name]
     set faster [flavour_swap $cell faster]
     if {$faster ne ""} {
@@ -359,31 +364,104 @@ proc clone_driver {cell} {
   return 1
 }
 
-if {$::env(ECO_SLEW_REPAIR)} {
-  set drivers {}
-  foreach {line pin} [slew_violators] {
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
-    if {$driver ne ""} {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
+# A register keeps its size, since a register of another size has its clock pin elsewhere and
+# its clock net would be routed again. Its loads move behind a buffer at their middle instead,
+# which is taken out again if it leaves a load's setup slack below the floor.
+proc buffer_register_output {cell} {
+  set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+  set net [get_nets -of_objects $output]
+  set block [ord::get_db_block]
+  set db_net [sta::sta_to_db_net $net]
+  set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] {sta::sta_to_db_pin $pin}]
+  if {![llength $loads] || [llength [$db_net getBTerms]]} {
+    return 0
   }
-  dict for {name unused} $drivers {
-    set cell [get_cells $name]
-    set master [get_property $cell ref_name]
-    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-    set cleared 0
-    foreach {size area} [stronger_sizes $cell] {
-      replace_cell $cell [lindex [get_lib_cells */$size] 0]
-      if {![net_slew_misses $net]} {
-        puts "eco: slew $name $master to $size"
-        set cleared 1
-        break
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set number 1
+  while {[$block findInst slew_buffer$number] ne "NULL" || [$block findNet slew_buffer_net$number] ne "NULL"} {
+    incr number
+  }
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set instance [odb::dbInst_create $block $master slew_buffer$number]
+  set buffer_net [odb::dbNet_create $block slew_buffer_net$number]
+  [$instance findITerm A] connect $db_net
+  [$instance findITerm Y] connect $buffer_net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  $instance setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $instance setPlacementStatus PLACED
+  set slack [object_slack [get_full_name [get_pins slew_buffer$number/Y]] max]
+  if {$slack < $::env(ECO_SETUP_FLOOR)} {
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $db_net
+    }
+    odb::dbInst_destroy $instance
+    odb::dbNet_destroy $buffer_net
+    puts [format "eco: slew %s: a buffer for its %d loads would leave %.1f ps of setup" \
+      [get_full_name $cell] [llength $loads] $slack]
+    return 0
+  }
+  puts "eco: slew [get_full_name $cell] buffered as slew_buffer$number for [llength $loads] loads"
+  return 1
+}
+
+# Three rounds, since a clone or a buffer adds a load to the net ahead of it, whose driver the
+# next round takes up. A driver is mended once in a session.
+if {$::env(ECO_SLEW_REPAIR)} {
+  set mended {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set drivers {}
+    foreach {line pin} [slew_violators] {
+      set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] 0]
+      if {$driver ne ""} {
+        set name [get_full_name [get_cells -of_objects $driver]]
+        if {![dict exists $mended $name]} {
+          dict set drivers $name 1
+        }
       }
     }
-    if {!$cleared} {
-      replace_cell $cell [lindex [get_lib_cells */$master] 0]
-      if {![clone_driver $cell]} {
-        puts "eco: slew $name $master left over the limit"
+    if {![dict size $drivers]} {
+      break
+    }
+    puts "eco: slew repair round $round, [dict size $drivers] drivers"
+    dict for {name unused} $drivers {
+      dict set mended $name 1
+      set cell [get_cells $name]
+      if {[clock_tree_cell $cell]} {
+        puts "eco: slew $name is a clock-tree cell and stays as it is"
+        continue
+      }
+      if {[register_cell $cell]} {
+        if {![buffer_register_output $cell]} {
+          puts "eco: slew $name left over the limit"
+        }
+        continue
+      }
+      set master [get_property $cell ref_name]
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      set cleared 0
+      foreach {size area} [stronger_sizes $cell] {
+        replace_cell $cell [lindex [get_lib_cells */$size] 0]
+        if {![net_slew_misses $net]} {
+          puts "eco: slew $name $master to $size"
+          set cleared 1
+          break
+        }
+      }
+      if {!$cleared} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        if {![clone_driver $cell]} {
+          puts "eco: slew $name $master left over the limit"
+        }
       }
     }
   }
@@ -394,7 +472,10 @@ if {$::env(ECO_SLEW_REPAIR)} {
 # With ECO_SPLIT_WIRES, a net still over the limit after the steps above, which sizes and clones
 # cannot mend because its own wire is too long, takes buffers at even steps along the way from
 # its driver to the middle of its loads, one for every 45 um. Output ports count as loads here,
-# since the steps above see only the pins of cells.
+# since the steps above see only the pins of cells. The buffers are BUFx12f: the new nets have
+# no extraction in this session, and on the compact layout a BUFx6f half way along 56 um drove
+# the 26 loads of register-block net _15749_ at 153.1 ps at SS once routed
+# (runs/relayout-b73d956.rst).
 proc wire_violators {} {
   utl::redirectStringBegin
   report_check_types -max_slew -violators
@@ -454,7 +535,7 @@ if {[info exists ::env(ECO_SPLIT_WIRES)] && $::env(ECO_SPLIT_WIRES)} {
       set fraction [expr {double($index) / ($count + 1)}]
       set location [list [expr {($from_x + $fraction * ($to_x - $from_x)) / $micron}] \
         [expr {($from_y + $fraction * ($to_y - $from_y)) / $micron}]]
-      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $net -location $location \
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -location $location \
         -buffer_name split_wire$split -net_name split_wire_net$split
       incr split
     }
@@ -486,7 +567,17 @@ foreach inst [$block getInsts] {
 if {[llength $placed]} {
   set_placement_padding -instances $placed -left 1 -right 1
 }
+set hold_clocks [expr {[info exists ::env(ECO_HOLD_CLOCKS)] && $::env(ECO_HOLD_CLOCKS)}]
+set blockages [expr {$hold_clocks && [llength $placed] ? [block_clock_sites $block] : {}}]
 detailed_placement
+if {[llength $blockages]} {
+  set under [cells_under_blockages $block [lmap cell $placed {sta::sta_to_db_inst $cell}] $blockages]
+  if {[llength $under]} {
+    error "eco: new cells under held clock wires: $under"
+  }
+  puts "eco: [llength $placed] new or resized cells kept clear of [llength $blockages] clock wire shapes"
+  unblock_sites $blockages
+}
 dict for {name placement} $status {
   [$block findInst $name] setPlacementStatus $placement
 }
@@ -511,7 +602,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# In a round that holds the clock wires (ECO_HOLD_CLOCKS) no clock net may lose them.
 dict for {name net} $changed_nets {
+  if {$hold_clocks && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+    error "eco: clock net $name would lose its wires"
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source flow/held_wires.tcl
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -484,7 +485,17 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -instances [lmap inst $new_cells {sta::find_instance [$inst getName]}] -left 1 -right 1
+set hold_clocks [expr {[info exists ::env(ECO_HOLD_CLOCKS)] && $::env(ECO_HOLD_CLOCKS)}]
+set blockages [expr {$hold_clocks ? [block_clock_sites $block] : {}}]
 detailed_placement
+if {[llength $blockages]} {
+  set under [cells_under_blockages $block $new_cells $blockages]
+  if {[llength $under]} {
+    error "eco_mute: new cells under held clock wires: $under"
+  }
+  puts "eco_mute: [llength $new_cells] new cells kept clear of [llength $blockages] clock wire shapes"
+  unblock_sites $blockages
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $start_cells $name]} {

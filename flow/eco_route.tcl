@@ -80,9 +80,12 @@ proc restore_guides {block saved} {
 
 # CLOCK NETS
 # The production and muting revisions keep the frozen clock tree's wires. With ECO_HOLD_CLOCKS
-# every clock net keeps its wires through the round and is held as special wires while the
-# signal nets are routed, so that the router neither routes it again nor moves it, and it gets
-# its own wire back afterwards.
+# every clock net keeps its wires through the round as an ordinary routed net without guides,
+# which the detailed router reads and routes around but neither rips up nor routes again, and
+# the script compares its shapes before and after. Held as special wires instead, the clock nets
+# kept every shape too, but the router does not apply corner spacing and end-of-line rules
+# against special wires, and sign-off's router check found 115 such violations beside them
+# (runs/relayout-b73d956.rst).
 set hold_clocks [expr {[info exists ::env(ECO_HOLD_CLOCKS)] && $::env(ECO_HOLD_CLOCKS)}]
 set clock_nets {}
 if {$hold_clocks} {
@@ -117,15 +120,13 @@ if {$::env(ECO_REROUTE_ALL) && $unrouted > 0} {
 }
 puts "eco: $unrouted nets to route"
 
-set clock_wires {}
 set clock_shapes {}
 if {$hold_clocks && $unrouted > 0} {
   dict for {name net} $clock_nets {
     dict set clock_shapes $name [wire_shapes $net]
-    dict set clock_wires $name [hold_net $net]
+    $net clearGuides
   }
-  clear_access_points $block
-  puts "eco: [dict size $clock_nets] clock nets held"
+  puts "eco: [dict size $clock_nets] clock nets keep their wires, without guides"
 }
 
 # DETAILED ROUTING
@@ -137,9 +138,6 @@ if {$unrouted > 0} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1}]
   set output [utl::teeStringEnd]
-  dict for {name wire} $clock_wires {
-    release_net [dict get $clock_nets $name] $wire
-  }
   if {$failed} {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
     if {![llength $pins]} {
@@ -170,6 +168,7 @@ dict for {name shapes} $clock_shapes {
   }
 }
 if {$changed} {
+  write_db [file rootname $::env(ECO_OUTPUT)]_rejected.odb
   error "eco: $changed held clock nets changed their wires"
 }
 if {$unrouted > 0} {

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source flow/clock_cells.tcl
 read_db $::env(ECO_INPUT)
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
@@ -29,6 +30,9 @@ proc cell_slack {cell kind} {
 proc try_flavour {cell from to kind margin} {
   global misses
   set master [get_property $cell ref_name]
+  if {[clock_tree_cell $cell]} {
+    return 0
+  }
   if {![regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_$to" other]} {
     return 0
   }
@@ -63,6 +67,9 @@ foreach {line pin} [slew_pins] {
     continue
   }
   foreach input [get_pins -of_objects $driver -filter "direction == input"] {
+    if {[clock_net [get_nets -quiet -of_objects $input]]} {
+      continue
+    }
     foreach source [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
       set cell [get_cells -of_objects $source]
       incr changed [try_flavour $cell L SL min $::env(ECO_HOLD_MARGIN)]

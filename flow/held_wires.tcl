@@ -82,3 +82,69 @@ proc clear_access_points {block} {
     }
   }
 }
+
+# SITES UNDER HELD CLOCK WIRES
+# A new cell that legalisation puts under a held clock wire on M2, or under one of its vias to
+# M1 or M3, can have a pin that no wire reaches without crossing it, and the router then shorts
+# the new net to the held wire: four such shorts were left in the muting revision. While new
+# cells are legalised in a round that holds the clock wires, placement blockages over those
+# shapes keep them out of the sites below, and are removed afterwards.
+proc block_clock_sites {block} {
+  set blockages {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shapes $net] {
+      lassign $shape name x0 y0 x1 y1
+      if {$name in {M1 M2} || [string match {VIA12*} $name] || [string match {VIA23*} $name]} {
+        lappend blockages [list [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  return $blockages
+}
+
+proc unblock_sites {blockages} {
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy [lindex $blockage 0]
+  }
+}
+
+# New cells that stand under a held clock wire all the same, which the caller reports as an
+# error. The shapes are binned by 2 um so that each cell is compared with its neighbours alone.
+proc cells_under_blockages {block cells blockages} {
+  set bin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set bins {}
+  foreach blockage $blockages {
+    lassign $blockage object x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        dict lappend bins $bx,$by [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set under {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set hit 0
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin && !$hit} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin && !$hit} {incr by} {
+        if {![dict exists $bins $bx,$by]} {
+          continue
+        }
+        foreach area [dict get $bins $bx,$by] {
+          lassign $area x0 y0 x1 y1
+          if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend under [$inst getName]
+    }
+  }
+  return $under
+}
