@@ -267,12 +267,10 @@ report_worst_slack -max
 report_check_types -max_slew -violators
 
 # STRONGER DRIVERS
-# A driver that is still over the limit at its fastest flavour takes the smallest larger size of
-# its cell that clears its net on the extracted wires. Where no size does, because the net's own
-# wire is too long, a buffer or inverter is cloned instead: the clone stands among the half of
-# the loads that lies farther from the driver and takes them over. repair_design was no help
-# here, since it does not read the extraction and, on the placement estimate, buffered 69 nets
-# and cost 68 ps of setup.
+# A driver that is still over the limit at its fastest flavour is mended on the extracted wires
+# by a larger size, a buffer or a clone, as set out ahead of the repair loop below.
+# repair_design was no help here, since it does not read the extraction and, on the placement
+# estimate, buffered 69 nets and cost 68 ps of setup.
 proc net_slew_misses {net} {
   set misses 0
   set text [join [slew_violators] " "]
@@ -300,13 +298,10 @@ proc stronger_sizes {cell} {
   return [lsort -real -stride 2 -index 1 $sizes]
 }
 
-proc clone_driver {cell} {
-  set name [get_full_name $cell]
-  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+# The half of a driver's loads that lies farther from it, along the axis of their larger spread,
+# as pin names with their cells' locations; none for a driver of fewer than four loads.
+proc far_loads {cell} {
   set output [get_pins -of_objects $cell -filter "direction == output"]
-  if {[llength $inputs] != 1 || [llength $output] != 1} {
-    return 0
-  }
   set net [get_nets -of_objects $output]
   set origin [[sta::sta_to_db_inst $cell] getLocation]
   set loads {}
@@ -316,27 +311,35 @@ proc clone_driver {cell} {
   }
   set count [llength $loads]
   if {$count < 4} {
-    return 0
+    return {}
   }
-
-  # the axis of the larger spread, split at the median
   set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
   set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set sorted [lsort -integer -index $axis $loads]
   set half [expr {$count / 2}]
-  set near [lrange $sorted 0 [expr {$half - 1}]]
   set far [lrange $sorted $half end]
   set middle [lindex [lindex $sorted $half] $axis]
   if {[lindex $origin [expr {$axis - 1}]] >= $middle} {
     set far [lrange $sorted 0 [expr {$half - 1}]]
   }
+  return $far
+}
+
+# A clone stands among the far loads and takes them over, fed from the driver's own input net.
+proc clone_driver {cell far} {
+  set name [get_full_name $cell]
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength $inputs] != 1 || [llength $output] != 1 || ![llength $far]} {
+    return 0
+  }
+  set net [get_nets -of_objects $output]
+  set count [llength [get_pins -of_objects $net -filter "direction == input"]]
 
   # through the database, whose changes the timer follows
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [get_property $cell ref_name]]
-  # A driver that the functional session has cloned already can be cloned again in shift mode,
-  # so a later clone takes the next free number.
   set suffix _clone
   set number 1
   while {[$block findInst [[sta::sta_to_db_inst $cell] getName]$suffix] ne "NULL"
@@ -359,29 +362,27 @@ proc clone_driver {cell} {
   }
   $instance setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
   $instance setPlacementStatus PLACED
-  set clone [$instance getName]
-  puts "eco: slew $name cloned as $clone for [llength $far] of $count loads"
+  puts "eco: slew $name cloned as [$instance getName] for [llength $far] of $count loads"
   return 1
 }
 
-# A register keeps its size, since a register of another size has its clock pin elsewhere and
-# its clock net would be routed again. Its loads move behind a buffer at their middle instead,
-# which is taken out again if it leaves a load's setup slack below the floor.
-proc buffer_register_output {cell} {
+# A buffer at the middle of some of a driver's loads takes them over. The net ahead of the driver
+# keeps its loads, which a clone would add to. The buffer is taken out again if it leaves the
+# setup slack at its output below the floor.
+proc buffer_loads {cell loads} {
   set output [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
   set net [get_nets -of_objects $output]
   set block [ord::get_db_block]
   set db_net [sta::sta_to_db_net $net]
-  set loads [lmap pin [get_pins -of_objects $net -filter "direction == input"] {sta::sta_to_db_pin $pin}]
-  if {![llength $loads] || [llength [$db_net getBTerms]]} {
+  set iterms [lmap load $loads {sta::sta_to_db_pin [get_pins [lindex $load 0]]}]
+  if {![llength $iterms]} {
     return 0
   }
   set x 0
   set y 0
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
+  foreach load $loads {
+    incr x [lindex $load 1]
+    incr y [lindex $load 2]
   }
   set number 1
   while {[$block findInst slew_buffer$number] ne "NULL" || [$block findNet slew_buffer_net$number] ne "NULL"} {
@@ -392,7 +393,7 @@ proc buffer_register_output {cell} {
   set buffer_net [odb::dbNet_create $block slew_buffer_net$number]
   [$instance findITerm A] connect $db_net
   [$instance findITerm Y] connect $buffer_net
-  foreach iterm $loads {
+  foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $buffer_net
   }
@@ -400,13 +401,13 @@ proc buffer_register_output {cell} {
   $instance setPlacementStatus PLACED
   set slack [object_slack [get_full_name [get_pins slew_buffer$number/Y]] max]
   if {$slack < $::env(ECO_SETUP_FLOOR)} {
-    foreach iterm $loads {
+    foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $db_net
     }
     odb::dbInst_destroy $instance
     odb::dbNet_destroy $buffer_net
-    puts [format "eco: slew %s: a buffer for its %d loads would leave %.1f ps of setup" \
+    puts [format "eco: slew %s: a buffer for %d loads would leave %.1f ps of setup" \
       [get_full_name $cell] [llength $loads] $slack]
     return 0
   }
@@ -414,8 +415,24 @@ proc buffer_register_output {cell} {
   return 1
 }
 
-# Three rounds, since a clone or a buffer adds a load to the net ahead of it, whose driver the
-# next round takes up. A driver is mended once in a session.
+proc all_loads {cell} {
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  if {[llength [[sta::sta_to_db_net $net] getBTerms]]} {
+    return {}
+  }
+  lmap pin [get_pins -of_objects $net -filter "direction == input"] {
+    list [get_full_name $pin] {*}[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+  }
+}
+
+# A register keeps its size, since a register of another size has its clock pin elsewhere and
+# its clock net would be routed again: its loads move behind a buffer instead. Another driver
+# takes the smallest larger size that clears its net; where none does, a buffer takes the far
+# half of its loads, or else a clone does. A net that lost its wires earlier in this round, in
+# the functional session, has no extraction here and is left to the next round, since its old
+# extraction would have it mended twice.
+# Three rounds, since a clone adds a load to the net ahead of it, whose driver the next round
+# takes up. A driver is mended once in a session.
 if {$::env(ECO_SLEW_REPAIR)} {
   set mended {}
   for {set round 1} {$round <= 3} {incr round} {
@@ -436,18 +453,22 @@ if {$::env(ECO_SLEW_REPAIR)} {
     dict for {name unused} $drivers {
       dict set mended $name 1
       set cell [get_cells $name]
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {[[sta::sta_to_db_net $net] getWire] eq "NULL"} {
+        puts "eco: slew $name drives a net without wires, left to the next round"
+        continue
+      }
       if {[clock_tree_cell $cell]} {
         puts "eco: slew $name is a clock-tree cell and stays as it is"
         continue
       }
       if {[register_cell $cell]} {
-        if {![buffer_register_output $cell]} {
+        if {![buffer_loads $cell [all_loads $cell]]} {
           puts "eco: slew $name left over the limit"
         }
         continue
       }
       set master [get_property $cell ref_name]
-      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
       set cleared 0
       foreach {size area} [stronger_sizes $cell] {
         replace_cell $cell [lindex [get_lib_cells */$size] 0]
@@ -459,7 +480,8 @@ if {$::env(ECO_SLEW_REPAIR)} {
       }
       if {!$cleared} {
         replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        if {![clone_driver $cell]} {
+        set far [far_loads $cell]
+        if {![buffer_loads $cell $far] && ![clone_driver $cell $far]} {
           puts "eco: slew $name $master left over the limit"
         }
       }
