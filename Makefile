@@ -767,6 +767,15 @@ check-clock-frozen-fault:
 	grep -q 'check_clock_wires: FAIL 1 of [0-9]* clock nets have other wires' build/fault/check_clock_wires.log
 	@echo "check_clock_wires: fails on a clock leaf without its wires, as it must"
 
+# ROUTER REPORT
+# The ECO route stage lets violations in the router's count pass to sign-off only where they
+# name held clock nets, supply nets and cells alone (flow/held_wires.tcl). Its reading of the
+# report is run on two reports of tests/cases, one of which names a signal net and must be
+# counted as one that stops the stage.
+.PHONY: check-route-report
+check-route-report:
+	ROUTE_ODB=$(GRID_BASE_ODB) openroad -no_init -exit -threads 1 flow/check_route_report.tcl
+
 # SIGN-OFF
 # From a clean checkout, the five revisions to GDS and their hand-off views, then signoff and the
 # project's own scripts on each final database. Each revision is signed off, on fewer threads,
@@ -785,7 +794,7 @@ SIGNOFF_eco := signoff/mykonos_sfb_eco.toml
 SIGNOFF_mute := signoff/mykonos_sfb_mute.toml
 SIGNOFF_compact := signoff/mykonos_sfb_compact.toml
 SIGNOFF_compact_metal := signoff/mykonos_sfb_compact_metal.toml
-OWN_CHECKS_eco := check-grid-frozen check-grid-frozen-fault check-clock-frozen check-clock-frozen-fault
+OWN_CHECKS_eco := check-grid-frozen check-grid-frozen-fault check-clock-frozen check-clock-frozen-fault check-route-report
 OWN_CHECKS_mute := check-grid-frozen check-clock-frozen
 OWN_CHECKS_compact_metal := mask-report
 CHAINS_mute := $(WORK)/results/asap7/mykonos_sfb/mute-route/scan_chains.txt

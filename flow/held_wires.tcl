@@ -148,3 +148,42 @@ proc cells_under_blockages {block cells blockages} {
   }
   return $under
 }
+
+# VIOLATIONS BY SOURCE
+# The detailed router's report (-output_drc) as the number of violations that name a signal net
+# among their sources, the number that name only held nets (keys of the dict held), supply nets
+# and cells, and the kinds of the latter with their counts. A report that is not read in full,
+# or names a net that the design does not have, is an error.
+proc violation_sources {block text held} {
+  set signal 0
+  set others 0
+  set kinds {}
+  foreach {all kind sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} $text] {
+    set named_signal 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      # The database keeps some names with escaped brackets and the report prints them as they
+      # are; a name is looked up as printed and then without its escapes.
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        regsub -all {\\(.)} $name {\1} name
+        set net [$block findNet $name]
+      }
+      if {$net eq "NULL"} {
+        error "the router's report names net $name, which the design does not have"
+      }
+      if {![dict exists $held [$net getName]] && ![$net isSpecial]} {
+        set named_signal 1
+      }
+    }
+    if {$named_signal} {
+      incr signal
+    } else {
+      incr others
+      dict incr kinds [string trim $kind]
+    }
+  }
+  if {[regexp -all {violation type} $text] != $signal + $others} {
+    error "the router's report of violations was not read in full"
+  }
+  return [list $signal $others $kinds]
+}
