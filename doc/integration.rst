@@ -86,8 +86,9 @@ The project's constraints (``constraints/mykonos_sfb_func.sdc`` and ``constraint
 
 The numbers therefore differ by corner. A file is meant for timing the block alone with the netlist and SPEF of the same revision and corner, and on the ``base`` database of run signoff-make-b0baa44 it gave the same slack as the project's constraints on every port path within 0.01 ps (func at SS, shift at FF). The only exception is the five paths from ``s_axi_aresetn`` straight to the AXI ready and valid outputs, which are combinational in both modes. Under the reset's ``set_max_delay -ignore_clock_latency`` the tool drops the reference register's arrival from the output delay, while the stand-alone number keeps it, so the stand-alone file reads more slack on them by that arrival. In shift mode that run gave 180 ps at FF, against a bound of 10 ns. The bound in func mode is 1627.6 ps.
 
-The mean arrivals are the figures to balance the chip's tree against. Measured by sign-off on
-both revisions in the development build relayout-b73d956 (``runs/relayout-b73d956.rst``), in ps:
+The mean arrivals are the figures to balance the chip's tree against. Measured by sign-off in
+development builds: ``base`` in relayout-b73d956 (``runs/relayout-b73d956.rst``) and ``eco`` in
+eco-9ff9c92 (``runs/eco-9ff9c92.rst``), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -104,9 +105,9 @@ both revisions in the development build relayout-b73d956 (``runs/relayout-b73d95
      - 177.3
    * - ``clk``
      - ``eco``
-     - 288.3
-     - 218.1
-     - 178.8
+     - 286.3
+     - 216.5
+     - 177.6
    * - ``s_axi_aclk``
      - ``base``
      - 277.6
@@ -114,14 +115,14 @@ both revisions in the development build relayout-b73d956 (``runs/relayout-b73d95
      - 170.1
    * - ``s_axi_aclk``
      - ``eco``
-     - 281.1
-     - 211.3
-     - 172.4
+     - 278.7
+     - 209.4
+     - 170.9
 
-The ``eco`` revision keeps the clock trees' cells and the wires of 926 of its 929 clock nets,
-and its mean arrivals are 2.3 to 3.5 ps later than the ``base`` revision's. The cause was not
-traced. The signal wires routed again beside the held clock wires, the three leaves routed again
-and one clock buffer swapped to SLVT all change the tree's load (``runs/relayout-b73d956.rst``). Each revision's SDC and Liberty state
+The ``eco`` revision keeps the clock trees' cells and the shapes and vias of every clock
+net's wires, and its mean arrivals are 0.2 to 1.2 ps later than the ``base`` revision's, from
+the signal wires routed again beside them. 194 clock nets with a non-default rule lost DEF's
+TAPER mark on their pin segments, which changes no shape (``runs/eco-9ff9c92.rst``). Each revision's SDC and Liberty state
 their own.
 
 SPEF

@@ -61,8 +61,17 @@ def main():
     for name in grown:
         print(f"check_clock_wires: {name} gains {len(current[name][0]) - len(frozen[name][0])} sinks "
               "and takes new wires")
+    # A segment that differs only in DEF's TAPER mark (the default rule's width and spacing on a
+    # net with a non-default rule) has the same points and vias. Such nets still fail, and are
+    # counted apart, so that a lost mark is not taken for a moved wire.
+    def untapered(segments):
+        return sorted(segment.replace(" TAPER ", " ") for segment in segments)
+    taper = [name for name in wires if untapered(frozen[name][1]) == untapered(current[name][1])]
     print(f"check_clock_wires: {len(missing)} clock nets gone, {len(added)} new, {len(pins)} with other pins, "
           f"{len(wires)} with other wires, {len(grown)} with new sinks")
+    if wires:
+        print(f"check_clock_wires: {len(taper)} of the {len(wires)} differ only in TAPER marks, with the same "
+              f"points and vias; {len(wires) - len(taper)} have other points or vias")
     if missing or added or pins or wires:
         print(f"check_clock_wires: FAIL {len(wires)} of {len(frozen)} clock nets have other wires")
         return 1

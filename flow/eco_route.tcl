@@ -85,7 +85,9 @@ proc restore_guides {block saved} {
 # the script compares its shapes before and after. Held as special wires instead, the clock nets
 # kept every shape too, but the router does not apply corner spacing and end-of-line rules
 # against special wires, and sign-off's router check found 115 such violations beside them
-# (runs/relayout-b73d956.rst).
+# (runs/relayout-b73d956.rst). The router writes the held nets back with the same shapes but
+# without DEF's TAPER mark on the pin segments of nets with a non-default rule, which
+# make check-clock-frozen finds (runs/eco-9ff9c92.rst).
 set hold_clocks [expr {[info exists ::env(ECO_HOLD_CLOCKS)] && $::env(ECO_HOLD_CLOCKS)}]
 set clock_nets {}
 if {$hold_clocks} {

@@ -38,3 +38,4 @@ Records
 - ``release-1.3.rst``: make signoff of all five revisions from an empty build folder at 6e82375 with the route lock, whose ``compact_metal`` sign-off found no patched synthesis, so that 6e82375 is not a release; the mended sign-off step run in the same clone
 - ``compact-metal.rst``: the metal-only fix of the compact derivative on its spare cells: the patch, pin access and tapped nets, a first patch that failed transition, three routing rounds beside held wires judged by sign-off, the listed miss and its sign-off
 - ``relayout-b73d956.rst``: every revision laid out again from the mended AXI reset in one development build, the production round with the clock nets' wires held (attempt 1), the IR drop at SS, and the misses that stand in ``signoff/pending``
+- ``eco-9ff9c92.rst``: the ECO rounds of ``eco``, ``compact`` and ``compact_metal`` built again with the mended scripts, the production round with the clock nets held as routed nets without guides (attempt 2), its sign-off and the TAPER marks that the clock-wire comparison finds

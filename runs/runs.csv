@@ -60,3 +60,6 @@ relayout-b73d956-eco,2026-12-25,9ce9cc5,production revision on it with the clock
 relayout-b73d956-compact,2026-12-25,b73d956,compact derivative of the mended AXI reset,+9.5 (sign-off SS),0.0,+2.9 (sign-off FF),0,0,8609.2,62182,"SIGNOFF FAIL on electrical alone: 20 pins over 120 ps, worst 153.1 ps (relayout-b73d956.rst)"
 relayout-b73d956-compact_metal,2026-12-25,e93dae9,metal-only fix on the compact layout of the mended AXI reset (routing round 1),+9.5 (sign-off SS),0.0,+2.9 (sign-off FF),0,"37 routing violations, 2 DRC markers (38 of 190 windows), 1 short",8609.2,62182,"SIGNOFF FAIL: lvs (one short) and electrical 153.1 ps fail, routing and drc open; frozen passes with 57 nets routed again and no cell changed (relayout-b73d956.rst)"
 relayout-b73d956-mute,2026-12-25,e93dae9,muting revision on the production revision of the mended AXI reset with the clock nets held,+2.4 (sign-off SS),0.0,+3.9 (sign-off FF),0,"125 routing violations (6 shorts), 25 DRC markers (40 of 200 windows)",8232.8,57988,"SIGNOFF FAIL: routing, lvs (4 shorts at held clock wires), drc, electrical 131.1 ps, goals (98.2 um2 added, 20,139 nets routed again); check-clock-frozen passes (relayout-b73d956.rst)"
+eco-9ff9c92-eco,2026-12-25,a1c479a,production revision on the base layout of relayout-b73d956 with the clock nets held as routed nets without guides (attempt 2 of 3),+11.1 (sign-off SS),0.0,+3.2 (sign-off FF),0,0,8203.8,57751,"SIGNOFF FAIL on electrical alone: 41 pins over 120 ps, worst 136.6 ps on scan enable nets; routing, drc, lvs and frozen pass; check-clock-frozen fails on 194 clock nets that lost only TAPER marks (eco-9ff9c92.rst)"
+eco-9ff9c92-compact,2026-12-25,9ff9c92,compact derivative's ECO rounds again with the mended slew repair,+5.7 (sign-off SS),0.0,+4.5 (sign-off FF),0,0,8609.4,62183,"SIGNOFF OPEN on electrical alone: 6 pins over 120 ps, worst 121.5 ps at FF; report_clocks fails at 12.9 ps (eco-9ff9c92.rst)"
+eco-9ff9c92-compact_metal,2026-12-25,9ff9c92,metal-only fix on it (routing round 1),+5.6 (sign-off SS),0.0,+4.5 (sign-off FF),0,"21 routing violations, 3 DRC markers (38 of 190 windows)",8609.4,62183,"SIGNOFF FAIL on a pending lvs row under which nothing fails any more; routing, drc and electrical (133.6 ps on a patched register net) open; 57 nets routed again (eco-9ff9c92.rst)"

@@ -45,48 +45,48 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 291.9 ps  idft.twiddle2.q_cosine_mult.product[3]$_DFF_P_/CLK  early 271.139 ps  late 312.596 ps
-#   s_axi_aclk  mean 279.2 ps  regs.outer_self[28]$_SDFF_PP0_/CLK  early 257.668 ps  late 300.782 ps
+#   clk         mean 292.1 ps  idft.twiddle2.q_sine_mult.sum_reg[9]$_DFF_P_/CLK  early 271.553 ps  late 312.617 ps
+#   s_axi_aclk  mean 279.2 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 260.122 ps  late 298.168 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 637.596 [get_ports sb_*] ;# 325 + 312.596
-set_input_delay -clock clk -min 271.139 [get_ports sb_*] ;# 0 + 271.139
+set_input_delay -clock clk -max 637.617 [get_ports sb_*] ;# 325 + 312.617
+set_input_delay -clock clk -min 271.553 [get_ports sb_*] ;# 0 + 271.553
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 97.404 [get_ports td_*] ;# 410 - 312.596
-set_output_delay -clock clk -min -271.139 [get_ports td_*] ;# 0 - 271.139
+set_output_delay -clock clk -max 97.383 [get_ports td_*] ;# 410 - 312.617
+set_output_delay -clock clk -min -271.553 [get_ports td_*] ;# 0 - 271.553
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1195.782 $axi_in ;# 895 + 300.782
-set_input_delay -clock s_axi_aclk -min 257.668 $axi_in ;# 0 + 257.668
-set_output_delay -clock s_axi_aclk -max 594.218 $axi_out ;# 895 - 300.782
-set_output_delay -clock s_axi_aclk -min -257.668 $axi_out ;# 0 - 257.668
+set_input_delay -clock s_axi_aclk -max 1193.168 $axi_in ;# 895 + 298.168
+set_input_delay -clock s_axi_aclk -min 260.122 $axi_in ;# 0 + 260.122
+set_output_delay -clock s_axi_aclk -max 596.832 $axi_out ;# 895 - 298.168
+set_output_delay -clock s_axi_aclk -min -260.122 $axi_out ;# 0 - 260.122
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 719.496 [get_ports {scan_in[0:14]}] ;# 406.9 + 312.596
-set_input_delay -clock clk -min 271.139 [get_ports {scan_in[0:14]}] ;# 0 + 271.139
-set_input_delay -clock s_axi_aclk -max 1114.582 [get_ports {scan_in[15]}] ;# 813.8 + 300.782
-set_input_delay -clock s_axi_aclk -min 257.668 [get_ports {scan_in[15]}] ;# 0 + 257.668
-set_output_delay -clock clk -max 94.304 [get_ports {scan_out[0:14]}] ;# 406.9 - 312.596
-set_output_delay -clock clk -min -271.139 [get_ports {scan_out[0:14]}] ;# 0 - 271.139
-set_output_delay -clock s_axi_aclk -max 513.018 [get_ports {scan_out[15]}] ;# 813.8 - 300.782
-set_output_delay -clock s_axi_aclk -min -257.668 [get_ports {scan_out[15]}] ;# 0 - 257.668
+set_input_delay -clock clk -max 719.517 [get_ports {scan_in[0:14]}] ;# 406.9 + 312.617
+set_input_delay -clock clk -min 271.553 [get_ports {scan_in[0:14]}] ;# 0 + 271.553
+set_input_delay -clock s_axi_aclk -max 1111.968 [get_ports {scan_in[15]}] ;# 813.8 + 298.168
+set_input_delay -clock s_axi_aclk -min 260.122 [get_ports {scan_in[15]}] ;# 0 + 260.122
+set_output_delay -clock clk -max 94.283 [get_ports {scan_out[0:14]}] ;# 406.9 - 312.617
+set_output_delay -clock clk -min -271.553 [get_ports {scan_out[0:14]}] ;# 0 - 271.553
+set_output_delay -clock s_axi_aclk -max 515.632 [get_ports {scan_out[15]}] ;# 813.8 - 298.168
+set_output_delay -clock s_axi_aclk -min -260.122 [get_ports {scan_out[15]}] ;# 0 - 260.122
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 312.596 [get_ports rst_n] ;# 0 + 312.596
-set_input_delay -clock clk -min 271.139 [get_ports rst_n] ;# 0 + 271.139
-set_input_delay -clock s_axi_aclk -max 300.782 [get_ports s_axi_aresetn] ;# 0 + 300.782
-set_input_delay -clock s_axi_aclk -min 257.668 [get_ports s_axi_aresetn] ;# 0 + 257.668
+set_input_delay -clock clk -max 312.617 [get_ports rst_n] ;# 0 + 312.617
+set_input_delay -clock clk -min 271.553 [get_ports rst_n] ;# 0 + 271.553
+set_input_delay -clock s_axi_aclk -max 298.168 [get_ports s_axi_aresetn] ;# 0 + 298.168
+set_input_delay -clock s_axi_aclk -min 260.122 [get_ports s_axi_aresetn] ;# 0 + 260.122
 
 # Both resets come from outside without a clock relation. Each enters its domain through a
 # two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so

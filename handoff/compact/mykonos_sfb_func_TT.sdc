@@ -45,48 +45,48 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 220.5 ps  idft.butterfly1.line_q[22][15]$_DFF_P_/CLK  early 202.387 ps  late 238.672 ps
-#   s_axi_aclk  mean 209.5 ps  regs.outer_nb[11]$_SDFF_PP0_/CLK  early 193.776 ps  late 225.170 ps
+#   clk         mean 220.8 ps  idft.butterfly1.line_q[13][10]$_DFF_P_/CLK  early 202.645 ps  late 238.931 ps
+#   s_axi_aclk  mean 209.4 ps  regs.outer_nb[43]$_SDFF_PP0_/CLK  early 193.736 ps  late 225.130 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 563.672 [get_ports sb_*] ;# 325 + 238.672
-set_input_delay -clock clk -min 202.387 [get_ports sb_*] ;# 0 + 202.387
+set_input_delay -clock clk -max 563.931 [get_ports sb_*] ;# 325 + 238.931
+set_input_delay -clock clk -min 202.645 [get_ports sb_*] ;# 0 + 202.645
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 171.328 [get_ports td_*] ;# 410 - 238.672
-set_output_delay -clock clk -min -202.387 [get_ports td_*] ;# 0 - 202.387
+set_output_delay -clock clk -max 171.069 [get_ports td_*] ;# 410 - 238.931
+set_output_delay -clock clk -min -202.645 [get_ports td_*] ;# 0 - 202.645
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1120.170 $axi_in ;# 895 + 225.170
-set_input_delay -clock s_axi_aclk -min 193.776 $axi_in ;# 0 + 193.776
-set_output_delay -clock s_axi_aclk -max 669.830 $axi_out ;# 895 - 225.170
-set_output_delay -clock s_axi_aclk -min -193.776 $axi_out ;# 0 - 193.776
+set_input_delay -clock s_axi_aclk -max 1120.130 $axi_in ;# 895 + 225.130
+set_input_delay -clock s_axi_aclk -min 193.736 $axi_in ;# 0 + 193.736
+set_output_delay -clock s_axi_aclk -max 669.870 $axi_out ;# 895 - 225.130
+set_output_delay -clock s_axi_aclk -min -193.736 $axi_out ;# 0 - 193.736
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 645.572 [get_ports {scan_in[0:14]}] ;# 406.9 + 238.672
-set_input_delay -clock clk -min 202.387 [get_ports {scan_in[0:14]}] ;# 0 + 202.387
-set_input_delay -clock s_axi_aclk -max 1038.970 [get_ports {scan_in[15]}] ;# 813.8 + 225.170
-set_input_delay -clock s_axi_aclk -min 193.776 [get_ports {scan_in[15]}] ;# 0 + 193.776
-set_output_delay -clock clk -max 168.228 [get_ports {scan_out[0:14]}] ;# 406.9 - 238.672
-set_output_delay -clock clk -min -202.387 [get_ports {scan_out[0:14]}] ;# 0 - 202.387
-set_output_delay -clock s_axi_aclk -max 588.630 [get_ports {scan_out[15]}] ;# 813.8 - 225.170
-set_output_delay -clock s_axi_aclk -min -193.776 [get_ports {scan_out[15]}] ;# 0 - 193.776
+set_input_delay -clock clk -max 645.831 [get_ports {scan_in[0:14]}] ;# 406.9 + 238.931
+set_input_delay -clock clk -min 202.645 [get_ports {scan_in[0:14]}] ;# 0 + 202.645
+set_input_delay -clock s_axi_aclk -max 1038.930 [get_ports {scan_in[15]}] ;# 813.8 + 225.130
+set_input_delay -clock s_axi_aclk -min 193.736 [get_ports {scan_in[15]}] ;# 0 + 193.736
+set_output_delay -clock clk -max 167.969 [get_ports {scan_out[0:14]}] ;# 406.9 - 238.931
+set_output_delay -clock clk -min -202.645 [get_ports {scan_out[0:14]}] ;# 0 - 202.645
+set_output_delay -clock s_axi_aclk -max 588.670 [get_ports {scan_out[15]}] ;# 813.8 - 225.130
+set_output_delay -clock s_axi_aclk -min -193.736 [get_ports {scan_out[15]}] ;# 0 - 193.736
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 238.672 [get_ports rst_n] ;# 0 + 238.672
-set_input_delay -clock clk -min 202.387 [get_ports rst_n] ;# 0 + 202.387
-set_input_delay -clock s_axi_aclk -max 225.170 [get_ports s_axi_aresetn] ;# 0 + 225.170
-set_input_delay -clock s_axi_aclk -min 193.776 [get_ports s_axi_aresetn] ;# 0 + 193.776
+set_input_delay -clock clk -max 238.931 [get_ports rst_n] ;# 0 + 238.931
+set_input_delay -clock clk -min 202.645 [get_ports rst_n] ;# 0 + 202.645
+set_input_delay -clock s_axi_aclk -max 225.130 [get_ports s_axi_aresetn] ;# 0 + 225.130
+set_input_delay -clock s_axi_aclk -min 193.736 [get_ports s_axi_aresetn] ;# 0 + 193.736
 
 # Both resets come from outside without a clock relation. Each enters its domain through a
 # two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so

@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 180.7 ps  idft.butterfly1.line_q[4][12]$_DFF_P_/CLK  early 166.080 ps  late 195.398 ps
-#   s_axi_aclk  mean 170.8 ps  regs.outer_self[6]$_SDFF_PP0_/CLK  early 158.355 ps  late 183.330 ps
+#   clk         mean 181.0 ps  idft.butterfly5.line_i[0][30]$_DFF_P_/CLK  early 166.799 ps  late 195.196 ps
+#   s_axi_aclk  mean 170.8 ps  regs.shift_shadow[1]$_SDFF_PP0_/CLK  early 159.030 ps  late 182.453 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5195.398 $core_scan_in ;# 5000 + 195.398
-set_input_delay -clock clk -min 166.080 $core_scan_in ;# 0 + 166.080
-set_output_delay -clock clk -max 4804.602 $core_scan_out ;# 5000 - 195.398
-set_output_delay -clock clk -min -166.080 $core_scan_out ;# 0 - 166.080
-set_input_delay -clock s_axi_aclk -max 5183.330 [get_ports {scan_in[15]}] ;# 5000 + 183.330
-set_input_delay -clock s_axi_aclk -min 158.355 [get_ports {scan_in[15]}] ;# 0 + 158.355
-set_output_delay -clock s_axi_aclk -max 4816.670 [get_ports {scan_out[15]}] ;# 5000 - 183.330
-set_output_delay -clock s_axi_aclk -min -158.355 [get_ports {scan_out[15]}] ;# 0 - 158.355
+set_input_delay -clock clk -max 5195.196 $core_scan_in ;# 5000 + 195.196
+set_input_delay -clock clk -min 166.799 $core_scan_in ;# 0 + 166.799
+set_output_delay -clock clk -max 4804.804 $core_scan_out ;# 5000 - 195.196
+set_output_delay -clock clk -min -166.799 $core_scan_out ;# 0 - 166.799
+set_input_delay -clock s_axi_aclk -max 5182.453 [get_ports {scan_in[15]}] ;# 5000 + 182.453
+set_input_delay -clock s_axi_aclk -min 159.030 [get_ports {scan_in[15]}] ;# 0 + 159.030
+set_output_delay -clock s_axi_aclk -max 4817.547 [get_ports {scan_out[15]}] ;# 5000 - 182.453
+set_output_delay -clock s_axi_aclk -min -159.030 [get_ports {scan_out[15]}] ;# 0 - 159.030
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5195.398 [get_ports sb_*] ;# 5000 + 195.398
-set_input_delay -clock clk -min 166.080 [get_ports sb_*] ;# 0 + 166.080
-set_output_delay -clock clk -max 4804.602 [get_ports td_*] ;# 5000 - 195.398
-set_output_delay -clock clk -min -166.080 [get_ports td_*] ;# 0 - 166.080
+set_input_delay -clock clk -max 5195.196 [get_ports sb_*] ;# 5000 + 195.196
+set_input_delay -clock clk -min 166.799 [get_ports sb_*] ;# 0 + 166.799
+set_output_delay -clock clk -max 4804.804 [get_ports td_*] ;# 5000 - 195.196
+set_output_delay -clock clk -min -166.799 [get_ports td_*] ;# 0 - 166.799
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5183.330 $axi_in ;# 5000 + 183.330
-set_input_delay -clock s_axi_aclk -min 158.355 $axi_in ;# 0 + 158.355
-set_output_delay -clock s_axi_aclk -max 4816.670 $axi_out ;# 5000 - 183.330
-set_output_delay -clock s_axi_aclk -min -158.355 $axi_out ;# 0 - 158.355
+set_input_delay -clock s_axi_aclk -max 5182.453 $axi_in ;# 5000 + 182.453
+set_input_delay -clock s_axi_aclk -min 159.030 $axi_in ;# 0 + 159.030
+set_output_delay -clock s_axi_aclk -max 4817.547 $axi_out ;# 5000 - 182.453
+set_output_delay -clock s_axi_aclk -min -159.030 $axi_out ;# 0 - 159.030
 
 # RESETS
-set_input_delay -clock clk -max 195.398 [get_ports rst_n] ;# 0 + 195.398
-set_input_delay -clock clk -min 166.080 [get_ports rst_n] ;# 0 + 166.080
-set_input_delay -clock s_axi_aclk -max 183.330 [get_ports s_axi_aresetn] ;# 0 + 183.330
-set_input_delay -clock s_axi_aclk -min 158.355 [get_ports s_axi_aresetn] ;# 0 + 158.355
+set_input_delay -clock clk -max 195.196 [get_ports rst_n] ;# 0 + 195.196
+set_input_delay -clock clk -min 166.799 [get_ports rst_n] ;# 0 + 166.799
+set_input_delay -clock s_axi_aclk -max 182.453 [get_ports s_axi_aresetn] ;# 0 + 182.453
+set_input_delay -clock s_axi_aclk -min 159.030 [get_ports s_axi_aresetn] ;# 0 + 159.030
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.

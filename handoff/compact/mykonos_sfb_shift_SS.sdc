@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 291.9 ps  idft.twiddle2.q_cosine_mult.product[3]$_DFF_P_/CLK  early 271.139 ps  late 312.596 ps
-#   s_axi_aclk  mean 279.2 ps  regs.outer_self[28]$_SDFF_PP0_/CLK  early 257.668 ps  late 300.782 ps
+#   clk         mean 292.1 ps  idft.twiddle2.q_sine_mult.sum_reg[9]$_DFF_P_/CLK  early 271.553 ps  late 312.617 ps
+#   s_axi_aclk  mean 279.2 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 260.122 ps  late 298.168 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5312.596 $core_scan_in ;# 5000 + 312.596
-set_input_delay -clock clk -min 271.139 $core_scan_in ;# 0 + 271.139
-set_output_delay -clock clk -max 4687.404 $core_scan_out ;# 5000 - 312.596
-set_output_delay -clock clk -min -271.139 $core_scan_out ;# 0 - 271.139
-set_input_delay -clock s_axi_aclk -max 5300.782 [get_ports {scan_in[15]}] ;# 5000 + 300.782
-set_input_delay -clock s_axi_aclk -min 257.668 [get_ports {scan_in[15]}] ;# 0 + 257.668
-set_output_delay -clock s_axi_aclk -max 4699.218 [get_ports {scan_out[15]}] ;# 5000 - 300.782
-set_output_delay -clock s_axi_aclk -min -257.668 [get_ports {scan_out[15]}] ;# 0 - 257.668
+set_input_delay -clock clk -max 5312.617 $core_scan_in ;# 5000 + 312.617
+set_input_delay -clock clk -min 271.553 $core_scan_in ;# 0 + 271.553
+set_output_delay -clock clk -max 4687.383 $core_scan_out ;# 5000 - 312.617
+set_output_delay -clock clk -min -271.553 $core_scan_out ;# 0 - 271.553
+set_input_delay -clock s_axi_aclk -max 5298.168 [get_ports {scan_in[15]}] ;# 5000 + 298.168
+set_input_delay -clock s_axi_aclk -min 260.122 [get_ports {scan_in[15]}] ;# 0 + 260.122
+set_output_delay -clock s_axi_aclk -max 4701.832 [get_ports {scan_out[15]}] ;# 5000 - 298.168
+set_output_delay -clock s_axi_aclk -min -260.122 [get_ports {scan_out[15]}] ;# 0 - 260.122
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5312.596 [get_ports sb_*] ;# 5000 + 312.596
-set_input_delay -clock clk -min 271.139 [get_ports sb_*] ;# 0 + 271.139
-set_output_delay -clock clk -max 4687.404 [get_ports td_*] ;# 5000 - 312.596
-set_output_delay -clock clk -min -271.139 [get_ports td_*] ;# 0 - 271.139
+set_input_delay -clock clk -max 5312.617 [get_ports sb_*] ;# 5000 + 312.617
+set_input_delay -clock clk -min 271.553 [get_ports sb_*] ;# 0 + 271.553
+set_output_delay -clock clk -max 4687.383 [get_ports td_*] ;# 5000 - 312.617
+set_output_delay -clock clk -min -271.553 [get_ports td_*] ;# 0 - 271.553
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5300.782 $axi_in ;# 5000 + 300.782
-set_input_delay -clock s_axi_aclk -min 257.668 $axi_in ;# 0 + 257.668
-set_output_delay -clock s_axi_aclk -max 4699.218 $axi_out ;# 5000 - 300.782
-set_output_delay -clock s_axi_aclk -min -257.668 $axi_out ;# 0 - 257.668
+set_input_delay -clock s_axi_aclk -max 5298.168 $axi_in ;# 5000 + 298.168
+set_input_delay -clock s_axi_aclk -min 260.122 $axi_in ;# 0 + 260.122
+set_output_delay -clock s_axi_aclk -max 4701.832 $axi_out ;# 5000 - 298.168
+set_output_delay -clock s_axi_aclk -min -260.122 $axi_out ;# 0 - 260.122
 
 # RESETS
-set_input_delay -clock clk -max 312.596 [get_ports rst_n] ;# 0 + 312.596
-set_input_delay -clock clk -min 271.139 [get_ports rst_n] ;# 0 + 271.139
-set_input_delay -clock s_axi_aclk -max 300.782 [get_ports s_axi_aresetn] ;# 0 + 300.782
-set_input_delay -clock s_axi_aclk -min 257.668 [get_ports s_axi_aresetn] ;# 0 + 257.668
+set_input_delay -clock clk -max 312.617 [get_ports rst_n] ;# 0 + 312.617
+set_input_delay -clock clk -min 271.553 [get_ports rst_n] ;# 0 + 271.553
+set_input_delay -clock s_axi_aclk -max 298.168 [get_ports s_axi_aresetn] ;# 0 + 298.168
+set_input_delay -clock s_axi_aclk -min 260.122 [get_ports s_axi_aresetn] ;# 0 + 260.122
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.

@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 220.5 ps  idft.butterfly1.line_q[22][15]$_DFF_P_/CLK  early 202.387 ps  late 238.672 ps
-#   s_axi_aclk  mean 209.5 ps  regs.outer_nb[11]$_SDFF_PP0_/CLK  early 193.776 ps  late 225.170 ps
+#   clk         mean 220.8 ps  idft.butterfly1.line_q[13][10]$_DFF_P_/CLK  early 202.645 ps  late 238.931 ps
+#   s_axi_aclk  mean 209.4 ps  regs.outer_nb[43]$_SDFF_PP0_/CLK  early 193.736 ps  late 225.130 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5238.672 $core_scan_in ;# 5000 + 238.672
-set_input_delay -clock clk -min 202.387 $core_scan_in ;# 0 + 202.387
-set_output_delay -clock clk -max 4761.328 $core_scan_out ;# 5000 - 238.672
-set_output_delay -clock clk -min -202.387 $core_scan_out ;# 0 - 202.387
-set_input_delay -clock s_axi_aclk -max 5225.170 [get_ports {scan_in[15]}] ;# 5000 + 225.170
-set_input_delay -clock s_axi_aclk -min 193.776 [get_ports {scan_in[15]}] ;# 0 + 193.776
-set_output_delay -clock s_axi_aclk -max 4774.830 [get_ports {scan_out[15]}] ;# 5000 - 225.170
-set_output_delay -clock s_axi_aclk -min -193.776 [get_ports {scan_out[15]}] ;# 0 - 193.776
+set_input_delay -clock clk -max 5238.931 $core_scan_in ;# 5000 + 238.931
+set_input_delay -clock clk -min 202.645 $core_scan_in ;# 0 + 202.645
+set_output_delay -clock clk -max 4761.069 $core_scan_out ;# 5000 - 238.931
+set_output_delay -clock clk -min -202.645 $core_scan_out ;# 0 - 202.645
+set_input_delay -clock s_axi_aclk -max 5225.130 [get_ports {scan_in[15]}] ;# 5000 + 225.130
+set_input_delay -clock s_axi_aclk -min 193.736 [get_ports {scan_in[15]}] ;# 0 + 193.736
+set_output_delay -clock s_axi_aclk -max 4774.870 [get_ports {scan_out[15]}] ;# 5000 - 225.130
+set_output_delay -clock s_axi_aclk -min -193.736 [get_ports {scan_out[15]}] ;# 0 - 193.736
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5238.672 [get_ports sb_*] ;# 5000 + 238.672
-set_input_delay -clock clk -min 202.387 [get_ports sb_*] ;# 0 + 202.387
-set_output_delay -clock clk -max 4761.328 [get_ports td_*] ;# 5000 - 238.672
-set_output_delay -clock clk -min -202.387 [get_ports td_*] ;# 0 - 202.387
+set_input_delay -clock clk -max 5238.931 [get_ports sb_*] ;# 5000 + 238.931
+set_input_delay -clock clk -min 202.645 [get_ports sb_*] ;# 0 + 202.645
+set_output_delay -clock clk -max 4761.069 [get_ports td_*] ;# 5000 - 238.931
+set_output_delay -clock clk -min -202.645 [get_ports td_*] ;# 0 - 202.645
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5225.170 $axi_in ;# 5000 + 225.170
-set_input_delay -clock s_axi_aclk -min 193.776 $axi_in ;# 0 + 193.776
-set_output_delay -clock s_axi_aclk -max 4774.830 $axi_out ;# 5000 - 225.170
-set_output_delay -clock s_axi_aclk -min -193.776 $axi_out ;# 0 - 193.776
+set_input_delay -clock s_axi_aclk -max 5225.130 $axi_in ;# 5000 + 225.130
+set_input_delay -clock s_axi_aclk -min 193.736 $axi_in ;# 0 + 193.736
+set_output_delay -clock s_axi_aclk -max 4774.870 $axi_out ;# 5000 - 225.130
+set_output_delay -clock s_axi_aclk -min -193.736 $axi_out ;# 0 - 193.736
 
 # RESETS
-set_input_delay -clock clk -max 238.672 [get_ports rst_n] ;# 0 + 238.672
-set_input_delay -clock clk -min 202.387 [get_ports rst_n] ;# 0 + 202.387
-set_input_delay -clock s_axi_aclk -max 225.170 [get_ports s_axi_aresetn] ;# 0 + 225.170
-set_input_delay -clock s_axi_aclk -min 193.776 [get_ports s_axi_aresetn] ;# 0 + 193.776
+set_input_delay -clock clk -max 238.931 [get_ports rst_n] ;# 0 + 238.931
+set_input_delay -clock clk -min 202.645 [get_ports rst_n] ;# 0 + 202.645
+set_input_delay -clock s_axi_aclk -max 225.130 [get_ports s_axi_aresetn] ;# 0 + 225.130
+set_input_delay -clock s_axi_aclk -min 193.736 [get_ports s_axi_aresetn] ;# 0 + 193.736
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.

@@ -45,48 +45,48 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 180.7 ps  idft.butterfly1.line_i[0][55]$_DFF_P_/CLK  early 166.142 ps  late 195.360 ps
-#   s_axi_aclk  mean 171.1 ps  regs.groups[0].enable_bit$_DFF_P_/CLK  early 159.596 ps  late 182.570 ps
+#   clk         mean 181.0 ps  idft.twiddle1.i_cosine_mult.sum_reg[28]$_DFF_P_/CLK  early 168.310 ps  late 193.707 ps
+#   s_axi_aclk  mean 171.1 ps  regs.outer_self[22]$_SDFF_PP0_/CLK  early 158.556 ps  late 183.564 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 520.360 [get_ports sb_*] ;# 325 + 195.360
-set_input_delay -clock clk -min 166.142 [get_ports sb_*] ;# 0 + 166.142
+set_input_delay -clock clk -max 518.707 [get_ports sb_*] ;# 325 + 193.707
+set_input_delay -clock clk -min 168.310 [get_ports sb_*] ;# 0 + 168.310
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 214.640 [get_ports td_*] ;# 410 - 195.360
-set_output_delay -clock clk -min -166.142 [get_ports td_*] ;# 0 - 166.142
+set_output_delay -clock clk -max 216.293 [get_ports td_*] ;# 410 - 193.707
+set_output_delay -clock clk -min -168.310 [get_ports td_*] ;# 0 - 168.310
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1077.570 $axi_in ;# 895 + 182.570
-set_input_delay -clock s_axi_aclk -min 159.596 $axi_in ;# 0 + 159.596
-set_output_delay -clock s_axi_aclk -max 712.430 $axi_out ;# 895 - 182.570
-set_output_delay -clock s_axi_aclk -min -159.596 $axi_out ;# 0 - 159.596
+set_input_delay -clock s_axi_aclk -max 1078.564 $axi_in ;# 895 + 183.564
+set_input_delay -clock s_axi_aclk -min 158.556 $axi_in ;# 0 + 158.556
+set_output_delay -clock s_axi_aclk -max 711.436 $axi_out ;# 895 - 183.564
+set_output_delay -clock s_axi_aclk -min -158.556 $axi_out ;# 0 - 158.556
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 602.260 [get_ports {scan_in[0:14]}] ;# 406.9 + 195.360
-set_input_delay -clock clk -min 166.142 [get_ports {scan_in[0:14]}] ;# 0 + 166.142
-set_input_delay -clock s_axi_aclk -max 996.370 [get_ports {scan_in[15]}] ;# 813.8 + 182.570
-set_input_delay -clock s_axi_aclk -min 159.596 [get_ports {scan_in[15]}] ;# 0 + 159.596
-set_output_delay -clock clk -max 211.540 [get_ports {scan_out[0:14]}] ;# 406.9 - 195.360
-set_output_delay -clock clk -min -166.142 [get_ports {scan_out[0:14]}] ;# 0 - 166.142
-set_output_delay -clock s_axi_aclk -max 631.230 [get_ports {scan_out[15]}] ;# 813.8 - 182.570
-set_output_delay -clock s_axi_aclk -min -159.596 [get_ports {scan_out[15]}] ;# 0 - 159.596
+set_input_delay -clock clk -max 600.607 [get_ports {scan_in[0:14]}] ;# 406.9 + 193.707
+set_input_delay -clock clk -min 168.310 [get_ports {scan_in[0:14]}] ;# 0 + 168.310
+set_input_delay -clock s_axi_aclk -max 997.364 [get_ports {scan_in[15]}] ;# 813.8 + 183.564
+set_input_delay -clock s_axi_aclk -min 158.556 [get_ports {scan_in[15]}] ;# 0 + 158.556
+set_output_delay -clock clk -max 213.193 [get_ports {scan_out[0:14]}] ;# 406.9 - 193.707
+set_output_delay -clock clk -min -168.310 [get_ports {scan_out[0:14]}] ;# 0 - 168.310
+set_output_delay -clock s_axi_aclk -max 630.236 [get_ports {scan_out[15]}] ;# 813.8 - 183.564
+set_output_delay -clock s_axi_aclk -min -158.556 [get_ports {scan_out[15]}] ;# 0 - 158.556
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 195.360 [get_ports rst_n] ;# 0 + 195.360
-set_input_delay -clock clk -min 166.142 [get_ports rst_n] ;# 0 + 166.142
-set_input_delay -clock s_axi_aclk -max 182.570 [get_ports s_axi_aresetn] ;# 0 + 182.570
-set_input_delay -clock s_axi_aclk -min 159.596 [get_ports s_axi_aresetn] ;# 0 + 159.596
+set_input_delay -clock clk -max 193.707 [get_ports rst_n] ;# 0 + 193.707
+set_input_delay -clock clk -min 168.310 [get_ports rst_n] ;# 0 + 168.310
+set_input_delay -clock s_axi_aclk -max 183.564 [get_ports s_axi_aresetn] ;# 0 + 183.564
+set_input_delay -clock s_axi_aclk -min 158.556 [get_ports s_axi_aresetn] ;# 0 + 158.556
 
 # Both resets come from outside without a clock relation. Each enters its domain through a
 # two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so

@@ -45,48 +45,48 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 291.9 ps  idft.butterfly1.line_q[24][9]$_DFF_P_/CLK  early 267.476 ps  late 316.272 ps
-#   s_axi_aclk  mean 279.7 ps  regs.inner_self[10]$_SDFF_PP0_/CLK  early 258.142 ps  late 301.244 ps
+#   clk         mean 292.1 ps  idft.twiddle2.i_cosine_mult.product[6]$_DFF_P_/CLK  early 271.530 ps  late 312.664 ps
+#   s_axi_aclk  mean 279.6 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 260.591 ps  late 298.675 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 641.272 [get_ports sb_*] ;# 325 + 316.272
-set_input_delay -clock clk -min 267.476 [get_ports sb_*] ;# 0 + 267.476
+set_input_delay -clock clk -max 637.664 [get_ports sb_*] ;# 325 + 312.664
+set_input_delay -clock clk -min 271.530 [get_ports sb_*] ;# 0 + 271.530
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 93.728 [get_ports td_*] ;# 410 - 316.272
-set_output_delay -clock clk -min -267.476 [get_ports td_*] ;# 0 - 267.476
+set_output_delay -clock clk -max 97.336 [get_ports td_*] ;# 410 - 312.664
+set_output_delay -clock clk -min -271.530 [get_ports td_*] ;# 0 - 271.530
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1196.244 $axi_in ;# 895 + 301.244
-set_input_delay -clock s_axi_aclk -min 258.142 $axi_in ;# 0 + 258.142
-set_output_delay -clock s_axi_aclk -max 593.756 $axi_out ;# 895 - 301.244
-set_output_delay -clock s_axi_aclk -min -258.142 $axi_out ;# 0 - 258.142
+set_input_delay -clock s_axi_aclk -max 1193.675 $axi_in ;# 895 + 298.675
+set_input_delay -clock s_axi_aclk -min 260.591 $axi_in ;# 0 + 260.591
+set_output_delay -clock s_axi_aclk -max 596.325 $axi_out ;# 895 - 298.675
+set_output_delay -clock s_axi_aclk -min -260.591 $axi_out ;# 0 - 260.591
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 723.172 [get_ports {scan_in[0:14]}] ;# 406.9 + 316.272
-set_input_delay -clock clk -min 267.476 [get_ports {scan_in[0:14]}] ;# 0 + 267.476
-set_input_delay -clock s_axi_aclk -max 1115.044 [get_ports {scan_in[15]}] ;# 813.8 + 301.244
-set_input_delay -clock s_axi_aclk -min 258.142 [get_ports {scan_in[15]}] ;# 0 + 258.142
-set_output_delay -clock clk -max 90.628 [get_ports {scan_out[0:14]}] ;# 406.9 - 316.272
-set_output_delay -clock clk -min -267.476 [get_ports {scan_out[0:14]}] ;# 0 - 267.476
-set_output_delay -clock s_axi_aclk -max 512.556 [get_ports {scan_out[15]}] ;# 813.8 - 301.244
-set_output_delay -clock s_axi_aclk -min -258.142 [get_ports {scan_out[15]}] ;# 0 - 258.142
+set_input_delay -clock clk -max 719.564 [get_ports {scan_in[0:14]}] ;# 406.9 + 312.664
+set_input_delay -clock clk -min 271.530 [get_ports {scan_in[0:14]}] ;# 0 + 271.530
+set_input_delay -clock s_axi_aclk -max 1112.475 [get_ports {scan_in[15]}] ;# 813.8 + 298.675
+set_input_delay -clock s_axi_aclk -min 260.591 [get_ports {scan_in[15]}] ;# 0 + 260.591
+set_output_delay -clock clk -max 94.236 [get_ports {scan_out[0:14]}] ;# 406.9 - 312.664
+set_output_delay -clock clk -min -271.530 [get_ports {scan_out[0:14]}] ;# 0 - 271.530
+set_output_delay -clock s_axi_aclk -max 515.125 [get_ports {scan_out[15]}] ;# 813.8 - 298.675
+set_output_delay -clock s_axi_aclk -min -260.591 [get_ports {scan_out[15]}] ;# 0 - 260.591
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 316.272 [get_ports rst_n] ;# 0 + 316.272
-set_input_delay -clock clk -min 267.476 [get_ports rst_n] ;# 0 + 267.476
-set_input_delay -clock s_axi_aclk -max 301.244 [get_ports s_axi_aresetn] ;# 0 + 301.244
-set_input_delay -clock s_axi_aclk -min 258.142 [get_ports s_axi_aresetn] ;# 0 + 258.142
+set_input_delay -clock clk -max 312.664 [get_ports rst_n] ;# 0 + 312.664
+set_input_delay -clock clk -min 271.530 [get_ports rst_n] ;# 0 + 271.530
+set_input_delay -clock s_axi_aclk -max 298.675 [get_ports s_axi_aresetn] ;# 0 + 298.675
+set_input_delay -clock s_axi_aclk -min 260.591 [get_ports s_axi_aresetn] ;# 0 + 260.591
 
 # Both resets come from outside without a clock relation. Each enters its domain through a
 # two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so

@@ -45,48 +45,48 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 220.5 ps  idft.butterfly1.line_i[5][61]$_DFF_P_/CLK  early 202.381 ps  late 238.697 ps
-#   s_axi_aclk  mean 209.8 ps  regs.outer_nb[27]$_SDFF_PP0_/CLK  early 194.086 ps  late 225.513 ps
+#   clk         mean 220.8 ps  idft.butterfly1.line_i[4][50]$_DFF_P_/CLK  early 202.776 ps  late 238.823 ps
+#   s_axi_aclk  mean 209.8 ps  regs.outer_self[45]$_SDFF_PP0_/CLK  early 194.057 ps  late 225.391 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 563.697 [get_ports sb_*] ;# 325 + 238.697
-set_input_delay -clock clk -min 202.381 [get_ports sb_*] ;# 0 + 202.381
+set_input_delay -clock clk -max 563.823 [get_ports sb_*] ;# 325 + 238.823
+set_input_delay -clock clk -min 202.776 [get_ports sb_*] ;# 0 + 202.776
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 171.303 [get_ports td_*] ;# 410 - 238.697
-set_output_delay -clock clk -min -202.381 [get_ports td_*] ;# 0 - 202.381
+set_output_delay -clock clk -max 171.177 [get_ports td_*] ;# 410 - 238.823
+set_output_delay -clock clk -min -202.776 [get_ports td_*] ;# 0 - 202.776
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1120.513 $axi_in ;# 895 + 225.513
-set_input_delay -clock s_axi_aclk -min 194.086 $axi_in ;# 0 + 194.086
-set_output_delay -clock s_axi_aclk -max 669.487 $axi_out ;# 895 - 225.513
-set_output_delay -clock s_axi_aclk -min -194.086 $axi_out ;# 0 - 194.086
+set_input_delay -clock s_axi_aclk -max 1120.391 $axi_in ;# 895 + 225.391
+set_input_delay -clock s_axi_aclk -min 194.057 $axi_in ;# 0 + 194.057
+set_output_delay -clock s_axi_aclk -max 669.609 $axi_out ;# 895 - 225.391
+set_output_delay -clock s_axi_aclk -min -194.057 $axi_out ;# 0 - 194.057
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 645.597 [get_ports {scan_in[0:14]}] ;# 406.9 + 238.697
-set_input_delay -clock clk -min 202.381 [get_ports {scan_in[0:14]}] ;# 0 + 202.381
-set_input_delay -clock s_axi_aclk -max 1039.313 [get_ports {scan_in[15]}] ;# 813.8 + 225.513
-set_input_delay -clock s_axi_aclk -min 194.086 [get_ports {scan_in[15]}] ;# 0 + 194.086
-set_output_delay -clock clk -max 168.203 [get_ports {scan_out[0:14]}] ;# 406.9 - 238.697
-set_output_delay -clock clk -min -202.381 [get_ports {scan_out[0:14]}] ;# 0 - 202.381
-set_output_delay -clock s_axi_aclk -max 588.287 [get_ports {scan_out[15]}] ;# 813.8 - 225.513
-set_output_delay -clock s_axi_aclk -min -194.086 [get_ports {scan_out[15]}] ;# 0 - 194.086
+set_input_delay -clock clk -max 645.723 [get_ports {scan_in[0:14]}] ;# 406.9 + 238.823
+set_input_delay -clock clk -min 202.776 [get_ports {scan_in[0:14]}] ;# 0 + 202.776
+set_input_delay -clock s_axi_aclk -max 1039.191 [get_ports {scan_in[15]}] ;# 813.8 + 225.391
+set_input_delay -clock s_axi_aclk -min 194.057 [get_ports {scan_in[15]}] ;# 0 + 194.057
+set_output_delay -clock clk -max 168.077 [get_ports {scan_out[0:14]}] ;# 406.9 - 238.823
+set_output_delay -clock clk -min -202.776 [get_ports {scan_out[0:14]}] ;# 0 - 202.776
+set_output_delay -clock s_axi_aclk -max 588.409 [get_ports {scan_out[15]}] ;# 813.8 - 225.391
+set_output_delay -clock s_axi_aclk -min -194.057 [get_ports {scan_out[15]}] ;# 0 - 194.057
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 238.697 [get_ports rst_n] ;# 0 + 238.697
-set_input_delay -clock clk -min 202.381 [get_ports rst_n] ;# 0 + 202.381
-set_input_delay -clock s_axi_aclk -max 225.513 [get_ports s_axi_aresetn] ;# 0 + 225.513
-set_input_delay -clock s_axi_aclk -min 194.086 [get_ports s_axi_aresetn] ;# 0 + 194.086
+set_input_delay -clock clk -max 238.823 [get_ports rst_n] ;# 0 + 238.823
+set_input_delay -clock clk -min 202.776 [get_ports rst_n] ;# 0 + 202.776
+set_input_delay -clock s_axi_aclk -max 225.391 [get_ports s_axi_aresetn] ;# 0 + 225.391
+set_input_delay -clock s_axi_aclk -min 194.057 [get_ports s_axi_aresetn] ;# 0 + 194.057
 
 # Both resets come from outside without a clock relation. Each enters its domain through a
 # two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so

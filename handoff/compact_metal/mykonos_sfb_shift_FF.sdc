@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 180.7 ps  idft.butterfly1.line_i[0][55]$_DFF_P_/CLK  early 166.142 ps  late 195.360 ps
-#   s_axi_aclk  mean 171.1 ps  regs.groups[0].enable_bit$_DFF_P_/CLK  early 159.596 ps  late 182.570 ps
+#   clk         mean 181.0 ps  idft.twiddle1.i_cosine_mult.sum_reg[28]$_DFF_P_/CLK  early 168.310 ps  late 193.707 ps
+#   s_axi_aclk  mean 171.1 ps  regs.outer_self[22]$_SDFF_PP0_/CLK  early 158.556 ps  late 183.564 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5195.360 $core_scan_in ;# 5000 + 195.360
-set_input_delay -clock clk -min 166.142 $core_scan_in ;# 0 + 166.142
-set_output_delay -clock clk -max 4804.640 $core_scan_out ;# 5000 - 195.360
-set_output_delay -clock clk -min -166.142 $core_scan_out ;# 0 - 166.142
-set_input_delay -clock s_axi_aclk -max 5182.570 [get_ports {scan_in[15]}] ;# 5000 + 182.570
-set_input_delay -clock s_axi_aclk -min 159.596 [get_ports {scan_in[15]}] ;# 0 + 159.596
-set_output_delay -clock s_axi_aclk -max 4817.430 [get_ports {scan_out[15]}] ;# 5000 - 182.570
-set_output_delay -clock s_axi_aclk -min -159.596 [get_ports {scan_out[15]}] ;# 0 - 159.596
+set_input_delay -clock clk -max 5193.707 $core_scan_in ;# 5000 + 193.707
+set_input_delay -clock clk -min 168.310 $core_scan_in ;# 0 + 168.310
+set_output_delay -clock clk -max 4806.293 $core_scan_out ;# 5000 - 193.707
+set_output_delay -clock clk -min -168.310 $core_scan_out ;# 0 - 168.310
+set_input_delay -clock s_axi_aclk -max 5183.564 [get_ports {scan_in[15]}] ;# 5000 + 183.564
+set_input_delay -clock s_axi_aclk -min 158.556 [get_ports {scan_in[15]}] ;# 0 + 158.556
+set_output_delay -clock s_axi_aclk -max 4816.436 [get_ports {scan_out[15]}] ;# 5000 - 183.564
+set_output_delay -clock s_axi_aclk -min -158.556 [get_ports {scan_out[15]}] ;# 0 - 158.556
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5195.360 [get_ports sb_*] ;# 5000 + 195.360
-set_input_delay -clock clk -min 166.142 [get_ports sb_*] ;# 0 + 166.142
-set_output_delay -clock clk -max 4804.640 [get_ports td_*] ;# 5000 - 195.360
-set_output_delay -clock clk -min -166.142 [get_ports td_*] ;# 0 - 166.142
+set_input_delay -clock clk -max 5193.707 [get_ports sb_*] ;# 5000 + 193.707
+set_input_delay -clock clk -min 168.310 [get_ports sb_*] ;# 0 + 168.310
+set_output_delay -clock clk -max 4806.293 [get_ports td_*] ;# 5000 - 193.707
+set_output_delay -clock clk -min -168.310 [get_ports td_*] ;# 0 - 168.310
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5182.570 $axi_in ;# 5000 + 182.570
-set_input_delay -clock s_axi_aclk -min 159.596 $axi_in ;# 0 + 159.596
-set_output_delay -clock s_axi_aclk -max 4817.430 $axi_out ;# 5000 - 182.570
-set_output_delay -clock s_axi_aclk -min -159.596 $axi_out ;# 0 - 159.596
+set_input_delay -clock s_axi_aclk -max 5183.564 $axi_in ;# 5000 + 183.564
+set_input_delay -clock s_axi_aclk -min 158.556 $axi_in ;# 0 + 158.556
+set_output_delay -clock s_axi_aclk -max 4816.436 $axi_out ;# 5000 - 183.564
+set_output_delay -clock s_axi_aclk -min -158.556 $axi_out ;# 0 - 158.556
 
 # RESETS
-set_input_delay -clock clk -max 195.360 [get_ports rst_n] ;# 0 + 195.360
-set_input_delay -clock clk -min 166.142 [get_ports rst_n] ;# 0 + 166.142
-set_input_delay -clock s_axi_aclk -max 182.570 [get_ports s_axi_aresetn] ;# 0 + 182.570
-set_input_delay -clock s_axi_aclk -min 159.596 [get_ports s_axi_aresetn] ;# 0 + 159.596
+set_input_delay -clock clk -max 193.707 [get_ports rst_n] ;# 0 + 193.707
+set_input_delay -clock clk -min 168.310 [get_ports rst_n] ;# 0 + 168.310
+set_input_delay -clock s_axi_aclk -max 183.564 [get_ports s_axi_aresetn] ;# 0 + 183.564
+set_input_delay -clock s_axi_aclk -min 158.556 [get_ports s_axi_aresetn] ;# 0 + 158.556
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.

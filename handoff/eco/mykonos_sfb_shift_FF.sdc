@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 178.8 ps  idft.butterfly1.line_i[2][7]$_DFF_P_/CLK  early 164.179 ps  late 193.432 ps
-#   s_axi_aclk  mean 172.4 ps  regs.inner_nb[37]$_SDFF_PP0_/CLK  early 159.882 ps  late 184.941 ps
+#   clk         mean 177.6 ps  ppn.g_pair[1].multiply_i.sum_reg[19]$_DFF_P_/CLK  early 165.450 ps  late 189.678 ps
+#   s_axi_aclk  mean 170.9 ps  regs.outer_self[41]$_SDFF_PP0_/CLK  early 158.391 ps  late 183.338 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5193.432 $core_scan_in ;# 5000 + 193.432
-set_input_delay -clock clk -min 164.179 $core_scan_in ;# 0 + 164.179
-set_output_delay -clock clk -max 4806.568 $core_scan_out ;# 5000 - 193.432
-set_output_delay -clock clk -min -164.179 $core_scan_out ;# 0 - 164.179
-set_input_delay -clock s_axi_aclk -max 5184.941 [get_ports {scan_in[15]}] ;# 5000 + 184.941
-set_input_delay -clock s_axi_aclk -min 159.882 [get_ports {scan_in[15]}] ;# 0 + 159.882
-set_output_delay -clock s_axi_aclk -max 4815.059 [get_ports {scan_out[15]}] ;# 5000 - 184.941
-set_output_delay -clock s_axi_aclk -min -159.882 [get_ports {scan_out[15]}] ;# 0 - 159.882
+set_input_delay -clock clk -max 5189.678 $core_scan_in ;# 5000 + 189.678
+set_input_delay -clock clk -min 165.450 $core_scan_in ;# 0 + 165.450
+set_output_delay -clock clk -max 4810.322 $core_scan_out ;# 5000 - 189.678
+set_output_delay -clock clk -min -165.450 $core_scan_out ;# 0 - 165.450
+set_input_delay -clock s_axi_aclk -max 5183.338 [get_ports {scan_in[15]}] ;# 5000 + 183.338
+set_input_delay -clock s_axi_aclk -min 158.391 [get_ports {scan_in[15]}] ;# 0 + 158.391
+set_output_delay -clock s_axi_aclk -max 4816.662 [get_ports {scan_out[15]}] ;# 5000 - 183.338
+set_output_delay -clock s_axi_aclk -min -158.391 [get_ports {scan_out[15]}] ;# 0 - 158.391
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5193.432 [get_ports sb_*] ;# 5000 + 193.432
-set_input_delay -clock clk -min 164.179 [get_ports sb_*] ;# 0 + 164.179
-set_output_delay -clock clk -max 4806.568 [get_ports td_*] ;# 5000 - 193.432
-set_output_delay -clock clk -min -164.179 [get_ports td_*] ;# 0 - 164.179
+set_input_delay -clock clk -max 5189.678 [get_ports sb_*] ;# 5000 + 189.678
+set_input_delay -clock clk -min 165.450 [get_ports sb_*] ;# 0 + 165.450
+set_output_delay -clock clk -max 4810.322 [get_ports td_*] ;# 5000 - 189.678
+set_output_delay -clock clk -min -165.450 [get_ports td_*] ;# 0 - 165.450
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5184.941 $axi_in ;# 5000 + 184.941
-set_input_delay -clock s_axi_aclk -min 159.882 $axi_in ;# 0 + 159.882
-set_output_delay -clock s_axi_aclk -max 4815.059 $axi_out ;# 5000 - 184.941
-set_output_delay -clock s_axi_aclk -min -159.882 $axi_out ;# 0 - 159.882
+set_input_delay -clock s_axi_aclk -max 5183.338 $axi_in ;# 5000 + 183.338
+set_input_delay -clock s_axi_aclk -min 158.391 $axi_in ;# 0 + 158.391
+set_output_delay -clock s_axi_aclk -max 4816.662 $axi_out ;# 5000 - 183.338
+set_output_delay -clock s_axi_aclk -min -158.391 $axi_out ;# 0 - 158.391
 
 # RESETS
-set_input_delay -clock clk -max 193.432 [get_ports rst_n] ;# 0 + 193.432
-set_input_delay -clock clk -min 164.179 [get_ports rst_n] ;# 0 + 164.179
-set_input_delay -clock s_axi_aclk -max 184.941 [get_ports s_axi_aresetn] ;# 0 + 184.941
-set_input_delay -clock s_axi_aclk -min 159.882 [get_ports s_axi_aresetn] ;# 0 + 159.882
+set_input_delay -clock clk -max 189.678 [get_ports rst_n] ;# 0 + 189.678
+set_input_delay -clock clk -min 165.450 [get_ports rst_n] ;# 0 + 165.450
+set_input_delay -clock s_axi_aclk -max 183.338 [get_ports s_axi_aresetn] ;# 0 + 183.338
+set_input_delay -clock s_axi_aclk -min 158.391 [get_ports s_axi_aresetn] ;# 0 + 158.391
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.

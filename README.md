@@ -27,31 +27,32 @@ sits at the east end.
 
 | Target | Specification | `base` | `eco` | `mute` | `compact` | `compact_metal` |
 |---|---|---|---|---|---|---|
-| Run and commit | | relayout-b73d956 (`runs/relayout-b73d956.rst`), development build | same | same | same as `base` | same as `base` |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, in a second whole run with the mended crossing entry | **fails** `frozen`, `electrical`, `routing`, `drc` | **fails** `electrical`, `lvs`, `routing`, `drc`, `goals` | **fails** `electrical` | **fails** `routing`, `drc`, `lvs`, `electrical` |
+| Run and commit | | relayout-b73d956 at b73d956 (`runs/relayout-b73d956.rst`), development build | eco-9ff9c92 at a1c479a (`runs/eco-9ff9c92.rst`), development build | relayout-b73d956, built on that build's `eco`; **not built again** | eco-9ff9c92 at 9ff9c92 | eco-9ff9c92 at 9ff9c92 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | **fails** `electrical` alone | **fails** `electrical`, `lvs`, `routing`, `drc`, `goals` | **open** on `electrical` alone | **fails** on a stale `lvs` row; `routing`, `drc`, `electrical` open |
 | Throughput | 1 sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
 | Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 | 148, spread 0 | 148, spread 0 | 148, spread 0 | 148, spread 0 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.4% branches, 90% of all and 85% of control mutants caught | pass, 90% and 80% | pass (16 runs), 90% and 85% | pass, 90% and 85% | pass (16 runs) |
-| Setup WNS, func, SS / TT / FF | 0 | +10.1 / +235.9 / +293.6 ps | +9.2 / +236.7 / +294.1 ps | +2.4 / +236.8 / +292.0 ps | +9.5 / +226.7 / +298.6 ps | +9.5 / +226.7 / +298.6 ps |
-| Hold WNS, func, SS / TT / FF | 0 | +22.3 / +12.9 / +6.2 ps (5 ps uncertainty) | +17.8 / +9.6 / +4.0 ps (10 ps) | +17.9 / +9.6 / +3.9 ps (10 ps) | +18.8 / +12.1 / +2.9 ps (10 ps) | +18.8 / +12.1 / +2.9 ps (10 ps) |
-| Max transition | 160 ps `base`, 120 ps in the other revisions | met | **129.5 ps, 32 pins over** | **131.1 ps, 11 pins over** | **153.1 ps, 20 pins over** | **153.1 ps, 28 pins over** |
-| Frozen clock tree | wires and cells of `base` in `eco` and `mute` | | **one clock buffer swapped to SLVT, 3 of 929 clock nets with other wires** (926 kept every wire) | `frozen` passes with the 25 new sinks, and every clock net keeps the wires of `eco` but the 11 leaves with new sinks | | |
-| Routing and DRC | clean | clean | **115 violations and 32 DRC markers, all at held clock wires** | **125 violations, 25 DRC markers, 4 shorts between held clock wires and new cells or nets** | clean | **37 violations, 2 DRC markers, 1 short** |
-| Cells in the layout | about 50,000 | 57,696, 8,197.3 um2 of cells | 57,751, 8,204.0 um2 | 57,988, 8,232.8 um2, **98.2 um2 added against 81.34** | 62,182, 8,609.2 um2 | those of `compact` |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.4% branches, 90% of all and 85% of control mutants caught | pass, 90% and 85% | pass (16 runs), 90% and 85% | pass, 90% and 85% | pass (16 runs), 90% and 85% |
+| Setup WNS, func, SS / TT / FF | 0 | +10.1 / +235.9 / +293.6 ps | +11.1 / +236.6 / +292.6 ps | +2.4 / +236.8 / +292.0 ps | +5.7 / +227.2 / +297.3 ps | +5.6 / +227.2 / +295.8 ps |
+| Hold WNS, func, SS / TT / FF | 0 | +22.3 / +12.9 / +6.2 ps (5 ps uncertainty) | +17.9 / +9.6 / +3.2 ps (10 ps) | +17.9 / +9.6 / +3.9 ps (10 ps) | +18.1 / +13.0 / +4.5 ps (10 ps) | +18.1 / +13.0 / +4.5 ps (10 ps) |
+| Max transition | 160 ps `base`, 120 ps in the other revisions | met | **136.6 ps, 41 pins over** (scan enable nets) | **131.1 ps, 11 pins over** | **121.5 ps, 6 pins over** | **133.6 ps, 8 pins over** |
+| Frozen clock tree | wires and cells of `base` in `eco` and `mute` | | `frozen` passes; every clock net keeps its shapes and vias, but **194 lost DEF's TAPER mark** on pin segments, so `check-clock-frozen` fails | `frozen` passes with the 25 new sinks; clock wires of the earlier `eco` | | |
+| Routing and DRC | clean | clean | clean | **125 violations, 25 DRC markers, 4 shorts between held clock wires and new cells or nets** | clean | **21 violations, 3 DRC markers** |
+| Cells in the layout | about 50,000 | 57,696, 8,197.3 um2 of cells | 57,751, 8,203.8 um2 | 57,988, 8,232.8 um2, **98.2 um2 added against 81.34** | 62,183, 8,609.4 um2 | those of `compact` |
 | Die | 2:1, long side west to east | 199.8 x 99.9 um (19,960 um2) | same | same | 180.036 x 99.9 um (17,985.6 um2) | that of `compact` |
-| Static IR drop at SS | at most 2.5% per rail (15.75 mV) | 2.11% (13.3 mV) | 2.11% (13.3 mV) | 2.11% (13.3 mV) | 1.65% (10.4 mV) | 1.65% (10.4 mV) |
+| Static IR drop at SS | at most 2.5% per rail (15.75 mV) | 2.11% (13.3 mV) | 2.11% (13.3 mV) | 2.11% (13.3 mV) | 1.66% (10.4 mV) | 1.66% (10.4 mV) |
 | Power at SS, 80% load | | 67.6 mW (an estimate) | 67.6 mW (an estimate) | 67.7 mW (an estimate) | 69.2 mW (an estimate) | 69.2 mW (an estimate) |
 | Hold buffers | under 8% of cell area | 3.40% | 3.46% | 3.47% | 5.39% | 5.39% |
-| Clock pin slew at TT | at most 60 ps | 25.4 ps | 25.3 ps | 26.0 ps | 36.1 ps | 36.1 ps |
-| AXI tree against the clk tree at SS (own script) | within 10 ps | 8.4 ps before | 7.2 ps before | 6.4 ps before | **12.6 ps before** | **12.2 ps before** |
-| Nets routed again | at most 200 in `compact_metal` | | 56,899 signal nets, clock nets held | **20,139 against 500** | | 57 (at most 200) |
+| Clock pin slew at TT | at most 60 ps | 25.4 ps | 25.7 ps | 26.0 ps | 36.1 ps | 36.1 ps |
+| AXI tree against the clk tree at SS (own script) | within 10 ps | 8.4 ps before | 7.5 ps before | 6.4 ps before | **12.9 ps before** | **12.5 ps before** |
+| Nets routed again | at most 200 in `compact_metal` | | 37,165 (every signal net routed again, clock nets held) | **20,139 against 500** | | 57 (at most 200) |
 
-Every figure comes from sign-off and the project's own scripts on the development build
-relayout-b73d956, in which every
-revision was laid out again from the synthesis of the mended AXI reset (`runs/relayout-b73d956.rst`).
-Empty cells were not measured in that build. The figures of the released layouts stand in the
-release notes in `doc/` and in `runs/release-1.0.rst` to `release-1.3.rst`; they are of the RTL
-before the mend.
+Every figure comes from sign-off and the project's own scripts on one development build, in
+which every revision was laid out again from the synthesis of the mended AXI reset
+(relayout-b73d956) and the ECO rounds of `eco`, `compact` and `compact_metal` were built again
+with the mended ECO scripts (eco-9ff9c92). `base` was built again in eco-9ff9c92 with a netlist
+byte-identical to the one signed off in relayout-b73d956. Empty cells were not measured. The
+figures of the released layouts stand in the release notes in `doc/` and in
+`runs/release-1.0.rst` to `release-1.3.rst`; they are of the RTL before the mend.
 
 ## Status
 
@@ -69,25 +70,29 @@ reset. Release 1.3 was never made.
 The RTL now gates the five AXI ready and valid outputs with the `s_axi_aresetn` pin and resets the
 register block's control state at the first aclk edge that samples it low; the locked bench's
 `axi_reset` run passes on it in all three benches. Every revision was laid out again from it in
-one development build at b73d956 (with the later fixes of 9ce9cc5 and the `compact_metal` patch
-script), and only `base` of that layout passes sign-off:
+a development build at b73d956 (relayout-b73d956), and the ECO rounds of `eco`, `compact` and
+`compact_metal` were built again with mended ECO scripts at 9ff9c92 and a1c479a (eco-9ff9c92).
+Only `base` passes sign-off:
 
-- `base` ends SIGNOFF PASS with 30 checks passed, in a whole run (without `--release`) on its
-  database after the crossing entry for the pin was mended (9ce9cc5). The first whole run had
-  failed only `crossings`. It is not a release, because no `make signoff` from an empty build
-  folder has built it.
-- `eco` keeps the clock wires of `base` on 926 of 929 clock nets (attempt 1 of 3). Sign-off's
-  router check finds 115 corner-spacing and end-of-line violations between new signal wires and
-  the held clock wires, and its deck 32 markers; three leaves lost their wires to register
-  resizes; one clock buffer was swapped to SLVT; and 32 pins are over 120 ps (worst 129.5 ps).
-- `mute` holds 918 of `eco`'s clock nets. Sign-off finds 125 routing violations and 25 DRC
-  markers at them, and 4 shorts where held clock wires cross new cells or new nets. It also
-  misses transition (131.1 ps), added cell area (98.2 um2 against 81.34) and, as before, nets
-  routed again (20,139 against 500).
-- `compact` misses transition: 20 pins at up to 153.1 ps on one register-block net. The
-  project's `report-clocks` finds its AXI tree 12.6 ps before the clk tree at SS (limit 10).
-- `compact_metal` keeps those misses and has 37 routing violations, 2 DRC markers and one short
-  beside its new wires.
+- `base` ends SIGNOFF PASS with 30 checks passed, in a whole run (without `--release`). It is
+  not a release, because no `make signoff` from an empty build folder has built it.
+- `eco` now keeps the clock nets as routed nets that the router sees with every rule (attempt 2
+  of 3 at keeping the clock wires). Sign-off passes `routing`, `drc`, `lvs` and `frozen`; every
+  clock net keeps its shapes and vias, and the mean clock arrival moves by 0.2 to 1.2 ps. Two
+  misses remain: `electrical` (41 pins over 120 ps, worst 136.6 ps, on scan enable nets whose
+  wires the full routing round moved after the repair), and the project's `check-clock-frozen`,
+  which fails on 194 clock nets whose pin segments lost DEF's TAPER mark without any change of
+  shape. The clock tree is therefore not reported as frozen.
+- `mute` was not built again on this `eco`. Its layout is that of relayout-b73d956, on the
+  earlier `eco`: sign-off finds 125 routing violations, 25 DRC markers and 4 shorts at its held
+  clock wires, transition at 131.1 ps, 98.2 um2 of cells added against 81.34, and 20,139 nets
+  routed again against 500.
+- `compact` misses transition alone: 6 pins at up to 121.5 ps on one buffered net, whose wires
+  the full routing round moved. The project's `report-clocks` finds its AXI tree 12.9 ps before
+  the clk tree at SS (limit 10).
+- `compact_metal` has 21 routing violations and 3 DRC markers beside its new wires, and 8 pins
+  over 120 ps (133.6 ps) on a register net that its patch lengthens. Its sign-off also fails on
+  its pending `lvs` row, under which nothing fails any more; the row is removed.
 
 Each miss stands with its figure and cause in `signoff/pending` and in the run record. The
 static IR drop is judged at SS now and every revision meets it.
@@ -131,6 +136,7 @@ and may be a link to a cache folder.
     make scan-shift four-state        # scan shift through all 16 chains, four-state reset
     make check-grid-frozen            # supply wires equal to the revision's start, shape by shape
     make check-clock-frozen           # clock nets' wires equal to the revision's start, segment by segment
+    make check-route-report           # the ECO route stage's reading of the router's report, on two cases
     make mute-rtl mute-tb mute-synth  # revision mute: patched RTL and bench, and their synthesis (also compact_metal-*)
     make mask-report metal-image      # compact_metal: masks changed against compact, close-up picture
     make revision-report VARIANT=NAME # slack, TNS and changed nets per mode and corner, hand-off SPEF
