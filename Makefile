@@ -596,10 +596,12 @@ SIGNOFF_JOBS ?= 8
 test: cases-check function function-mute function-metal four-state check-place check-floorplan scan-shift early \
   compact-checks seeds-check
 
+# tests/cases/flow holds the reports that flow checks read, written by hand, and no model case.
 cases-check:
 	rm -rf build/cases
 	python3 model/gen_cases.py build/cases
-	diff -r tests/cases build/cases
+	test ! -e build/cases/flow
+	diff -r -x flow tests/cases build/cases
 
 # The goals take the layout's die area since the outline joined the limits, so make signoff
 # judges them, not this target.
@@ -770,7 +772,7 @@ check-clock-frozen-fault:
 # ROUTER REPORT
 # The ECO route stage lets violations in the router's count pass to sign-off only where they
 # name held clock nets, supply nets and cells alone (flow/held_wires.tcl). Its reading of the
-# report is run on two reports of tests/cases, one of which names a signal net and must be
+# report is run on two reports of tests/cases/flow, one of which names a signal net and must be
 # counted as one that stops the stage.
 .PHONY: check-route-report
 check-route-report:

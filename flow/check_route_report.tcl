@@ -1,5 +1,5 @@
 # The ECO route stage's reading of the router's report (violation_sources in flow/held_wires.tcl),
-# seen on two reports written for it in tests/cases: one whose violations name held clock nets,
+# seen on two reports written for it in tests/cases/flow: one whose violations name held clock nets,
 # supply nets and cells alone, which the stage lets pass to sign-off, and one with a signal net
 # among the sources, which must stop it. Run on the base revision, whose nets the reports name.
 source flow/held_wires.tcl
@@ -13,7 +13,7 @@ foreach net [$block getNets] {
 }
 set failures 0
 foreach {case want} {route_report_held {0 2} route_report_signal {1 1}} {
-  set channel [open tests/cases/$case.rpt]
+  set channel [open tests/cases/flow/$case.rpt]
   set text [read $channel]
   close $channel
   lassign [violation_sources $block $text $held] signal others kinds
