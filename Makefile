@@ -298,6 +298,11 @@ ECO_SETUP_FLOOR := 20
 # leaf buffer (ps). Sign-off's limit is 60 ps at TT.
 ECO_CLOCK_SLEW_PS := 55
 
+# A buffer that the slew repair adds takes the smallest size that drives its loads under this
+# transition (ps) at SS with an estimate of its new wire (flow/eco.tcl), 10 ps under the limit
+# for what the estimate leaves out.
+ECO_NEW_NET_SLEW_PS := 110
+
 # The muting revision takes two rounds on the production revision, as that revision took on the
 # base one. mute-route starts with flow/eco_mute.tcl, which adds the logic of the patched
 # synthesis to the production revision's final database as flow/eco_patch.py lists it, repairs
@@ -370,7 +375,8 @@ CLOCK_SINKS_$(1) = $$(or $$(ECO_CLOCK_SINKS),$$(ECO_CLOCK_SINKS_$(1)),0)
 HOLD_CLOCKS_$(1) = $$(or $$(ECO_HOLD_CLOCKS),$$(ECO_HOLD_CLOCKS_$(1)),0)
 SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(SLEW_REPAIR_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)$$(if \
   $$(filter 1,$$(SPLIT_WIRES_$(1))), split)$$(if $$(filter 1,$$(KEEP_GUIDES_$(1))), guides)$$(if \
-  $$(filter 1,$$(CLOCK_SINKS_$(1))), clock $(ECO_CLOCK_SLEW_PS))$$(if $$(filter 1,$$(HOLD_CLOCKS_$(1))), hold-clocks)
+  $$(filter 1,$$(CLOCK_SINKS_$(1))), clock $(ECO_CLOCK_SLEW_PS))$$(if $$(filter 1,$$(HOLD_CLOCKS_$(1))), hold-clocks)$$(if \
+  $$(filter 1,$$(SLEW_REPAIR_$(1))), new-nets $(ECO_NEW_NET_SLEW_PS))
 
 $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
     $$(ECO_START_$(1)) $(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.gds
@@ -390,6 +396,7 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
 	  ECO_SDC=$$(FUNC_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_SLEW_REPAIR=$$(SLEW_REPAIR_$(1)) \
 	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_SPLIT_WIRES=$$(SPLIT_WIRES_$(1)) ECO_HOLD_CLOCKS=$$(HOLD_CLOCKS_$(1)) \
+	  ECO_NEW_NET_SLEW_PS=$(ECO_NEW_NET_SLEW_PS) \
 	  ECO_CLOCK_SINKS=$$(CLOCK_SINKS_$(1)) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb
 	$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_shift \
@@ -397,6 +404,7 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
 	  ECO_SDC=$$(SHIFT_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_SLEW_REPAIR=$$(SLEW_REPAIR_$(1)) \
 	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_SPLIT_WIRES=$$(SPLIT_WIRES_$(1)) ECO_HOLD_CLOCKS=$$(HOLD_CLOCKS_$(1)) \
+	  ECO_NEW_NET_SLEW_PS=$(ECO_NEW_NET_SLEW_PS) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_shift.odb
 	$$(if $$(ECO_SLEW_SCRIPT_$(1)),$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run \
 	  RUN_SCRIPT=$$(ECO_SLEW_SCRIPT_$(1)) RUN_LOG_NAME_STEM=6_eco_slew ECO_MODE=func \

@@ -326,6 +326,46 @@ proc far_loads {cell} {
   return $far
 }
 
+# NEW NETS
+# A net made in this session has no extraction, and the timer read it without any wire: on the
+# production layout a BUFx6f that took 24 scan-enable loads read under the limit here and 140 ps
+# at SS once routed (runs/eco-9ff9c92.rst). A new net therefore carries an estimate of its wire
+# capacitance, the platform's 0.173 fF/um for signal wires over the half perimeter of its pins'
+# box, stretched by half the root of its load count for the branches to many loads, and a buffer
+# takes the smallest size that drives its loads under ECO_NEW_NET_SLEW_PS (ps).
+proc estimate_wire {db_net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$db_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set half_perimeter [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $micron}]
+  set stretch [expr {max(1.0, sqrt([llength $xs] - 1) / 2.0)}]
+  set_load [format %.2f [expr {0.173 * $half_perimeter * $stretch}]] [get_nets [$db_net getName]]
+}
+
+proc worst_net_slew {net} {
+  set worst 0
+  foreach pin [get_pins -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
 # A clone stands among the far loads and takes them over, fed from the driver's own input net.
 proc clone_driver {cell far} {
   set name [get_full_name $cell]
@@ -362,6 +402,7 @@ proc clone_driver {cell far} {
   }
   $instance setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
   $instance setPlacementStatus PLACED
+  estimate_wire $clone_net
   puts "eco: slew $name cloned as [$instance getName] for [llength $far] of $count loads"
   return 1
 }
@@ -399,6 +440,13 @@ proc buffer_loads {cell loads} {
   }
   $instance setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
   $instance setPlacementStatus PLACED
+  estimate_wire $buffer_net
+  foreach size {BUFx6f BUFx10 BUFx12f BUFx16f BUFx24} {
+    replace_cell [get_cells slew_buffer$number] [lindex [get_lib_cells */${size}_ASAP7_75t_L] 0]
+    if {[worst_net_slew [get_nets slew_buffer_net$number]] < $::env(ECO_NEW_NET_SLEW_PS)} {
+      break
+    }
+  }
   set slack [object_slack [get_full_name [get_pins slew_buffer$number/Y]] max]
   if {$slack < $::env(ECO_SETUP_FLOOR)} {
     foreach iterm $iterms {
@@ -411,7 +459,8 @@ proc buffer_loads {cell loads} {
       [get_full_name $cell] [llength $loads] $slack]
     return 0
   }
-  puts "eco: slew [get_full_name $cell] buffered as slew_buffer$number for [llength $loads] loads"
+  puts [format "eco: slew %s buffered as slew_buffer%d (%s, %.1f ps) for %d loads" [get_full_name $cell] $number \
+    [get_property [get_cells slew_buffer$number] ref_name] [worst_net_slew [get_nets slew_buffer_net$number]] [llength $loads]]
   return 1
 }
 
@@ -559,6 +608,7 @@ if {[info exists ::env(ECO_SPLIT_WIRES)] && $::env(ECO_SPLIT_WIRES)} {
         [expr {($from_y + $fraction * ($to_y - $from_y)) / $micron}]]
       insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -location $location \
         -buffer_name split_wire$split -net_name split_wire_net$split
+      estimate_wire [$block findNet split_wire_net$split]
       incr split
     }
     puts [format "eco: slew %s, %.1f um from driver to loads, %d buffers" $name [expr {double($length) / $micron}] $count]

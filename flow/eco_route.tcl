@@ -85,9 +85,11 @@ proc restore_guides {block saved} {
 # the script compares its shapes before and after. Held as special wires instead, the clock nets
 # kept every shape too, but the router does not apply corner spacing and end-of-line rules
 # against special wires, and sign-off's router check found 115 such violations beside them
-# (runs/relayout-b73d956.rst). The router writes the held nets back with the same shapes but
-# without DEF's TAPER mark on the pin segments of nets with a non-default rule, which
-# make check-clock-frozen finds (runs/eco-9ff9c92.rst).
+# (runs/relayout-b73d956.rst). The router writes the nets that it reads back with the same
+# shapes but without DEF's TAPER mark on the pin segments of nets with a non-default rule
+# (runs/eco-9ff9c92.rst). So each held net's own wire is detached before routing and the router
+# gets a copy of it. After routing, the copy's shapes are compared with the original's, the copy
+# is destroyed and the original wire is attached again, marks and all.
 set hold_clocks [expr {[info exists ::env(ECO_HOLD_CLOCKS)] && $::env(ECO_HOLD_CLOCKS)}]
 set clock_nets {}
 if {$hold_clocks} {
@@ -122,11 +124,28 @@ if {$::env(ECO_REROUTE_ALL) && $unrouted > 0} {
 }
 puts "eco: $unrouted nets to route"
 
+# The router's copy of each held clock net gives way to the net's own wire.
+proc restore_clock_wires {block clock_wires} {
+  dict for {name original} $clock_wires {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $original attach $net
+  }
+}
+
 set clock_shapes {}
+set clock_wires {}
 if {$hold_clocks && $unrouted > 0} {
   dict for {name net} $clock_nets {
     dict set clock_shapes $name [wire_shapes $net]
     $net clearGuides
+    set original [$net getWire]
+    $original detach
+    set copy [odb::dbWire_create $net]
+    $copy append $original
+    dict set clock_wires $name $original
   }
   puts "eco: [dict size $clock_nets] clock nets keep their wires, without guides"
 }
@@ -159,6 +178,7 @@ if {$unrouted > 0} {
         odb::dbWire_destroy [$net getWire]
       }
     }
+    restore_clock_wires $block $clock_wires
     write_db $::env(ECO_RETRY_OUTPUT)
     exit 3
   }
@@ -176,6 +196,15 @@ dict for {name shapes} $clock_shapes {
 if {$changed} {
   write_db [file rootname $::env(ECO_OUTPUT)]_rejected.odb
   error "eco: $changed held clock nets changed their wires"
+}
+if {[dict size $clock_shapes]} {
+  restore_clock_wires $block $clock_wires
+  dict for {name shapes} $clock_shapes {
+    if {[wire_shapes [$block findNet $name]] ne $shapes} {
+      error "eco: clock net $name did not take its own wire back"
+    }
+  }
+  puts "eco: [dict size $clock_wires] clock nets have their own wires again"
 }
 # The router's report names the sources of each violation. Every violation with a signal net
 # among them stops the stage. One between held clock nets, supply nets and cells alone is a count
