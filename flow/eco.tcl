@@ -608,7 +608,17 @@ if {[info exists ::env(ECO_SPLIT_WIRES)] && $::env(ECO_SPLIT_WIRES)} {
         [expr {($from_y + $fraction * ($to_y - $from_y)) / $micron}]]
       insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -location $location \
         -buffer_name split_wire$split -net_name split_wire_net$split
-      estimate_wire [$block findNet split_wire_net$split]
+      # insert_buffer numbers the new net after the name that it is given
+      set buffer [$block findInst split_wire$split]
+      if {$buffer eq "NULL"} {
+        error "eco: split_wire$split was not made"
+      }
+      foreach iterm [$buffer getITerms] {
+        set split_net [$iterm getNet]
+        if {$split_net ne "NULL" && [string match split_wire_net* [$split_net getName]]} {
+          estimate_wire $split_net
+        }
+      }
       incr split
     }
     puts [format "eco: slew %s, %.1f um from driver to loads, %d buffers" $name [expr {double($length) / $micron}] $count]
