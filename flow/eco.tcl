@@ -606,18 +606,22 @@ if {[info exists ::env(ECO_SPLIT_WIRES)] && $::env(ECO_SPLIT_WIRES)} {
       set fraction [expr {double($index) / ($count + 1)}]
       set location [list [expr {($from_x + $fraction * ($to_x - $from_x)) / $micron}] \
         [expr {($from_y + $fraction * ($to_y - $from_y)) / $micron}]]
-      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -location $location \
-        -buffer_name split_wire$split -net_name split_wire_net$split
-      # insert_buffer numbers the new net after the name that it is given
-      set buffer [$block findInst split_wire$split]
-      if {$buffer eq "NULL"} {
-        error "eco: split_wire$split was not made"
+      set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net $net -location $location \
+        -buffer_name split_wire$split -net_name split_wire_net$split]
+      # insert_buffer numbers the names that it is given; the net on the driver's side is new
+      if {[catch {$buffer getName}]} {
+        set buffer [sta::sta_to_db_inst $buffer]
       }
+      set estimated 0
       foreach iterm [$buffer getITerms] {
         set split_net [$iterm getNet]
-        if {$split_net ne "NULL" && [string match split_wire_net* [$split_net getName]]} {
+        if {$split_net ne "NULL" && ![$split_net isSpecial] && [$split_net getName] ne [get_full_name $net]} {
           estimate_wire $split_net
+          incr estimated
         }
+      }
+      if {$estimated != 1} {
+        error "eco: [$buffer getName] has $estimated new nets"
       }
       incr split
     }
