@@ -349,6 +349,10 @@ ECO_SLEW_SCRIPT_compact-reroute := flow/eco_slew.tcl
 ECO_SPLIT_WIRES_compact-reroute := 1
 ECO_KEEP_GUIDES_compact-reroute := 1
 ECO_CLOCK_SINKS_compact-reroute := 1
+# The s_axi_aclk tree came out 12.9 ps before the clk tree at SS in this layout with the LVT
+# delay buffer at its root (limit 10, runs/eco-9ff9c92.rst). The RVT flavour is 10 to 12 ps
+# slower at SS on the tree's first net (Liberty, 6 to 12 fF).
+ECO_ACLK_DELAY_MASTER_compact-reroute := BUFx4_ASAP7_75t_R
 ECO_THREADS_compact-reroute := 8
 ECO_SDC_FUNC_compact := $(ECO_SDC_FUNC_compact-reroute)
 ECO_SDC_SHIFT_compact := $(ECO_SDC_SHIFT_compact-reroute)
@@ -376,7 +380,7 @@ HOLD_CLOCKS_$(1) = $$(or $$(ECO_HOLD_CLOCKS),$$(ECO_HOLD_CLOCKS_$(1)),0)
 SETTINGS_eco-$(1) = $(2) $$(HOLD_MARGIN_$(1)) $$(SLEW_REPAIR_$(1)) $$(REROUTE_ALL_$(1)) $(ECO_SETUP_FLOOR)$$(if \
   $$(filter 1,$$(SPLIT_WIRES_$(1))), split)$$(if $$(filter 1,$$(KEEP_GUIDES_$(1))), guides)$$(if \
   $$(filter 1,$$(CLOCK_SINKS_$(1))), clock $(ECO_CLOCK_SLEW_PS))$$(if $$(filter 1,$$(HOLD_CLOCKS_$(1))), hold-clocks)$$(if \
-  $$(filter 1,$$(SLEW_REPAIR_$(1))), new-nets $(ECO_NEW_NET_SLEW_PS))
+  $$(filter 1,$$(SLEW_REPAIR_$(1))), new-nets $(ECO_NEW_NET_SLEW_PS))$$(if $$(ECO_ACLK_DELAY_MASTER_$(1)), aclk-delay $$(ECO_ACLK_DELAY_MASTER_$(1)))
 
 $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
     $$(ECO_START_$(1)) $(WORK)/results/asap7/mykonos_sfb/$(2)/6_final.gds
@@ -396,7 +400,7 @@ $(WORK)/results/asap7/mykonos_sfb/$(1)/6_final.gds: $(STAMPS)/eco-$(1).sha \
 	  ECO_SPEF_SLOW=build/signoff/$(2)-extract/parasitics/SS.spef ECO_SPEF_FAST=build/signoff/$(2)-extract/parasitics/FF.spef \
 	  ECO_SDC=$$(FUNC_$(1)) ECO_HOLD_MARGIN=$$(HOLD_MARGIN_$(1)) ECO_SLEW_REPAIR=$$(SLEW_REPAIR_$(1)) \
 	  ECO_SETUP_FLOOR=$(ECO_SETUP_FLOOR) ECO_SPLIT_WIRES=$$(SPLIT_WIRES_$(1)) ECO_HOLD_CLOCKS=$$(HOLD_CLOCKS_$(1)) \
-	  ECO_NEW_NET_SLEW_PS=$(ECO_NEW_NET_SLEW_PS) \
+	  ECO_NEW_NET_SLEW_PS=$(ECO_NEW_NET_SLEW_PS) ECO_ACLK_DELAY_MASTER=$$(ECO_ACLK_DELAY_MASTER_$(1)) \
 	  ECO_CLOCK_SINKS=$$(CLOCK_SINKS_$(1)) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
 	  ECO_OUTPUT=$(WORK)/results/asap7/mykonos_sfb/$(1)/6_eco_func.odb
 	$$(ORFS_$(1)) FLOW_VARIANT=$(1) DONT_USE_CELLS="$$(DONT_USE)" run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_shift \

@@ -52,6 +52,20 @@ proc flavour_swap {cell direction} {
   return ""
 }
 
+# AXI TREE DELAY
+# With ECO_ACLK_DELAY_MASTER, the delay buffer at the s_axi_aclk tree's root (flow/post_cts.tcl)
+# takes that flavour of its size, which keeps its place and wires, in a revision whose tree is
+# not frozen.
+if {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_ACLK_DELAY_MASTER)] && $::env(ECO_ACLK_DELAY_MASTER) ne ""} {
+  set delay [get_cells aclk_tree_delay]
+  set from [get_property $delay ref_name]
+  if {[footprint $from] ne [footprint $::env(ECO_ACLK_DELAY_MASTER)]} {
+    error "eco: aclk_tree_delay is $from, not a flavour of $::env(ECO_ACLK_DELAY_MASTER)"
+  }
+  replace_cell $delay [lindex [get_lib_cells */$::env(ECO_ACLK_DELAY_MASTER)] 0]
+  puts "eco: aclk_tree_delay $from to $::env(ECO_ACLK_DELAY_MASTER)"
+}
+
 proc slew_violators {} {
   utl::redirectStringBegin
   report_check_types -max_slew -violators
