@@ -55,15 +55,18 @@ proc flavour_swap {cell direction} {
 # AXI TREE DELAY
 # With ECO_ACLK_DELAY_MASTER, the delay buffer at the s_axi_aclk tree's root (flow/post_cts.tcl)
 # takes that flavour of its size, which keeps its place and wires, in a revision whose tree is
-# not frozen.
+# not frozen. insert_buffer numbered its name (aclk_tree_delay19594 in the compact layout).
 if {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_ACLK_DELAY_MASTER)] && $::env(ECO_ACLK_DELAY_MASTER) ne ""} {
-  set delay [get_cells aclk_tree_delay]
+  set delay [get_cells -quiet aclk_tree_delay*]
+  if {[llength $delay] != 1} {
+    error "eco: [llength $delay] cells named aclk_tree_delay*"
+  }
   set from [get_property $delay ref_name]
   if {[footprint $from] ne [footprint $::env(ECO_ACLK_DELAY_MASTER)]} {
-    error "eco: aclk_tree_delay is $from, not a flavour of $::env(ECO_ACLK_DELAY_MASTER)"
+    error "eco: [get_full_name $delay] is $from, not a flavour of $::env(ECO_ACLK_DELAY_MASTER)"
   }
   replace_cell $delay [lindex [get_lib_cells */$::env(ECO_ACLK_DELAY_MASTER)] 0]
-  puts "eco: aclk_tree_delay $from to $::env(ECO_ACLK_DELAY_MASTER)"
+  puts "eco: [get_full_name $delay] $from to $::env(ECO_ACLK_DELAY_MASTER)"
 }
 
 proc slew_violators {} {
