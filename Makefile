@@ -451,6 +451,16 @@ $(eval $(call eco_stage,compact,compact-reroute))
 METAL_RESULTS := $(WORK)/results/asap7/mykonos_sfb/compact_metal
 METAL_ROUND ?= 1
 METAL_RELEASE_UM := 0.1
+# The first two rounds keep every other net's wires as routed nets without guides, against which
+# the router applies every rule, as the production revision's routing round keeps its clock nets;
+# held as special wires, they left 21 corner-spacing and end-of-line violations beside them in
+# the first round of eco-9ff9c92. They stop after ten passes, as that round does, since the
+# router's count then holds violations between kept wires, supply nets and cells that it may not
+# take up. The third round holds only the clock nets and the nets above M5.
+METAL_HOLD_1 := unguided
+METAL_END_ITER_1 := 10
+METAL_HOLD_2 := unguided
+METAL_END_ITER_2 := 10
 METAL_HOLD_3 := fixed
 METAL_END_ITER_3 := 5
 CONFIG_compact_metal := flow/compact.mk
@@ -477,7 +487,7 @@ metal-round: $(METAL_RESULTS)/6_eco_patch.odb
 	$(ROUTE_LOCK) $(ORFS_METAL) FLOW_VARIANT=compact_metal-round$(METAL_ROUND) run RUN_SCRIPT=flow/eco_metal_route.tcl \
 	  RUN_LOG_NAME_STEM=6_metal_route ECO_INPUT=$(METAL_INPUT) ECO_RELEASE_UM=$(METAL_RELEASE_UM) \
 	  ECO_HOLD=$(METAL_HOLD_$(METAL_ROUND)) ECO_END_ITER=$(METAL_END_ITER_$(METAL_ROUND)) \
-	  ECO_VIOLATIONS=$(if $(filter 1,$(METAL_ROUND))$(METAL_HOLD_$(METAL_ROUND)),,build/signoff/compact_metal-round$(shell expr $(METAL_ROUND) - 1)/routing/violations.txt) \
+	  ECO_VIOLATIONS=$(if $(filter 1,$(METAL_ROUND))$(filter fixed,$(METAL_HOLD_$(METAL_ROUND))),,build/signoff/compact_metal-round$(shell expr $(METAL_ROUND) - 1)/routing/violations.txt) \
 	  ECO_OUTPUT=$(METAL_RESULTS)-round$(METAL_ROUND)/6_1_fill.odb
 	cp $(WORK)/results/asap7/mykonos_sfb/compact/6_final.sdc $(METAL_RESULTS)-round$(METAL_ROUND)/6_1_fill.sdc
 	cp $(WORK)/results/asap7/mykonos_sfb/compact/6_final.sdc $(METAL_RESULTS)-round$(METAL_ROUND)/6_final.sdc

@@ -80,7 +80,7 @@ puts "eco_metal_route: [llength $released] nets released around the violations o
 puts "eco_metal_route: [llength $kept] nets kept there, clock nets or with wire above M5: $kept"
 
 # NETS TO ROUTE AND NETS HELD
-# Every signal net that kept its wires is held as special wires, and only the nets without
+# Every signal net that kept its wires is held, as special wires or as set out below, and only the nets without
 # wires are routed.
 set open {}
 set held {}
@@ -183,6 +183,27 @@ dict for {name net} $open {
     }
   }
 }
+# With ECO_HOLD = unguided, the held nets stay special wires for global routing alone: held as
+# routed nets, their wires filled M2 to M5 in its count, and it took seven of the 51 new nets
+# onto M6. For detailed routing each held net, the clock nets too, becomes an ordinary routed net
+# without guides again, as the production revision's routing round keeps its clock nets
+# (flow/eco_route.tcl): the router reads those wires under every rule and routes only the nets
+# with guides. Each held net's own wire is detached and the router gets a copy, so that the
+# original, with DEF's TAPER marks, is attached again afterwards.
+set originals {}
+if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "unguided"} {
+  dict for {name wire} $wires {
+    set net [dict get $held $name]
+    release_net $net $wire
+    $net clearGuides
+    $wire detach
+    [odb::dbWire_create $net] append $wire
+    dict set originals $name $wire
+  }
+  set wires {}
+  puts "eco_metal_route: [dict size $originals] nets keep their wires without guides"
+}
+
 # A round that holds only the fixed nets stops after ECO_END_ITER passes, since the violations
 # that it cannot clear lie against wires that it may not take up.
 set passes [expr {[info exists ::env(ECO_END_ITER)] && $::env(ECO_END_ITER) ne "" ? $::env(ECO_END_ITER) : 64}]
@@ -190,6 +211,19 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_metal_drc.rpt -droute_end_iter 
 
 dict for {name wire} $wires {
   release_net [dict get $held $name] $wire
+}
+set copies_changed 0
+dict for {name original} $originals {
+  set net [dict get $held $name]
+  if {[wire_shapes $net] ne [dict get $before $name]} {
+    puts "eco_metal_route: the router changed the wires of $name"
+    incr copies_changed
+  }
+  odb::dbWire_destroy [$net getWire]
+  $original attach $net
+}
+if {$copies_changed} {
+  error "eco_metal_route: the router changed the wires of $copies_changed nets without guides"
 }
 
 # CHECKS
