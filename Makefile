@@ -268,6 +268,11 @@ ECO_SLEW_REPAIR_eco := 0
 ECO_REROUTE_ALL_base := 0
 ECO_REROUTE_ALL_eco-route := 1
 ECO_REROUTE_ALL_eco := 0
+# The nets that keep their wires in eco-route keep the base layout's guides, and only the changed
+# nets take new ones. On new guides for every net, the scan-enable net of place14319, whose
+# driver the repair had sized to clear 120 ps on the old wires, read 140 ps once routed
+# (runs/eco-9ff9c92.rst), and compact-reroute had shown the same on its own layout.
+ECO_KEEP_GUIDES_eco-route := 1
 
 # The production and muting rounds keep the frozen clock tree's wires (flow/eco_route.tcl).
 ECO_HOLD_CLOCKS_eco-route := 1
