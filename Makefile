@@ -273,6 +273,9 @@ ECO_REROUTE_ALL_eco := 0
 # driver the repair had sized to clear 120 ps on the old wires, read 140 ps once routed
 # (runs/eco-9ff9c92.rst), and compact-reroute had shown the same on its own layout.
 ECO_KEEP_GUIDES_eco-route := 1
+# mute-route routes every signal net of the production revision again for its patch, and its nets
+# keep that revision's guides for the same reason.
+ECO_KEEP_GUIDES_mute-route := 1
 
 # The production and muting rounds keep the frozen clock tree's wires (flow/eco_route.tcl).
 ECO_HOLD_CLOCKS_eco-route := 1
@@ -471,6 +474,10 @@ METAL_END_ITER_3 := 5
 CONFIG_compact_metal := flow/compact.mk
 ORFS_METAL = $(ORFS_ANY) NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)"
 INPUTS_eco-compact_metal := flow/eco_metal.tcl flow/held_wires.tcl
+# The routing rounds have a stamp of their own, so that the revision is routed again when their
+# script or settings change.
+INPUTS_metal-route := flow/eco_metal_route.tcl flow/held_wires.tcl
+SETTINGS_metal-route := $(METAL_RELEASE_UM) $(foreach round,1 2 3,$(METAL_HOLD_$(round)):$(METAL_END_ITER_$(round)))
 .PHONY: metal-patch metal-round
 
 metal-patch: $(METAL_RESULTS)/6_eco_patch.odb
@@ -502,7 +509,7 @@ metal-round: $(METAL_RESULTS)/6_eco_patch.odb
 
 # The revision is the first round that sign-off's routing and drc checks pass, or, after three
 # rounds, the one with the fewest routing violations, whose misses then stand in signoff/pending.
-$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_eco_patch.odb
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_eco_patch.odb $(STAMPS)/metal-route.sha
 	rm -f $(METAL_RESULTS)/6_final.* $(METAL_RESULTS)/round.txt
 	for round in 1 2 3; do \
 	  $(MAKE) --no-print-directory VARIANT=compact_metal METAL_ROUND=$$round metal-round && \

@@ -41,10 +41,13 @@ proc guide_unrouted_nets {block} {
 # every net gave other paths than the flow's own, whose repair had been timed on them: on the
 # compact layout, one resized gate and every net routed again on new guides took setup at SS
 # from +8.7 to -18.0 ps and the worst transition from 150.7 to 191.2 ps (runs/compact.rst).
-proc saved_guides {block} {
+#
+# A held clock net routes on no guide (CLOCK NETS below), so its guides are not kept: the
+# production revision's clock nets have none, since its round held them.
+proc saved_guides {block clock_nets} {
   set saved {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $clock_nets [$net getName]]} {
       continue
     }
     set guides {}
@@ -107,7 +110,7 @@ set unrouted [unrouted_nets $block]
 if {$::env(ECO_REROUTE_ALL) && $unrouted > 0} {
   set keep_guides [expr {[info exists ::env(ECO_KEEP_GUIDES)] && $::env(ECO_KEEP_GUIDES)}]
   if {$keep_guides} {
-    set saved [saved_guides $block]
+    set saved [saved_guides $block $clock_nets]
   }
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $clock_nets [$net getName]]} {
