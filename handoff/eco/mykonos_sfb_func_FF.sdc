@@ -45,48 +45,48 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 177.6 ps  ppn.g_pair[1].multiply_i.sum_reg[19]$_DFF_P_/CLK  early 165.450 ps  late 189.678 ps
-#   s_axi_aclk  mean 170.9 ps  regs.outer_self[41]$_SDFF_PP0_/CLK  early 158.391 ps  late 183.338 ps
+#   clk         mean 177.1 ps  ppn.g_pair[1].multiply_i.b_reg[14]$_DFF_P_/CLK  early 163.576 ps  late 190.649 ps
+#   s_axi_aclk  mean 170.3 ps  regs.inner_nb[5]$_SDFF_PP0_/CLK  early 157.897 ps  late 182.739 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 514.678 [get_ports sb_*] ;# 325 + 189.678
-set_input_delay -clock clk -min 165.450 [get_ports sb_*] ;# 0 + 165.450
+set_input_delay -clock clk -max 515.649 [get_ports sb_*] ;# 325 + 190.649
+set_input_delay -clock clk -min 163.576 [get_ports sb_*] ;# 0 + 163.576
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 220.322 [get_ports td_*] ;# 410 - 189.678
-set_output_delay -clock clk -min -165.450 [get_ports td_*] ;# 0 - 165.450
+set_output_delay -clock clk -max 219.351 [get_ports td_*] ;# 410 - 190.649
+set_output_delay -clock clk -min -163.576 [get_ports td_*] ;# 0 - 163.576
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1078.338 $axi_in ;# 895 + 183.338
-set_input_delay -clock s_axi_aclk -min 158.391 $axi_in ;# 0 + 158.391
-set_output_delay -clock s_axi_aclk -max 711.662 $axi_out ;# 895 - 183.338
-set_output_delay -clock s_axi_aclk -min -158.391 $axi_out ;# 0 - 158.391
+set_input_delay -clock s_axi_aclk -max 1077.739 $axi_in ;# 895 + 182.739
+set_input_delay -clock s_axi_aclk -min 157.897 $axi_in ;# 0 + 157.897
+set_output_delay -clock s_axi_aclk -max 712.261 $axi_out ;# 895 - 182.739
+set_output_delay -clock s_axi_aclk -min -157.897 $axi_out ;# 0 - 157.897
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 596.578 [get_ports {scan_in[0:14]}] ;# 406.9 + 189.678
-set_input_delay -clock clk -min 165.450 [get_ports {scan_in[0:14]}] ;# 0 + 165.450
-set_input_delay -clock s_axi_aclk -max 997.138 [get_ports {scan_in[15]}] ;# 813.8 + 183.338
-set_input_delay -clock s_axi_aclk -min 158.391 [get_ports {scan_in[15]}] ;# 0 + 158.391
-set_output_delay -clock clk -max 217.222 [get_ports {scan_out[0:14]}] ;# 406.9 - 189.678
-set_output_delay -clock clk -min -165.450 [get_ports {scan_out[0:14]}] ;# 0 - 165.450
-set_output_delay -clock s_axi_aclk -max 630.462 [get_ports {scan_out[15]}] ;# 813.8 - 183.338
-set_output_delay -clock s_axi_aclk -min -158.391 [get_ports {scan_out[15]}] ;# 0 - 158.391
+set_input_delay -clock clk -max 597.549 [get_ports {scan_in[0:14]}] ;# 406.9 + 190.649
+set_input_delay -clock clk -min 163.576 [get_ports {scan_in[0:14]}] ;# 0 + 163.576
+set_input_delay -clock s_axi_aclk -max 996.539 [get_ports {scan_in[15]}] ;# 813.8 + 182.739
+set_input_delay -clock s_axi_aclk -min 157.897 [get_ports {scan_in[15]}] ;# 0 + 157.897
+set_output_delay -clock clk -max 216.251 [get_ports {scan_out[0:14]}] ;# 406.9 - 190.649
+set_output_delay -clock clk -min -163.576 [get_ports {scan_out[0:14]}] ;# 0 - 163.576
+set_output_delay -clock s_axi_aclk -max 631.061 [get_ports {scan_out[15]}] ;# 813.8 - 182.739
+set_output_delay -clock s_axi_aclk -min -157.897 [get_ports {scan_out[15]}] ;# 0 - 157.897
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 189.678 [get_ports rst_n] ;# 0 + 189.678
-set_input_delay -clock clk -min 165.450 [get_ports rst_n] ;# 0 + 165.450
-set_input_delay -clock s_axi_aclk -max 183.338 [get_ports s_axi_aresetn] ;# 0 + 183.338
-set_input_delay -clock s_axi_aclk -min 158.391 [get_ports s_axi_aresetn] ;# 0 + 158.391
+set_input_delay -clock clk -max 190.649 [get_ports rst_n] ;# 0 + 190.649
+set_input_delay -clock clk -min 163.576 [get_ports rst_n] ;# 0 + 163.576
+set_input_delay -clock s_axi_aclk -max 182.739 [get_ports s_axi_aresetn] ;# 0 + 182.739
+set_input_delay -clock s_axi_aclk -min 157.897 [get_ports s_axi_aresetn] ;# 0 + 157.897
 
 # Both resets come from outside without a clock relation. Each enters its domain through a
 # two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so

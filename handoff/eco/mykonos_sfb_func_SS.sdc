@@ -45,48 +45,48 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 286.3 ps  idft.butterfly1.line_q[14][5]$_DFF_P_/CLK  early 261.756 ps  late 310.758 ps
-#   s_axi_aclk  mean 278.7 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 259.838 ps  late 297.560 ps
+#   clk         mean 285.7 ps  idft.butterfly1.line_i[2][20]$_DFF_P_/CLK  early 261.216 ps  late 310.102 ps
+#   s_axi_aclk  mean 277.8 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 258.917 ps  late 296.657 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 635.758 [get_ports sb_*] ;# 325 + 310.758
-set_input_delay -clock clk -min 261.756 [get_ports sb_*] ;# 0 + 261.756
+set_input_delay -clock clk -max 635.102 [get_ports sb_*] ;# 325 + 310.102
+set_input_delay -clock clk -min 261.216 [get_ports sb_*] ;# 0 + 261.216
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 99.242 [get_ports td_*] ;# 410 - 310.758
-set_output_delay -clock clk -min -261.756 [get_ports td_*] ;# 0 - 261.756
+set_output_delay -clock clk -max 99.898 [get_ports td_*] ;# 410 - 310.102
+set_output_delay -clock clk -min -261.216 [get_ports td_*] ;# 0 - 261.216
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1192.560 $axi_in ;# 895 + 297.560
-set_input_delay -clock s_axi_aclk -min 259.838 $axi_in ;# 0 + 259.838
-set_output_delay -clock s_axi_aclk -max 597.440 $axi_out ;# 895 - 297.560
-set_output_delay -clock s_axi_aclk -min -259.838 $axi_out ;# 0 - 259.838
+set_input_delay -clock s_axi_aclk -max 1191.657 $axi_in ;# 895 + 296.657
+set_input_delay -clock s_axi_aclk -min 258.917 $axi_in ;# 0 + 258.917
+set_output_delay -clock s_axi_aclk -max 598.343 $axi_out ;# 895 - 296.657
+set_output_delay -clock s_axi_aclk -min -258.917 $axi_out ;# 0 - 258.917
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 717.658 [get_ports {scan_in[0:14]}] ;# 406.9 + 310.758
-set_input_delay -clock clk -min 261.756 [get_ports {scan_in[0:14]}] ;# 0 + 261.756
-set_input_delay -clock s_axi_aclk -max 1111.360 [get_ports {scan_in[15]}] ;# 813.8 + 297.560
-set_input_delay -clock s_axi_aclk -min 259.838 [get_ports {scan_in[15]}] ;# 0 + 259.838
-set_output_delay -clock clk -max 96.142 [get_ports {scan_out[0:14]}] ;# 406.9 - 310.758
-set_output_delay -clock clk -min -261.756 [get_ports {scan_out[0:14]}] ;# 0 - 261.756
-set_output_delay -clock s_axi_aclk -max 516.240 [get_ports {scan_out[15]}] ;# 813.8 - 297.560
-set_output_delay -clock s_axi_aclk -min -259.838 [get_ports {scan_out[15]}] ;# 0 - 259.838
+set_input_delay -clock clk -max 717.002 [get_ports {scan_in[0:14]}] ;# 406.9 + 310.102
+set_input_delay -clock clk -min 261.216 [get_ports {scan_in[0:14]}] ;# 0 + 261.216
+set_input_delay -clock s_axi_aclk -max 1110.457 [get_ports {scan_in[15]}] ;# 813.8 + 296.657
+set_input_delay -clock s_axi_aclk -min 258.917 [get_ports {scan_in[15]}] ;# 0 + 258.917
+set_output_delay -clock clk -max 96.798 [get_ports {scan_out[0:14]}] ;# 406.9 - 310.102
+set_output_delay -clock clk -min -261.216 [get_ports {scan_out[0:14]}] ;# 0 - 261.216
+set_output_delay -clock s_axi_aclk -max 517.143 [get_ports {scan_out[15]}] ;# 813.8 - 296.657
+set_output_delay -clock s_axi_aclk -min -258.917 [get_ports {scan_out[15]}] ;# 0 - 258.917
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 310.758 [get_ports rst_n] ;# 0 + 310.758
-set_input_delay -clock clk -min 261.756 [get_ports rst_n] ;# 0 + 261.756
-set_input_delay -clock s_axi_aclk -max 297.560 [get_ports s_axi_aresetn] ;# 0 + 297.560
-set_input_delay -clock s_axi_aclk -min 259.838 [get_ports s_axi_aresetn] ;# 0 + 259.838
+set_input_delay -clock clk -max 310.102 [get_ports rst_n] ;# 0 + 310.102
+set_input_delay -clock clk -min 261.216 [get_ports rst_n] ;# 0 + 261.216
+set_input_delay -clock s_axi_aclk -max 296.657 [get_ports s_axi_aresetn] ;# 0 + 296.657
+set_input_delay -clock s_axi_aclk -min 258.917 [get_ports s_axi_aresetn] ;# 0 + 258.917
 
 # Both resets come from outside without a clock relation. Each enters its domain through a
 # two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so

@@ -45,48 +45,48 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 216.5 ps  idft.butterfly1.line_i[4][62]$_DFF_P_/CLK  early 198.407 ps  late 234.677 ps
-#   s_axi_aclk  mean 209.4 ps  regs.inner_nb[20]$_SDFF_PP0_/CLK  early 193.670 ps  late 224.980 ps
+#   clk         mean 216.0 ps  ppn.g_pair[2].multiply_i.b_reg[7]$_DFF_P_/CLK  early 199.188 ps  late 232.883 ps
+#   s_axi_aclk  mean 208.6 ps  regs.outer_nb[16]$_SDFF_PP0_/CLK  early 193.139 ps  late 224.286 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 559.677 [get_ports sb_*] ;# 325 + 234.677
-set_input_delay -clock clk -min 198.407 [get_ports sb_*] ;# 0 + 198.407
+set_input_delay -clock clk -max 557.883 [get_ports sb_*] ;# 325 + 232.883
+set_input_delay -clock clk -min 199.188 [get_ports sb_*] ;# 0 + 199.188
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 175.323 [get_ports td_*] ;# 410 - 234.677
-set_output_delay -clock clk -min -198.407 [get_ports td_*] ;# 0 - 198.407
+set_output_delay -clock clk -max 177.117 [get_ports td_*] ;# 410 - 232.883
+set_output_delay -clock clk -min -199.188 [get_ports td_*] ;# 0 - 199.188
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1119.980 $axi_in ;# 895 + 224.980
-set_input_delay -clock s_axi_aclk -min 193.670 $axi_in ;# 0 + 193.670
-set_output_delay -clock s_axi_aclk -max 670.020 $axi_out ;# 895 - 224.980
-set_output_delay -clock s_axi_aclk -min -193.670 $axi_out ;# 0 - 193.670
+set_input_delay -clock s_axi_aclk -max 1119.286 $axi_in ;# 895 + 224.286
+set_input_delay -clock s_axi_aclk -min 193.139 $axi_in ;# 0 + 193.139
+set_output_delay -clock s_axi_aclk -max 670.714 $axi_out ;# 895 - 224.286
+set_output_delay -clock s_axi_aclk -min -193.139 $axi_out ;# 0 - 193.139
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 641.577 [get_ports {scan_in[0:14]}] ;# 406.9 + 234.677
-set_input_delay -clock clk -min 198.407 [get_ports {scan_in[0:14]}] ;# 0 + 198.407
-set_input_delay -clock s_axi_aclk -max 1038.780 [get_ports {scan_in[15]}] ;# 813.8 + 224.980
-set_input_delay -clock s_axi_aclk -min 193.670 [get_ports {scan_in[15]}] ;# 0 + 193.670
-set_output_delay -clock clk -max 172.223 [get_ports {scan_out[0:14]}] ;# 406.9 - 234.677
-set_output_delay -clock clk -min -198.407 [get_ports {scan_out[0:14]}] ;# 0 - 198.407
-set_output_delay -clock s_axi_aclk -max 588.820 [get_ports {scan_out[15]}] ;# 813.8 - 224.980
-set_output_delay -clock s_axi_aclk -min -193.670 [get_ports {scan_out[15]}] ;# 0 - 193.670
+set_input_delay -clock clk -max 639.783 [get_ports {scan_in[0:14]}] ;# 406.9 + 232.883
+set_input_delay -clock clk -min 199.188 [get_ports {scan_in[0:14]}] ;# 0 + 199.188
+set_input_delay -clock s_axi_aclk -max 1038.086 [get_ports {scan_in[15]}] ;# 813.8 + 224.286
+set_input_delay -clock s_axi_aclk -min 193.139 [get_ports {scan_in[15]}] ;# 0 + 193.139
+set_output_delay -clock clk -max 174.017 [get_ports {scan_out[0:14]}] ;# 406.9 - 232.883
+set_output_delay -clock clk -min -199.188 [get_ports {scan_out[0:14]}] ;# 0 - 199.188
+set_output_delay -clock s_axi_aclk -max 589.514 [get_ports {scan_out[15]}] ;# 813.8 - 224.286
+set_output_delay -clock s_axi_aclk -min -193.139 [get_ports {scan_out[15]}] ;# 0 - 193.139
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 234.677 [get_ports rst_n] ;# 0 + 234.677
-set_input_delay -clock clk -min 198.407 [get_ports rst_n] ;# 0 + 198.407
-set_input_delay -clock s_axi_aclk -max 224.980 [get_ports s_axi_aresetn] ;# 0 + 224.980
-set_input_delay -clock s_axi_aclk -min 193.670 [get_ports s_axi_aresetn] ;# 0 + 193.670
+set_input_delay -clock clk -max 232.883 [get_ports rst_n] ;# 0 + 232.883
+set_input_delay -clock clk -min 199.188 [get_ports rst_n] ;# 0 + 199.188
+set_input_delay -clock s_axi_aclk -max 224.286 [get_ports s_axi_aresetn] ;# 0 + 224.286
+set_input_delay -clock s_axi_aclk -min 193.139 [get_ports s_axi_aresetn] ;# 0 + 193.139
 
 # Both resets come from outside without a clock relation. Each enters its domain through a
 # two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so

@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 177.6 ps  ppn.g_pair[1].multiply_i.sum_reg[19]$_DFF_P_/CLK  early 165.450 ps  late 189.678 ps
-#   s_axi_aclk  mean 170.9 ps  regs.outer_self[41]$_SDFF_PP0_/CLK  early 158.391 ps  late 183.338 ps
+#   clk         mean 177.1 ps  ppn.g_pair[1].multiply_i.b_reg[14]$_DFF_P_/CLK  early 163.576 ps  late 190.649 ps
+#   s_axi_aclk  mean 170.3 ps  regs.inner_nb[5]$_SDFF_PP0_/CLK  early 157.897 ps  late 182.739 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5189.678 $core_scan_in ;# 5000 + 189.678
-set_input_delay -clock clk -min 165.450 $core_scan_in ;# 0 + 165.450
-set_output_delay -clock clk -max 4810.322 $core_scan_out ;# 5000 - 189.678
-set_output_delay -clock clk -min -165.450 $core_scan_out ;# 0 - 165.450
-set_input_delay -clock s_axi_aclk -max 5183.338 [get_ports {scan_in[15]}] ;# 5000 + 183.338
-set_input_delay -clock s_axi_aclk -min 158.391 [get_ports {scan_in[15]}] ;# 0 + 158.391
-set_output_delay -clock s_axi_aclk -max 4816.662 [get_ports {scan_out[15]}] ;# 5000 - 183.338
-set_output_delay -clock s_axi_aclk -min -158.391 [get_ports {scan_out[15]}] ;# 0 - 158.391
+set_input_delay -clock clk -max 5190.649 $core_scan_in ;# 5000 + 190.649
+set_input_delay -clock clk -min 163.576 $core_scan_in ;# 0 + 163.576
+set_output_delay -clock clk -max 4809.351 $core_scan_out ;# 5000 - 190.649
+set_output_delay -clock clk -min -163.576 $core_scan_out ;# 0 - 163.576
+set_input_delay -clock s_axi_aclk -max 5182.739 [get_ports {scan_in[15]}] ;# 5000 + 182.739
+set_input_delay -clock s_axi_aclk -min 157.897 [get_ports {scan_in[15]}] ;# 0 + 157.897
+set_output_delay -clock s_axi_aclk -max 4817.261 [get_ports {scan_out[15]}] ;# 5000 - 182.739
+set_output_delay -clock s_axi_aclk -min -157.897 [get_ports {scan_out[15]}] ;# 0 - 157.897
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5189.678 [get_ports sb_*] ;# 5000 + 189.678
-set_input_delay -clock clk -min 165.450 [get_ports sb_*] ;# 0 + 165.450
-set_output_delay -clock clk -max 4810.322 [get_ports td_*] ;# 5000 - 189.678
-set_output_delay -clock clk -min -165.450 [get_ports td_*] ;# 0 - 165.450
+set_input_delay -clock clk -max 5190.649 [get_ports sb_*] ;# 5000 + 190.649
+set_input_delay -clock clk -min 163.576 [get_ports sb_*] ;# 0 + 163.576
+set_output_delay -clock clk -max 4809.351 [get_ports td_*] ;# 5000 - 190.649
+set_output_delay -clock clk -min -163.576 [get_ports td_*] ;# 0 - 163.576
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5183.338 $axi_in ;# 5000 + 183.338
-set_input_delay -clock s_axi_aclk -min 158.391 $axi_in ;# 0 + 158.391
-set_output_delay -clock s_axi_aclk -max 4816.662 $axi_out ;# 5000 - 183.338
-set_output_delay -clock s_axi_aclk -min -158.391 $axi_out ;# 0 - 158.391
+set_input_delay -clock s_axi_aclk -max 5182.739 $axi_in ;# 5000 + 182.739
+set_input_delay -clock s_axi_aclk -min 157.897 $axi_in ;# 0 + 157.897
+set_output_delay -clock s_axi_aclk -max 4817.261 $axi_out ;# 5000 - 182.739
+set_output_delay -clock s_axi_aclk -min -157.897 $axi_out ;# 0 - 157.897
 
 # RESETS
-set_input_delay -clock clk -max 189.678 [get_ports rst_n] ;# 0 + 189.678
-set_input_delay -clock clk -min 165.450 [get_ports rst_n] ;# 0 + 165.450
-set_input_delay -clock s_axi_aclk -max 183.338 [get_ports s_axi_aresetn] ;# 0 + 183.338
-set_input_delay -clock s_axi_aclk -min 158.391 [get_ports s_axi_aresetn] ;# 0 + 158.391
+set_input_delay -clock clk -max 190.649 [get_ports rst_n] ;# 0 + 190.649
+set_input_delay -clock clk -min 163.576 [get_ports rst_n] ;# 0 + 163.576
+set_input_delay -clock s_axi_aclk -max 182.739 [get_ports s_axi_aresetn] ;# 0 + 182.739
+set_input_delay -clock s_axi_aclk -min 157.897 [get_ports s_axi_aresetn] ;# 0 + 157.897
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.

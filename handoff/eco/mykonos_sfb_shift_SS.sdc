@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 286.3 ps  idft.butterfly1.line_q[14][5]$_DFF_P_/CLK  early 261.756 ps  late 310.758 ps
-#   s_axi_aclk  mean 278.7 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 259.838 ps  late 297.560 ps
+#   clk         mean 285.7 ps  idft.butterfly1.line_i[2][20]$_DFF_P_/CLK  early 261.216 ps  late 310.102 ps
+#   s_axi_aclk  mean 277.8 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 258.917 ps  late 296.657 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5310.758 $core_scan_in ;# 5000 + 310.758
-set_input_delay -clock clk -min 261.756 $core_scan_in ;# 0 + 261.756
-set_output_delay -clock clk -max 4689.242 $core_scan_out ;# 5000 - 310.758
-set_output_delay -clock clk -min -261.756 $core_scan_out ;# 0 - 261.756
-set_input_delay -clock s_axi_aclk -max 5297.560 [get_ports {scan_in[15]}] ;# 5000 + 297.560
-set_input_delay -clock s_axi_aclk -min 259.838 [get_ports {scan_in[15]}] ;# 0 + 259.838
-set_output_delay -clock s_axi_aclk -max 4702.440 [get_ports {scan_out[15]}] ;# 5000 - 297.560
-set_output_delay -clock s_axi_aclk -min -259.838 [get_ports {scan_out[15]}] ;# 0 - 259.838
+set_input_delay -clock clk -max 5310.102 $core_scan_in ;# 5000 + 310.102
+set_input_delay -clock clk -min 261.216 $core_scan_in ;# 0 + 261.216
+set_output_delay -clock clk -max 4689.898 $core_scan_out ;# 5000 - 310.102
+set_output_delay -clock clk -min -261.216 $core_scan_out ;# 0 - 261.216
+set_input_delay -clock s_axi_aclk -max 5296.657 [get_ports {scan_in[15]}] ;# 5000 + 296.657
+set_input_delay -clock s_axi_aclk -min 258.917 [get_ports {scan_in[15]}] ;# 0 + 258.917
+set_output_delay -clock s_axi_aclk -max 4703.343 [get_ports {scan_out[15]}] ;# 5000 - 296.657
+set_output_delay -clock s_axi_aclk -min -258.917 [get_ports {scan_out[15]}] ;# 0 - 258.917
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5310.758 [get_ports sb_*] ;# 5000 + 310.758
-set_input_delay -clock clk -min 261.756 [get_ports sb_*] ;# 0 + 261.756
-set_output_delay -clock clk -max 4689.242 [get_ports td_*] ;# 5000 - 310.758
-set_output_delay -clock clk -min -261.756 [get_ports td_*] ;# 0 - 261.756
+set_input_delay -clock clk -max 5310.102 [get_ports sb_*] ;# 5000 + 310.102
+set_input_delay -clock clk -min 261.216 [get_ports sb_*] ;# 0 + 261.216
+set_output_delay -clock clk -max 4689.898 [get_ports td_*] ;# 5000 - 310.102
+set_output_delay -clock clk -min -261.216 [get_ports td_*] ;# 0 - 261.216
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5297.560 $axi_in ;# 5000 + 297.560
-set_input_delay -clock s_axi_aclk -min 259.838 $axi_in ;# 0 + 259.838
-set_output_delay -clock s_axi_aclk -max 4702.440 $axi_out ;# 5000 - 297.560
-set_output_delay -clock s_axi_aclk -min -259.838 $axi_out ;# 0 - 259.838
+set_input_delay -clock s_axi_aclk -max 5296.657 $axi_in ;# 5000 + 296.657
+set_input_delay -clock s_axi_aclk -min 258.917 $axi_in ;# 0 + 258.917
+set_output_delay -clock s_axi_aclk -max 4703.343 $axi_out ;# 5000 - 296.657
+set_output_delay -clock s_axi_aclk -min -258.917 $axi_out ;# 0 - 258.917
 
 # RESETS
-set_input_delay -clock clk -max 310.758 [get_ports rst_n] ;# 0 + 310.758
-set_input_delay -clock clk -min 261.756 [get_ports rst_n] ;# 0 + 261.756
-set_input_delay -clock s_axi_aclk -max 297.560 [get_ports s_axi_aresetn] ;# 0 + 297.560
-set_input_delay -clock s_axi_aclk -min 259.838 [get_ports s_axi_aresetn] ;# 0 + 259.838
+set_input_delay -clock clk -max 310.102 [get_ports rst_n] ;# 0 + 310.102
+set_input_delay -clock clk -min 261.216 [get_ports rst_n] ;# 0 + 261.216
+set_input_delay -clock s_axi_aclk -max 296.657 [get_ports s_axi_aresetn] ;# 0 + 296.657
+set_input_delay -clock s_axi_aclk -min 258.917 [get_ports s_axi_aresetn] ;# 0 + 258.917
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.

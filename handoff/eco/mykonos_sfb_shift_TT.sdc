@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 216.5 ps  idft.butterfly1.line_i[4][62]$_DFF_P_/CLK  early 198.407 ps  late 234.677 ps
-#   s_axi_aclk  mean 209.4 ps  regs.inner_nb[20]$_SDFF_PP0_/CLK  early 193.670 ps  late 224.980 ps
+#   clk         mean 216.0 ps  ppn.g_pair[2].multiply_i.b_reg[7]$_DFF_P_/CLK  early 199.188 ps  late 232.883 ps
+#   s_axi_aclk  mean 208.6 ps  regs.outer_nb[16]$_SDFF_PP0_/CLK  early 193.139 ps  late 224.286 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5234.677 $core_scan_in ;# 5000 + 234.677
-set_input_delay -clock clk -min 198.407 $core_scan_in ;# 0 + 198.407
-set_output_delay -clock clk -max 4765.323 $core_scan_out ;# 5000 - 234.677
-set_output_delay -clock clk -min -198.407 $core_scan_out ;# 0 - 198.407
-set_input_delay -clock s_axi_aclk -max 5224.980 [get_ports {scan_in[15]}] ;# 5000 + 224.980
-set_input_delay -clock s_axi_aclk -min 193.670 [get_ports {scan_in[15]}] ;# 0 + 193.670
-set_output_delay -clock s_axi_aclk -max 4775.020 [get_ports {scan_out[15]}] ;# 5000 - 224.980
-set_output_delay -clock s_axi_aclk -min -193.670 [get_ports {scan_out[15]}] ;# 0 - 193.670
+set_input_delay -clock clk -max 5232.883 $core_scan_in ;# 5000 + 232.883
+set_input_delay -clock clk -min 199.188 $core_scan_in ;# 0 + 199.188
+set_output_delay -clock clk -max 4767.117 $core_scan_out ;# 5000 - 232.883
+set_output_delay -clock clk -min -199.188 $core_scan_out ;# 0 - 199.188
+set_input_delay -clock s_axi_aclk -max 5224.286 [get_ports {scan_in[15]}] ;# 5000 + 224.286
+set_input_delay -clock s_axi_aclk -min 193.139 [get_ports {scan_in[15]}] ;# 0 + 193.139
+set_output_delay -clock s_axi_aclk -max 4775.714 [get_ports {scan_out[15]}] ;# 5000 - 224.286
+set_output_delay -clock s_axi_aclk -min -193.139 [get_ports {scan_out[15]}] ;# 0 - 193.139
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5234.677 [get_ports sb_*] ;# 5000 + 234.677
-set_input_delay -clock clk -min 198.407 [get_ports sb_*] ;# 0 + 198.407
-set_output_delay -clock clk -max 4765.323 [get_ports td_*] ;# 5000 - 234.677
-set_output_delay -clock clk -min -198.407 [get_ports td_*] ;# 0 - 198.407
+set_input_delay -clock clk -max 5232.883 [get_ports sb_*] ;# 5000 + 232.883
+set_input_delay -clock clk -min 199.188 [get_ports sb_*] ;# 0 + 199.188
+set_output_delay -clock clk -max 4767.117 [get_ports td_*] ;# 5000 - 232.883
+set_output_delay -clock clk -min -199.188 [get_ports td_*] ;# 0 - 199.188
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5224.980 $axi_in ;# 5000 + 224.980
-set_input_delay -clock s_axi_aclk -min 193.670 $axi_in ;# 0 + 193.670
-set_output_delay -clock s_axi_aclk -max 4775.020 $axi_out ;# 5000 - 224.980
-set_output_delay -clock s_axi_aclk -min -193.670 $axi_out ;# 0 - 193.670
+set_input_delay -clock s_axi_aclk -max 5224.286 $axi_in ;# 5000 + 224.286
+set_input_delay -clock s_axi_aclk -min 193.139 $axi_in ;# 0 + 193.139
+set_output_delay -clock s_axi_aclk -max 4775.714 $axi_out ;# 5000 - 224.286
+set_output_delay -clock s_axi_aclk -min -193.139 $axi_out ;# 0 - 193.139
 
 # RESETS
-set_input_delay -clock clk -max 234.677 [get_ports rst_n] ;# 0 + 234.677
-set_input_delay -clock clk -min 198.407 [get_ports rst_n] ;# 0 + 198.407
-set_input_delay -clock s_axi_aclk -max 224.980 [get_ports s_axi_aresetn] ;# 0 + 224.980
-set_input_delay -clock s_axi_aclk -min 193.670 [get_ports s_axi_aresetn] ;# 0 + 193.670
+set_input_delay -clock clk -max 232.883 [get_ports rst_n] ;# 0 + 232.883
+set_input_delay -clock clk -min 199.188 [get_ports rst_n] ;# 0 + 199.188
+set_input_delay -clock s_axi_aclk -max 224.286 [get_ports s_axi_aresetn] ;# 0 + 224.286
+set_input_delay -clock s_axi_aclk -min 193.139 [get_ports s_axi_aresetn] ;# 0 + 193.139
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.
