@@ -87,8 +87,7 @@ The project's constraints (``constraints/mykonos_sfb_func.sdc`` and ``constraint
 The numbers therefore differ by corner. A file is meant for timing the block alone with the netlist and SPEF of the same revision and corner, and on the ``base`` database of run signoff-make-b0baa44 it gave the same slack as the project's constraints on every port path within 0.01 ps (func at SS, shift at FF). The only exception is the five paths from ``s_axi_aresetn`` straight to the AXI ready and valid outputs, which are combinational in both modes. Under the reset's ``set_max_delay -ignore_clock_latency`` the tool drops the reference register's arrival from the output delay, while the stand-alone number keeps it, so the stand-alone file reads more slack on them by that arrival. In shift mode that run gave 180 ps at FF, against a bound of 10 ns. The bound in func mode is 1627.6 ps.
 
 The mean arrivals are the figures to balance the chip's tree against. Measured by sign-off in
-development builds: ``base`` in relayout-b73d956 (``runs/relayout-b73d956.rst``) and ``eco`` in
-eco-9ff9c92 (``runs/eco-9ff9c92.rst``), in ps:
+development build rebuild-8efdff7 (``runs/rebuild-8efdff7.rst``), in ps:
 
 .. list-table::
    :header-rows: 1
@@ -105,9 +104,9 @@ eco-9ff9c92 (``runs/eco-9ff9c92.rst``), in ps:
      - 177.3
    * - ``clk``
      - ``eco``
-     - 286.3
-     - 216.5
-     - 177.6
+     - 285.7
+     - 216.0
+     - 177.1
    * - ``s_axi_aclk``
      - ``base``
      - 277.6
@@ -115,15 +114,14 @@ eco-9ff9c92 (``runs/eco-9ff9c92.rst``), in ps:
      - 170.1
    * - ``s_axi_aclk``
      - ``eco``
-     - 278.7
-     - 209.4
-     - 170.9
+     - 277.8
+     - 208.6
+     - 170.3
 
-The ``eco`` revision keeps the clock trees' cells and the shapes and vias of every clock
-net's wires, and its mean arrivals are 0.2 to 1.2 ps later than the ``base`` revision's, from
-the signal wires routed again beside them. 194 clock nets with a non-default rule lost DEF's
-TAPER mark on their pin segments, which changes no shape (``runs/eco-9ff9c92.rst``). Each revision's SDC and Liberty state
-their own.
+The ``eco`` revision keeps the clock trees' cells and every clock net's wires as ``base`` has
+them, segment by segment (``make check-clock-frozen``). Its mean arrivals differ from the
+``base`` revision's by -0.3 to +0.2 ps, from the signal wires routed again beside the clock
+wires. Each revision's SDC and Liberty state their own.
 
 SPEF
 ~~~~
@@ -183,7 +181,7 @@ Clocks
 The two clocks are synchronous, and every path between them is timed without a synchroniser. The chip must meet these requirements.
 
 - The arrival times of ``clk`` and ``s_axi_aclk`` at the block's two pins must differ by at most 10 ps, either way, at every corner. Inside the block the 10 ps is added to the uncertainty between the two clocks (setup 60 and 35 ps, hold 15 ps in ``base`` and 20 ps in ``eco``) and is not covered anywhere else. The Liberty models cannot show a violation, since the paths between the domains lie inside the block, so the chip's own timing must report this skew as a checked requirement.
-- Both trees inside the block are built to the same insertion delay (their means 7.4 ps apart at SS and 7.0 ps at FF in ``base``, 7.2 and 6.8 ps in ``eco``, in the release 1.0 run). The chip clock tree must balance that insertion delay against the registers of the neighbours, because every port budget counts from the mean clock arrival at the block's port registers, given by corner in the table above.
+- Both trees inside the block are built to the same insertion delay (the AXI tree's mean 8.4 ps before the clk tree's at SS and 7.2 ps at FF in ``base``, 7.8 and 6.8 ps in ``eco``, in development build rebuild-8efdff7). The chip clock tree must balance that insertion delay against the registers of the neighbours, because every port budget counts from the mean clock arrival at the block's port registers, given by corner in the table above.
 
 
 Resets
@@ -214,7 +212,7 @@ Power
 
 VDD and VSS reach the block only through its M9 straps, which run south to north across the core. They are 1.6 um wide, VDD and VSS alternate 5.4 um apart, and each net repeats every 10.8 um. The chip grid must connect to every strap.
 
-The block's own static IR drop is limited to 2.5% of the supply per rail at SS (15.75 mV at 0.63 V), counted from its M9 straps. In the development build relayout-b73d956 the ``base`` and ``eco`` revisions dropped 2.11% (13.3 mV) and ``compact`` 1.65% (10.4 mV) on the worst rail, at 67.6 and 69.2 mW, the power of the workload at 80% load at SS. These are estimates, because they rest on the typical-only macro views and the specification's macro power. The drop of the chip grid down to the straps adds to the block's, so the chip must budget its own share on top of these figures. ``base``, ``eco`` and ``mute`` have the same grid, which ``make check-grid-frozen`` compares shape by shape.
+The block's own static IR drop is limited to 2.5% of the supply per rail at SS (15.75 mV at 0.63 V), counted from its M9 straps. In the development build rebuild-8efdff7 the ``base`` and ``eco`` revisions dropped 2.11% (13.3 mV) and ``compact`` 1.66% (10.4 mV) on the worst rail, at 67.6 and 69.2 mW, the power of the workload at 80% load at SS. These are estimates, because they rest on the typical-only macro views and the specification's macro power. The drop of the chip grid down to the straps adds to the block's, so the chip must budget its own share on top of these figures. ``base``, ``eco`` and ``mute`` have the same grid, which ``make check-grid-frozen`` compares shape by shape.
 
 
 Neighbours

@@ -578,7 +578,7 @@ Flow and sign-off read run-time copies of the macro views without internal power
 
 The limit holds at SS (0.63 V, 100 C), as every target does, so it is 15.75 mV per rail. The first grid gives about half of it to the rails between via stacks. A VDD or VSS rail feeds a strip 0.54 um wide (the row on each side), which draws about 3.9 uA per um of rail at 5 W/mm2. M1 and M2 rails in parallel have about 28 ohm per um (from the platform's layer resistances). A rail fed from both ends over a length ``P`` drops ``i r P^2 / 8``, so 8 mV allows via stacks at most about 24 um apart along each rail. The rest of the budget covers the via stacks, the M8 and M9 mesh and the macro supply pins.
 
-A rail segment that ends at a macro halo is fed from one end only, and a load at its far end sees the whole segment. The first sign-off run, with M5 straps every 10.8 um for each net, measured 3.69% on VDD at such a segment above the register file, where the straps began one rail too high and a BUFx24 clock buffer drew from a segment fed 13 um away (``runs/signoff-real7.rst``). The grid now has M5 straps every 5.4 um for each net, running up to the top and bottom edges of every macro, so no segment end is more than 5.4 um from a strap of its net. The stacks from M5 to M8 have at most seven rows of cuts, because a taller array leaves an M6 pad over the 0.64 um that M6 allows. The first ``make signoff`` with this grid measured 1.50% on VDD and 1.41% on VSS at 74.6 mW and TT (``runs/signoff-make-b0baa44.rst``). At SS the same grid gives 2.11% (13.3 mV) at 67.6 mW in ``base`` (``runs/relayout-b73d956.rst``). These figures rest on the stated macro power.
+A rail segment that ends at a macro halo is fed from one end only, and a load at its far end sees the whole segment. The first sign-off run, with M5 straps every 10.8 um for each net, measured 3.69% on VDD at such a segment above the register file, where the straps began one rail too high and a BUFx24 clock buffer drew from a segment fed 13 um away (``runs/signoff-real7.rst``). The grid now has M5 straps every 5.4 um for each net, running up to the top and bottom edges of every macro, so no segment end is more than 5.4 um from a strap of its net. The stacks from M5 to M8 have at most seven rows of cuts, because a taller array leaves an M6 pad over the 0.64 um that M6 allows. The first ``make signoff`` with this grid measured 1.50% on VDD and 1.41% on VSS at 74.6 mW and TT (``runs/signoff-make-b0baa44.rst``). At SS the same grid gives 2.11% (13.3 mV) at 67.6 mW in ``base`` (``runs/rebuild-8efdff7.rst``). These figures rest on the stated macro power.
 
 
 Reference model and cases

@@ -63,3 +63,6 @@ relayout-b73d956-mute,2026-12-25,e93dae9,muting revision on the production revis
 eco-9ff9c92-eco,2026-12-25,a1c479a,production revision on the base layout of relayout-b73d956 with the clock nets held as routed nets without guides (attempt 2 of 3),+11.1 (sign-off SS),0.0,+3.2 (sign-off FF),0,0,8203.8,57751,"SIGNOFF FAIL on electrical alone: 41 pins over 120 ps, worst 136.6 ps on scan enable nets; routing, drc, lvs and frozen pass; check-clock-frozen fails on 194 clock nets that lost only TAPER marks (eco-9ff9c92.rst)"
 eco-9ff9c92-compact,2026-12-25,9ff9c92,compact derivative's ECO rounds again with the mended slew repair,+5.7 (sign-off SS),0.0,+4.5 (sign-off FF),0,0,8609.4,62183,"SIGNOFF OPEN on electrical alone: 6 pins over 120 ps, worst 121.5 ps at FF; report_clocks fails at 12.9 ps (eco-9ff9c92.rst)"
 eco-9ff9c92-compact_metal,2026-12-25,9ff9c92,metal-only fix on it (routing round 1),+5.6 (sign-off SS),0.0,+4.5 (sign-off FF),0,"21 routing violations, 3 DRC markers (38 of 190 windows)",8609.4,62183,"SIGNOFF FAIL on a pending lvs row under which nothing fails any more; routing, drc and electrical (133.6 ps on a patched register net) open; 57 nets routed again (eco-9ff9c92.rst)"
+rebuild-8efdff7-base,2026-12-26,8efdff7,base revision from an empty build folder on a new machine,+10.1 (sign-off SS),0.0,+6.2 (sign-off FF),0,0,8197.3,57696,"SIGNOFF PASS, 28 checks; netlist byte-identical to relayout-b73d956; own scripts pass (rebuild-8efdff7.rst)"
+rebuild-8efdff7-eco,2026-12-26,7bd0ef1,production revision with the base layout's guides kept and the held clock nets' own wires attached again (attempt 3 of 3),+11.1 (sign-off SS),0.0,+1.1 (sign-off FF),0,0,8203.8,57751,"SIGNOFF PASS, 29 checks, worst transition 119.7 ps; check-clock-frozen passes on all 929 clock nets (rebuild-8efdff7.rst)"
+rebuild-8efdff7-compact,2026-12-26,8efdff7,compact derivative with the RVT delay buffer at the AXI tree's root,+5.7 (sign-off SS),0.0,+4.5 (sign-off FF),0,0,8609.4,62183,"SIGNOFF OPEN on electrical alone: 6 pins at 121.5 ps at FF; report_clocks passes at 1.5 ps (rebuild-8efdff7.rst)"

@@ -30,7 +30,7 @@ mykonos_sfb_compact,exceptions,9
 mykonos_sfb_compact,hold_slack_ns,0.004527
 mykonos_sfb_compact,max_delays_ns,12.4414
 mykonos_sfb_compact,period_ns,0.8138
-mykonos_sfb_compact,power_mw,69.1718
+mykonos_sfb_compact,power_mw,69.1721
 mykonos_sfb_compact,setup_slack_ns,0.005683
 mykonos_sfb_compact,synth_cells,51575
 mykonos_sfb_compact,timed_endpoints,30848
@@ -64,14 +64,14 @@ mykonos_sfb_eco,core_area_um2,19317.3
 mykonos_sfb_eco,die_area_um2,19960
 mykonos_sfb_eco,excepted_endpoints,2042
 mykonos_sfb_eco,exceptions,9
-mykonos_sfb_eco,hold_slack_ns,0.003205
+mykonos_sfb_eco,hold_slack_ns,0.001056
 mykonos_sfb_eco,max_delays_ns,12.4414
 mykonos_sfb_eco,period_ns,0.8138
-mykonos_sfb_eco,power_mw,67.5935
-mykonos_sfb_eco,setup_slack_ns,0.011109
+mykonos_sfb_eco,power_mw,67.5894
+mykonos_sfb_eco,setup_slack_ns,0.011058
 mykonos_sfb_eco,synth_cells,57696
 mykonos_sfb_eco,timed_endpoints,30848
-mykonos_sfb_eco,wire_length_um,227190
+mykonos_sfb_eco,wire_length_um,227164
 mykonos_sfb_mute,added_cell_area_um2,98.1963
 mykonos_sfb_mute,bench_latency_cycles,148
 mykonos_sfb_mute,bench_latency_spread_cycles,0

@@ -46,7 +46,7 @@ set_max_transition 160 [current_design]
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
 #   clk         mean 181.0 ps  idft.butterfly5.line_i[0][30]$_DFF_P_/CLK  early 166.799 ps  late 195.196 ps
-#   s_axi_aclk  mean 170.8 ps  regs.shift_shadow[1]$_SDFF_PP0_/CLK  early 159.030 ps  late 182.453 ps
+#   s_axi_aclk  mean 174.7 ps  regs.shift_shadow[1]$_SDFF_PP0_/CLK  early 162.728 ps  late 186.728 ps
 
 # SUBBAND INPUT (clk, west)
 set_input_delay -clock clk -max 520.196 [get_ports sb_*] ;# 325 + 195.196
@@ -61,22 +61,22 @@ set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvali
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1077.453 $axi_in ;# 895 + 182.453
-set_input_delay -clock s_axi_aclk -min 159.030 $axi_in ;# 0 + 159.030
-set_output_delay -clock s_axi_aclk -max 712.547 $axi_out ;# 895 - 182.453
-set_output_delay -clock s_axi_aclk -min -159.030 $axi_out ;# 0 - 159.030
+set_input_delay -clock s_axi_aclk -max 1081.728 $axi_in ;# 895 + 186.728
+set_input_delay -clock s_axi_aclk -min 162.728 $axi_in ;# 0 + 162.728
+set_output_delay -clock s_axi_aclk -max 708.272 $axi_out ;# 895 - 186.728
+set_output_delay -clock s_axi_aclk -min -162.728 $axi_out ;# 0 - 162.728
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
 set_input_delay -clock clk -max 602.096 [get_ports {scan_in[0:14]}] ;# 406.9 + 195.196
 set_input_delay -clock clk -min 166.799 [get_ports {scan_in[0:14]}] ;# 0 + 166.799
-set_input_delay -clock s_axi_aclk -max 996.253 [get_ports {scan_in[15]}] ;# 813.8 + 182.453
-set_input_delay -clock s_axi_aclk -min 159.030 [get_ports {scan_in[15]}] ;# 0 + 159.030
+set_input_delay -clock s_axi_aclk -max 1000.528 [get_ports {scan_in[15]}] ;# 813.8 + 186.728
+set_input_delay -clock s_axi_aclk -min 162.728 [get_ports {scan_in[15]}] ;# 0 + 162.728
 set_output_delay -clock clk -max 211.704 [get_ports {scan_out[0:14]}] ;# 406.9 - 195.196
 set_output_delay -clock clk -min -166.799 [get_ports {scan_out[0:14]}] ;# 0 - 166.799
-set_output_delay -clock s_axi_aclk -max 631.347 [get_ports {scan_out[15]}] ;# 813.8 - 182.453
-set_output_delay -clock s_axi_aclk -min -159.030 [get_ports {scan_out[15]}] ;# 0 - 159.030
+set_output_delay -clock s_axi_aclk -max 627.072 [get_ports {scan_out[15]}] ;# 813.8 - 186.728
+set_output_delay -clock s_axi_aclk -min -162.728 [get_ports {scan_out[15]}] ;# 0 - 162.728
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
@@ -85,8 +85,8 @@ set_false_path -from [get_ports {scan_in[*]}]
 # RESETS (south)
 set_input_delay -clock clk -max 195.196 [get_ports rst_n] ;# 0 + 195.196
 set_input_delay -clock clk -min 166.799 [get_ports rst_n] ;# 0 + 166.799
-set_input_delay -clock s_axi_aclk -max 182.453 [get_ports s_axi_aresetn] ;# 0 + 182.453
-set_input_delay -clock s_axi_aclk -min 159.030 [get_ports s_axi_aresetn] ;# 0 + 159.030
+set_input_delay -clock s_axi_aclk -max 186.728 [get_ports s_axi_aresetn] ;# 0 + 186.728
+set_input_delay -clock s_axi_aclk -min 162.728 [get_ports s_axi_aresetn] ;# 0 + 162.728
 
 # Both resets come from outside without a clock relation. Each enters its domain through a
 # two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so

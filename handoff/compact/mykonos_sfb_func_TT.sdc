@@ -46,7 +46,7 @@ set_max_transition 160 [current_design]
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
 #   clk         mean 220.8 ps  idft.butterfly1.line_q[13][10]$_DFF_P_/CLK  early 202.645 ps  late 238.931 ps
-#   s_axi_aclk  mean 209.4 ps  regs.outer_nb[43]$_SDFF_PP0_/CLK  early 193.736 ps  late 225.130 ps
+#   s_axi_aclk  mean 217.0 ps  regs.outer_nb[43]$_SDFF_PP0_/CLK  early 200.821 ps  late 233.215 ps
 
 # SUBBAND INPUT (clk, west)
 set_input_delay -clock clk -max 563.931 [get_ports sb_*] ;# 325 + 238.931
@@ -61,22 +61,22 @@ set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvali
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1120.130 $axi_in ;# 895 + 225.130
-set_input_delay -clock s_axi_aclk -min 193.736 $axi_in ;# 0 + 193.736
-set_output_delay -clock s_axi_aclk -max 669.870 $axi_out ;# 895 - 225.130
-set_output_delay -clock s_axi_aclk -min -193.736 $axi_out ;# 0 - 193.736
+set_input_delay -clock s_axi_aclk -max 1128.215 $axi_in ;# 895 + 233.215
+set_input_delay -clock s_axi_aclk -min 200.821 $axi_in ;# 0 + 200.821
+set_output_delay -clock s_axi_aclk -max 661.785 $axi_out ;# 895 - 233.215
+set_output_delay -clock s_axi_aclk -min -200.821 $axi_out ;# 0 - 200.821
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
 set_input_delay -clock clk -max 645.831 [get_ports {scan_in[0:14]}] ;# 406.9 + 238.931
 set_input_delay -clock clk -min 202.645 [get_ports {scan_in[0:14]}] ;# 0 + 202.645
-set_input_delay -clock s_axi_aclk -max 1038.930 [get_ports {scan_in[15]}] ;# 813.8 + 225.130
-set_input_delay -clock s_axi_aclk -min 193.736 [get_ports {scan_in[15]}] ;# 0 + 193.736
+set_input_delay -clock s_axi_aclk -max 1047.015 [get_ports {scan_in[15]}] ;# 813.8 + 233.215
+set_input_delay -clock s_axi_aclk -min 200.821 [get_ports {scan_in[15]}] ;# 0 + 200.821
 set_output_delay -clock clk -max 167.969 [get_ports {scan_out[0:14]}] ;# 406.9 - 238.931
 set_output_delay -clock clk -min -202.645 [get_ports {scan_out[0:14]}] ;# 0 - 202.645
-set_output_delay -clock s_axi_aclk -max 588.670 [get_ports {scan_out[15]}] ;# 813.8 - 225.130
-set_output_delay -clock s_axi_aclk -min -193.736 [get_ports {scan_out[15]}] ;# 0 - 193.736
+set_output_delay -clock s_axi_aclk -max 580.585 [get_ports {scan_out[15]}] ;# 813.8 - 233.215
+set_output_delay -clock s_axi_aclk -min -200.821 [get_ports {scan_out[15]}] ;# 0 - 200.821
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
@@ -85,8 +85,8 @@ set_false_path -from [get_ports {scan_in[*]}]
 # RESETS (south)
 set_input_delay -clock clk -max 238.931 [get_ports rst_n] ;# 0 + 238.931
 set_input_delay -clock clk -min 202.645 [get_ports rst_n] ;# 0 + 202.645
-set_input_delay -clock s_axi_aclk -max 225.130 [get_ports s_axi_aresetn] ;# 0 + 225.130
-set_input_delay -clock s_axi_aclk -min 193.736 [get_ports s_axi_aresetn] ;# 0 + 193.736
+set_input_delay -clock s_axi_aclk -max 233.215 [get_ports s_axi_aresetn] ;# 0 + 233.215
+set_input_delay -clock s_axi_aclk -min 200.821 [get_ports s_axi_aresetn] ;# 0 + 200.821
 
 # Both resets come from outside without a clock relation. Each enters its domain through a
 # two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so

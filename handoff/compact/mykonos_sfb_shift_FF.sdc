@@ -47,7 +47,7 @@ set_max_transition 160 [current_design]
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
 #   clk         mean 181.0 ps  idft.butterfly5.line_i[0][30]$_DFF_P_/CLK  early 166.799 ps  late 195.196 ps
-#   s_axi_aclk  mean 170.8 ps  regs.shift_shadow[1]$_SDFF_PP0_/CLK  early 159.030 ps  late 182.453 ps
+#   s_axi_aclk  mean 174.7 ps  regs.shift_shadow[1]$_SDFF_PP0_/CLK  early 162.728 ps  late 186.728 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
@@ -56,10 +56,10 @@ set_input_delay -clock clk -max 5195.196 $core_scan_in ;# 5000 + 195.196
 set_input_delay -clock clk -min 166.799 $core_scan_in ;# 0 + 166.799
 set_output_delay -clock clk -max 4804.804 $core_scan_out ;# 5000 - 195.196
 set_output_delay -clock clk -min -166.799 $core_scan_out ;# 0 - 166.799
-set_input_delay -clock s_axi_aclk -max 5182.453 [get_ports {scan_in[15]}] ;# 5000 + 182.453
-set_input_delay -clock s_axi_aclk -min 159.030 [get_ports {scan_in[15]}] ;# 0 + 159.030
-set_output_delay -clock s_axi_aclk -max 4817.547 [get_ports {scan_out[15]}] ;# 5000 - 182.453
-set_output_delay -clock s_axi_aclk -min -159.030 [get_ports {scan_out[15]}] ;# 0 - 159.030
+set_input_delay -clock s_axi_aclk -max 5186.728 [get_ports {scan_in[15]}] ;# 5000 + 186.728
+set_input_delay -clock s_axi_aclk -min 162.728 [get_ports {scan_in[15]}] ;# 0 + 162.728
+set_output_delay -clock s_axi_aclk -max 4813.272 [get_ports {scan_out[15]}] ;# 5000 - 186.728
+set_output_delay -clock s_axi_aclk -min -162.728 [get_ports {scan_out[15]}] ;# 0 - 162.728
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
 set_input_delay -clock clk -max 5195.196 [get_ports sb_*] ;# 5000 + 195.196
@@ -72,16 +72,16 @@ set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvali
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5182.453 $axi_in ;# 5000 + 182.453
-set_input_delay -clock s_axi_aclk -min 159.030 $axi_in ;# 0 + 159.030
-set_output_delay -clock s_axi_aclk -max 4817.547 $axi_out ;# 5000 - 182.453
-set_output_delay -clock s_axi_aclk -min -159.030 $axi_out ;# 0 - 159.030
+set_input_delay -clock s_axi_aclk -max 5186.728 $axi_in ;# 5000 + 186.728
+set_input_delay -clock s_axi_aclk -min 162.728 $axi_in ;# 0 + 162.728
+set_output_delay -clock s_axi_aclk -max 4813.272 $axi_out ;# 5000 - 186.728
+set_output_delay -clock s_axi_aclk -min -162.728 $axi_out ;# 0 - 162.728
 
 # RESETS
 set_input_delay -clock clk -max 195.196 [get_ports rst_n] ;# 0 + 195.196
 set_input_delay -clock clk -min 166.799 [get_ports rst_n] ;# 0 + 166.799
-set_input_delay -clock s_axi_aclk -max 182.453 [get_ports s_axi_aresetn] ;# 0 + 182.453
-set_input_delay -clock s_axi_aclk -min 159.030 [get_ports s_axi_aresetn] ;# 0 + 159.030
+set_input_delay -clock s_axi_aclk -max 186.728 [get_ports s_axi_aresetn] ;# 0 + 186.728
+set_input_delay -clock s_axi_aclk -min 162.728 [get_ports s_axi_aresetn] ;# 0 + 162.728
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.

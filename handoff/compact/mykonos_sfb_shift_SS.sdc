@@ -47,7 +47,7 @@ set_max_transition 160 [current_design]
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
 #   clk         mean 292.1 ps  idft.twiddle2.q_sine_mult.sum_reg[9]$_DFF_P_/CLK  early 271.553 ps  late 312.617 ps
-#   s_axi_aclk  mean 279.2 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 260.122 ps  late 298.168 ps
+#   s_axi_aclk  mean 293.5 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 273.643 ps  late 313.389 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
@@ -56,10 +56,10 @@ set_input_delay -clock clk -max 5312.617 $core_scan_in ;# 5000 + 312.617
 set_input_delay -clock clk -min 271.553 $core_scan_in ;# 0 + 271.553
 set_output_delay -clock clk -max 4687.383 $core_scan_out ;# 5000 - 312.617
 set_output_delay -clock clk -min -271.553 $core_scan_out ;# 0 - 271.553
-set_input_delay -clock s_axi_aclk -max 5298.168 [get_ports {scan_in[15]}] ;# 5000 + 298.168
-set_input_delay -clock s_axi_aclk -min 260.122 [get_ports {scan_in[15]}] ;# 0 + 260.122
-set_output_delay -clock s_axi_aclk -max 4701.832 [get_ports {scan_out[15]}] ;# 5000 - 298.168
-set_output_delay -clock s_axi_aclk -min -260.122 [get_ports {scan_out[15]}] ;# 0 - 260.122
+set_input_delay -clock s_axi_aclk -max 5313.389 [get_ports {scan_in[15]}] ;# 5000 + 313.389
+set_input_delay -clock s_axi_aclk -min 273.643 [get_ports {scan_in[15]}] ;# 0 + 273.643
+set_output_delay -clock s_axi_aclk -max 4686.611 [get_ports {scan_out[15]}] ;# 5000 - 313.389
+set_output_delay -clock s_axi_aclk -min -273.643 [get_ports {scan_out[15]}] ;# 0 - 273.643
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
 set_input_delay -clock clk -max 5312.617 [get_ports sb_*] ;# 5000 + 312.617
@@ -72,16 +72,16 @@ set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvali
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5298.168 $axi_in ;# 5000 + 298.168
-set_input_delay -clock s_axi_aclk -min 260.122 $axi_in ;# 0 + 260.122
-set_output_delay -clock s_axi_aclk -max 4701.832 $axi_out ;# 5000 - 298.168
-set_output_delay -clock s_axi_aclk -min -260.122 $axi_out ;# 0 - 260.122
+set_input_delay -clock s_axi_aclk -max 5313.389 $axi_in ;# 5000 + 313.389
+set_input_delay -clock s_axi_aclk -min 273.643 $axi_in ;# 0 + 273.643
+set_output_delay -clock s_axi_aclk -max 4686.611 $axi_out ;# 5000 - 313.389
+set_output_delay -clock s_axi_aclk -min -273.643 $axi_out ;# 0 - 273.643
 
 # RESETS
 set_input_delay -clock clk -max 312.617 [get_ports rst_n] ;# 0 + 312.617
 set_input_delay -clock clk -min 271.553 [get_ports rst_n] ;# 0 + 271.553
-set_input_delay -clock s_axi_aclk -max 298.168 [get_ports s_axi_aresetn] ;# 0 + 298.168
-set_input_delay -clock s_axi_aclk -min 260.122 [get_ports s_axi_aresetn] ;# 0 + 260.122
+set_input_delay -clock s_axi_aclk -max 313.389 [get_ports s_axi_aresetn] ;# 0 + 313.389
+set_input_delay -clock s_axi_aclk -min 273.643 [get_ports s_axi_aresetn] ;# 0 + 273.643
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.
