@@ -227,7 +227,7 @@ build/$(1)/tb/applied.txt: eco/$(1)/tb.patch $$(wildcard tb/*.sv)
 	$$(call apply_patch,$(1),tb)
 
 SOURCES_$(1)-synth = $$($(2)_RTL)
-INPUTS_$(1)-synth := $$(INPUTS_synth)
+INPUTS_$(1)-synth := $$(INPUTS_synth) flow/register_names.py
 CONFIG_$(1)-synth := $$(CONFIG_synth)
 STAMP_CONFIG_$(1)-synth := flow/config.mk
 
@@ -235,7 +235,8 @@ $$($(2)_SYNTH_RAW): FLOW_RTL = $$($(2)_RTL)
 $$($(2)_SYNTH_RAW): build/$(1)/rtl/applied.txt $(STAMPS)/$(1)-synth.sha $$(MACRO_LIBS) $$(SEQ_LIBS)
 	$$(ORFS_ANY) FLOW_VARIANT=$(1)-synth DONT_USE_CELLS="$$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys
 
-$$($(2)_SYNTH): $$($(2)_SYNTH_RAW) $(BASE_LAYOUT)/1_synth.odb flow/register_names.py
+# The naming script is read through the stamp, since a fresh checkout gives it a new date.
+$$($(2)_SYNTH): $$($(2)_SYNTH_RAW) $(BASE_LAYOUT)/1_synth.odb $(STAMPS)/$(1)-synth.sha
 	python3 flow/register_names.py --netlist $$($(2)_SYNTH_RAW) --reference $(BASE_LAYOUT)/1_2_yosys.v --out $$@
 endef
 

@@ -115,6 +115,31 @@ Clock pin slew at TT (ps)                  25.4             25.9
 Nets routed again                                           36,474
 =========================================  ===============  ===============
 
+``mute``
+--------
+
+``mute-route`` patched the production revision (25 registers, 79 gates, 104 nets, the registers
+on existing clock leaves) and held 918 clock nets as routed nets. Every signal net was routed
+again on the production revision's guides::
+
+   eco: 56810 nets keep their 459671 guides
+   eco: 57138 nets to route
+   eco: 918 clock nets have their own wires again
+   eco: 459 violations in the router's count between held clock nets, supply nets and cells alone: {Metal Spacing} 459
+
+The router went 17723, 2580, 1949, 555, 460, 460, 459, 459, 459, 459 (12 threads). The ``mute``
+round then read two clock-gate enables over the limit on that extraction and swapped the
+flavour of their driver twice, which left them over::
+
+   ppn.g_pair[3].multiply_q.input_gate.gate/ENA  120.00  123.09   -3.09 (VIOLATED)
+   ppn.g_pair[2].multiply_q.input_gate.gate/ENA  120.00  121.78   -1.78 (VIOLATED)
+
+The revision was built at 07:40 but not signed off. Its sign-off step ran from a fresh checkout,
+where ``flow/register_names.py`` had a new date, so make named the patched synthesis again and
+removed ``mute-route`` to build it anew. It was stopped, and the rule now reads the script
+through the patched synthesis's stamp. ``mute``'s pending rows keep the figures of
+relayout-b73d956, and the electrical row also gives this reading.
+
 ``compact``
 -----------
 
@@ -157,3 +182,9 @@ The round may run ten passes, and the muting revision's last round waited behind
 route lock, so the round was stopped to let ``mute`` finish within the session. ``compact_metal``
 was therefore not built in this build, and its pending rows keep the figures of eco-9ff9c92,
 which held the other nets as special wires. Whether the unguided rounds converge is open.
+
+Not run or not finished in this build
+-------------------------------------
+
+- The sign-off of ``mute`` (above), and every step of ``compact_metal`` after its patch.
+- No ``make signoff`` from an empty build folder was run, so no release was made.

@@ -17,42 +17,43 @@ height and 180.036 um width (17,985.6 um2 against 19,960) at the production targ
 cells. `compact_metal` is a metal-only fix of `compact` on those spare cells: the INNER and OUTER
 self weights reset to 1.0 and the ID reads 0x5346_4205.
 
-![Routed layout of the production revision, release 1.0](doc/images/layout_final.png)
+![Routed layout of the production revision, development build rebuild-8efdff7](doc/images/layout_final.png)
 
-The picture is the production revision's final database from the release 1.0 build. Flops are
-coloured by unit (register block purple, ingress and sharpening green, IDFT blue, PPN orange,
-commutator yellow), other cells grey, macros dark and partial blockages hatched. The IDFT fills the
-west half, the bank columns stand in pairs around the coefficient macro, and the register file
-sits at the east end.
+The picture is the production revision's final database from development build rebuild-8efdff7
+(`make image`). Flops are coloured by unit (register block purple, ingress and sharpening green,
+IDFT blue, PPN orange, commutator yellow), the 55 cells that the production ECO added magenta,
+other cells grey, macros dark and partial blockages hatched. The IDFT fills the west half, the
+bank columns stand in pairs around the coefficient macro, and the register file sits at the east
+end.
 
 | Target | Specification | `base` | `eco` | `mute` | `compact` | `compact_metal` |
 |---|---|---|---|---|---|---|
-| Run and commit | | relayout-b73d956 at b73d956 (`runs/relayout-b73d956.rst`), development build | eco-9ff9c92 at a1c479a (`runs/eco-9ff9c92.rst`), development build | relayout-b73d956, built on that build's `eco`; **not built again** | eco-9ff9c92 at 9ff9c92 | eco-9ff9c92 at 9ff9c92 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks | **fails** `electrical` alone | **fails** `electrical`, `lvs`, `routing`, `drc`, `goals` | **open** on `electrical` alone | **fails** on a stale `lvs` row; `routing`, `drc`, `electrical` open |
+| Run and commit | | rebuild-8efdff7 at 8efdff7 (`runs/rebuild-8efdff7.rst`), development build | rebuild-8efdff7, signed off at 7bd0ef1 | rebuild-8efdff7 at 8efdff7, **built, not signed off**; figures of relayout-b73d956 (`runs/relayout-b73d956.rst`) | rebuild-8efdff7 at 8efdff7 | eco-9ff9c92 at 9ff9c92 (`runs/eco-9ff9c92.rst`); **not built in rebuild-8efdff7** |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks | **fails** `electrical`, `lvs`, `routing`, `drc`, `goals` (relayout-b73d956) | **open** on `electrical` alone | **fails** on a stale `lvs` row; `routing`, `drc`, `electrical` open (eco-9ff9c92) |
 | Throughput | 1 sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
 | Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 | 148, spread 0 | 148, spread 0 | 148, spread 0 | 148, spread 0 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.4% branches, 90% of all and 85% of control mutants caught | pass, 90% and 85% | pass (16 runs), 90% and 85% | pass, 90% and 85% | pass (16 runs), 90% and 85% |
-| Setup WNS, func, SS / TT / FF | 0 | +10.1 / +235.9 / +293.6 ps | +11.1 / +236.6 / +292.6 ps | +2.4 / +236.8 / +292.0 ps | +5.7 / +227.2 / +297.3 ps | +5.6 / +227.2 / +295.8 ps |
-| Hold WNS, func, SS / TT / FF | 0 | +22.3 / +12.9 / +6.2 ps (5 ps uncertainty) | +17.9 / +9.6 / +3.2 ps (10 ps) | +17.9 / +9.6 / +3.9 ps (10 ps) | +18.1 / +13.0 / +4.5 ps (10 ps) | +18.1 / +13.0 / +4.5 ps (10 ps) |
-| Max transition | 160 ps `base`, 120 ps in the other revisions | met | **136.6 ps, 41 pins over** (scan enable nets) | **131.1 ps, 11 pins over** | **121.5 ps, 6 pins over** | **133.6 ps, 8 pins over** |
-| Frozen clock tree | wires and cells of `base` in `eco` and `mute` | | `frozen` passes; every clock net keeps its shapes and vias, but **194 lost DEF's TAPER mark** on pin segments, so `check-clock-frozen` fails | `frozen` passes with the 25 new sinks; clock wires of the earlier `eco` | | |
-| Routing and DRC | clean | clean | clean | **125 violations, 25 DRC markers, 4 shorts between held clock wires and new cells or nets** | clean | **21 violations, 3 DRC markers** |
-| Cells in the layout | about 50,000 | 57,696, 8,197.3 um2 of cells | 57,751, 8,203.8 um2 | 57,988, 8,232.8 um2, **98.2 um2 added against 81.34** | 62,183, 8,609.4 um2 | those of `compact` |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.4% branches, 90% of all and 85% of control mutants caught | pass, 90% and 80% | pass (16 runs), 90% and 85% | pass, 90% and 80% | pass (16 runs), 90% and 85% |
+| Setup WNS, func, SS / TT / FF | 0 | +10.1 / +235.9 / +293.6 ps | +11.1 / +236.6 / +293.9 ps | +2.4 / +236.8 / +292.0 ps | +5.7 / +227.2 / +297.3 ps | +5.6 / +227.2 / +295.8 ps |
+| Hold WNS, func, SS / TT / FF | 0 | +22.3 / +12.9 / +6.2 ps (5 ps uncertainty) | +18.5 / +6.6 / +1.1 ps (10 ps) | +17.9 / +9.6 / +3.9 ps (10 ps) | +18.1 / +13.0 / +4.5 ps (10 ps) | +18.1 / +13.0 / +4.5 ps (10 ps) |
+| Max transition | 160 ps `base`, 120 ps in the other revisions | 156.0 ps | 119.7 ps | **131.1 ps, 11 pins over**; **123.1 ps, 2 pins** by the last round's reading in rebuild-8efdff7 | **121.5 ps at FF, 6 pins over** | **133.6 ps, 8 pins over** |
+| Frozen clock tree | wires and cells of `base` in `eco` and `mute` | | `frozen` and `check-clock-frozen` pass: every clock net keeps its segments | `frozen` passes with the 25 new sinks (relayout-b73d956) | | |
+| Routing and DRC | clean | clean | clean | **125 violations, 25 DRC markers, 4 shorts between held clock wires and new cells or nets** (relayout-b73d956) | clean | **21 violations, 3 DRC markers** |
+| Cells in the layout | about 50,000 | 57,696, 8,197.3 um2 of cells | 57,751, 8,203.8 um2 (55 added, 6 moved, 77.1 um2 added) | 57,988, 8,232.8 um2, **98.2 um2 added against 81.34** | 62,183, 8,609.4 um2 | those of `compact` |
 | Die | 2:1, long side west to east | 199.8 x 99.9 um (19,960 um2) | same | same | 180.036 x 99.9 um (17,985.6 um2) | that of `compact` |
 | Static IR drop at SS | at most 2.5% per rail (15.75 mV) | 2.11% (13.3 mV) | 2.11% (13.3 mV) | 2.11% (13.3 mV) | 1.66% (10.4 mV) | 1.66% (10.4 mV) |
 | Power at SS, 80% load | | 67.6 mW (an estimate) | 67.6 mW (an estimate) | 67.7 mW (an estimate) | 69.2 mW (an estimate) | 69.2 mW (an estimate) |
 | Hold buffers | under 8% of cell area | 3.40% | 3.46% | 3.47% | 5.39% | 5.39% |
-| Clock pin slew at TT | at most 60 ps | 25.4 ps | 25.7 ps | 26.0 ps | 36.1 ps | 36.1 ps |
-| AXI tree against the clk tree at SS (own script) | within 10 ps | 8.4 ps before | 7.5 ps before | 6.4 ps before | **12.9 ps before** | **12.5 ps before** |
-| Nets routed again | at most 200 in `compact_metal` | | 37,165 (every signal net routed again, clock nets held) | **20,139 against 500** | | 57 (at most 200) |
+| Clock pin slew at TT | at most 60 ps | 25.4 ps | 25.9 ps | 26.0 ps | 36.1 ps | 36.1 ps |
+| AXI tree against the clk tree at SS (own script) | within 10 ps | 8.4 ps before | 7.8 ps before | 6.4 ps before | 1.5 ps after | **12.5 ps before** |
+| Nets routed again | at most 200 in `compact_metal` | | 36,474 (every signal net routed again, clock nets held) | **20,139 against 500** | | 57 (at most 200) |
 
-Every figure comes from sign-off and the project's own scripts on one development build, in
-which every revision was laid out again from the synthesis of the mended AXI reset
-(relayout-b73d956) and the ECO rounds of `eco`, `compact` and `compact_metal` were built again
-with the mended ECO scripts (eco-9ff9c92). `base` was built again in eco-9ff9c92 with a netlist
-byte-identical to the one signed off in relayout-b73d956. Empty cells were not measured. The
-figures of the released layouts stand in the release notes in `doc/` and in
-`runs/release-1.0.rst` to `release-1.3.rst`; they are of the RTL before the mend.
+The figures of `base`, `eco` and `compact` come from sign-off and the project's own scripts on
+development build rebuild-8efdff7, in which every revision was built again from an empty build
+folder on a new machine at 8efdff7 (`runs/rebuild-8efdff7.rst`). `eco` was signed off again at
+7bd0ef1, which removes its two pending rows and changes no input of the build. The `mute` and
+`compact_metal` columns are of earlier builds, as marked. Empty cells were not measured.
+The figures of the released layouts stand in the release notes in `doc/` and in
+`runs/release-1.0.rst` to `release-1.3.rst`; they are of the RTL before the AXI reset mend.
 
 ## Status
 
@@ -69,30 +70,32 @@ reset. Release 1.3 was never made.
 
 The RTL now gates the five AXI ready and valid outputs with the `s_axi_aresetn` pin and resets the
 register block's control state at the first aclk edge that samples it low; the locked bench's
-`axi_reset` run passes on it in all three benches. Every revision was laid out again from it in
-a development build at b73d956 (relayout-b73d956), and the ECO rounds of `eco`, `compact` and
-`compact_metal` were built again with mended ECO scripts at 9ff9c92 and a1c479a (eco-9ff9c92).
-Only `base` passes sign-off:
+`axi_reset` run passes on it in all three benches. Every revision but `compact_metal` was built
+from it in development build rebuild-8efdff7:
 
-- `base` ends SIGNOFF PASS with 30 checks passed, in a whole run (without `--release`). It is
+- `base` ends SIGNOFF PASS with 28 checks passed, in a whole run (without `--release`). It is
   not a release, because no `make signoff` from an empty build folder has built it.
-- `eco` now keeps the clock nets as routed nets that the router sees with every rule (attempt 2
-  of 3 at keeping the clock wires). Sign-off passes `routing`, `drc`, `lvs` and `frozen`; every
-  clock net keeps its shapes and vias, and the mean clock arrival moves by 0.2 to 1.2 ps. Two
-  misses remain: `electrical` (41 pins over 120 ps, worst 136.6 ps, on scan enable nets whose
-  wires the full routing round moved after the repair), and the project's `check-clock-frozen`,
-  which fails on 194 clock nets whose pin segments lost DEF's TAPER mark without any change of
-  shape. The clock tree is therefore not reported as frozen.
-- `mute` was not built again on this `eco`. Its layout is that of relayout-b73d956, on the
-  earlier `eco`: sign-off finds 125 routing violations, 25 DRC markers and 4 shorts at its held
-  clock wires, transition at 131.1 ps, 98.2 um2 of cells added against 81.34, and 20,139 nets
-  routed again against 500.
-- `compact` misses transition alone: 6 pins at up to 121.5 ps on one buffered net, whose wires
-  the full routing round moved. The project's `report-clocks` finds its AXI tree 12.9 ps before
-  the clk tree at SS (limit 10).
-- `compact_metal` has 21 routing violations and 3 DRC markers beside its new wires, and 8 pins
-  over 120 ps (133.6 ps) on a register net that its patch lengthens. Its sign-off also fails on
-  its pending `lvs` row, under which nothing fails any more; the row is removed.
+- `eco` ends SIGNOFF PASS with 29 checks passed. Its routing round keeps every clock net's wires
+  (attempt 3 of 3): the router gets a copy of each clock net's wire, and the net's own wire is
+  attached again afterwards. The project's `check-clock-frozen` finds all 929 clock nets equal to
+  `base`, segment by segment, and the mean clock arrival moves by -0.3 to +0.2 ps. The nets that
+  keep their wires keep the base layout's guides, so the routed layout meets 120 ps (worst
+  119.7 ps).
+- `mute` was built again on this `eco`, with every clock net held and the production revision's
+  guides kept, but not signed off: its sign-off step found a new date on the naming script of
+  the patched synthesis in its fresh checkout and began to build `mute-route` anew, and was
+  stopped. Its last round read 2 pins over 120 ps (123.1 ps) on its own extraction. Its column
+  and pending rows keep the figures of relayout-b73d956: 125 routing violations, 25 DRC markers
+  and 4 shorts at its held clock wires, transition at 131.1 ps, 98.2 um2 of cells added against
+  81.34, and 20,139 nets routed again against 500.
+- `compact` misses transition alone: 6 pins at up to 121.5 ps at FF (119.6 ps at SS) on one
+  buffered net, whose wires the full routing round moved. With an RVT delay buffer at the root of
+  its AXI tree, `report-clocks` finds that tree 1.5 ps after the clk tree at SS (limit 10).
+- `compact_metal` was not built in rebuild-8efdff7. Its first routing round with the other nets
+  held as routed nets without guides was stopped in the router's first pass (477 violations) so
+  that `mute` could finish. Its column and pending rows keep the figures of eco-9ff9c92: 21
+  routing violations and 3 DRC markers beside its new wires, 8 pins over 120 ps (133.6 ps) on a
+  register net that its patch lengthens, and its AXI tree 12.5 ps before the clk tree.
 
 Each miss stands with its figure and cause in `signoff/pending` and in the run record. The
 static IR drop is judged at SS now and every revision meets it.
