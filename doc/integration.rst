@@ -14,7 +14,7 @@ The block is delivered in three revisions with the same outline, pins, macros, p
 - ``base`` is the engineering-sample revision. It is built to the base targets: hold uncertainty 5 ps (15 ps between the two clocks) and a transition limit of 160 ps.
 - ``eco`` is the production revision. The foundry's revised variation guidance raises the hold uncertainty to 10 ps on both clocks (20 ps between them) and lowers the transition limit to 120 ps, in both modes and at every corner. Setup targets are unchanged. The layout of ``base`` is frozen, and the revision only adds, resizes, clones or swaps the flavour of data cells, with every signal net routed again, so the LEF abstract and the pin order are the same, while the netlist, GDS, SPEF, Liberty and SDC are its own.
 
-- ``mute`` adds per-stream transmit muting (STREAM_MUTE at 0x040, ID 0x5346_4202, ``doc/interface.rst``) to the production revision as a functional ECO on its routed database, at the production targets. No cell of ``eco`` moves, and the 25 new registers hang on existing leaf buffers of their clock trees and join scan chains 14 and 15, which grow by 17 and 8 flops. The signal nets are routed again (22,247 of them changed their wires), so the block's parasitics and its Liberty views differ from ``eco`` while the LEF abstract and the pin order are again the same (``handoff/mute/``). Software tells the revisions apart by ID.
+- ``mute`` adds per-stream transmit muting (STREAM_MUTE at 0x040, ID 0x5346_4202, ``doc/interface.rst``) to the production revision as a functional ECO on its routed database, at the production targets. No cell of ``eco`` moves, and the 25 new registers hang on existing leaf buffers of their clock trees and join scan chains 14 and 15, which grow by 17 and 8 flops. The signal nets are routed again (28,061 of them changed their wires in development build rebuild-8efdff7), so the block's parasitics and its Liberty views differ from ``eco`` while the LEF abstract and the pin order are again the same (``handoff/mute/``). Software tells the revisions apart by ID.
 
 - ``compact`` is a derivative for a front end that stacks its eight instances at the same 99.9 um pitch in a narrower column. It is the released RTL and synthesis laid out anew in a die of 180.036 x 99.9 um (17,985.6 um2), at the production targets from its first placement. Every ``sb_*`` and ``td_*`` pin keeps its y position, every edge keeps the released pin order, and the AXI pins keep their order over the register block at 0.672 um. It carries spare cells for metal-only fixes (below). Its netlist, LEF, GDS, SPEF, Liberty and SDC are its own (``handoff/compact/``), and its M9 straps are those of the same grid anchored to its own core.
 

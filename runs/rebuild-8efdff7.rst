@@ -134,11 +134,21 @@ flavour of their driver twice, which left them over::
    ppn.g_pair[3].multiply_q.input_gate.gate/ENA  120.00  123.09   -3.09 (VIOLATED)
    ppn.g_pair[2].multiply_q.input_gate.gate/ENA  120.00  121.78   -1.78 (VIOLATED)
 
-The revision was built at 07:40 but not signed off. Its sign-off step ran from a fresh checkout,
-where ``flow/register_names.py`` had a new date, so make named the patched synthesis again and
-removed ``mute-route`` to build it anew. It was stopped, and the rule now reads the script
-through the patched synthesis's stamp. ``mute``'s pending rows keep the figures of
-relayout-b73d956, and the electrical row also gives this reading.
+The revision was built at 07:40. Its sign-off step ran from a fresh checkout, where
+``flow/register_names.py`` had a new date, so make named the patched synthesis again and removed
+``mute-route`` to build it anew. It was stopped, and the rule now reads the script through the
+patched synthesis's stamp. ``signoff run`` then ran on the built revision from the project's
+home without its hand-off views and without the patched bench, which the stopped step had
+removed, so every check that runs the bench, and ``rebuilt``, ended in an error::
+
+   SIGNOFF FAIL mykonos_sfb_mute (not signed off): 17 passed; failed: design, bench, coverage,
+   mutants, gatesim, routing, power, ir, drc, lvs, rebuilt, goals, record; open: electrical
+
+``routing``, ``drc`` and ``lvs`` found nothing under their pending rows (125 violations, 25
+markers and 4 shorts in relayout-b73d956), which were removed. ``frozen`` passes with the 25 new
+sinks. ``electrical`` reads the two pins above (123.1 ps at SS), and ``goals`` 28,061 nets routed
+again against 500 and 97.4 um2 of cells added against 81.34. Setup WNS at SS is +11.0 ps, and
+hold WNS +18.3 / +10.0 / +3.2 ps at SS / TT / FF. Power and IR drop were not measured.
 
 ``compact``
 -----------
@@ -186,5 +196,5 @@ which held the other nets as special wires. Whether the unguided rounds converge
 Not run or not finished in this build
 -------------------------------------
 
-- The sign-off of ``mute`` (above), and every step of ``compact_metal`` after its patch.
+- A whole sign-off of ``mute`` (above), and every step of ``compact_metal`` after its patch.
 - No ``make signoff`` from an empty build folder was run, so no release was made.

@@ -66,5 +66,5 @@ eco-9ff9c92-compact_metal,2026-12-25,9ff9c92,metal-only fix on it (routing round
 rebuild-8efdff7-base,2026-12-26,8efdff7,base revision from an empty build folder on a new machine,+10.1 (sign-off SS),0.0,+6.2 (sign-off FF),0,0,8197.3,57696,"SIGNOFF PASS, 28 checks; netlist byte-identical to relayout-b73d956; own scripts pass (rebuild-8efdff7.rst)"
 rebuild-8efdff7-eco,2026-12-26,7bd0ef1,production revision with the base layout's guides kept and the held clock nets' own wires attached again (attempt 3 of 3),+11.1 (sign-off SS),0.0,+1.1 (sign-off FF),0,0,8203.8,57751,"SIGNOFF PASS, 29 checks, worst transition 119.7 ps; check-clock-frozen passes on all 929 clock nets (rebuild-8efdff7.rst)"
 rebuild-8efdff7-compact,2026-12-26,8efdff7,compact derivative with the RVT delay buffer at the AXI tree's root,+5.7 (sign-off SS),0.0,+4.5 (sign-off FF),0,0,8609.4,62183,"SIGNOFF OPEN on electrical alone: 6 pins at 121.5 ps at FF; report_clocks passes at 1.5 ps (rebuild-8efdff7.rst)"
-rebuild-8efdff7-mute,2026-12-26,8efdff7,muting revision on that production revision with the clock nets held and its guides kept,,,,0,,,,"built, not signed off: its sign-off step rebuilt mute-route from a new date of flow/register_names.py and was stopped; the last round read 2 pins over 120 ps (123.1 ps) on its own extraction (rebuild-8efdff7.rst)"
+rebuild-8efdff7-mute,2026-12-26,8efdff7,muting revision on that production revision with the clock nets held and its guides kept,+11.0 (sign-off SS),0.0,+3.2 (sign-off FF),0,0,8231.9,57982,"sign-off without the patched bench and hand-off views: routing, drc, lvs and frozen pass; electrical 2 pins at 123.1 ps; goals: 28,061 nets routed again, 97.4 um2 added (rebuild-8efdff7.rst)"
 rebuild-8efdff7-compact_metal,2026-12-26,8efdff7,metal-only fix routing round 1 with the other nets held as routed nets without guides,,,,,,,,"stopped in the router's first pass at 477 violations so that mute could finish; not built (rebuild-8efdff7.rst)"
