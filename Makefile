@@ -844,6 +844,9 @@ ID_compact_metal := $(METAL_ID)
 # compact_metal's patched synthesis is read only by sign-off (files.synth), since no layout stage
 # starts from it, so its sign-off builds it.
 SOURCES_SIGNOFF_mute := mute-rtl mute-tb
+# The routed database whose cell area a revision's added-area goal subtracts (start_cell_area in
+# its configuration), measured by flow/cell_area.tcl as sign-off counts cell_area_um2
+START_ODB_mute := $(WORK)/results/asap7/mykonos_sfb/eco/6_final.odb
 SOURCES_SIGNOFF_compact_metal := compact_metal-rtl compact_metal-tb compact_metal-synth
 SIGNOFF_FLAGS ?= --release
 .PHONY: signoff signoff-revision
@@ -890,8 +893,10 @@ signoff-revision:
 	@status=0; \
 	$(if $(SOURCES_SIGNOFF_$(VARIANT)),$(MAKE) --no-print-directory $(SOURCES_SIGNOFF_$(VARIANT)) || status=1;) \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(if $(START_ODB_$(VARIANT)),area=$$(CELL_AREA_ODB=$(START_ODB_$(VARIANT)) openroad -no_init -exit -threads 1 \
+	  flow/cell_area.tcl | awk '$$1 == "cell_area_um2" {print $$2}'); test -n "$$area" || status=1;) \
 	signoff run $(SIGNOFF_$(VARIANT)) $(SIGNOFF_FLAGS) --out build/signoff/$(basename $(notdir $(SIGNOFF_$(VARIANT)))) \
-	  -j $(SIGNOFF_JOBS) || status=1; \
+	  $(if $(START_ODB_$(VARIANT)),-D start_cell_area=$$area) -j $(SIGNOFF_JOBS) || status=1; \
 	for check in check-final report-clocks $(OWN_CHECKS_$(VARIANT)); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -91,13 +91,13 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 reason = "the production stepping keeps the function, floorplan, pins and clock tree of the base revision"
 
 # ECO BUDGET
-# Base revision figures from sign-off run signoff-make-46577bf: 56,854 placed cells and
-# 8,126.63 um2 of cell area.
+# Base revision figures from development build rebuild-8efdff7, the base layout with the AXI
+# reset mend: 57,696 placed cells and 8,197.28 um2 of cell area.
 [[goal]]
 figure = "cells_moved"
-max = 1137                      # 2% of the base's 56,854 cells
+max = 1153                      # 2% of the base's 57,696 cells
 
 [[goal]]
 figure = "added_cell_area_um2"
-value = "cell_area_um2 - 8126.62956"    # less the base's cell area
-max = 243.79                    # 3% of the base's cell area
+value = "cell_area_um2 - 8197.28"       # less the base's cell area
+max = 245.91                    # 3% of the base's cell area

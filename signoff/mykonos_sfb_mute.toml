@@ -7,9 +7,13 @@ patience = 4
 # between the two is timed
 related_clocks = [["clk", "s_axi_aclk"]]
 
-# The revision whose results are judged (signoff run ... -D variant=NAME)
+# The revision whose results are judged (signoff run ... -D variant=NAME), and the cell area of
+# the production revision's routed database that it starts from, which make signoff-revision
+# measures with flow/cell_area.tcl and passes as -D start_cell_area=UM2; left empty, the goals
+# that subtract it cannot be computed and fail
 [vars]
 variant = "mute"
+start_cell_area = ""
 
 [files]
 # The patched RTL as the project's synthesis makes it, without scan, with the released names of
@@ -119,16 +123,20 @@ except = ["regs.stream_mute*", "egress.mute_kept*", "egress.sticky_count*", "egr
 reason = "stream muting is added to the production revision's routed layout, whose ports, pins, floorplan, placement and clock tree it keeps; its new registers hang on existing leaf buffers as new clock sinks"
 
 # ECO BUDGET
-# Production revision figures from the release 1.0 sign-off: 56,926 cells and 8,134.56 um2 of
-# cell area.
+# Added cell area is counted against the production revision's database as built
+# (start_cell_area above), and bounded by 1% of it
 [[goal]]
 figure = "cells_moved"
 max = 0                         # every start cell stays in its place
 
 [[goal]]
 figure = "added_cell_area_um2"
-value = "cell_area_um2 - 8134.56108"    # less the production revision's cell area
-max = 81.34                     # 1% of the production revision's cell area
+value = "cell_area_um2 - $start_cell_area"      # less the production revision's cell area
+
+[[goal]]
+figure = "added_cell_area_pct"
+value = "100 * (cell_area_um2 - $start_cell_area) / $start_cell_area"
+max = 1.0                       # of the production revision's cell area
 
 [[goal]]
 figure = "nets_rerouted"
