@@ -460,16 +460,16 @@ $(eval $(call eco_stage,compact,compact-reroute))
 METAL_RESULTS := $(WORK)/results/asap7/mykonos_sfb/compact_metal
 METAL_ROUND ?= 1
 METAL_RELEASE_UM := 0.1
-# The first two rounds keep every other net's wires as routed nets without guides, against which
-# the router applies every rule, as the production revision's routing round keeps its clock nets;
-# held as special wires, they left 21 corner-spacing and end-of-line violations beside them in
-# the first round of eco-9ff9c92. They stop after ten passes, as that round does, since the
-# router's count then holds violations between kept wires, supply nets and cells that it may not
-# take up. The third round holds only the clock nets and the nets above M5.
-METAL_HOLD_1 := unguided
-METAL_END_ITER_1 := 10
-METAL_HOLD_2 := unguided
-METAL_END_ITER_2 := 10
+# The first two rounds hold every other net as special wires. Held instead as routed nets
+# without guides (ECO_HOLD = unguided), as the production revision's routing round keeps its
+# clock nets, the router's first round on the compact layout of rebuild-8efdff7 stood at 748,
+# 510 and then stopped in its third pass on DRT-1231, pins of held nets without an access point
+# (regs.arready_reg SI, a carry register's D), so that mode stays in flow/eco_metal_route.tcl
+# and no round sets it. The third round holds only the clock nets and the nets above M5.
+METAL_HOLD_1 :=
+METAL_END_ITER_1 :=
+METAL_HOLD_2 :=
+METAL_END_ITER_2 :=
 METAL_HOLD_3 := fixed
 METAL_END_ITER_3 := 5
 CONFIG_compact_metal := flow/compact.mk

@@ -53,7 +53,7 @@ mykonos_sfb_compact_metal,setup_slack_ns,0.005621
 mykonos_sfb_compact_metal,synth_cells,51034
 mykonos_sfb_compact_metal,timed_endpoints,30854
 mykonos_sfb_compact_metal,wire_length_um,259056
-mykonos_sfb_eco,added_cell_area_um2,77.1428
+mykonos_sfb_eco,added_cell_area_um2,6.49234
 mykonos_sfb_eco,bench_latency_cycles,148
 mykonos_sfb_eco,bench_latency_spread_cycles,0
 mykonos_sfb_eco,bench_load80_end_ns,7388.7
@@ -72,22 +72,23 @@ mykonos_sfb_eco,setup_slack_ns,0.011058
 mykonos_sfb_eco,synth_cells,57696
 mykonos_sfb_eco,timed_endpoints,30848
 mykonos_sfb_eco,wire_length_um,227164
-mykonos_sfb_mute,added_cell_area_um2,98.1963
+mykonos_sfb_mute,added_cell_area_pct,0.343006
+mykonos_sfb_mute,added_cell_area_um2,28.1394
 mykonos_sfb_mute,bench_latency_cycles,148
 mykonos_sfb_mute,bench_latency_spread_cycles,0
 mykonos_sfb_mute,bench_load80_end_ns,7388.7
 mykonos_sfb_mute,bench_load80_start_ns,5011
 mykonos_sfb_mute,bench_samples_per_cycle,1
-mykonos_sfb_mute,cell_area_um2,8232.76
+mykonos_sfb_mute,cell_area_um2,8231.91
 mykonos_sfb_mute,core_area_um2,19317.3
 mykonos_sfb_mute,die_area_um2,19960
 mykonos_sfb_mute,excepted_endpoints,2094
 mykonos_sfb_mute,exceptions,9
-mykonos_sfb_mute,hold_slack_ns,0.00386
+mykonos_sfb_mute,hold_slack_ns,0.003227
 mykonos_sfb_mute,max_delays_ns,12.4414
 mykonos_sfb_mute,period_ns,0.8138
-mykonos_sfb_mute,power_mw,67.6949
-mykonos_sfb_mute,setup_slack_ns,0.002391
+mykonos_sfb_mute,power_mw,67.663
+mykonos_sfb_mute,setup_slack_ns,0.010966
 mykonos_sfb_mute,synth_cells,51587
 mykonos_sfb_mute,timed_endpoints,30949
-mykonos_sfb_mute,wire_length_um,232011
+mykonos_sfb_mute,wire_length_um,231505

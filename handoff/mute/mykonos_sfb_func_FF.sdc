@@ -45,48 +45,48 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 178.9 ps  idft.butterfly1.line_i[5][41]$_DFF_P_/CLK  early 164.263 ps  late 193.506 ps
-#   s_axi_aclk  mean 173.2 ps  regs.outer_self[63]$_SDFF_PP0_/CLK  early 160.653 ps  late 185.758 ps
+#   clk         mean 177.4 ps  idft.butterfly1.out_shift[1]$_DFFE_PP_/CLK  early 162.992 ps  late 191.828 ps
+#   s_axi_aclk  mean 170.7 ps  regs.inner_nb[4]$_SDFF_PP0_/CLK  early 158.217 ps  late 183.132 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 518.506 [get_ports sb_*] ;# 325 + 193.506
-set_input_delay -clock clk -min 164.263 [get_ports sb_*] ;# 0 + 164.263
+set_input_delay -clock clk -max 516.828 [get_ports sb_*] ;# 325 + 191.828
+set_input_delay -clock clk -min 162.992 [get_ports sb_*] ;# 0 + 162.992
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 216.494 [get_ports td_*] ;# 410 - 193.506
-set_output_delay -clock clk -min -164.263 [get_ports td_*] ;# 0 - 164.263
+set_output_delay -clock clk -max 218.172 [get_ports td_*] ;# 410 - 191.828
+set_output_delay -clock clk -min -162.992 [get_ports td_*] ;# 0 - 162.992
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1080.758 $axi_in ;# 895 + 185.758
-set_input_delay -clock s_axi_aclk -min 160.653 $axi_in ;# 0 + 160.653
-set_output_delay -clock s_axi_aclk -max 709.242 $axi_out ;# 895 - 185.758
-set_output_delay -clock s_axi_aclk -min -160.653 $axi_out ;# 0 - 160.653
+set_input_delay -clock s_axi_aclk -max 1078.132 $axi_in ;# 895 + 183.132
+set_input_delay -clock s_axi_aclk -min 158.217 $axi_in ;# 0 + 158.217
+set_output_delay -clock s_axi_aclk -max 711.868 $axi_out ;# 895 - 183.132
+set_output_delay -clock s_axi_aclk -min -158.217 $axi_out ;# 0 - 158.217
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 600.406 [get_ports {scan_in[0:14]}] ;# 406.9 + 193.506
-set_input_delay -clock clk -min 164.263 [get_ports {scan_in[0:14]}] ;# 0 + 164.263
-set_input_delay -clock s_axi_aclk -max 999.558 [get_ports {scan_in[15]}] ;# 813.8 + 185.758
-set_input_delay -clock s_axi_aclk -min 160.653 [get_ports {scan_in[15]}] ;# 0 + 160.653
-set_output_delay -clock clk -max 213.394 [get_ports {scan_out[0:14]}] ;# 406.9 - 193.506
-set_output_delay -clock clk -min -164.263 [get_ports {scan_out[0:14]}] ;# 0 - 164.263
-set_output_delay -clock s_axi_aclk -max 628.042 [get_ports {scan_out[15]}] ;# 813.8 - 185.758
-set_output_delay -clock s_axi_aclk -min -160.653 [get_ports {scan_out[15]}] ;# 0 - 160.653
+set_input_delay -clock clk -max 598.728 [get_ports {scan_in[0:14]}] ;# 406.9 + 191.828
+set_input_delay -clock clk -min 162.992 [get_ports {scan_in[0:14]}] ;# 0 + 162.992
+set_input_delay -clock s_axi_aclk -max 996.932 [get_ports {scan_in[15]}] ;# 813.8 + 183.132
+set_input_delay -clock s_axi_aclk -min 158.217 [get_ports {scan_in[15]}] ;# 0 + 158.217
+set_output_delay -clock clk -max 215.072 [get_ports {scan_out[0:14]}] ;# 406.9 - 191.828
+set_output_delay -clock clk -min -162.992 [get_ports {scan_out[0:14]}] ;# 0 - 162.992
+set_output_delay -clock s_axi_aclk -max 630.668 [get_ports {scan_out[15]}] ;# 813.8 - 183.132
+set_output_delay -clock s_axi_aclk -min -158.217 [get_ports {scan_out[15]}] ;# 0 - 158.217
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 193.506 [get_ports rst_n] ;# 0 + 193.506
-set_input_delay -clock clk -min 164.263 [get_ports rst_n] ;# 0 + 164.263
-set_input_delay -clock s_axi_aclk -max 185.758 [get_ports s_axi_aresetn] ;# 0 + 185.758
-set_input_delay -clock s_axi_aclk -min 160.653 [get_ports s_axi_aresetn] ;# 0 + 160.653
+set_input_delay -clock clk -max 191.828 [get_ports rst_n] ;# 0 + 191.828
+set_input_delay -clock clk -min 162.992 [get_ports rst_n] ;# 0 + 162.992
+set_input_delay -clock s_axi_aclk -max 183.132 [get_ports s_axi_aresetn] ;# 0 + 183.132
+set_input_delay -clock s_axi_aclk -min 158.217 [get_ports s_axi_aresetn] ;# 0 + 158.217
 
 # Both resets come from outside without a clock relation. Each enters its domain through a
 # two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so

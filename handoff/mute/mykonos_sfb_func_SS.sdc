@@ -45,48 +45,48 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 288.4 ps  idft.butterfly1.line_q[11][11]$_DFF_P_/CLK  early 263.817 ps  late 313.044 ps
-#   s_axi_aclk  mean 282.1 ps  regs.groups[3].enable_bit$_DFF_P_/CLK  early 262.977 ps  late 301.122 ps
+#   clk         mean 286.1 ps  ppn.g_pair[3].multiply_i.sum_reg[19]$_DFF_P_/CLK  early 265.920 ps  late 306.344 ps
+#   s_axi_aclk  mean 278.4 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 259.348 ps  late 297.088 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 638.044 [get_ports sb_*] ;# 325 + 313.044
-set_input_delay -clock clk -min 263.817 [get_ports sb_*] ;# 0 + 263.817
+set_input_delay -clock clk -max 631.344 [get_ports sb_*] ;# 325 + 306.344
+set_input_delay -clock clk -min 265.920 [get_ports sb_*] ;# 0 + 265.920
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 96.956 [get_ports td_*] ;# 410 - 313.044
-set_output_delay -clock clk -min -263.817 [get_ports td_*] ;# 0 - 263.817
+set_output_delay -clock clk -max 103.656 [get_ports td_*] ;# 410 - 306.344
+set_output_delay -clock clk -min -265.920 [get_ports td_*] ;# 0 - 265.920
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1196.122 $axi_in ;# 895 + 301.122
-set_input_delay -clock s_axi_aclk -min 262.977 $axi_in ;# 0 + 262.977
-set_output_delay -clock s_axi_aclk -max 593.878 $axi_out ;# 895 - 301.122
-set_output_delay -clock s_axi_aclk -min -262.977 $axi_out ;# 0 - 262.977
+set_input_delay -clock s_axi_aclk -max 1192.088 $axi_in ;# 895 + 297.088
+set_input_delay -clock s_axi_aclk -min 259.348 $axi_in ;# 0 + 259.348
+set_output_delay -clock s_axi_aclk -max 597.912 $axi_out ;# 895 - 297.088
+set_output_delay -clock s_axi_aclk -min -259.348 $axi_out ;# 0 - 259.348
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 719.944 [get_ports {scan_in[0:14]}] ;# 406.9 + 313.044
-set_input_delay -clock clk -min 263.817 [get_ports {scan_in[0:14]}] ;# 0 + 263.817
-set_input_delay -clock s_axi_aclk -max 1114.922 [get_ports {scan_in[15]}] ;# 813.8 + 301.122
-set_input_delay -clock s_axi_aclk -min 262.977 [get_ports {scan_in[15]}] ;# 0 + 262.977
-set_output_delay -clock clk -max 93.856 [get_ports {scan_out[0:14]}] ;# 406.9 - 313.044
-set_output_delay -clock clk -min -263.817 [get_ports {scan_out[0:14]}] ;# 0 - 263.817
-set_output_delay -clock s_axi_aclk -max 512.678 [get_ports {scan_out[15]}] ;# 813.8 - 301.122
-set_output_delay -clock s_axi_aclk -min -262.977 [get_ports {scan_out[15]}] ;# 0 - 262.977
+set_input_delay -clock clk -max 713.244 [get_ports {scan_in[0:14]}] ;# 406.9 + 306.344
+set_input_delay -clock clk -min 265.920 [get_ports {scan_in[0:14]}] ;# 0 + 265.920
+set_input_delay -clock s_axi_aclk -max 1110.888 [get_ports {scan_in[15]}] ;# 813.8 + 297.088
+set_input_delay -clock s_axi_aclk -min 259.348 [get_ports {scan_in[15]}] ;# 0 + 259.348
+set_output_delay -clock clk -max 100.556 [get_ports {scan_out[0:14]}] ;# 406.9 - 306.344
+set_output_delay -clock clk -min -265.920 [get_ports {scan_out[0:14]}] ;# 0 - 265.920
+set_output_delay -clock s_axi_aclk -max 516.712 [get_ports {scan_out[15]}] ;# 813.8 - 297.088
+set_output_delay -clock s_axi_aclk -min -259.348 [get_ports {scan_out[15]}] ;# 0 - 259.348
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 313.044 [get_ports rst_n] ;# 0 + 313.044
-set_input_delay -clock clk -min 263.817 [get_ports rst_n] ;# 0 + 263.817
-set_input_delay -clock s_axi_aclk -max 301.122 [get_ports s_axi_aresetn] ;# 0 + 301.122
-set_input_delay -clock s_axi_aclk -min 262.977 [get_ports s_axi_aresetn] ;# 0 + 262.977
+set_input_delay -clock clk -max 306.344 [get_ports rst_n] ;# 0 + 306.344
+set_input_delay -clock clk -min 265.920 [get_ports rst_n] ;# 0 + 265.920
+set_input_delay -clock s_axi_aclk -max 297.088 [get_ports s_axi_aresetn] ;# 0 + 297.088
+set_input_delay -clock s_axi_aclk -min 259.348 [get_ports s_axi_aresetn] ;# 0 + 259.348
 
 # Both resets come from outside without a clock relation. Each enters its domain through a
 # two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so

@@ -45,48 +45,48 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 218.2 ps  idft.butterfly1.line_q[13][5]$_DFF_P_/CLK  early 200.010 ps  late 236.405 ps
-#   s_axi_aclk  mean 212.2 ps  regs.groups[0].enable_bit$_DFF_P_/CLK  early 198.008 ps  late 226.579 ps
+#   clk         mean 216.4 ps  idft.butterfly1.line_q[10][0]$_DFF_P_/CLK  early 198.138 ps  late 234.650 ps
+#   s_axi_aclk  mean 209.1 ps  regs.outer_nb[19]$_SDFF_PP0_/CLK  early 193.425 ps  late 224.650 ps
 
 # SUBBAND INPUT (clk, west)
-set_input_delay -clock clk -max 561.405 [get_ports sb_*] ;# 325 + 236.405
-set_input_delay -clock clk -min 200.010 [get_ports sb_*] ;# 0 + 200.010
+set_input_delay -clock clk -max 559.650 [get_ports sb_*] ;# 325 + 234.650
+set_input_delay -clock clk -min 198.138 [get_ports sb_*] ;# 0 + 198.138
 
 # TIME-DOMAIN OUTPUT (clk, east)
-set_output_delay -clock clk -max 173.595 [get_ports td_*] ;# 410 - 236.405
-set_output_delay -clock clk -min -200.010 [get_ports td_*] ;# 0 - 200.010
+set_output_delay -clock clk -max 175.350 [get_ports td_*] ;# 410 - 234.650
+set_output_delay -clock clk -min -198.138 [get_ports td_*] ;# 0 - 198.138
 
 # AXI4-LITE (s_axi_aclk, north)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1121.579 $axi_in ;# 895 + 226.579
-set_input_delay -clock s_axi_aclk -min 198.008 $axi_in ;# 0 + 198.008
-set_output_delay -clock s_axi_aclk -max 668.421 $axi_out ;# 895 - 226.579
-set_output_delay -clock s_axi_aclk -min -198.008 $axi_out ;# 0 - 198.008
+set_input_delay -clock s_axi_aclk -max 1119.650 $axi_in ;# 895 + 224.650
+set_input_delay -clock s_axi_aclk -min 193.425 $axi_in ;# 0 + 193.425
+set_output_delay -clock s_axi_aclk -max 670.350 $axi_out ;# 895 - 224.650
+set_output_delay -clock s_axi_aclk -min -193.425 $axi_out ;# 0 - 193.425
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
-set_input_delay -clock clk -max 643.305 [get_ports {scan_in[0:14]}] ;# 406.9 + 236.405
-set_input_delay -clock clk -min 200.010 [get_ports {scan_in[0:14]}] ;# 0 + 200.010
-set_input_delay -clock s_axi_aclk -max 1040.379 [get_ports {scan_in[15]}] ;# 813.8 + 226.579
-set_input_delay -clock s_axi_aclk -min 198.008 [get_ports {scan_in[15]}] ;# 0 + 198.008
-set_output_delay -clock clk -max 170.495 [get_ports {scan_out[0:14]}] ;# 406.9 - 236.405
-set_output_delay -clock clk -min -200.010 [get_ports {scan_out[0:14]}] ;# 0 - 200.010
-set_output_delay -clock s_axi_aclk -max 587.221 [get_ports {scan_out[15]}] ;# 813.8 - 226.579
-set_output_delay -clock s_axi_aclk -min -198.008 [get_ports {scan_out[15]}] ;# 0 - 198.008
+set_input_delay -clock clk -max 641.550 [get_ports {scan_in[0:14]}] ;# 406.9 + 234.650
+set_input_delay -clock clk -min 198.138 [get_ports {scan_in[0:14]}] ;# 0 + 198.138
+set_input_delay -clock s_axi_aclk -max 1038.450 [get_ports {scan_in[15]}] ;# 813.8 + 224.650
+set_input_delay -clock s_axi_aclk -min 193.425 [get_ports {scan_in[15]}] ;# 0 + 193.425
+set_output_delay -clock clk -max 172.250 [get_ports {scan_out[0:14]}] ;# 406.9 - 234.650
+set_output_delay -clock clk -min -198.138 [get_ports {scan_out[0:14]}] ;# 0 - 198.138
+set_output_delay -clock s_axi_aclk -max 589.150 [get_ports {scan_out[15]}] ;# 813.8 - 224.650
+set_output_delay -clock s_axi_aclk -min -193.425 [get_ports {scan_out[15]}] ;# 0 - 193.425
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
 set_false_path -from [get_ports {scan_in[*]}]
 
 # RESETS (south)
-set_input_delay -clock clk -max 236.405 [get_ports rst_n] ;# 0 + 236.405
-set_input_delay -clock clk -min 200.010 [get_ports rst_n] ;# 0 + 200.010
-set_input_delay -clock s_axi_aclk -max 226.579 [get_ports s_axi_aresetn] ;# 0 + 226.579
-set_input_delay -clock s_axi_aclk -min 198.008 [get_ports s_axi_aresetn] ;# 0 + 198.008
+set_input_delay -clock clk -max 234.650 [get_ports rst_n] ;# 0 + 234.650
+set_input_delay -clock clk -min 198.138 [get_ports rst_n] ;# 0 + 198.138
+set_input_delay -clock s_axi_aclk -max 224.650 [get_ports s_axi_aresetn] ;# 0 + 224.650
+set_input_delay -clock s_axi_aclk -min 193.425 [get_ports s_axi_aresetn] ;# 0 + 193.425
 
 # Both resets come from outside without a clock relation. Each enters its domain through a
 # two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so

@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 178.9 ps  idft.butterfly1.line_i[5][41]$_DFF_P_/CLK  early 164.263 ps  late 193.506 ps
-#   s_axi_aclk  mean 173.2 ps  regs.outer_self[63]$_SDFF_PP0_/CLK  early 160.653 ps  late 185.758 ps
+#   clk         mean 177.4 ps  idft.butterfly1.out_shift[1]$_DFFE_PP_/CLK  early 162.992 ps  late 191.828 ps
+#   s_axi_aclk  mean 170.7 ps  regs.inner_nb[4]$_SDFF_PP0_/CLK  early 158.217 ps  late 183.132 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5193.506 $core_scan_in ;# 5000 + 193.506
-set_input_delay -clock clk -min 164.263 $core_scan_in ;# 0 + 164.263
-set_output_delay -clock clk -max 4806.494 $core_scan_out ;# 5000 - 193.506
-set_output_delay -clock clk -min -164.263 $core_scan_out ;# 0 - 164.263
-set_input_delay -clock s_axi_aclk -max 5185.758 [get_ports {scan_in[15]}] ;# 5000 + 185.758
-set_input_delay -clock s_axi_aclk -min 160.653 [get_ports {scan_in[15]}] ;# 0 + 160.653
-set_output_delay -clock s_axi_aclk -max 4814.242 [get_ports {scan_out[15]}] ;# 5000 - 185.758
-set_output_delay -clock s_axi_aclk -min -160.653 [get_ports {scan_out[15]}] ;# 0 - 160.653
+set_input_delay -clock clk -max 5191.828 $core_scan_in ;# 5000 + 191.828
+set_input_delay -clock clk -min 162.992 $core_scan_in ;# 0 + 162.992
+set_output_delay -clock clk -max 4808.172 $core_scan_out ;# 5000 - 191.828
+set_output_delay -clock clk -min -162.992 $core_scan_out ;# 0 - 162.992
+set_input_delay -clock s_axi_aclk -max 5183.132 [get_ports {scan_in[15]}] ;# 5000 + 183.132
+set_input_delay -clock s_axi_aclk -min 158.217 [get_ports {scan_in[15]}] ;# 0 + 158.217
+set_output_delay -clock s_axi_aclk -max 4816.868 [get_ports {scan_out[15]}] ;# 5000 - 183.132
+set_output_delay -clock s_axi_aclk -min -158.217 [get_ports {scan_out[15]}] ;# 0 - 158.217
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5193.506 [get_ports sb_*] ;# 5000 + 193.506
-set_input_delay -clock clk -min 164.263 [get_ports sb_*] ;# 0 + 164.263
-set_output_delay -clock clk -max 4806.494 [get_ports td_*] ;# 5000 - 193.506
-set_output_delay -clock clk -min -164.263 [get_ports td_*] ;# 0 - 164.263
+set_input_delay -clock clk -max 5191.828 [get_ports sb_*] ;# 5000 + 191.828
+set_input_delay -clock clk -min 162.992 [get_ports sb_*] ;# 0 + 162.992
+set_output_delay -clock clk -max 4808.172 [get_ports td_*] ;# 5000 - 191.828
+set_output_delay -clock clk -min -162.992 [get_ports td_*] ;# 0 - 162.992
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5185.758 $axi_in ;# 5000 + 185.758
-set_input_delay -clock s_axi_aclk -min 160.653 $axi_in ;# 0 + 160.653
-set_output_delay -clock s_axi_aclk -max 4814.242 $axi_out ;# 5000 - 185.758
-set_output_delay -clock s_axi_aclk -min -160.653 $axi_out ;# 0 - 160.653
+set_input_delay -clock s_axi_aclk -max 5183.132 $axi_in ;# 5000 + 183.132
+set_input_delay -clock s_axi_aclk -min 158.217 $axi_in ;# 0 + 158.217
+set_output_delay -clock s_axi_aclk -max 4816.868 $axi_out ;# 5000 - 183.132
+set_output_delay -clock s_axi_aclk -min -158.217 $axi_out ;# 0 - 158.217
 
 # RESETS
-set_input_delay -clock clk -max 193.506 [get_ports rst_n] ;# 0 + 193.506
-set_input_delay -clock clk -min 164.263 [get_ports rst_n] ;# 0 + 164.263
-set_input_delay -clock s_axi_aclk -max 185.758 [get_ports s_axi_aresetn] ;# 0 + 185.758
-set_input_delay -clock s_axi_aclk -min 160.653 [get_ports s_axi_aresetn] ;# 0 + 160.653
+set_input_delay -clock clk -max 191.828 [get_ports rst_n] ;# 0 + 191.828
+set_input_delay -clock clk -min 162.992 [get_ports rst_n] ;# 0 + 162.992
+set_input_delay -clock s_axi_aclk -max 183.132 [get_ports s_axi_aresetn] ;# 0 + 183.132
+set_input_delay -clock s_axi_aclk -min 158.217 [get_ports s_axi_aresetn] ;# 0 + 158.217
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.

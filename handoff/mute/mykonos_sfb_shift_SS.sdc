@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 288.4 ps  idft.butterfly1.line_q[11][11]$_DFF_P_/CLK  early 263.817 ps  late 313.044 ps
-#   s_axi_aclk  mean 282.1 ps  regs.groups[3].enable_bit$_DFF_P_/CLK  early 262.977 ps  late 301.122 ps
+#   clk         mean 286.1 ps  ppn.g_pair[3].multiply_i.sum_reg[19]$_DFF_P_/CLK  early 265.920 ps  late 306.344 ps
+#   s_axi_aclk  mean 278.4 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 259.348 ps  late 297.088 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5313.044 $core_scan_in ;# 5000 + 313.044
-set_input_delay -clock clk -min 263.817 $core_scan_in ;# 0 + 263.817
-set_output_delay -clock clk -max 4686.956 $core_scan_out ;# 5000 - 313.044
-set_output_delay -clock clk -min -263.817 $core_scan_out ;# 0 - 263.817
-set_input_delay -clock s_axi_aclk -max 5301.122 [get_ports {scan_in[15]}] ;# 5000 + 301.122
-set_input_delay -clock s_axi_aclk -min 262.977 [get_ports {scan_in[15]}] ;# 0 + 262.977
-set_output_delay -clock s_axi_aclk -max 4698.878 [get_ports {scan_out[15]}] ;# 5000 - 301.122
-set_output_delay -clock s_axi_aclk -min -262.977 [get_ports {scan_out[15]}] ;# 0 - 262.977
+set_input_delay -clock clk -max 5306.344 $core_scan_in ;# 5000 + 306.344
+set_input_delay -clock clk -min 265.920 $core_scan_in ;# 0 + 265.920
+set_output_delay -clock clk -max 4693.656 $core_scan_out ;# 5000 - 306.344
+set_output_delay -clock clk -min -265.920 $core_scan_out ;# 0 - 265.920
+set_input_delay -clock s_axi_aclk -max 5297.088 [get_ports {scan_in[15]}] ;# 5000 + 297.088
+set_input_delay -clock s_axi_aclk -min 259.348 [get_ports {scan_in[15]}] ;# 0 + 259.348
+set_output_delay -clock s_axi_aclk -max 4702.912 [get_ports {scan_out[15]}] ;# 5000 - 297.088
+set_output_delay -clock s_axi_aclk -min -259.348 [get_ports {scan_out[15]}] ;# 0 - 259.348
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5313.044 [get_ports sb_*] ;# 5000 + 313.044
-set_input_delay -clock clk -min 263.817 [get_ports sb_*] ;# 0 + 263.817
-set_output_delay -clock clk -max 4686.956 [get_ports td_*] ;# 5000 - 313.044
-set_output_delay -clock clk -min -263.817 [get_ports td_*] ;# 0 - 263.817
+set_input_delay -clock clk -max 5306.344 [get_ports sb_*] ;# 5000 + 306.344
+set_input_delay -clock clk -min 265.920 [get_ports sb_*] ;# 0 + 265.920
+set_output_delay -clock clk -max 4693.656 [get_ports td_*] ;# 5000 - 306.344
+set_output_delay -clock clk -min -265.920 [get_ports td_*] ;# 0 - 265.920
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5301.122 $axi_in ;# 5000 + 301.122
-set_input_delay -clock s_axi_aclk -min 262.977 $axi_in ;# 0 + 262.977
-set_output_delay -clock s_axi_aclk -max 4698.878 $axi_out ;# 5000 - 301.122
-set_output_delay -clock s_axi_aclk -min -262.977 $axi_out ;# 0 - 262.977
+set_input_delay -clock s_axi_aclk -max 5297.088 $axi_in ;# 5000 + 297.088
+set_input_delay -clock s_axi_aclk -min 259.348 $axi_in ;# 0 + 259.348
+set_output_delay -clock s_axi_aclk -max 4702.912 $axi_out ;# 5000 - 297.088
+set_output_delay -clock s_axi_aclk -min -259.348 $axi_out ;# 0 - 259.348
 
 # RESETS
-set_input_delay -clock clk -max 313.044 [get_ports rst_n] ;# 0 + 313.044
-set_input_delay -clock clk -min 263.817 [get_ports rst_n] ;# 0 + 263.817
-set_input_delay -clock s_axi_aclk -max 301.122 [get_ports s_axi_aresetn] ;# 0 + 301.122
-set_input_delay -clock s_axi_aclk -min 262.977 [get_ports s_axi_aresetn] ;# 0 + 262.977
+set_input_delay -clock clk -max 306.344 [get_ports rst_n] ;# 0 + 306.344
+set_input_delay -clock clk -min 265.920 [get_ports rst_n] ;# 0 + 265.920
+set_input_delay -clock s_axi_aclk -max 297.088 [get_ports s_axi_aresetn] ;# 0 + 297.088
+set_input_delay -clock s_axi_aclk -min 259.348 [get_ports s_axi_aresetn] ;# 0 + 259.348
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.

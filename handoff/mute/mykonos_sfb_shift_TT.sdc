@@ -46,42 +46,42 @@ set_max_transition 160 [current_design]
 # Budgets count from the mean clock arrival at the registers. Each delay below adds the
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
-#   clk         mean 218.2 ps  idft.butterfly1.line_q[13][5]$_DFF_P_/CLK  early 200.010 ps  late 236.405 ps
-#   s_axi_aclk  mean 212.2 ps  regs.groups[0].enable_bit$_DFF_P_/CLK  early 198.008 ps  late 226.579 ps
+#   clk         mean 216.4 ps  idft.butterfly1.line_q[10][0]$_DFF_P_/CLK  early 198.138 ps  late 234.650 ps
+#   s_axi_aclk  mean 209.1 ps  regs.outer_nb[19]$_SDFF_PP0_/CLK  early 193.425 ps  late 224.650 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
 set core_scan_out [get_ports {scan_out[0:14]}]
-set_input_delay -clock clk -max 5236.405 $core_scan_in ;# 5000 + 236.405
-set_input_delay -clock clk -min 200.010 $core_scan_in ;# 0 + 200.010
-set_output_delay -clock clk -max 4763.595 $core_scan_out ;# 5000 - 236.405
-set_output_delay -clock clk -min -200.010 $core_scan_out ;# 0 - 200.010
-set_input_delay -clock s_axi_aclk -max 5226.579 [get_ports {scan_in[15]}] ;# 5000 + 226.579
-set_input_delay -clock s_axi_aclk -min 198.008 [get_ports {scan_in[15]}] ;# 0 + 198.008
-set_output_delay -clock s_axi_aclk -max 4773.421 [get_ports {scan_out[15]}] ;# 5000 - 226.579
-set_output_delay -clock s_axi_aclk -min -198.008 [get_ports {scan_out[15]}] ;# 0 - 198.008
+set_input_delay -clock clk -max 5234.650 $core_scan_in ;# 5000 + 234.650
+set_input_delay -clock clk -min 198.138 $core_scan_in ;# 0 + 198.138
+set_output_delay -clock clk -max 4765.350 $core_scan_out ;# 5000 - 234.650
+set_output_delay -clock clk -min -198.138 $core_scan_out ;# 0 - 198.138
+set_input_delay -clock s_axi_aclk -max 5224.650 [get_ports {scan_in[15]}] ;# 5000 + 224.650
+set_input_delay -clock s_axi_aclk -min 193.425 [get_ports {scan_in[15]}] ;# 0 + 193.425
+set_output_delay -clock s_axi_aclk -max 4775.350 [get_ports {scan_out[15]}] ;# 5000 - 224.650
+set_output_delay -clock s_axi_aclk -min -193.425 [get_ports {scan_out[15]}] ;# 0 - 193.425
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
-set_input_delay -clock clk -max 5236.405 [get_ports sb_*] ;# 5000 + 236.405
-set_input_delay -clock clk -min 200.010 [get_ports sb_*] ;# 0 + 200.010
-set_output_delay -clock clk -max 4763.595 [get_ports td_*] ;# 5000 - 236.405
-set_output_delay -clock clk -min -200.010 [get_ports td_*] ;# 0 - 200.010
+set_input_delay -clock clk -max 5234.650 [get_ports sb_*] ;# 5000 + 234.650
+set_input_delay -clock clk -min 198.138 [get_ports sb_*] ;# 0 + 198.138
+set_output_delay -clock clk -max 4765.350 [get_ports td_*] ;# 5000 - 234.650
+set_output_delay -clock clk -min -198.138 [get_ports td_*] ;# 0 - 198.138
 
 # AXI4-LITE (s_axi_aclk)
 set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*]
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5226.579 $axi_in ;# 5000 + 226.579
-set_input_delay -clock s_axi_aclk -min 198.008 $axi_in ;# 0 + 198.008
-set_output_delay -clock s_axi_aclk -max 4773.421 $axi_out ;# 5000 - 226.579
-set_output_delay -clock s_axi_aclk -min -198.008 $axi_out ;# 0 - 198.008
+set_input_delay -clock s_axi_aclk -max 5224.650 $axi_in ;# 5000 + 224.650
+set_input_delay -clock s_axi_aclk -min 193.425 $axi_in ;# 0 + 193.425
+set_output_delay -clock s_axi_aclk -max 4775.350 $axi_out ;# 5000 - 224.650
+set_output_delay -clock s_axi_aclk -min -193.425 $axi_out ;# 0 - 193.425
 
 # RESETS
-set_input_delay -clock clk -max 236.405 [get_ports rst_n] ;# 0 + 236.405
-set_input_delay -clock clk -min 200.010 [get_ports rst_n] ;# 0 + 200.010
-set_input_delay -clock s_axi_aclk -max 226.579 [get_ports s_axi_aresetn] ;# 0 + 226.579
-set_input_delay -clock s_axi_aclk -min 198.008 [get_ports s_axi_aresetn] ;# 0 + 198.008
+set_input_delay -clock clk -max 234.650 [get_ports rst_n] ;# 0 + 234.650
+set_input_delay -clock clk -min 198.138 [get_ports rst_n] ;# 0 + 198.138
+set_input_delay -clock s_axi_aclk -max 224.650 [get_ports s_axi_aresetn] ;# 0 + 224.650
+set_input_delay -clock s_axi_aclk -min 193.425 [get_ports s_axi_aresetn] ;# 0 + 193.425
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.
