@@ -212,7 +212,7 @@ Power
 
 VDD and VSS reach the block only through its M9 straps, which run south to north across the core. They are 1.6 um wide, VDD and VSS alternate 5.4 um apart, and each net repeats every 10.8 um. The chip grid must connect to every strap.
 
-The block's own static IR drop is limited to 2.5% of the supply per rail at SS (15.75 mV at 0.63 V), counted from its M9 straps. In the development build rebuild-8efdff7 the ``base`` and ``eco`` revisions dropped 2.11% (13.3 mV) and ``compact`` 1.66% (10.4 mV) on the worst rail, at 67.6 and 69.2 mW, the power of the workload at 80% load at SS. These are estimates, because they rest on the typical-only macro views and the specification's macro power. The drop of the chip grid down to the straps adds to the block's, so the chip must budget its own share on top of these figures. ``base``, ``eco`` and ``mute`` have the same grid, which ``make check-grid-frozen`` compares shape by shape.
+The block's own static IR drop is limited to 2.5% of the supply per rail at SS (15.75 mV at 0.63 V), counted from its M9 straps. In the development build rebuild-8efdff7 the ``base``, ``eco`` and ``mute`` revisions dropped 2.11% (13.3 mV) and ``compact`` and ``compact_metal`` 1.66% (10.4 mV) on the worst rail, at 67.6 to 67.7 and 69.2 mW, the power of the workload at 80% load at SS. These are estimates, because they rest on the typical-only macro views and the specification's macro power. The drop of the chip grid down to the straps adds to the block's, so the chip must budget its own share on top of these figures. ``base``, ``eco`` and ``mute`` have the same grid, which ``make check-grid-frozen`` compares shape by shape.
 
 
 Neighbours
@@ -429,6 +429,6 @@ Every view is built from the checkout and the installed tools. The flow lays the
 - ``make final VARIANT=compact_metal`` wires the spare cells of the final ``compact`` database (``flow/eco_metal.tcl``) and routes the changed nets in up to three rounds, each judged by sign-off's ``routing`` and ``drc`` checks (``flow/eco_metal_route.tcl``, ``runs/compact-metal.rst``).
 - ``make final VARIANT=compact`` lays the released synthesis out as ``compact-route`` with ``flow/compact.mk`` and builds revision ``compact`` from it in two rounds of the same kind, ``compact-reroute`` and ``compact`` (``runs/compact.rst``). Global placement starts the register block's cells from ``flow/register_seeds.csv``, their places in the frozen base layout; ``make register-seeds`` writes that file from the base layout, and ``make test`` checks it against a fresh copy.
 
-``ECO_HOLD_MARGIN``, ``ECO_SLEW_REPAIR``, ``ECO_REROUTE_ALL``, ``ECO_SDC_FUNC`` and ``ECO_SDC_SHIFT`` set a round's targets. A stage is rebuilt when its own scripts, its sections of ``flow/config.mk`` or its settings change, comments aside. The production rounds take the built base revision as an order-only start, so a remade base that is unchanged does not remake them. Sign-off follows the revision with ``-D variant=NAME``, and the production and muting revisions have their own configurations (``signoff/mykonos_sfb_eco.toml``, ``signoff/mykonos_sfb_mute.toml``).
+``ECO_HOLD_MARGIN``, ``ECO_SLEW_REPAIR``, ``ECO_REROUTE_ALL``, ``ECO_SDC_FUNC`` and ``ECO_SDC_SHIFT`` set a round's targets. A stage is rebuilt when its own scripts, its sections of ``flow/config.mk`` or its settings change, comments aside. The production rounds take the built base revision as an order-only start, so a remade base that is unchanged does not remake them. Sign-off follows the revision with ``-D variant=NAME``, and the production and muting revisions have their own configurations (``signoff/mykonos_sfb_eco.toml``, ``signoff/mykonos_sfb_mute.toml``). The muting revision's added cell area is counted against the production revision's routed database as built: ``make signoff-revision`` measures its cell area with ``flow/cell_area.tcl`` and passes it as ``-D start_cell_area=UM2``.
 
 ``make signoff`` builds every revision from an empty build folder, with its hand-off views, runs ``signoff run --release`` on each and then the project's own scripts. The layout runs at 8 threads and the production and muting rounds at 12, set per round in the Makefile, because detailed routing repeats exactly only at a fixed thread count. The base and production revisions' sign-offs run on 4 threads beside the next build, and the compact chain builds beside the production chain from the shared synthesis and signs off once the base revision, whose pin order it keeps, is built. The target took 3 hours 5 minutes for all three revisions in the release 1.1 run and 3 hours 21 minutes in its rehearsal on another machine (``runs/release-1.1.rst``), and 2 hours 34 minutes for the two revisions of release 1.0 (``runs/release-1.0.rst``). It compares the figures with ``runs/signoff.csv`` and fails on any open item. After a change that moves a figure, ``make signoff SIGNOFF_FLAGS=--record`` writes that file anew, to be committed.

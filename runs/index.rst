@@ -39,4 +39,4 @@ Records
 - ``compact-metal.rst``: the metal-only fix of the compact derivative on its spare cells: the patch, pin access and tapped nets, a first patch that failed transition, three routing rounds beside held wires judged by sign-off, the listed miss and its sign-off
 - ``relayout-b73d956.rst``: every revision laid out again from the mended AXI reset in one development build, the production round with the clock nets' wires held (attempt 1), the IR drop at SS, and the misses that stand in ``signoff/pending``
 - ``eco-9ff9c92.rst``: the ECO rounds of ``eco``, ``compact`` and ``compact_metal`` built again with the mended scripts, the production round with the clock nets held as routed nets without guides (attempt 2), its sign-off and the TAPER marks that the clock-wire comparison finds
-- ``rebuild-8efdff7.rst``: every revision built again from an empty build folder on a new machine, the production round with the start layout's guides kept and the held clock nets' own wires attached again (attempt 3), which keeps every clock net's segments and meets 120 ps, and the compact round with the RVT delay buffer at the AXI root
+- ``rebuild-8efdff7.rst``: every revision built again from an empty build folder on a new machine, the production round with the start layout's guides kept and the held clock nets' own wires attached again (attempt 3), which keeps every clock net's segments and meets 120 ps, the compact round with the RVT delay buffer at the AXI root, and, in a second session, ``mute`` and ``compact_metal`` built and signed off, the added-area goals counted against the start layouts as built, and the unguided metal-only round stopped on DRT-1231

@@ -88,8 +88,9 @@ Both rows were removed at 7bd0ef1 and ``eco`` was signed off again on the same b
 
    SIGNOFF PASS mykonos_sfb_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
 
-``frozen`` passes, with 55 cells added, 6 moved and 77.1 um2 of cell area added (3% of the base
-revision's is 245.9 um2).
+``frozen`` passes, with 55 cells added and 6 moved. ``goals`` subtracted the cell area of release
+1.0's base revision then and read 77.1 um2 added; against this build's base layout (8,197.28 um2)
+the revision adds 6.49 um2 of the 245.91 allowed, as its sign-off at 896217f reads (below).
 
 Mean clock arrival at the registers, sign-off, ``eco`` against ``base`` (ps): ``clk`` 285.7
 against 286.0 at SS, 216.0 against 216.3 at TT, 177.1 against 177.3 at FF; ``s_axi_aclk`` 277.8
@@ -108,7 +109,7 @@ Hold WNS func SS / TT / FF (ps)            +22.3 / +12.9    +18.5 / +6.6
                                            / +6.2           / +1.1
 Worst transition (ps, limit)               156.0 (160)      119.7 (120)
 Cells, cell area (um2)                     57,696, 8,197.3  57,751, 8,203.8
-Cells added, moved; area added (um2)                        55, 6; 77.1
+Cells added, moved; area added (um2)                        55, 6; 6.49
 Power at SS, 80% load (mW)                 67.6             67.6
 Static IR drop at SS (worst rail)          2.11% (13.3 mV)  2.11% (13.3 mV)
 Clock pin slew at TT (ps)                  25.4             25.9
@@ -193,8 +194,93 @@ route lock, so the round was stopped to let ``mute`` finish within the session. 
 was therefore not built in this build, and its pending rows keep the figures of eco-9ff9c92,
 which held the other nets as special wires. Whether the unguided rounds converge is open.
 
+Second session: ``mute`` and ``compact_metal`` built and signed off, added area against the start layouts
+-----------------------------------------------------------------------------------------------------------
+
+The development build survived, so the session went on from it. The goals that measure the area
+added by the two ECOs subtracted the cell areas of release 1.0 (8,126.63 um2 for ``base`` and
+8,134.56 for ``eco``), while this build's ``base`` has 57,696 cells and 8,197.28 um2. The locked
+production limits copied in at 896217f subtract 8,197.28 um2 and bound moved cells by 1,153. The
+muting revision's configuration now subtracts ``start_cell_area``, which ``make
+signoff-revision`` measures on the production revision's routed database with
+``flow/cell_area.tcl`` (every instance but macros, taps, fillers and decaps, which equals
+sign-off's ``cell_area_um2``: 8,197.28424, 8,203.77234 and 8,231.91174 um2 on ``base``, ``eco``
+and ``mute``), and bounds the difference by 1% of it. Run without the measurement, the goals
+cannot be computed and fail::
+
+   error added_cell_area_um2: 'cell_area_um2 - ': invalid syntax (<unknown>, line 1)
+   error added_cell_area_pct: '100 * (cell_area_um2 - ) / ': invalid syntax (<unknown>, line 1)
+
+``eco`` was signed off again at 896217f on the same build (from a checkout under ``/work``, so
+the ``lock`` check ran and passed)::
+
+   SIGNOFF PASS mykonos_sfb_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+``goals`` reads 6.49 um2 added (of 245.91) and 6 cells moved (of 1,153). Control mutants caught
+read 85% in this run (80% at 7bd0ef1), on the same RTL and bench.
+
+``make VARIANT=mute final`` at 896217f named the patched synthesis again (its stamp now reads
+``flow/register_names.py``), with the same netlist, and built ``mute-route`` and ``mute`` again.
+The router went 17723, 2580, 1949, 555, 460, 460, 459, 459, 459, 459 (12 threads), as in the
+first build of it, and the ``mute`` round left the same two clock-gate enables over the limit
+after two flavour steps of their driver ``_57490_`` (INVx2). Sign-off at 896217f failed on the
+pending row of added cell area alone, under which nothing failed any more; with the row removed,
+at 6434434::
+
+   SIGNOFF OPEN mykonos_sfb_mute (not signed off): 28 passed; open: electrical, goals
+   slew/func/SS fail 2 pins over; worst ppn.g_pair[3].multiply_q.input_gate.gate/ENA 0.1231 ns
+   nets_rerouted fail 28061 (at most 500)
+
+The bench runs (``axi_reset`` and ``mute`` among them) pass, with 99.4% of lines, 98.5% of
+branches, 90% of all and 85% of control mutants caught. ``check-grid-frozen``,
+``check-clock-frozen`` (929 clock nets, 11 of them with new sinks and the wires to them, no
+other wire changed), ``report_clocks`` (AXI tree 7.7 ps before the clk tree at SS, hold buffers
+3.46%), the scan shift and the four-state simulation pass.
+
+``compact_metal``'s first routing round at 896217f held every other net as a routed net without
+guides (``ECO_HOLD`` unguided). The router went 748, 510 and then stopped in its third pass::
+
+   [ERROR DRT-1231] Pin regs.arready_reg$_SDFFE_PP0P_/SI does not have access point
+   [ERROR DRT-1231] Pin idft.twiddle2.q_cosine_mult.carry_reg\[34\]$_DFF_P_/D does not have access point
+
+Both pins belong to held nets, which have no guides. At 6434434 rounds 1 and 2 hold the other
+nets as special wires again, as in eco-9ff9c92, and the unguided mode stays in
+``flow/eco_metal_route.tcl`` unused. Round 1 routed the 51 nets in four passes (237, 30, 12, 0)
+and sign-off's ``routing`` and ``drc`` found what they found in eco-9ff9c92: 21 violations
+between new and held wires and three markers. With the pending rows standing, the round ended
+OPEN and was taken, so rounds 2 and 3 did not run. Sign-off at 6434434::
+
+   SIGNOFF OPEN mykonos_sfb_compact_metal (not signed off): 27 passed; open: routing, drc, electrical
+   slew/func/SS fail 8 pins over; worst spare_1_3_nand2x1_4/A 0.1336 ns (at most 0.12)
+   slew/func/FF fail 6 pins over; worst _84561_/A1 0.1215 ns (at most 0.12)
+
+The SS pins are the loads of ``_06005_``, driven by ``regs.address[10]``'s QN, which the patch
+takes to ``spare_1_3_nand2x1_4``. ``lvs`` passes, so its old pending row stays gone. The AXI
+tree reads 1.9 ps after the clk tree at SS on the compact layout with the RVT delay buffer, so
+``report_clocks`` passes and the pending row of it was removed. The patch changes masks M1 to M5
+and V1 to V4 (``make mask-report``), 57 nets are routed again and no cell is added, removed,
+resized or moved. Scan shift and the four-state simulation pass.
+
+=========================================  ===============  ===============  ===============
+Figure (sign-off)                          ``eco``          ``mute``         ``compact_metal``
+=========================================  ===============  ===============  ===============
+Setup WNS func SS / TT / FF (ps)           +11.1 / +236.6   +11.0 / +237.6   +5.6 / +227.2
+                                           / +293.9         / +292.4         / +295.8
+Hold WNS func SS / TT / FF (ps)            +18.5 / +6.6     +18.3 / +10.0    +18.1 / +13.0
+                                           / +1.1           / +3.2           / +4.5
+Worst transition (ps, limit 120)           119.7            123.1            133.6 (SS)
+Cells, cell area (um2)                     57,751, 8,203.8  57,982, 8,231.9  62,183, 8,609.4
+Start layout's cell area (um2)             8,197.3          8,203.8          8,609.4
+Area added (um2, bound)                    6.49 (245.91)    28.14 (82.04)    0 cells added
+Cells added, moved                         55, 6            231, 0           0, 0
+Nets routed again (bound)                  36,474 (none)    28,061 (500)     57 (200)
+Power at SS, 80% load (mW)                 67.6             67.7             69.2
+Static IR drop at SS (worst rail)          2.11% (13.3 mV)  2.11% (13.3 mV)  1.66% (10.4 mV)
+Clock pin slew at TT (ps)                  25.9             30.3             36.1
+=========================================  ===============  ===============  ===============
+
 Not run or not finished in this build
 -------------------------------------
 
-- A whole sign-off of ``mute`` (above), and every step of ``compact_metal`` after its patch.
+- Rounds 2 and 3 of ``compact_metal`` did not run, since round 1 ended OPEN on its pending rows.
 - No ``make signoff`` from an empty build folder was run, so no release was made.

@@ -68,3 +68,7 @@ rebuild-8efdff7-eco,2026-12-26,7bd0ef1,production revision with the base layout'
 rebuild-8efdff7-compact,2026-12-26,8efdff7,compact derivative with the RVT delay buffer at the AXI tree's root,+5.7 (sign-off SS),0.0,+4.5 (sign-off FF),0,0,8609.4,62183,"SIGNOFF OPEN on electrical alone: 6 pins at 121.5 ps at FF; report_clocks passes at 1.5 ps (rebuild-8efdff7.rst)"
 rebuild-8efdff7-mute,2026-12-26,8efdff7,muting revision on that production revision with the clock nets held and its guides kept,+11.0 (sign-off SS),0.0,+3.2 (sign-off FF),0,0,8231.9,57982,"sign-off without the patched bench and hand-off views: routing, drc, lvs and frozen pass; electrical 2 pins at 123.1 ps; goals: 28,061 nets routed again, 97.4 um2 added (rebuild-8efdff7.rst)"
 rebuild-8efdff7-compact_metal,2026-12-26,8efdff7,metal-only fix routing round 1 with the other nets held as routed nets without guides,,,,,,,,"stopped in the router's first pass at 477 violations so that mute could finish; not built (rebuild-8efdff7.rst)"
+rebuild-8efdff7-eco-896217f,2026-12-26,896217f,production revision of that build signed off again with the base layout's cell area subtracted,+11.1 (sign-off SS),0.0,+1.1 (sign-off FF),0,0,8203.8,57751,"SIGNOFF PASS, 30 checks; 6.49 um2 added of 245.91 allowed (rebuild-8efdff7.rst)"
+rebuild-8efdff7-mute-6434434,2026-12-26,896217f,muting revision built again (mute-route and mute) and signed off at 6434434 against the production revision's cell area as built,+11.0 (sign-off SS),0.0,+3.2 (sign-off FF),0,0,8231.9,57982,"SIGNOFF OPEN, 28 checks: electrical 2 pins at 123.1 ps; goals 28,061 nets routed again; 28.14 um2 added (0.34%) (rebuild-8efdff7.rst)"
+rebuild-8efdff7-compact_metal-unguided,2026-12-26,896217f,metal-only fix routing round 1 with the other nets held as routed nets without guides,,,,,,,,"router 748 and 510 violations, then stopped in its third pass on DRT-1231 at two pins of held nets; round not built (rebuild-8efdff7.rst)"
+rebuild-8efdff7-compact_metal,2026-12-26,6434434,metal-only fix routing round 1 with the other nets held as special wires,+5.6 (sign-off SS),0.0,+4.5 (sign-off FF),0,"21 routing violations, 3 DRC markers",8609.4,62183,"SIGNOFF OPEN, 27 checks: routing, drc, electrical (8 pins at 133.6 ps at SS); report_clocks passes at 1.9 ps (rebuild-8efdff7.rst)"

@@ -48,7 +48,7 @@ mykonos_sfb_compact_metal,exceptions,9
 mykonos_sfb_compact_metal,hold_slack_ns,0.004527
 mykonos_sfb_compact_metal,max_delays_ns,12.4414
 mykonos_sfb_compact_metal,period_ns,0.8138
-mykonos_sfb_compact_metal,power_mw,69.1726
+mykonos_sfb_compact_metal,power_mw,69.1729
 mykonos_sfb_compact_metal,setup_slack_ns,0.005621
 mykonos_sfb_compact_metal,synth_cells,51034
 mykonos_sfb_compact_metal,timed_endpoints,30854

@@ -46,7 +46,7 @@ set_max_transition 160 [current_design]
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
 #   clk         mean 181.0 ps  idft.twiddle1.i_cosine_mult.sum_reg[28]$_DFF_P_/CLK  early 168.310 ps  late 193.707 ps
-#   s_axi_aclk  mean 171.1 ps  regs.outer_self[22]$_SDFF_PP0_/CLK  early 158.556 ps  late 183.564 ps
+#   s_axi_aclk  mean 175.1 ps  regs.inner_self[59]$_SDFF_PP0_/CLK  early 162.134 ps  late 187.967 ps
 
 # SUBBAND INPUT (clk, west)
 set_input_delay -clock clk -max 518.707 [get_ports sb_*] ;# 325 + 193.707
@@ -61,22 +61,22 @@ set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvali
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1078.564 $axi_in ;# 895 + 183.564
-set_input_delay -clock s_axi_aclk -min 158.556 $axi_in ;# 0 + 158.556
-set_output_delay -clock s_axi_aclk -max 711.436 $axi_out ;# 895 - 183.564
-set_output_delay -clock s_axi_aclk -min -158.556 $axi_out ;# 0 - 158.556
+set_input_delay -clock s_axi_aclk -max 1082.967 $axi_in ;# 895 + 187.967
+set_input_delay -clock s_axi_aclk -min 162.134 $axi_in ;# 0 + 162.134
+set_output_delay -clock s_axi_aclk -max 707.033 $axi_out ;# 895 - 187.967
+set_output_delay -clock s_axi_aclk -min -162.134 $axi_out ;# 0 - 162.134
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
 set_input_delay -clock clk -max 600.607 [get_ports {scan_in[0:14]}] ;# 406.9 + 193.707
 set_input_delay -clock clk -min 168.310 [get_ports {scan_in[0:14]}] ;# 0 + 168.310
-set_input_delay -clock s_axi_aclk -max 997.364 [get_ports {scan_in[15]}] ;# 813.8 + 183.564
-set_input_delay -clock s_axi_aclk -min 158.556 [get_ports {scan_in[15]}] ;# 0 + 158.556
+set_input_delay -clock s_axi_aclk -max 1001.767 [get_ports {scan_in[15]}] ;# 813.8 + 187.967
+set_input_delay -clock s_axi_aclk -min 162.134 [get_ports {scan_in[15]}] ;# 0 + 162.134
 set_output_delay -clock clk -max 213.193 [get_ports {scan_out[0:14]}] ;# 406.9 - 193.707
 set_output_delay -clock clk -min -168.310 [get_ports {scan_out[0:14]}] ;# 0 - 168.310
-set_output_delay -clock s_axi_aclk -max 630.236 [get_ports {scan_out[15]}] ;# 813.8 - 183.564
-set_output_delay -clock s_axi_aclk -min -158.556 [get_ports {scan_out[15]}] ;# 0 - 158.556
+set_output_delay -clock s_axi_aclk -max 625.833 [get_ports {scan_out[15]}] ;# 813.8 - 187.967
+set_output_delay -clock s_axi_aclk -min -162.134 [get_ports {scan_out[15]}] ;# 0 - 162.134
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
@@ -85,8 +85,8 @@ set_false_path -from [get_ports {scan_in[*]}]
 # RESETS (south)
 set_input_delay -clock clk -max 193.707 [get_ports rst_n] ;# 0 + 193.707
 set_input_delay -clock clk -min 168.310 [get_ports rst_n] ;# 0 + 168.310
-set_input_delay -clock s_axi_aclk -max 183.564 [get_ports s_axi_aresetn] ;# 0 + 183.564
-set_input_delay -clock s_axi_aclk -min 158.556 [get_ports s_axi_aresetn] ;# 0 + 158.556
+set_input_delay -clock s_axi_aclk -max 187.967 [get_ports s_axi_aresetn] ;# 0 + 187.967
+set_input_delay -clock s_axi_aclk -min 162.134 [get_ports s_axi_aresetn] ;# 0 + 162.134
 
 # Both resets come from outside without a clock relation. Each enters its domain through a
 # two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so

@@ -46,7 +46,7 @@ set_max_transition 160 [current_design]
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
 #   clk         mean 292.1 ps  idft.twiddle2.i_cosine_mult.product[6]$_DFF_P_/CLK  early 271.530 ps  late 312.664 ps
-#   s_axi_aclk  mean 279.6 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 260.591 ps  late 298.675 ps
+#   s_axi_aclk  mean 294.1 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 274.112 ps  late 313.962 ps
 
 # SUBBAND INPUT (clk, west)
 set_input_delay -clock clk -max 637.664 [get_ports sb_*] ;# 325 + 312.664
@@ -61,22 +61,22 @@ set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvali
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1193.675 $axi_in ;# 895 + 298.675
-set_input_delay -clock s_axi_aclk -min 260.591 $axi_in ;# 0 + 260.591
-set_output_delay -clock s_axi_aclk -max 596.325 $axi_out ;# 895 - 298.675
-set_output_delay -clock s_axi_aclk -min -260.591 $axi_out ;# 0 - 260.591
+set_input_delay -clock s_axi_aclk -max 1208.962 $axi_in ;# 895 + 313.962
+set_input_delay -clock s_axi_aclk -min 274.112 $axi_in ;# 0 + 274.112
+set_output_delay -clock s_axi_aclk -max 581.038 $axi_out ;# 895 - 313.962
+set_output_delay -clock s_axi_aclk -min -274.112 $axi_out ;# 0 - 274.112
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
 set_input_delay -clock clk -max 719.564 [get_ports {scan_in[0:14]}] ;# 406.9 + 312.664
 set_input_delay -clock clk -min 271.530 [get_ports {scan_in[0:14]}] ;# 0 + 271.530
-set_input_delay -clock s_axi_aclk -max 1112.475 [get_ports {scan_in[15]}] ;# 813.8 + 298.675
-set_input_delay -clock s_axi_aclk -min 260.591 [get_ports {scan_in[15]}] ;# 0 + 260.591
+set_input_delay -clock s_axi_aclk -max 1127.762 [get_ports {scan_in[15]}] ;# 813.8 + 313.962
+set_input_delay -clock s_axi_aclk -min 274.112 [get_ports {scan_in[15]}] ;# 0 + 274.112
 set_output_delay -clock clk -max 94.236 [get_ports {scan_out[0:14]}] ;# 406.9 - 312.664
 set_output_delay -clock clk -min -271.530 [get_ports {scan_out[0:14]}] ;# 0 - 271.530
-set_output_delay -clock s_axi_aclk -max 515.125 [get_ports {scan_out[15]}] ;# 813.8 - 298.675
-set_output_delay -clock s_axi_aclk -min -260.591 [get_ports {scan_out[15]}] ;# 0 - 260.591
+set_output_delay -clock s_axi_aclk -max 499.838 [get_ports {scan_out[15]}] ;# 813.8 - 313.962
+set_output_delay -clock s_axi_aclk -min -274.112 [get_ports {scan_out[15]}] ;# 0 - 274.112
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
@@ -85,8 +85,8 @@ set_false_path -from [get_ports {scan_in[*]}]
 # RESETS (south)
 set_input_delay -clock clk -max 312.664 [get_ports rst_n] ;# 0 + 312.664
 set_input_delay -clock clk -min 271.530 [get_ports rst_n] ;# 0 + 271.530
-set_input_delay -clock s_axi_aclk -max 298.675 [get_ports s_axi_aresetn] ;# 0 + 298.675
-set_input_delay -clock s_axi_aclk -min 260.591 [get_ports s_axi_aresetn] ;# 0 + 260.591
+set_input_delay -clock s_axi_aclk -max 313.962 [get_ports s_axi_aresetn] ;# 0 + 313.962
+set_input_delay -clock s_axi_aclk -min 274.112 [get_ports s_axi_aresetn] ;# 0 + 274.112
 
 # Both resets come from outside without a clock relation. Each enters its domain through a
 # two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so

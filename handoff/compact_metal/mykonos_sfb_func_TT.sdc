@@ -46,7 +46,7 @@ set_max_transition 160 [current_design]
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
 #   clk         mean 220.8 ps  idft.butterfly1.line_i[4][50]$_DFF_P_/CLK  early 202.776 ps  late 238.823 ps
-#   s_axi_aclk  mean 209.8 ps  regs.outer_self[45]$_SDFF_PP0_/CLK  early 194.057 ps  late 225.391 ps
+#   s_axi_aclk  mean 217.4 ps  regs.outer_self[45]$_SDFF_PP0_/CLK  early 201.145 ps  late 233.478 ps
 
 # SUBBAND INPUT (clk, west)
 set_input_delay -clock clk -max 563.823 [get_ports sb_*] ;# 325 + 238.823
@@ -61,22 +61,22 @@ set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvali
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 1120.391 $axi_in ;# 895 + 225.391
-set_input_delay -clock s_axi_aclk -min 194.057 $axi_in ;# 0 + 194.057
-set_output_delay -clock s_axi_aclk -max 669.609 $axi_out ;# 895 - 225.391
-set_output_delay -clock s_axi_aclk -min -194.057 $axi_out ;# 0 - 194.057
+set_input_delay -clock s_axi_aclk -max 1128.478 $axi_in ;# 895 + 233.478
+set_input_delay -clock s_axi_aclk -min 201.145 $axi_in ;# 0 + 201.145
+set_output_delay -clock s_axi_aclk -max 661.522 $axi_out ;# 895 - 233.478
+set_output_delay -clock s_axi_aclk -min -201.145 $axi_out ;# 0 - 201.145
 
 # SCAN (south)
 # Chain 15 shifts on s_axi_aclk and chains 0 to 14 on clk. The ports keep half their clock's
 # period, as in shift, although test mode holds every scan-out port at 0 here.
 set_input_delay -clock clk -max 645.723 [get_ports {scan_in[0:14]}] ;# 406.9 + 238.823
 set_input_delay -clock clk -min 202.776 [get_ports {scan_in[0:14]}] ;# 0 + 202.776
-set_input_delay -clock s_axi_aclk -max 1039.191 [get_ports {scan_in[15]}] ;# 813.8 + 225.391
-set_input_delay -clock s_axi_aclk -min 194.057 [get_ports {scan_in[15]}] ;# 0 + 194.057
+set_input_delay -clock s_axi_aclk -max 1047.278 [get_ports {scan_in[15]}] ;# 813.8 + 233.478
+set_input_delay -clock s_axi_aclk -min 201.145 [get_ports {scan_in[15]}] ;# 0 + 201.145
 set_output_delay -clock clk -max 168.077 [get_ports {scan_out[0:14]}] ;# 406.9 - 238.823
 set_output_delay -clock clk -min -202.776 [get_ports {scan_out[0:14]}] ;# 0 - 202.776
-set_output_delay -clock s_axi_aclk -max 588.409 [get_ports {scan_out[15]}] ;# 813.8 - 225.391
-set_output_delay -clock s_axi_aclk -min -194.057 [get_ports {scan_out[15]}] ;# 0 - 194.057
+set_output_delay -clock s_axi_aclk -max 580.322 [get_ports {scan_out[15]}] ;# 813.8 - 233.478
+set_output_delay -clock s_axi_aclk -min -201.145 [get_ports {scan_out[15]}] ;# 0 - 201.145
 
 # Scan enable is held at 0 in this mode, so no flop captures its scan input, and the paths from
 # the scan-in ports are false here. Shift mode times them.
@@ -85,8 +85,8 @@ set_false_path -from [get_ports {scan_in[*]}]
 # RESETS (south)
 set_input_delay -clock clk -max 238.823 [get_ports rst_n] ;# 0 + 238.823
 set_input_delay -clock clk -min 202.776 [get_ports rst_n] ;# 0 + 202.776
-set_input_delay -clock s_axi_aclk -max 225.391 [get_ports s_axi_aresetn] ;# 0 + 225.391
-set_input_delay -clock s_axi_aclk -min 194.057 [get_ports s_axi_aresetn] ;# 0 + 194.057
+set_input_delay -clock s_axi_aclk -max 233.478 [get_ports s_axi_aresetn] ;# 0 + 233.478
+set_input_delay -clock s_axi_aclk -min 201.145 [get_ports s_axi_aresetn] ;# 0 + 201.145
 
 # Both resets come from outside without a clock relation. Each enters its domain through a
 # two-flop synchroniser, and s_axi_aresetn also resets the register block's control state, so

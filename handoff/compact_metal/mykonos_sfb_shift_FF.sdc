@@ -47,7 +47,7 @@ set_max_transition 160 [current_design]
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
 #   clk         mean 181.0 ps  idft.twiddle1.i_cosine_mult.sum_reg[28]$_DFF_P_/CLK  early 168.310 ps  late 193.707 ps
-#   s_axi_aclk  mean 171.1 ps  regs.outer_self[22]$_SDFF_PP0_/CLK  early 158.556 ps  late 183.564 ps
+#   s_axi_aclk  mean 175.1 ps  regs.inner_self[59]$_SDFF_PP0_/CLK  early 162.134 ps  late 187.967 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
@@ -56,10 +56,10 @@ set_input_delay -clock clk -max 5193.707 $core_scan_in ;# 5000 + 193.707
 set_input_delay -clock clk -min 168.310 $core_scan_in ;# 0 + 168.310
 set_output_delay -clock clk -max 4806.293 $core_scan_out ;# 5000 - 193.707
 set_output_delay -clock clk -min -168.310 $core_scan_out ;# 0 - 168.310
-set_input_delay -clock s_axi_aclk -max 5183.564 [get_ports {scan_in[15]}] ;# 5000 + 183.564
-set_input_delay -clock s_axi_aclk -min 158.556 [get_ports {scan_in[15]}] ;# 0 + 158.556
-set_output_delay -clock s_axi_aclk -max 4816.436 [get_ports {scan_out[15]}] ;# 5000 - 183.564
-set_output_delay -clock s_axi_aclk -min -158.556 [get_ports {scan_out[15]}] ;# 0 - 158.556
+set_input_delay -clock s_axi_aclk -max 5187.967 [get_ports {scan_in[15]}] ;# 5000 + 187.967
+set_input_delay -clock s_axi_aclk -min 162.134 [get_ports {scan_in[15]}] ;# 0 + 162.134
+set_output_delay -clock s_axi_aclk -max 4812.033 [get_ports {scan_out[15]}] ;# 5000 - 187.967
+set_output_delay -clock s_axi_aclk -min -162.134 [get_ports {scan_out[15]}] ;# 0 - 162.134
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
 set_input_delay -clock clk -max 5193.707 [get_ports sb_*] ;# 5000 + 193.707
@@ -72,16 +72,16 @@ set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvali
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5183.564 $axi_in ;# 5000 + 183.564
-set_input_delay -clock s_axi_aclk -min 158.556 $axi_in ;# 0 + 158.556
-set_output_delay -clock s_axi_aclk -max 4816.436 $axi_out ;# 5000 - 183.564
-set_output_delay -clock s_axi_aclk -min -158.556 $axi_out ;# 0 - 158.556
+set_input_delay -clock s_axi_aclk -max 5187.967 $axi_in ;# 5000 + 187.967
+set_input_delay -clock s_axi_aclk -min 162.134 $axi_in ;# 0 + 162.134
+set_output_delay -clock s_axi_aclk -max 4812.033 $axi_out ;# 5000 - 187.967
+set_output_delay -clock s_axi_aclk -min -162.134 $axi_out ;# 0 - 162.134
 
 # RESETS
 set_input_delay -clock clk -max 193.707 [get_ports rst_n] ;# 0 + 193.707
 set_input_delay -clock clk -min 168.310 [get_ports rst_n] ;# 0 + 168.310
-set_input_delay -clock s_axi_aclk -max 183.564 [get_ports s_axi_aresetn] ;# 0 + 183.564
-set_input_delay -clock s_axi_aclk -min 158.556 [get_ports s_axi_aresetn] ;# 0 + 158.556
+set_input_delay -clock s_axi_aclk -max 187.967 [get_ports s_axi_aresetn] ;# 0 + 187.967
+set_input_delay -clock s_axi_aclk -min 162.134 [get_ports s_axi_aresetn] ;# 0 + 162.134
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.

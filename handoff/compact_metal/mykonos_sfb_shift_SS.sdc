@@ -47,7 +47,7 @@ set_max_transition 160 [current_design]
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
 #   clk         mean 292.1 ps  idft.twiddle2.i_cosine_mult.product[6]$_DFF_P_/CLK  early 271.530 ps  late 312.664 ps
-#   s_axi_aclk  mean 279.6 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 260.591 ps  late 298.675 ps
+#   s_axi_aclk  mean 294.1 ps  regs.groups[2].enable_bit$_DFF_P_/CLK  early 274.112 ps  late 313.962 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
@@ -56,10 +56,10 @@ set_input_delay -clock clk -max 5312.664 $core_scan_in ;# 5000 + 312.664
 set_input_delay -clock clk -min 271.530 $core_scan_in ;# 0 + 271.530
 set_output_delay -clock clk -max 4687.336 $core_scan_out ;# 5000 - 312.664
 set_output_delay -clock clk -min -271.530 $core_scan_out ;# 0 - 271.530
-set_input_delay -clock s_axi_aclk -max 5298.675 [get_ports {scan_in[15]}] ;# 5000 + 298.675
-set_input_delay -clock s_axi_aclk -min 260.591 [get_ports {scan_in[15]}] ;# 0 + 260.591
-set_output_delay -clock s_axi_aclk -max 4701.325 [get_ports {scan_out[15]}] ;# 5000 - 298.675
-set_output_delay -clock s_axi_aclk -min -260.591 [get_ports {scan_out[15]}] ;# 0 - 260.591
+set_input_delay -clock s_axi_aclk -max 5313.962 [get_ports {scan_in[15]}] ;# 5000 + 313.962
+set_input_delay -clock s_axi_aclk -min 274.112 [get_ports {scan_in[15]}] ;# 0 + 274.112
+set_output_delay -clock s_axi_aclk -max 4686.038 [get_ports {scan_out[15]}] ;# 5000 - 313.962
+set_output_delay -clock s_axi_aclk -min -274.112 [get_ports {scan_out[15]}] ;# 0 - 274.112
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
 set_input_delay -clock clk -max 5312.664 [get_ports sb_*] ;# 5000 + 312.664
@@ -72,16 +72,16 @@ set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvali
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5298.675 $axi_in ;# 5000 + 298.675
-set_input_delay -clock s_axi_aclk -min 260.591 $axi_in ;# 0 + 260.591
-set_output_delay -clock s_axi_aclk -max 4701.325 $axi_out ;# 5000 - 298.675
-set_output_delay -clock s_axi_aclk -min -260.591 $axi_out ;# 0 - 260.591
+set_input_delay -clock s_axi_aclk -max 5313.962 $axi_in ;# 5000 + 313.962
+set_input_delay -clock s_axi_aclk -min 274.112 $axi_in ;# 0 + 274.112
+set_output_delay -clock s_axi_aclk -max 4686.038 $axi_out ;# 5000 - 313.962
+set_output_delay -clock s_axi_aclk -min -274.112 $axi_out ;# 0 - 274.112
 
 # RESETS
 set_input_delay -clock clk -max 312.664 [get_ports rst_n] ;# 0 + 312.664
 set_input_delay -clock clk -min 271.530 [get_ports rst_n] ;# 0 + 271.530
-set_input_delay -clock s_axi_aclk -max 298.675 [get_ports s_axi_aresetn] ;# 0 + 298.675
-set_input_delay -clock s_axi_aclk -min 260.591 [get_ports s_axi_aresetn] ;# 0 + 260.591
+set_input_delay -clock s_axi_aclk -max 313.962 [get_ports s_axi_aresetn] ;# 0 + 313.962
+set_input_delay -clock s_axi_aclk -min 274.112 [get_ports s_axi_aresetn] ;# 0 + 274.112
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.

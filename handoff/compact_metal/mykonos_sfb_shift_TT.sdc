@@ -47,7 +47,7 @@ set_max_transition 160 [current_design]
 # arrival at the register nearest that mean to an input budget, or takes it from an output
 # budget, the late arrival for -max and the early one for -min.
 #   clk         mean 220.8 ps  idft.butterfly1.line_i[4][50]$_DFF_P_/CLK  early 202.776 ps  late 238.823 ps
-#   s_axi_aclk  mean 209.8 ps  regs.outer_self[45]$_SDFF_PP0_/CLK  early 194.057 ps  late 225.391 ps
+#   s_axi_aclk  mean 217.4 ps  regs.outer_self[45]$_SDFF_PP0_/CLK  early 201.145 ps  late 233.478 ps
 
 # SCAN (clk chains 0 to 14, s_axi_aclk chain 15, south)
 set core_scan_in [get_ports {scan_in[0:14]}]
@@ -56,10 +56,10 @@ set_input_delay -clock clk -max 5238.823 $core_scan_in ;# 5000 + 238.823
 set_input_delay -clock clk -min 202.776 $core_scan_in ;# 0 + 202.776
 set_output_delay -clock clk -max 4761.177 $core_scan_out ;# 5000 - 238.823
 set_output_delay -clock clk -min -202.776 $core_scan_out ;# 0 - 202.776
-set_input_delay -clock s_axi_aclk -max 5225.391 [get_ports {scan_in[15]}] ;# 5000 + 225.391
-set_input_delay -clock s_axi_aclk -min 194.057 [get_ports {scan_in[15]}] ;# 0 + 194.057
-set_output_delay -clock s_axi_aclk -max 4774.609 [get_ports {scan_out[15]}] ;# 5000 - 225.391
-set_output_delay -clock s_axi_aclk -min -194.057 [get_ports {scan_out[15]}] ;# 0 - 194.057
+set_input_delay -clock s_axi_aclk -max 5233.478 [get_ports {scan_in[15]}] ;# 5000 + 233.478
+set_input_delay -clock s_axi_aclk -min 201.145 [get_ports {scan_in[15]}] ;# 0 + 201.145
+set_output_delay -clock s_axi_aclk -max 4766.522 [get_ports {scan_out[15]}] ;# 5000 - 233.478
+set_output_delay -clock s_axi_aclk -min -201.145 [get_ports {scan_out[15]}] ;# 0 - 201.145
 
 # SUBBAND INPUT AND TIME-DOMAIN OUTPUT (clk)
 set_input_delay -clock clk -max 5238.823 [get_ports sb_*] ;# 5000 + 238.823
@@ -72,16 +72,16 @@ set axi_in [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_awprot[*] s_axi_wvali
   s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_arprot[*] s_axi_rready}]
 set axi_out [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
   s_axi_rdata[*] s_axi_rresp[*]}]
-set_input_delay -clock s_axi_aclk -max 5225.391 $axi_in ;# 5000 + 225.391
-set_input_delay -clock s_axi_aclk -min 194.057 $axi_in ;# 0 + 194.057
-set_output_delay -clock s_axi_aclk -max 4774.609 $axi_out ;# 5000 - 225.391
-set_output_delay -clock s_axi_aclk -min -194.057 $axi_out ;# 0 - 194.057
+set_input_delay -clock s_axi_aclk -max 5233.478 $axi_in ;# 5000 + 233.478
+set_input_delay -clock s_axi_aclk -min 201.145 $axi_in ;# 0 + 201.145
+set_output_delay -clock s_axi_aclk -max 4766.522 $axi_out ;# 5000 - 233.478
+set_output_delay -clock s_axi_aclk -min -201.145 $axi_out ;# 0 - 201.145
 
 # RESETS
 set_input_delay -clock clk -max 238.823 [get_ports rst_n] ;# 0 + 238.823
 set_input_delay -clock clk -min 202.776 [get_ports rst_n] ;# 0 + 202.776
-set_input_delay -clock s_axi_aclk -max 225.391 [get_ports s_axi_aresetn] ;# 0 + 225.391
-set_input_delay -clock s_axi_aclk -min 194.057 [get_ports s_axi_aresetn] ;# 0 + 194.057
+set_input_delay -clock s_axi_aclk -max 233.478 [get_ports s_axi_aresetn] ;# 0 + 233.478
+set_input_delay -clock s_axi_aclk -min 201.145 [get_ports s_axi_aresetn] ;# 0 + 201.145
 
 # In test mode the reset ports drive the core directly, past the synchronisers, and are held steady
 # while the chains shift, so they are bounded by one shift period and have no hold check.

@@ -28,30 +28,31 @@ end.
 
 | Target | Specification | `base` | `eco` | `mute` | `compact` | `compact_metal` |
 |---|---|---|---|---|---|---|
-| Run and commit | | rebuild-8efdff7 at 8efdff7 (`runs/rebuild-8efdff7.rst`), development build | rebuild-8efdff7, signed off at 7bd0ef1 | rebuild-8efdff7 at 8efdff7; sign-off run without its bench and hand-off views (`runs/rebuild-8efdff7.rst`) | rebuild-8efdff7 at 8efdff7 | eco-9ff9c92 at 9ff9c92 (`runs/eco-9ff9c92.rst`); **not built in rebuild-8efdff7** |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 29 checks | **not signed off**: bench checks not run; **open** `electrical`, **fails** `goals` | **open** on `electrical` alone | **fails** on a stale `lvs` row; `routing`, `drc`, `electrical` open (eco-9ff9c92) |
-| Throughput | 1 sample per cycle | 1.0 | 1.0 | not run | 1.0 | 1.0 |
-| Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 | 148, spread 0 | not run | 148, spread 0 | 148, spread 0 |
-| Bench, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.4% branches, 90% of all and 85% of control mutants caught | pass, 90% and 80% | not run in rebuild-8efdff7 (pass, 16 runs, in relayout-b73d956) | pass, 90% and 80% | pass (16 runs), 90% and 85% |
+| Run and commit | | rebuild-8efdff7 at 8efdff7 (`runs/rebuild-8efdff7.rst`), development build | rebuild-8efdff7, signed off at 896217f | rebuild-8efdff7, built again at 896217f and signed off at 6434434 | rebuild-8efdff7 at 8efdff7 | rebuild-8efdff7, built and signed off at 6434434 (routing round 1) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | **SIGNOFF PASS**, 30 checks | **open** on `electrical` and `goals` (nets routed again); 28 checks pass | **open** on `electrical` alone | **open** on `routing`, `drc` and `electrical`; 27 checks pass |
+| Throughput | 1 sample per cycle | 1.0 | 1.0 | 1.0 | 1.0 | 1.0 |
+| Latency, first sample in to first sample out | at most 150 cycles, equal for all | 148, spread 0 | 148, spread 0 | 148, spread 0 | 148, spread 0 | 148, spread 0 |
+| Bench, coverage, mutants | pass, 90% lines and branches | pass, 99.4% lines, 98.4% branches, 90% of all and 85% of control mutants caught | pass, 90% and 85% | pass, 90% and 85% | pass, 90% and 80% | pass, 90% and 80% |
 | Setup WNS, func, SS / TT / FF | 0 | +10.1 / +235.9 / +293.6 ps | +11.1 / +236.6 / +293.9 ps | +11.0 / +237.6 / +292.4 ps | +5.7 / +227.2 / +297.3 ps | +5.6 / +227.2 / +295.8 ps |
 | Hold WNS, func, SS / TT / FF | 0 | +22.3 / +12.9 / +6.2 ps (5 ps uncertainty) | +18.5 / +6.6 / +1.1 ps (10 ps) | +18.3 / +10.0 / +3.2 ps (10 ps) | +18.1 / +13.0 / +4.5 ps (10 ps) | +18.1 / +13.0 / +4.5 ps (10 ps) |
-| Max transition | 160 ps `base`, 120 ps in the other revisions | 156.0 ps | 119.7 ps | **123.1 ps, 2 pins over** | **121.5 ps at FF, 6 pins over** | **133.6 ps, 8 pins over** |
-| Frozen clock tree | wires and cells of `base` in `eco` and `mute` | | `frozen` and `check-clock-frozen` pass: every clock net keeps its segments | `frozen` passes with the 25 new sinks | | |
+| Max transition | 160 ps `base`, 120 ps in the other revisions | 156.0 ps | 119.7 ps | **123.1 ps, 2 pins over** | **121.5 ps at FF, 6 pins over** | **133.6 ps at SS, 8 pins over** |
+| Frozen clock tree | wires and cells of `base` in `eco` and `mute` | | `frozen` and `check-clock-frozen` pass: every clock net keeps its segments | `frozen` and `check-clock-frozen` pass with the 25 new sinks | | |
 | Routing and DRC | clean | clean | clean | clean | clean | **21 violations, 3 DRC markers** |
-| Cells in the layout | about 50,000 | 57,696, 8,197.3 um2 of cells | 57,751, 8,203.8 um2 (55 added, 6 moved, 77.1 um2 added) | 57,982, 8,231.9 um2, **97.4 um2 added against 81.34** | 62,183, 8,609.4 um2 | those of `compact` |
+| Cells in the layout | about 50,000 | 57,696, 8,197.3 um2 of cells | 57,751, 8,203.8 um2 (55 added, 6 moved, 6.5 um2 added) | 57,982, 8,231.9 um2 (231 added, 28.1 um2 added, 0.34% of `eco`) | 62,183, 8,609.4 um2 | those of `compact` |
 | Die | 2:1, long side west to east | 199.8 x 99.9 um (19,960 um2) | same | same | 180.036 x 99.9 um (17,985.6 um2) | that of `compact` |
-| Static IR drop at SS | at most 2.5% per rail (15.75 mV) | 2.11% (13.3 mV) | 2.11% (13.3 mV) | not run | 1.66% (10.4 mV) | 1.66% (10.4 mV) |
-| Power at SS, 80% load | | 67.6 mW (an estimate) | 67.6 mW (an estimate) | not run | 69.2 mW (an estimate) | 69.2 mW (an estimate) |
-| Hold buffers | under 8% of cell area | 3.40% | 3.46% | not run | 5.39% | 5.39% |
+| Static IR drop at SS | at most 2.5% per rail (15.75 mV) | 2.11% (13.3 mV) | 2.11% (13.3 mV) | 2.11% (13.3 mV) | 1.66% (10.4 mV) | 1.66% (10.4 mV) |
+| Power at SS, 80% load | | 67.6 mW (an estimate) | 67.6 mW (an estimate) | 67.7 mW (an estimate) | 69.2 mW (an estimate) | 69.2 mW (an estimate) |
+| Hold buffers | under 8% of cell area | 3.40% | 3.46% | 3.46% | 5.39% | 5.39% |
 | Clock pin slew at TT | at most 60 ps | 25.4 ps | 25.9 ps | 30.3 ps | 36.1 ps | 36.1 ps |
-| AXI tree against the clk tree at SS (own script) | within 10 ps | 8.4 ps before | 7.8 ps before | not run | 1.5 ps after | **12.5 ps before** |
+| AXI tree against the clk tree at SS (own script) | within 10 ps | 8.4 ps before | 7.8 ps before | 7.7 ps before | 1.5 ps after | 1.9 ps after |
 | Nets routed again | at most 200 in `compact_metal` | | 36,474 (every signal net routed again, clock nets held) | **28,061 against 500** | | 57 (at most 200) |
 
-The figures of `base`, `eco` and `compact` come from sign-off and the project's own scripts on
-development build rebuild-8efdff7, in which every revision was built again from an empty build
-folder on a new machine at 8efdff7 (`runs/rebuild-8efdff7.rst`). `eco` was signed off again at
-7bd0ef1, which removes its two pending rows and changes no input of the build. `mute` was
-signed off in part on the same build, and the `compact_metal` column is of eco-9ff9c92. Empty cells were not measured.
+Every figure comes from sign-off and the project's own scripts on development build
+rebuild-8efdff7 (`runs/rebuild-8efdff7.rst`), in which every revision was built from an empty
+build folder on a new machine: `base`, `eco` and `compact` at 8efdff7, `mute` again at 896217f
+and `compact_metal` at 6434434, which change no input of the first three. `base` and `compact`
+were signed off at 8efdff7, `eco` again at 896217f, and `mute` and `compact_metal` at 6434434,
+each in a whole run with `--record`, not `--release`. Empty cells were not measured.
 The figures of the released layouts stand in the release notes in `doc/` and in
 `runs/release-1.0.rst` to `release-1.3.rst`; they are of the RTL before the AXI reset mend.
 
@@ -70,32 +71,31 @@ reset. Release 1.3 was never made.
 
 The RTL now gates the five AXI ready and valid outputs with the `s_axi_aresetn` pin and resets the
 register block's control state at the first aclk edge that samples it low; the locked bench's
-`axi_reset` run passes on it in all three benches. Every revision but `compact_metal` was built
-from it in development build rebuild-8efdff7:
+`axi_reset` run passes on it in all three benches. Every revision was built from it in
+development build rebuild-8efdff7:
 
 - `base` ends SIGNOFF PASS with 28 checks passed, in a whole run (without `--release`). It is
   not a release, because no `make signoff` from an empty build folder has built it.
-- `eco` ends SIGNOFF PASS with 29 checks passed. Its routing round keeps every clock net's wires
+- `eco` ends SIGNOFF PASS with 30 checks passed. Its routing round keeps every clock net's wires
   (attempt 3 of 3): the router gets a copy of each clock net's wire, and the net's own wire is
   attached again afterwards. The project's `check-clock-frozen` finds all 929 clock nets equal to
   `base`, segment by segment, and the mean clock arrival moves by -0.3 to +0.2 ps. The nets that
   keep their wires keep the base layout's guides, so the routed layout meets 120 ps (worst
-  119.7 ps).
-- `mute` was built again on this `eco`, with every clock net held and the production revision's
-  guides kept. Its sign-off step found a new date on the naming script of the patched synthesis
-  in its fresh checkout, began to build `mute-route` anew and was stopped, so sign-off ran on the
-  built revision without its patched bench and hand-off views, and every check that runs the
-  bench ended in an error. Routing, DRC, LVS and `frozen` pass. It misses transition (2 pins at
-  up to 123.1 ps on clock-gate enables), cells added (97.4 um2 against 81.34) and nets routed
-  again (28,061 against 500).
+  119.7 ps). It adds 6.49 um2 of cells to the base layout's 8,197.28 um2 (at most 245.91).
+- `mute` ends SIGNOFF OPEN with 28 checks passed, the bench, coverage and mutants among them. Its
+  added cell area is counted against the production revision's database as built (28.14 um2,
+  0.34% against at most 1%). It misses transition (2 pins at up to 123.1 ps on clock-gate
+  enables, whose wires the full routing round moved) and nets routed again (28,061 against 500,
+  since every signal net is routed again beside the held clock nets).
 - `compact` misses transition alone: 6 pins at up to 121.5 ps at FF (119.6 ps at SS) on one
   buffered net, whose wires the full routing round moved. With an RVT delay buffer at the root of
   its AXI tree, `report-clocks` finds that tree 1.5 ps after the clk tree at SS (limit 10).
-- `compact_metal` was not built in rebuild-8efdff7. Its first routing round with the other nets
-  held as routed nets without guides was stopped in the router's first pass (477 violations) so
-  that `mute` could finish. Its column and pending rows keep the figures of eco-9ff9c92: 21
-  routing violations and 3 DRC markers beside its new wires, 8 pins over 120 ps (133.6 ps) on a
-  register net that its patch lengthens, and its AXI tree 12.5 ps before the clk tree.
+- `compact_metal` ends SIGNOFF OPEN with 27 checks passed. Its routing round holds every other
+  net as special wires and leaves 21 routing violations and 3 DRC markers between its new wires
+  and held ones; held instead as routed nets without guides, the router stopped in its third
+  pass on pins of held nets without an access point. It misses transition on the register net
+  that its patch lengthens (8 pins at up to 133.6 ps at SS) and keeps `compact`'s 6 pins at FF.
+  Its AXI tree reads 1.9 ps after the clk tree at SS, so `report-clocks` passes.
 
 Each miss stands with its figure and cause in `signoff/pending` and in the run record. The
 static IR drop is judged at SS now and every revision meets it.
